@@ -1,0 +1,382 @@
+Rainiera-PSE interface specification
+====================================
+
+This is what is seen at the ports and registers of ``pse_top``. The arithmetic behind the results is in the Rainiera-PSE specification.
+
+Ports
+-----
+
+Every output is driven straight from a register, and no ready signal passes combinationally from one port to another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - west
+     - core clock, 117.5 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - pix_valid, pix_ready
+     - in, out
+     - 1, 1
+     - core_clk
+     - west
+     - pixel handshake
+   * - pix_r, pix_g, pix_b
+     - in
+     - 12 each
+     - core_clk
+     - west
+     - samples of one pixel, unsigned
+   * - pix_sof, pix_eol
+     - in
+     - 1, 1
+     - core_clk
+     - west
+     - first pixel of a frame, last pixel of a line
+   * - res_valid, res_ready
+     - out, in
+     - 1, 1
+     - core_clk
+     - east
+     - result handshake
+   * - res_height
+     - out
+     - 16
+     - core_clk
+     - east
+     - height, signed, Q11.4 (1/16 of the pixel pitch)
+   * - res_albedo
+     - out
+     - 12
+     - core_clk
+     - east
+     - albedo, unsigned
+   * - res_shadow
+     - out
+     - 1
+     - core_clk
+     - east
+     - a channel of this pixel was replaced
+   * - res_sof, res_eol
+     - out
+     - 1, 1
+     - core_clk
+     - east
+     - first result of a frame, last result of a line
+   * - reg_clk
+     - in
+     - 1
+     -
+     - north
+     - register clock, 50 MHz
+   * - reg_rst_n
+     - in
+     - 1
+     - async
+     - north
+     - register reset, active low
+   * - reg_req, reg_ack
+     - in, out
+     - 1, 1
+     - reg_clk
+     - north
+     - request and acknowledge
+   * - reg_write
+     - in
+     - 1
+     - reg_clk
+     - north
+     - 1 for a write
+   * - reg_addr
+     - in
+     - 8
+     - reg_clk
+     - north
+     - word address
+   * - reg_wdata, reg_rdata
+     - in, out
+     - 32, 32
+     - reg_clk
+     - north
+     - data
+   * - scan_en, test_mode
+     - in
+     - 1, 1
+     -
+     - south
+     - scan shift enable, test mode; 0 in functional use
+   * - scan_in, scan_out
+     - in, out
+     - 8, 8
+     -
+     - south
+     - scan chains
+
+Pixel and result streams
+------------------------
+
+A pixel moves when pix_valid and pix_ready are both 1 at a rising edge of core_clk, and a result when res_valid and res_ready are. A result, once offered, stays on res_* unchanged until it is taken. The sender of pixels may raise or drop pix_valid in any cycle. The receiver of results may hold res_ready low for any time, and the engine then stops taking pixels once its buffers are full.
+
+The engine gives exactly one result for every pixel of each frame as the specification defines frames (after padding and discarding), in raster order. Results do not depend on the timing of pixels or of res_ready.
+
+Throughput: with res_ready held at 1, a frame of full 1,024-pixel lines is taken at one line every 1,040 core cycles or faster, measured between the first accepted pixels of consecutive lines, provided the next frame starts at least one line period after the last line of the previous one.
+
+Register port
+-------------
+
+An access is a four-phase handshake on reg_clk. The master raises reg_req with reg_write, reg_addr and reg_wdata stable, and holds them until reg_ack is 1. The engine raises reg_ack, with reg_rdata valid for a read, two or three cycles after it first samples reg_req high, and holds it until it samples reg_req low. It then drops reg_ack within two cycles. The next request may start once reg_ack is 0. No access waits for the core clock, so the port never hangs. A write to an undefined address is ignored and a read returns 0.
+
+Registers
+---------
+
+Addresses are word addresses. Fields not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ID
+     - 31:0
+     - RO
+     - 0x50534531
+     - block identifier
+   * - 0x01
+     - CTRL
+     - 0 RUN, 1 ABORT
+     - RW, W1
+     - 0
+     - RUN starts and stops the engine; writing 1 to ABORT closes the open frame (reads 0)
+   * - 0x02
+     - STATUS
+     - see below
+     - RO, W1C
+     - 0x0000_0008
+     - state and sticky errors
+   * - 0x04
+     - WIDTH
+     - 10:0
+     - RW, config
+     - 1024
+     - pixels per line, even, 16 to 1,024
+   * - 0x05
+     - HEIGHT
+     - 11:0
+     - RW, config
+     - 1024
+     - lines per frame, 2 to 4,095
+   * - 0x06
+     - ZONE_X01
+     - 10:0 ZX0, 26:16 ZX1
+     - RW, config
+     - 256, 512
+     - zone boundaries in x
+   * - 0x07
+     - ZONE_X2
+     - 10:0 ZX2
+     - RW, config
+     - 768
+     - zone boundary in x
+   * - 0x08
+     - ZONE_Y01
+     - 11:0 ZY0, 27:16 ZY1
+     - RW, config
+     - 256, 512
+     - zone boundaries in y
+   * - 0x09
+     - ZONE_Y2
+     - 11:0 ZY2
+     - RW, config
+     - 768
+     - zone boundary in y
+   * - 0x0A
+     - THRESH
+     - 7:0 T_R, 15:8 T_G, 23:16 T_B
+     - RW, config
+     - 32, 32, 32
+     - chromaticity thresholds, in 1/256
+   * - 0x0B
+     - DARK
+     - 13:0
+     - RW, config
+     - 64
+     - dark level for r + g + b
+   * - 0x0C
+     - NZ_MIN
+     - 13:0
+     - RW, config
+     - 2048
+     - least nz in Q1.14; values below 1,024 act as 1,024
+   * - 0x0D
+     - LEAK_SHIFT
+     - 3:0
+     - RW, config
+     - 6
+     - leak of the seed integration; 0 turns it off
+   * - 0x0E
+     - RELAX_W01
+     - 8:0 W0, 24:16 W1
+     - RW, config
+     - 256, 256
+     - relaxation weights of stages 0 and 1, in 1/256
+   * - 0x0F
+     - RELAX_W2
+     - 8:0 W2
+     - RW, config
+     - 256
+     - relaxation weight of stage 2
+   * - 0x10 to 0x18
+     - FWD0 to FWD8
+     - 11:0
+     - RW, config
+     - 1024 on FWD0, FWD4, FWD8, else 0
+     - forward matrix, signed Q2.10, row-major
+   * - 0x20
+     - COEF_ADDR
+     - 5:0
+     - RW, coefficient
+     - 0
+     - coefficient word address {zone, case}
+   * - 0x21 to 0x24
+     - COEF_DATA0 to COEF_DATA3
+     - 31:0
+     - RW, coefficient
+     - 0
+     - bits 31:0 to 127:96 of the staged coefficient word
+   * - 0x25
+     - COEF_CMD
+     - 0 WRITE, 1 READ
+     - W1, coefficient
+     - 0
+     - WRITE stores COEF_DATA at COEF_ADDR; READ loads the word at COEF_ADDR into COEF_DATA (WRITE wins if both)
+
+STATUS bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Meaning
+   * - 0
+     - IDLE
+     - RO
+     - the core last reported itself stopped: RUN clear in the core, no frame open and every unit empty
+   * - 1
+     - CORE_IN_RESET
+     - RO
+     - the core reset is asserted, as seen through the register side's synchronizer
+   * - 2
+     - COEF_BUSY
+     - RO
+     - a coefficient command is on its way to the core or back
+   * - 3
+     - SYNC_PENDING
+     - RO
+     - the register side waits for a status that the core sent after the last CTRL write or reset
+   * - 8
+     - CORE_RESET
+     - W1C
+     - a core reset has been seen
+   * - 9
+     - REFUSED
+     - W1C
+     - an access was refused (see below)
+   * - 10
+     - SHORT_LINE
+     - W1C
+     - a line ended early and was padded
+   * - 11
+     - LONG_LINE
+     - W1C
+     - a line was too long and its excess was discarded
+   * - 12
+     - EARLY_SOF
+     - W1C
+     - a start of frame closed an open frame, which was padded
+   * - 13
+     - NO_SOF
+     - W1C
+     - a pixel arrived with no frame open and was discarded
+
+The engine counts as stopped when RUN is 0, IDLE is 1, and CORE_IN_RESET and SYNC_PENDING are 0. A write to a configuration register or a coefficient register while the engine is not stopped, a COEF_CMD write while COEF_BUSY is 1, and a CTRL write while CORE_IN_RESET is 1 complete at once without effect and set REFUSED. Reads are never refused. Configuration written while stopped reaches the core before RUN does, so no frame mixes two settings. A frame open when RUN is cleared is finished, with its results, before the core reports IDLE. With no frame open the core stops as soon as its units are empty.
+
+A coefficient command is acknowledged at once and sets COEF_BUSY. COEF_BUSY clears when the core has carried it out, and for READ the word is then in COEF_DATA.
+
+Clock-domain crossing
+---------------------
+
+The register side carries a snapshot of RUN, an abort count bit, the whole configuration and the pending coefficient command to the core by a toggle handshake, and the core answers with its status, its line-error events since its last answer and the read coefficient word. The register side starts a new transfer as soon as the previous one is answered, so status is never more than one round trip old (about 8 reg_clk cycles). The snapshot is held stable until it is answered. The core loads configuration only while it is stopped. Within one transfer it applies the configuration and a coefficient command before RUN. The request toggle passes three synchronizer stages and the other domain's reset two, so a reset is always seen before the toggle that it clears.
+
+Resets
+------
+
+Each reset must be held low for at least 80 ns (four reg_clk periods). That covers two synchronizer stages and one sampling cycle of the slower clock, so that the other domain sees every reset, plus one cycle to clear the handshake. Both may be asserted together, in any order and at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core side
+     - Register side
+   * - core_rst_n low
+     - Every core register is reset at once. pix_ready and res_valid are 0 until the core reset is released through its synchronizer. Pixels and results in flight and the open frame are lost. The core holds the reset values of the configuration and RUN = 0.
+     - Within three reg_clk cycles CORE_IN_RESET and CORE_RESET are set, RUN is cleared, a pending coefficient command is cancelled (COEF_BUSY clears, COEF_DATA keeps its value) and SYNC_PENDING is set. The handshake restarts after the release and sends the whole register file. The register port keeps working.
+   * - reg_rst_n low
+     - The core keeps running with its settings and ignores the handshake while it sees the register reset. It then receives RUN = 0 and the reset values, finishes an open frame and loads the reset values once stopped.
+     - Every register is reset at once and reg_ack is 0 until the release. SYNC_PENDING is 1 after the release until the core answers.
+   * - both low
+     - as for the core reset
+     - as for the register reset
+
+After a core reset the register side clears RUN and sends the configuration again, so the core's settings always equal the register file once SYNC_PENDING has cleared and the engine is stopped. After a register reset alone the core finishes its frame with the old settings, then takes the reset values.
+
+The first access after a release is served as any other. Right after a release SYNC_PENDING is 1, so a configuration write in the first cycle is refused and sets REFUSED, and a read returns the register's value. Pixels offered right after a core reset are accepted and discarded, because RUN is 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write to a W1C bit in the cycle in which its event arrives
+     - the bit stays set
+   * - RUN set while a coefficient command is pending
+     - the command is carried out first
+   * - ABORT and RUN = 0 in one write
+     - the open frame is padded and the core stops after it
+   * - ABORT while a frame is being padded for EARLY_SOF
+     - no further effect
+   * - pix_sof in the middle of a frame while RUN is 0
+     - the frame is padded, EARLY_SOF is set, and no new frame opens; the pixel is discarded
+   * - configuration write while the snapshot is in flight
+     - goes with the next snapshot (refused if the engine is not stopped)
+   * - both resets at once
+     - both sides start from reset values, as after a power-up
+
+Test ports
+----------
+
+scan_en and test_mode are 0 in functional use. In shift mode both are 1, both clocks run at 25 MHz, every clock gate is open and every SRAM is deselected. scan_in[i] feeds chain i and scan_out[i] ends it. Chains 0 to 6 are on core_clk and chain 7 on reg_clk.

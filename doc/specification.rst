@@ -1,0 +1,274 @@
+Rainiera-PSE specification
+==========================
+
+The photometric stereo engine recovers surface height and albedo from the RGB stream of a web-inspection camera. Three lights of different colours and azimuths light the web at once, so each colour channel sees mostly one light. The engine takes one pixel per core clock cycle, repairs pixels in which one light is shadowed, solves each pixel for its albedo-scaled normal, turns the normal into surface gradients and integrates the gradients into height, all in one streaming pass.
+
+The block is one flat level, ``pse``, with top module ``pse_top``. It is built from IHP SG13G2 standard cells and nine single-port SRAMs. Ports, registers and the behaviour seen at them are given in the interface specification (doc/interface.rst). This document gives the processing, the arithmetic of every datapath value, the memories, the clocking and the floorplan.
+
+Processing
+----------
+
+Pixels pass through the units below in order. Every unit boundary has a registered ready and a skid buffer, except inside the shadow loop (classifier to forward array), which advances on one enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress
+     - pse_ingress
+     - pixel skid buffer, x and y counters, field zone, marker checks, padding and dropping, drain slots
+   * - Classifier
+     - pse_classify
+     - chromaticity test, shadow case, substitution of the predicted value
+   * - Solve array
+     - pse_solve
+     - coefficient read, nine 12x12 products, adder tree, rounding and saturation of g
+   * - Forward array
+     - pse_forward
+     - prediction of the one channel that pixel p+8 has flagged, three 12x12 products
+   * - Normalizer
+     - pse_normalize
+     - albedo, unit normal, slope clamp, gradients p and q
+   * - Integrator
+     - pse_integrate
+     - divergence and seed height
+   * - Relaxation stage
+     - pse_relax
+     - one Poisson relaxation sweep with one line of delay, RELAX_STAGES copies
+   * - Egress
+     - pse_egress
+     - result skid buffer and markers
+   * - Registers
+     - pse_regs
+     - register file on reg_clk, coefficient staging, status
+   * - Crossing
+     - pse_config_sync
+     - toggle handshake between the clocks for configuration, commands and status
+
+RELAX_STAGES is 3. The range 2 to 3 is supported, and only 3 gives the nine SRAMs of the plan.
+
+Notation
+~~~~~~~~
+
+All values are integers in two's complement. ``a >>> n`` is an arithmetic shift right (rounding towards minus infinity), ``sat(v, lo, hi)`` clamps v to [lo, hi], ``satS16`` is ``sat(v, -32768, 32767)`` and ``satS12`` is ``sat(v, -2048, 2047)``. Widths of intermediate values are chosen so that nothing overflows before the stated saturation. A pixel's position is (x, y), with x from 0 to WIDTH-1 and y from 0 to HEIGHT-1.
+
+Frames
+~~~~~~
+
+Downstream of the ingress every frame has exactly WIDTH x HEIGHT pixels in raster order. The ingress makes this so:
+
+* While the engine is stopped and no frame is open, accepted pixels are discarded.
+* While running with no frame open, a pixel with pix_sof opens a frame at (0, 0). A pixel without it is discarded and sets NO_SOF.
+* A line ends at x = WIDTH-1. If pix_eol comes earlier (a short line), the rest of the line is padded and SHORT_LINE is set. If the pixel at x = WIDTH-1 has no pix_eol (a long line), the following pixels are discarded up to and including the next pixel with pix_eol, and LONG_LINE is set. A pixel with pix_sof ends the discarding and is handled as below.
+* A pixel with pix_sof while a frame is open closes that frame first: its remaining pixels are padded and EARLY_SOF is set. The pixel then opens the new frame if the engine is running, and is discarded otherwise.
+* An abort command pads the remaining pixels of the open frame. It sets no error bit.
+* The frame closes after the pixel at (WIDTH-1, HEIGHT-1). That pixel needs no pix_eol.
+
+A padded pixel has r = g = b = 0. NO_SOF is set only while running. The markers of a result are its position's: res_sof at (0, 0) and res_eol at x = WIDTH-1.
+
+WIDTH must be even and in 16 to 1,024, HEIGHT in 2 to 4,095. Other values are not supported.
+
+After the last pixel of each line the ingress issues ten drain slots, which advance the shadow loop without a pixel. A line of WIDTH pixels therefore occupies the ingress for at least WIDTH + 10 cycles, 1,034 for a full line, within the 1,040-cycle line period.
+
+Classifier
+~~~~~~~~~~
+
+For a pixel with samples r, g, b (12 bits, unsigned):
+
+* ``s = r + g + b`` (14 bits).
+* The pixel is dark when ``s < DARK``.
+* Channel c (r, g or b) is low when ``256 * c < T_c * s``, with T_c the 8-bit threshold of that channel (THRESH).
+* The shadow case is 1, 2 or 3 when exactly one channel (r, g or b) is low and the pixel is not dark, and 0 otherwise. Two or three low channels give case 0, because no single light can be rebuilt.
+* The first eight pixels of a line (x < 8) have no prediction, so their case is forced to 0.
+
+Substitution replaces the flagged channel by P(p-8), the prediction made from pixel p-8 of the same line (see Forward array). res_shadow is 1 exactly when the case is not 0.
+
+The field zone is ``zone = 4 * zy + zx``, with ``zx = (x >= ZX0) + (x >= ZX1) + (x >= ZX2)`` and ``zy = (y >= ZY0) + (y >= ZY1) + (y >= ZY2)``.
+
+Solve array
+~~~~~~~~~~~
+
+The coefficient memory holds 64 words of 128 bits, addressed by ``{zone, case}`` (zone in bits 5 to 2). A word holds nine 12-bit signed coefficients ``m0`` to ``m8`` in row-major order (``mk`` in bits 12k+11 to 12k), an output shift ``sh`` in bits 111 to 108, and 16 reserved bits 127 to 112, which are stored and read back but unused.
+
+With ``I = (r', g', b')`` the substituted samples (unsigned) and ``rnd = 2^(sh-1)`` for ``sh > 0``, else 0:
+
+``g_i = satS12((m(3i) * r' + m(3i+1) * g' + m(3i+2) * b' + rnd) >>> sh)``, for i = 0, 1, 2.
+
+g = (gx, gy, gz) = (g0, g1, g2) is the albedo-scaled normal in 12-bit signed values.
+
+Forward array
+~~~~~~~~~~~~~
+
+The forward matrix F holds nine 12-bit signed coefficients in Q2.10 (FWD0 to FWD8, row-major, row c for channel c). For a pixel p whose case c is not 0, the prediction of channel c is made from the solved vector of the pixel eight positions earlier in the same line:
+
+``P = sat((F(c,0) * g0 + F(c,1) * g1 + F(c,2) * g2 + 512) >>> 10, 0, 4095)``
+
+where g is g(p-8) and F(c, j) is row c-1 of the registers for case c.
+
+Normalizer
+~~~~~~~~~~
+
+The reciprocal square root and the reciprocal use a 64-entry table and one Newton step each. The tables are
+
+* ``RSQ[i]``, for i = 16 to 63: the integer nearest to ``16384 / sqrt(i + 0.5)``.
+* ``REC[i]``, for i = 0 to 63: ``floor(2^19 / (129 + 2i) + 1/2)``.
+
+Albedo and unit normal, from g:
+
+#. ``n2 = gx^2 + gy^2 + gz^2`` (24 bits, unsigned). If n2 = 0, albedo, p and q are 0 and the steps below are skipped.
+#. k is the largest value in 0 to 11 for which ``m = n2 << 2k`` is below 2^24.
+#. ``y0 = RSQ[m >> 18]``.
+#. ``s = y0 * y0``, ``w = (m >> 12) * (s >> 12)``, ``e = w >> 10``, ``v = max(0, 12288 - e)``, ``y1 = min(65535, (y0 * v) >> 9)``.
+#. ``albedo = min(4095, ((m >> 8) * y1 + 2^(18+k)) >> (19 + k))``.
+#. ``n_i = sat((g_i * y1 + 2^(12-k)) >>> (13 - k), -16384, 16384)`` for the three components (nx, ny, nz, in Q1.14).
+
+Slope clamp and gradients:
+
+#. ``nzc = max(nz, max(NZ_MIN, 1024))``, so slopes stay within 16.
+#. j is the smallest value in 0 to 4 for which ``z = nzc << j`` is at least 2^14.
+#. ``y0 = REC[(z >> 8) & 63]``.
+#. ``t = (z >> 3) * y0``, ``e = t >> 11``, ``v = max(0, 8192 - e)``, ``y1 = min(65535, (y0 * v) >> 8)``.
+#. ``p = satS16(-((nx * y1 + 2^(19-j)) >>> (20 - j)))`` and ``q = satS16(-((ny * y1 + 2^(19-j)) >>> (20 - j)))``, in Q5.10.
+
+Integrator
+~~~~~~~~~~
+
+Heights are 16-bit signed values in Q11.4 (units of 1/16 of the pixel pitch). For each pixel:
+
+* ``pr = (p + 32) >>> 6`` and ``qr = (q + 32) >>> 6``.
+* ``dp = p(x,y) - p(x-1,y)`` for x > 0, else 0. ``dq = q(x,y) - q(x,y-1)`` for y > 0, else 0.
+* ``div = satS16((dp + dq + 32) >>> 6)``.
+* The path sum is
+
+  * 0 at (0, 0),
+  * ``2 * (h(x-1,0) + pr)`` on the first line,
+  * ``2 * (h(0,y-1) + qr)`` in the first column,
+  * ``h(x-1,y) + pr + h(x,y-1) + qr`` elsewhere.
+
+* With ``L = LEAK_SHIFT``, ``lk = sum`` if L = 0, else ``lk = sum - (sum >>> L)``.
+* ``h = satS16(lk >>> 1)``.
+
+The seed height h, div, the albedo and the shadow flag go to the first relaxation stage. The gradient-line memory holds q and h of the previous line.
+
+Relaxation stage
+~~~~~~~~~~~~~~~~
+
+Stage n takes h, div, albedo and shadow flag in raster order and gives them out one line later, with h relaxed. For the output pixel (x, y), with ``hin`` the stage's input heights and ``hout`` its outputs:
+
+* ``C = hin(x,y)``.
+* ``W = hin(x-1,y)`` for x > 0, else ``hin(1,y)``. ``E = hin(x+1,y)`` for x < WIDTH-1, else ``hin(WIDTH-2,y)``.
+* ``N = hout(x,y-1)`` for y > 0, else ``hin(x,1)``.
+* ``S = hin(x,y+1)`` for y < HEIGHT-1, else ``hout(x,HEIGHT-2)``.
+* ``r = N + S + W + E - div(x,y)`` and ``d = r - 4C``.
+* ``hout(x,y) = satS16(C + ((RELAX_Wn * d + 512) >>> 10))``, with the stage's weight RELAX_Wn (9 bits, unsigned, 256 for a full Jacobi step).
+
+div, albedo and the shadow flag pass through unchanged. Line A of a stage holds hin and div of line y, and line B holds hout of line y-1 together with the albedo and shadow flag of line y.
+
+A stage gives out line y-1 while line y comes in. Once the last line of a frame has come in, the stage gives out that line by itself and holds its input ready low while it owes more output than its input brings. The next frame can therefore start one line period after the last line of the previous one without slowing the result stream. A shorter gap is absorbed by pix_ready.
+
+Results
+~~~~~~~
+
+res_height is hout of the last stage, res_albedo the albedo and res_shadow the shadow flag, one result per pixel of each frame in raster order.
+
+Shadow loop
+-----------
+
+The loop section (classifier C1 to forward array L8) advances only when a pixel or a drain slot enters it, so "eight pixels back" is exactly eight advances. Its stages are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F1
+     - ingress register, counters, zone
+   * - C1
+     - classification, registered with the pixel (the registered input of the loop)
+   * - C2 to C4
+     - pixel and case delayed. The case in C2 selects the forward row for the pixel then in L6.
+   * - L1
+     - substitution by P(p-8), coefficient address {zone, case} to both coefficient SRAMs
+   * - L2
+     - coefficient read, SRAM output captured at the macro
+   * - L3, L4
+     - nine 12x12 products
+   * - L5
+     - adder tree, rounding, saturation, g registered
+   * - L6 to L8
+     - forward products, sum and clamp, P registered
+
+L1 of pixel p+8 follows L1 of pixel p by eight advances. Counted from the registered input of pixel p, P(p) is ready eight cycles later, so the loop has no spare stage, and any retiming must keep L1 to L8 at eight registers.
+
+The coefficient word read for a pixel must stay with that pixel while the loop is stalled. The SRAM output is valid in the cycle after the read, so it is caught by a holding register on the edge after each read, and the multipliers' coefficient register loads only on an advance, from the SRAM output or from the holding register after a stall. A stall between two pixels of different zones or cases therefore never mixes their matrices.
+
+The enable reaches about 1,000 registers and the two coefficient macros, so it is built from registered terms and distributed through the loop section's clock gates. The exit buffer towards the normalizer is deep enough for the enable's register lag.
+
+Memories
+--------
+
+Each line-buffer word holds two adjacent pixels (x even and x+1), so a pixel pair costs one read and one write and a single-port macro keeps up with one pixel per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Unit
+     - Word
+   * - u_coef_lo, u_coef_hi
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - solve
+     - bits 63 to 0 and 127 to 64 of a coefficient word
+   * - u_grad_line
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - integrator
+     - two pixels of {q, h} of the previous line
+   * - u_line_a (per stage)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - relaxation
+     - two pixels of {hin, div} of line y-1
+   * - u_line_b (per stage)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - relaxation
+     - two pixels of {hout of line y-2, albedo, shadow flag of line y-1}
+
+The SRAMs sit behind the wrappers pse_sram_64x64 and pse_sram_512x64. The wrappers tie the BIST inputs off, A_BM high (every write is a whole word) and A_DLY to 1. Every SRAM input is driven from a register with no asynchronous reset, and A_MEN is cleared synchronously from the synchronized reset, so a reset never moves an SRAM pin inside its setup and hold window. In scan shift A_MEN is held low by scan_en, so shifting writes nothing.
+
+Configuration, the coefficient memory included, changes only while the engine is stopped.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Mode
+   * - core_clk
+     - 8.51 ns (117.5 MHz)
+     - 0.25 ns, 0.05 ns
+     - func
+   * - reg_clk
+     - 20 ns (50 MHz)
+     - 0.6 ns, 0.6 ns
+     - func
+   * - core_clk, reg_clk
+     - 40 ns (25 MHz)
+     - as in func
+     - shift
+
+The clocks are asynchronous. Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. In test mode the synchronizers are bypassed, so the reset pins control the registers directly. A reset of one domain alone leaves the other running. Behaviour at resets and their minimum length are given in the interface specification.
+
+The modes are func and shift. In shift both clocks run at 25 MHz, scan_en and test_mode are 1, every clock gate is open through its test enable, and every SRAM is deselected.
+
+Clock gates are sg13g2_slgcp_1 cells behind the wrapper pse_clock_gate, with scan_en on the test enable. They gate each unit when it is idle, the shadow loop on its enable, and the register file's write enables. Synchronizers are behind the wrapper pse_sync.
+
+Test
+----
+
+Every register is a scan flop (sg13g2_sdfrbpq_1), swapped in after the floorplan. Eight chains are stitched by location: chains 0 to 6 hold the core domain and chain 7 the register domain, so no chain mixes clocks. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL, with scan_out tied low there.
