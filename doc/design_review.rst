@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With a registered handshake at each unit boundary inside the loop, a one-cycle result stall reached the solve array a cycle before the classifier, and pixel 30 was repaired with P(21). An idle input cycle after twelve pixels gave pixels 12 and 13 the predictions P(5) and P(6).
+     - serious
+     - C1 to L8 advance on one enable, with handshakes only at the loop's entry and exit.
+     - bench runs stalls (random pix_valid gaps and res_ready stalls over shadowed pixels, checked pixel by pixel against the model)
+   * - DR2
+     - A coefficient read in a bubble left another word on A_DOUT, so a pixel was solved with matrix 40 in place of matrix 5, and pixel p+8 inherited the error.
+     - serious
+     - Each SRAM output is caught on the edge after its read, and the coefficient memory is accessed only while the engine is stopped.
+     - bench runs stalls (a gap after every pixel) and access (coefficient access while running is refused)
+   * - DR3
+     - The relaxation stages kept the previous frame's last lines, so a setting applied at a frame start changed them, a width change lost pixels and misplaced res_eol, and three lines of the last frame never left.
+     - serious
+     - A stage gives out a frame's last line by itself; the next frame may start one line period later; configuration changes only while stopped.
+     - bench run frames (no gap, minimum gap, a frame followed by silence, a width change between stopped runs)
+   * - DR4
+     - Forced bubbles for coefficient commands during dense lines took a line to 1,054 cycles against 1,040.
+     - moderate
+     - No forced bubbles; coefficient access only while stopped.
+     - bench run workload (FIGURE line_cycles at most 1,040, with a STATUS read during the workload)
+   * - DR5
+     - A 64-word coefficient reload took about three lines, so one frame was solved with old and new matrices.
+     - moderate
+     - As DR2 and DR3: configuration and coefficients change only while stopped.
+     - bench run access
+   * - DR6
+     - A reset of one domain alone unbalanced the toggle handshake: after an even number of transfers the core ran on reset values while the register file read back programmed ones, and after an odd number the core took stale data as a new transfer.
+     - serious
+     - Each side synchronizes the other's reset, both sides clear their handshake on either reset, and after a core reset the register side clears RUN and the pending command and sends the whole configuration again.
+     - bench runs resets (each reset alone after odd and even transfer counts, in each cycle of a transfer, at 80 ns, with an access in the first cycle after release)
+   * - DR7
+     - An asynchronous reset 0.3 ns before an edge during a write could move A_MEN or A_WEN inside their window and corrupt a word that survives the reset.
+     - moderate
+     - Every SRAM input comes from a register with no asynchronous reset, and A_MEN is cleared synchronously.
+     - the SRAM-input reset check in the flow, seen to fail once on a netlist with one reset register on an SRAM pin
+   * - DR8
+     - Hold into the SRAMs was budgeted at the fast corner, but at the slow corner A_DIN needs up to 1.11 ns, leaving about -0.75 ns behind a scan flop; the read margin used a 0.15 ns setup where the scan flop needs 0.3 ns.
+     - serious
+     - Macros clocked up to 0.4 ns early within the skew limit, hold padded at the pin edges, A_BM tied high.
+     - hold at slow and fast in placed and routed timing, the flow's insertion and skew report
+   * - DR9
+     - The instance estimate was about a quarter too low (a 12x12 product costs about 650 cells without a full-adder cell), which would have dropped a relaxation stage and two SRAMs.
+     - serious
+     - Estimates rebased to about 38,000, three forward products in place of nine, RELAX_STAGES kept at 3.
+     - first synthesis counts RELAX_STAGES 3 and 2
+   * - DR10
+     - A stock clock tree from the west edge to the far macro pocket estimated 2.9 to 3.05 ns of insertion against 2.7 ns.
+     - moderate
+     - A scripted trunk along the west strip and the column channel with a spur into each pocket; the tree builder works below the spurs.
+     - the flow's insertion and skew report at every corner after the tree and after routing
+   * - DR11
+     - Pixel A (zone 0) is followed by pixel B (zone 1). The macro reads B's word while A waits in L3; if the loop stalls, a capture register that loads on the edge after each read takes B's word, and A is multiplied by B's matrix.
+     - serious
+     - A holding register catches each read, and the multipliers' coefficient register loads only on an advance, from the macro or from the holding register.
+     - bench runs stalls (a gap after every pixel, zones and cases changing every pixel)
+   * - DR12
+     - After an odd number of transfers, a register reset alone cleared the core's two toggles asynchronously at slightly different times; a core edge between them looked like a new request and loaded staging registers that were being reset.
+     - serious
+     - Assertion and release of the other domain's reset are both synchronized, the request toggle passes one more stage than that reset, and loads are blocked while it is seen.
+     - bench runs resets (register reset alone after odd and even transfer counts, in each cycle of a transfer)
+   * - DR13
+     - After a register reset alone the register file read run = 0 and reset values while the core kept running with its old settings, so either firmware's writes changed settings in mid-frame or every write was refused with RUN already clear.
+     - serious
+     - After a register reset the register side treats the core as running (SYNC_PENDING) until the core answers; the core gets RUN = 0 and the reset values and loads them once stopped.
+     - bench runs resets (register reset during a frame: the frame finishes with the old settings, then the core's settings equal the register file)
+   * - DR14
+     - The sensor stops after line 500 of 1,000 and RUN is cleared; the core waits for a frame end that never comes, and every configuration access is refused until a core reset.
+     - moderate
+     - With no frame open the core stops once empty; ABORT pads and closes an open frame.
+     - bench run access (stop with no frame open) and markers (abort of an open frame)

@@ -1,0 +1,384 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pse_model
+
+# lights of the r, g and b channels: azimuth, elevation (degrees), strength
+LIGHTS = ((90.0, 35.0, 1.00), (210.0, 38.0, 0.92), (330.0, 32.0, 1.08))
+CROSSTALK = ((0.0, 0.05, 0.02), (0.04, 0.0, 0.06), (0.02, 0.05, 0.0))
+GAIN = 0.55
+EXPOSURE = 4200.0
+AMBIENT = 12.0
+NOISE = 2.5
+
+
+# small matrix helpers
+
+def mat_mul(a, b):
+    return [[sum(a[i][k] * b[k][j] for k in range(3)) for j in range(3)] for i in range(3)]
+
+
+def mat_inverse(a):
+    (a0, a1, a2), (b0, b1, b2), (c0, c1, c2) = a
+    cof = [[b1 * c2 - b2 * c1, a2 * c1 - a1 * c2, a1 * b2 - a2 * b1],
+           [b2 * c0 - b0 * c2, a0 * c2 - a2 * c0, a2 * b0 - a0 * b2],
+           [b0 * c1 - b1 * c0, a1 * c0 - a0 * c1, a0 * b1 - a1 * b0]]
+    det = a0 * cof[0][0] + a1 * cof[1][0] + a2 * cof[2][0]
+    return [[value / det for value in row] for row in cof]
+
+
+# lighting per zone
+
+def light_matrix(zone_index=None):
+    zx, zy = (1.5, 1.5) if zone_index is None else (zone_index % 4, zone_index // 4)
+    scale = 1.0 + 0.04 * (zx - 1.5) - 0.03 * (zy - 1.5)
+    rows = []
+    for azimuth, elevation, strength in LIGHTS:
+        azimuth = math.radians(azimuth + 3.0 * (zx - 1.5))
+        elevation = math.radians(elevation + 1.5 * (zy - 1.5))
+        gain = strength * scale
+        rows.append([gain * math.cos(elevation) * math.cos(azimuth),
+                     gain * math.cos(elevation) * math.sin(azimuth),
+                     gain * math.sin(elevation)])
+    return rows
+
+
+def crosstalk_matrix(zone_index):
+    spread = 1.0 + 0.15 * (zone_index % 4) - 0.1 * (zone_index // 4)
+    return [[1.0 if i == j else CROSSTALK[i][j] * spread for j in range(3)] for i in range(3)]
+
+
+def quantize_word(matrix, rnd, shift=None):
+    largest = max(abs(v) for row in matrix for v in row)
+    if shift is None:
+        shift = 15
+        while shift > 0 and round(largest * (1 << shift)) > 2047:
+            shift -= 1
+    coefs = [sat_round(v * (1 << shift), 2047) for row in matrix for v in row]
+    return pse_model.pack_coef(coefs, shift, rnd.getrandbits(16))
+
+
+def sat_round(value, limit):
+    return max(-limit - 1, min(limit, int(round(value))))
+
+
+def lighting_words(rnd):
+    # the flagged channel carries a prediction without crosstalk, so its row of the
+    # crosstalk matrix is taken as the identity row for that case
+    words = []
+    for address in range(64):
+        zone_index, case = address >> 2, address & 3
+        crosstalk = crosstalk_matrix(zone_index)
+        if case:
+            crosstalk[case - 1] = [1.0 if j == case - 1 else 0.0 for j in range(3)]
+        solve_matrix = mat_mul(mat_inverse(light_matrix(zone_index)), mat_inverse(crosstalk))
+        words.append(quantize_word([[GAIN * v for v in row] for row in solve_matrix], rnd))
+    return words
+
+
+def lighting_forward():
+    fields = {}
+    for c, row in enumerate(light_matrix()):
+        for j, value in enumerate(row):
+            fields["FWD%d" % (3 * c + j)] = sat_round(value / GAIN * 1024, 2047)
+    return fields
+
+
+# surfaces
+
+def make_surface(rnd, width, height, bumps, grooves):
+    features = []
+    for _ in range(bumps):
+        features.append(("bump", rnd.uniform(0, width), rnd.uniform(-2, height + 2),
+                         rnd.choice((-1, 1)) * rnd.uniform(2.5, 8.0),
+                         rnd.uniform(2.5, 10.0), rnd.uniform(2.5, 5.0)))
+    for _ in range(grooves):
+        features.append(("groove", rnd.uniform(0.1 * width, 0.9 * width), rnd.uniform(-0.8, 0.8),
+                         -rnd.uniform(5.0, 9.0), rnd.uniform(3.0, 5.0)))
+    tilt = rnd.uniform(-0.04, 0.04)
+
+    def surface(x, y):
+        h = tilt * x
+        for feature in features:
+            if feature[0] == "bump":
+                _, cx, cy, amplitude, sx, sy = feature
+                h += amplitude * math.exp(-0.5 * (((x - cx) / sx) ** 2 + ((y - cy) / sy) ** 2))
+            else:
+                _, x0, slant, depth, half_width = feature
+                distance = (x - x0 - slant * y) / math.sqrt(1.0 + slant * slant)
+                h += depth * math.exp(-0.5 * (distance / half_width) ** 2)
+        return h
+
+    return surface
+
+
+def make_albedo(rnd, width, height, spots):
+    phase = rnd.uniform(0, 2 * math.pi)
+    patches = []
+    for _ in range(spots):
+        level = rnd.choice((0.004, 0.02, 1.2))
+        patches.append((rnd.uniform(0, width), rnd.uniform(0, height),
+                        rnd.uniform(1.5, 6.0), level))
+
+    def albedo(x, y):
+        a = (0.5 + 0.2 * math.sin(2 * math.pi * x / 97 + phase) * math.cos(2 * math.pi * y / 11)
+             + 0.08 * math.sin(2 * math.pi * x / 13))
+        for cx, cy, radius, level in patches:
+            if (x - cx) ** 2 + (y - cy) ** 2 < radius * radius:
+                a = level
+        return a
+
+    return albedo
+
+
+def render(cfg, surface, albedo, rnd):
+    width, height = cfg["WIDTH"], cfg["HEIGHT"]
+    lights = [light_matrix(z) for z in range(16)]
+    crosstalk = [crosstalk_matrix(z) for z in range(16)]
+    image = []
+    for y in range(height):
+        for x in range(width):
+            hx = surface(x + 0.5, y) - surface(x - 0.5, y)
+            hy = surface(x, y + 0.5) - surface(x, y - 0.5)
+            norm = math.sqrt(1.0 + hx * hx + hy * hy)
+            normal = (-hx / norm, -hy / norm, 1.0 / norm)
+            image.append(expose(normal, albedo(x, y), pse_model.zone(x, y, cfg),
+                                lights, crosstalk, rnd))
+    return image
+
+
+def expose(normal, albedo, zone_index, lights, crosstalk, rnd, blocked=None):
+    light = [max(0.0, sum(lights[zone_index][c][j] * normal[j] for j in range(3)))
+             for c in range(3)]
+    if blocked is not None:
+        light[blocked] = 0.0
+    samples = []
+    for c in range(3):
+        level = EXPOSURE * albedo * sum(crosstalk[zone_index][c][k] * light[k] for k in range(3))
+        level += AMBIENT + rnd.gauss(0.0, NOISE)
+        samples.append(max(0, min(4095, int(round(level)))))
+    return tuple(samples)
+
+
+# streams
+
+def frame_stream(image, width, height):
+    stream = []
+    for i, (r, g, b) in enumerate(image):
+        x, y = i % width, i // width
+        stream.append((int(x == 0 and y == 0), int(x == width - 1), r, g, b))
+    return stream
+
+
+def plain_images(cfg, rnd, count, bumps=3, grooves=1, spots=1):
+    images = []
+    for _ in range(count):
+        surface = make_surface(rnd, cfg["WIDTH"], cfg["HEIGHT"], bumps, grooves)
+        albedo = make_albedo(rnd, cfg["WIDTH"], cfg["HEIGHT"], spots)
+        images.append(render(cfg, surface, albedo, rnd))
+    return images
+
+
+# cases
+
+def case_workload(rnd):
+    cfg = pse_model.make_config(WIDTH=1024, HEIGHT=12, ZY0=3, ZY1=6, ZY2=9,
+                                T_R=32, T_G=40, T_B=28, W1=224, W2=192, **lighting_forward())
+    images = plain_images(cfg, rnd, 2, bumps=70, grooves=3, spots=12)
+    stream = [pixel for image in images for pixel in frame_stream(image, 1024, 12)]
+    return cfg, lighting_words(rnd), stream
+
+
+def case_shadow(rnd):
+    cfg = pse_model.make_config(WIDTH=64, HEIGHT=8, ZX0=12, ZX1=27, ZX2=44,
+                                ZY0=2, ZY1=4, ZY2=7, W0=200, W1=256, W2=310,
+                                **lighting_forward())
+    lights = [light_matrix(z) for z in range(16)]
+    crosstalk = [crosstalk_matrix(z) for z in range(16)]
+    image = []
+    for y in range(8):
+        for x in range(64):
+            tilt = math.radians(rnd.uniform(0.0, 30.0))
+            heading = rnd.uniform(0.0, 2 * math.pi)
+            normal = (math.sin(tilt) * math.cos(heading), math.sin(tilt) * math.sin(heading),
+                      math.cos(tilt))
+            blocked = rnd.randrange(3) if rnd.random() < 0.85 else None
+            image.append(expose(normal, rnd.uniform(0.3, 0.8), pse_model.zone(x, y, cfg),
+                                lights, crosstalk, rnd, blocked))
+    return cfg, lighting_words(rnd), frame_stream(image, 64, 8)
+
+
+def case_frames(rnd):
+    cfg = pse_model.make_config(WIDTH=32, HEIGHT=6, ZX0=8, ZX1=16, ZX2=24,
+                                ZY0=2, ZY1=3, ZY2=5, LEAK_SHIFT=15, **lighting_forward())
+    images = plain_images(cfg, rnd, 3)
+    stream = [pixel for image in images for pixel in frame_stream(image, 32, 6)]
+    return cfg, lighting_words(rnd), stream
+
+
+def case_frames_narrow(rnd):
+    cfg = pse_model.make_config(WIDTH=16, HEIGHT=4, ZX0=4, ZX1=8, ZX2=12,
+                                ZY0=1, ZY1=2, ZY2=3, NZ_MIN=4096, LEAK_SHIFT=1,
+                                W0=300, W1=128, W2=64, **lighting_forward())
+    images = plain_images(cfg, rnd, 1, bumps=2, grooves=0)
+    return cfg, lighting_words(rnd), frame_stream(images[0], 16, 4)
+
+
+def case_markers(rnd):
+    cfg = pse_model.make_config(WIDTH=32, HEIGHT=6, ZX0=10, ZX1=20, ZX2=30,
+                                ZY0=1, ZY1=2, ZY2=4, **lighting_forward())
+    a, b, c, d, e = (frame_stream(image, 32, 6) for image in plain_images(cfg, rnd, 5))
+
+    def line(frame, y, start=0, stop=32):
+        return frame[32 * y + start:32 * y + stop]
+
+    def marked(pixel, sof=None, eol=None):
+        return (pixel[0] if sof is None else sof, pixel[1] if eol is None else eol) + pixel[2:]
+
+    stream = []
+
+    # pixels before the first start of frame
+    stream += [marked(pixel, sof=0) for pixel in line(e, 2, 0, 3)]
+
+    # short, long and cut lines, then a start of frame in mid-line
+    stream += line(a, 0)
+    stream += line(a, 1, 0, 19) + [marked(a[32 + 19], eol=1)]
+    stream += [marked(pixel, eol=0) for pixel in line(a, 2)]
+    stream += [marked(pixel, eol=0) for pixel in line(e, 3, 0, 4)] + [marked(e[100], eol=1)]
+    stream += line(a, 3)
+    stream += line(a, 4, 0, 10)
+
+    # full frame without a final end of line, then stray pixels
+    stream += line(b, 0) + line(b, 1) + line(b, 2) + line(b, 3) + line(b, 4)
+    stream += line(b, 5, 0, 31) + [marked(b[191], eol=0)]
+    stream += [marked(pixel, sof=0) for pixel in line(e, 4, 5, 7)]
+
+    # one-pixel line, then a long line cut by a start of frame
+    stream += [marked(c[0], eol=1)]
+    stream += line(c, 1)
+    stream += [marked(pixel, eol=0) for pixel in line(c, 2)]
+    stream += [marked(pixel, eol=0) for pixel in line(e, 5, 0, 3)]
+
+    # short last line, then a clean frame
+    stream += line(d, 0) + line(d, 1) + line(d, 2) + line(d, 3) + line(d, 4)
+    stream += line(d, 5, 0, 25) + [marked(d[32 * 5 + 25], eol=1)]
+    stream += e
+    return cfg, lighting_words(rnd), stream
+
+
+def case_extremes(rnd):
+    cfg = pse_model.make_config(WIDTH=32, HEIGHT=6, ZX0=8, ZX1=16, ZX2=24,
+                                ZY0=1, ZY1=3, ZY2=4, T_R=255, T_G=0, T_B=48, DARK=300,
+                                NZ_MIN=700, LEAK_SHIFT=0, W0=511, W1=0, W2=384,
+                                FWD0=-2048, FWD1=2047, FWD2=1500, FWD3=-700, FWD4=-2048,
+                                FWD5=900, FWD6=2047, FWD7=-1200, FWD8=-2048)
+
+    def huge_signs():
+        return [[rnd.choice((-2048, 2047)) for _ in range(3)] for _ in range(3)]
+
+    def small(limit):
+        return [[rnd.randint(-limit, limit) for _ in range(3)] for _ in range(3)]
+
+    # each kind is an integer matrix and its shift
+    kinds = [
+        lambda: (huge_signs(), 0),
+        lambda: (huge_signs(), 15),
+        lambda: (small(15), 15),
+        lambda: ([[0] * 3 for _ in range(3)], rnd.randint(0, 15)),
+        lambda: (small(900)[:2] + [[-2048, -1500, -2048]], 11),
+        lambda: (small(1500)[:2] + [[0, 0, 0]], 12),
+        lambda: (small(2047)[:2] + [[rnd.randint(-3, 3) for _ in range(3)]], 12),
+        lambda: (small(1)[:2] + [[1, 1, 0]], 0),
+        lambda: ([[400, -300, 0], [-100, 350, -200], [600, 700, 650]], 12),
+        lambda: (small(2047), rnd.randint(1, 14)),
+    ]
+    words = []
+    for address in range(64):
+        matrix, shift = kinds[(address * 7 + address // 4) % len(kinds)]()
+        words.append(pse_model.pack_coef([v for row in matrix for v in row], shift,
+                                         rnd.getrandbits(16)))
+
+    samples = [
+        lambda: (4095, 4095, 4095),
+        lambda: (4095, rnd.randint(0, 4095), 4095),
+        lambda: (0, 0, 0),
+        lambda: (rnd.randint(0, 90), rnd.randint(0, 90), rnd.randint(0, 90)),
+        lambda: (rnd.randint(0, 4095), rnd.randint(0, 4095), rnd.randint(0, 4095)),
+        lambda: (rnd.randint(2000, 4095), rnd.randint(0, 60), rnd.randint(0, 60)),
+        lambda: (rnd.randint(0, 40), rnd.randint(1500, 4095), rnd.randint(0, 40)),
+        lambda: (rnd.randint(1000, 4095), 0, 0),
+        lambda: (0, 0, rnd.randint(300, 4095)),
+        lambda: (rnd.randint(100, 4095), rnd.randint(100, 4095), rnd.randint(0, 200)),
+    ]
+    image = [samples[rnd.randrange(len(samples))]() for _ in range(32 * 6)]
+    return cfg, words, frame_stream(image, 32, 6)
+
+
+def case_reset_small(rnd):
+    cfg = pse_model.make_config(WIDTH=16, HEIGHT=4)
+    images = plain_images(cfg, rnd, 1, bumps=1, grooves=0, spots=0)
+    return cfg, lighting_words(rnd), frame_stream(images[0], 16, 4)
+
+
+CASES = (
+    ("workload", case_workload, 101),
+    ("shadow", case_shadow, 202),
+    ("frames", case_frames, 303),
+    ("frames_narrow", case_frames_narrow, 404),
+    ("markers", case_markers, 505),
+    ("extremes", case_extremes, 606),
+    ("reset_small", case_reset_small, 707),
+)
+
+
+# files
+
+def write_lines(path, lines):
+    with open(path, "w") as f:
+        f.write("".join(line + "\n" for line in lines))
+
+
+def write_case(folder, cfg, words, stream):
+    results, errors = pse_model.run(cfg, words, stream)
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "regs.hex"),
+                ["%02x %08x" % write for write in pse_model.register_writes(cfg)])
+    write_lines(os.path.join(folder, "coef.hex"), ["%032x" % word for word in words])
+    write_lines(os.path.join(folder, "pixels.hex"),
+                ["%010x" % pse_model.pack_pixel(*pixel) for pixel in stream])
+    write_lines(os.path.join(folder, "expected.hex"),
+                ["%08x" % pse_model.pack_result(*result) for result in results])
+    write_lines(os.path.join(folder, "errors.hex"), ["%x" % errors])
+    write_lines(os.path.join(folder, "count.hex"), ["%08x" % len(stream), "%08x" % len(results)])
+    return results, errors
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"),
+                        help="output folder (default: tests/cases)")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    args = parser.parse_args()
+
+    known = [name for name, _, _ in CASES]
+    for name in args.names:
+        if name not in known:
+            parser.error("unknown case %s (cases: %s)" % (name, ", ".join(known)))
+
+    for name, build, seed in CASES:
+        if args.names and name not in args.names:
+            continue
+        cfg, words, stream = build(random.Random(seed))
+        results, errors = write_case(os.path.join(args.out, name), cfg, words, stream)
+        print("%-14s %6d pixels %6d results  errors %x" % (name, len(stream), len(results), errors))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
