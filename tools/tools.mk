@@ -1,0 +1,75 @@
+# tools and threads
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+PNR_RUN ?= laypnr -exit
+SYNTH_THREADS ?= 4
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL_S ?= 3600
+
+# sources named by the file list, with the contents of its include folders
+SYNTH_SOURCES = $(shell test -f $(SYNTH_FILES) && \
+	sed -e 's@//.*@@' -e 's@\#.*@@' $(SYNTH_FILES) | tr -s ' \t' '\n' | \
+	awk '/^\+incdir\+/ { n = split(substr($$0, 9), d, "+"); for (i = 1; i <= n; i++) if (d[i] != "") print d[i] "/*"; next } /^[^-+]/')
+
+# one folder for each number of relaxation stages
+.NOTINTERMEDIATE: $(SYNTH_BASE)_r%/inputs.md5 $(SYNTH_BASE)_r%/1_synth.v $(SYNTH_BASE)_r%/counts.txt
+$(SYNTH_BASE)_r%/inputs.md5: $(KIT) FORCE
+	@test -f $(SYNTH_FILES) || { echo "synthesis: $(SYNTH_FILES) is missing" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@{ md5sum $(SYNTH_FILES) $(wildcard $(SYNTH_SOURCES)) tools/synth.tcl $(SYNTH_SDC) /opt/signoff/sdc.tcl $(KIT_DIR)/*.tcl; \
+	   echo "relax_stages $*"; $(GATESYN) --version; } > $@.new
+	@$(call replace_if_changed,$@)
+
+$(SYNTH_BASE)_r%/1_synth.v: $(SYNTH_BASE)_r%/inputs.md5
+	rm -rf $(@D)/stages
+	$(GATESYN) tools/synth.tcl kit=$(KIT) files=$(SYNTH_FILES) sdc=$(SYNTH_SDC) out=$(@D) \
+	  relax=$* threads=$(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(Warning|ERROR|Note: \[FLOW-040\])' $(@D)/synth.log || true
+	@cat $(@D)/counts.txt
+
+$(SYNTH_BASE)_r%/counts.txt: $(SYNTH_BASE)_r%/1_synth.v ;
+
+# equivalence of the synthesized netlist with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the resolved folder with inputs in in/.
+define EQCHECK_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/1_synth.v', 'in/ref.v.boxes']
+verilog_design1_top: 'pse_top'
+verilog_design2_top: 'pse_top'
+liberty_files: [LIBERTY]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['core_clk', 'reg_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $(EQCHECK_THREADS)
+budget_wall_s: $(EQCHECK_WALL_S)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+export EQCHECK_JOB
+
+EQCHECK_DIR = $(SYNTH_DIR)/eqcheck
+
+$(EQCHECK_DIR)/inputs.md5: $(SYNTH_DIR)/1_synth.v FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(SYNTH_DIR)/1_synth.v $(SYNTH_DIR)/inputs.md5 tools/tools.mk; $(EQCHECK) --version; } > $@.new
+	@$(call replace_if_changed,$@)
+
+$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.md5
+	rm -rf $(@D)/in $(@D)/job.yaml $(@D)/report.json $(@D)/eqcheck.log $@
+	mkdir -p $(@D)/in
+	libs=$$(echo 'source $(KIT); puts $$::kit_libs(slow)' | tclsh); \
+	echo "$$EQCHECK_JOB" | sed "s|LIBERTY|$$(printf "'%s', " $$libs | sed 's/, $$//')|" > $(@D)/job.yaml
+	cp $(SYNTH_DIR)/reference/ref.v $(SYNTH_DIR)/reference/ref.v.boxes $(SYNTH_DIR)/1_synth.v $(@D)/in/
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	cd $$(readlink -f $(@D)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+	@grep -E 'Verdict' $(@D)/eqcheck.out
+	touch $@
+
+.PHONY: eqcheck-synth
+eqcheck-synth: $(EQCHECK_DIR)/passed
