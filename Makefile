@@ -1,0 +1,77 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := kit
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := build
+RELAX_STAGES ?= 3
+DESIGN_RELAX_STAGES := 3
+
+# content stamps
+# a stamp is replaced only when the sums of its inputs change, so a stage reruns on content and not on dates
+define replace_if_changed
+if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# kit set-up
+KIT_DIR := $(BUILD)/kit
+KIT := $(KIT_DIR)/kit.tcl
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane
+KIT_INPUTS = flow/kit/make_kit.tcl flow/kit/readers.tcl \
+  $(wildcard $(KIT_CELLS)/lib/sg13g2_stdcell_*.lib $(KIT_CELLS)/lef/*.lef) \
+  $(wildcard $(addprefix $(KIT_SRAMS)/*/RM_IHPSG13_1P_,64x64_c2_bm_bist* 512x64_c2_bm_bist*)) \
+  $(KIT_TECH)/config.tcl $(wildcard $(KIT_TECH)/sg13g2_stdcell/*.cells $(KIT_TECH)/sg13g2_stdcell/tracks.info) \
+  $(wildcard $(KIT_TECH)/openrcx/*.rules) $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+$(KIT_DIR)/inputs.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(KIT_INPUTS) > $@.new
+	@$(call replace_if_changed,$@)
+
+$(KIT): $(KIT_DIR)/inputs.md5
+	tclsh flow/kit/make_kit.tcl $(KIT_DIR) > $(KIT_DIR)/make_kit.log
+	@cat $(KIT_DIR)/cells.txt
+
+.PHONY: kit
+kit: $(KIT)
+
+# synthesis
+SYNTH_FILES ?= rtl/files.f
+SYNTH_SDC := constraints/pse_func.sdc
+SYNTH_BASE ?= $(BUILD)/synth
+SYNTH_DIR = $(SYNTH_BASE)_r$(RELAX_STAGES)
+SYNTH_NETLIST ?= $(BUILD)/pse/1_synth.v
+
+.PHONY: synth synth-count
+ifeq ($(RELAX_STAGES),$(DESIGN_RELAX_STAGES))
+synth: $(SYNTH_NETLIST)
+else
+synth: $(SYNTH_DIR)/1_synth.v
+endif
+
+$(SYNTH_NETLIST): $(SYNTH_BASE)_r$(DESIGN_RELAX_STAGES)/1_synth.v
+	@mkdir -p $(@D)
+	cmp -s $< $@ && touch $@ || cp $< $@
+
+# instance counts of both sizes of the design
+synth-count: $(SYNTH_BASE)_r2/counts.txt $(SYNTH_BASE)_r3/counts.txt
+	@mkdir -p $(SYNTH_BASE)_count
+	@awk 'FNR == NR { two[$$1] = $$2; next } { printf "%-16s %10s %10s\n", $$1, two[$$1], $$2 }' $^ \
+	  | tee $(SYNTH_BASE)_count/counts.txt
+
+include tools/tools.mk
+include flow/flow.mk
+
+# continuous integration
+.PHONY: ci
+ci:
+	@echo "make ci: no checks are defined yet" >&2
+	@exit 1
