@@ -73,3 +73,30 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.md5
 
 .PHONY: eqcheck-synth
 eqcheck-synth: $(EQCHECK_DIR)/passed
+
+# equivalence of the placed netlist, scan flops and chains included, with the RTL
+# Scan outputs are driven by the chains in the layout and tied low in the RTL, so both sides lose them, and scan_en is held at 0.
+EQPLACE_DIR = $(BUILD)/pse/eqcheck_place
+EQPLACE_ODB = $(BUILD)/pse/3_place.odb
+
+$(EQPLACE_DIR)/inputs.md5: $(EQPLACE_ODB) $(SYNTH_NETLIST) tools/eq_netlist.tcl FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(EQPLACE_ODB) $(SYNTH_NETLIST) $(SYNTH_FILES) $(wildcard $(SYNTH_SOURCES)) tools/eq_netlist.tcl tools/tools.mk; $(EQCHECK) --version; } > $@.new
+	@$(call replace_if_changed,$@)
+
+$(EQPLACE_DIR)/passed: $(EQPLACE_DIR)/inputs.md5
+	rm -rf $(@D)/in $(@D)/job.yaml $(@D)/report.json $(@D)/eqcheck.log $@
+	mkdir -p $(@D)/in
+	KIT_TCL=$(KIT) EQ_ODB=$(EQPLACE_ODB) EQ_NETLIST=$(@D)/in/3_place.v $(PNR_RUN) tools/eq_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+	libs=$$(echo 'source $(KIT); puts $$::kit_libs(slow)' | tclsh); \
+	$(GATESYN) ref --top pse_top $$(printf -- '--lib %s ' $$libs) --remove-port scan_out \
+	  -o $(@D)/in/ref.v --findings $(@D)/in/ref.findings $(SYNTH_SOURCES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }; \
+	echo "$$EQCHECK_JOB" | sed -e "s|LIBERTY|$$(printf "'%s', " $$libs | sed 's/, $$//')|" -e "s|in/1_synth.v|in/3_place.v|" > $(@D)/job.yaml
+	cp -r $(SYNTH_BASE)_r$(DESIGN_RELAX_STAGES)/stages $(@D)/in/stages
+	cd $$(readlink -f $(@D)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+	@grep -E 'Verdict' $(@D)/eqcheck.out
+	touch $@
+
+.PHONY: eqcheck-place
+eqcheck-place: $(EQPLACE_DIR)/passed
+include tools/sim.mk
