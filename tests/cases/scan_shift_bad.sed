@@ -1,0 +1,2 @@
+# cut the first scan connection in the netlist
+0,/\.SCD([^)]*)/s/\.SCD([^)]*)/.SCD()/
