@@ -72,6 +72,7 @@ include flow/flow.mk
 
 # continuous integration
 .PHONY: ci
+# the landing checks; own checks that join later go in CI_EXTRA_TARGETS
+CI_EXTRA_TARGETS ?=
 ci:
-	@echo "make ci: no checks are defined yet" >&2
-	@exit 1
+	CI_EXTRA_TARGETS="$(CI_EXTRA_TARGETS)" bash checks/ci_steps.sh

@@ -138,7 +138,7 @@ Throughput: with res_ready held at 1, a frame of full 1,024-pixel lines is taken
 Register port
 -------------
 
-An access is a four-phase handshake on reg_clk. The master raises reg_req with reg_write, reg_addr and reg_wdata stable, and holds them until reg_ack is 1. The engine raises reg_ack, with reg_rdata valid for a read, two or three cycles after it first samples reg_req high, and holds it until it samples reg_req low. It then drops reg_ack within two cycles. The next request may start once reg_ack is 0. The register side leaves reset two reg_clk edges after reg_rst_n rises, through its synchronizer, so a request raised before then is first sampled at that point. No access waits for the core clock, so the port never hangs. A write to an undefined address is ignored and a read returns 0.
+An access is a four-phase handshake on reg_clk. The master raises reg_req with reg_write, reg_addr and reg_wdata stable, and holds them until reg_ack is 1. The engine raises reg_ack, with reg_rdata valid for a read, two or three cycles after it first samples reg_req high, and holds it until it samples reg_req low. It then drops reg_ack within two cycles. The next request may start once reg_ack is 0. The register side leaves reset two reg_clk edges after reg_rst_n rises, through its synchronizer, so a request raised before then is first sampled at that point. No access waits for the core clock, so the port never hangs. A write to an undefined address is ignored and a read returns 0. reg_rdata is 0 while a write is acknowledged, and otherwise keeps the data of the last read until the next access.
 
 Registers
 ---------
