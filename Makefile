@@ -73,6 +73,6 @@ include flow/flow.mk
 # continuous integration
 .PHONY: ci
 # the landing checks; own checks that join later go in CI_EXTRA_TARGETS
-CI_EXTRA_TARGETS ?=
+CI_EXTRA_TARGETS ?= check-scan-shift check-scan-shift-selftest check-reset-x check-reset-x-selftest
 ci:
 	CI_EXTRA_TARGETS="$(CI_EXTRA_TARGETS)" bash checks/ci_steps.sh

@@ -272,3 +272,76 @@ Test
 ----
 
 Every register is a scan flop (sg13g2_sdfrbpq_1), swapped in after the floorplan. Eight chains are stitched by location: chains 0 to 6 hold the core domain and chain 7 the register domain, so no chain mixes clocks. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL, with scan_out tied low there.
+
+Size
+----
+
+The first synthesis counted both values of RELAX_STAGES on the same RTL (slow corner, registers kept, clock gates as instantiated). The counted size of 44,520 instances with three stages is the planned size. It is above the early estimate of about 32,000, mostly in the twelve 12x12 products of the loop, the fourteen products of the normalizer and the registers that the three-cycle SRAM read latency needs in each relaxation stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RELAX_STAGES
+     - Instances
+     - Without mapping buffers
+     - Registers
+     - Clock gates
+     - SRAMs
+     - Cell area, um2
+   * - 2
+     - 40,755
+     - 39,533
+     - 7,629
+     - 79
+     - 7
+     - 1,541,390
+   * - 3
+     - 44,520
+     - 43,216
+     - 8,661
+     - 89
+     - 9
+     - 1,917,242
+
+The cell area column includes the SRAMs. RELAX_STAGES stays 3, which gives the nine SRAMs of the requirements.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 whose core holds the starting netlist at 53% utilization. The starting netlist is the synthesized one with every register counted as the scan flop sg13g2_sdfrbpq_1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells at the starting point
+     - 891,427 um2
+   * - nine SRAMs
+     - 1,151,695 um2
+   * - core, at 53%
+     - 2,489.76 x 1,546.02 um (3.849 mm2, 53.08%)
+   * - die
+     - 2,509.92 x 1,568.70 um (3.937 mm2, 1.600:1)
+   * - margin, core to die
+     - 10.08 um east and west (21 sites), 11.34 um north and south (3 rows)
+
+The margins are whole sites and rows and whole routing pitches (0.48 um across, 0.42 um up), so everything snapped to the core stays on the tracks. The outline is fixed at RTL freeze from these figures.
+
+The core is divided into a west logic strip and two macro columns of 784.48 um with a 60 um channel between them. The west strip (about 860 um) holds the ingress, the classifier, the forward array, the normalizer and the registers. The middle column holds the coefficient pair at its south edge, facing each other across the solve array's channel of about 240 um, the gradient-line macro facing the integrator, and stage 0 at its north edge. The east column holds stage 1 at its north edge and stage 2 at its south edge, with the egress between them at the east edge. Each stage's two macros face each other across a channel of about 150 um. Every macro is in R0 (pins south) or MX (pins north), so its pins face the logic that it serves, and no signal has to cross a macro from south to north. Macros keep a halo of 10 um at their pin edges and 5 um at their sides.
+
+Pins are placed by interface: the pixel port, core_clk and core_rst_n on the west edge, the result port on the east edge, the register port with reg_clk and reg_rst_n on the north edge, and the scan and test ports on the south edge.
+
+The power grid uses Metal1 rails, Metal5 stripes running east to west and TopMetal1 stripes running north to south. The TopMetal1 stripes are the block's supply pins. Over each SRAM a macro grid of Metal5 stripes, 4 um wide every 50.4 um, crosses the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!). TopMetal2 is left to the chip and stays empty, so the kit's TM2.bR spacing rule has nothing to act on.
+
+Signals route on Metal1 to Metal5.
+
+Clocking
+--------
+
+core_clk enters on the west edge. The clock pins of a macro column lie in pockets closed by macros, which block Metal1 to Metal4, and Metal5 runs only east to west over them, so no trunk can run down the column's centre line. The trunk is therefore built by script: strong clock buffers about every 0.6 mm along the west strip and the column channel, and a spur from east to west into each pocket from its open end. The tree builder builds only below the spurs. The budget is about 2.2 ns of insertion against the limit of 2.7 ns. The nine SRAMs hang on their own branches and are clocked up to 0.4 ns ahead of the registers, within the skew limit of 0.6 ns. That early clock takes 0.4 ns of the SRAM inputs' hold requirement at the slow corner (up to 1.1 ns on A_DIN), and delay cells at the pin edges take the rest. reg_clk enters on the north edge and has its own small tree.
+
+Timing budgets
+--------------
+
+The 512x64 SRAM gives read data 6.42 to 6.56 ns after its clock at the slow corner, 6.89 ns with the 5% derate. The scan flop's setup of 0.3 ns and the uncertainty of 0.25 ns leave 1.07 ns for the wire to the capture register at zero skew, and about 1.47 ns with the SRAM clocked 0.4 ns early, so the capture register stands next to the SRAM's pins. The 64x64 SRAM gives 5.2 ns and leaves about 2.4 ns. Pixel inputs leave 4.6 ns inside the block after their 3.4 ns outside, and results 4.4 ns after 3.8 ns, so the port registers stand at their edges. Port budgets count from the mean clock arrival at the registers.

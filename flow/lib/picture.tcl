@@ -9,5 +9,6 @@ foreach lef $kit_macro_lefs {
 read_def $::env(PICTURE_DEF)
 
 # cells and macros only, no wires, grid or fill
-save_image -width 1600 -display_option {Layers/* false} -display_option {Instances/Physical/* false} \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width -display_option {Layers/* false} -display_option {Instances/Physical/* false} \
   -display_option {Misc/Instances/Names false} $::env(PICTURE_PNG)
