@@ -100,3 +100,8 @@ $(EQPLACE_DIR)/passed: $(EQPLACE_DIR)/inputs.md5
 .PHONY: eqcheck-place
 eqcheck-place: $(EQPLACE_DIR)/passed
 include tools/sim.mk
+
+# tool-neutral names for the equivalence checks
+.PHONY: check-equivalence-synth check-equivalence-place
+check-equivalence-synth: eqcheck-synth
+check-equivalence-place: eqcheck-place
