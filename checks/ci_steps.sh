@@ -29,7 +29,7 @@ step model_tables python3 model/gen_tables.py --check
 step signoff_function signoff run signoff/pse.toml --only lock,design,bench,mutants
 step synthesis make synth
 step placement make place
-step equivalence make eqcheck-place
+step equivalence make check-equivalence-place
 step signoff_early signoff run signoff/pse.toml --early build/pse/3_place.def
 step placement_targets make check-place
 step sram_input_reset make check-sram-reset

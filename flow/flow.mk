@@ -98,3 +98,176 @@ check-selftest: $(FLOW_BUILD)/3_place.def $(FLOW_NETLIST)
 	  checks/sram_reset.tcl > $(CHECK_DIR)/sram_reset_bad.log 2>&1
 	grep -E '^FAIL u_sram/A_MEN comes from u_enable' $(CHECK_DIR)/sram_reset_bad.log
 	@echo "both checks failed on their bad inputs"
+
+# A stage's run time goes into the stage's line of reports/run_times.txt.
+define stage_run
+@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set" >&2; exit 1; }
+@mkdir -p $(FLOW_BUILD)/reports
+@start=$$(date +%s); $(FLOW_ENV) $(2) $(PNR_RUN) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }; \
+  seconds=$$(( $$(date +%s) - start )); \
+  { grep -v "^$(notdir $(basename $(3))) " $(FLOW_BUILD)/reports/run_times.txt 2>/dev/null || true; \
+    echo "$(notdir $(basename $(3))) $$seconds s"; } > $(FLOW_BUILD)/reports/run_times.new; \
+  mv $(FLOW_BUILD)/reports/run_times.new $(FLOW_BUILD)/reports/run_times.txt; \
+  echo "$(notdir $(basename $(3))): $$seconds s"
+endef
+
+.PHONY: cts route eco final views stages check-clock check-clock-selftest
+
+# clock tree
+CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_SETUP) \
+  flow/lib/cts.tcl flow/lib/stage.tcl flow/$(FLOW_BLOCK)/clock.tcl
+
+$(FLOW_BUILD)/4_cts.md5: $(CTS_INPUTS) FORCE
+	$(call flow_stamp,$(CTS_INPUTS))
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.md5 | $(FLOW_BUILD)/reports/placement.record
+	$(call stage_run,flow/lib/cts.tcl,,$(FLOW_BUILD)/4_cts.log)
+	@grep -E '^(clock (taps|trunk|balance|macro)|stage|guard band)' $(FLOW_BUILD)/4_cts.log
+
+$(FLOW_BUILD)/4_cts.def $(FLOW_BUILD)/4_cts_slow.spef $(FLOW_BUILD)/4_cts_fast.spef: $(FLOW_BUILD)/4_cts.odb ;
+
+cts: $(FLOW_BUILD)/4_cts.odb
+
+# global route, antennas and fill
+GRT_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_SETUP) flow/lib/route.tcl flow/lib/stage.tcl
+
+$(FLOW_BUILD)/5_1_grt.md5: $(GRT_INPUTS) FORCE
+	$(call flow_stamp,$(GRT_INPUTS))
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.md5
+	$(call stage_run,flow/lib/route.tcl,ROUTE_STEP=global,$(FLOW_BUILD)/5_1_grt.log)
+	@grep -E '^(global route|stage|guard band)' $(FLOW_BUILD)/5_1_grt.log
+
+$(FLOW_BUILD)/5_1_grt.guide: $(FLOW_BUILD)/5_1_grt.odb ;
+
+# detailed route, on at most eight threads (router_threads in the setup)
+DRT_INPUTS = $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/5_1_grt.guide $(FLOW_SETUP) flow/lib/route.tcl flow/lib/stage.tcl
+
+$(FLOW_BUILD)/5_route.md5: $(DRT_INPUTS) FORCE
+	$(call flow_stamp,$(DRT_INPUTS))
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.md5
+	$(call stage_run,flow/lib/route.tcl,ROUTE_STEP=detailed,$(FLOW_BUILD)/5_route.log)
+	@grep -E '^(detailed route|stage|guard band)' $(FLOW_BUILD)/5_route.log
+
+$(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/5_route.odb ;
+
+route: $(FLOW_BUILD)/5_route.odb
+
+# scripted ECO on the routed block
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_1_grt.guide $(FLOW_SDC) $(FLOW_SETUP) \
+  flow/$(FLOW_BLOCK)/eco.tcl flow/lib/stage.tcl
+
+$(FLOW_BUILD)/5_eco.md5: $(ECO_INPUTS) FORCE
+	$(call flow_stamp,$(ECO_INPUTS))
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.md5
+	$(call stage_run,flow/$(FLOW_BLOCK)/eco.tcl,,$(FLOW_BUILD)/5_eco.log)
+	@grep -E '^(eco|stage|guard band)' $(FLOW_BUILD)/5_eco.log
+
+$(FLOW_BUILD)/5_eco.def $(FLOW_BUILD)/5_eco.spef: $(FLOW_BUILD)/5_eco.odb ;
+
+eco: $(FLOW_BUILD)/5_eco.odb
+
+# final database, netlist, GDS and picture
+FINAL_INPUTS = $(FLOW_BUILD)/5_eco.odb $(FLOW_SETUP) flow/lib/finish.tcl
+
+$(FLOW_BUILD)/6_final.md5: $(FINAL_INPUTS) FORCE
+	$(call flow_stamp,$(FINAL_INPUTS))
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.md5
+	$(call stage_run,flow/lib/finish.tcl,,$(FLOW_BUILD)/6_final.log)
+	@grep -E '^final' $(FLOW_BUILD)/6_final.log
+
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb ;
+
+# The cells' and SRAMs' own layouts replace their LEF views. The kit's pins
+# are on datatype 2 with labels on 25, which its decks read, so no pin layer
+# is copied.
+GDS_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+PYTHON_EXE ?= python3
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/lib/gds.py $(FLOW_KIT)
+	lefs=$$(echo 'source $(FLOW_KIT); puts [join [list $$kit_tech_lef $$kit_cell_lef {*}$$kit_macro_lefs]]' | tclsh); \
+	gds=$$(echo 'source $(FLOW_KIT); puts [join $$kit_gds]' | tclsh); \
+	$(PYTHON_EXE) flow/lib/gds.py --def $< --top pse_top --map $(GDS_MAP) --out $@.new \
+	  $$(printf -- '--lef %s ' $$lefs) $$(printf -- '--gds %s ' $$gds) > $(FLOW_BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/6_final_gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(FLOW_BUILD)/6_final_gds.log
+
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def flow/lib/picture.tcl
+	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(FLOW_BUILD)/6_final_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/6_final_picture.log; exit 1; }
+	@test -s $@
+
+final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
+
+# hand-off views
+VIEW_DIR = $(FLOW_BUILD)/views
+VIEW_CORNERS = slow typ fast
+
+# Timing views are made from constraints without the driving cells, which
+# name the slow library and would be counted into every arc.
+$(VIEW_DIR)/timing_model.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/pse_top_%.lib: $(FLOW_BUILD)/6_final.odb $(VIEW_DIR)/timing_model.sdc flow/lib/views.tcl
+	$(call stage_run,flow/lib/views.tcl,VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/timing_model.sdc,$(VIEW_DIR)/views_$*.log)
+
+$(VIEW_DIR)/pse_top_%.spef: $(VIEW_DIR)/pse_top_%.lib ;
+
+$(VIEW_DIR)/pse_top.lef: $(FLOW_BUILD)/6_final.odb $(FLOW_SDC) flow/lib/views.tcl
+	$(call stage_run,flow/lib/views.tcl,,$(VIEW_DIR)/views_abstract.log)
+
+$(VIEW_DIR)/pse_top.v $(VIEW_DIR)/pse_top.sdc: $(VIEW_DIR)/pse_top.lef ;
+
+$(VIEW_DIR)/pse_top.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_DIR)/pse_top.gds $(VIEW_DIR)/pse_top.lef $(VIEW_DIR)/pse_top.v $(VIEW_DIR)/pse_top.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pse_top_$(corner).lib $(VIEW_DIR)/pse_top_$(corner).spef)
+	@ls -l $^
+
+# stage record
+# Synthesis and placement are timed here, ahead of the clock tree; the later
+# stages add their own lines as they run.
+$(FLOW_BUILD)/reports/placement.record: $(FLOW_NETLIST) $(FLOW_BUILD)/3_place.odb flow/lib/record.tcl flow/lib/stage.tcl
+	$(call stage_run,flow/lib/record.tcl,RECORD_STAGE=synthesis,$(FLOW_BUILD)/reports/record_synthesis.log)
+	$(call stage_run,flow/lib/record.tcl,RECORD_STAGE=placement,$(FLOW_BUILD)/reports/record_placement.log)
+	@grep -h '^guard band' $(FLOW_BUILD)/reports/record_synthesis.log $(FLOW_BUILD)/reports/record_placement.log
+	@touch $@
+
+stages: $(FLOW_BUILD)/reports/placement.record
+	@column -s, -t $(FLOW_BUILD)/reports/stages.csv
+	@cat $(FLOW_BUILD)/reports/run_times.txt
+
+# insertion and skew of the clock trees
+# After the tree the wires are estimated on global routes, at the two corners
+# that the tree stage loads; after the ECO they are extracted, at all three.
+CLOCK_CHECK = $(OPENROAD) -no_init -exit checks/clock_tree.tcl
+
+define clock_check
+@mkdir -p $(CHECK_DIR)
+@status=0; $(FLOW_ENV) $(2) $(CLOCK_CHECK) > $(1) 2>&1 || status=$$?; \
+  sed -n '/^clock tree of/,$$p' $(1); \
+  grep -q '^clock tree: ' $(1) || { tail -20 $(1); status=1; }; \
+  exit $$status
+endef
+
+check-clock: $(FLOW_BUILD)/4_cts.def $(FLOW_BUILD)/4_cts_slow.spef $(FLOW_BUILD)/5_eco.def $(FLOW_BUILD)/5_eco.spef checks/clock_tree.tcl
+	$(call clock_check,$(CHECK_DIR)/clock_tree_cts.log,CLOCK_DESIGN=$(FLOW_BUILD)/4_cts.def \
+	  CLOCK_SPEF=$(FLOW_BUILD)/4_cts_CORNER.spef CLOCK_CORNERS="slow fast")
+	$(call clock_check,$(CHECK_DIR)/clock_tree_routed.log,CLOCK_DESIGN=$(FLOW_BUILD)/5_eco.def CLOCK_SPEF=$(FLOW_BUILD)/5_eco.spef)
+
+# The check must fail on a tree that breaks a limit: the skew limit is cut
+# to 50 ps, which no tree of this block meets.
+check-clock-selftest: $(FLOW_BUILD)/4_cts.def $(FLOW_BUILD)/4_cts_slow.spef checks/clock_tree.tcl
+	@mkdir -p $(CHECK_DIR)
+	! $(FLOW_ENV) CLOCK_DESIGN=$< CLOCK_SPEF=$(FLOW_BUILD)/4_cts_CORNER.spef CLOCK_CORNERS="slow fast" \
+	  CLOCK_MAX_SKEW=0.05 $(CLOCK_CHECK) > $(CHECK_DIR)/clock_tree_bad.log 2>&1
+	grep -E '^FAIL core_clk at slow: .*skew [0-9.]+ ns \(limit 0.05\)' $(CHECK_DIR)/clock_tree_bad.log
+	@echo "the clock tree check failed on a skew limit of 50 ps"

@@ -34,3 +34,35 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [power]
 workload = "test=workload"
+
+# crossings between core_clk and reg_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.u_core_side.answer_toggle", "u_config_sync.u_reg_side.request_toggle"]
+stages = 3
+reason = "toggle handshake; each toggle passes three stages, one more than the other domain's reset copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage", "u_core_reset_seen.stage"]
+modes = ["func"]
+reason = "the core reset pin, released through its own synchronizer and seen by the register side through another"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stage", "u_reg_reset_seen.stage"]
+modes = ["func"]
+reason = "the register reset pin, released through its own synchronizer and seen by the core side through another"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.u_reg_side.snapshot_run", "u_config_sync.u_reg_side.snapshot_abort", "u_config_sync.u_reg_side.snapshot_coef_toggle", "u_config_sync.u_reg_side.snapshot_cfg", "u_regs.coef_cmd"]
+reason = "snapshot held by the register side until answered, captured by the core when its synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.u_core_side.answer_idle", "u_config_sync.u_core_side.answer_errors", "u_config_sync.u_core_side.answer_coef_done", "u_config_sync.u_core_side.answer_coef_word"]
+reason = "answer held by the core until the next request, captured by the register side when its synchronized answer toggle changes"

@@ -50,3 +50,32 @@ set inverter_cell sg13g2_inv_1
 set place_density 0.62
 set tie_separation 2
 set threads 4
+
+# clock tree and repair
+# Trunk nets, which reach no register, run on the two upper signal layers.
+set min_trunk_layer Metal4
+# The SRAMs' clock pins carry the core clock's hold uncertainty plus a margin
+# while hold is repaired, since a smaller margin into them was lost at sign-off.
+set setup_margin 0.05
+set hold_margin 0.0
+set hold_uncertainty 0.05
+set sram_hold_margin 0.1
+
+# routing
+set router_threads 8
+
+# guard bands
+# setup slack in ns that each stage may lose against the stage before it
+set guard_bands [dict create]
+# the netlist with ideal clocks and no wires is the reference
+dict set guard_bands synthesis 0.0
+# placed wires and the scan muxes (about 0.18 ns a path) replace ideal wires
+dict set guard_bands placement 0.5
+# propagated clocks replace ideal ones, and repair wins back most of the skew
+dict set guard_bands clock_tree 0.3
+# global routes detour round the macros and read about 0.6 ns worse than placement
+dict set guard_bands global_route 0.6
+# extraction replaces the global-route estimate and usually reads better
+dict set guard_bands detailed_route 0.2
+# an ECO round only repairs, so it may lose no more than resizing noise
+dict set guard_bands eco 0.1

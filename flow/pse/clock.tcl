@@ -1,0 +1,663 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+
+set core_clock_port core_clk
+set register_clock_port reg_clk
+set core_net [[$block findBTerm $core_clock_port] getNet]
+set register_net [[$block findBTerm $register_clock_port] getNet]
+
+set trunk_cell sg13g2_buf_16
+set tap_cell sg13g2_buf_16
+set macro_branch_cell sg13g2_buf_8
+set trunk_pitch 600.0
+set tap_pitch 450.0
+set smallest_pocket 40.0
+set branch_size 6
+set tree_skew 0.15
+set balance_cell sg13g2_buf_2
+set balance_step 0.06
+set balance_delay 0.09
+set balance_rounds 6
+set balance_allowance 0.35
+set macro_lead 0.3
+
+proc center {box} {
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc inside {x y x0 y0 x1 y1} {
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc distance {x0 y0 x1 y1} {
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+proc input_pin {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [get_pins [get_full_name $inst]/[[$iterm getMTerm] getName]]
+    }
+  }
+  error "[get_full_name $inst] has no input"
+}
+
+proc clock_input {gate} {
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [sta_pin $iterm]]} {
+      return $iterm
+    }
+  }
+  error "gate [$gate getName] has no clock input"
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# macro columns
+foreach macro [macro_instances] {
+  dict lappend column_macros [[$macro getBBox] xMin] $macro
+}
+set columns {}
+foreach x0 [lsort -integer [dict keys $column_macros]] {
+  set macros [dict get $column_macros $x0]
+  set x1 [tcl::mathfunc::max {*}[lmap macro $macros { [$macro getBBox] xMax }]]
+  lappend columns [list [microns $x0] [microns $x1] $macros]
+}
+if {[llength $columns] < 2} {
+  error "clock trunk: [llength $columns] macro column found, the trunk needs a channel between two"
+}
+set west_strip [list $core_x0 $core_y0 [lindex $columns 0 0] $core_y1]
+set channel_x0 [lindex $columns 0 1]
+set channel_x1 [lindex $columns 1 0]
+set channel_x [expr {($channel_x0 + $channel_x1) / 2}]
+
+# pockets between the macros of each column
+# A pocket is open at both ends, and its spur enters from the end at the channel.
+set pockets {}
+foreach column $columns {
+  lassign $column x0 x1 macros
+  set below $core_y0
+  foreach macro [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $macros] {
+    set y0 [microns [[$macro getBBox] yMin]]
+    if {$y0 - $below >= $smallest_pocket} {
+      lappend pockets [dict create x0 $x0 y0 $below x1 $x1 y1 $y0]
+    }
+    set below [microns [[$macro getBBox] yMax]]
+  }
+  if {$core_y1 - $below >= $smallest_pocket} {
+    lappend pockets [dict create x0 $x0 y0 $below x1 $x1 y1 $core_y1]
+  }
+}
+set numbered {}
+foreach pocket $pockets {
+  set side [expr {[dict get $pocket x1] <= $channel_x ? "west" : "east"}]
+  dict set pocket name [format "%s_%04.0f" $side [expr {([dict get $pocket y0] + [dict get $pocket y1]) / 2}]]
+  dict set pocket spur_x [expr {$side eq "west" ? [dict get $pocket x1] - 10 : [dict get $pocket x0] + 10}]
+  dict set pocket spur_y [expr {([dict get $pocket y0] + [dict get $pocket y1]) / 2}]
+  lappend numbered $pocket
+}
+set pockets $numbered
+
+# macro clock pins, each in the pocket that it faces
+set macro_pins {}
+foreach macro [macro_instances] {
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getNet] ne $core_net} {
+      continue
+    }
+    lassign [center [$iterm getBBox]] x y
+    set home ""
+    foreach pocket $pockets {
+      if {[inside $x $y [dict get $pocket x0] [expr {[dict get $pocket y0] - 1}] [dict get $pocket x1] [expr {[dict get $pocket y1] + 1}]]} {
+        set home [dict get $pocket name]
+      }
+    }
+    if {$home eq ""} {
+      error "clock pin [$macro getName]/[[$iterm getMTerm] getName] faces no pocket"
+    }
+    dict lappend macro_pins $home [list $x $y $iterm]
+  }
+}
+
+# clock gates
+# Each gate moves to the centre of its loads, so that its tree starts among
+# them and not where the enable logic drew it. A gate that drives other gates
+# feeds them and its registers through two taps of their own, behind one
+# buffer beside the gate, so that the inner gates get a short tree and do not
+# sit at the leaves of the long one.
+set gated_nets {}
+set inner_gates {}
+set gate_taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $kit_clock_gate || [[$inst getFirstOutput] getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set registers {}
+  set inner_loads {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [list {*}[center [[$iterm getInst] getBBox]] $iterm]
+    lappend loads $load
+    if {[[[$iterm getInst] getMaster] getName] eq $kit_clock_gate} {
+      dict lappend inner_gates [$inst getName] [$iterm getInst]
+      lappend inner_loads $load
+    } else {
+      lappend registers $load
+    }
+  }
+  set x [mean [lmap load $loads { lindex $load 0 }]]
+  set y [mean [lmap load $loads { lindex $load 1 }]]
+  $inst setLocation [dbu $x] [dbu $y]
+  if {![dict exists $inner_gates [$inst getName]]} {
+    lappend gated_nets [[[$inst getFirstOutput] getNet] getName]
+    continue
+  }
+  insert_buffer -buffer_cell $tap_cell -net [get_nets [[[$inst getFirstOutput] getNet] getName]] \
+    -location [list $x $y] -buffer_name clock_gate_buffer -net_name clock_gate_buffer
+  foreach {kind group} [list inner $inner_loads registers $registers] {
+    if {![llength $group]} {
+      continue
+    }
+    set x [mean [lmap load $group { lindex $load 0 }]]
+    set y [mean [lmap load $group { lindex $load 1 }]]
+    set tap [insert_buffer -buffer_cell $tap_cell -load_pins [lmap load $group { sta_pin [lindex $load 2] }] \
+      -location [list $x $y] -buffer_name clock_tap_gated -net_name clock_tap_gated]
+    if {[llength $group] > 8} {
+      lappend gated_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
+    }
+    if {$kind eq "registers"} {
+      dict set gate_taps [$inst getName] $tap
+    }
+  }
+}
+
+# tap regions
+# The west strip is cut into a grid and each pocket along its length, about
+# one tap pitch a cell.
+set regions {}
+lassign $west_strip x0 y0 x1 y1
+set columns_across [expr {max(1, round(($x1 - $x0) / $tap_pitch))}]
+set rows_across [expr {max(1, round(($y1 - $y0) / $tap_pitch))}]
+for {set i 0} {$i < $columns_across} {incr i} {
+  for {set j 0} {$j < $rows_across} {incr j} {
+    set width [expr {($x1 - $x0) / $columns_across}]
+    set height [expr {($y1 - $y0) / $rows_across}]
+    lappend regions [dict create name west_strip_${i}_$j pocket "" \
+      x0 [expr {$x0 + $i * $width}] y0 [expr {$y0 + $j * $height}] \
+      x1 [expr {$x0 + ($i + 1) * $width}] y1 [expr {$y0 + ($j + 1) * $height}]]
+  }
+}
+foreach pocket $pockets {
+  set x0 [dict get $pocket x0]
+  set x1 [dict get $pocket x1]
+  set pieces [expr {max(1, round(($x1 - $x0) / $tap_pitch))}]
+  set width [expr {($x1 - $x0) / $pieces}]
+  for {set i 0} {$i < $pieces} {incr i} {
+    lappend regions [dict create name [dict get $pocket name]_$i pocket [dict get $pocket name] \
+      x0 [expr {$x0 + $i * $width}] y0 [dict get $pocket y0] \
+      x1 [expr {$x0 + ($i + 1) * $width}] y1 [dict get $pocket y1]]
+  }
+}
+
+# sinks to regions
+# A sink outside every region (the column channel, a macro's halo) goes to the
+# region whose centre is nearest.
+set core_gates {}
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [center [[$iterm getInst] getBBox]] x y
+  set home ""
+  set nearest ""
+  foreach region $regions {
+    lassign [lmap key {x0 y0 x1 y1} { dict get $region $key }] x0 y0 x1 y1
+    if {[inside $x $y $x0 $y0 $x1 $y1]} {
+      set home [dict get $region name]
+      break
+    }
+    set gap [distance $x $y [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    if {$nearest eq "" || $gap < $nearest} {
+      set nearest $gap
+      set nearest_region [dict get $region name]
+    }
+  }
+  if {$home eq ""} {
+    set home $nearest_region
+  }
+  set kind registers
+  if {[[[$iterm getInst] getMaster] getName] eq $kit_clock_gate} {
+    set kind gates
+    lappend core_gates [$iterm getInst]
+  }
+  dict lappend sinks_of $home,$kind [list $x $y $iterm]
+}
+
+# taps at the centre of their sinks
+# The gates of a region get a tap of their own, since a gated tree is deeper
+# than the registers' and is balanced gate by gate. In a pocket the spur
+# drives the gates itself where its fanout allows.
+set tap_nets {}
+set taps {}
+set spur_gates {}
+foreach region $regions {
+  foreach kind {registers gates} {
+    set name [dict get $region name]_$kind
+    if {![dict exists $sinks_of [dict get $region name],$kind]} {
+      continue
+    }
+    set sinks [dict get $sinks_of [dict get $region name],$kind]
+    if {$kind eq "gates" && [dict get $region pocket] ne ""} {
+      dict lappend spur_gates [dict get $region pocket] {*}$sinks
+      continue
+    }
+    set x [mean [lmap sink $sinks { lindex $sink 0 }]]
+    set y [mean [lmap sink $sinks { lindex $sink 1 }]]
+    set tap [insert_buffer -buffer_cell $tap_cell -load_pins [lmap sink $sinks { sta_pin [lindex $sink 2] }] \
+      -location [list $x $y] -buffer_name clock_tap_$name -net_name clock_tap_$name]
+    lappend tap_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
+    lappend taps [dict create name $name kind $kind pocket [dict get $region pocket] x $x y $y inst $tap]
+  }
+}
+puts "clock taps: [llength $taps], [llength [$core_net getITerms]] pins left on $core_clock_port"
+
+# macro branches
+# Each pocket's macros hang on a buffer of their own in front of their pins,
+# fed by the spur, so that their clock runs ahead of the registers' by the
+# depth of the tree below the taps.
+set macro_branches {}
+dict for {pocket pins} $macro_pins {
+  set x [mean [lmap pin $pins { lindex $pin 0 }]]
+  foreach candidate $pockets {
+    if {[dict get $candidate name] eq $pocket} {
+      set y [dict get $candidate spur_y]
+    }
+  }
+  set branch [insert_buffer -buffer_cell $macro_branch_cell -load_pins [lmap pin $pins { sta_pin [lindex $pin 2] }] \
+    -location [list $x $y] -buffer_name clock_macro_$pocket -net_name clock_macro_$pocket]
+  dict set macro_branches $pocket $branch
+}
+
+# spurs from the channel into the pockets
+set spurs {}
+foreach pocket $pockets {
+  set name [dict get $pocket name]
+  set loads {}
+  foreach tap $taps {
+    if {[dict get $tap pocket] eq $name} {
+      lappend loads [input_pin [dict get $tap inst]]
+    }
+  }
+  if {[dict exists $macro_branches $name]} {
+    lappend loads [input_pin [dict get $macro_branches $name]]
+  }
+  if {[dict exists $spur_gates $name]} {
+    set gate_sinks [dict get $spur_gates $name]
+    if {[llength $loads] + [llength $gate_sinks] <= 8} {
+      lappend loads {*}[lmap sink $gate_sinks { sta_pin [lindex $sink 2] }]
+    } else {
+      set x [mean [lmap sink $gate_sinks { lindex $sink 0 }]]
+      set y [mean [lmap sink $gate_sinks { lindex $sink 1 }]]
+      set tap [insert_buffer -buffer_cell $tap_cell -load_pins [lmap sink $gate_sinks { sta_pin [lindex $sink 2] }] \
+        -location [list $x $y] -buffer_name clock_tap_${name}_gates -net_name clock_tap_${name}_gates]
+      lappend tap_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
+      lappend loads [input_pin $tap]
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set spur [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
+    -location [list [dict get $pocket spur_x] [dict get $pocket spur_y]] \
+    -buffer_name clock_spur_$name -net_name clock_spur_$name]
+  lappend spurs [list [dict get $pocket spur_x] [dict get $pocket spur_y] $spur]
+}
+
+# trunk points
+# The trunk runs from the port along the west strip, through the pocket of the
+# first column that lies level with the port, to a hub in the channel, and
+# then north and south along the channel to the farthest spurs. The hub
+# drives spurs within a pitch and a quarter itself.
+lassign [center [[[$block findBTerm $core_clock_port] getBPins] getBBox]] port_x port_y
+set crossing ""
+foreach pocket $pockets {
+  if {[dict get $pocket x0] != [lindex $columns 0 0]} {
+    continue
+  }
+  set gap [expr {abs([dict get $pocket spur_y] - $port_y)}]
+  if {$crossing eq "" || $gap < $crossing_gap} {
+    set crossing $pocket
+    set crossing_gap $gap
+  }
+}
+set trunk_y [dict get $crossing spur_y]
+set start_x [expr {max($port_x, $core_x0) + 10}]
+set west_points [list [list $start_x $port_y]]
+set steps [expr {max(1, round(($channel_x - $start_x) / $trunk_pitch))}]
+for {set k 1} {$k <= $steps} {incr k} {
+  lappend west_points [list [expr {$start_x + $k * ($channel_x - $start_x) / $steps}] $trunk_y]
+}
+set spur_ys [lmap spur $spurs { lindex $spur 1 }]
+set north_points {}
+set span [expr {[tcl::mathfunc::max $trunk_y {*}$spur_ys] - $trunk_y}]
+if {$span > $smallest_pocket} {
+  set steps [expr {int($span / (1.25 * $trunk_pitch))}]
+  for {set k 1} {$k <= $steps} {incr k} {
+    lappend north_points [list $channel_x [expr {$trunk_y + $k * $span / $steps}]]
+  }
+}
+set south_points {}
+set span [expr {$trunk_y - [tcl::mathfunc::min $trunk_y {*}$spur_ys]}]
+if {$span > $smallest_pocket} {
+  set steps [expr {int($span / (1.25 * $trunk_pitch))}]
+  for {set k 1} {$k <= $steps} {incr k} {
+    lappend south_points [list $channel_x [expr {$trunk_y - $k * $span / $steps}]]
+  }
+}
+
+# loads of each trunk point
+# Spurs take the nearest point in the channel, the west strip's taps the
+# nearest point west of the channel.
+set hub [expr {[llength $west_points] - 1}]
+set points [concat $west_points $north_points $south_points]
+proc nearest_point {x y first last} {
+  set best ""
+  for {set k $first} {$k <= $last} {incr k} {
+    lassign [lindex $::points $k] px py
+    set gap [distance $x $y $px $py]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $k
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+set loads_of {}
+foreach spur $spurs {
+  lassign $spur x y inst
+  dict lappend loads_of [nearest_point $x $y $hub [expr {[llength $points] - 1}]] [list $x $y [input_pin $inst]]
+}
+foreach tap $taps {
+  if {[dict get $tap pocket] ne ""} {
+    continue
+  }
+  set x [dict get $tap x]
+  set y [dict get $tap y]
+  dict lappend loads_of [nearest_point $x $y 0 [expr {$hub - 1}]] [list $x $y [input_pin [dict get $tap inst]]]
+}
+
+# the chains, built from their far ends
+proc numbers {first last} {
+  set list {}
+  for {set k $first} {$k <= $last} {incr k} {
+    lappend list $k
+  }
+  return $list
+}
+
+# A point with many loads reaches them through branch buffers, each at the
+# centre of a band of loads, so that the trunk's own nets stay short.
+proc branch_loads {loads name} {
+  if {[llength $loads] <= $::branch_size} {
+    return [lmap load $loads { lindex $load 2 }]
+  }
+  set sorted [lsort -real -index 1 $loads]
+  set bands [expr {int(ceil([llength $sorted] / double($::branch_size)))}]
+  set size [expr {int(ceil([llength $sorted] / double($bands)))}]
+  set pins {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set group [lrange $sorted [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
+    set x [mean [lmap load $group { lindex $load 0 }]]
+    set y [mean [lmap load $group { lindex $load 1 }]]
+    set branch [insert_buffer -buffer_cell $::trunk_cell -load_pins [lmap load $group { lindex $load 2 }] \
+      -location [list $x $y] -buffer_name clock_branch_$name -net_name clock_branch_$name]
+    lappend pins [input_pin $branch]
+  }
+  return $pins
+}
+
+proc build_chain {indices name} {
+  set below ""
+  foreach k [lreverse $indices] {
+    set loads [branch_loads [expr {[dict exists $::loads_of $k] ? [dict get $::loads_of $k] : {}}] ${name}_$k]
+    if {$below ne ""} {
+      lappend loads [input_pin $below]
+    }
+    set below [insert_buffer -buffer_cell $::trunk_cell -load_pins $loads -location [lindex $::points $k] \
+      -buffer_name clock_trunk_${name}_$k -net_name clock_trunk_${name}_$k]
+  }
+  return $below
+}
+set first_north [expr {$hub + 1}]
+set first_south [expr {$hub + 1 + [llength $north_points]}]
+if {[llength $north_points]} {
+  dict lappend loads_of $hub [list {*}[lindex $points $first_north] [input_pin [build_chain [numbers $first_north [expr {$first_south - 1}]] north]]]
+}
+if {[llength $south_points]} {
+  dict lappend loads_of $hub [list {*}[lindex $points $first_south] [input_pin [build_chain [numbers $first_south [expr {[llength $points] - 1}]] south]]]
+}
+build_chain [numbers 0 $hub] west
+puts [format "clock trunk: %d points west, %d north, %d south, %d spurs, hub at %.1f %.1f" \
+  [llength $west_points] [llength $north_points] [llength $south_points] [llength $spurs] $channel_x $trunk_y]
+
+# register clock taps
+# The register clock gets a buffer at its port and one tap for its registers
+# and one for its gates, like a region of the core clock.
+set register_sinks {registers {} gates {}}
+set register_gates {}
+foreach iterm [$register_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set kind [expr {[[[$iterm getInst] getMaster] getName] eq $kit_clock_gate ? "gates" : "registers"}]
+    dict lappend register_sinks $kind [list {*}[center [[$iterm getInst] getBBox]] $iterm]
+    if {$kind eq "gates"} {
+      lappend register_gates [$iterm getInst]
+    }
+  }
+}
+set register_taps {}
+dict for {kind sinks} $register_sinks {
+  if {![llength $sinks]} {
+    continue
+  }
+  set tap [insert_buffer -buffer_cell $tap_cell -load_pins [lmap sink $sinks { sta_pin [lindex $sink 2] }] \
+    -location [list [mean [lmap sink $sinks { lindex $sink 0 }]] [mean [lmap sink $sinks { lindex $sink 1 }]]] \
+    -buffer_name clock_tap_register_$kind -net_name clock_tap_register_$kind]
+  lappend tap_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
+  if {$kind eq "registers"} {
+    lappend register_taps $tap
+  }
+}
+lassign [center [[[$block findBTerm $register_clock_port] getBPins] getBBox]] x y
+insert_buffer -buffer_cell $trunk_cell -net [get_nets [$register_net getName]] \
+  -location [list [expr {min(max($x, $core_x0 + 10), $core_x1 - 10)}] [expr {min(max($y, $core_y0 + 10), $core_y1 - 10)}]] \
+  -buffer_name clock_trunk_register -net_name clock_trunk_register
+
+# trees below the taps and behind the clock gates
+detailed_placement
+set_max_fanout 8 [current_design]
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] \
+  -buf_list $kit_clock_cells -sink_clustering_size 8 -max_skew $tree_skew
+
+# A gate with few registers can be left without a tree, which the sign-off
+# check of built trees fails, so such a net gets one buffer.
+foreach name $gated_nets {
+  set net [$block findNet $name]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $kit_clock_cells} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 -buffer_name clock_leaf -net_name clock_leaf
+  }
+}
+
+# register sinks below a net, through buffers, inverters and gates
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $::kit_clock_cells || $master eq $::kit_clock_gate} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[sinks_below [$output getNet]]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc late_arrival {iterm} {
+  set vertex [lindex [[lindex [sta_pin $iterm] 0] vertices] 0]
+  return [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+}
+
+# balance the taps and gates
+# Every register tap and every gate of a clock that runs ahead of the latest
+# by more than a step gets buffers ahead of it, about two thirds of what fills
+# the gap, and the round is timed again. The latest may trail the rest by the
+# allowance, which keeps the chains short.
+proc delay_pin {pin count} {
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    insert_buffer -buffer_cell $::balance_cell -load_pins $pin \
+      -location [list [microns $x] [microns $y]] -buffer_name clock_balance -net_name clock_balance
+  }
+}
+
+proc unit {inst pin} {
+  return [list [$inst getName] $pin [[$inst getFirstOutput] getNet]]
+}
+
+# A gate is one unit, unless it drives inner gates: then its register tap
+# and each inner gate are units of their own.
+proc gate_units {gate} {
+  if {![dict exists $::inner_gates [$gate getName]]} {
+    return [list [unit $gate [sta_pin [clock_input $gate]]]]
+  }
+  set units {}
+  if {[dict exists $::gate_taps [$gate getName]]} {
+    set tap [dict get $::gate_taps [$gate getName]]
+    lappend units [unit [sta::sta_to_db_inst $tap] [input_pin $tap]]
+  }
+  foreach inner [dict get $::inner_gates [$gate getName]] {
+    lappend units {*}[gate_units $inner]
+  }
+  return $units
+}
+
+proc balance {clock units} {
+  for {set round 0} {$round < $::balance_rounds} {incr round} {
+    set arrivals {}
+    foreach unit $units {
+      lassign $unit name pin net
+      dict set arrivals $name [mean [lmap iterm [sinks_below $net] { late_arrival $iterm }]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    if {$round == 0} {
+      set target [expr {$latest * 1e9 - $::balance_allowance}]
+    }
+    set early 0
+    global_route -start_incremental
+    foreach unit $units {
+      set gap [expr {$target - [dict get $arrivals [lindex $unit 0]] * 1e9}]
+      if {$gap > $::balance_step} {
+        delay_pin [lindex $unit 1] [expr {max(1, int(0.67 * $gap / $::balance_delay))}]
+        incr early
+      }
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "clock balance %s round %d: %d units from %.3f to %.3f ns, target %.3f ns, %d early" $clock $round \
+      [llength $units] [expr {[tcl::mathfunc::min {*}[dict values $arrivals]] * 1e9}] [expr {$latest * 1e9}] $target $early]
+    if {!$early} {
+      break
+    }
+  }
+}
+
+# The arrivals are timed on global routes, because the estimate from the
+# placement prices the trunk as if it ran on the lower layers, and a tree
+# balanced on it came out 0.6 ns uneven once routed.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set units {}
+foreach tap $taps {
+  if {[dict get $tap kind] eq "registers"} {
+    lappend units [unit [sta::sta_to_db_inst [dict get $tap inst]] [input_pin [dict get $tap inst]]]
+  }
+}
+foreach gate $core_gates {
+  lappend units {*}[gate_units $gate]
+}
+balance $core_clock_port $units
+set units {}
+foreach tap $register_taps {
+  lappend units [unit [sta::sta_to_db_inst $tap] [input_pin $tap]]
+}
+foreach gate $register_gates {
+  lappend units {*}[gate_units $gate]
+}
+balance $register_clock_port $units
+
+# macros ahead of the registers
+# The SRAMs' clock leads the registers' mean by about macro_lead, which gives
+# their inputs hold margin and their read paths time. Each branch gets
+# buffers ahead of it until it no longer leads by more.
+set register_arrivals {}
+foreach iterm [sinks_below $core_net] {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend register_arrivals [late_arrival $iterm]
+  }
+}
+set register_mean [mean $register_arrivals]
+dict for {pocket branch} $macro_branches {
+  set branch_net [[[sta::sta_to_db_inst $branch] getFirstOutput] getNet]
+  for {set round 0} {$round < $balance_rounds} {incr round} {
+    set pins [sinks_below $branch_net]
+    set lead [expr {($register_mean - [tcl::mathfunc::max {*}[lmap iterm $pins { late_arrival $iterm }]]) * 1e9}]
+    if {$lead - $macro_lead < $balance_step} {
+      break
+    }
+    global_route -start_incremental
+    delay_pin [input_pin $branch] [expr {max(1, int(($lead - $macro_lead) / $balance_delay))}]
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  puts [format "clock macro branch %s: leads the register mean by %.3f ns" $pocket $lead]
+}
+
+# the finished network is kept as it stands
+proc network_nets {net} {
+  set nets [list [$net getName]]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master getName] in $::kit_clock_cells || [$master getName] eq $::kit_clock_gate)} {
+      lappend nets {*}[network_nets [[[$iterm getInst] getFirstOutput] getNet]]
+    }
+  }
+  return $nets
+}
+set network [concat [network_nets $core_net] [network_nets $register_net]]
+set_dont_touch [get_nets $network]
+puts "clock network: [llength $network] nets kept"

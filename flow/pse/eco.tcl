@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join $flow_lib_dir stage.tcl]
+set started [clock seconds]
+set report_dir [file join $build_dir reports]
+
+open_stage 5_route {slow fast}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $kit_rc_tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_trunk_layer-$max_signal_layer
+set_dont_use $kit_dont_use
+
+proc extracted_timing {name} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef [file join $::build_dir $name.spef]
+  read_spef [file join $::build_dir $name.spef]
+}
+
+# what is left on the routed block
+proc violations {} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  return [dict create \
+    setup [expr {[sta::worst_slack_scene $slow max] < 0}] \
+    hold [expr {[sta::worst_slack_scene $slow min] < 0 || [sta::worst_slack_scene $fast min] < 0}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+}
+extracted_timing 5_eco_before
+set found [violations]
+puts "eco: before [join [lmap {name count} $found { string cat $name=$count }] { }]"
+
+if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
+  puts "eco: nothing to repair"
+} else {
+  # One round: fill out, repairs on the extracted wires, the touched nets
+  # routed again globally and in detail, fill back.
+  remove_fillers
+  read_guides [file join $build_dir 5_1_grt.guide]
+  global_route -start_incremental
+  repair_design
+  repair_setup_and_hold
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [file join $report_dir 5_eco_congestion.rpt]
+  set_thread_count $router_threads
+  detailed_route -output_drc [file join $report_dir 5_eco_drc.rpt] \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+  set_thread_count $threads
+  filler_placement $kit_fill_cells
+  global_connect
+  check_placement
+}
+
+set violations 0
+detailed_route -check_only -output_drc [file join $report_dir 5_eco_drc.rpt]
+if {[file exists [file join $report_dir 5_eco_drc.rpt]]} {
+  set stream [open [file join $report_dir 5_eco_drc.rpt]]
+  set violations [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+}
+check_antennas -report_file [file join $report_dir 5_eco_antenna.rpt]
+save_stage 5_eco
+
+extracted_timing 5_eco
+set left [violations]
+puts "eco: after [join [lmap {name count} $left { string cat $name=$count }] { }], $violations router violations"
+set figures [stage_figures]
+dict set figures drc $violations
+dict set figures seconds [expr {[clock seconds] - $started}]
+record_stage eco $figures
