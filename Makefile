@@ -73,7 +73,10 @@ include checks/checks.mk
 
 # continuous integration
 .PHONY: ci
-# the landing checks; own checks that join later go in CI_EXTRA_TARGETS
-CI_EXTRA_TARGETS ?= check-scan-shift check-scan-shift-selftest check-reset-x check-reset-x-selftest
 ci:
-	CI_EXTRA_TARGETS="$(CI_EXTRA_TARGETS)" bash checks/ci_steps.sh
+	bash checks/steps.sh ci
+
+# the whole sign-off: every stage to GDS and the views, the own checks and the sign-off command
+.PHONY: signoff
+signoff:
+	bash checks/steps.sh signoff

@@ -34,3 +34,29 @@ check-rc-selftest: $(FLOW_KIT)
 	tail -1 $(RC_DIR)/selftest/rc_correlation.log \
 	  | grep -E '^rc correlation: FAILED \(.*Metal4 capacitance ratio .*paths beyond 5%\)$$'
 	@echo "rc correlation failed on its bad input"
+
+# slack loss of each stage against the flow's guard band
+# A stage that is missing from the record, or has no verdict, fails as a miss does.
+STAGES_CSV = $(FLOW_BUILD)/reports/stages.csv
+STAGE_NAMES = placement clock_tree global_route detailed_route eco
+
+.PHONY: check-stages
+check-stages:
+	@test -s $(STAGES_CSV) || { echo "no stage record $(STAGES_CSV)"; exit 1; }
+	@awk -F, -v stages="$(STAGE_NAMES)" ' \
+	  NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
+	  { verdict[$$1] = $$column["verdict"]; loss[$$1] = $$column["loss_ns"]; band[$$1] = $$column["guard_band_ns"] } \
+	  END { n = split(stages, name, " "); bad = 0; \
+	    for (i = 1; i <= n; i++) { s = name[i]; \
+	      if (!(s in verdict)) { print "MISS  " s ": not recorded"; bad++; continue } \
+	      printf "%-5s %s: loss %s ns, guard band %s ns\n", (verdict[s] == "PASS" ? "ok" : "MISS"), s, loss[s], band[s]; \
+	      if (verdict[s] != "PASS") bad++ } \
+	    print (bad ? "stage guard bands: " bad " missed" : "stage guard bands: all met"); exit (bad > 0) }' $(STAGES_CSV)
+
+# must fail on a record with one stage over its band
+.PHONY: check-stages-selftest
+check-stages-selftest:
+	@mkdir -p $(FLOW_BUILD)/checks
+	@printf 'stage,wns_ns,loss_ns,guard_band_ns,verdict\nplacement,0.1,0.1,0.5,PASS\nclock_tree,0.1,0.1,0.3,PASS\nglobal_route,-1.0,1.1,0.6,MISS\ndetailed_route,0,0,0.2,PASS\neco,0,0,0.1,PASS\n' > $(FLOW_BUILD)/checks/stages_bad.csv
+	! $(MAKE) --no-print-directory check-stages STAGES_CSV=$(FLOW_BUILD)/checks/stages_bad.csv
+	@echo "the stage check failed on its bad record"

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# runs the checks of one profile in turn, keeps going after a failure and ends on a count
+set -u
+PROFILE=${1:-ci}
+cd "$(dirname "$0")/.."
+mkdir -p "build/$PROFILE"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/${PROFILE}/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/      /'
+  fi
+}
+
+
+case "$PROFILE" in
+  ci)
+    step model_selftest python3 model/test_model.py
+    step model_tables python3 model/gen_tables.py --check
+    step signoff_function signoff run signoff/pse.toml --only lock,design,bench,mutants
+    step synthesis make synth
+    step placement make place
+    step equivalence make check-equivalence-place
+    step signoff_early signoff run signoff/pse.toml --early build/pse/3_place.def
+    step placement_targets make check-place
+    step sram_input_reset make check-sram-reset
+    step check_selftests make check-selftest
+    step scan_shift make check-scan-shift
+    step scan_shift_selftest make check-scan-shift-selftest
+    step reset_x make check-reset-x
+    step reset_x_selftest make check-reset-x-selftest
+    ;;
+  signoff)
+    step layout make final views
+    step stage_guard_bands make check-stages
+    step placement_targets make check-place
+    step sram_input_reset make check-sram-reset
+    step clock_tree make check-clock
+    step rc_correlation make check-rc
+    step scan_shift make check-scan-shift SCAN_DESIGN=build/pse/6_final.def
+    step reset_x make check-reset-x
+    step signoff signoff run signoff/pse.toml
+    ;;
+  *)
+    echo "unknown profile $1" >&2
+    exit 2
+    ;;
+esac
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
