@@ -76,7 +76,9 @@
       "+test=markers",
       "+test=extremes",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=meet",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",
