@@ -258,9 +258,19 @@ define clock_check
   exit $$status
 endef
 
+# Both layouts are checked before the rule fails on either.
 check-clock: $(FLOW_BUILD)/4_cts.def $(FLOW_BUILD)/4_cts_slow.spef $(FLOW_BUILD)/5_eco.def $(FLOW_BUILD)/5_eco.spef checks/clock_tree.tcl
+	@status=0; \
+	$(MAKE) --no-print-directory clock-check-cts || status=1; \
+	$(MAKE) --no-print-directory clock-check-routed || status=1; \
+	exit $$status
+
+.PHONY: clock-check-cts clock-check-routed
+clock-check-cts:
 	$(call clock_check,$(CHECK_DIR)/clock_tree_cts.log,CLOCK_DESIGN=$(FLOW_BUILD)/4_cts.def \
 	  CLOCK_SPEF=$(FLOW_BUILD)/4_cts_CORNER.spef CLOCK_CORNERS="slow fast")
+
+clock-check-routed:
 	$(call clock_check,$(CHECK_DIR)/clock_tree_routed.log,CLOCK_DESIGN=$(FLOW_BUILD)/5_eco.def CLOCK_SPEF=$(FLOW_BUILD)/5_eco.spef)
 
 # The check must fail on a tree that breaks a limit: the skew limit is cut

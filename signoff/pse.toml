@@ -66,3 +66,8 @@ reason = "snapshot held by the register side until answered, captured by the cor
 scheme = "qualified"
 from = ["u_config_sync.u_core_side.answer_idle", "u_config_sync.u_core_side.answer_errors", "u_config_sync.u_core_side.answer_coef_done", "u_config_sync.u_core_side.answer_coef_word"]
 reason = "answer held by the core until the next request, captured by the register side when its synchronized answer toggle changes"
+
+# The kit's extra DRC rules take over half an hour on this die and run on one
+# core each; a release over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false

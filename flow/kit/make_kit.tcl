@@ -24,6 +24,13 @@ proc only {pattern} {
     return [lindex $found 0]
 }
 
+proc write_file {path lines} {
+    set channel [open $path.new w]
+    puts $channel [join $lines \n]
+    close $channel
+    file rename -force $path.new $path
+}
+
 set kit [need [file join $env(PDK_ROOT) ihp-sg13g2]]
 set platform [need [file join $env(FLOW_HOME) platforms ihp-sg13g2]]
 set cell_dir [file join $kit libs.ref sg13g2_stdcell]
@@ -54,6 +61,7 @@ set macro_lefs [lmap macro $macros { need [file join $sram_dir lef $macro.lef] }
 set tech [kit::lef_read $tech_lef]
 set library [kit::lef_read $cell_lef]
 set lef_cells [dict get $library macros]
+set routing [kit::routing_layers $tech]
 
 set site ""
 dict for {name entry} [dict merge [dict get $tech sites] [dict get $library sites]] {
@@ -168,100 +176,6 @@ foreach name {scan_flop plain_flop clock_gate tie_hi tie_lo antenna_cell} {
     }
 }
 
-# layer rc per corner
-# the kit's nominal values are spread by the capacitance of its min and max extraction rules, layer by layer
-# resistance stays nominal at every corner, as in the sign-off extraction
-set channel [open [need [file join $librelane config.tcl]]]
-set config [read $channel]
-close $channel
-set layer_rc [dict create]
-set via_r [dict create]
-foreach line [split $config \n] {
-    if {[regexp {^\s*dict set ::env\(LAYERS_RC\) "\*" (\S+) (res|cap) (\S+)} $line -> layer kind value]} {
-        dict set layer_rc $layer $kind $value
-    } elseif {[regexp {^\s*dict set ::env\(VIAS_R\) "\*" (\S+) res (\S+)} $line -> via value]} {
-        dict set via_r $via $value
-    }
-}
-
-set rules_dir [file join $librelane openrcx]
-set nominal [kit::rules_capacitance [need [file join $rules_dir ihp-sg13g2.nom.magic.rules]]]
-set routing [kit::routing_layers $tech]
-foreach rc {min nom max} {
-    set sums [kit::rules_capacitance [need [file join $rules_dir ihp-sg13g2.$rc.magic.rules]]]
-    dict for {level total} $sums {
-        dict set spread $rc [lindex $routing [expr {$level - 1}]] [expr {$total / [dict get $nominal $level]}]
-    }
-}
-
-# the kit gives no estimate for whole nets, so the platform's fitted wire values are taken
-set channel [open [need [file join $platform setRC.tcl]]]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind resistance capacitance]} {
-        dict set wire_rc $kind [list $resistance $capacitance]
-    }
-}
-close $channel
-if {![info exists wire_rc] || [dict size $wire_rc] != 2} {
-    puts stderr "make_kit: no signal and clock wire values in $platform/setRC.tcl"
-    exit 1
-}
-
-# signal wires run on Metal2 to Metal5, and vias count between routing layers only
-set signal_layers [lrange $routing 1 4]
-set layer_order [dict keys [dict get $tech layers]]
-set routing_vias {}
-foreach below [lrange $layer_order 0 end-2] via [lrange $layer_order 1 end-1] above [lrange $layer_order 2 end] {
-    if {$below in $routing && $above in $routing} { lappend routing_vias $via }
-}
-proc rc_lines {corner rc} {
-    global layer_rc via_r spread wire_rc signal_layers routing_vias
-    set option [expr {$corner eq "" ? "" : "-corner $corner "}]
-    set lines {}
-    dict for {layer values} $layer_rc {
-        set capacitance [expr {[dict get $values cap] * [dict get $spread $rc $layer]}]
-        lappend lines [format "set_layer_rc %s-layer %s -resistance %.6g -capacitance %.6g" \
-            $option $layer [dict get $values res] $capacitance]
-    }
-    set mean [expr {[tcl::mathop::+ {*}[lmap layer $signal_layers { dict get $spread $rc $layer }]] / [llength $signal_layers]}]
-    foreach kind {signal clock} {
-        lassign [dict get $wire_rc $kind] resistance capacitance
-        lappend lines [format "set_wire_rc %s-%s -resistance %.6g -capacitance %.6g" \
-            $option $kind $resistance [expr {$capacitance * $mean}]]
-    }
-    dict for {via resistance} $via_r {
-        if {$via ni $routing_vias} continue
-        lappend lines [format "set_layer_rc %s-via %s -resistance %.6g" $option $via $resistance]
-    }
-    return $lines
-}
-
-proc write_file {path lines} {
-    set channel [open $path.new w]
-    puts $channel [join $lines \n]
-    close $channel
-    file rename -force $path.new $path
-}
-
-# a session may name its corners by role or by the kit's names; each block applies to the one it has
-set all_corners {}
-foreach role $roles {
-    set name $corner_name($role)
-    lappend all_corners "# $name, $corner_rc($role) rc" \
-        "foreach kit_rc_corner {$name $role} \{" \
-        "    if {\[sta::find_scene \$kit_rc_corner\] eq \"NULL\"} continue" \
-        "    incr kit_rc_applied"
-    foreach line [rc_lines {$kit_rc_corner} $corner_rc($role)] { lappend all_corners "    $line" }
-    lappend all_corners "\}" ""
-    set rc_corner($name) [file join $out rc_$name.tcl]
-    write_file $rc_corner($name) [rc_lines "" $corner_rc($role)]
-}
-set rc_tcl [file join $out rc.tcl]
-write_file $rc_tcl [list "set kit_rc_applied 0" "" {*}$all_corners \
-    "if {\$kit_rc_applied == 0} \{" \
-    "    error \"rc.tcl: the session defines none of the corners [join $roles {, }] or [join [lmap role $roles { set corner_name($role) }] {, }]; source a file of ::kit_rc_corner_tcl instead\"" \
-    "\}"]
-
 # tracks
 # the kit's track file is taken, except where it is finer than the layer's own pitch in the preferred direction
 set channel [open [need [file join $librelane sg13g2_stdcell tracks.info]]]
@@ -283,6 +197,7 @@ foreach layer $routing {
             set given [list [dict get $lef_layer offset] [dict get $lef_layer pitch]]
         }
         lassign $given offset pitch
+        if {$axis eq $preferred} { dict set track_pitch $layer $pitch }
         set axis [string tolower $axis]
         lappend words -${axis}_offset $offset -${axis}_pitch $pitch
     }
@@ -290,6 +205,182 @@ foreach layer $routing {
 }
 set tracks_tcl [file join $out tracks.tcl]
 write_file $tracks_tcl $track_lines
+
+# layer rc per corner
+# wire values come from the kit's nominal extraction rules, the file that the route step and sign-off
+# extract with: resistance from the wire resistance table, capacitance as below. The kit's min and max
+# rule sets spread them layer by layer, capacitance by the summed table of each metal over the
+# substrate and resistance by the ratio of their wire resistance tables
+set rules_dir [file join $librelane openrcx]
+set rules [kit::rules_tables [need [file join $rules_dir IHP_rcx_patterns.rules]]]
+set levels [lsort -integer [dict keys $rules]]
+if {[llength $levels] != [llength $routing]} {
+    puts stderr "make_kit: the extraction rules describe [llength $levels] metals, the LEF [llength $routing] routing layers"
+    exit 1
+}
+
+proc wire_resistance {tables level} {
+    return [lindex [kit::rules_rows $tables $level "resover 0"] 1 0 3]
+}
+
+foreach rc {min nom max} {
+    set path [need [file join $rules_dir ihp-sg13g2.$rc.magic.rules]]
+    set corner_sums($rc) [kit::rules_capacitance $path]
+    set corner_tables($rc) [kit::rules_tables $path]
+}
+foreach rc {min nom max} {
+    foreach layer $routing level $levels {
+        dict set spread $rc $layer cap [expr {[dict get $corner_sums($rc) $level] / [dict get $corner_sums(nom) $level]}]
+        dict set spread $rc $layer res [expr {[wire_resistance $corner_tables($rc) $level] / [wire_resistance $corner_tables(nom) $level]}]
+    }
+}
+
+# the slow corner may only add to the nominal rules
+dict for {layer factors} [dict get $spread max] {
+    dict for {kind factor} $factors {
+        if {$factor < 1.0} {
+            puts stderr "make_kit: the max rules give $layer [format %.3f $factor] times the nominal $kind"
+            exit 1
+        }
+    }
+}
+
+# wire capacitance
+# a minimum-width wire is taken at its routing pitch, and each side's coupling plus fringe is read
+# from the table at the spacing of its nearest neighbour. About a quarter of the next tracks beside
+# the routed block's signal wires are taken, so the first track holds a neighbour with a chance of a
+# quarter, the second with a quarter of the rest, and so on out to the table's last row, which also
+# stands for no neighbour. Each signal layer next to the wire is taken to run over or under half of
+# it, which mixes the table over the substrate with the over, under and over-under tables of those
+# layers. Metal1 and the top metals carry only the cells and the power grid and stay out of that mix.
+# The quarter was measured beside the signal wires of the routed pse_top (a fifth to a third of the
+# next tracks on each layer), and the half was set on the same block with make check-rc
+set neighbour_share 0.25
+set cover_share 0.5
+
+# Metal5 takes no cover from Metal4. With and without those tables, the extraction of the routed
+# pse_top differed by 4% on Metal5 and by 6 to 10% on Metal2 to Metal4
+set uncovered_layers {Metal5}
+
+# the router packs Metal4 at its minimum pitch (width plus the first row's spacing), not on its 0.48 um tracks
+set packed_layers {Metal4}
+
+# signal wires run on Metal2 to Metal5
+set signal_layers [lrange $routing 1 4]
+
+proc side_capacitance {rows width pitch share} {
+    set last [lindex $rows end 0]
+    set total 0.0
+    set free 1.0
+    for {set track 1} {$track * $pitch - $width <= $last} {incr track} {
+        set total [expr {$total + $free * $share * [kit::rules_side_capacitance $rows [expr {$track * $pitch - $width}]]}]
+        set free [expr {$free * (1 - $share)}]
+    }
+    return [expr {$total + $free * [kit::rules_side_capacitance $rows $last]}]
+}
+
+foreach layer $routing level $levels {
+    lassign [kit::rules_rows $rules $level "over 0"] width rows
+    set pitch [dict get $track_pitch $layer]
+    if {$layer in $packed_layers} {
+        set pitch [expr {$width + [lindex $rows 0 0]}]
+    }
+    set lower [list "" 1.0]
+    if {$layer ni $uncovered_layers && [lindex $routing [expr {$level - 2}]] in $signal_layers} {
+        set lower [list "" [expr {1 - $cover_share}] "over [expr {$level - 1}]" $cover_share]
+    }
+    set upper [list "" 1.0]
+    if {[lindex $routing $level] in $signal_layers} {
+        set upper [list "" [expr {1 - $cover_share}] "under [expr {$level + 1}]" $cover_share]
+    }
+    set capacitance 0.0
+    foreach {lower_pattern lower_share} $lower {
+        foreach {upper_pattern upper_share} $upper {
+            set pattern [expr {"$lower_pattern$upper_pattern" eq "" ? "over 0" : [concat $lower_pattern $upper_pattern]}]
+            lassign [kit::rules_rows $rules $level $pattern] width rows
+            set side [side_capacitance $rows $width $pitch $neighbour_share]
+            set capacitance [expr {$capacitance + 2 * $lower_share * $upper_share * $side}]
+        }
+    }
+    dict set wire_nominal $layer [list [wire_resistance $rules $level] $capacitance]
+}
+
+# vias
+# the kit's set-up gives a tenth of the cut resistance in its tech LEF, which the extractor uses, so
+# the larger of the two is taken (the LEF in ohms, the set-up in kohms)
+set channel [open [need [file join $librelane config.tcl]]]
+set config [read $channel]
+close $channel
+set via_r [dict create]
+foreach line [split $config \n] {
+    if {[regexp {^\s*dict set ::env\(VIAS_R\) "\*" (\S+) res (\S+)} $line -> via value]} {
+        set lef_value 0.0
+        if {[dict exists $tech layers $via resistance]} {
+            set lef_value [expr {[dict get $tech layers $via resistance] / 1000.0}]
+        }
+        dict set via_r $via [expr {max($value, $lef_value)}]
+    }
+}
+
+# the kit gives no estimate for whole nets, so the platform's fitted wire values are taken
+set channel [open [need [file join $platform setRC.tcl]]]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind resistance capacitance]} {
+        dict set wire_rc $kind [list $resistance $capacitance]
+    }
+}
+close $channel
+if {![info exists wire_rc] || [dict size $wire_rc] != 2} {
+    puts stderr "make_kit: no signal and clock wire values in $platform/setRC.tcl"
+    exit 1
+}
+
+# vias count between routing layers only
+set layer_order [dict keys [dict get $tech layers]]
+set routing_vias {}
+foreach below [lrange $layer_order 0 end-2] via [lrange $layer_order 1 end-1] above [lrange $layer_order 2 end] {
+    if {$below in $routing && $above in $routing} { lappend routing_vias $via }
+}
+proc rc_lines {corner rc} {
+    global wire_nominal via_r spread wire_rc signal_layers routing_vias
+    set option [expr {$corner eq "" ? "" : "-corner $corner "}]
+    set lines {}
+    dict for {layer values} $wire_nominal {
+        lassign $values resistance capacitance
+        lappend lines [format "set_layer_rc %s-layer %s -resistance %.6g -capacitance %.6g" $option $layer \
+            [expr {$resistance * [dict get $spread $rc $layer res]}] [expr {$capacitance * [dict get $spread $rc $layer cap]}]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap layer $signal_layers { dict get $spread $rc $layer cap }]] / [llength $signal_layers]}]
+    foreach kind {signal clock} {
+        lassign [dict get $wire_rc $kind] resistance capacitance
+        lappend lines [format "set_wire_rc %s-%s -resistance %.6g -capacitance %.6g" \
+            $option $kind $resistance [expr {$capacitance * $mean}]]
+    }
+    dict for {via resistance} $via_r {
+        if {$via ni $routing_vias} continue
+        lappend lines [format "set_layer_rc %s-via %s -resistance %.6g" $option $via $resistance]
+    }
+    return $lines
+}
+
+# a session may name its corners by role or by the kit's names; each block applies to the one it has
+set all_corners {}
+foreach role $roles {
+    set name $corner_name($role)
+    lappend all_corners "# $name, $corner_rc($role) rc" \
+        "foreach kit_rc_corner {$name $role} \{" \
+        "    if {\[sta::find_scene \$kit_rc_corner\] eq \"NULL\"} continue" \
+        "    incr kit_rc_applied"
+    foreach line [rc_lines {$kit_rc_corner} $corner_rc($role)] { lappend all_corners "    $line" }
+    lappend all_corners "\}" ""
+    set rc_corner($name) [file join $out rc_$name.tcl]
+    write_file $rc_corner($name) [rc_lines "" $corner_rc($role)]
+}
+set rc_tcl [file join $out rc.tcl]
+write_file $rc_tcl [list "set kit_rc_applied 0" "" {*}$all_corners \
+    "if {\$kit_rc_applied == 0} \{" \
+    "    error \"rc.tcl: the session defines none of the corners [join $roles {, }] or [join [lmap role $roles { set corner_name($role) }] {, }]; source a file of ::kit_rc_corner_tcl instead\"" \
+    "\}"]
 
 # gds
 set gds [list [need [file join $cell_dir gds sg13g2_stdcell.gds]]]

@@ -132,6 +132,8 @@ proc kit::lef_read {path} {
             dict set result sites $name size [list $width $height]
         } elseif {$section eq "LAYER" && [regexp {^(TYPE|DIRECTION|PITCH|OFFSET)\s+(\S+)} $line -> key value]} {
             dict set result layers $name [string tolower $key] $value
+        } elseif {$section eq "LAYER" && [regexp {^RESISTANCE\s+([-+.eE0-9]+)\s*;} $line -> value]} {
+            dict set result layers $name resistance $value
         }
     }
     close $channel
@@ -167,4 +169,62 @@ proc kit::rules_capacitance {path} {
     }
     close $channel
     return $sums
+}
+
+# openrcx rules: rows of every table by metal, pattern and wire width
+# a pattern reads "over 2", "under 4", "over 2 under 4" or "resover 0", and a row holds the spacing,
+# coupling, fringe and resistance
+proc kit::rules_tables {path} {
+    set tables [dict create]
+    set pattern ""
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^Metal\s+(\d+)\s+(RESOVER|OVER|UNDER|DIAGUNDER)\s+(\d+)(\s+UNDER\s+\d+)?$} $line -> metal kind level above]} {
+            set pattern [string tolower [concat $kind $level $above]]
+        } elseif {[string match "Metal *" $line]} {
+            set pattern ""
+        } elseif {$pattern ne "" && [regexp {^DIST\s+count\s+\d+\s+width\s+(\S+)} $line -> width]} {
+            set rows {}
+        } elseif {$pattern ne "" && [string match "END DIST*" $line]} {
+            dict set tables $metal $pattern $width $rows
+        } elseif {$pattern ne "" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+            lappend rows $line
+        }
+    }
+    close $channel
+    return $tables
+}
+
+# width and rows of a pattern's narrowest wire
+proc kit::rules_rows {tables metal pattern} {
+    if {![dict exists $tables $metal $pattern]} {
+        error "the extraction rules have no table for metal $metal $pattern"
+    }
+    set widths [dict get $tables $metal $pattern]
+    set width [lindex [lsort -real [dict keys $widths]] 0]
+    set rows [lsort -real -index 0 [dict get $widths $width]]
+    if {[llength $rows] == 0} {
+        error "the extraction rules have an empty table for metal $metal $pattern"
+    }
+    return [list $width $rows]
+}
+
+# coupling plus fringe of one side at a spacing, linear between rows and
+# held at the first and last row, as the extractor reads the table
+proc kit::rules_side_capacitance {rows spacing} {
+    lassign [lindex $rows 0] first coupling fringe
+    if {$spacing <= $first} {
+        return [expr {$coupling + $fringe}]
+    }
+    foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+        lassign $lower near near_coupling near_fringe
+        lassign $upper far far_coupling far_fringe
+        if {$spacing <= $far} {
+            set weight [expr {($spacing - $near) / ($far - $near)}]
+            return [expr {($near_coupling + $near_fringe) * (1 - $weight) + ($far_coupling + $far_fringe) * $weight}]
+        }
+    }
+    lassign [lindex $rows end] last coupling fringe
+    return [expr {$coupling + $fringe}]
 }

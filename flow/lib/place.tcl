@@ -14,6 +14,9 @@ scan_stitch
 # timing-driven placement of the stitched netlist
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
+
+# every switching port gets a buffer of its own, which sign-off asks for
+buffer_ports
 repair_design
 
 detailed_placement

@@ -647,6 +647,61 @@ dict for {pocket branch} $macro_branches {
   puts [format "clock macro branch %s: leads the register mean by %.3f ns" $pocket $lead]
 }
 
+# port registers
+# Sign-off holds the core_clk registers on port paths within 0.5 ns of their
+# mean arrival. The egress sits at the end of a short branch at the east edge
+# and ran 0.55 ns early at the slow corner, so each port register that leads
+# the mean by more than port_lead gets buffers ahead of its clock pin.
+set port_lead 0.25
+# Registers are found from each port through at most port_depth cells.
+set port_depth 3
+proc port_registers {net forward depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {$forward != [$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $::kit_clock_gate} {
+      continue
+    }
+    if {[$master findMTerm CLK] ne "NULL"} {
+      lappend found $inst
+    } elseif {$depth > 0} {
+      foreach next [$inst getITerms] {
+        if {[$next getNet] ne "NULL" && [$next getNet] ne $net && ($forward ? [$next isOutputSignal] : [$next isInputSignal])} {
+          lappend found {*}[port_registers [$next getNet] $forward [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set port_insts {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getNet] eq "NULL" || ![string match {pix_*} $name] && ![string match {res_*} $name]} {
+    continue
+  }
+  lappend port_insts {*}[port_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] $port_depth]
+}
+set port_clock_pins [lmap inst [lsort -unique $port_insts] { $inst findITerm CLK }]
+set port_mean [mean [lmap iterm $port_clock_pins { late_arrival $iterm }]]
+set port_delayed 0
+global_route -start_incremental
+foreach iterm $port_clock_pins {
+  set lead [expr {($port_mean - [late_arrival $iterm]) * 1e9}]
+  if {$lead > $port_lead} {
+    delay_pin [sta_pin $iterm] [expr {int(ceil(($lead - $port_lead) / $balance_delay))}]
+    incr port_delayed
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "clock port registers: %d of %d delayed, mean arrival %.3f ns" \
+  $port_delayed [llength $port_clock_pins] [expr {$port_mean * 1e9}]]
+
 # the finished network is kept as it stands
 proc network_nets {net} {
   set nets [list [$net getName]]
