@@ -208,9 +208,10 @@ write_file $tracks_tcl $track_lines
 
 # layer rc per corner
 # wire values come from the kit's nominal extraction rules, the file that the route step and sign-off
-# extract with: resistance from the wire resistance table, capacitance as below. The kit's min and max
-# rule sets spread them layer by layer, capacitance by the summed table of each metal over the
-# substrate and resistance by the ratio of their wire resistance tables
+# extract with: resistance from the wire resistance table of the narrowest width, capacitance as below.
+# Capacitance is spread to the corners by the kit's min and max rule sets, layer by layer, as the ratio
+# of their summed tables of each metal over the substrate. Resistance stays nominal at every corner, as
+# in the sign-off extraction
 set rules_dir [file join $librelane openrcx]
 set rules [kit::rules_tables [need [file join $rules_dir IHP_rcx_patterns.rules]]]
 set levels [lsort -integer [dict keys $rules]]
@@ -219,29 +220,19 @@ if {[llength $levels] != [llength $routing]} {
     exit 1
 }
 
-proc wire_resistance {tables level} {
-    return [lindex [kit::rules_rows $tables $level "resover 0"] 1 0 3]
-}
-
+set nominal [kit::rules_capacitance [need [file join $rules_dir ihp-sg13g2.nom.magic.rules]]]
 foreach rc {min nom max} {
-    set path [need [file join $rules_dir ihp-sg13g2.$rc.magic.rules]]
-    set corner_sums($rc) [kit::rules_capacitance $path]
-    set corner_tables($rc) [kit::rules_tables $path]
-}
-foreach rc {min nom max} {
+    set sums [kit::rules_capacitance [need [file join $rules_dir ihp-sg13g2.$rc.magic.rules]]]
     foreach layer $routing level $levels {
-        dict set spread $rc $layer cap [expr {[dict get $corner_sums($rc) $level] / [dict get $corner_sums(nom) $level]}]
-        dict set spread $rc $layer res [expr {[wire_resistance $corner_tables($rc) $level] / [wire_resistance $corner_tables(nom) $level]}]
+        dict set spread $rc $layer [expr {[dict get $sums $level] / [dict get $nominal $level]}]
     }
 }
 
 # the slow corner may only add to the nominal rules
-dict for {layer factors} [dict get $spread max] {
-    dict for {kind factor} $factors {
-        if {$factor < 1.0} {
-            puts stderr "make_kit: the max rules give $layer [format %.3f $factor] times the nominal $kind"
-            exit 1
-        }
+dict for {layer factor} [dict get $spread max] {
+    if {$factor < 1.0} {
+        puts stderr "make_kit: the max rules give $layer [format %.3f $factor] times the nominal capacitance"
+        exit 1
     }
 }
 
@@ -250,17 +241,13 @@ dict for {layer factors} [dict get $spread max] {
 # from the table at the spacing of its nearest neighbour. About a quarter of the next tracks beside
 # the routed block's signal wires are taken, so the first track holds a neighbour with a chance of a
 # quarter, the second with a quarter of the rest, and so on out to the table's last row, which also
-# stands for no neighbour. Each signal layer next to the wire is taken to run over or under half of
-# it, which mixes the table over the substrate with the over, under and over-under tables of those
-# layers. Metal1 and the top metals carry only the cells and the power grid and stay out of that mix.
-# The quarter was measured beside the signal wires of the routed pse_top (a fifth to a third of the
-# next tracks on each layer), and the half was set on the same block with make check-rc
+# stands for no neighbour. The wire runs under the next signal layer up for half of its length, which
+# mixes that layer's under table into the table over the substrate. The layer below is left out.
+# Both shares were set on the routed pse_top with make check-rc. A fifth to a third of the next tracks
+# were taken there, and its extraction read 4 to 10% more with the over and under tables than with the
+# substrate table alone, which the half share matches on Metal3 and Metal4
 set neighbour_share 0.25
 set cover_share 0.5
-
-# Metal5 takes no cover from Metal4. With and without those tables, the extraction of the routed
-# pse_top differed by 4% on Metal5 and by 6 to 10% on Metal2 to Metal4
-set uncovered_layers {Metal5}
 
 # the router packs Metal4 at its minimum pitch (width plus the first row's spacing), not on its 0.48 um tracks
 set packed_layers {Metal4}
@@ -285,24 +272,17 @@ foreach layer $routing level $levels {
     if {$layer in $packed_layers} {
         set pitch [expr {$width + [lindex $rows 0 0]}]
     }
-    set lower [list "" 1.0]
-    if {$layer ni $uncovered_layers && [lindex $routing [expr {$level - 2}]] in $signal_layers} {
-        set lower [list "" [expr {1 - $cover_share}] "over [expr {$level - 1}]" $cover_share]
-    }
-    set upper [list "" 1.0]
+    set mix [list "over 0" 1.0]
     if {[lindex $routing $level] in $signal_layers} {
-        set upper [list "" [expr {1 - $cover_share}] "under [expr {$level + 1}]" $cover_share]
+        set mix [list "over 0" [expr {1 - $cover_share}] "under [expr {$level + 1}]" $cover_share]
     }
     set capacitance 0.0
-    foreach {lower_pattern lower_share} $lower {
-        foreach {upper_pattern upper_share} $upper {
-            set pattern [expr {"$lower_pattern$upper_pattern" eq "" ? "over 0" : [concat $lower_pattern $upper_pattern]}]
-            lassign [kit::rules_rows $rules $level $pattern] width rows
-            set side [side_capacitance $rows $width $pitch $neighbour_share]
-            set capacitance [expr {$capacitance + 2 * $lower_share * $upper_share * $side}]
-        }
+    foreach {pattern share} $mix {
+        lassign [kit::rules_rows $rules $level $pattern] width rows
+        set capacitance [expr {$capacitance + 2 * $share * [side_capacitance $rows $width $pitch $neighbour_share]}]
     }
-    dict set wire_nominal $layer [list [wire_resistance $rules $level] $capacitance]
+    set resistance [lindex [kit::rules_rows $rules $level "resover 0"] 1 0 3]
+    dict set wire_nominal $layer [list $resistance $capacitance]
 }
 
 # vias
@@ -348,9 +328,9 @@ proc rc_lines {corner rc} {
     dict for {layer values} $wire_nominal {
         lassign $values resistance capacitance
         lappend lines [format "set_layer_rc %s-layer %s -resistance %.6g -capacitance %.6g" $option $layer \
-            [expr {$resistance * [dict get $spread $rc $layer res]}] [expr {$capacitance * [dict get $spread $rc $layer cap]}]]
+            $resistance [expr {$capacitance * [dict get $spread $rc $layer]}]]
     }
-    set mean [expr {[tcl::mathop::+ {*}[lmap layer $signal_layers { dict get $spread $rc $layer cap }]] / [llength $signal_layers]}]
+    set mean [expr {[tcl::mathop::+ {*}[lmap layer $signal_layers { dict get $spread $rc $layer }]] / [llength $signal_layers]}]
     foreach kind {signal clock} {
         lassign [dict get $wire_rc $kind] resistance capacitance
         lappend lines [format "set_wire_rc %s-%s -resistance %.6g -capacitance %.6g" \
