@@ -29,7 +29,7 @@ case "$PROFILE" in
   ci)
     step model_selftest python3 model/test_model.py
     step model_tables python3 model/gen_tables.py --check
-    step signoff_function signoff run signoff/pse.toml --only lock,design,bench,mutants
+    step signoff_function signoff run signoff/pse.toml --only lock,design,bench,mutants,coverage
     step synthesis make synth
     step placement make place
     step equivalence make check-equivalence-place

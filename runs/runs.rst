@@ -1,0 +1,60 @@
+Runs
+====
+
+One line for each run of the layout. Setup and hold are at the slow and fast corners with 5% derates; placed figures use ideal clocks and estimated wires, routed figures the sign-off command's extraction where it ran. Cell area excludes the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS, ns
+     - TNS, ns
+     - Hold WNS slow / fast, ns
+     - Overflow
+     - Router DRC
+     - Cell area, um2
+     - Record
+   * - 1
+     - cb12d12
+     - placement
+     - +0.117
+     - 0
+     - -0.701 / -0.474
+     - not routed
+     - not routed
+     - 978,564
+     - r01_first_placement.rst
+   * - 2
+     - 24ad9c8 and the next commit's flow
+     - GDS, sign-off stopped in the decks
+     - +0.235
+     - 0
+     - +0.265 / +0.028
+     - 0
+     - 0
+     - 1,126,777
+     - r02_first_signoff_attempt.rst
+   * - 3
+     - 8e9e9e7
+     - GDS, clock, electrical and slack checks
+     - +0.207
+     - 0
+     - not read / +0.052
+     - 0
+     - 0
+     - 1,125,309
+     - r03_port_fixes.rst
+   * - 4
+     - 6ad5c77
+     - GDS, views, whole sign-off
+     - +0.192
+     - 0
+     - +0.343 / +0.054
+     - 0
+     - 0
+     - 1,130,524
+     - r04_full_signoff.rst
+
+runs/signoff.csv holds the main figures of run 4 as the sign-off command recorded them.
