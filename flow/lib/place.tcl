@@ -18,6 +18,7 @@ estimate_parasitics -placement
 # every switching port gets a buffer of its own, which sign-off asks for
 buffer_ports
 repair_design
+repair_timing -setup -setup_margin $place_setup_margin
 
 detailed_placement
 check_placement

@@ -69,7 +69,15 @@ if {$step eq "global"} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   repair_design
-  repair_setup_and_hold
+  repair_setup_and_hold $setup_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+
+  # The new routes of the repaired nets can detour, and the hold buffers sit
+  # on shared paths, so setup is repaired once more on the routes as they are.
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_congestion_repaired.rpt]
   check_antennas -report_file [file join $report_dir 5_1_antenna.rpt]

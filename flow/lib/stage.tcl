@@ -19,16 +19,14 @@ proc sram_clock_pins {} {
 # setup, then hold at every corner loaded
 # The SRAMs' clock pins get more hold uncertainty while hold is repaired, so
 # their inputs keep a margin without padding every register. Delay cells are
-# free for hold repair alone.
-proc repair_setup_and_hold {{hold_margin ""}} {
-  if {$hold_margin eq ""} {
-    set hold_margin $::hold_margin
-  }
-  repair_timing -setup -setup_margin $::setup_margin
+# free for hold repair alone. Hold repair keeps the setup margin too, or its
+# buffers spend the slack that the setup repair has just won.
+proc repair_setup_and_hold {setup_margin hold_margin} {
+  repair_timing -setup -setup_margin $setup_margin
   set pins [sram_clock_pins]
   set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin}] $pins
   unset_dont_use $::kit_hold_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   set_dont_use $::kit_hold_cells
   unset_clock_uncertainty -hold $pins
 }

@@ -43,7 +43,7 @@ if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
   read_guides [file join $build_dir 5_1_grt.guide]
   global_route -start_incremental
   repair_design
-  repair_setup_and_hold $eco_hold_margin
+  repair_setup_and_hold $setup_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $report_dir 5_eco_congestion.rpt]
   set_thread_count $router_threads

@@ -79,3 +79,10 @@ dict set guard_bands global_route 0.6
 dict set guard_bands detailed_route 0.2
 # an ECO round only repairs, so it may lose no more than resizing noise
 dict set guard_bands eco 0.1
+
+# setup repair targets
+# Placement and the clock tree repair setup to the slack that the later stages
+# on estimated wires may still lose, so that the block reaches global route
+# with slack in hand and no stage has to win back an earlier one's loss.
+set place_setup_margin [expr {[dict get $guard_bands clock_tree] + [dict get $guard_bands global_route]}]
+set cts_setup_margin [dict get $guard_bands global_route]
