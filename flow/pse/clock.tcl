@@ -129,61 +129,6 @@ foreach macro [macro_instances] {
   }
 }
 
-# clock gates
-# Each gate moves to the centre of its loads, so that its tree starts among
-# them and not where the enable logic drew it. A gate that drives other gates
-# feeds them and its registers through two taps of their own, behind one
-# buffer beside the gate, so that the inner gates get a short tree and do not
-# sit at the leaves of the long one.
-set gated_nets {}
-set inner_gates {}
-set gate_taps {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $kit_clock_gate || [[$inst getFirstOutput] getNet] eq "NULL"} {
-    continue
-  }
-  set loads {}
-  set registers {}
-  set inner_loads {}
-  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set load [list {*}[center [[$iterm getInst] getBBox]] $iterm]
-    lappend loads $load
-    if {[[[$iterm getInst] getMaster] getName] eq $kit_clock_gate} {
-      dict lappend inner_gates [$inst getName] [$iterm getInst]
-      lappend inner_loads $load
-    } else {
-      lappend registers $load
-    }
-  }
-  set x [mean [lmap load $loads { lindex $load 0 }]]
-  set y [mean [lmap load $loads { lindex $load 1 }]]
-  $inst setLocation [dbu $x] [dbu $y]
-  if {![dict exists $inner_gates [$inst getName]]} {
-    lappend gated_nets [[[$inst getFirstOutput] getNet] getName]
-    continue
-  }
-  insert_buffer -buffer_cell $tap_cell -net [get_nets [[[$inst getFirstOutput] getNet] getName]] \
-    -location [list $x $y] -buffer_name clock_gate_buffer -net_name clock_gate_buffer
-  foreach {kind group} [list inner $inner_loads registers $registers] {
-    if {![llength $group]} {
-      continue
-    }
-    set x [mean [lmap load $group { lindex $load 0 }]]
-    set y [mean [lmap load $group { lindex $load 1 }]]
-    set tap [insert_buffer -buffer_cell $tap_cell -load_pins [lmap load $group { sta_pin [lindex $load 2] }] \
-      -location [list $x $y] -buffer_name clock_tap_gated -net_name clock_tap_gated]
-    if {[llength $group] > 8} {
-      lappend gated_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
-    }
-    if {$kind eq "registers"} {
-      dict set gate_taps [$inst getName] $tap
-    }
-  }
-}
-
 # tap regions
 # The west strip is cut into a grid and each pocket along its length, about
 # one tap pitch a cell.
@@ -212,32 +157,155 @@ foreach pocket $pockets {
   }
 }
 
+# The region of a point is the one that holds it, or else the one whose
+# centre is nearest (the column channel, a macro's halo). A region's area is
+# its pocket, or the west strip.
+proc region_of {x y} {
+  set nearest ""
+  foreach region $::regions {
+    lassign [lmap key {x0 y0 x1 y1} { dict get $region $key }] x0 y0 x1 y1
+    if {[inside $x $y $x0 $y0 $x1 $y1]} {
+      return $region
+    }
+    set gap [distance $x $y [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    if {$nearest eq "" || $gap < $nearest} {
+      set nearest $gap
+      set nearest_region $region
+    }
+  }
+  return $nearest_region
+}
+
+proc area_of {x y} {
+  set pocket [dict get [region_of $x $y] pocket]
+  return [expr {$pocket eq "" ? "west_strip" : $pocket}]
+}
+
+# clock gates
+# A gate whose registers lie in one area (the west strip or one pocket) moves
+# to the centre of its loads, so that its tree starts among them and not where
+# the enable logic drew it. The registers of a gate that reach into several
+# areas get a tap in each area, and a gate that drives other gates feeds them
+# directly: such a gate drives its taps and inner gates through buffers beside
+# it. One tree over registers in several areas ran round the macros and came
+# out five and six levels deep; the nested gates of the relaxation stages
+# reached their registers 0.5 to 0.9 ns after every other branch, and every
+# other branch was padded to follow them.
+set gated_nets {}
+set inner_gates {}
+set gate_taps {}
+set gate_areas {}
+set nested {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $kit_clock_gate || [[$inst getFirstOutput] getNet] eq "NULL"} {
+    continue
+  }
+  dict set gate_areas [$inst getName] {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq $kit_clock_gate} {
+      dict lappend inner_gates [$inst getName] [$iterm getInst]
+      dict set nested [[$iterm getInst] getName] 1
+    } else {
+      set load [list {*}[center [[$iterm getInst] getBBox]] $iterm]
+      set areas [dict get $gate_areas [$inst getName]]
+      dict lappend areas [area_of {*}[lrange $load 0 1]] $load
+      dict set gate_areas [$inst getName] $areas
+    }
+  }
+}
+
+# A gate is split when its registers lie in more than one area or it drives
+# inner gates.
+proc split_gate {gate} {
+  return [expr {[dict size [dict get $::gate_areas [$gate getName]]] > 1 || [dict exists $::inner_gates [$gate getName]]}]
+}
+
+# registers below a gate, by area, its inner gates' included
+proc reach_areas {gate} {
+  set areas [dict get $::gate_areas [$gate getName]]
+  if {[dict exists $::inner_gates [$gate getName]]} {
+    foreach inner [dict get $::inner_gates [$gate getName]] {
+      dict for {area loads} [reach_areas $inner] {
+        dict lappend areas $area {*}$loads
+      }
+    }
+  }
+  return $areas
+}
+
+proc centre_of {loads} {
+  return [list [mean [lmap load $loads { lindex $load 0 }]] [mean [lmap load $loads { lindex $load 1 }]]]
+}
+
+# A split gate sits at the centre of the registers in the area that holds
+# most of those below it, or beside the gate that drives it; its inner gates
+# that are split sit beside it.
+proc build_gate {gate location} {
+  set net [[$gate getFirstOutput] getNet]
+  if {![split_gate $gate]} {
+    set loads [lindex [dict values [dict get $::gate_areas [$gate getName]]] 0]
+    if {$location eq "" && [llength $loads]} {
+      set location [centre_of $loads]
+    }
+    if {$location ne ""} {
+      $gate setLocation [dbu [lindex $location 0]] [dbu [lindex $location 1]]
+    }
+    lappend ::gated_nets [$net getName]
+    return
+  }
+  if {$location eq ""} {
+    set largest {}
+    foreach loads [dict values [reach_areas $gate]] {
+      if {[llength $loads] > [llength $largest]} {
+        set largest $loads
+      }
+    }
+    set location [centre_of $largest]
+  }
+  $gate setLocation [dbu [lindex $location 0]] [dbu [lindex $location 1]]
+  if {[dict exists $::inner_gates [$gate getName]]} {
+    foreach inner [dict get $::inner_gates [$gate getName]] {
+      build_gate $inner [expr {[split_gate $inner] ? $location : ""}]
+    }
+  }
+  dict for {area loads} [dict get $::gate_areas [$gate getName]] {
+    set tap [insert_buffer -buffer_cell $::tap_cell -load_pins [lmap load $loads { sta_pin [lindex $load 2] }] \
+      -location [centre_of $loads] -buffer_name clock_tap_gated -net_name clock_tap_gated]
+    if {[llength $loads] > 8} {
+      lappend ::gated_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
+    }
+    dict lappend ::gate_taps [$gate getName] $tap
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sta_pin $iterm]
+    }
+  }
+  set groups [expr {int(ceil([llength $pins] / 8.0))}]
+  set size [expr {int(ceil([llength $pins] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    insert_buffer -buffer_cell $::tap_cell -load_pins [lrange $pins [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] \
+      -location $location -buffer_name clock_gate_buffer -net_name clock_gate_buffer
+  }
+}
+foreach name [dict keys $gate_areas] {
+  if {![dict exists $nested $name]} {
+    build_gate [$block findInst $name] ""
+  }
+}
+
 # sinks to regions
-# A sink outside every region (the column channel, a macro's halo) goes to the
-# region whose centre is nearest.
 set core_gates {}
 foreach iterm [$core_net getITerms] {
   if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
     continue
   }
   lassign [center [[$iterm getInst] getBBox]] x y
-  set home ""
-  set nearest ""
-  foreach region $regions {
-    lassign [lmap key {x0 y0 x1 y1} { dict get $region $key }] x0 y0 x1 y1
-    if {[inside $x $y $x0 $y0 $x1 $y1]} {
-      set home [dict get $region name]
-      break
-    }
-    set gap [distance $x $y [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-    if {$nearest eq "" || $gap < $nearest} {
-      set nearest $gap
-      set nearest_region [dict get $region name]
-    }
-  }
-  if {$home eq ""} {
-    set home $nearest_region
-  }
+  set home [dict get [region_of $x $y] name]
   set kind registers
   if {[[[$iterm getInst] getMaster] getName] eq $kit_clock_gate} {
     set kind gates
@@ -549,19 +617,22 @@ proc unit {inst pin} {
   return [list [$inst getName] $pin [[$inst getFirstOutput] getNet]]
 }
 
-# A gate is one unit, unless it drives inner gates: then its register tap
-# and each inner gate are units of their own.
+# A gate is one unit, unless it is split: then each of its taps and each
+# inner gate are units of their own.
 proc gate_units {gate} {
-  if {![dict exists $::inner_gates [$gate getName]]} {
+  if {![split_gate $gate]} {
     return [list [unit $gate [sta_pin [clock_input $gate]]]]
   }
   set units {}
   if {[dict exists $::gate_taps [$gate getName]]} {
-    set tap [dict get $::gate_taps [$gate getName]]
-    lappend units [unit [sta::sta_to_db_inst $tap] [input_pin $tap]]
+    foreach tap [dict get $::gate_taps [$gate getName]] {
+      lappend units [unit [sta::sta_to_db_inst $tap] [input_pin $tap]]
+    }
   }
-  foreach inner [dict get $::inner_gates [$gate getName]] {
-    lappend units {*}[gate_units $inner]
+  if {[dict exists $::inner_gates [$gate getName]]} {
+    foreach inner [dict get $::inner_gates [$gate getName]] {
+      lappend units {*}[gate_units $inner]
+    }
   }
   return $units
 }
