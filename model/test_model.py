@@ -181,6 +181,14 @@ class Ingress(unittest.TestCase):
         self.assertEqual(frames[0][16], (1, 2, 7))
         self.assertEqual(pm.error_bits(events), 0b0010)
 
+    def test_long_line_cut_by_sof(self):
+        stream = self.lines(2)
+        stream[15] = pixel(16, 1, 7)
+        frames, events = pm.ingress(stream[:16] + self.lines(2), self.CFG)
+        self.assertEqual(len(frames), 2)
+        self.assertEqual(frames[0][16:], [(0, 0, 0)] * 16)
+        self.assertEqual([name for _, name in events], ["LONG_LINE", "EARLY_SOF"])
+
     def test_early_sof(self):
         stream = self.lines(1)[:5] + self.lines(2)
         frames, events = pm.ingress(stream, self.CFG)
