@@ -319,6 +319,40 @@ def case_extremes(rnd):
     return cfg, words, frame_stream(image, 32, 6)
 
 
+def case_frames_two_lines(rnd):
+    cfg = pse_model.make_config(WIDTH=16, HEIGHT=2, ZX0=4, ZX1=8, ZX2=12,
+                                ZY0=1, ZY1=2, ZY2=2, LEAK_SHIFT=3,
+                                W0=256, W1=320, W2=192, **lighting_forward())
+    images = plain_images(cfg, rnd, 4, bumps=2, grooves=0)
+    stream = []
+    for number, image in enumerate(images):
+        frame = frame_stream(image, 16, 2)
+        # the last pixel of every second frame goes without pix_eol
+        if number % 2:
+            frame[-1] = (0, 0) + frame[-1][2:]
+        stream += frame
+    return cfg, lighting_words(rnd), stream
+
+
+def case_edges(rnd):
+    cfg = pse_model.make_config(WIDTH=32, HEIGHT=4, ZX0=6, ZX1=16, ZX2=27,
+                                ZY0=1, ZY1=2, ZY2=3, **lighting_forward())
+    a, b, c, d, e = (frame_stream(image, 32, 4) for image in plain_images(cfg, rnd, 5))
+
+    def without_eol(pixels):
+        return pixels[:-1] + [pixels[-1][:1] + (0,) + pixels[-1][2:]]
+
+    # the pixel at x = 31 lacks pix_eol and the next one opens a frame
+    stream = without_eol(a[:64])
+    stream += without_eol(b[:32])
+    stream += without_eol(c[:96])
+
+    # frames whose last pixel lacks pix_eol
+    stream += without_eol(d)
+    stream += without_eol(e)
+    return cfg, lighting_words(rnd), stream
+
+
 def case_reset_small(rnd):
     cfg = pse_model.make_config(WIDTH=16, HEIGHT=4)
     images = plain_images(cfg, rnd, 1, bumps=1, grooves=0, spots=0)
@@ -333,6 +367,8 @@ CASES = (
     ("markers", case_markers, 505),
     ("extremes", case_extremes, 606),
     ("reset_small", case_reset_small, 707),
+    ("frames_two_lines", case_frames_two_lines, 808),
+    ("edges", case_edges, 909),
 )
 
 
