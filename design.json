@@ -73,6 +73,7 @@
       "+test=stalls +seed=2",
       "+test=access",
       "+test=frames",
+      "+test=edges",
       "+test=markers",
       "+test=extremes",
       "+test=resets +seed=1",
