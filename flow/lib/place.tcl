@@ -18,7 +18,11 @@ estimate_parasitics -placement
 # every switching port gets a buffer of its own, which sign-off asks for
 buffer_ports
 repair_design
-repair_timing -setup -setup_margin $place_setup_margin
+
+# Setup repair here only sizes and buffers: swapped pins on the arithmetic
+# cones kept the equivalence proof of the placed netlist running for over
+# half an hour, against under a minute without them.
+repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
 
 detailed_placement
 check_placement

@@ -183,14 +183,11 @@ proc area_of {x y} {
 
 # clock gates
 # A gate whose registers lie in one area (the west strip or one pocket) moves
-# to the centre of its loads, so that its tree starts among them and not where
-# the enable logic drew it. The registers of a gate that reach into several
-# areas get a tap in each area, and a gate that drives other gates feeds them
-# directly: such a gate drives its taps and inner gates through buffers beside
-# it. One tree over registers in several areas ran round the macros and came
-# out five and six levels deep; the nested gates of the relaxation stages
-# reached their registers 0.5 to 0.9 ns after every other branch, and every
-# other branch was padded to follow them.
+# to the centre of its loads. A gate whose registers reach into several areas
+# gets a tap in each area, and a gate that drives other gates feeds them
+# directly, both through buffers beside the gate. One tree over several areas
+# ran round the macros five and six levels deep, and the nested gates of the
+# relaxation stages then set the balance target for every other branch.
 set gated_nets {}
 set inner_gates {}
 set gate_taps {}
