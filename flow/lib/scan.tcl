@@ -231,8 +231,12 @@ proc scan_swap {} {
       set pin_net($pin) [$iterm getNet]
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block $scan_master $name]
+    if {$group ne "NULL"} {
+      $group addInst $flop
+    }
     foreach pin {CLK D Q} {
       if {[info exists pin_net($pin)]} {
         connect_pin $flop $pin $pin_net($pin)

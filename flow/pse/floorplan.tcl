@@ -139,10 +139,11 @@ puts [format "west strip %.1f um, columns at x %.2f and %.2f" $west_strip $middl
 
 # Channel heights. The solve array (nine 12x12 multipliers and the adder tree,
 # about 0.12 mm2 with scan) fills 784 x 240 um at the placement density. A
-# relaxation stage (about 0.05 mm2 with its capture registers and hold cells)
-# gets 150 um, which leaves room for the routes into both macros' pins.
+# relaxation stage holds 0.09 mm2 of cells with scan, about a fifth more once
+# the tree and the repairs are in, and needs 0.17 mm2 of rows at the placement
+# density, so its channel is 250 um (230 um of rows between the halos).
 set solve_channel 240.0
-set stage_channel 150.0
+set stage_channel 250.0
 
 # middle column, south to north
 put_macro coef_lo $middle_x $core_y0 MX
@@ -189,6 +190,59 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 10
 set blockage [odb::dbBlockage_create $block \
   [dbu [expr {$middle_x + $column_width}]] [dbu $core_y0] [dbu $east_x] [dbu $core_y1]]
 $blockage setSoft
+
+# read capture bands
+# The registers that take an SRAM's read data, directly or through buffers,
+# stay in a band in front of its pins. The read leaves about 1.1 ns for that
+# wire at the slow corner, and a capture register that the placer drew behind
+# the macro lost half of it on the route round the macro's end.
+set capture_depth 30.0
+proc read_registers {macro} {
+  set registers [dict create]
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+      if {[get_property $cell is_sequential]} {
+        dict set registers [$inst getName] $inst
+      } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return [dict values $registers]
+}
+foreach role $roles {
+  set macro $macro_of($role)
+  set x0 [microns [[$macro getBBox] xMin]]
+  set x1 [microns [[$macro getBBox] xMax]]
+  if {[$macro getOrient] eq "R0"} {
+    set y1 [expr {$macro_y0($role) - $halo_y}]
+    set y0 [expr {$y1 - $capture_depth}]
+  } else {
+    set y0 [expr {$macro_y1($role) + $halo_y}]
+    set y1 [expr {$y0 + $capture_depth}]
+  }
+  set registers [read_registers $macro]
+  set region [odb::dbRegion_create $block capture_$role]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region capture_$role]
+  foreach inst $registers {
+    $group addInst $inst
+  }
+  puts [format "capture band %s: %d registers in %.1f x %.1f um" $role [llength $registers] [expr {$x1 - $x0}] $capture_depth]
+}
 
 # pins
 proc bus_pins {base} {
