@@ -63,6 +63,33 @@ proc stage_figures {} {
   return $figures
 }
 
+# A stage repairs setup until it has lost no more than its guard band against
+# the stage before it, and at least to the reserve that the stages after it
+# may still spend.
+proc setup_target {stage reserve} {
+  set order [dict keys $::guard_bands]
+  set previous [lindex $order [expr {[lsearch -exact $order $stage] - 1}]]
+  set file [file join $::build_dir reports stages.csv]
+  set slack ""
+  if {[file exists $file]} {
+    set stream [open $file]
+    foreach line [lrange [split [string trim [read $stream]] \n] 1 end] {
+      set fields [split $line ,]
+      if {[lindex $fields 0] eq $previous} {
+        set slack [lindex $fields 1]
+      }
+    }
+    close $stream
+  }
+  if {$slack eq ""} {
+    error "stage $previous has no line in $file, so the setup target of $stage is unknown"
+  }
+  set target [expr {max($slack - [dict get $::guard_bands $stage], $reserve)}]
+  puts [format "setup target %s: %.3f ns (%s at %.3f ns, band %.3f ns, reserve %.3f ns)" \
+    $stage $target $previous $slack [dict get $::guard_bands $stage] $reserve]
+  return $target
+}
+
 # one line a stage in reports/stages.csv
 # A stage's line replaces its earlier one. Its setup slack loss against the
 # stage before it is held to that stage's guard band.

@@ -80,9 +80,10 @@ dict set guard_bands detailed_route 0.2
 # an ECO round only repairs, so it may lose no more than resizing noise
 dict set guard_bands eco 0.1
 
-# setup repair targets
-# Placement and the clock tree repair setup to the slack that the later stages
-# on estimated wires may still lose, so that the block reaches global route
-# with slack in hand and no stage has to win back an earlier one's loss.
+# setup repair reserves
+# Placement and the clock tree repair setup at least to the slack that the
+# later stages on estimated wires may still lose, so that the block reaches
+# global route with slack in hand. Beyond that a stage repairs until its loss
+# is within its band (setup_target in the flow library).
 set place_setup_margin [expr {[dict get $guard_bands clock_tree] + [dict get $guard_bands global_route]}]
 set cts_setup_margin [dict get $guard_bands global_route]
