@@ -328,7 +328,9 @@ The outline is a rectangle of 1.6:1 whose core holds the starting netlist at 53%
 
 The margins are whole sites and rows and whole routing pitches (0.48 um across, 0.42 um up), so everything snapped to the core stays on the tracks. The outline is fixed at RTL freeze from these figures.
 
-The core is divided into a west logic strip and two macro columns of 784.48 um with a 60 um channel between them. The west strip (about 860 um) holds the ingress, the classifier, the forward array, the normalizer and the registers. The middle column holds the coefficient pair at its south edge, facing each other across the solve array's channel of about 240 um, the gradient-line macro facing the integrator, and stage 0 at its north edge. The east column holds stage 1 at its north edge and stage 2 at its south edge, with the egress between them at the east edge. Each stage's two macros face each other across a channel of about 150 um. Every macro is in R0 (pins south) or MX (pins north), so its pins face the logic that it serves, and no signal has to cross a macro from south to north. Macros keep a halo of 10 um at their pin edges and 5 um at their sides.
+The core is divided into a west logic strip and two macro columns of 784.48 um with a 60 um channel between them. The west strip (about 860 um) holds the ingress, the classifier, the forward array, the normalizer and the registers. The middle column holds the coefficient pair at its south edge, facing each other across the solve array's channel of about 240 um, the gradient-line macro facing the integrator, and stage 0 at its north edge. The east column holds stage 1 at its north edge and stage 2 at its south edge, with the egress between them at the east edge. Each stage's two macros face each other across a channel of 250 um. Every macro is in R0 (pins south) or MX (pins north), so its pins face the logic that it serves, and no signal has to cross a macro from south to north. Macros keep a halo of 10 um at their pin edges and 5 um at their sides.
+
+A relaxation stage holds about 0.09 mm2 of cells with scan flops, and the clock tree and the repairs add about a fifth. At the placement density of 0.62 it needs about 0.17 mm2 of rows, which a channel of 250 um gives (230 um of rows between the halos, 784 um wide). A narrower channel does not hold the stage, and the placer then puts part of it behind one of the stage's macros, where its paths must run round the macro's end. The registers that take an SRAM's read data, directly or through buffers, are kept by a placement region in a band 30 um deep in front of that SRAM's pins, because the read path leaves only about 1.1 ns for that wire (see Timing budgets).
 
 Pins are placed by interface: the pixel port, core_clk and core_rst_n on the west edge, the result port on the east edge, the register port with reg_clk and reg_rst_n on the north edge, and the scan and test ports on the south edge.
 
@@ -339,9 +341,35 @@ Signals route on Metal1 to Metal5.
 Clocking
 --------
 
-core_clk enters on the west edge. The clock pins of a macro column lie in pockets closed by macros, which block Metal1 to Metal4, and Metal5 runs only east to west over them, so no trunk can run down the column's centre line. The trunk is therefore built by script: strong clock buffers about every 0.6 mm along the west strip and the column channel, and a spur from east to west into each pocket from its open end. The tree builder builds only below the spurs. The budget is about 2.2 ns of insertion against the limit of 2.7 ns. The nine SRAMs hang on their own branches and are clocked up to 0.4 ns ahead of the registers, within the skew limit of 0.6 ns. That early clock takes 0.4 ns of the SRAM inputs' hold requirement at the slow corner (up to 1.1 ns on A_DIN), and delay cells at the pin edges take the rest. reg_clk enters on the north edge and has its own small tree.
+core_clk enters on the west edge. The clock pins of a macro column lie in pockets closed by macros, which block Metal1 to Metal4, and Metal5 runs only east to west over them, so no trunk can run down the column's centre line. The trunk is therefore built by script: strong clock buffers about every 0.6 mm along the west strip and the column channel, and a spur from east to west into each pocket from its open end. The tree builder builds only below the spurs. A clock gate whose registers lie in one area (the west strip or one pocket) is placed at the centre of its registers. A gate whose registers lie in several areas drives one tap in each area, and a gate that drives other gates feeds them directly, both through clock buffers beside the gate, because one tree over several areas runs round the macros and comes out five or six levels deep. Every tap and every gate is a unit of the balance step, which delays the early units towards the latest. The budget is about 2.2 ns of insertion against the limit of 2.7 ns. The nine SRAMs hang on their own branches and are clocked up to 0.4 ns ahead of the registers, within the skew limit of 0.6 ns. That early clock takes 0.4 ns of the SRAM inputs' hold requirement at the slow corner (up to 1.1 ns on A_DIN), and delay cells at the pin edges take the rest. reg_clk enters on the north edge and has its own small tree.
 
 Timing budgets
 --------------
 
 The 512x64 SRAM gives read data 6.42 to 6.56 ns after its clock at the slow corner, 6.89 ns with the 5% derate. The scan flop's setup of 0.3 ns and the uncertainty of 0.25 ns leave 1.07 ns for the wire to the capture register at zero skew, and about 1.47 ns with the SRAM clocked 0.4 ns early, so the capture register stands next to the SRAM's pins. The 64x64 SRAM gives 5.2 ns and leaves about 2.4 ns. Pixel inputs leave 4.6 ns inside the block after their 3.4 ns outside, and results 4.4 ns after 3.8 ns, so the port registers stand at their edges. Port budgets count from the mean clock arrival at the registers.
+
+Each stage of the flow may lose setup slack at the slow corner against the stage before it up to a guard band. The bands follow from what each stage changes in the timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Guard band, ns
+     - Reason
+   * - placement
+     - 0.5
+     - placed wires and the scan muxes (about 0.18 ns a path) replace the ideal wires of synthesis
+   * - clock tree
+     - 0.3
+     - propagated clocks replace ideal ones, within half of the skew limit
+   * - global route
+     - 0.6
+     - global routes detour round the macro columns, and their estimate reads about 0.6 ns worse than the placement estimate
+   * - detailed route
+     - 0.2
+     - extraction replaces the global-route estimate
+   * - ECO
+     - 0.1
+     - an ECO round only repairs
+
+Placement repairs setup to at least 0.9 ns, the bands of the clock tree and global route together, and the clock tree to at least 0.6 ns, so that the block reaches global route with slack in hand. Beyond that, the clock tree and global route repair until their loss is within their band, and every hold repair keeps the setup target of its stage.
