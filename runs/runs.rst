@@ -56,5 +56,35 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0
      - 1,130,524
      - r04_full_signoff.rst
+   * - 5
+     - 6187de9, clean checkout
+     - whole make signoff
+     - +0.192
+     - 0
+     - +0.343 / +0.054
+     - 0
+     - 0
+     - 1,130,524
+     - r05_clean_checkout.rst
+   * - 6
+     - 30753a0 to 9ff0b74, one build each
+     - routed, flow extraction
+     - +0.103 to +1.035
+     - 0
+     - see record
+     - 0
+     - 0
+     - 1,115,660 to 1,136,139
+     - r06_stage_losses.rst
+   * - 7
+     - 9ff0b74, clean checkout
+     - whole make signoff
+     - +1.062
+     - 0
+     - +0.098 / +0.017
+     - 0
+     - 0
+     - 1,117,422
+     - r07_signoff.rst
 
-runs/signoff.csv holds the main figures of run 4 as the sign-off command recorded them.
+runs/signoff.csv holds the main figures of run 7 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``).
