@@ -86,5 +86,15 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0
      - 1,117,422
      - r07_signoff.rst
+   * - 8
+     - 09e8804, clean checkout
+     - whole make signoff, SIGNOFF PASS
+     - +1.062
+     - 0
+     - +0.098 / +0.017
+     - 0
+     - 0
+     - 1,117,422
+     - r08_signoff.rst
 
 runs/signoff.csv holds the main figures of run 7 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``).
