@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``pse_top`` in the web-inspection camera controller.
+``pse_top`` is a hard macro of 2,509.92 x 1,568.70 um for the web-inspection camera controller. Its signal pins lie on its four edges on Metal3 and Metal4, its supply pins are TopMetal1 stripes, and TopMetal2 is left to the chip. The figures below are those of run 8, a ``make signoff`` of commit 09e8804 whose layout equals that of run 7 (run record "Run 8: make signoff of the recorded commit"). Each table names the check that measured it, so that a later run can replace its figures.
 
 Views
 -----
@@ -28,21 +28,348 @@ Views
 
 Each timing view is written in a session that loads only its own corner, so the fast view carries the fast clock-to-output delays. Timing figures that rest on the SRAMs' Liberty views are estimates, because those views come from the kit's memory compiler and were not characterized here.
 
-Placement and power
--------------------
+Outline and pins
+----------------
 
-The block is a hard macro with its outline fixed at RTL freeze (see Floorplan in the specification). Its pins face the data flow: pixels on the west edge, results on the east edge, the register port on the north edge and the test ports on the south edge. Signals use Metal1 to Metal5. The supply pins VDD and VSS are the block's TopMetal1 stripes, which the chip's grid joins from TopMetal2. TopMetal2 is free over the whole block.
+The outline is fixed at RTL freeze (see Floorplan in the specification), with its origin at the south-west corner. Signals route on Metal2 to Metal5 and the power grid uses Metal1, Metal5 and TopMetal1, so the chip routes nothing across the block below TopMetal2.
 
-The requirements allow 2.5% of static IR drop for each rail. In a hierarchy the drops of the levels add, so the chip's own grid must keep its share of the rail's budget to the block's pins.
+Each port's edge and layer are set by the block's flow set-up and checked on every placement by the placement targets check. The positions below are pin centres in run 8's routed DEF. The order within an edge is the pin placer's and can change from run to run, so the abstract view is the reference for positions.
 
-Clocks and resets
------------------
+.. list-table:: Signal pins, run 8 (commit 09e8804)
+   :header-rows: 1
 
-core_clk and reg_clk are asynchronous. The block's core clock tree has an insertion delay of at most 2.7 ns, to match the trees of the front end and of the frame-buffer writer. Port budgets count from the mean clock arrival at the registers: pixel inputs and pix_ready have 3.4 ns outside the block, results and res_ready 3.8 ns, and the register port 10 ns each way against reg_clk.
+   * - Edge
+     - Layer
+     - Ports, in order along the edge
+     - Centres, um
+   * - west
+     - Metal3
+     - pix_b, pix_g, pix_r, pix_eol, pix_sof, pix_valid, pix_ready
+     - y 396.48 to 472.08
+   * - west
+     - Metal3
+     - core_rst_n, core_clk
+     - y 753.48 and 802.20
+   * - east
+     - Metal3
+     - res_sof, res_height, res_shadow, res_eol, res_ready, res_albedo, res_valid
+     - y 664.44 to 696.36
+   * - north
+     - Metal4
+     - reg_ack, reg_req, reg_clk, reg_wdata, reg_addr, reg_rdata, reg_write, reg_rst_n
+     - x 776.64 to 849.60
+   * - south
+     - Metal4
+     - scan_in
+     - x 30.72 to 37.44
+   * - south
+     - Metal4
+     - scan_out
+     - x 579.84 to 586.56
+   * - south
+     - Metal4
+     - test_mode, scan_en
+     - x 848.64 and 849.60
 
-Each reset is asynchronous and active low, held low for at least 80 ns, and released inside the block through two synchronizer stages. The resets may be asserted in any order. The behaviour at each reset is given in the interface specification.
+Every pin is 0.20 um wide and reaches 0.72 um into the block. Pins are at least two tracks apart (0.84 um on the west and east edges, 0.96 um on the north and south edges), and the bits of a bus run in index order with bit 0 at the lowest coordinate.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. Inside it the SRAMs' VDD! and VDDARRAY! pins are joined to VDD and their VSS! pins to VSS. Metal1 rails feed the cells, Metal5 straps run east to west, and TopMetal1 stripes run north to south over the whole core. The TopMetal1 stripes are the supply pins.
+
+.. list-table:: Supply pins, run 8 (commit 09e8804), routed DEF
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Stripes
+     - Width
+     - Centres
+     - Extent
+   * - VDD
+     - TopMetal1
+     - 32
+     - 2.2 um
+     - x 68.48 to 2,449.28 um, every 76.8 um
+     - y 11.12 to 1,557.58 um
+   * - VSS
+     - TopMetal1
+     - 33, and four short pieces in the column channel at x 1,671.16 um
+     - 2.2 um
+     - x 30.08 to 2,487.68 um, every 76.8 um
+     - y 10.71 to 1,557.58 um
+
+The chip's grid joins the stripes from TopMetal2 through TopVia2. A stripe of 2.2 um holds one TopVia2 across, since the cut is 0.90 um and TopMetal1 must enclose it by 0.50 um (rules TV2.a and TV2.c, SG13G2 Layout Rules, Rev. 0.4, section 5.24, TopVia2).
+
+TopMetal2 is free over the whole block. The chip's straps there must keep rule TM2.bR of the SG13G2 Layout Rules (Rev. 0.4, section 5.25, TopMetal2): two TopMetal2 lines must be at least 5.00 um apart if at least one of them is wider than 5.0 um and they run side by side for more than 50.0 um. The rule is not checked inside inductor (IND) regions. Because the block draws no TopMetal2, the chip's straps and fill alone make up the TopMetal2 density over it, which must lie between 25% and 70% over the chip (TM2.c and TM2.d).
+
+The requirements allow a static IR drop of 2.5% on each rail, 30 mV at the typical supply of 1.20 V. The drops of the block and of the chip's grid add, so the chip's grid must keep its own drop, from the supply to the block's pins, within what the block leaves.
+
+.. list-table:: Static IR drop, run 8 (commit 09e8804), sign-off ir check
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Drop in the block
+     - Share of the limit used by the block
+     - Left to the chip
+   * - VDD
+     - 2.5% (30 mV)
+     - 0.078% (0.93 mV)
+     - 3.1%
+     - 2.42% (29.07 mV)
+   * - VSS
+     - 2.5% (30 mV)
+     - 0.124% (1.49 mV)
+     - 5.0%
+     - 2.38% (28.51 mV)
+
+The check solves the grid at the typical corner with the activity of the testbench's workload run (86.87 mW, of which 37.01 mW in the SRAMs) and with ideal supplies on every TopMetal1 pin shape. Both figures rest on the SRAMs' Liberty views in part and are estimates (see SRAMs).
+
+Clocks
+------
+
+core_clk (8.51 ns) and reg_clk (20 ns) are asynchronous to each other. In scan shift both run at 40 ns. core_clk enters on the west edge and drives a scripted trunk with a tree below each tap, and reg_clk enters on the north edge and has its own small tree (see Clocking in the specification). The core_clk insertion stays within 2.7 ns at every corner, to match the trees of the front end and of the frame-buffer writer, and the skew within 0.6 ns.
+
+.. list-table:: Insertion delay after routing, run 8 (commit 09e8804)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean at the registers, ns
+     - Earliest pin, ns
+     - Latest pin, ns
+   * - core_clk
+     - slow
+     - 2.045
+     - 1.869
+     - 2.205
+   * - core_clk
+     - typ
+     - 1.312
+     - 1.210
+     - 1.488
+   * - core_clk
+     - fast
+     - 0.899
+     - 0.850
+     - 1.073
+   * - reg_clk
+     - slow
+     - 1.336
+     - 1.107
+     - 1.444
+   * - reg_clk
+     - typ
+     - 0.867
+     - 0.733
+     - 0.966
+   * - reg_clk
+     - fast
+     - 0.599
+     - 0.518
+     - 0.692
+
+The mean is the sign-off clocks check's mean arrival of the rising edge at the registers, with the SRAMs and clock gates left out, on the sign-off extraction of each corner. It is the figure to balance the chip's tree against. The earliest and latest pins are from the clock-tree check (``make check-clock``) on the routed layout and the flow's own extraction. They cover every register and the nine SRAM clock pins, which are clocked ahead of the registers on purpose. The timing views carry the block's earliest and latest clock paths on core_clk and reg_clk as well (min_clock_tree_path and max_clock_tree_path).
+
+Port budgets count from the mean clock arrival at the registers, not from the clock pins. The constraints set every port delay against the register clock pin nearest that mean at every corner, so a chip register whose clock arrives at the same time as the block's mean has exactly the budget below. The minimum delay is 0 ns on every port, so an input must not change before that time. The pixel inputs keep the least hold margin, +0.017 ns at the fast corner in run 8 (sign-off slack check, pix_b[9]).
+
+.. list-table:: Time outside the block, ns, from the constraints
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Functional
+     - Shift
+   * - pix_valid, pix_sof, pix_eol, pix_r, pix_g, pix_b
+     - in
+     - core_clk
+     - 3.4
+     - 10.0
+   * - pix_ready
+     - out
+     - core_clk
+     - 3.4
+     - 10.0
+   * - res_ready
+     - in
+     - core_clk
+     - 3.8
+     - 10.0
+   * - res_valid, res_sof, res_eol, res_shadow, res_height, res_albedo
+     - out
+     - core_clk
+     - 3.8
+     - 10.0
+   * - reg_req, reg_write, reg_addr, reg_wdata
+     - in
+     - reg_clk
+     - 10.0
+     - 10.0
+   * - reg_ack, reg_rdata
+     - out
+     - reg_clk
+     - 10.0
+     - 10.0
+   * - core_rst_n, scan_en, test_mode, scan_in[6:0]
+     - in
+     - core_clk
+     - 2.1275
+     - 10.0
+   * - scan_out[6:0]
+     - out
+     - core_clk
+     - 2.1275
+     - 10.0
+   * - reg_rst_n, scan_in[7]
+     - in
+     - reg_clk
+     - 5.0
+     - 10.0
+   * - scan_out[7]
+     - out
+     - reg_clk
+     - 5.0
+     - 10.0
+
+The ports of the last four rows have a quarter of their clock's period outside the block, and every port has a quarter of the 40 ns period in shift. The constraints take sg13g2_buf_2 as the driver of every input (sg13g2_buf_8 for the clocks) and 20 fF on every output, with 5% derates and the uncertainties of the specification's Clocks and resets section.
+
+Resets
+------
+
+core_rst_n and reg_rst_n are asynchronous and active low. Each must be held low for at least 80 ns (four reg_clk periods), and they may be asserted at any time and in any order, alone or together. Each is released inside the block through a two-stage synchronizer on its own clock, except in test mode, where the pins drive the registers directly. The interface specification (Resets, and Where requests meet) gives the behaviour of both sides in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Asserted alone
+   * - core_rst_n
+     - core_clk
+     - Every core register is reset at once. Pixels and results in flight and the open frame are lost, and pix_ready and res_valid stay 0 until the release. The register side keeps working, sets CORE_IN_RESET and CORE_RESET, clears RUN, and sends the whole register file again after the release.
+   * - reg_rst_n
+     - reg_clk
+     - The register file is reset at once, and reg_ack stays 0 until two reg_clk edges after the release. The core finishes an open frame with its old settings and loads the reset values once it has stopped.
 
 Test
 ----
 
-scan_en and test_mode are 0 in functional use. In shift mode both are 1 and both clocks run at 25 MHz. Eight chains run from scan_in[i] to scan_out[i]: chains 0 to 6 on core_clk and chain 7 on reg_clk. Their lengths are printed by the placement stage. In test mode the reset pins drive the registers directly. Every SRAM is deselected while scan_en is 1, and the SRAMs' BIST ports are tied off inside the block.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional
+     - Scan shift
+   * - scan_en
+     - 0
+     - 1
+   * - test_mode
+     - 0
+     - 1
+   * - core_clk, reg_clk
+     - 117.5 MHz, 50 MHz
+     - 25 MHz each
+   * - core_rst_n, reg_rst_n
+     - as needed
+     - held at 1
+
+scan_en selects the scan input of every flop, opens all 89 clock gates through their test enables, and deselects every SRAM (A_MEN low), so shifting writes no memory. test_mode does one thing: it takes the reset synchronizers out of the path, so that core_rst_n and reg_rst_n drive the register resets directly. The reset pins must therefore stay high while the chains shift, or they clear every register that has a reset.
+
+.. list-table:: Scan chains, run 8 (commit 09e8804), placement log and placement targets check
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops
+   * - 0
+     - scan_in[0]
+     - scan_out[0]
+     - core_clk
+     - 1,102
+   * - 1
+     - scan_in[1]
+     - scan_out[1]
+     - core_clk
+     - 1,102
+   * - 2
+     - scan_in[2]
+     - scan_out[2]
+     - core_clk
+     - 1,102
+   * - 3
+     - scan_in[3]
+     - scan_out[3]
+     - core_clk
+     - 1,102
+   * - 4
+     - scan_in[4]
+     - scan_out[4]
+     - core_clk
+     - 1,102
+   * - 5
+     - scan_in[5]
+     - scan_out[5]
+     - core_clk
+     - 1,102
+   * - 6
+     - scan_in[6]
+     - scan_out[6]
+     - core_clk
+     - 1,103
+   * - 7
+     - scan_in[7]
+     - scan_out[7]
+     - reg_clk
+     - 946
+
+The chains hold all 8,661 flops. They are stitched by location after the first placement, so their lengths and order belong to each run. No chain mixes clocks or inverts, and none ends on a synchronizer's first stage or on a flop that drives a port. In run 8 the scan-shift check shifted random bits, ones and zeros through all eight chains of the routed layout at 25 MHz in simulation.
+
+SRAMs
+-----
+
+The nine SRAMs are the kit's RM_IHPSG13_1P_64x64_c2_bm_bist (two) and RM_IHPSG13_1P_512x64_c2_bm_bist (seven), behind the wrappers pse_sram_64x64 and pse_sram_512x64. The wrappers tie the pins below, so the block gives the chip no access to the memories' BIST. The select A_MEN comes from a register in the wrapper and is held low while scan_en is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Tied to
+     - Effect
+   * - A_BIST_EN
+     - 0
+     - the functional port is always selected
+   * - A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM
+     - 0
+     - unused
+   * - A_DLY
+     - 1
+     - internal timing at the setting that the kit's datasheet of each macro recommends (Macro Interface Signal List)
+   * - A_BM
+     - all ones
+     - every write is a whole word
+
+The SRAMs' Liberty views are the kit's own and were not characterized for this block, and the kit's fast view is at -55 C, which stands in for -40 C. The figures below rest on them in part and are estimates.
+
+.. list-table:: Figures that rest on the SRAMs' Liberty views, run 8 (commit 09e8804)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Part taken from the SRAM views
+   * - setup slack at slow (sign-off slack check)
+     - +1.062 ns
+     - the worst path starts at u_integrate.u_grad_line A_DOUT[55], so it carries the SRAM's clock-to-output delay
+   * - pulse width at slow (sign-off slack check)
+     - +3.896 ns
+     - the SRAM's minimum clock pulse width (u_loop.u_solve.u_coef_hi A_CLK)
+   * - power at typical on the workload (sign-off power check)
+     - 86.87 mW
+     - 37.01 mW of SRAM power
+   * - static IR drop (sign-off ir check)
+     - 0.078% (VDD), 0.124% (VSS)
+     - the SRAMs' share of the currents
