@@ -1,0 +1,508 @@
+Layout flow
+===========
+
+The layout flow takes a synthesized netlist through floorplan, placement, clock tree, global and detailed routing and one ECO round to GDS and the hand-off views, in IHP SG13G2. It is a library of stage scripts made of OpenROAD commands (flow/lib), a kit set-up (flow/kit) and the make rules that run them (flow/flow.mk). A block adds its own set-up, floorplan, clock and ECO scripts in flow/BLOCK, its constraints, its design description and its sign-off configuration. ``pse_top`` (block ``pse``) is the first block built with it. Synthesis, the router, the simulator and the equivalence checker are the team's tools, and tools/README.rst lists which tool runs each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - flow/kit
+     - the kit set-up, which reads the installed PDK and writes the cell lists, tracks and wire values that every session uses
+   * - flow/lib
+     - the stage scripts, shared procedures, scan swap and stitching, power grid, GDS merge, pictures and views
+   * - flow/BLOCK
+     - the block's set-up, floorplan, clock network and ECO
+   * - flow/flow.mk
+     - the stages, the hand-off views and the flow's own checks as make rules, included by the root Makefile
+   * - checks
+     - the project's checks of the layout, with checks/checks.mk and the profiles of ``make ci`` and ``make signoff``
+   * - constraints
+     - the block's constraints, one file for each mode
+   * - tools
+     - everything that names the team's tools: the router's command line, the synthesis script and its make rules, the simulation rules
+
+What a block provides
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - flow/BLOCK/setup.tcl
+     - the settings that every stage and check reads (below)
+   * - flow/BLOCK/floorplan.tcl
+     - outline, macro placement, halos, rows, blockages, placement regions, pin placement and the power-grid sizes, sourced by the floorplan stage once the netlist is linked
+   * - flow/BLOCK/clock.tcl
+     - the clock network, sourced by the clock-tree stage on the placed block before any repair
+   * - flow/BLOCK/eco.tcl
+     - the ECO stage, a stage script of its own
+   * - constraints/BLOCK_func.sdc, constraints/BLOCK_shift.sdc
+     - the functional constraints, which every stage reads, and the shift constraints, which only sign-off reads
+   * - design.json
+     - the design's description for the sign-off command: top, sources, clocks, resets, testbench, macros, platform, the flow's set-up and constraints, goal
+   * - signoff/BLOCK.toml, signoff/BLOCK.limits.toml
+     - the sign-off configuration (files, kit LEF, macros, modes and their constraints, ports inserted by the layout, power workload, crossings, decks) and the locked limits from the requirements
+
+The block's setup.tcl is sourced by flow/lib/common.tcl at the start of every stage, so it holds plain settings only. Its paths can be overridden from the environment (BUILD_DIR, KIT_TCL, NETLIST, SDC_FUNC, SDC_SHIFT), which flow.mk does for every stage.
+
+.. list-table:: Settings of setup.tcl
+   :header-rows: 1
+
+   * - Setting
+     - pse
+     - Read by
+   * - design, top
+     - pse, pse_top
+     - every stage
+   * - build_dir, kit_tcl, netlist, sdc_func, sdc_shift
+     - build/pse, build/kit/kit.tcl, build/pse/1_synth.v, the two constraint files
+     - every stage
+   * - core_utilization, aspect_ratio
+     - 0.53, 1.6
+     - block floorplan, placement targets check
+   * - min_signal_layer, max_signal_layer
+     - Metal2, Metal5
+     - every stage after the floorplan, placement targets check
+   * - horizontal_pin_layer, vertical_pin_layer
+     - Metal3, Metal4
+     - block floorplan, placement targets check
+   * - port_edges
+     - edge of each port pattern
+     - placement targets check
+   * - asynchronous_ports, port_clocks
+     - the resets, and the clock of each port pattern
+     - scan stitching
+   * - scan_enable_port, scan_in_port, scan_out_port
+     - scan_en, scan_in, scan_out
+     - scan swap and stitching
+   * - scan_chain_clocks
+     - seven chains on core_clk, one on reg_clk
+     - scan stitching, placement targets check
+   * - inverter_cell
+     - sg13g2_inv_1
+     - scan swap, for flops that drove Q_N
+   * - place_density, tie_separation
+     - 0.62, 2
+     - placement, floorplan
+   * - threads, router_threads
+     - 4, 8
+     - every session, detailed routing
+   * - min_trunk_layer
+     - Metal4
+     - lowest layer of the clock nets from the clock tree on
+   * - setup_margin, hold_margin, hold_uncertainty, sram_hold_margin
+     - 0.05, 0.0, 0.05, 0.1 ns
+     - repair (see Guard bands)
+   * - guard_bands, place_setup_margin, cts_setup_margin
+     - see Guard bands
+     - stage record and repair targets
+
+The block's floorplan.tcl must initialize the floorplan on the kit's site, source the kit's tracks, fix every macro, place the pins and set the power-grid sizes that flow/lib/power_grid.tcl reads (grid_rail_width, grid_top_width, grid_top_pitch, grid_top_offset, grid_metal5_width, grid_metal5_pitch, grid_metal5_offset, grid_macro_width, grid_macro_pitch, grid_macro_offset). The block's clock.tcl must leave the network complete and mark it dont_touch, since the stage repairs and places around it. Its eco.tcl opens 5_route, writes 5_eco and records the stage ``eco``.
+
+Every stage from the clock tree on reads the functional constraints with ``::clock_tree_built`` set, and the constraints must then set propagated clocks. The port delays count from the mean clock arrival at the registers through ``at_mean_arrival`` from the sign-off command's SDC helper (/opt/signoff/sdc.tcl), which gives a reference pin once the tree exists. That helper is an input of the placement and clock-tree stamps.
+
+Kit set-up
+----------
+
+``make kit`` runs flow/kit/make_kit.tcl in tclsh on the kit under PDK_ROOT and the platform's whole-net wire values under FLOW_HOME. It reruns only when the sums of its inputs change and writes build/kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - kit.tcl
+     - the ``::kit_*`` variables that every session sources: LEF files, Liberty files by corner, macros, corner names, RC files, cell lists, chosen cells, site, GDS files and tracks
+   * - cells.txt
+     - the cell lists and chosen cells, printed by ``make kit``
+   * - tracks.tcl
+     - one ``make_tracks`` for each routing layer
+   * - rc.tcl
+     - layer, via and whole-net wire values of every corner, each applied to the session's corner of that role or kit name; it stops with an error where the session defines none
+   * - rc_CORNER.tcl
+     - the values of one corner without ``-corner``, for sessions with a single corner (synthesis, the RC check)
+   * - make_kit.log, inputs.md5
+     - the log and the sums of the inputs
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Role
+     - Kit corner
+     - Wires
+     - Note
+   * - slow
+     - slow_1p08V_125C
+     - max rules
+     - setup, and hold with fast
+   * - typ
+     - typ_1p20V_25C
+     - nominal rules
+     - power, IR drop and clock slew at sign-off
+   * - fast
+     - fast_1p32V_m40C
+     - min rules
+     - the SRAMs' fast Liberty is at -55 C and stands in for -40 C
+
+The lists are built from the slow Liberty file, the cell LEF and the kit's synthesis and layout exclude lists. The counts are those of the kit set-up of run 8.
+
+.. list-table:: Cell lists
+   :header-rows: 1
+
+   * - List
+     - Holds
+     - Why
+   * - dont use (15)
+     - cells marked dont_use in the kit's Liberty or named in its exclude lists, cells without a LEF view or missing at a corner, and the delay cells
+     - synthesis and repair must not pick cells that the kit bars or that cannot be placed or timed at every corner. The clock gate sg13g2_slgcp_1 is among them, so only the RTL places gates.
+   * - clock cells (8)
+     - buffers and inverters of drive strength 2 to 16 that are not barred, delay cells excepted
+     - the cells the tree builder may use
+   * - hold cells (3)
+     - buffers whose footprint names a delay cell
+     - they are slow by design, so they are barred and released only while hold is repaired
+   * - fill cells (4)
+     - filler cells that are not decaps
+     - filler placement before detailed routing and after the ECO
+   * - scan cells (5)
+     - cells with a test cell group
+     - synthesis bars them, so the netlist holds plain flops and the layout swaps in the scan flop after the floorplan
+
+.. list-table:: Chosen cells
+   :header-rows: 1
+
+   * - Variable
+     - Cell (run 8)
+     - Rule and use
+   * - kit_scan_flop
+     - sg13g2_sdfrbpq_1
+     - the smallest usable scan flop with a clear and one output. Every flop becomes this cell.
+   * - kit_plain_flop
+     - sg13g2_dfrbpq_1
+     - the scan flop's twin without SCD and SCE. No script reads it as the flow stands.
+   * - kit_clock_gate
+     - sg13g2_slgcp_1
+     - the smallest positive-edge integrated clock gate with one test pin. The clock script and synthesis find the gates by this name.
+   * - kit_tie_hi, kit_tie_lo
+     - sg13g2_tiehi (L_HI), sg13g2_tielo (L_LO)
+     - tie cells of synthesis, and the tie of RESET_B on flops that have no reset
+   * - kit_antenna_cell
+     - sg13g2_antennanp (A)
+     - the diode of antenna repair
+   * - kit_site
+     - CoreSite
+     - rows of the floorplan
+
+Tracks follow the kit's track file, except where it is finer than the layer's own LEF pitch in the preferred direction. In run 8's kit this gave TopMetal1 its LEF pitch of 3.28 um in x, where the track file has 2.28 um.
+
+Wire values
+~~~~~~~~~~~
+
+The layer values are derived from the kit's OpenRCX rules, the rules that the detailed route, the ECO and sign-off extract with, so that estimated and extracted timing agree.
+
+* Resistance is that of the narrowest wire in the nominal rules, the same at every corner, as sign-off extracts it.
+* Capacitance is that of a minimum-width wire at its routing pitch in the nominal rules. Each side counts a neighbour on the next track with a chance of a quarter (``neighbour_share``), on the track after with a quarter of the rest, and so on. A signal wire on Metal2 to Metal5 runs under the next layer up for half its length (``cover_share``). Metal4 is taken at its minimum pitch, because the router packs it there rather than on its tracks.
+* The slow and fast values scale the nominal capacitance layer by layer by the ratio of the max and min rules to the nominal ones. A max ratio below 1 stops the set-up.
+* A via takes the larger of its LEF resistance and the kit set-up's value.
+* The whole-net values (``set_wire_rc``) are the platform's fitted values, scaled by the mean ratio of the signal layers.
+
+Both shares were set on the routed pse_top with the RC correlation check (``make check-rc``), which compares the flow's values with OpenRCX on a routed layout. It allows 10% on the capacitance of each layer and 5% on the data arrival of the 200 worst paths. In run 8 the flow read 1.069, 1.048, 1.064 and 1.031 times OpenRCX on Metal2 to Metal5, and no path was 5% apart. A new block should run the check on its first routed layout.
+
+Stages
+------
+
+Each stage opens the database of the stage before it, loads the corners it names, and saves its own database and DEF in build/BLOCK. The stages run in the router through ``PNR_RUN``, which tools/tools.mk sets. The checks and pictures run in OpenROAD, and the GDS merge in KLayout. A stage's stamp (STAGE.md5) holds the sums of its inputs, so a stage reruns when an input's content changes and not on file dates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Target
+     - Script
+     - Corners
+     - Saves
+   * - synthesis
+     - synth
+     - tools/
+     - slow
+     - 1_synth.v
+   * - floorplan
+     - floorplan
+     - flow/lib/floorplan.tcl, block floorplan.tcl
+     - slow
+     - 2_floorplan.odb, .def
+   * - placement
+     - place
+     - flow/lib/place.tcl
+     - slow, fast
+     - 3_place.odb, .def, reports/3_place.log, 3_place.png
+   * - stage record
+     - stages
+     - flow/lib/record.tcl
+     - slow, fast
+     - the synthesis and placement rows of reports/stages.csv
+   * - clock tree
+     - cts
+     - flow/lib/cts.tcl, block clock.tcl
+     - slow, fast
+     - 4_cts.odb, .def, 4_cts_slow.spef and 4_cts_fast.spef (global-route estimates)
+   * - global route
+     - route
+     - flow/lib/route.tcl (ROUTE_STEP=global)
+     - slow, fast
+     - 5_1_grt.odb, .def, 5_1_grt.guide
+   * - detailed route
+     - route
+     - flow/lib/route.tcl (ROUTE_STEP=detailed)
+     - slow, fast
+     - 5_route.odb, .def, 5_route.spef
+   * - ECO
+     - eco
+     - block eco.tcl
+     - slow, fast
+     - 5_eco.odb, .def, 5_eco_before.spef, 5_eco.spef
+   * - final
+     - final
+     - flow/lib/finish.tcl, flow/lib/gds.py, flow/lib/picture.tcl
+     - slow, fast
+     - 6_final.odb, .def, .v, .gds, .png
+   * - views
+     - views
+     - flow/lib/views.tcl
+     - one at a time
+     - views/
+
+Floorplan
+   The netlist is linked on the slow corner and the block's floorplan is sourced. Every flop is then replaced by the scan flop under its own name, with RESET_B tied high where the flop had no reset and an inverter where it drove Q_N. Tie fanout is repaired and the power grid is built and checked: Metal1 rails, Metal5 straps, TopMetal1 stripes as the block's supply pins, and Metal5 straps over each macro's supply pins.
+
+Placement
+   A first global placement gives the chain order. The flops of each clock are ordered along a Hilbert curve over the die and cut into chains of equal length, and a chain's last flop is never a synchronizer's first stage nor a flop that drives a port. The flops' scan enables were joined to scan_en at the swap, and the stitching joins every clock gate's test enable to it too. Placement then runs again, timing-driven, every switching port gets a buffer of its own, and setup is repaired to ``place_setup_margin`` without pin swaps. Swapped pins on the arithmetic cones kept the equivalence proof of the placed netlist running for over half an hour.
+
+Stage record
+   The synthesized netlist is timed with ideal clocks and no wires once its large fanouts are buffered, and the placed block with wires estimated from the placement. These are the first two rows of reports/stages.csv, which the clock tree needs for its setup target.
+
+Clock tree
+   The block's clock script builds the network. The constraints are read again with propagated clocks, setup and then hold are repaired, and the block is placed legally and saved. A global route then writes wire estimates for the clock-tree check, one file for each corner.
+
+Global route
+   The route must fit the layers' whole capacity, or the stage stops. The guides for detailed routing come from a second route with capacity held back on Metal2 (65%), Metal3 (50%) and Metal4 to Metal5 (15%). Antenna diodes go in on the global routes, then the block is repaired (design rules, setup to its target, hold), setup is repaired once more on the new routes, and the rows are filled.
+
+Detailed route
+   The router works on the guides with ``router_threads``. Its DRC and antenna counts are logged, and the database is saved before extraction. The extracted timing is recorded.
+
+ECO
+   pse's ECO extracts the routed block and counts what is left: setup below 0, hold below ``eco_hold_margin`` at slow or fast, and slew, capacitance and fanout violations. If anything is left, one round repairs it on the extracted wires, routes the touched nets again globally and in detail, and fills the rows again. The stage is saved, extracted and recorded in every case.
+
+Final
+   The database gets its supply connections and is checked for placement and wiring, then the netlist is written without fill cells. The GDS is merged in KLayout from the final DEF with the kit's own layouts in place of the LEF views of cells and SRAMs.
+
+Views
+   Each corner's timing view and parasitics are written in a session that loads that corner alone, from constraints without driving cells. The abstract, netlist and constraints are written in a typical session.
+
+Every timed stage appends its run time to reports/run_times.txt, and ``make stages`` prints it with reports/stages.csv.
+
+Guard bands
+-----------
+
+Setup
+~~~~~
+
+Each stage may lose setup slack at the slow corner against the stage before it up to its guard band. The bands follow from what each stage changes in the timing (Timing budgets in the specification). The stage record writes each stage's slack, loss, band and verdict into reports/stages.csv, and ``make check-stages`` fails on a stage that missed its band or has no row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Band, ns
+     - Reason
+   * - synthesis
+     - 0.0
+     - the reference, with ideal clocks and no wires
+   * - placement
+     - 0.5
+     - placed wires and the scan muxes (about 0.18 ns a path) replace the ideal wires
+   * - clock tree
+     - 0.3
+     - propagated clocks replace ideal ones, within half of the skew limit
+   * - global route
+     - 0.6
+     - global routes detour round the macro columns and read about 0.6 ns worse than the placement estimate
+   * - detailed route
+     - 0.2
+     - extraction replaces the global-route estimate
+   * - ECO
+     - 0.1
+     - an ECO round only repairs
+
+A stage that repairs setup takes the target ``max(previous - band, reserve)``, where previous is the slack of the stage before it. The reserve is the slack that the later stages on estimated wires may still lose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Repairs setup to
+     - Value (pse)
+   * - placement
+     - ``place_setup_margin``, the clock-tree and global-route bands together
+     - 0.9 ns
+   * - clock tree
+     - the target, with the reserve ``cts_setup_margin``, the global-route band
+     - reserve 0.6 ns
+   * - global route
+     - the target, with the reserve ``setup_margin``
+     - reserve 0.05 ns
+   * - detailed route
+     - no repair
+     -
+   * - ECO
+     - ``setup_margin``
+     - 0.05 ns
+
+.. list-table:: Setup slack at slow by stage, run 8 (commit 09e8804), reports/stages.csv
+   :header-rows: 1
+
+   * - Stage
+     - Slack, ns
+     - Loss, ns
+     - Band, ns
+     - Target, ns
+   * - synthesis
+     - 1.316
+     -
+     - 0.0
+     -
+   * - placement
+     - 1.088
+     - 0.228
+     - 0.5
+     - 0.9
+   * - clock tree
+     - 0.809
+     - 0.279
+     - 0.3
+     - 0.788
+   * - global route
+     - 0.947
+     - -0.138
+     - 0.6
+     - 0.209
+   * - detailed route
+     - 1.014
+     - -0.067
+     - 0.2
+     -
+   * - ECO
+     - 1.014
+     - 0.000
+     - 0.1
+     - 0.05
+
+The flow's slack comes from its own estimates and extraction. Sign-off read +1.062 ns on the same layout.
+
+Hold
+~~~~
+
+Hold has no band as the flow stands. It is repaired at the clock tree and the global route at slow and fast to ``hold_margin`` (0.0 ns), and in the ECO to ``eco_hold_margin`` (0.03 ns, set in pse's eco.tcl). The ECO counts hold as left below that margin, because the margin of the earlier repairs is spent by the time the block is routed. There is no hold repair before the tree, where the clocks are ideal.
+
+Every hold repair keeps the stage's setup target, because the hold buffers otherwise spent the slack that the setup repair had just won. The delay cells are released for hold repair alone. While hold is repaired, the SRAMs' clock pins take a hold uncertainty of ``hold_uncertainty`` plus ``sram_hold_margin`` (0.15 ns), so that the SRAM inputs keep 0.1 ns more margin without padding every register, since a smaller margin into them was lost at sign-off. ``hold_uncertainty`` repeats core_clk's hold uncertainty from the constraints, because a value set on the pins takes the place of the clock's.
+
+.. list-table:: Hold slack by stage, run 8 (commit 09e8804), reports/stages.csv and sign-off
+   :header-rows: 1
+
+   * - Stage
+     - Slow, ns
+     - Fast, ns
+   * - placement (ideal clocks)
+     - -0.627
+     - -0.435
+   * - clock tree
+     - +0.147
+     - +0.030
+   * - global route
+     - +0.228
+     - +0.046
+   * - detailed route
+     - +0.155
+     - +0.018
+   * - ECO
+     - +0.192
+     - +0.066
+   * - sign-off
+     - +0.098
+     - +0.017
+
+The ECO found hold at fast below its margin after the detailed route and repaired it to +0.066 ns on the flow's extraction, where sign-off, with its own extraction of each corner, read +0.017 ns on the pixel inputs.
+
+Make targets
+------------
+
+``make`` alone builds the kit set-up. Each target below builds what it needs first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Builds or checks
+   * - kit
+     - the kit set-up in build/kit
+   * - synth, synth-count
+     - the synthesized netlist, and the counts of both values of RELAX_STAGES side by side
+   * - floorplan, place, cts, route, eco, final
+     - the stages up to the one named
+   * - stages
+     - the stage record, printed with the run times
+   * - views
+     - the hand-off views in build/BLOCK/views
+   * - check-equivalence-synth, check-equivalence-place
+     - the synthesized and the placed netlist against the RTL
+   * - check-place
+     - the placement targets: starting utilization, outline, macros, port edges and layers, routing layers and chains
+   * - check-sram-reset
+     - that every SRAM input comes from a register without a reset, or is tied
+   * - check-clock
+     - insertion within 2.7 ns and skew within 0.6 ns after the tree (global-route estimates, slow and fast) and after the ECO (extracted, every corner)
+   * - check-rc
+     - the flow's wire values against OpenRCX on the routed layout
+   * - check-stages
+     - every stage within its guard band
+   * - check-scan-shift, check-reset-x
+     - scan shift through every chain, and the four-state reset of the RTL and the synthesized netlist, in the simulator
+   * - check-selftest, check-clock-selftest, check-rc-selftest, check-stages-selftest, check-scan-shift-selftest, check-reset-x-selftest
+     - each check run on its bad input from tests/cases, which must fail
+   * - ci
+     - model tests, the sign-off command's function checks, synthesis, placement, equivalence, the early sign-off and the checks with their self-tests
+   * - signoff
+     - every stage to the views, the project's checks and the whole sign-off command
+
+.. list-table:: Make variables
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - FLOW_BLOCK
+     - pse
+     - the block's folder under flow/
+   * - FLOW_BUILD
+     - build/FLOW_BLOCK
+     - the stage databases, reports and views
+   * - FLOW_KIT, FLOW_NETLIST, FLOW_SDC
+     - build/kit/kit.tcl, FLOW_BUILD/1_synth.v, constraints/pse_func.sdc
+     - kit set-up, netlist and functional constraints of the stages
+   * - PDK_ROOT, FLOW_HOME
+     - /opt/pdk, /opt/orfs/flow
+     - the installed kit and platform files
+   * - PNR_RUN
+     - set in tools/
+     - the router's command line
+   * - OPENROAD, PYTHON_EXE
+     - openroad, python3
+     - checks and pictures, and the GDS merge (with the klayout module)
+
+Names fixed to pse
+------------------
+
+Some names in the library still belong to pse_top. The GDS and view rules of flow.mk name ``pse_top``, the synthesis rules of the root Makefile name constraints/pse_func.sdc and build/pse, the scan-shift check fixes its top and its eight chain clocks, and the clock-tree check defaults to pse's constraints, clocks and limits. The scripts take ``pse`` as the block where BLOCK is not set. A second block needs them changed as well as FLOW_BLOCK.
