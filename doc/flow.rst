@@ -100,7 +100,7 @@ The block's setup.tcl is sourced by flow/lib/common.tcl at the start of every st
      - see Guard bands
      - stage record and repair targets
 
-The block's floorplan.tcl must initialize the floorplan on the kit's site, source the kit's tracks, fix every macro, place the pins and set the power-grid sizes that flow/lib/power_grid.tcl reads (grid_rail_width, grid_top_width, grid_top_pitch, grid_top_offset, grid_metal5_width, grid_metal5_pitch, grid_metal5_offset, grid_macro_width, grid_macro_pitch, grid_macro_offset). The block's clock.tcl must leave the network complete and mark it dont_touch, since the stage repairs and places around it. Its eco.tcl opens 5_route, writes 5_eco and records the stage ``eco``.
+The block's floorplan.tcl must initialize the floorplan on the kit's site, source the kit's tracks, fix every macro, place the pins and set the power-grid sizes that flow/lib/power_grid.tcl reads (grid_rail_width, grid_top_width, grid_top_pitch, grid_top_offset, grid_metal5_width, grid_metal5_pitch, grid_metal5_offset, grid_macro_width, grid_macro_pitch, grid_macro_offset). The block's clock.tcl must leave the clock network complete, since the stage only repairs after it. pse's marks the finished network dont_touch, so that the repairs leave it alone. Its eco.tcl opens 5_route, writes 5_eco and records the stage ``eco``.
 
 Every stage from the clock tree on reads the functional constraints with ``::clock_tree_built`` set, and the constraints must then set propagated clocks. The port delays count from the mean clock arrival at the registers through ``at_mean_arrival`` from the sign-off command's SDC helper (/opt/signoff/sdc.tcl), which gives a reference pin once the tree exists. That helper is an input of the placement and clock-tree stamps.
 
@@ -279,10 +279,10 @@ Floorplan
    The netlist is linked on the slow corner and the block's floorplan is sourced. Every flop is then replaced by the scan flop under its own name, with RESET_B tied high where the flop had no reset and an inverter where it drove Q_N. Tie fanout is repaired and the power grid is built and checked: Metal1 rails, Metal5 straps, TopMetal1 stripes as the block's supply pins, and Metal5 straps over each macro's supply pins.
 
 Placement
-   A first global placement gives the chain order. The flops of each clock are ordered along a Hilbert curve over the die and cut into chains of equal length, and a chain's last flop is never a synchronizer's first stage nor a flop that drives a port. The flops' scan enables were joined to scan_en at the swap, and the stitching joins every clock gate's test enable to it too. Placement then runs again, timing-driven, every switching port gets a buffer of its own, and setup is repaired to ``place_setup_margin`` without pin swaps. Swapped pins on the arithmetic cones kept the equivalence proof of the placed netlist running for over half an hour.
+   A first global placement gives the chain order. The flops of each clock are ordered along a Hilbert curve over the die and cut into chains of equal length, and a chain's last flop is never a synchronizer's first stage nor a flop that drives a port. The flops' scan enables were joined to scan_en at the swap, and the stitching joins every clock gate's test enable to it too. Placement then runs again, timing-driven. Every switching port gets a buffer of its own, and setup is repaired to ``place_setup_margin`` without pin swaps, because swapped pins on the arithmetic cones kept the equivalence proof of the placed netlist running for over half an hour.
 
 Stage record
-   The synthesized netlist is timed with ideal clocks and no wires once its large fanouts are buffered, and the placed block with wires estimated from the placement. These are the first two rows of reports/stages.csv, which the clock tree needs for its setup target.
+   The synthesized netlist is timed with ideal clocks and no wires once its large fanouts are buffered, and the placed block with wires estimated from the placement. They give the first two rows of reports/stages.csv, which the clock tree needs for its setup target.
 
 Clock tree
    The block's clock script builds the network. The constraints are read again with propagated clocks, setup and then hold are repaired, and the block is placed legally and saved. A global route then writes wire estimates for the clock-tree check, one file for each corner.
@@ -434,7 +434,7 @@ Every hold repair keeps the stage's setup target, because the hold buffers other
      - +0.098
      - +0.017
 
-The ECO found hold at fast below its margin after the detailed route and repaired it to +0.066 ns on the flow's extraction, where sign-off, with its own extraction of each corner, read +0.017 ns on the pixel inputs.
+In run 8 the ECO found hold at fast below its margin after the detailed route and repaired it to +0.066 ns on the flow's extraction, where sign-off, with its own extraction of each corner, read +0.017 ns on the pixel inputs.
 
 Make targets
 ------------

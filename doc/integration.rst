@@ -92,7 +92,7 @@ The block has one supply, VDD and VSS. Inside it the SRAMs' VDD! and VDDARRAY! p
      - 32
      - 2.2 um
      - x 68.48 to 2,449.28 um, every 76.8 um
-     - y 11.12 to 1,557.58 um
+     - y 11.12 to 1,557.99 um
    * - VSS
      - TopMetal1
      - 33, and four short pieces in the column channel at x 1,671.16 um
@@ -102,7 +102,7 @@ The block has one supply, VDD and VSS. Inside it the SRAMs' VDD! and VDDARRAY! p
 
 The chip's grid joins the stripes from TopMetal2 through TopVia2. A stripe of 2.2 um holds one TopVia2 across, since the cut is 0.90 um and TopMetal1 must enclose it by 0.50 um (rules TV2.a and TV2.c, SG13G2 Layout Rules, Rev. 0.4, section 5.24, TopVia2).
 
-TopMetal2 is free over the whole block. The chip's straps there must keep rule TM2.bR of the SG13G2 Layout Rules (Rev. 0.4, section 5.25, TopMetal2): two TopMetal2 lines must be at least 5.00 um apart if at least one of them is wider than 5.0 um and they run side by side for more than 50.0 um. The rule is not checked inside inductor (IND) regions. Because the block draws no TopMetal2, the chip's straps and fill alone make up the TopMetal2 density over it, which must lie between 25% and 70% over the chip (TM2.c and TM2.d).
+TopMetal2 is free over the whole block. The chip's straps there must keep rule TM2.bR of the SG13G2 Layout Rules (Rev. 0.4, section 5.25, TopMetal2): two TopMetal2 lines must be at least 5.00 um apart if at least one of them is wider than 5.0 um and they run side by side for more than 50.0 um. The rule is not checked inside inductor (IND) regions. No net of the block reaches above TopMetal1 (sign-off routing check, run 8). Because the block draws no TopMetal2, the chip's straps and fill alone make up the TopMetal2 density over it, which must lie between 25% and 70% over the chip (TM2.c and TM2.d).
 
 The requirements allow a static IR drop of 2.5% on each rail, 30 mV at the typical supply of 1.20 V. The drops of the block and of the chip's grid add, so the chip's grid must keep its own drop, from the supply to the block's pins, within what the block leaves.
 
