@@ -276,7 +276,7 @@ Test
      - as needed
      - held at 1
 
-scan_en selects the scan input of every flop, opens all 89 clock gates through their test enables, and deselects every SRAM (A_MEN low), so shifting writes no memory. test_mode does one thing: it takes the reset synchronizers out of the path, so that core_rst_n and reg_rst_n drive the register resets directly. The reset pins must therefore stay high while the chains shift, or they clear every register that has a reset.
+scan_en selects the scan input of every flop, opens all 89 clock gates through their test enables (run 8), and deselects every SRAM (A_MEN low), so shifting writes no memory. test_mode does one thing: it takes the reset synchronizers out of the path, so that core_rst_n and reg_rst_n drive the register resets directly. The reset pins must therefore stay high while the chains shift, or they clear every register that has a reset.
 
 .. list-table:: Scan chains, run 8 (commit 09e8804), placement log and placement targets check
    :header-rows: 1
