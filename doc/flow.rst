@@ -11,7 +11,7 @@ The layout flow takes a synthesized netlist through floorplan, placement, clock 
    * - flow/kit
      - the kit set-up, which reads the installed PDK and writes the cell lists, tracks and wire values that every session uses
    * - flow/lib
-     - the stage scripts, shared procedures, scan swap and stitching, power grid, GDS merge, pictures and views
+     - the stage scripts, common procedures, scan swap and stitching, power grid, GDS merge, pictures and views
    * - flow/BLOCK
      - the block's set-up, floorplan, clock network and ECO
    * - flow/flow.mk
@@ -102,7 +102,7 @@ The block's setup.tcl is sourced by flow/lib/common.tcl at the start of every st
 
 The block's floorplan.tcl must initialize the floorplan on the kit's site, source the kit's tracks, fix every macro, place the pins and set the power-grid sizes that flow/lib/power_grid.tcl reads (grid_rail_width, grid_top_width, grid_top_pitch, grid_top_offset, grid_metal5_width, grid_metal5_pitch, grid_metal5_offset, grid_macro_width, grid_macro_pitch, grid_macro_offset). The block's clock.tcl must leave the clock network complete, since the stage only repairs after it. pse's marks the finished network dont_touch, so that the repairs leave it alone. Its eco.tcl opens 5_route, writes 5_eco and records the stage ``eco``.
 
-Every stage from the clock tree on reads the functional constraints with ``::clock_tree_built`` set, and the constraints must then set propagated clocks. The port delays count from the mean clock arrival at the registers through ``at_mean_arrival`` from the sign-off command's SDC helper (/opt/signoff/sdc.tcl), which gives a reference pin once the tree exists. That helper is an input of the placement and clock-tree stamps.
+Every stage from the clock tree on reads the functional constraints with ``::clock_tree_built`` set, and the constraints must then set propagated clocks. The port delays count from the mean clock arrival at the registers through ``at_mean_arrival`` from the sign-off command's SDC procedures (/opt/signoff/sdc.tcl), which give a reference pin once the tree exists. That file is an input of the placement and clock-tree stamps.
 
 Kit set-up
 ----------
