@@ -11,7 +11,7 @@ define rc_inputs
 @test ! $(RC_ODB) -nt $(RC_DEF) || { echo "rc correlation: FAILED ($(RC_DEF) is older than $(RC_ODB))"; exit 1; }
 endef
 
-.PHONY: check-rc check-rc-selftest
+.PHONY: check-rc check-rc-selftest check-rc-layer-selftest
 
 check-rc: $(FLOW_KIT)
 	$(rc_inputs)
@@ -34,6 +34,16 @@ check-rc-selftest: $(FLOW_KIT)
 	tail -1 $(RC_DIR)/selftest/rc_correlation.log \
 	  | grep -E '^rc correlation: FAILED \(.*Metal4 capacitance ratio .*paths beyond 5%\)$$'
 	@echo "rc correlation failed on its bad input"
+
+# Counting only nets over 400 um leaves Metal2 with none, which must fail.
+check-rc-layer-selftest: $(FLOW_KIT)
+	$(rc_inputs)
+	@mkdir -p $(RC_DIR)/layer_selftest
+	! $(FLOW_ENV) RC_DEF=$(RC_DEF) RC_DIR=$(RC_DIR)/layer_selftest env $$(cat tests/cases/rc_correlation_layer_bad.env) \
+	  $(OPENROAD) -no_init -exit checks/rc_correlation.tcl > $(RC_DIR)/layer_selftest/rc_correlation.log 2>&1
+	tail -1 $(RC_DIR)/layer_selftest/rc_correlation.log \
+	  | grep -E '^rc correlation: FAILED \(Metal2 has no net over 400 um to judge(; .*)?\)$$'
+	@echo "rc correlation failed on a signal layer without nets"
 
 # slack loss of each stage against the flow's guard band
 # A stage that is missing from the record, or has no verdict, fails as a miss does.

@@ -11,7 +11,7 @@ set corner $kit_corner(slow)
 set flow_rc [setting_from_env RC_FLOW_TCL $kit_rc_corner_tcl($corner)]
 set rules [setting_from_env RC_RULES $default_rules]
 set rc_dir [setting_from_env RC_DIR [file join $project_root build rc]]
-set min_length 100.0
+set min_length [setting_from_env RC_MIN_LENGTH 100.0]
 set main_share 0.8
 set cap_tolerance 0.10
 set path_count 200
@@ -254,7 +254,7 @@ foreach net [$block getNets] {
         set main_length $layer_length
       }
     }
-    lappend nets [list [$net getName] $main_layer [expr {$main_length / $length}]]
+    lappend nets [list [$net getName] $main_layer [expr {$main_length / $length}] $length]
   }
 }
 close $stream
@@ -312,40 +312,70 @@ foreach path $paths {
 # capacitance by layer
 # A net counts for the layer that carries at least 80% of its length. Its
 # whole wire capacitance is compared, because the SPEF gives no layers.
+proc percentile {sorted fraction} {
+  set rank [expr {max(0, int(ceil($fraction * [llength $sorted])) - 1)}]
+  return [lindex $sorted $rank]
+}
+
+proc ratio_spread {ratios} {
+  set sorted [lsort -real $ratios]
+  return [lmap fraction {0.05 0.5 0.95} { format %.3f [percentile $sorted $fraction] }]
+}
+
+set signal_layers {}
+for {set level $low} {$level <= $high} {incr level} {
+  lappend signal_layers [[$tech findRoutingLayer $level] getName]
+}
 set faults {}
 set layers [dict create]
+set ratios [dict create]
+set all_ratios {}
 set all_flow 0.0
 set all_rcx 0.0
+set table [open [file join $rc_dir ${top}_nets.csv] w]
+puts $table "net,length_um,main_layer,share,flow_pf,openrcx_pf"
 foreach entry $nets {
-  lassign $entry net_name layer share
+  lassign $entry net_name layer share length
   set flow [dict get $flow_cap $net_name]
   set rcx [dict get $rcx_cap $net_name]
+  puts $table [format "%s,%.1f,%s,%.3f,%.6g,%.6g" $net_name $length $layer $share $flow $rcx]
+  set ratio [expr {$rcx > 0 ? $flow / $rcx : "Inf"}]
+  lappend all_ratios $ratio
   set all_flow [expr {$all_flow + $flow}]
   set all_rcx [expr {$all_rcx + $rcx}]
   if {$share < $main_share} {
     continue
   }
+  dict lappend ratios $layer $ratio
   lassign [expr {[dict exists $layers $layer] ? [dict get $layers $layer] : {0 0.0 0.0 0}}] count flow_sum rcx_sum close
   dict set layers $layer [list [incr count] [expr {$flow_sum + $flow}] [expr {$rcx_sum + $rcx}] \
-    [expr {$close + ($rcx > 0 && abs($flow / $rcx - 1) <= $cap_tolerance)}]]
+    [expr {$close + (abs($ratio - 1) <= $cap_tolerance)}]]
 }
+close $table
 
 puts ""
 puts "design $design_def, clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
 puts "flow values [file tail $flow_rc], openrcx [file tail $rules] with capacitance x[format %.3f $spread]"
-puts [format "%-8s %6s %10s %11s %7s %10s" layer nets flow_pf openrcx_pf ratio within_10%]
-foreach layer [lsort [dict keys $layers]] {
+puts "[llength $nets] signal nets over [format %.0f $min_length] um, [tcl::mathop::+ 0 {*}[lmap {layer entry} $layers { lindex $entry 0 }]]\
+  of them with [expr {round(100 * $main_share)}]% of their length on one layer; per-net ratio at 5%, 50% and 95%"
+puts [format "%-8s %6s %10s %11s %7s %10s %7s %7s %7s" layer nets flow_pf openrcx_pf ratio within_10% p5 median p95]
+foreach layer [lsort -unique [concat $signal_layers [dict keys $layers]]] {
+  if {![dict exists $layers $layer]} {
+    puts [format "%-8s %6d %10s %11s %7s %10s %7s %7s %7s" $layer 0 - - - - - - -]
+    lappend faults [format "%s has no net over %.0f um to judge" $layer $min_length]
+    continue
+  }
   lassign [dict get $layers $layer] count flow_sum rcx_sum close
   set ratio [expr {$rcx_sum > 0 ? $flow_sum / $rcx_sum : 0.0}]
-  puts [format "%-8s %6d %10.3f %11.3f %7.3f %9.0f%%" $layer $count $flow_sum $rcx_sum $ratio [expr {100.0 * $close / $count}]]
+  puts [format "%-8s %6d %10.3f %11.3f %7.3f %9.0f%% %7s %7s %7s" $layer $count $flow_sum $rcx_sum $ratio \
+    [expr {100.0 * $close / $count}] {*}[ratio_spread [dict get $ratios $layer]]]
   if {abs($ratio - 1) > $cap_tolerance} {
     lappend faults [format "%s capacitance ratio %.3f" $layer $ratio]
   }
 }
-puts [format "%-8s %6d %10.3f %11.3f %7.3f   (every net over %.0f um)" all [llength $nets] $all_flow $all_rcx \
-  [expr {$all_rcx > 0 ? $all_flow / $all_rcx : 0.0}] $min_length]
-if {[dict size $layers] == 0} {
-  lappend faults "no signal net over $min_length um with [expr {round(100 * $main_share)}]% on one layer"
+if {[llength $nets] > 0} {
+  puts [format "%-8s %6d %10.3f %11.3f %7.3f %10s %7s %7s %7s" all [llength $nets] $all_flow $all_rcx \
+    [expr {$all_rcx > 0 ? $all_flow / $all_rcx : 0.0}] "" {*}[ratio_spread $all_ratios]]
 }
 
 set percent [expr {round(100 * $delay_tolerance)}]
