@@ -196,9 +196,10 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/lib/gds.py $(FLOW_KIT)
 	@mv $@.new $@
 	@tail -1 $(FLOW_BUILD)/6_final_gds.log
 
+# The final picture colours each unit's cells, which takes the gui's highlights.
 $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def flow/lib/picture.tcl
 	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(FLOW_BUILD)/6_final_picture.log 2>&1 \
+	  $(OPENROAD) -gui -no_init -exit flow/lib/picture.tcl > $(FLOW_BUILD)/6_final_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/6_final_picture.log; exit 1; }
 	@test -s $@
 
