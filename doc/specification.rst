@@ -373,3 +373,25 @@ Each stage of the flow may lose setup slack at the slow corner against the stage
      - an ECO round only repairs
 
 Placement repairs setup to at least 0.9 ns, the bands of the clock tree and global route together, and the clock tree to at least 0.6 ns, so that the block reaches global route with slack in hand. Beyond that, the clock tree and global route repair until their loss is within their band, and every hold repair keeps the setup target of its stage.
+
+Parasitics
+----------
+
+Until extraction, the flow estimates parasitics from per-layer wire and via values that the kit set-up derives from the kit's extraction rules for each corner. On the routed block these values are compared with OpenRCX at the slow corner, within the limits below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Judged on
+     - Limit
+   * - wire capacitance, summed by signal layer (Metal2 to Metal5)
+     - signal nets over 100 um with at least 80% of their length on that layer
+     - within 10% of OpenRCX
+   * - data arrival
+     - the 200 worst setup paths
+     - within 5% of OpenRCX
+
+Every signal layer must have at least one net to judge, and a layer without one fails the comparison. For each layer the RC correlation check reports the number of nets behind its figure and the 5th percentile, median and 95th percentile of the per-net capacitance ratio.
+
+The kit set-up's wire capacitance assumes that each further track beside a wire holds a neighbour with a chance of a quarter (the neighbour share), and that the next signal layer up covers half of the wire's length (the cover share). Both shares were fitted on the routed pse_top with this comparison, so the per-layer figure is measured on the block that it was fitted on. It shows that the fit holds for this layout, not how well the values predict another one, and every new layout must be compared again. Single nets spread far more widely than the layer sums, so the 10% limit applies to the sums only.
