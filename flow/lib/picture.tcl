@@ -14,7 +14,7 @@ if {![gui::enabled]} {
   set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
   save_image -width $width -display_option {Layers/* false} -display_option {Instances/Physical/* false} \
     -display_option {Misc/Instances/Names false} $::env(PICTURE_PNG)
-  return
+  exit
 }
 
 # units by instance name
