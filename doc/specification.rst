@@ -374,6 +374,36 @@ Each stage of the flow may lose setup slack at the slow corner against the stage
 
 Placement repairs setup to at least 0.9 ns, the bands of the clock tree and global route together, and the clock tree to at least 0.6 ns, so that the block reaches global route with slack in hand. Beyond that, the clock tree and global route repair until their loss is within their band, and every hold repair keeps the setup target of its stage.
 
+Hold is repaired at the clock tree, at global route and in the ECO, each time at the slow and fast corners together and on that stage's own wire estimate. Each repair keeps a hold guard band beyond the clock's hold uncertainty, which covers how much better the stage's estimate reads than sign-off on the routed block. The bands were measured on the layout of run 8 by ``make hold-correlation``, which times every hold endpoint with each stage's wire estimate and compares it with the sign-off run's slack on the same layout. Endpoints fall into three classes: registers that capture from a data or scan input port, SRAM inputs, and every other endpoint (register to register and output ports).
+
+.. list-table:: Hold guard bands, ns
+   :header-rows: 1
+
+   * - Stage
+     - Port captures
+     - SRAM inputs
+     - Other endpoints
+     - Measured difference (port, SRAM, other)
+   * - clock tree
+     - 0.75
+     - 0.25
+     - 0.05
+     - 0.72, 0.23, 0.04 at the 5th percentile (0.37 at worst)
+   * - global route
+     - 0.30
+     - 0.10
+     - 0.06
+     - 0.27, 0.05 at the 5th percentile (0.50 at worst), 0.01 at the 5th percentile (0.11 at worst)
+   * - ECO
+     - 0.12
+     - 0.10
+     - 0.05
+     - 0.11, 0.03, 0.04
+
+The port captures read best in the flow because their port delays count from a reference register that the constraints choose nearest the mean clock arrival at every corner loaded. The flow loads the slow and fast corners together, and the register that suits both has a fast-corner arrival about 0.12 ns later than the one that sign-off, which loads one corner at a time, chooses. On placement estimates the clock tree's arrivals differ from the routed ones as well, which makes 0.55 to 0.72 ns. For the other endpoints the band covers 95% of the difference at the clock tree and at global route, since a band that covered the last few hundred paths would pad thousands, and the ECO, whose band covers the worst difference on extracted wires, repairs what is left. The ECO runs a round whenever an endpoint has less slack than its class's band. Scan inputs read up to 1.29 ns better on placement estimates and 0.57 ns better on global routes, beyond the port bands of those stages, so their repair rests on the ECO.
+
+A class's band above that of the other endpoints is applied as extra hold uncertainty on the clock pins of its registers and SRAMs while hold is repaired or judged. This also pads the register-to-register paths into the port capture registers, which costs a few delay cells.
+
 Parasitics
 ----------
 

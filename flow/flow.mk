@@ -282,3 +282,21 @@ check-clock-selftest: $(FLOW_BUILD)/4_cts.def $(FLOW_BUILD)/4_cts_slow.spef chec
 	  CLOCK_MAX_SKEW=0.05 $(CLOCK_CHECK) > $(CHECK_DIR)/clock_tree_bad.log 2>&1
 	grep -E '^FAIL core_clk at slow: .*skew [0-9.]+ ns \(limit 0.05\)' $(CHECK_DIR)/clock_tree_bad.log
 	@echo "the clock tree check failed on a skew limit of 50 ps"
+
+# hold slack of the flow against sign-off's
+# Each wire view is the one that a repair stage sees: placement estimates at
+# the clock tree, global routes, and extraction at the ECO. Sign-off's timing
+# folder comes from a whole run on the same layout.
+HOLD_DIR = $(FLOW_BUILD)/hold
+HOLD_VIEWS = placement global_route extracted
+HOLD_SIGNOFF ?= build/signoff/$(FLOW_BLOCK)/timing
+
+.PHONY: hold-correlation
+$(HOLD_DIR)/%.tsv: $(FLOW_BUILD)/6_final.odb flow/lib/hold_slacks.tcl
+	@mkdir -p $(@D)
+	$(call flow_run,flow/lib/hold_slacks.tcl,HOLD_VIEW=$* HOLD_OUT=$@,$(HOLD_DIR)/$*.log)
+
+hold-correlation: $(foreach view,$(HOLD_VIEWS),$(HOLD_DIR)/$(view).tsv)
+	@for view in $(HOLD_VIEWS); do \
+	  echo "$$view"; tclsh flow/lib/hold_compare.tcl $(HOLD_DIR)/$$view.tsv $(HOLD_SIGNOFF) || exit 1; \
+	done

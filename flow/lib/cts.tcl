@@ -17,7 +17,7 @@ read_sdc $sdc_func
 estimate_parasitics -placement
 
 # setup, then hold at slow and fast
-repair_setup_and_hold [setup_target clock_tree $cts_setup_margin] $hold_margin
+repair_setup_and_hold [setup_target clock_tree $cts_setup_margin] clock_tree
 
 detailed_placement
 check_placement

@@ -70,7 +70,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_design
   set target [setup_target global_route $setup_margin]
-  repair_setup_and_hold $target $hold_margin
+  repair_setup_and_hold $target global_route
   detailed_placement
   global_route -end_incremental
 

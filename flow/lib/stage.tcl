@@ -16,19 +16,81 @@ proc sram_clock_pins {} {
   return $pins
 }
 
+# clock pins of the registers that capture from the given input ports
+proc port_capture_clock_pins {patterns} {
+  set ports {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        lappend ports $port
+      }
+    }
+  }
+  set pins {}
+  foreach path [sta::find_timing_paths -from $ports -path_delay min -group_path_count 1000000] {
+    set end [$path pin]
+    if {[$end is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$end instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[sta::is_clock $pin]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A class's band above the register band goes onto its clock pins as extra
+# hold uncertainty while hold is repaired or judged. A pin's uncertainty
+# replaces its clock's, so the clock's own is added back.
+proc apply_hold_bands {stage} {
+  set bands [dict get $::hold_bands $stage]
+  set register [dict get $bands register]
+  set patterns $::port_clocks
+  set chain 0
+  foreach clock $::scan_chain_clocks {
+    dict lappend patterns $clock "$::scan_in_port\\\[$chain\\\]"
+    incr chain
+  }
+  set groups [list sram core_clk [sram_clock_pins]]
+  dict for {clock ports} $patterns {
+    lappend groups port $clock [port_capture_clock_pins $ports]
+  }
+  set ::hold_band_pins {}
+  foreach {class clock pins} $groups {
+    set extra [expr {[dict get $bands $class] - $register}]
+    if {$extra < 0} {
+      error "hold band of $class at $stage is below the register band"
+    }
+    set_clock_uncertainty -hold [expr {[dict get $::hold_uncertainty $clock] + $extra}] $pins
+    lappend ::hold_band_pins {*}$pins
+  }
+  return $register
+}
+
+proc clear_hold_bands {} {
+  unset_clock_uncertainty -hold $::hold_band_pins
+  set ::hold_band_pins {}
+}
+
 # setup, then hold at every corner loaded
-# The SRAMs' clock pins get more hold uncertainty while hold is repaired, so
-# their inputs keep a margin without padding every register. Delay cells are
-# free for hold repair alone. Hold repair keeps the setup margin too, or its
-# buffers spend the slack that the setup repair has just won.
-proc repair_setup_and_hold {setup_margin hold_margin} {
+# Delay cells are free for hold repair alone. Hold repair keeps the setup
+# margin too, or its buffers spend the slack that the setup repair has just won.
+proc repair_setup_and_hold {setup_margin stage} {
   repair_timing -setup -setup_margin $setup_margin
-  set pins [sram_clock_pins]
-  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin}] $pins
+  set hold_margin [apply_hold_bands $stage]
   unset_dont_use $::kit_hold_cells
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   set_dont_use $::kit_hold_cells
-  unset_clock_uncertainty -hold $pins
+  clear_hold_bands
 }
 
 proc nanoseconds {seconds} {

@@ -17,15 +17,16 @@ proc extracted_timing {name} {
 }
 
 # what is left on the routed block
-# Hold counts as left where it has less than the ECO's margin, since the
-# margin of the earlier repairs is spent by the time the block is routed.
-set eco_hold_margin 0.03
+# Hold counts as left where an endpoint has less than its class's ECO band.
 proc violations {} {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
+  set margin [apply_hold_bands eco]
+  set hold [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) < $margin * 1e-9}]
+  clear_hold_bands
   return [dict create \
     setup [expr {[sta::worst_slack_scene $slow max] < 0}] \
-    hold [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) < $::eco_hold_margin * 1e-9}] \
+    hold $hold \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
@@ -43,7 +44,7 @@ if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
   read_guides [file join $build_dir 5_1_grt.guide]
   global_route -start_incremental
   repair_design
-  repair_setup_and_hold $setup_margin $eco_hold_margin
+  repair_setup_and_hold $setup_margin eco
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $report_dir 5_eco_congestion.rpt]
   set_thread_count $router_threads

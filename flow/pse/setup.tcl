@@ -54,12 +54,9 @@ set threads 4
 # clock tree and repair
 # Trunk nets, which reach no register, run on the two upper signal layers.
 set min_trunk_layer Metal4
-# The SRAMs' clock pins carry the core clock's hold uncertainty plus a margin
-# while hold is repaired, since a smaller margin into them was lost at sign-off.
 set setup_margin 0.05
-set hold_margin 0.0
-set hold_uncertainty 0.05
-set sram_hold_margin 0.1
+# hold uncertainty of each clock, as the constraints set it
+set hold_uncertainty {core_clk 0.05 reg_clk 0.6}
 
 # routing
 set router_threads 8
@@ -79,6 +76,22 @@ dict set guard_bands global_route 0.6
 dict set guard_bands detailed_route 0.2
 # an ECO round only repairs, so it may lose no more than resizing noise
 dict set guard_bands eco 0.1
+
+# hold guard bands
+# hold slack in ns that each repair stage keeps beyond the uncertainty, by
+# endpoint class: registers captured from the pixel, result and register
+# ports, SRAM inputs, and every other endpoint
+set hold_bands [dict create]
+# Placement estimates read port-captured registers 0.55 to 0.72 ns better than
+# sign-off, mostly because the port budgets' reference register is chosen
+# against both corners at once. Other registers read 0.04 ns better at the
+# 5th percentile; the tail is left to the later repairs.
+dict set hold_bands clock_tree {register 0.05 port 0.75 sram 0.25}
+# global routes: ports 0.27 ns, SRAM inputs 0.05 ns and registers 0.01 ns at
+# the 5th percentile; registers keep the ECO's band so that the ECO has little left
+dict set hold_bands global_route {register 0.06 port 0.30 sram 0.10}
+# extracted wires: ports 0.11 ns, SRAM inputs 0.03 ns and registers 0.04 ns at worst
+dict set hold_bands eco {register 0.05 port 0.12 sram 0.10}
 
 # setup repair reserves
 # Placement and the clock tree repair setup at least to the slack that the
