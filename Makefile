@@ -76,6 +76,17 @@ include checks/checks.mk
 ci:
 	bash checks/steps.sh ci
 
+# the kit's extra DRC rules on the final GDS
+# A sign-off run leaves them out at this size, even at a release, and they
+# take over an hour, so they run on their own from a copy of the configuration.
+DRC_EXTRA_DIR := $(BUILD)/drc_extra
+.PHONY: drc-extra
+drc-extra:
+	@mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/pse.toml > $(DRC_EXTRA_DIR)/pse_extra_rules.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/pse_extra_rules.toml
+	signoff run $(DRC_EXTRA_DIR)/pse_extra_rules.toml --only drc -j 4 --out $(DRC_EXTRA_DIR)/run
+
 # the whole sign-off: every stage to GDS and the views, the own checks and the sign-off command
 .PHONY: signoff
 signoff:

@@ -93,8 +93,8 @@ The block's setup.tcl is sourced by flow/lib/common.tcl at the start of every st
    * - min_trunk_layer
      - Metal4
      - lowest layer of the clock nets from the clock tree on
-   * - setup_margin, hold_margin, hold_uncertainty, sram_hold_margin
-     - 0.05, 0.0, 0.05, 0.1 ns
+   * - setup_margin, hold_uncertainty, hold_bands
+     - 0.05 ns, core_clk 0.05 and reg_clk 0.6 ns, see Guard bands
      - repair (see Guard bands)
    * - guard_bands, place_setup_margin, cts_setup_margin
      - see Guard bands
@@ -294,7 +294,7 @@ Detailed route
    The router works on the guides with ``router_threads``. Its DRC and antenna counts are logged, and the database is saved before extraction. The extracted timing is recorded.
 
 ECO
-   pse's ECO extracts the routed block and counts what is left: setup below 0, hold below ``eco_hold_margin`` at slow or fast, and slew, capacitance and fanout violations. If anything is left, one round repairs it on the extracted wires, routes the touched nets again globally and in detail, and fills the rows again. The stage is saved, extracted and recorded in every case.
+   pse's ECO extracts the routed block and counts what is left: setup below 0, hold below its class's ECO band at slow or fast, and slew, capacitance and fanout violations. If anything is left, one round repairs it on the extracted wires, routes the touched nets again globally and in detail, and fills the rows again. The stage is saved, extracted and recorded in every case.
 
 Final
    The database gets its supply connections and is checked for placement and wiring, then the netlist is written without fill cells. The GDS is merged in KLayout from the final DEF with the kit's own layouts in place of the LEF views of cells and SRAMs.
@@ -361,7 +361,7 @@ A stage that repairs setup takes the target ``max(previous - band, reserve)``, w
      - ``setup_margin``
      - 0.05 ns
 
-.. list-table:: Setup slack at slow by stage, run 8 (commit 09e8804), reports/stages.csv
+.. list-table:: Setup slack at slow by stage, run 10 (commit 9d584dc), reports/stages.csv
    :header-rows: 1
 
    * - Stage
@@ -380,36 +380,38 @@ A stage that repairs setup takes the target ``max(previous - band, reserve)``, w
      - 0.5
      - 0.9
    * - clock tree
-     - 0.809
-     - 0.279
+     - 0.791
+     - 0.297
      - 0.3
      - 0.788
    * - global route
-     - 0.947
-     - -0.138
+     - 0.914
+     - -0.123
      - 0.6
-     - 0.209
+     - 0.191
    * - detailed route
-     - 1.014
-     - -0.067
+     - 1.032
+     - -0.118
      - 0.2
      -
    * - ECO
-     - 1.014
+     - 1.032
      - 0.000
      - 0.1
      - 0.05
 
-The flow's slack comes from its own estimates and extraction. Sign-off read +1.062 ns on the same layout.
+The flow's slack comes from its own estimates and extraction. Sign-off read +1.079 ns on the same layout. The clock tree's loss of 0.297 ns sits at its band, because that stage repairs setup only to the target that the band gives.
 
 Hold
 ~~~~
 
-Hold has no band as the flow stands. It is repaired at the clock tree and the global route at slow and fast to ``hold_margin`` (0.0 ns), and in the ECO to ``eco_hold_margin`` (0.03 ns, set in pse's eco.tcl). The ECO counts hold as left below that margin, because the margin of the earlier repairs is spent by the time the block is routed. There is no hold repair before the tree, where the clocks are ideal.
+Hold is repaired at the clock tree, at global route and in the ECO, at slow and fast together and on each stage's own wire estimate. There is no hold repair before the tree, where the clocks are ideal. Each repair keeps a hold band beyond the clock's uncertainty, set per stage and per endpoint class in ``hold_bands``: registers that capture from a data or scan input port (``port``), SRAM inputs (``sram``), and every other endpoint (``register``). The bands and the measured differences that they cover are in the specification (Timing budgets).
 
-Every hold repair keeps the stage's setup target, because the hold buffers otherwise spent the slack that the setup repair had just won. The delay cells are released for hold repair alone. While hold is repaired, the SRAMs' clock pins take a hold uncertainty of ``hold_uncertainty`` plus ``sram_hold_margin`` (0.15 ns), so that the SRAM inputs keep 0.1 ns more margin without padding every register, since a smaller margin into them was lost at sign-off. ``hold_uncertainty`` repeats core_clk's hold uncertainty from the constraints, because a value set on the pins takes the place of the clock's.
+The register band is the repair's ``-hold_margin``. A class with a larger band gets the difference as extra hold uncertainty on its clock pins while hold is repaired or judged (``apply_hold_bands`` in flow/lib/stage.tcl), and the extra is added to the clock's own uncertainty from ``hold_uncertainty``, because a value set on a pin takes the place of the clock's. Left out, reg_clk's 0.6 ns was replaced by the band and its port captures were judged 0.48 ns too well (run 9). The port classes follow ``port_clocks`` and the scan inputs of ``scan_chain_clocks``. Every hold repair keeps the stage's setup target, because the hold buffers otherwise spend the slack that the setup repair has just won, and the delay cells are released for hold repair alone. The ECO runs a round whenever an endpoint has less slack than its class's ECO band.
 
-.. list-table:: Hold slack by stage, run 8 (commit 09e8804), reports/stages.csv and sign-off
+``make hold-correlation`` measures the bands on a routed block. It times every hold endpoint of 6_final with placement estimates, global routes and the flow's extraction (flow/lib/hold_slacks.tcl) and compares each with the slack of the sign-off run's timing folder on the same layout (flow/lib/hold_compare.tcl), by class and corner, over the endpoints with less than 0.3 ns at sign-off. A new block should run it once its first layout has passed sign-off, and set its bands from the worst difference for the port and SRAM classes and from the 5th percentile for the register class at the clock tree and global route.
+
+.. list-table:: Hold slack by stage, run 10 (commit 9d584dc), reports/stages.csv and sign-off
    :header-rows: 1
 
    * - Stage
@@ -419,22 +421,22 @@ Every hold repair keeps the stage's setup target, because the hold buffers other
      - -0.627
      - -0.435
    * - clock tree
-     - +0.147
-     - +0.030
+     - +0.219
+     - +0.050
    * - global route
-     - +0.228
-     - +0.046
+     - +0.279
+     - +0.061
    * - detailed route
-     - +0.155
-     - +0.018
+     - +0.191
+     - +0.034
    * - ECO
-     - +0.192
-     - +0.066
+     - +0.254
+     - +0.087
    * - sign-off
-     - +0.098
-     - +0.017
+     - +0.329
+     - +0.073
 
-In run 8 the ECO found hold at fast below its margin after the detailed route and repaired it to +0.066 ns on the flow's extraction, where sign-off, with its own extraction of each corner, read +0.017 ns on the pixel inputs.
+The flow's figures in this table are without the class bands. Sign-off's worst hold at fast is a register-to-register path on reg_clk, and the pixel inputs read +0.294 ns there.
 
 Make targets
 ------------
@@ -505,4 +507,4 @@ Make targets
 Names fixed to pse
 ------------------
 
-Some names in the library still belong to pse_top. The GDS and view rules of flow.mk name ``pse_top``, the synthesis rules of the root Makefile name constraints/pse_func.sdc and build/pse, the scan-shift check fixes its top and its eight chain clocks, and the clock-tree check defaults to pse's constraints, clocks and limits. The scripts take ``pse`` as the block where BLOCK is not set. A second block needs them changed as well as FLOW_BLOCK.
+Some names in the library still belong to pse_top. The synthesis rules of the root Makefile name constraints/pse_func.sdc and build/pse, the scan-shift check fixes its top and its eight chain clocks, and the clock-tree check defaults to pse's constraints, clocks and limits. The scripts take ``pse`` as the block where BLOCK is not set. A second block needs them changed as well as FLOW_BLOCK.
