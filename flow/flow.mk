@@ -3,7 +3,14 @@ FLOW_BUILD ?= build/$(FLOW_BLOCK)
 FLOW_KIT ?= build/kit/kit.tcl
 FLOW_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 FLOW_SDC ?= constraints/pse_func.sdc
+FLOW_SDC_SHIFT ?= constraints/pse_shift.sdc
 OPENROAD ?= openroad
+
+# top of the block, from its setup
+FLOW_TOP := $(shell echo 'source flow/$(FLOW_BLOCK)/setup.tcl; puts $$top' | tclsh)
+ifeq ($(FLOW_TOP),)
+$(error flow/$(FLOW_BLOCK)/setup.tcl gives no top)
+endif
 
 FLOW_ENV = BLOCK=$(FLOW_BLOCK) BUILD_DIR=$(FLOW_BUILD) KIT_TCL=$(FLOW_KIT) \
   NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FLOW_SDC)
@@ -190,7 +197,7 @@ PYTHON_EXE ?= python3
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/lib/gds.py $(FLOW_KIT)
 	lefs=$$(echo 'source $(FLOW_KIT); puts [join [list $$kit_tech_lef $$kit_cell_lef {*}$$kit_macro_lefs]]' | tclsh); \
 	gds=$$(echo 'source $(FLOW_KIT); puts [join $$kit_gds]' | tclsh); \
-	$(PYTHON_EXE) flow/lib/gds.py --def $< --top pse_top --map $(GDS_MAP) --out $@.new \
+	$(PYTHON_EXE) flow/lib/gds.py --def $< --top $(FLOW_TOP) --map $(GDS_MAP) --out $@.new \
 	  $$(printf -- '--lef %s ' $$lefs) $$(printf -- '--gds %s ' $$gds) > $(FLOW_BUILD)/6_final_gds.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/6_final_gds.log; exit 1; }
 	@mv $@.new $@
@@ -205,31 +212,46 @@ $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def flow/lib/picture.tcl
 final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
 
 # hand-off views
+# Logs and the timing-model constraints go beside the views, so the hand-off
+# folder holds the views alone.
 VIEW_DIR = $(FLOW_BUILD)/views
+VIEW_WORK = $(FLOW_BUILD)/views_work
 VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(FLOW_TOP),.gds .lef .v _pg.v $(VIEW_MODES:%=_%.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
 
-# Timing views are made from constraints without the driving cells, which
-# name the slow library and would be counted into every arc.
-$(VIEW_DIR)/timing_model.sdc: $(FLOW_SDC)
-	@mkdir -p $(@D)
+$(VIEW_DIR)/$(FLOW_TOP)_%.spef: $(FLOW_BUILD)/6_final.odb flow/lib/views.tcl
+	@mkdir -p $(VIEW_WORK)
+	$(call stage_run,flow/lib/views.tcl,VIEW_STEP=parasitics VIEW_CORNER=$*,$(VIEW_WORK)/views_parasitics_$*.log)
+
+# The mode's own constraints are read against this layout's clock tree and
+# written out resolved, so the view sources nothing.
+$(VIEW_MODES:%=$(VIEW_DIR)/$(FLOW_TOP)_%.sdc): $(VIEW_DIR)/$(FLOW_TOP)_%.sdc: $(FLOW_BUILD)/6_final.odb \
+  $(FLOW_SDC) $(FLOW_SDC_SHIFT) /opt/signoff/sdc.tcl $(VIEW_CORNERS:%=$(VIEW_DIR)/$(FLOW_TOP)_%.spef) flow/lib/views.tcl
+	$(call stage_run,flow/lib/views.tcl,VIEW_STEP=constraints VIEW_MODE=$* SDC_SHIFT=$(FLOW_SDC_SHIFT),$(VIEW_WORK)/views_$*.log)
+
+# Timing views are made from the functional view without the driving cells,
+# which name the slow library and would be counted into every arc.
+$(VIEW_WORK)/timing_model.sdc: $(VIEW_DIR)/$(FLOW_TOP)_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_DIR)/pse_top_%.lib: $(FLOW_BUILD)/6_final.odb $(VIEW_DIR)/timing_model.sdc flow/lib/views.tcl
-	$(call stage_run,flow/lib/views.tcl,VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/timing_model.sdc,$(VIEW_DIR)/views_$*.log)
+$(VIEW_DIR)/$(FLOW_TOP)_%.lib: $(FLOW_BUILD)/6_final.odb $(VIEW_DIR)/$(FLOW_TOP)_%.spef $(VIEW_WORK)/timing_model.sdc \
+  flow/lib/views.tcl
+	$(call stage_run,flow/lib/views.tcl,VIEW_STEP=model VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/timing_model.sdc,$(VIEW_WORK)/views_model_$*.log)
 
-$(VIEW_DIR)/pse_top_%.spef: $(VIEW_DIR)/pse_top_%.lib ;
+$(VIEW_DIR)/$(FLOW_TOP).lef: $(FLOW_BUILD)/6_final.odb flow/lib/views.tcl
+	@mkdir -p $(VIEW_WORK)
+	$(call stage_run,flow/lib/views.tcl,VIEW_STEP=abstract,$(VIEW_WORK)/views_abstract.log)
 
-$(VIEW_DIR)/pse_top.lef: $(FLOW_BUILD)/6_final.odb $(FLOW_SDC) flow/lib/views.tcl
-	$(call stage_run,flow/lib/views.tcl,,$(VIEW_DIR)/views_abstract.log)
+$(VIEW_DIR)/$(FLOW_TOP).v $(VIEW_DIR)/$(FLOW_TOP)_pg.v: $(VIEW_DIR)/$(FLOW_TOP).lef ;
 
-$(VIEW_DIR)/pse_top.v $(VIEW_DIR)/pse_top.sdc: $(VIEW_DIR)/pse_top.lef ;
-
-$(VIEW_DIR)/pse_top.gds: $(FLOW_BUILD)/6_final.gds
+$(VIEW_DIR)/$(FLOW_TOP).gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(VIEW_DIR)/pse_top.gds $(VIEW_DIR)/pse_top.lef $(VIEW_DIR)/pse_top.v $(VIEW_DIR)/pse_top.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pse_top_$(corner).lib $(VIEW_DIR)/pse_top_$(corner).spef)
+views: $(VIEW_FILES)
+	@rm -f $(filter-out $(VIEW_FILES),$(wildcard $(VIEW_DIR)/*))
 	@ls -l $^
 
 # stage record
