@@ -60,3 +60,40 @@ check-stages-selftest:
 	@printf 'stage,wns_ns,loss_ns,guard_band_ns,verdict\nplacement,0.1,0.1,0.5,PASS\nclock_tree,0.1,0.1,0.3,PASS\nglobal_route,-1.0,1.1,0.6,MISS\ndetailed_route,0,0,0.2,PASS\neco,0,0,0.1,PASS\n' > $(FLOW_BUILD)/checks/stages_bad.csv
 	! $(MAKE) --no-print-directory check-stages STAGES_CSV=$(FLOW_BUILD)/checks/stages_bad.csv
 	@echo "the stage check failed on its bad record"
+
+# hand-off views against the netlist, the floorplan and the routed block
+# The check reads the views as they stand and builds none, so a missing view
+# fails it. It passes only on its exit code and its last line.
+VIEW_CHECK_DIR = $(FLOW_BUILD)/checks/views
+VIEW_BAD_DIR = $(VIEW_CHECK_DIR)/selftest/views
+
+define view_check
+@mkdir -p $(1)
+@status=0; $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CHECK_DIR=$(1) $(OPENROAD) -no_init -exit checks/views.tcl > $(1)/views.log 2>&1 \
+  || status=$$?; \
+  grep -E '^(ok|FAIL|       |views check:)' $(1)/views.log || tail -20 $(1)/views.log; \
+  test $$status -eq 0 && tail -1 $(1)/views.log | grep -q -E '^views check: [0-9]+ passed, 0 failed$$'
+endef
+
+.PHONY: check-views check-views-selftest
+check-views:
+	$(call view_check,$(VIEW_CHECK_DIR))
+
+# A copy of the views with one pin of the LEF on the wrong layer and the setup
+# and hold of one pixel input swapped in the slow Liberty must fail on both.
+check-views-selftest:
+	rm -rf $(VIEW_BAD_DIR) && mkdir -p $(VIEW_BAD_DIR)
+	ln -s $(abspath $(filter-out %.lef %_slow.lib,$(VIEW_FILES))) $(VIEW_BAD_DIR)/
+	sed -f tests/cases/views_lef_bad.sed $(VIEW_DIR)/$(FLOW_TOP).lef > $(VIEW_BAD_DIR)/$(FLOW_TOP).lef
+	sed -f tests/cases/views_lib_bad.sed $(VIEW_DIR)/$(FLOW_TOP)_slow.lib > $(VIEW_BAD_DIR)/$(FLOW_TOP)_slow.lib
+	! cmp -s $(VIEW_DIR)/$(FLOW_TOP).lef $(VIEW_BAD_DIR)/$(FLOW_TOP).lef
+	! cmp -s $(VIEW_DIR)/$(FLOW_TOP)_slow.lib $(VIEW_BAD_DIR)/$(FLOW_TOP)_slow.lib
+	! $(MAKE) --no-print-directory check-views VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)/selftest \
+	  VIEW_DIR=$(VIEW_BAD_DIR) VIEW_CORNERS=slow > $(VIEW_CHECK_DIR)/selftest.log 2>&1
+	grep -E '^FAIL LEF pin places: 1 off' $(VIEW_CHECK_DIR)/selftest.log
+	grep -E '^ +pix_r\[0\] at .* on Metal4, the floorplan gives the west edge on Metal3$$' $(VIEW_CHECK_DIR)/selftest.log
+	grep -E '^FAIL slow setup: .*, 2 apart$$' $(VIEW_CHECK_DIR)/selftest.log
+	grep -E '^FAIL slow hold: .*, 2 apart$$' $(VIEW_CHECK_DIR)/selftest.log
+	grep -E '^ +pix_r\[0\] rise: Liberty -?[0-9.]+ ps, timer -?[0-9.]+ ps$$' $(VIEW_CHECK_DIR)/selftest.log
+	tail -1 $(VIEW_CHECK_DIR)/selftest/views.log | grep -E '^views check: [0-9]+ passed, [1-9][0-9]* failed$$'
+	@echo "the views check failed on its bad views"

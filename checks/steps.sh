@@ -44,6 +44,8 @@ case "$PROFILE" in
     ;;
   signoff)
     step layout make final views
+    step views make check-views
+    step views_selftest make check-views-selftest
     step stage_guard_bands make check-stages
     step placement_targets make check-place
     step sram_input_reset make check-sram-reset

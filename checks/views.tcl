@@ -1,0 +1,539 @@
+source [file join [file dirname [info script]] .. flow [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "pse"}] setup.tcl]
+source $kit_tcl
+
+set view_dir [setting_from_env VIEW_DIR [file join $build_dir views]]
+set work_dir [setting_from_env VIEW_CHECK_DIR [file join $build_dir checks views]]
+set die_def [setting_from_env VIEW_DEF [file join $build_dir 6_final.def]]
+set corners [setting_from_env VIEW_CORNERS {slow typ fast}]
+set input_limit_ps [setting_from_env VIEW_INPUT_LIMIT_PS 3]
+set output_limit_ps [setting_from_env VIEW_OUTPUT_LIMIT_PS 10]
+set part [setting_from_env VIEW_PART ""]
+file mkdir $work_dir
+
+set passed 0
+set faults 0
+proc fault {message} {
+  puts "FAIL $message"
+  incr ::faults
+}
+proc pass {message} {
+  puts "ok   $message"
+  incr ::passed
+}
+proc detail {message} {
+  puts "       $message"
+}
+
+# ports of a netlist's header: {direction range name}
+proc netlist_header {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  return [lmap {match direction range name} [regexp -all -inline -line \
+    {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);} $text] { list $direction [string trim $range] $name }]
+}
+
+# port bits and their directions
+proc netlist_ports {file} {
+  set ports [dict create]
+  foreach declaration [netlist_header $file] {
+    lassign $declaration direction range name
+    if {![regexp {\[(\d+):(\d+)\]} $range -> msb lsb]} {
+      dict set ports $name $direction
+      continue
+    }
+    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+      dict set ports "$name\[$bit\]" $direction
+    }
+  }
+  return $ports
+}
+
+# ports of each clock's interfaces less the clocks and resets: {clock {inputs outputs}}
+proc checked_ports {ports} {
+  set groups [dict create]
+  dict for {clock patterns} $::port_clocks {
+    set inputs {}
+    set outputs {}
+    dict for {port direction} $ports {
+      if {$port in [concat [dict keys $::port_clocks] $::asynchronous_ports]} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {![string match $pattern $port]} {
+          continue
+        }
+        if {$direction eq "input"} {
+          lappend inputs $port
+        } else {
+          lappend outputs $port
+        }
+        break
+      }
+    }
+    dict set groups $clock [list $inputs $outputs]
+  }
+  return $groups
+}
+
+# figures in seconds as a Liberty view gives them, by "kind port transition"
+# Every checked port has a delay of 0 from its clock's edge at the clock port.
+# Setup and hold come from the worst path as its data delay against the
+# latency and check at the capturing register, without uncertainty, and
+# clock-to-output is the arrival at the port.
+proc timing_figures {groups} {
+  dict for {clock sets} $groups {
+    lassign $sets inputs outputs
+    set_input_delay 0 -clock $clock [get_ports $inputs]
+    set_output_delay 0 -clock $clock [get_ports $outputs]
+  }
+  set figures [dict create]
+  dict for {clock sets} $groups {
+    lassign $sets inputs outputs
+    foreach port $inputs {
+      foreach transition {rise fall} {
+        foreach {kind delay sign} {setup max 1 hold min -1} {
+          set ends [find_timing_paths -${transition}_from [get_ports $port] -to [get_clocks $clock] -path_delay $delay]
+          if {[llength $ends]} {
+            set end [lindex $ends 0]
+            dict set figures "$kind $port $transition" \
+              [expr {$sign * ([$end data_arrival_time] - [$end target_clk_delay]) + [$end margin]}]
+          }
+        }
+      }
+    }
+    foreach port $outputs {
+      foreach transition {rise fall} {
+        foreach {kind delay} {late max early min} {
+          set ends [find_timing_paths -from [get_clocks $clock] -${transition}_to [get_ports $port] -path_delay $delay]
+          if {[llength $ends]} {
+            dict set figures "$kind $port $transition" [[lindex $ends 0] data_arrival_time]
+          }
+        }
+      }
+    }
+  }
+  return $figures
+}
+
+# files that hold a pattern; grep's exit 1 means none, and more is an error
+proc matching_files {pattern files} {
+  if {![llength $files]} {
+    error "no file to search"
+  }
+  if {[catch {exec grep -l -E $pattern {*}$files} found options]} {
+    if {[lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS" && [lindex [dict get $options -errorcode] 2] == 1} {
+      return {}
+    }
+    error "grep: $found"
+  }
+  return [split $found \n]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc check_constraints {} {
+  return [file join $::work_dir check_func.sdc]
+}
+
+switch $part {
+  abstract {
+    read_lef $kit_tech_lef
+    read_lef [file join $view_dir $top.lef]
+    set master [[ord::get_db] findMaster $top]
+    set ports [netlist_ports [file join $view_dir $top.v]]
+    set stream [open $die_def]
+    set units ""
+    set die {}
+    while {[gets $stream line] >= 0 && ![llength $die]} {
+      regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+      regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1
+      if {[info exists x1]} {
+        set die [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+      }
+    }
+    close $stream
+    if {$master eq "NULL" || ![llength $die] || ![dict size $ports]} {
+      fault "abstract: no macro $top in the LEF, no die in $die_def or no port in the netlist"
+      puts "done abstract"
+      exit 1
+    }
+
+    # size
+    set size [list [microns [$master getWidth]] [microns [$master getHeight]]]
+    if {$size eq $die} {
+      pass [format "LEF size %.2f x %.2f um equals the die" {*}$size]
+    } else {
+      fault [format "LEF size %.2f x %.2f um, die %.2f x %.2f um" {*}$size {*}$die]
+    }
+
+    # pins against the netlist's ports
+    set pins [dict create]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set pins [$mterm getName] $mterm
+    }
+    set wrong {}
+    dict for {port direction} $ports {
+      if {![dict exists $pins $port]} {
+        lappend wrong "$port is no pin"
+      } elseif {[string tolower [[dict get $pins $port] getIoType]] ne $direction} {
+        lappend wrong "$port is [string tolower [[dict get $pins $port] getIoType]], the netlist's $direction"
+      }
+    }
+    foreach pin [dict keys $pins] {
+      if {![dict exists $ports $pin]} {
+        lappend wrong "$pin is no port of the netlist"
+      }
+    }
+    if {[llength $wrong]} {
+      fault "LEF pins: [llength $wrong] differ from the netlist's [dict size $ports] ports"
+      foreach line $wrong { detail $line }
+    } else {
+      pass "LEF pins: [dict size $pins], each a port of the netlist with its direction"
+    }
+
+    # edge and layer of each pin
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set wrong {}
+    dict for {name mterm} $pins {
+      set edge ""
+      foreach {side patterns} $port_edges {
+        foreach pattern $patterns {
+          if {$edge eq "" && [string match $pattern $name]} {
+            set edge $side
+          }
+        }
+      }
+      if {$edge eq ""} {
+        lappend wrong "$name has no edge in the floorplan"
+        continue
+      }
+      set layer [expr {$edge in {west east} ? $horizontal_pin_layer : $vertical_pin_layer}]
+      set shapes 0
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          incr shapes
+          set on_edge [dict get [dict create west [expr {[$box xMin] == 0}] east [expr {[$box xMax] == $width}] \
+            south [expr {[$box yMin] == 0}] north [expr {[$box yMax] == $height}]] $edge]
+          set found [$box getTechLayer]
+          set found [expr {$found eq "NULL" ? "no layer" : [$found getName]}]
+          if {!$on_edge || $found ne $layer} {
+            lappend wrong [format "%s at (%.2f %.2f) on %s, the floorplan gives the %s edge on %s" $name \
+              [microns [$box xMin]] [microns [$box yMin]] $found $edge $layer]
+          }
+        }
+      }
+      if {!$shapes} {
+        lappend wrong "$name has no shape"
+      }
+    }
+    if {[llength $wrong]} {
+      fault "LEF pin places: [llength $wrong] off their edge or layer"
+      foreach line $wrong { detail $line }
+    } else {
+      pass "LEF pin places: [dict size $pins] pins on the edges and layers of the floorplan"
+    }
+
+    # supply netlist
+    set supply_file [file join $view_dir ${top}_pg.v]
+    set supply_ports [netlist_ports $supply_file]
+    set stream [open $supply_file]
+    set text [read $stream]
+    close $stream
+    set instances 0
+    set unjoined 0
+    foreach statement [regexp -all -inline {\n \S+ \S+\s+\([^;]*;} $text] {
+      incr instances
+      if {![string match *(VDD)* $statement] || ![string match *(VSS)* $statement]} {
+        incr unjoined
+      }
+    }
+    set expected [dict merge $ports [dict create VDD inout VSS inout]]
+    if {[lsort -stride 2 $supply_ports] ne [lsort -stride 2 $expected] || !$instances || $unjoined} {
+      fault "supply netlist: [dict size $supply_ports] ports against [dict size $expected], $unjoined of $instances instances not joined to VDD and VSS"
+    } else {
+      pass "supply netlist: the netlist's ports with VDD and VSS, each of $instances instances joined to both"
+    }
+    puts "done abstract"
+  }
+
+  model {
+    set corner [setting_from_env VIEW_CORNER slow]
+    set ports [netlist_ports [file join $view_dir $top.v]]
+    read_lef $kit_tech_lef
+    read_lef [file join $view_dir $top.lef]
+    if {[catch {read_liberty [file join $view_dir ${top}_$corner.lib]} message]} {
+      fault "$corner Liberty: not read ($message)"
+      puts "done model $corner"
+      exit 1
+    }
+    set cell [sta::find_liberty_cell $top]
+    if {$cell eq "NULL" || $cell eq ""} {
+      fault "$corner Liberty: no cell $top"
+      puts "done model $corner"
+      exit 1
+    }
+
+    # ports
+    set found [dict create]
+    set iterator [$cell liberty_port_iterator]
+    while {[$iterator has_next]} {
+      set port [$iterator next]
+      if {[$port is_pwr_gnd]} {
+        continue
+      }
+      if {[$port is_bus]} {
+        set members [$port member_iterator]
+        while {[$members has_next]} {
+          set member [$members next]
+          dict set found [get_name $member] [sta::liberty_port_direction $member]
+        }
+        $members finish
+      } else {
+        dict set found [get_name $port] [sta::liberty_port_direction $port]
+      }
+    }
+    $iterator finish
+    set wrong {}
+    dict for {port direction} $ports {
+      if {![dict exists $found $port]} {
+        lappend wrong "$port is missing"
+      } elseif {[dict get $found $port] ne $direction} {
+        lappend wrong "$port is [dict get $found $port], the netlist's $direction"
+      }
+    }
+    foreach port [dict keys $found] {
+      if {![dict exists $ports $port]} {
+        lappend wrong "$port is no port of the netlist"
+      }
+    }
+
+    # one instance of the view, timed on its own
+    set wrapper [file join $work_dir ${top}_view_$corner.v]
+    set stream [open $wrapper w]
+    set header [netlist_header [file join $view_dir $top.v]]
+    puts $stream "module ${top}_view ([join [lmap declaration $header { lindex $declaration 2 }] {, }]);"
+    foreach declaration $header {
+      puts $stream " [join $declaration];"
+    }
+    puts $stream " $top view ([join [lmap declaration $header { string cat . [lindex $declaration 2] ( [lindex $declaration 2] ) }] {, }]);"
+    puts $stream "endmodule"
+    close $stream
+    if {[catch {
+      read_verilog $wrapper
+      link_design ${top}_view
+      read_sdc [check_constraints]
+      set figures [timing_figures [checked_ports $ports]]
+    } message]} {
+      fault "$corner Liberty: not timed ($message)"
+      puts "done model $corner"
+      exit 1
+    }
+    if {[llength $wrong]} {
+      fault "$corner Liberty: [llength $wrong] ports differ from the netlist's [dict size $ports]"
+      foreach line $wrong { detail $line }
+    } else {
+      pass "$corner Liberty: [dict size $found] ports as in the netlist, read into the timer"
+    }
+    set stream [open [file join $work_dir liberty_$corner.txt] w]
+    puts $stream $figures
+    close $stream
+    puts "done model $corner"
+  }
+
+  block {
+    set corner [setting_from_env VIEW_CORNER slow]
+    read_lef $kit_tech_lef
+    read_lef $kit_cell_lef
+    foreach lef $kit_macro_lefs {
+      read_lef $lef
+    }
+    foreach lib $kit_libs($corner) {
+      read_liberty $lib
+    }
+    read_verilog [file join $view_dir $top.v]
+    link_design $top
+    read_spef [file join $view_dir ${top}_$corner.spef]
+
+    # annotation
+    # A driver that reaches no load has no wire to extract, so the report's
+    # dangling outputs are left out.
+    with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+    set counts {}
+    set listed {}
+    foreach line [split $report \n] {
+      if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count]} {
+        lappend counts $count
+      } elseif {[regexp {^ (\S+)$} $line -> name]} {
+        lappend listed $name
+      } elseif {[string trim $line] ne ""} {
+        lappend counts "unread: $line"
+      }
+    }
+    set dangling 0
+    set missing {}
+    foreach name $listed {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        lappend missing $name
+      } elseif {[$pin net] eq "NULL" || [llength [get_pins -of_objects [$pin net]]] + [llength [get_ports -quiet -of_objects [$pin net]]] < 2} {
+        incr dangling
+      } else {
+        lappend missing $name
+      }
+    }
+    if {[llength $counts] != 2 || ![string is integer -strict [join $counts ""]] || [llength $missing]} {
+      fault "$corner SPEF: [llength $missing] nets not annotated, report read as '$counts'"
+      foreach name [lrange $missing 0 19] { detail "$name" }
+    } else {
+      pass "$corner SPEF: every net of the netlist annotated, $dangling dangling outputs left out"
+    }
+
+    # Liberty against the timer
+    read_sdc [check_constraints]
+    set figures [timing_figures [checked_ports [netlist_ports [file join $view_dir $top.v]]]]
+    set file [file join $work_dir liberty_$corner.txt]
+    if {![file exists $file]} {
+      fault "$corner timing: no Liberty figures in $file"
+      puts "done block $corner"
+      exit 1
+    }
+    set stream [open $file]
+    set liberty [read $stream]
+    close $stream
+    foreach {kind title limit_ps} [list setup setup $input_limit_ps hold hold $input_limit_ps \
+        late "clock-to-output late" $output_limit_ps early "clock-to-output early" $output_limit_ps] {
+      set worst 0.0
+      set worst_key ""
+      set compared 0
+      set wrong {}
+      foreach key [lsort -unique [concat [dict keys $figures] [dict keys $liberty]]] {
+        if {[lindex $key 0] ne $kind} {
+          continue
+        }
+        lassign $key - port transition
+        if {![dict exists $liberty $key] || ![dict exists $figures $key]} {
+          lappend wrong "$port $transition: [expr {[dict exists $liberty $key] ? "no path in the timer" : "no arc in the Liberty"}]"
+          continue
+        }
+        incr compared
+        set difference [expr {1e12 * ([dict get $liberty $key] - [dict get $figures $key])}]
+        if {abs($difference) > abs($worst) || $worst_key eq ""} {
+          set worst $difference
+          set worst_key "$port $transition"
+        }
+        if {abs($difference) > $limit_ps} {
+          lappend wrong [format "%s %s: Liberty %.1f ps, timer %.1f ps" $port $transition \
+            [expr {1e12 * [dict get $liberty $key]}] [expr {1e12 * [dict get $figures $key]}]]
+        }
+      }
+      set line [format "%s %s: %d arcs, worst Liberty - timer %+.2f ps (%s), limit %s ps" \
+        $corner $title $compared $worst $worst_key $limit_ps]
+      if {!$compared || [llength $wrong]} {
+        fault "$line, [llength $wrong] apart"
+        foreach line $wrong { detail $line }
+      } else {
+        pass $line
+      }
+    }
+    puts "done block $corner"
+  }
+
+  "" {
+    # views folder and standalone views
+    set expected [list $top.gds $top.lef $top.v ${top}_pg.v ${top}_func.sdc ${top}_shift.sdc]
+    foreach corner {slow typ fast} {
+      lappend expected ${top}_$corner.lib ${top}_$corner.spef
+    }
+    set present [lmap file [glob -nocomplain -directory $view_dir *] { file tail $file }]
+    set wrong {}
+    foreach file $expected {
+      if {$file ni $present} {
+        lappend wrong "$file is missing"
+      }
+    }
+    foreach file $present {
+      if {$file ni $expected} {
+        lappend wrong "$file is no view"
+      }
+    }
+    if {[llength $wrong]} {
+      fault "views folder: [join $wrong {, }]"
+    } else {
+      pass "views folder: the [llength $expected] views of $top"
+    }
+    if {[catch {
+      set named [matching_files {/opt/|constraints/} [glob -nocomplain -directory $view_dir *]]
+      set sourcing [matching_files {^\s*source\s} [glob -nocomplain -directory $view_dir *.sdc]]
+    } message]} {
+      fault "views stand alone: not searched ($message)"
+    } elseif {[llength $named] || [llength $sourcing]} {
+      fault "views stand alone: [join [concat $named $sourcing] {, }] name /opt, constraints/ or source a file"
+    } else {
+      pass "views stand alone: none names /opt or constraints/, and no SDC sources a file"
+    }
+
+    # the constraints of the check
+    # The timing views were made from the functional view less its driving
+    # cells, with the port delays set aside. The check takes the same file less
+    # its port delays, since each session gives the checked ports its own.
+    set view_sdc [file join $view_dir ${top}_func.sdc]
+    file delete -force [check_constraints]
+    if {[file exists $view_sdc]} {
+      set stream [open $view_sdc]
+      set text [string map [list "\\\n" " "] [read $stream]]
+      close $stream
+      set stream [open [check_constraints] w]
+      foreach line [split $text \n] {
+        if {![regexp {^\s*(set_input_delay|set_output_delay|set_driving_cell|current_design)\s} $line]} {
+          puts $stream $line
+        }
+      }
+      close $stream
+    }
+
+    # one session a part, and one corner a session
+    set parts [list abstract {}]
+    foreach corner $corners {
+      lappend parts model $corner block $corner
+    }
+    foreach {session corner} $parts {
+      if {$session eq "model"} {
+        file delete -force [file join $work_dir liberty_$corner.txt]
+      }
+      set ::env(VIEW_PART) $session
+      set ::env(VIEW_CORNER) $corner
+      set log [file join $work_dir [string trimright "${session}_$corner" _].log]
+      catch {exec [info nameofexecutable] -no_init -exit -threads $threads [info script] > $log 2>@1}
+      set stream [open $log]
+      set lines [split [read $stream] \n]
+      close $stream
+      set finished 0
+      foreach line $lines {
+        if {[regexp {^(ok|FAIL) } $line -> verdict]} {
+          puts $line
+          incr [expr {$verdict eq "ok" ? "::passed" : "::faults"}]
+        } elseif {[string match "       *" $line]} {
+          puts $line
+        } elseif {$line eq [string trim "done $session $corner"]} {
+          set finished 1
+        }
+      }
+      if {!$finished} {
+        fault "[string trim "$session $corner"]: the session stopped early, see $log"
+      }
+    }
+    puts "views check: $passed passed, $faults failed"
+    exit [expr {$faults > 0}]
+  }
+
+  default {
+    error "unknown part $part"
+  }
+}
