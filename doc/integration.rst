@@ -6,27 +6,67 @@ These notes are for the chip team that places ``pse_top`` in the web-inspection 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into ``build/pse/views/``.
+``make views`` writes the hand-off views of the routed block into ``build/pse/views/``. Each file is named after the top that the block's setup gives, and the folder holds nothing else. No view sources a file or names a path under /opt or the project's constraints, so the views can be used without the project's files.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout
-     - pse_top.gds
-   * - abstract
-     - pse_top.lef
-   * - timing, one file for each corner
-     - pse_top_slow_1p08V_125C.lib, pse_top_typ_1p20V_25C.lib, pse_top_fast_1p32V_m40C.lib
-   * - netlist
-     - pse_top.v
-   * - parasitics, one file for each corner
-     - pse_top_CORNER.spef
-   * - constraints
-     - pse_func.sdc, pse_shift.sdc
+   * - File
+     - Contents
+   * - pse_top.gds
+     - layout of the routed block, with the kit's cell and SRAM layouts merged in
+   * - pse_top.lef
+     - abstract with the die of 2,509.92 x 1,568.70 um, signal pins on Metal3 at the west and east edges and on Metal4 at the north and south edges, the supply pins VDD and VSS on TopMetal1, and obstructions over Metal1 to TopMetal1
+   * - pse_top.v
+     - routed netlist without the fill cells
+   * - pse_top_pg.v
+     - the same netlist with the ports VDD and VSS, to which the supply pins of every instance are joined, for LVS of the chip
+   * - pse_top_func.sdc, pse_top_shift.sdc
+     - constraints of functional use and of scan shift, resolved against this layout
+   * - pse_top_slow.lib, pse_top_typ.lib, pse_top_fast.lib
+     - timing models in functional use at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+   * - pse_top_slow.spef, pse_top_typ.spef, pse_top_fast.spef
+     - extracted wires of the routed block at each corner
 
-Each timing view is written in a session that loads only its own corner, so the fast view carries the fast clock-to-output delays. Timing figures that rest on the SRAMs' Liberty views are estimates, because those views come from the kit's memory compiler and were not characterized here.
+The two SDC files are written from the routed database with the three corners and their parasitics loaded, and their clocks are propagated. Port delays count from the mean clock arrival at the registers (see Clocks and resets). In the views each port delay counts from the clock pin of one register (``-reference_pin``), the one whose clock arrives nearest the mean at all three corners together. The sign-off command picks that register at each corner alone, so its port budgets can differ from the views' by the gap between the two registers' clock arrivals. Input drivers (sg13g2_buf_8 on the clocks, sg13g2_buf_2 on the other inputs) and output loads of 20 fF stand in for the chip.
+
+Each timing model is written in a session that loads only its own corner, so the fast model carries the fast clock-to-output delays. It is made from the functional SDC without its driving cells, which would otherwise be counted into every arc. The setup and hold values of the inputs include the 5% derates of the constraints. The clock-to-output tables do not, so the timer that reads the model applies its own cell derate to them. The models leave out path exceptions given with ``-to`` or ``-through``, which in these constraints bound the clock crossings inside the block. Timing figures that rest on the SRAMs' Liberty views are estimates, because those views come from the kit's memory compiler and were not characterized here.
+
+``make check-views`` checks the views as they stand and builds none. It prints one line for each item and ends on the line ``views check: N passed, M failed``. It passes only with exit code 0 and no failed item, and a view that it cannot read, or a session that stops early, fails it. The items are:
+
+- the folder holds the twelve views above and nothing else, and no view names /opt or constraints/ or sources a file
+- the LEF's size equals the die of the routed DEF, its signal pins are the netlist's ports with their directions, and each pin lies on the edge and layer that the floorplan gives its port (see Placement and power)
+- the supply netlist has the netlist's ports with VDD and VSS, and every instance is joined to both
+- at each corner, the Liberty has every port with its direction and is timed in OpenROAD as the one instance of a wrapper, and the SPEF annotates every net that has a load
+- at each corner, the Liberty's setup and hold on the pixel, res_ready and register inputs, and its late and early clock-to-output on the pix_ready, result and register outputs, agree with the routed block timed flat in OpenROAD with the same SPEF and the functional SDC
+
+For the last item each session gives every checked port a delay of 0 from its clock's edge at the clock pin and takes the worst path of each port and transition. The block's setup and hold are taken as the data delay against the clock latency and library check at the capturing register, as the Liberty gives them, and its clock-to-output as the arrival at the port. The model and the flat block are timed in separate sessions, each with one corner loaded.
+
+The Liberty must agree with the flat timing within 3 ps on setup and hold and within 10 ps on clock-to-output. The input arcs are read at the zero slew that the check applies, so they differ mainly by the delay calculation of the router, which wrote them, against that of OpenROAD. The output arcs are interpolated in a table over the load, with the port's wire lumped into it, and differ more. Each limit is two to three times the worst difference measured on run 8's layout (below). In the Liberty figures of that run, all but one of the 592 checked arcs differ by more than 10 ps between any two corners, so a model of the wrong corner fails. ``make check-views-selftest`` runs the check on a copy of the views in which pix_r[0] is moved to Metal4 in the LEF and its setup and hold are swapped in the slow Liberty, and expects both faults.
+
+.. list-table:: Worst difference of Liberty and flat timing, ps (make views check-views on the routed block of run 8)
+   :header-rows: 1
+
+   * - Corner
+     - setup
+     - hold
+     - clock-to-output, late
+     - clock-to-output, early
+   * - slow
+     - +1.12 (reg_addr[4])
+     - -1.06 (reg_addr[4])
+     - +4.40 (reg_rdata[6])
+     - -3.28 (reg_rdata[27])
+   * - typical
+     - -0.66 (reg_wdata[28])
+     - -0.60 (reg_wdata[25])
+     - +2.88 (res_valid)
+     - -1.94 (reg_rdata[3])
+   * - fast
+     - -0.75 (reg_wdata[28])
+     - +0.77 (reg_wdata[28])
+     - +2.11 (res_valid)
+     - -1.48 (reg_rdata[13])
 
 Placement and power
 -------------------
