@@ -28,7 +28,7 @@ Views
    * - pse_top_slow.spef, pse_top_typ.spef, pse_top_fast.spef
      - extracted wires of the routed block at each corner
 
-The two SDC files are written from the routed database with the three corners and their parasitics loaded, and their clocks are propagated. Port delays count from the mean clock arrival at the registers (see Clocks and resets). In the views each port delay counts from the clock pin of one register (``-reference_pin``), the one whose clock arrives nearest the mean at all three corners together. The sign-off command picks that register at each corner alone, so its port budgets can differ from the views' by the gap between the two registers' clock arrivals. Input drivers (sg13g2_buf_8 on the clocks, sg13g2_buf_2 on the other inputs) and output loads of 20 fF stand in for the chip.
+The two SDC files are written from the routed database with the three corners and their parasitics loaded, and their clocks are propagated. Port delays count from the mean clock arrival at the registers (see Clocks and resets). In the views each port delay counts from the clock pin of one register (``-reference_pin``), the one whose clock arrives nearest the mean at all three corners together. The sign-off command picks that register at each corner alone, so its port budgets can differ from the views' by the gap between the two registers' clock arrivals. On the routed block of run 8, timed in OpenROAD at the slow corner with the views' SPEF, the worst slack of each kind of port path differs by up to 11.9 ps between the functional view and the project's constraints read for that corner alone (input hold 18.3 ps against 6.4 ps). Input drivers (sg13g2_buf_8 on the clocks, sg13g2_buf_2 on the other inputs) and output loads of 20 fF stand in for the chip.
 
 Each timing model is written in a session that loads only its own corner, so the fast model carries the fast clock-to-output delays. It is made from the functional SDC without its driving cells, which would otherwise be counted into every arc. The setup and hold values of the inputs include the 5% derates of the constraints. The clock-to-output tables do not, so the timer that reads the model applies its own cell derate to them. The models leave out path exceptions given with ``-to`` or ``-through``, which in these constraints bound the clock crossings inside the block. Timing figures that rest on the SRAMs' Liberty views are estimates, because those views come from the kit's memory compiler and were not characterized here.
 
