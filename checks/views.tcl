@@ -9,6 +9,7 @@ set input_limit_ps [setting_from_env VIEW_INPUT_LIMIT_PS 3]
 set output_limit_ps [setting_from_env VIEW_OUTPUT_LIMIT_PS 10]
 set part [setting_from_env VIEW_PART ""]
 file mkdir $work_dir
+set check_sdc [file join $work_dir check_func.sdc]
 
 set passed 0
 set faults 0
@@ -134,8 +135,22 @@ proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
-proc check_constraints {} {
-  return [file join $::work_dir check_func.sdc]
+# names missing from found, found with another value, or found and not expected
+proc differences {expected found} {
+  set wrong {}
+  dict for {name value} $expected {
+    if {![dict exists $found $name]} {
+      lappend wrong "$name is missing"
+    } elseif {[dict get $found $name] ne $value} {
+      lappend wrong "$name is [dict get $found $name], not $value"
+    }
+  }
+  foreach name [dict keys $found] {
+    if {![dict exists $expected $name]} {
+      lappend wrong "$name is not expected"
+    }
+  }
+  return $wrong
 }
 
 switch $part {
@@ -171,25 +186,14 @@ switch $part {
 
     # pins against the netlist's ports
     set pins [dict create]
+    set directions [dict create]
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      dict set pins [$mterm getName] $mterm
-    }
-    set wrong {}
-    dict for {port direction} $ports {
-      if {![dict exists $pins $port]} {
-        lappend wrong "$port is no pin"
-      } elseif {[string tolower [[dict get $pins $port] getIoType]] ne $direction} {
-        lappend wrong "$port is [string tolower [[dict get $pins $port] getIoType]], the netlist's $direction"
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        dict set pins [$mterm getName] $mterm
+        dict set directions [$mterm getName] [string tolower [$mterm getIoType]]
       }
     }
-    foreach pin [dict keys $pins] {
-      if {![dict exists $ports $pin]} {
-        lappend wrong "$pin is no port of the netlist"
-      }
-    }
+    set wrong [differences $ports $directions]
     if {[llength $wrong]} {
       fault "LEF pins: [llength $wrong] differ from the netlist's [dict size $ports] ports"
       foreach line $wrong { detail $line }
@@ -219,8 +223,12 @@ switch $part {
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
           incr shapes
-          set on_edge [dict get [dict create west [expr {[$box xMin] == 0}] east [expr {[$box xMax] == $width}] \
-            south [expr {[$box yMin] == 0}] north [expr {[$box yMax] == $height}]] $edge]
+          switch $edge {
+            west { set on_edge [expr {[$box xMin] == 0}] }
+            east { set on_edge [expr {[$box xMax] == $width}] }
+            south { set on_edge [expr {[$box yMin] == 0}] }
+            north { set on_edge [expr {[$box yMax] == $height}] }
+          }
           set found [$box getTechLayer]
           set found [expr {$found eq "NULL" ? "no layer" : [$found getName]}]
           if {!$on_edge || $found ne $layer} {
@@ -254,9 +262,10 @@ switch $part {
         incr unjoined
       }
     }
-    set expected [dict merge $ports [dict create VDD inout VSS inout]]
-    if {[lsort -stride 2 $supply_ports] ne [lsort -stride 2 $expected] || !$instances || $unjoined} {
-      fault "supply netlist: [dict size $supply_ports] ports against [dict size $expected], $unjoined of $instances instances not joined to VDD and VSS"
+    set wrong [differences [dict merge $ports [dict create VDD inout VSS inout]] $supply_ports]
+    if {[llength $wrong] || !$instances || $unjoined} {
+      fault "supply netlist: [llength $wrong] ports differ, $unjoined of $instances instances not joined to VDD and VSS"
+      foreach line $wrong { detail $line }
     } else {
       pass "supply netlist: the netlist's ports with VDD and VSS, each of $instances instances joined to both"
     }
@@ -300,19 +309,7 @@ switch $part {
       }
     }
     $iterator finish
-    set wrong {}
-    dict for {port direction} $ports {
-      if {![dict exists $found $port]} {
-        lappend wrong "$port is missing"
-      } elseif {[dict get $found $port] ne $direction} {
-        lappend wrong "$port is [dict get $found $port], the netlist's $direction"
-      }
-    }
-    foreach port [dict keys $found] {
-      if {![dict exists $ports $port]} {
-        lappend wrong "$port is no port of the netlist"
-      }
-    }
+    set wrong [differences $ports $found]
 
     # one instance of the view, timed on its own
     set wrapper [file join $work_dir ${top}_view_$corner.v]
@@ -328,7 +325,7 @@ switch $part {
     if {[catch {
       read_verilog $wrapper
       link_design ${top}_view
-      read_sdc [check_constraints]
+      read_sdc $check_sdc
       set figures [timing_figures [checked_ports $ports]]
     } message]} {
       fault "$corner Liberty: not timed ($message)"
@@ -396,7 +393,7 @@ switch $part {
     }
 
     # Liberty against the timer
-    read_sdc [check_constraints]
+    read_sdc $check_sdc
     set figures [timing_figures [checked_ports [netlist_ports [file join $view_dir $top.v]]]]
     set file [file join $work_dir liberty_$corner.txt]
     if {![file exists $file]} {
@@ -447,26 +444,19 @@ switch $part {
 
   "" {
     # views folder and standalone views
-    set expected [list $top.gds $top.lef $top.v ${top}_pg.v ${top}_func.sdc ${top}_shift.sdc]
-    foreach corner {slow typ fast} {
-      lappend expected ${top}_$corner.lib ${top}_$corner.spef
+    set expected [dict create]
+    foreach ending {.gds .lef .v _pg.v _func.sdc _shift.sdc _slow.lib _slow.spef _typ.lib _typ.spef _fast.lib _fast.spef} {
+      dict set expected $top$ending view
     }
-    set present [lmap file [glob -nocomplain -directory $view_dir *] { file tail $file }]
-    set wrong {}
-    foreach file $expected {
-      if {$file ni $present} {
-        lappend wrong "$file is missing"
-      }
+    set present [dict create]
+    foreach file [glob -nocomplain -directory $view_dir *] {
+      dict set present [file tail $file] view
     }
-    foreach file $present {
-      if {$file ni $expected} {
-        lappend wrong "$file is no view"
-      }
-    }
+    set wrong [differences $expected $present]
     if {[llength $wrong]} {
       fault "views folder: [join $wrong {, }]"
     } else {
-      pass "views folder: the [llength $expected] views of $top"
+      pass "views folder: the [dict size $expected] views of $top"
     }
     if {[catch {
       set named [matching_files {/opt/|constraints/} [glob -nocomplain -directory $view_dir *]]
@@ -484,12 +474,12 @@ switch $part {
     # cells, with the port delays set aside. The check takes the same file less
     # its port delays, since each session gives the checked ports its own.
     set view_sdc [file join $view_dir ${top}_func.sdc]
-    file delete -force [check_constraints]
+    file delete -force $check_sdc
     if {[file exists $view_sdc]} {
       set stream [open $view_sdc]
       set text [string map [list "\\\n" " "] [read $stream]]
       close $stream
-      set stream [open [check_constraints] w]
+      set stream [open $check_sdc w]
       foreach line [split $text \n] {
         if {![regexp {^\s*(set_input_delay|set_output_delay|set_driving_cell|current_design)\s} $line]} {
           puts $stream $line
