@@ -91,3 +91,8 @@ drc-extra:
 .PHONY: signoff
 signoff:
 	bash checks/steps.sh signoff
+
+# the same from a clean checkout, ending on the release bars, under which nothing may be open
+.PHONY: release
+release:
+	bash checks/steps.sh release

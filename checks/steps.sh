@@ -3,6 +3,12 @@
 set -u
 PROFILE=${1:-ci}
 cd "$(dirname "$0")/.."
+
+# a release rebuilds every stage, so it starts from an empty build folder
+if [ "$PROFILE" = release ] && [ -n "$(ls -A build 2>/dev/null)" ]; then
+  echo "release: build/ is not empty; run it in a clean checkout" >&2
+  exit 2
+fi
 mkdir -p "build/$PROFILE"
 passed=0
 failed=0
@@ -42,7 +48,7 @@ case "$PROFILE" in
     step reset_x make check-reset-x
     step reset_x_selftest make check-reset-x-selftest
     ;;
-  signoff)
+  signoff|release)
     step layout make final views
     step views make check-views
     step views_selftest make check-views-selftest
@@ -53,7 +59,11 @@ case "$PROFILE" in
     step rc_correlation make check-rc
     step scan_shift make check-scan-shift SCAN_DESIGN=build/pse/6_final.def
     step reset_x make check-reset-x
-    step signoff signoff run signoff/pse.toml
+    if [ "$PROFILE" = release ]; then
+      step signoff signoff run signoff/pse.toml --release
+    else
+      step signoff signoff run signoff/pse.toml
+    fi
     ;;
   *)
     echo "unknown profile $1" >&2
