@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``pse_top`` is a hard macro of 2,509.92 x 1,568.70 um for the web-inspection camera controller. Its signal pins lie on its four edges on Metal3 and Metal4, its supply pins are TopMetal1 stripes, and TopMetal2 is left to the chip. The figures below are those of run 8, a ``make signoff`` of commit 09e8804 whose layout equals that of run 7 (run record "Run 8: make signoff of the recorded commit"). Each table names the check that measured it, so that a later run can replace its figures.
+``pse_top`` is a hard macro of 2,509.92 x 1,568.70 um for the web-inspection camera controller. Its signal pins lie on its four edges on Metal3 and Metal4, its supply pins are TopMetal1 stripes, and TopMetal2 is left to the chip. The figures below are those of run 10, the layout of commit 9d584dc with the hold guard bands, signed off by a whole run of the sign-off command (run record "Runs 9 and 10: hold guard bands"). Its floorplan, placement, pins and scan chains equal those of run 8 (commit 09e8804), from which the pin and chain tables were first read. Each table names the check that measured it, so that a later run can replace its figures.
 
 Views
 -----
@@ -73,9 +73,9 @@ Outline and pins
 
 The outline is fixed at RTL freeze (see Floorplan in the specification), with its origin at the south-west corner. Signals route on Metal2 to Metal5 and the power grid uses Metal1, Metal5 and TopMetal1, so the chip routes nothing across the block below TopMetal2.
 
-Each port's edge and layer are set by the block's flow set-up and checked on every placement by the placement targets check. The positions below are pin centres in run 8's routed DEF. The order within an edge is the pin placer's and can change from run to run, so the abstract view is the reference for positions.
+Each port's edge and layer are set by the block's flow set-up and checked on every placement by the placement targets check. The positions below are pin centres in the routed DEF of runs 8 and 10, which are equal. The order within an edge is the pin placer's and can change from run to run, so the abstract view is the reference for positions.
 
-.. list-table:: Signal pins, run 8 (commit 09e8804)
+.. list-table:: Signal pins, runs 8 and 10
    :header-rows: 1
 
    * - Edge
@@ -118,7 +118,7 @@ Power
 
 The block has one supply, VDD and VSS. Inside it the SRAMs' VDD! and VDDARRAY! pins are joined to VDD and their VSS! pins to VSS. Metal1 rails feed the cells, Metal5 straps run east to west, and TopMetal1 stripes run north to south over the whole core. The TopMetal1 stripes are the supply pins.
 
-.. list-table:: Supply pins, run 8 (commit 09e8804), routed DEF
+.. list-table:: Supply pins, runs 8 and 10, routed DEF
    :header-rows: 1
 
    * - Net
@@ -142,11 +142,11 @@ The block has one supply, VDD and VSS. Inside it the SRAMs' VDD! and VDDARRAY! p
 
 The chip's grid joins the stripes from TopMetal2 through TopVia2. A stripe of 2.2 um holds one TopVia2 across, since the cut is 0.90 um and TopMetal1 must enclose it by 0.50 um (rules TV2.a and TV2.c, SG13G2 Layout Rules, Rev. 0.4, section 5.24, TopVia2).
 
-TopMetal2 is free over the whole block. The chip's straps there must keep rule TM2.bR of the SG13G2 Layout Rules (Rev. 0.4, section 5.25, TopMetal2): two TopMetal2 lines must be at least 5.00 um apart if at least one of them is wider than 5.0 um and they run side by side for more than 50.0 um. The rule is not checked inside inductor (IND) regions. No net of the block reaches above TopMetal1 (sign-off routing check, run 8). Because the block draws no TopMetal2, the chip's straps and fill alone make up the TopMetal2 density over it, which must lie between 25% and 70% over the chip (TM2.c and TM2.d).
+TopMetal2 is free over the whole block. The chip's straps there must keep rule TM2.bR of the SG13G2 Layout Rules (Rev. 0.4, section 5.25, TopMetal2): two TopMetal2 lines must be at least 5.00 um apart if at least one of them is wider than 5.0 um and they run side by side for more than 50.0 um. The rule is not checked inside inductor (IND) regions. No net of the block reaches above TopMetal1 (sign-off routing check, run 10). Because the block draws no TopMetal2, the chip's straps and fill alone make up the TopMetal2 density over it, which must lie between 25% and 70% over the chip (TM2.c and TM2.d).
 
 The requirements allow a static IR drop of 2.5% on each rail, 30 mV at the typical supply of 1.20 V. The drops of the block and of the chip's grid add, so the chip's grid must keep its own drop, from the supply to the block's pins, within what the block leaves.
 
-.. list-table:: Static IR drop, run 8 (commit 09e8804), sign-off ir check
+.. list-table:: Static IR drop, run 10 (commit 9d584dc), sign-off ir check
    :header-rows: 1
 
    * - Rail
@@ -156,23 +156,23 @@ The requirements allow a static IR drop of 2.5% on each rail, 30 mV at the typic
      - Left to the chip
    * - VDD
      - 2.5% (30 mV)
-     - 0.078% (0.93 mV)
-     - 3.1%
-     - 2.42% (29.07 mV)
+     - 0.100% (1.20 mV)
+     - 4.0%
+     - 2.40% (28.80 mV)
    * - VSS
      - 2.5% (30 mV)
-     - 0.124% (1.49 mV)
-     - 5.0%
-     - 2.38% (28.51 mV)
+     - 0.119% (1.43 mV)
+     - 4.8%
+     - 2.38% (28.57 mV)
 
-The check solves the grid at the typical corner with the activity of the testbench's workload run (86.87 mW, of which 37.01 mW in the SRAMs) and with ideal supplies on every TopMetal1 pin shape. Both figures rest on the SRAMs' Liberty views in part and are estimates (see SRAMs).
+The check solves the grid at the typical corner with the activity of the testbench's workload run (87.31 mW, of which 37.01 mW in the SRAMs) and with ideal supplies on every TopMetal1 pin shape. Both figures rest on the SRAMs' Liberty views in part and are estimates (see SRAMs).
 
 Clocks
 ------
 
 core_clk (8.51 ns) and reg_clk (20 ns) are asynchronous to each other. In scan shift both run at 40 ns. core_clk enters on the west edge and drives a scripted trunk with a tree below each tap, and reg_clk enters on the north edge and has its own small tree (see Clocking in the specification). The core_clk insertion stays within 2.7 ns at every corner, to match the trees of the front end and of the frame-buffer writer, and the skew within 0.6 ns.
 
-.. list-table:: Insertion delay after routing, run 8 (commit 09e8804)
+.. list-table:: Insertion delay after routing, run 10 (commit 9d584dc)
    :header-rows: 1
 
    * - Clock
@@ -182,38 +182,38 @@ core_clk (8.51 ns) and reg_clk (20 ns) are asynchronous to each other. In scan s
      - Latest pin, ns
    * - core_clk
      - slow
-     - 2.045
-     - 1.869
-     - 2.205
+     - 2.046
+     - 1.859
+     - 2.219
    * - core_clk
      - typ
      - 1.312
-     - 1.210
-     - 1.488
+     - 1.202
+     - 1.489
    * - core_clk
      - fast
-     - 0.899
-     - 0.850
-     - 1.073
+     - 0.898
+     - 0.844
+     - 1.075
    * - reg_clk
      - slow
-     - 1.336
-     - 1.107
-     - 1.444
+     - 1.333
+     - 1.103
+     - 1.433
    * - reg_clk
      - typ
-     - 0.867
-     - 0.733
-     - 0.966
+     - 0.865
+     - 0.731
+     - 0.964
    * - reg_clk
      - fast
      - 0.599
      - 0.518
-     - 0.692
+     - 0.699
 
 The mean is the sign-off clocks check's mean arrival of the rising edge at the registers, with the SRAMs and clock gates left out, on the sign-off extraction of each corner. It is the figure to balance the chip's tree against. The earliest and latest pins are from the clock-tree check (``make check-clock``) on the routed layout and the flow's own extraction. They cover every register and the nine SRAM clock pins, which are clocked ahead of the registers on purpose. The timing views carry the block's earliest and latest clock paths on core_clk and reg_clk as well (min_clock_tree_path and max_clock_tree_path).
 
-Port budgets count from the mean clock arrival at the registers, not from the clock pins. The constraints set every port delay against the register clock pin nearest that mean at every corner, so a chip register whose clock arrives at the same time as the block's mean has exactly the budget below. The minimum delay is 0 ns on every port, so an input must not change before that time. The pixel inputs keep the least hold margin, +0.017 ns at the fast corner in run 8 (sign-off slack check, pix_b[9]).
+Port budgets count from the mean clock arrival at the registers, not from the clock pins. The constraints set every port delay against the register clock pin nearest that mean at every corner, so a chip register whose clock arrives at the same time as the block's mean has exactly the budget below. The minimum delay is 0 ns on every port, so an input must not change before that time. The ports' hold is repaired with a guard band (see Timing budgets in the specification). In run 10 the pixel inputs keep +0.294 ns of hold at the fast corner, and the block's worst hold at fast, +0.073 ns, is inside the register port logic (sign-off slack check).
 
 .. list-table:: Time outside the block, ns, from the constraints
    :header-rows: 1
@@ -316,9 +316,9 @@ Test
      - as needed
      - held at 1
 
-scan_en selects the scan input of every flop, opens all 89 clock gates through their test enables (run 8), and deselects every SRAM (A_MEN low), so shifting writes no memory. test_mode does one thing: it takes the reset synchronizers out of the path, so that core_rst_n and reg_rst_n drive the register resets directly. The reset pins must therefore stay high while the chains shift, or they clear every register that has a reset.
+scan_en selects the scan input of every flop, opens all 89 clock gates through their test enables (runs 8 and 10), and deselects every SRAM (A_MEN low), so shifting writes no memory. test_mode does one thing: it takes the reset synchronizers out of the path, so that core_rst_n and reg_rst_n drive the register resets directly. The reset pins must therefore stay high while the chains shift, or they clear every register that has a reset.
 
-.. list-table:: Scan chains, run 8 (commit 09e8804), placement log and placement targets check
+.. list-table:: Scan chains, runs 8 and 10, placement log and placement targets check
    :header-rows: 1
 
    * - Chain
@@ -395,21 +395,21 @@ The nine SRAMs are the kit's RM_IHPSG13_1P_64x64_c2_bm_bist (two) and RM_IHPSG13
 
 The SRAMs' Liberty views are the kit's own and were not characterized for this block, and the kit's fast view is at -55 C, which stands in for -40 C. The figures below rest on them in part and are estimates.
 
-.. list-table:: Figures that rest on the SRAMs' Liberty views, run 8 (commit 09e8804)
+.. list-table:: Figures that rest on the SRAMs' Liberty views, run 10 (commit 9d584dc)
    :header-rows: 1
 
    * - Figure
      - Value
      - Part taken from the SRAM views
    * - setup slack at slow (sign-off slack check)
-     - +1.062 ns
+     - +1.079 ns
      - the worst path starts at u_integrate.u_grad_line A_DOUT[55], so it carries the SRAM's clock-to-output delay
    * - pulse width at slow (sign-off slack check)
-     - +3.896 ns
+     - +3.895 ns
      - the SRAM's minimum clock pulse width (u_loop.u_solve.u_coef_hi A_CLK)
    * - power at typical on the workload (sign-off power check)
-     - 86.87 mW
+     - 87.31 mW
      - 37.01 mW of SRAM power
    * - static IR drop (sign-off ir check)
-     - 0.078% (VDD), 0.124% (VSS)
+     - 0.100% (VDD), 0.119% (VSS)
      - the SRAMs' share of the currents
