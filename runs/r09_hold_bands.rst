@@ -82,4 +82,25 @@ Commit 9d584dc, built from the placement on (``make final``, 3.0 minutes) and ti
    fast   register    19533   13147    -0.035    -0.004     0.007       0.073
    fast   output         74      26    -0.009    -0.004     0.007       0.158
 
+A whole run of the sign-off command on this layout (``signoff run signoff/pse.toml --record``, 34 minutes at six cores) passed under the locked limits with their new outline goals, and wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 773 s
+   PASS  ir           2 of 2 items passed, 2013 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... die_area_um2=3.9373e+06 ... power_mw=87.31 period_ns=8.51 setup_slack_ns=1.0789 hold_slack_ns=0.072677 ... die_aspect=1.6
+   SIGNOFF PASS pse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The RC correlation check on the same layout (``make check-rc``) passed, with the number of nets over 100 um behind each layer's figure and the spread of the per-net ratio. The flow's neighbour and cover shares were fitted on this block with this check, so the figure is measured on the block that it was fitted on.
+
+.. code-block:: text
+
+   layer      nets    flow_pf  openrcx_pf   ratio within_10%      p5  median     p95
+   Metal2       35      0.775       0.719   1.078        26%   0.677   1.158   1.465
+   Metal3      470     13.758      12.839   1.072        39%   0.796   1.049   1.473
+   Metal4      261     12.759      12.388   1.030        30%   0.764   1.026   1.566
+   Metal5      623     28.232      27.446   1.029        30%   0.697   1.052   1.504
+   200 worst setup paths, 0 with data arrival more than 5% apart
+
 Not done: the reference register of the port delays is still chosen against both corners in the flow, so the flow's port figures stay about 0.1 ns optimistic at fast and the bands carry that. Choosing it per corner would need port delays per corner, which one constraint set in one session cannot hold.

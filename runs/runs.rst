@@ -96,5 +96,25 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0
      - 1,117,422
      - r08_signoff.rst
+   * - 9
+     - hold bands, first build (uncommitted)
+     - routed, flow extraction
+     - +1.022
+     - 0
+     - +0.301 / +0.036
+     - 0
+     - 0
+     - 1,135,089
+     - r09_hold_bands.rst
+   * - 10
+     - 9d584dc
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +1.079
+     - 0
+     - +0.329 / +0.073
+     - 0
+     - 0
+     - 1,138,600
+     - r09_hold_bands.rst
 
-runs/signoff.csv holds the main figures of run 7 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``).
+runs/signoff.csv holds the main figures of run 10 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``).
