@@ -14,7 +14,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # mode
 # every scan flop takes its scan input while the chains shift
 set_case_analysis 1 [get_ports scan_en]
-# test mode bypasses the reset synchronizers and deselects the SRAMs
+# test mode bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
