@@ -42,9 +42,11 @@ Each timing model is written in a session that loads only its own corner, so the
 
 For the last item each session gives every checked port a delay of 0 from its clock's edge at the clock pin and takes the worst path of each port and transition. The block's setup and hold are taken as the data delay against the clock latency and library check at the capturing register, as the Liberty gives them, and its clock-to-output as the arrival at the port. The model and the flat block are timed in separate sessions, each with one corner loaded.
 
-The Liberty must agree with the flat timing within 3 ps on setup and hold and within 10 ps on clock-to-output. The input arcs are read at the zero slew that the check applies, so they differ mainly by the delay calculation of the router, which wrote them, against that of OpenROAD. The output arcs are interpolated in a table over the load, with the port's wire lumped into it, and differ more. Each limit is two to three times the worst difference measured on run 8's layout (below). In the Liberty figures of that run, all but one of the 592 checked arcs differ by more than 10 ps between any two corners, so a model of the wrong corner fails. ``make check-views-selftest`` runs the check on a copy of the views in which pix_r[0] is moved to Metal4 in the LEF and its setup and hold are swapped in the slow Liberty, and expects both faults.
+The Liberty must agree with the flat timing within 3 ps on setup and hold and within 10 ps on clock-to-output. The input arcs are read at the zero slew that the check applies, so they differ mainly by the delay calculation of the router, which wrote them, against that of OpenROAD. The output arcs are interpolated in a table over the load, with the port's wire lumped into it, and differ more. Each limit is two to three times the worst difference measured on run 8's layout. In the Liberty figures of that run, all but one of the 592 checked arcs differ by more than 10 ps between any two corners, so a model of the wrong corner fails. ``make check-views-selftest`` runs the check on a copy of the views in which pix_r[0] is moved to Metal4 in the LEF and its setup and hold are swapped in the slow Liberty, and expects both faults.
 
-.. list-table:: Worst difference of Liberty and flat timing, ps (make views check-views on the routed block of run 8)
+The limits were set from run 8's layout, where the worst differences were +1.12 ps (setup), -1.06 ps (hold), +4.40 ps and -3.28 ps (clock-to-output late and early), all at slow. On the signed-off layout they are these:
+
+.. list-table:: Worst difference of Liberty and flat timing, ps (make check-views in run 11, on the layout of run 10)
    :header-rows: 1
 
    * - Corner
@@ -53,20 +55,20 @@ The Liberty must agree with the flat timing within 3 ps on setup and hold and wi
      - clock-to-output, late
      - clock-to-output, early
    * - slow
-     - +1.12 (reg_addr[4])
-     - -1.06 (reg_addr[4])
-     - +4.40 (reg_rdata[6])
-     - -3.28 (reg_rdata[27])
+     - -1.06 (reg_wdata[25])
+     - +0.98 (reg_wdata[25])
+     - +6.66 (reg_rdata[10])
+     - -4.51 (reg_rdata[10])
    * - typical
-     - -0.66 (reg_wdata[28])
-     - -0.60 (reg_wdata[25])
-     - +2.88 (res_valid)
-     - -1.94 (reg_rdata[3])
+     - +1.11 (reg_wdata[14])
+     - +0.81 (reg_addr[3])
+     - +2.84 (reg_rdata[27])
+     - -3.32 (reg_rdata[10])
    * - fast
-     - -0.75 (reg_wdata[28])
-     - +0.77 (reg_wdata[28])
-     - +2.11 (res_valid)
-     - -1.48 (reg_rdata[13])
+     - -0.88 (reg_wdata[27])
+     - -0.87 (reg_wdata[29])
+     - +2.17 (reg_rdata[27])
+     - -2.57 (reg_rdata[10])
 
 Outline and pins
 ----------------

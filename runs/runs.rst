@@ -116,5 +116,25 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0
      - 1,138,600
      - r09_hold_bands.rst
+   * - 11
+     - 1548c30, clean checkout
+     - whole make signoff, SIGNOFF PASS
+     - +1.079
+     - 0
+     - +0.329 / +0.073
+     - 0
+     - 0
+     - 1,138,600
+     - r11_clean_signoff.rst
+   * - 12
+     - layouts of 9ff0b74 and 9d584dc
+     - extra DRC rules only
+     - 
+     - 
+     - 
+     - 
+     - 0 markers (862 rules)
+     - 
+     - r12_extra_rules.rst
 
 runs/signoff.csv holds the main figures of run 10 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``).
