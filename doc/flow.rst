@@ -466,8 +466,14 @@ Make targets
      - that every SRAM input comes from a register without a reset, or is tied
    * - check-clock
      - insertion within 2.7 ns and skew within 0.6 ns after the tree (global-route estimates, slow and fast) and after the ECO (extracted, every corner)
-   * - check-rc
-     - the flow's wire values against OpenRCX on the routed layout
+   * - check-rc, check-rc-layer-selftest
+     - the flow's wire values against OpenRCX on the routed layout, and the check on a length threshold that leaves a layer without a net
+   * - check-views, check-views-selftest
+     - the hand-off views against the netlist, the floorplan and the routed block, and the check on bad views
+   * - hold-correlation
+     - the flow's hold slack at each repair stage's wire estimate against the sign-off run's, by endpoint class
+   * - drc-extra
+     - the kit's extra DRC rules on the final GDS, through the sign-off command
    * - check-stages
      - every stage within its guard band
    * - check-scan-shift, check-reset-x
@@ -478,6 +484,8 @@ Make targets
      - model tests, the sign-off command's function checks, synthesis, placement, equivalence, the early sign-off and the checks with their self-tests
    * - signoff
      - every stage to the views, the project's checks and the whole sign-off command
+   * - release
+     - the same from an empty build folder, ending on the sign-off command's release bars
 
 .. list-table:: Make variables
    :header-rows: 1
