@@ -359,6 +359,41 @@ def case_reset_small(rnd):
     return cfg, lighting_words(rnd), frame_stream(images[0], 16, 4)
 
 
+def case_slopes(rnd):
+    # With no low channel and no dark level every pixel is case 0, and one word solves
+    # g = (r - g, g - b, b), so g is chosen directly. NZ_MIN of 1,500 puts the clamped nz
+    # in every range of the reciprocal's shift j.
+    cfg = pse_model.make_config(WIDTH=32, HEIGHT=8, ZX0=8, ZX1=16, ZX2=24,
+                                ZY0=2, ZY1=4, ZY2=6, T_R=0, T_G=0, T_B=0, DARK=0,
+                                NZ_MIN=1500, **lighting_forward())
+    word = pse_model.pack_coef([1, -1, 0, 0, 1, -1, 0, 0, 1], 0)
+    image = []
+    while len(image) < 32 * 8:
+        gz = rnd.choice((rnd.randint(0, 40), rnd.randint(1, 600), rnd.randint(1, 4095)))
+        slope = rnd.uniform(*rnd.choice(((0.0, 1.0), (1.0, 3.0), (3.0, 8.0), (8.0, 60.0), (60.0, 200.0))))
+        heading = rnd.uniform(0.0, 2 * math.pi)
+        gx = int(round(gz * slope * math.cos(heading)))
+        gy = int(round(gz * slope * math.sin(heading)))
+        b = gz
+        g = gy + b
+        r = gx + g
+        if max(abs(gx), abs(gy)) <= 2047 and 0 <= g <= 4095 and 0 <= r <= 4095:
+            image.append((r, g, b))
+    return cfg, [word] * 64, frame_stream(image, 32, 8)
+
+def case_ramp(rnd):
+    # g = (-r, 0, b) with b = 0 gives the steepest slope in x, so the heights of a line
+    # climb by about 254 a pixel into the saturation at +32767. The relaxation weights
+    # are 0, so every stage passes its input on.
+    cfg = pse_model.make_config(WIDTH=256, HEIGHT=2, ZX0=64, ZX1=128, ZX2=192, ZY0=1, ZY1=2, ZY2=2,
+                                T_R=0, T_G=0, T_B=0, DARK=0, NZ_MIN=0, LEAK_SHIFT=0,
+                                W0=0, W1=0, W2=0)
+    word = pse_model.pack_coef([-1, 0, 0, 0, 0, 0, 0, 0, 1], 0)
+    image = [(rnd.randint(300, 4095), rnd.randint(0, 4095), rnd.choice((0, 0, 0, rnd.randint(1, 40))))
+             for _ in range(256 * 2)]
+    return cfg, [word] * 64, frame_stream(image, 256, 2)
+
+
 CASES = (
     ("workload", case_workload, 101),
     ("shadow", case_shadow, 202),
@@ -369,6 +404,8 @@ CASES = (
     ("reset_small", case_reset_small, 707),
     ("frames_two_lines", case_frames_two_lines, 808),
     ("edges", case_edges, 909),
+    ("slopes", case_slopes, 1010),
+    ("ramp", case_ramp, 1111),
 )
 
 
