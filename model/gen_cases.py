@@ -394,6 +394,60 @@ def case_ramp(rnd):
     return cfg, [word] * 64, frame_stream(image, 256, 2)
 
 
+def recip_parts(gx, gy, gz, nz_min):
+    # nx, the clamped nz, j and the reciprocal y1, by the steps of the specification's normalizer
+    n2 = gx * gx + gy * gy + gz * gz
+    k = 11
+    while (n2 << (2 * k)) >= 1 << 24:
+        k -= 1
+    m = n2 << (2 * k)
+    y0 = pse_model.RSQ[m >> 18]
+    e = ((m >> 12) * ((y0 * y0) >> 12)) >> 10
+    y1 = min(65535, (y0 * max(0, 12288 - e)) >> 9)
+    nx, nz = (pse_model.sat((gi * y1 + (1 << (12 - k))) >> (13 - k), -16384, 16384) for gi in (gx, gz))
+    nzc = max(nz, max(nz_min, 1024))
+    j = 0
+    while (nzc << j) < 1 << 14:
+        j += 1
+    z = nzc << j
+    y0 = pse_model.REC[(z >> 8) & 63]
+    e = ((z >> 3) * y0) >> 11
+    return nx, nzc, j, min(65535, (y0 * max(0, 8192 - e)) >> 8)
+
+
+def case_recip_octave(rnd):
+    # 2,048 values of the clamped nz from 1,024 to 2,047 (j = 4), each on a pixel whose p
+    # moves into the next unit of pr for a reciprocal y1 one higher (line 0) or one lower
+    # (line 1). Line 0 carries that unit straight into the heights, since LEAK_SHIFT and the
+    # relaxation weights are 0. The slopes solve as g = (r - g, g - b, b).
+    cfg = pse_model.make_config(WIDTH=1024, HEIGHT=2, T_R=0, T_G=0, T_B=0, DARK=0, NZ_MIN=1024,
+                                LEAK_SHIFT=0, W0=0, W1=0, W2=0)
+    word = pse_model.pack_coef([1, -1, 0, 0, 1, -1, 0, 0, 1], 0)
+
+    def pr_of(nx, j, y1):
+        return (pse_model.sat_s16(-((nx * y1 + (1 << (19 - j))) >> (20 - j))) + 32) >> 6
+
+    image = []
+    for step in (1, -1):
+        height = 0
+        while len(image) < (1024 if step > 0 else 2048):
+            gz = rnd.randint(40, 250)
+            ratio = math.sqrt((16384.0 / rnd.uniform(1024.0, 2047.0)) ** 2 - 1.0)
+            # nx > 0 gives a falling p, which steers the height of line 0 back to 0
+            heading = rnd.uniform(-0.5, 0.5) * math.pi + (math.pi if height < 0 else 0.0)
+            gx = int(round(gz * ratio * math.cos(heading)))
+            gy = int(round(gz * ratio * math.sin(heading)))
+            b = gz
+            g = gy + b
+            r = gx + g
+            if max(abs(gx), abs(gy)) > 2047 or not (0 <= g <= 4095 and 0 <= r <= 4095):
+                continue
+            nx, nzc, j, y1 = recip_parts(gx, gy, gz, 1024)
+            if j == 4 and pr_of(nx, j, y1) != pr_of(nx, j, y1 + step):
+                height += pr_of(nx, j, y1)
+                image.append((r, g, b))
+    return cfg, [word] * 64, frame_stream(image, 1024, 2)
+
 CASES = (
     ("workload", case_workload, 101),
     ("shadow", case_shadow, 202),
@@ -406,6 +460,7 @@ CASES = (
     ("edges", case_edges, 909),
     ("slopes", case_slopes, 1010),
     ("ramp", case_ramp, 1111),
+    ("recip_octave", case_recip_octave, 1212),
 )
 
 
