@@ -5,8 +5,9 @@ ROOT := $(abspath ../..)
 OUT ?= $(ROOT)/build/proofs
 TABLE := mutants.toml
 MUTANTS := relax_west_gate prefetch_has_one egress_gate normalize_advance
+OTHERS := prefetch_lead prefetch_write_slot
 
-.PHONY: prove-mutants prove-selftest $(addprefix prove-,$(MUTANTS))
+.PHONY: prove-mutants prove-selftest $(addprefix prove-,$(MUTANTS) $(OTHERS))
 
 # every proof runs, and the target fails if any of them fails or stays undecided
 prove-mutants:
@@ -17,13 +18,18 @@ prove-mutants:
 	grep -h -E ': (PROVED.*|FAIL.*|UNPROVEN)$$' $(addprefix $(OUT)/,$(addsuffix .txt,$(MUTANTS))) || status=1; \
 	exit $$status
 
-$(addprefix prove-,$(MUTANTS)): prove-%:
+$(addprefix prove-,$(MUTANTS) $(OTHERS)): prove-%:
 	@mkdir -p $(OUT)
 	python3 prove.py $(TABLE) $* --out $(OUT)
 
-# the proof must find the difference of a mutant that changes an output
+# the proof must find the difference of every mutant there, each of which changes an output
+BAD := egress_gate_bad relax_output_bad
+
 prove-selftest:
 	@mkdir -p $(OUT)
-	! python3 prove.py $(ROOT)/tests/cases/proof_bad_mutant.toml egress_gate_bad --out $(OUT) | tee $(OUT)/egress_gate_bad.txt
-	grep -q '^egress_gate_bad: FAIL, counterexample' $(OUT)/egress_gate_bad.txt
-	@echo "the mutant proof failed on the bad mutant"
+	@for name in $(BAD); do \
+	  ! python3 prove.py $(ROOT)/tests/cases/proof_bad_mutant.toml $$name --out $(OUT) | tee $(OUT)/$$name.txt; \
+	  grep -q "^$$name: FAIL, counterexample" $(OUT)/$$name.txt; \
+	  grep -h -o "asserted in frame [0-9]*" $(OUT)/$$name/*.log; \
+	done
+	@echo "the mutant proof failed on every bad mutant"

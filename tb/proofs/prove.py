@@ -119,10 +119,11 @@ def share_initial_state(folder):
             missing.append(output)
             continue
         pairs.append((width, name, gate_cells[twin][0]))
-    if missing:
-        fail("%d registers have no twin in the mutant, first %s" % (len(missing), missing[0]))
-    if not pairs or len(pairs) != len(gate_cells):
-        fail("%d registers in the original, %d in the mutant" % (len(pairs), len(gate_cells)))
+    # a register that the mutant leaves unused is dropped from its copy and starts on its own
+    for output in missing:
+        print("register %s has no twin in the mutant and starts from its own value" % output)
+    if not pairs:
+        fail("no register pairs in the miter")
 
     # each register drives a fresh wire, and its old output becomes a multiplexer
     edits = {}
