@@ -76,6 +76,11 @@ include checks/checks.mk
 ci:
 	bash checks/steps.sh ci
 
+# bounded proofs that the testbench's output-neutral mutants equal the design
+.PHONY: prove-mutants
+prove-mutants:
+	$(MAKE) -C tb/proofs prove-mutants prove-selftest
+
 # the kit's extra DRC rules on the final GDS
 # A sign-off run leaves them out at this size, even at a release, and they
 # take over an hour, so they run on their own from a copy of the configuration.
