@@ -136,5 +136,15 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0 markers (862 rules)
      - 
      - r12_extra_rules.rst
+   * - 13
+     - d14b381 (release 1.0), clean checkout
+     - whole make release, SIGNOFF PASS at the release bars
+     - +1.079
+     - 0
+     - +0.329 / +0.073
+     - 0
+     - 0
+     - 1,138,600
+     - r13_release.rst
 
 runs/signoff.csv holds the main figures of run 10 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``).
