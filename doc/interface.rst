@@ -70,7 +70,7 @@ Every output is driven straight from a register, and no ready signal passes comb
      - 1
      - core_clk
      - east
-     - a channel of this pixel was replaced
+     - the pixel is not dark and has at least one low channel, at any x (release 1.0: a channel of this pixel was replaced); see the specification's Classifier section
    * - res_sof, res_eol
      - out
      - 1, 1
@@ -132,6 +132,8 @@ Pixel and result streams
 A pixel moves when pix_valid and pix_ready are both 1 at a rising edge of core_clk, and a result when res_valid and res_ready are. A result, once offered, stays on res_* unchanged until it is taken. The sender of pixels may raise or drop pix_valid in any cycle. The receiver of results may hold res_ready low for any time, and the engine then stops taking pixels once its buffers are full.
 
 The engine gives exactly one result for every pixel of each frame as the specification defines frames (after padding and discarding), in raster order. Results do not depend on the timing of pixels or of res_ready.
+
+res_shadow of a result is 1 when its pixel is not dark and at least one of its channels is low, at any x, whatever the number of low channels; a padded pixel gives 0 (the specification's Classifier section gives the tests). This is the rule of release 1.1. In release 1.0, res_shadow was 1 only for a pixel with exactly one low channel, not dark and at x of 8 or more, which is the pixel whose channel was replaced. The other result fields are the same in both releases.
 
 Throughput: with res_ready held at 1, a frame of full 1,024-pixel lines is taken at one line every 1,040 core cycles or faster, measured between the first accepted pixels of consecutive lines, provided the next frame starts at least one line period after the last line of the previous one.
 

@@ -83,7 +83,11 @@ For a pixel with samples r, g, b (12 bits, unsigned):
 * The shadow case is 1, 2 or 3 when exactly one channel (r, g or b) is low and the pixel is not dark, and 0 otherwise. Two or three low channels give case 0, because no single light can be rebuilt.
 * The first eight pixels of a line (x < 8) have no prediction, so their case is forced to 0.
 
-Substitution replaces the flagged channel by P(p-8), the prediction made from pixel p-8 of the same line (see Forward array). res_shadow is 1 exactly when the case is not 0.
+Substitution replaces the low channel of a pixel whose case is not 0 by P(p-8), the prediction made from pixel p-8 of the same line (see Forward array).
+
+The shadow flag (res_shadow) is 1 for every result pixel that is not dark and has at least one low channel, at any x. Pixels with two or three low channels and pixels at x < 8 are flagged too, but their case stays 0, so a flagged pixel with two low channels is not repaired. A padded pixel (r = g = b = 0) has no low channel, since ``256 * 0 < T_c * 0`` never holds, so it is never flagged. Drain slots give no result. The case, the substitution, the solve, the heights and the albedo do not depend on the flag.
+
+Release 1.0 had the narrower rule: res_shadow was 1 exactly when the case was not 0 (one low channel, not dark, x at least 8). Release 1.1 widens it as above, as a functional ECO on release 1.0's layout (see the ECO section).
 
 The field zone is ``zone = 4 * zy + zx``, with ``zx = (x >= ZX0) + (x >= ZX1) + (x >= ZX2)`` and ``zy = (y >= ZY0) + (y >= ZY1) + (y >= ZY2)``.
 
@@ -188,9 +192,9 @@ The loop section (classifier C1 to forward array L8) advances only when a pixel 
    * - C1
      - classification, registered with the pixel (the registered input of the loop)
    * - C2 to C4
-     - pixel and case delayed. The case in C2 selects the forward row for the pixel then in L6.
+     - pixel and case delayed. The case in C2 selects the forward row for the pixel then in L6. The shadow flag travels beside them in a register of its own in each of C1 to C4, on the same gated clock, so a stalled pixel keeps its own flag.
    * - L1
-     - substitution by P(p-8), coefficient address {zone, case} to both coefficient SRAMs
+     - substitution by P(p-8), coefficient address {zone, case} to both coefficient SRAMs; the flag in C4 becomes the pixel's shadow bit
    * - L2
      - coefficient read, SRAM output captured at the macro
    * - L3, L4
