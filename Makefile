@@ -70,6 +70,7 @@ synth-count: $(SYNTH_BASE)_r2/counts.txt $(SYNTH_BASE)_r3/counts.txt
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include flow/eco.mk
 
 # continuous integration
 .PHONY: ci
