@@ -77,14 +77,14 @@ reason = "answer held by the core until the next request, captured by the regist
 [decks]
 extra_rules = false
 
-# Release 1.0's routed block is the start. The ECO adds four flag registers
-# and the gates of their input cone (named eco1_*, repair buffers included),
-# and removes the gate that formed the old flag from the case; nothing else
-# may move, change size or leave the clock tree.
+# Release 1.0's routed block is the start. The ECO adds four flag registers,
+# which join the loop gate's tree, with the gates of their input cone (named
+# eco1_*, which change no start cell and no tree), and removes the gate that
+# formed the old flag from the case; nothing else may move or leave the tree.
 [frozen]
 start = "build/pse/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_loop.u_classify.c1_flag_q$_DFF_PP0_", "u_loop.u_classify.c2_flag_q$_DFF_PP0_", "u_loop.u_classify.c3_flag_q$_DFF_PP0_", "u_loop.u_classify.c4_flag_q$_DFF_PP0_", "eco1_*", "_68129_"]
+except = ["u_loop.u_classify.c1_flag_q$_DFF_PP0_", "u_loop.u_classify.c2_flag_q$_DFF_PP0_", "u_loop.u_classify.c3_flag_q$_DFF_PP0_", "u_loop.u_classify.c4_flag_q$_DFF_PP0_", "_68129_"]
 reason = "ECO 1 adds the four registers of the widened shadow flag with the gates that form it from the existing low and dark nets, and removes the OR gate that formed the old flag from the case"
 
 # bounds set from the patch between release 1.0's netlist and the patched
