@@ -641,17 +641,21 @@ proc misses {} {
 extracted eco_routed
 set found [misses]
 puts "eco: after routing [join [lmap {name count} $found { string cat $name=$count }] { }]"
-if {[tcl::mathop::+ {*}[dict values $found]] > 0} {
+# ECO_REPAIR=always runs the round even with nothing to repair, to try it
+if {[tcl::mathop::+ {*}[dict values $found]] > 0 || [setting_from_env ECO_REPAIR ""] eq "always"} {
   # one repair round on the touched nets and new cells alone
+  # the global routes of this session stand, so the start's guides are not read again
   hold_the_rest
   remove_fillers
-  read_guides $start_guide
   global_route -start_incremental
   set before_repair [llength [$block getInsts]]
   repair_design
   repair_setup_and_hold $setup_margin eco
+  # repair's cells take the ECO's prefix, so that they read as its own
+  set repaired 0
   foreach inst [$block getInsts] {
     if {![info exists status_of([$inst getName])] && [lsearch -exact $new_insts $inst] < 0} {
+      $inst rename "eco1_repair_[incr repaired]"
       lappend new_insts $inst
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
@@ -724,6 +728,29 @@ foreach name [lsort [array names clock_nets]] {
 }
 puts "eco electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout misses in the block"
 set clock_faults [expr {$clock_faults + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+
+# the flag's own paths: into each new register and into the moved pin
+set flag_pins {}
+foreach inst $registers {
+  lappend flag_pins "[$inst getName]/D"
+}
+foreach item $eco_reconnect {
+  lappend flag_pins "[lindex $item 0]/[lindex $item 1]"
+}
+set stream [open [file join $report_dir eco_flag_paths.rpt] w]
+foreach name $flag_pins {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    error "eco: pin $name is not in the timer"
+  }
+  foreach {kind corner} {max slow min slow min fast} {
+    set path [lindex [sta::find_timing_paths -to $pin -path_delay $kind -corner $corner] 0]
+    set slack [get_property $path slack]
+    puts [format "eco flag path to %s: %s at %s, slack %.3f ns" $name [expr {$kind eq "max" ? "setup" : "hold"}] $corner $slack]
+    puts $stream [format "%s %s %s %.3f" $name $kind $corner $slack]
+  }
+}
+close $stream
 
 set after [stage_figures]
 set left [misses]
