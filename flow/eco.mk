@@ -87,8 +87,19 @@ $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef: $(ECO
 ECO_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) FLOW_NETLIST=$(ECO_NETLIST) \
   -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.v
 
+# a close view of the ECO's cells and rerouted nets
+ECO_REGISTERS = $(shell sed -n 's/^eco register \([^ ]*\) .*/\1/p' $(ECO_DIR)/patch.log 2>/dev/null)
+
+$(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/6_final.def flow/lib/eco_picture.tcl
+	BLOCK=$(FLOW_BLOCK) KIT_TCL=$(FLOW_KIT) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PREFIX=eco1_ \
+	  PICTURE_REGISTERS='$(ECO_REGISTERS)' PICTURE_NETS=$(ECO_BUILD)/reports/eco_touched.txt QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -exit flow/lib/eco_picture.tcl > $(ECO_BUILD)/eco_picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/eco_picture.log; exit 1; }
+	@test -s $@
+
 eco-layout: $(ECO_BUILD)/6_final.odb
 	$(ECO_FLOW) $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png
+	$(MAKE) --no-print-directory $(ECO_BUILD)/eco_cells.png
 
 eco-views: eco-layout
 	$(ECO_FLOW) views

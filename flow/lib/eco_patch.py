@@ -215,7 +215,7 @@ def parse_netlist(path):
         for pin, expression in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,\s*\.|$)", connections.strip(), re.S):
             pins[pin] = expand(expression, wires, ports) if expression else []
         instances[clean(name)] = {"master": master, "pins": pins}
-    return {"ports": ports, "instances": instances, "assigns": assigns}
+    return {"name": clean(module.group(1)), "ports": ports, "instances": instances, "assigns": assigns}
 
 
 def expand(expression, wires, ports):
