@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,28 @@ The plan was reviewed against the requirements before any design work, by workin
      - moderate
      - With no frame open the core stops once empty; ABORT pads and closes an open frame.
      - bench run access (stop with no frame open) and markers (abort of an open frame)
+   * - DR15
+     - A flag bit inside the packed C1 to C4 words moves the pixel, samples and case of each word up by one bit, and the netlist names the packed registers by flat bit index, so about 38 registers a stage change their names and about 80 cones (the L1 substitution, the coefficient address and request, row_case, busy) are rewired by the ECO instead of four flops.
+     - serious
+     - The flag has registers of its own, c1_flag_q to c4_flag_q, beside the packed words, so no release 1.0 register changes its name.
+     - the sign-off frozen check of pse_shadow_flag, whose placement and clock_tree items allow only the four flag flops and the removed OR gate; the cells_added goal (8 added, at most 13)
+   * - DR16
+     - Copying the flag's fan-in cone from the new netlist reaches back through the three 8x14 threshold products and the 22-bit compares, about 1,500 cells, and doubles the load on the sum and sample nets of a loop path.
+     - moderate
+     - The ECO patch (flow/lib/eco_patch.py) matches every net of the new netlist to the nets of release 1.0's netlist that carry the same function, on 4,096 simulated values of the shared registers, and copies only the gates above the nearest matches: four gates on five reused nets. The patched netlist is simulated again against the new one on fresh values, and the final netlist is compared with the patched synthesis by the sign-off equivalence check.
+     - the cells_added goal; the flag's paths at slow after routing (+1.629 ns into c1_flag_q)
+   * - DR17
+     - The gated trees are built with clusters of up to eight sinks, so four new flops on the nearest full leaf give it twelve, over the fanout limit of 8, while insertion and skew still pass.
+     - serious
+     - Each new flop goes to the nearest leaf of the loop gate's tree with fewer than eight sinks, counting the flops already placed on it, or else to one added clock buffer. c1_flag_q went to a leaf of seven and c2_flag_q to c4_flag_q to a leaf of one.
+     - the sign-off electrical check of pse_shadow_flag; the ECO stage's reading of sinks, slew and capacitance on both clock nets that it touched; the clock-tree check at every corner
+   * - DR18
+     - The core flops are cut into seven chains of equal length, and four flops in one chain make it four longer than the others, which the placement targets check fails.
+     - moderate
+     - One flop goes into each of the four shortest core chains, the chains and insertion points chosen together for the shortest detour. Chains 0, 1, 2 and 4 grew from 1,102 to 1,103 flops, beside 1,102 (chains 3 and 5) and 1,103 (chain 6).
+     - the placement targets check and the scan shift simulation on the ECO's routed netlist
+   * - DR19
+     - The patched bench would compare against release 1.0's expected results. In the committed case shadow (THRESH 32, DARK 64), 58 of 512 flags change under the new rule, 55 of them at x < 8 and 3 with two low channels, starting with result 0.
+     - moderate
+     - The ECO patch carries the patched model's expected results for every case (nine cases change, only in the flag), and the released cases stay as they are. The new case flags has 216 flags, 151 of which release 1.0's rule does not set (65 at x < 8, 86 with two or three low channels).
+     - every bench run of pse_shadow_flag; the hand mutants that drop the x < 8 term or the two- and three-channel term, which fail 12 and 11 of the 12 runs

@@ -429,3 +429,12 @@ Until extraction, the flow estimates parasitics from per-layer wire and via valu
 Every signal layer must have at least one net to judge, and a layer without one fails the comparison. For each layer the RC correlation check reports the number of nets behind its figure and the 5th percentile, median and 95th percentile of the per-net capacitance ratio.
 
 The kit set-up's wire capacitance assumes that each further track beside a wire holds a neighbour with a chance of a quarter (the neighbour share), and that the next signal layer up covers half of the wire's length (the cover share). Both shares were fitted on the routed pse_top with this comparison, so the per-layer figure is measured on the block that it was fitted on. It shows that the fit holds for this layout, not how well the values predict another one, and every new layout must be compared again. Single nets spread far more widely than the layer sums, so the 10% limit applies to the sums only.
+
+ECO 1: every shadowed pixel flagged
+-----------------------------------
+
+Release 1.1 widens the shadow flag (see Classifier) by a functional ECO on release 1.0's routed block. Release 1.0's sources, constraints and flow scripts stay as they were signed off, and make still rebuilds its layout byte for byte. The change to the RTL, the reference model, the testbench and the expected results is one patch (eco/shadow_flag.patch), which make applies to a copy of the sources.
+
+The flag is formed at classification as not dark, not a drain slot and any channel low, from the same low and dark tests that the case uses. It travels from C1 to C4 in four registers of its own (c1_flag_q to c4_flag_q), beside the packed C1 to C4 words, so that no register of release 1.0 changes its name. They are clocked by the loop's gated clock and load on the same advance as the case, so a stalled pixel keeps its own flag. The substituted pixel's shadow bit in L1 takes the flag from C4 in place of "case not 0". No port, register of the register file, memory, clock or budget changes.
+
+In the layout the flag is made from nets of release 1.0's netlist that already carry the low and dark tests, so the threshold products are not copied: four gates and the four flops are added and the one gate that formed the old flag is removed. Every other cell stays where it was. Each new flop hangs on a leaf of the loop gate's tree that keeps at most eight sinks, and joins one of the four shortest core chains, so the core chains stay within one flop of each other (1,102 or 1,103 flops). The layout flow's ECO stage and its checks are described in the flow reference (Functional ECOs). Release 1.1 is signed off under the same limits as release 1.0, with a frozen table on release 1.0's routed block and bounds on the cells added and removed and on the nets rerouted (signoff/pse_shadow_flag.toml).
