@@ -15,3 +15,19 @@ pse,setup_slack_ns,1.07892
 pse,synth_cells,44511
 pse,timed_endpoints,41014
 pse,wire_length_um,3.32547e+06
+pse_shadow_flag,bench_cycles,41455
+pse_shadow_flag,bench_line_cycles,1035
+pse_shadow_flag,cell_area_um2,1.13888e+06
+pse_shadow_flag,core_area_um2,3.84922e+06
+pse_shadow_flag,die_area_um2,3.93731e+06
+pse_shadow_flag,die_aspect,1.6
+pse_shadow_flag,excepted_endpoints,7744
+pse_shadow_flag,exceptions,20
+pse_shadow_flag,hold_slack_ns,0.072677
+pse_shadow_flag,max_delays_ns,68.51
+pse_shadow_flag,period_ns,8.51
+pse_shadow_flag,power_mw,87.3204
+pse_shadow_flag,setup_slack_ns,1.07892
+pse_shadow_flag,synth_cells,44675
+pse_shadow_flag,timed_endpoints,41038
+pse_shadow_flag,wire_length_um,3.3281e+06
