@@ -102,6 +102,37 @@ eqcheck-place: $(EQPLACE_DIR)/passed
 include tools/sim.mk
 
 # tool-neutral names for the equivalence checks
-.PHONY: check-equivalence-synth check-equivalence-place
+.PHONY: check-equivalence-synth check-equivalence-place check-equivalence-final
 check-equivalence-synth: eqcheck-synth
 check-equivalence-place: eqcheck-place
+check-equivalence-final: eqcheck-final
+
+# equivalence of the final netlist with the synthesized one
+# Both sides are netlists of the kit's cells, so the golden is read as cells.
+# The synthesized netlist loses the scan outputs that its RTL ties low, as the
+# final one does, and the stages of synthesis serve as hints.
+EQFINAL_DIR = $(BUILD)/pse/eqcheck_final
+EQFINAL_ODB = $(BUILD)/pse/6_final.odb
+
+$(EQFINAL_DIR)/inputs.md5: $(EQFINAL_ODB) $(SYNTH_NETLIST) tools/eq_netlist.tcl FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(EQFINAL_ODB) $(SYNTH_NETLIST) tools/eq_netlist.tcl tools/tools.mk; $(EQCHECK) --version; } > $@.new
+	@$(call replace_if_changed,$@)
+
+$(EQFINAL_DIR)/passed: $(EQFINAL_DIR)/inputs.md5
+	rm -rf $(@D)/in $(@D)/job.yaml $(@D)/report.json $(@D)/eqcheck.log $@
+	mkdir -p $(@D)/in
+	KIT_TCL=$(KIT) EQ_ODB=$(EQFINAL_ODB) EQ_NETLIST=$(@D)/in/final.v $(PNR_RUN) tools/eq_netlist.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	KIT_TCL=$(KIT) EQ_VERILOG=$(SYNTH_NETLIST) EQ_TOP=pse_top EQ_NETLIST=$(@D)/in/synth.v $(PNR_RUN) tools/eq_netlist.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	libs=$$(echo 'source $(KIT); puts $$::kit_libs(slow)' | tclsh); \
+	echo "$$EQCHECK_JOB" | sed -e "s|LIBERTY|$$(printf "'%s', " $$libs | sed 's/, $$//')|" -e "s|in/ref.v'|in/synth.v'|" \
+	  -e "s|in/1_synth.v|in/final.v|" -e "s|^coarse_cells: true|coarse_cells: false|" > $(@D)/job.yaml
+	cp $(SYNTH_BASE)_r$(DESIGN_RELAX_STAGES)/reference/ref.v.boxes $(@D)/in/
+	cp -r $(SYNTH_BASE)_r$(DESIGN_RELAX_STAGES)/stages $(@D)/in/stages
+	cd $$(readlink -f $(@D)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+	@grep -E 'Verdict' $(@D)/eqcheck.out
+	touch $@
+
+.PHONY: eqcheck-final
+eqcheck-final: $(EQFINAL_DIR)/passed
+
