@@ -62,6 +62,7 @@ case "$PROFILE" in
     step rc_correlation make check-rc
     step scan_shift make check-scan-shift SCAN_DESIGN=build/pse/6_final.def
     step reset_x make check-reset-x
+    step equivalence_final make check-equivalence-final
     step release_1_0_layout md5sum -c runs/release_1_0_def.md5
     # release 1.1: ECO 1 on release 1.0's routed database
     step eco_layout make eco-views

@@ -71,6 +71,9 @@ ECO_STAGE_INPUTS = $(ECO_START)/6_final.odb $(ECO_START)/5_eco.spef $(ECO_START)
 $(ECO_DIR)/layout.md5: $(ECO_STAGE_INPUTS) FORCE
 	$(call flow_stamp,$(ECO_STAGE_INPUTS))
 
+# In the sub-make that runs the flow's own rules on the ECO's folder, those
+# rules take the ECO's files, and the stage itself is left out.
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/6_final.odb: $(ECO_DIR)/layout.md5
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set" >&2; exit 1; }
 	rm -rf $(ECO_BUILD)
@@ -82,6 +85,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_DIR)/layout.md5
 	@grep -E '^eco (start|final|stage|electrical|clock net|scan chain [0-9]+:|:)' $(ECO_DIR)/eco.log
 
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb ;
+endif
 
 # GDS, picture and views by the flow's own rules on the ECO's folder
 ECO_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) FLOW_NETLIST=$(ECO_NETLIST) \
@@ -134,9 +138,11 @@ eco-check-views:
 eco-check-stage:
 	$(MAKE) --no-print-directory check-stages STAGES_CSV=$(ECO_BUILD)/reports/stages.csv STAGE_NAMES=eco
 
-# the ECO's final netlist against the patched RTL
+# the ECO's final netlist against the patched RTL, in two proofs: the patched
+# RTL against its synthesis, and that against the final netlist
 eco-check-equivalence: $(ECO_BUILD)/6_final.odb $(ECO_NETLIST)
-	$(ECO_SYNTH_MAKE) eqcheck-place EQPLACE_DIR=$(ECO_DIR)/eqcheck EQPLACE_ODB=$(ECO_BUILD)/6_final.odb
+	$(ECO_SYNTH_MAKE) check-equivalence-synth
+	$(ECO_SYNTH_MAKE) check-equivalence-final EQFINAL_DIR=$(ECO_DIR)/eqcheck_final EQFINAL_ODB=$(ECO_BUILD)/6_final.odb
 
 eco-checks: eco-check-place eco-check-clock eco-check-rc eco-check-scan-shift eco-check-reset-x eco-check-views \
   eco-check-stage eco-check-equivalence
