@@ -90,7 +90,7 @@ The plan was reviewed against the requirements before any design work, by workin
    * - DR16
      - Copying the flag's fan-in cone from the new netlist reaches back through the three 8x14 threshold products and the 22-bit compares, about 1,500 cells, and doubles the load on the sum and sample nets of a loop path.
      - moderate
-     - The ECO patch (flow/lib/eco_patch.py) matches every net of the new netlist to the nets of release 1.0's netlist that carry the same function, on 4,096 simulated values of the shared registers, and copies only the gates above the nearest matches: four gates on five reused nets. The patched netlist is simulated again against the new one on fresh values, and the final netlist is compared with the patched synthesis by the sign-off equivalence check.
+     - The ECO patch (flow/lib/eco_patch.py) matches every net of the new netlist to the nets of release 1.0's netlist that carry the same function, on 4,096 simulated values of the shared registers, and copies only the gates above the nearest matches: four gates on five reused nets. The patched netlist is simulated again against the new one on fresh values, and the equivalence checker proves the final netlist equal to the patched synthesis and that equal to the patched RTL.
      - the cells_added goal; the flag's paths at slow after routing (+1.629 ns into c1_flag_q)
    * - DR17
      - The gated trees are built with clusters of up to eight sinks, so four new flops on the nearest full leaf give it twelve, over the fanout limit of 8, while insertion and skew still pass.

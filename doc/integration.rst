@@ -3,6 +3,19 @@ Integration notes
 
 ``pse_top`` is a hard macro of 2,509.92 x 1,568.70 um for the web-inspection camera controller. Its signal pins lie on its four edges on Metal3 and Metal4, its supply pins are TopMetal1 stripes, and TopMetal2 is left to the chip. The figures below are those of run 10, the layout of commit 9d584dc with the hold guard bands, signed off by a whole run of the sign-off command (run record "Runs 9 and 10: hold guard bands"). Its floorplan, placement, pins and scan chains equal those of run 8 (commit 09e8804), from which the pin and chain tables were first read. Each table names the check that measured it, so that a later run can replace its figures.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed block with ECO 1 (every shadowed pixel flagged). For the chip it changes this:
+
+- res_shadow is 1 for every result pixel that is not dark and has at least one low channel, at any x, also with two or three low channels and at x < 8. In release 1.0 it was 1 only where the case was not 0 (one low channel, not dark, x of 8 or more). Padded pixels and drain slots give 0 as before, and every other result field is unchanged (interface specification, Pixel and result streams).
+- No pin, port, edge, layer or supply changed. The abstract (LEF) and both SDC views of release 1.1 are the same as release 1.0's byte for byte, and the outline, macros, power grid and clock tree are release 1.0's.
+- The timing views differ from release 1.0's by at most 9.0 ps at slow, 6.5 ps at typical and 3.9 ps at fast over their 40,000 table values. The largest difference is scan_in[3]'s setup at each corner; the functional ports (pixel, result and register) move by at most 0.4 ps (views of run 14 against release 1.0's views rebuilt from run 10's layout). The sign-off slack, clock latency and skew of the block are unchanged to the picosecond (setup +1.079 ns at slow, hold +0.073 ns at fast, core_clk latency 2.046 ns and skew 0.381 ns; sign-off run of run 14).
+- The core scan chains hold 1,102 or 1,103 flops (Test), so a pattern set of release 1.0 must be regenerated for release 1.1.
+- The netlists and the GDS hold four new flops (u_loop.u_classify.c1_flag_q to c4_flag_q) and four gates named eco1_*, and lack one gate of release 1.0. Power is 87.32 mW against 87.31 mW.
+
+The figures in the sections below are release 1.0's unless a table names release 1.1; they hold for release 1.1 within the differences above.
+
 Views
 -----
 
@@ -320,56 +333,65 @@ Test
 
 scan_en selects the scan input of every flop, opens all 89 clock gates through their test enables (runs 8 and 10), and deselects every SRAM (A_MEN low), so shifting writes no memory. test_mode does one thing: it takes the reset synchronizers out of the path, so that core_rst_n and reg_rst_n drive the register resets directly. The reset pins must therefore stay high while the chains shift, or they clear every register that has a reset.
 
-.. list-table:: Scan chains, runs 8 and 10, placement log and placement targets check
+.. list-table:: Scan chains: release 1.0 from runs 8 and 10 (placement log and placement targets check), release 1.1 from run 14 (ECO stage log and placement targets check)
    :header-rows: 1
 
    * - Chain
      - Input
      - Output
      - Clock
-     - Flops
+     - Flops, release 1.0
+     - Flops, release 1.1
    * - 0
      - scan_in[0]
      - scan_out[0]
      - core_clk
      - 1,102
+     - 1,103
    * - 1
      - scan_in[1]
      - scan_out[1]
      - core_clk
      - 1,102
+     - 1,103
    * - 2
      - scan_in[2]
      - scan_out[2]
      - core_clk
      - 1,102
+     - 1,103
    * - 3
      - scan_in[3]
      - scan_out[3]
      - core_clk
+     - 1,102
      - 1,102
    * - 4
      - scan_in[4]
      - scan_out[4]
      - core_clk
      - 1,102
+     - 1,103
    * - 5
      - scan_in[5]
      - scan_out[5]
      - core_clk
+     - 1,102
      - 1,102
    * - 6
      - scan_in[6]
      - scan_out[6]
      - core_clk
      - 1,103
+     - 1,103
    * - 7
      - scan_in[7]
      - scan_out[7]
      - reg_clk
      - 946
+     - 946
 
-The chains hold all 8,661 flops. They are stitched by location after the first placement, so their lengths and order belong to each run. No chain mixes clocks or inverts, and none ends on a synchronizer's first stage or on a flop that drives a port. In run 8 the scan-shift check shifted random bits, ones and zeros through all eight chains of the routed layout at 25 MHz in simulation.
+The chains hold all 8,661 flops of release 1.0 and all 8,665 of release 1.1, whose ECO put one flag flop into each of chains 0, 1, 2 and 4. They are stitched by location after the first placement, so their lengths and order belong to each run. No chain mixes clocks or inverts, and none ends on a synchronizer's first stage or on a flop that drives a port. In run 8 the scan-shift check shifted random bits, ones and zeros through all eight chains of the routed layout at 25 MHz in simulation.
 
 SRAMs
 -----
