@@ -538,32 +538,29 @@ def main():
     def add_gate(name):
         if name in new_cells:
             return
+        new_cells[name] = None
+        patched_name = f"{arguments.prefix}{sanitize(name)}"
+        new_cells[name] = {"name": patched_name, "master": new.netlist["instances"][name]["master"],
+                           "pins": copied_pins(name, patched_name)}
+
+    def copied_pins(name, patched_name):
+        """A new cell's pins: inputs on the nets that net_for gives, outputs on new nets."""
         instance = new.netlist["instances"][name]
         cell = cells[instance["master"]]
         pins = {}
-        new_cells[name] = None
         for pin in cell["inputs"]:
             pins[pin] = net_for(instance["pins"][pin][0])
         for pin in cell["outputs"]:
             bits = instance["pins"].get(pin)
             if bits:
                 pins[pin] = bits[0]
-                new_nets[bits[0]] = {"driver": f"{arguments.prefix}{sanitize(name)}/{pin}"}
-        new_cells[name] = {"name": f"{arguments.prefix}{sanitize(name)}", "master": instance["master"], "pins": pins}
+                new_nets[bits[0]] = {"driver": f"{patched_name}/{pin}"}
+        return pins
 
     registers = []
     for name in added_registers:
-        instance = new.netlist["instances"][name]
-        cell = cells[instance["master"]]
-        pins = {}
-        for pin in cell["inputs"]:
-            pins[pin] = net_for(instance["pins"][pin][0])
-        for pin in cell["outputs"]:
-            bits = instance["pins"].get(pin)
-            if bits:
-                pins[pin] = bits[0]
-                new_nets[bits[0]] = {"driver": f"{name}/{pin}"}
-        registers.append({"name": name, "master": instance["master"], "pins": pins})
+        registers.append({"name": name, "master": new.netlist["instances"][name]["master"],
+                          "pins": copied_pins(name, name)})
 
     reconnect = []
     for point in changed:
