@@ -481,11 +481,13 @@ Make targets
    * - check-selftest, check-clock-selftest, check-rc-selftest, check-stages-selftest, check-scan-shift-selftest, check-reset-x-selftest
      - each check run on its bad input from tests/cases, which must fail
    * - ci
-     - model tests, the sign-off command's function checks, synthesis, placement, equivalence, the early sign-off and the checks with their self-tests
+     - model tests, the sign-off command's function checks, synthesis, placement, equivalence, the early sign-off and the checks with their self-tests; then the ECO's patched copy and its function checks
    * - signoff
-     - every stage to the views, the project's checks and the whole sign-off command
+     - every stage to the views, the project's checks and the whole sign-off command, for release 1.0 and then for ECO 1 on its routed database
    * - release
-     - the same from an empty build folder, ending on the sign-off command's release bars
+     - the same from an empty build folder, ending on the sign-off command's release bars for both configurations
+   * - check-equivalence-final
+     - the final netlist proved equal to the synthesized one, which with check-equivalence-synth proves it equal to the RTL
    * - eco-src, eco-synth, eco-patch
      - the patched copy of the sources, its synthesis, and the patch against the released netlist
    * - eco-layout, eco-views
