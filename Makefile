@@ -85,13 +85,16 @@ prove-mutants:
 # the kit's extra DRC rules on the final GDS
 # A sign-off run leaves them out at this size, even at a release, and they
 # take over an hour, so they run on their own from a copy of the configuration.
-DRC_EXTRA_DIR := $(BUILD)/drc_extra
+# DRC_EXTRA_CONFIG=signoff/pse_shadow_flag.toml DRC_EXTRA_DIR=build/drc_extra_eco runs them on release 1.1.
+DRC_EXTRA_CONFIG ?= signoff/pse.toml
+DRC_EXTRA_DIR ?= $(BUILD)/drc_extra
+DRC_EXTRA_COPY = $(DRC_EXTRA_DIR)/$(basename $(notdir $(DRC_EXTRA_CONFIG)))_extra_rules.toml
 .PHONY: drc-extra
 drc-extra:
 	@mkdir -p $(DRC_EXTRA_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/pse.toml > $(DRC_EXTRA_DIR)/pse_extra_rules.toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/pse_extra_rules.toml
-	signoff run $(DRC_EXTRA_DIR)/pse_extra_rules.toml --only drc -j 4 --out $(DRC_EXTRA_DIR)/run
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_COPY)
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_COPY)
+	signoff run $(DRC_EXTRA_COPY) --only drc -j 4 --out $(DRC_EXTRA_DIR)/run
 
 # the whole sign-off: every stage to GDS and the views, the own checks and the sign-off command
 .PHONY: signoff

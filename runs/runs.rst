@@ -146,5 +146,25 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0
      - 1,138,600
      - r13_release.rst
+   * - 14
+     - 0582f85 (ECO stage) with the patch of 4016ee6
+     - ECO 1 on run 10's routed block, whole sign-off of pse_shadow_flag, SIGNOFF PASS
+     - +1.079
+     - 0
+     - +0.329 / +0.073
+     - 0
+     - 0
+     - 1,138,875
+     - r14_eco1.rst
+   * - 15
+     - e2e5aa8 (release 1.1), clean checkout
+     - whole make release of release 1.0 and ECO 1, SIGNOFF PASS at the release bars for pse and pse_shadow_flag
+     - +1.079
+     - 0
+     - +0.329 / +0.073
+     - 0
+     - 0
+     - 1,138,875
+     - r15_release.rst
 
-runs/signoff.csv holds the main figures of run 10 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``).
+runs/signoff.csv holds the main figures of run 10 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``), and those of run 14 for release 1.1 (``signoff run signoff/pse_shadow_flag.toml --record``). runs/release_1_0_def.md5 holds the md5 sum of run 10's final DEF, written by md5sum, against which make signoff and make release check release 1.0's rebuilt layout.
