@@ -448,6 +448,84 @@ def case_recip_octave(rnd):
                 image.append((r, g, b))
     return cfg, [word] * 64, frame_stream(image, 1024, 2)
 
+
+def case_flags(rnd):
+    # Thresholds that add up to more than 256 allow three low channels, and then every pixel
+    # that is not dark has at least one, so only dark and padded pixels go unflagged.
+    cfg = pse_model.make_config(WIDTH=32, HEIGHT=6, ZX0=8, ZX1=16, ZX2=24, ZY0=1, ZY1=3, ZY2=5,
+                                T_R=96, T_G=88, T_B=84, DARK=400, **lighting_forward())
+    thresholds = (cfg["T_R"], cfg["T_G"], cfg["T_B"])
+    dark = cfg["DARK"]
+
+    def split(total, weights):
+        r, g = (int(total * w / sum(weights)) for w in weights[:2])
+        return r, g, total - r - g
+
+    def lit(low_count):
+        while True:
+            if low_count == 1:
+                weights = [rnd.uniform(0.4, 1.0) for _ in range(3)]
+                weights[rnd.randrange(3)] = rnd.uniform(0.0, 0.3)
+            elif low_count == 2:
+                weights = [rnd.uniform(0.0, 0.3) for _ in range(3)]
+                weights[rnd.randrange(3)] = rnd.uniform(0.5, 1.0)
+            else:
+                weights = [rnd.uniform(0.9, 1.1) for _ in range(3)]
+            samples = split(rnd.randint(dark, 4000), weights)
+            if pse_model.low_channels(*samples, cfg).count(True) == low_count:
+                return samples
+
+    def shaded():
+        while True:
+            samples = split(rnd.randint(3, dark - 1), [rnd.uniform(0.0, 1.0) for _ in range(3)])
+            if any(pse_model.low_channels(*samples, cfg)):
+                return samples
+
+    def edge():
+        # a channel exactly at its threshold is not low, one unit below it is
+        channel = rnd.randrange(3)
+        others = [c for c in range(3) if c != channel]
+        kind = rnd.randrange(4)
+        if kind < 2:
+            total = 256 * rnd.randint(4, 15)
+            samples = [0, 0, 0]
+            samples[channel] = thresholds[channel] * total // 256 - kind
+            samples[others[0]] = rnd.randint(0, thresholds[others[0]] * total // 256 - 1)
+            samples[others[1]] = total - samples[channel] - samples[others[0]]
+            return tuple(samples)
+        # a sum exactly at DARK is not dark, one below it is
+        total = dark - (kind - 2)
+        samples = [0, 0, 0]
+        samples[channel] = rnd.randint(0, total)
+        samples[others[1]] = total - samples[channel]
+        return tuple(samples)
+
+    def pixel():
+        choice = rnd.random()
+        if choice < 0.25:
+            return shaded()
+        if choice < 0.85:
+            return lit(1 if choice < 0.5 else 2 if choice < 0.7 else 3)
+        return edge()
+
+    first = [pixel() for _ in range(32 * 6)]
+    second = [pixel() for _ in range(32 * 6)]
+    a, b = frame_stream(first, 32, 6), frame_stream(second, 32, 6)
+
+    def line(frame, y, stop=32):
+        return frame[32 * y:32 * y + stop]
+
+    # short lines padded from x = 6 and x = 21, then a start of frame at x = 13 of line 4,
+    # which pads the rest of the first frame
+    stream = line(a, 0)
+    stream += line(a, 1, 5) + [a[32 + 5][:1] + (1,) + a[32 + 5][2:]]
+    stream += line(a, 2)
+    stream += line(a, 3, 20) + [a[96 + 20][:1] + (1,) + a[96 + 20][2:]]
+    stream += line(a, 4, 13)
+    stream += b
+    return cfg, lighting_words(rnd), stream
+
+
 CASES = (
     ("workload", case_workload, 101),
     ("shadow", case_shadow, 202),
@@ -461,6 +539,7 @@ CASES = (
     ("slopes", case_slopes, 1010),
     ("ramp", case_ramp, 1111),
     ("recip_octave", case_recip_octave, 1212),
+    ("flags", case_flags, 1313),
 )
 
 
@@ -486,6 +565,29 @@ def write_case(folder, cfg, words, stream):
     return results, errors
 
 
+def flag_counts(cfg, stream):
+    frames, _ = pse_model.ingress(stream, cfg)
+    counts = dict.fromkeys(("one low", "two low", "three low", "dark with a low channel", "zero or padded",
+                            "flagged", "new at x < 8", "new with two or three low"), 0)
+    for frame in frames:
+        for i, (r, g, b) in enumerate(frame):
+            x = i % cfg["WIDTH"]
+            low = pse_model.low_channels(r, g, b, cfg).count(True)
+            if r == g == b == 0:
+                counts["zero or padded"] += 1
+            elif pse_model.is_dark(r, g, b, cfg):
+                counts["dark with a low channel"] += low > 0
+            elif low:
+                counts[("one low", "two low", "three low")[low - 1]] += 1
+            if pse_model.shadow_flag(r, g, b, cfg):
+                counts["flagged"] += 1
+                if x < 8:
+                    counts["new at x < 8"] += 1
+                elif low > 1:
+                    counts["new with two or three low"] += 1
+    return counts
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="write the testbench cases")
@@ -504,7 +606,8 @@ def main():
             continue
         cfg, words, stream = build(random.Random(seed))
         results, errors = write_case(os.path.join(args.out, name), cfg, words, stream)
-        print("%-14s %6d pixels %6d results  errors %x" % (name, len(stream), len(results), errors))
+        print("%-16s %6d pixels %6d results  errors %x" % (name, len(stream), len(results), errors))
+        print("    " + ", ".join("%s %d" % item for item in flag_counts(cfg, stream).items()))
     return 0
 
 

@@ -118,17 +118,28 @@ REC = [recip_entry(i) for i in range(64)]
 
 # classifier and zone
 
-def classify(r, g, b, x, cfg):
-    if x < 8:
-        return 0
+def is_dark(r, g, b, cfg):
+    return r + g + b < cfg["DARK"]
+
+
+def low_channels(r, g, b, cfg):
     total = r + g + b
-    if total < cfg["DARK"]:
+    return [256 * sample < threshold * total
+            for sample, threshold in ((r, cfg["T_R"]), (g, cfg["T_G"]), (b, cfg["T_B"]))]
+
+
+def classify(r, g, b, x, cfg):
+    if x < 8 or is_dark(r, g, b, cfg):
         return 0
-    low = [256 * sample < threshold * total
-           for sample, threshold in ((r, cfg["T_R"]), (g, cfg["T_G"]), (b, cfg["T_B"]))]
+    low = low_channels(r, g, b, cfg)
     if low.count(True) != 1:
         return 0
     return low.index(True) + 1
+
+
+def shadow_flag(r, g, b, cfg):
+    # independent of x and of the case
+    return not is_dark(r, g, b, cfg) and any(low_channels(r, g, b, cfg))
 
 
 def zone(x, y, cfg):
@@ -213,7 +224,7 @@ def shadow_line(line, y, cfg, coef_words):
         if case:
             samples[case - 1] = forward(solved[x - 8][0], case, cfg)
         address = 4 * zone(x, y, cfg) + case
-        solved.append((solve(samples, coef_words[address]), case != 0))
+        solved.append((solve(samples, coef_words[address]), shadow_flag(r, g, b, cfg)))
     return solved
 
 

@@ -76,6 +76,87 @@ class Classifier(unittest.TestCase):
         self.assertEqual(pm.zone(1023, 768, cfg), 15)
 
 
+class ShadowFlag(unittest.TestCase):
+    CFG = pm.make_config()
+
+    def test_one_low(self):
+        self.assertTrue(pm.shadow_flag(1000, 1000, 100, self.CFG))
+        self.assertEqual(pm.classify(1000, 1000, 100, 8, self.CFG), 3)
+
+    def test_two_low(self):
+        self.assertEqual(pm.low_channels(1000, 50, 50, self.CFG), [False, True, True])
+        self.assertTrue(pm.shadow_flag(1000, 50, 50, self.CFG))
+        self.assertEqual(pm.classify(1000, 50, 50, 20, self.CFG), 0)
+
+    def test_three_low(self):
+        # three low channels need thresholds that add up to more than 256
+        cfg = pm.make_config(T_R=96, T_G=96, T_B=96)
+        self.assertEqual(pm.low_channels(340, 330, 330, cfg), [True] * 3)
+        self.assertTrue(pm.shadow_flag(340, 330, 330, cfg))
+        self.assertEqual(pm.classify(340, 330, 330, 20, cfg), 0)
+        self.assertEqual(pm.low_channels(340, 330, 330, self.CFG), [False] * 3)
+        self.assertFalse(pm.shadow_flag(340, 330, 330, self.CFG))
+
+    def test_threshold_edge(self):
+        self.assertTrue(pm.shadow_flag(700, 100, 0, self.CFG))
+        self.assertTrue(pm.shadow_flag(700, 99, 1, self.CFG))
+        self.assertFalse(pm.shadow_flag(400, 100, 300, pm.make_config(T_G=32, T_B=0, T_R=0)))
+        self.assertTrue(pm.shadow_flag(400, 99, 300, pm.make_config(T_G=32, T_B=0, T_R=0)))
+
+    def test_dark(self):
+        self.assertEqual(pm.low_channels(5, 20, 38, self.CFG), [True, False, False])
+        self.assertFalse(pm.shadow_flag(5, 20, 38, self.CFG))
+        self.assertTrue(pm.shadow_flag(5, 20, 39, self.CFG))
+        self.assertFalse(pm.shadow_flag(1, 1, 40, self.CFG))
+        self.assertFalse(pm.shadow_flag(1000, 50, 50, pm.make_config(DARK=1101)))
+        self.assertTrue(pm.shadow_flag(1000, 50, 50, pm.make_config(DARK=1100)))
+
+    def test_padded(self):
+        self.assertFalse(pm.shadow_flag(0, 0, 0, self.CFG))
+        cfg = pm.make_config(DARK=0, T_R=255, T_G=255, T_B=255)
+        self.assertFalse(pm.is_dark(0, 0, 0, cfg))
+        self.assertEqual(pm.low_channels(0, 0, 0, cfg), [False] * 3)
+        self.assertFalse(pm.shadow_flag(0, 0, 0, cfg))
+
+    def test_wider_than_case(self):
+        # the flag of release 1.0 (case not 0) implies the flag of release 1.1
+        cfgs = [self.CFG, pm.make_config(T_R=255, T_G=0, T_B=48, DARK=300),
+                pm.make_config(T_R=96, T_G=90, T_B=84, DARK=0)]
+        for cfg in cfgs:
+            for r, g, b in ((0, 0, 0), (9, 0, 0), (4095, 0, 0), (30, 300, 3000), (800, 800, 800),
+                            (100, 2000, 2100), (1, 2, 3), (700, 99, 1), (2000, 70, 1900)):
+                flag = pm.shadow_flag(r, g, b, cfg)
+                self.assertEqual(flag, not pm.is_dark(r, g, b, cfg) and any(pm.low_channels(r, g, b, cfg)))
+                for x in (0, 7, 8, 31):
+                    if pm.classify(r, g, b, x, cfg):
+                        self.assertTrue(flag)
+
+    def test_line(self):
+        # one low channel at every x and two low channels at x = 12: flagged throughout,
+        # replaced only from x = 8 and never with two low channels
+        cfg = pm.make_config(WIDTH=16, HEIGHT=2, FWD0=0)
+        words = [pm.pack_coef([1, 0, 0, 0, 1, 0, 0, 0, 1], 0)] * 64
+        line = [(10, 1200, 1400)] * 16
+        line[12] = (10, 20, 1400)
+        line[3] = (2, 20, 30)
+        solved = pm.shadow_line(line, 0, cfg, words)
+        self.assertEqual([flag for _, flag in solved], [True] * 3 + [False] + [True] * 12)
+        self.assertEqual(solved[7], ((10, 1200, 1400), True))
+        self.assertEqual(solved[8], ((0, 1200, 1400), True))
+        self.assertEqual(solved[12], ((10, 20, 1400), True))
+
+    def test_padded_results(self):
+        # a short line pads x = 6 to 15 of line 0, and the results carry no flag there
+        for dark in (64, 0):
+            cfg = pm.make_config(WIDTH=16, HEIGHT=2, DARK=dark)
+            words = [pm.pack_coef([1, 0, 0, 0, 1, 0, 0, 0, 1], 0)] * 64
+            stream = [pixel(10, 1200, 1400, int(x == 0), int(x == 5)) for x in range(6)]
+            stream += [pixel(10, 1200, 1400, 0, int(x == 15)) for x in range(16)]
+            results, errors = pm.run(cfg, words, stream)
+            self.assertEqual(errors, 0b0001)
+            self.assertEqual([result[2] for result in results], [1] * 6 + [0] * 10 + [1] * 16)
+
+
 class Arithmetic(unittest.TestCase):
     def test_solve(self):
         word = pm.pack_coef([1, 2, 3, -1, 0, 1, 10, -20, 5], 4, 0xBEEF)
