@@ -70,7 +70,6 @@ synth-count: $(SYNTH_BASE)_r2/counts.txt $(SYNTH_BASE)_r3/counts.txt
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
-include flow/eco.mk
 
 # continuous integration
 .PHONY: ci
@@ -85,7 +84,6 @@ prove-mutants:
 # the kit's extra DRC rules on the final GDS
 # A sign-off run leaves them out at this size, even at a release, and they
 # take over an hour, so they run on their own from a copy of the configuration.
-# DRC_EXTRA_CONFIG=signoff/pse_shadow_flag.toml DRC_EXTRA_DIR=build/drc_extra_eco runs them on release 1.1.
 DRC_EXTRA_CONFIG ?= signoff/pse.toml
 DRC_EXTRA_DIR ?= $(BUILD)/drc_extra
 DRC_EXTRA_COPY = $(DRC_EXTRA_DIR)/$(basename $(notdir $(DRC_EXTRA_CONFIG)))_extra_rules.toml
@@ -105,3 +103,25 @@ signoff:
 .PHONY: release
 release:
 	bash checks/steps.sh release
+
+# earlier releases, each rebuilt by its own commit's make release in a worktree
+# under build/releases, with its final DEF held to the one signed off
+RELEASE_COMMIT_1.0 := d14b381
+RELEASE_COMMIT_1.1 := e2e5aa8
+RELEASE_DEF_1.0 := build/pse/6_final.def
+RELEASE_DEF_1.1 := build/eco/pse/6_final.def
+RELEASE_LEF_1.1 := build/eco/pse/views/pse_top.lef
+RELEASE_DIR = $(BUILD)/releases/$(RELEASE)
+
+.PHONY: release-build
+release-build:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "RELEASE must be one of 1.0 1.1" >&2; exit 2; }
+	rm -rf $(RELEASE_DIR)
+	git worktree prune
+	git worktree add --detach $(RELEASE_DIR)/source $(RELEASE_COMMIT_$(RELEASE))
+	cd $(RELEASE_DIR)/source && $(MAKE) --no-print-directory release > ../release.log 2>&1 || { tail -30 ../release.log; exit 1; }
+	tail -3 $(RELEASE_DIR)/release.log
+	cd $(RELEASE_DIR)/source && md5sum -c $(CURDIR)/runs/release_$(subst .,_,$(RELEASE))_def.md5
+	$(if $(RELEASE_LEF_$(RELEASE)),awk -f checks/lef_pins.awk $(RELEASE_DIR)/source/$(RELEASE_LEF_$(RELEASE)) \
+	  | diff - <(grep -v '^#' runs/release_$(subst .,_,$(RELEASE))_pins.txt))
+	@echo "release $(RELEASE) rebuilt from $(RELEASE_COMMIT_$(RELEASE)): its final DEF is the one signed off"

@@ -107,3 +107,20 @@ check-views-selftest:
 	grep -E '^ +pix_r\[0\] rise: Liberty -?[0-9.]+ ps, timer -?[0-9.]+ ps$$' $(VIEW_CHECK_DIR)/selftest.log
 	tail -1 $(VIEW_CHECK_DIR)/selftest/views.log | grep -E '^views check: [0-9]+ passed, [1-9][0-9]* failed$$'
 	@echo "the views check failed on its bad views"
+
+# pins of the LEF view against release 1.1's
+# Names, directions, order and shapes must stay; the antenna figures follow the routing.
+PINS_REFERENCE = runs/release_1_1_pins.txt
+
+.PHONY: check-pins check-pins-selftest
+check-pins: $(VIEW_DIR)/$(FLOW_TOP).lef
+	awk -f checks/lef_pins.awk $< | diff - <(grep -v '^#' $(PINS_REFERENCE))
+	@echo "pins check: $$(grep -c '^  PIN ' $(PINS_REFERENCE)) pins as in $(PINS_REFERENCE)"
+
+# Two pins swapped in the reference must fail.
+check-pins-selftest: $(VIEW_DIR)/$(FLOW_TOP).lef
+	@mkdir -p $(CHECK_DIR)
+	sed -e 's/^  PIN res_valid$$/  PIN res_ready/; t; s/^  PIN res_ready$$/  PIN res_valid/' $(PINS_REFERENCE) > $(CHECK_DIR)/pins_bad.txt
+	! $(MAKE) --no-print-directory check-pins PINS_REFERENCE=$(CHECK_DIR)/pins_bad.txt > $(CHECK_DIR)/pins_bad.log 2>&1
+	grep -E '^< +PIN res_(valid|ready)$$' $(CHECK_DIR)/pins_bad.log
+	@echo "the pins check failed on a reference with two pins swapped"

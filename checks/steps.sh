@@ -47,9 +47,6 @@ case "$PROFILE" in
     step scan_shift_selftest make check-scan-shift-selftest
     step reset_x make check-reset-x
     step reset_x_selftest make check-reset-x-selftest
-    # release 1.1: the ECO's patched copy of the sources, its bench, mutants and coverage
-    step eco_source make eco-src
-    step eco_signoff_function signoff run signoff/pse_shadow_flag.toml --only lock,design,bench,mutants,coverage
     ;;
   signoff|release)
     step layout make final views
@@ -62,24 +59,14 @@ case "$PROFILE" in
     step rc_correlation make check-rc
     step scan_shift make check-scan-shift SCAN_DESIGN=build/pse/6_final.def
     step reset_x make check-reset-x
+    step equivalence_synth make check-equivalence-synth
     step equivalence_final make check-equivalence-final
-    step release_1_0_layout md5sum -c runs/release_1_0_def.md5
-    # release 1.1: ECO 1 on release 1.0's routed database
-    step eco_layout make eco-views
-    step eco_views make eco-check-views
-    step eco_stage_guard_band make eco-check-stage
-    step eco_placement_targets make eco-check-place
-    step eco_clock_tree make eco-check-clock
-    step eco_rc_correlation make eco-check-rc
-    step eco_scan_shift make eco-check-scan-shift
-    step eco_reset_x make eco-check-reset-x
-    step eco_equivalence make eco-check-equivalence
+    step pins make check-pins
+    step pins_selftest make check-pins-selftest
     if [ "$PROFILE" = release ]; then
       step signoff signoff run signoff/pse.toml --release
-      step eco_signoff signoff run signoff/pse_shadow_flag.toml --release
     else
       step signoff signoff run signoff/pse.toml
-      step eco_signoff signoff run signoff/pse_shadow_flag.toml
     fi
     ;;
   *)

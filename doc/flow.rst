@@ -523,24 +523,16 @@ Make targets
 Functional ECOs
 ---------------
 
-A change to a signed-off block is made as a functional ECO on its routed database, so that the released sources and scripts stay as they are and make still rebuilds the released layout byte for byte. pse's first, ECO 1 (every shadowed pixel flagged, release 1.1), is built by flow/eco.mk in these steps.
-
-Patched copy
-   The RTL, model, bench and expected results of the change are one patch, eco/shadow_flag.patch. ``make eco-src`` copies rtl/, model/, tb/, tests/cases/ and design.json to build/eco/src, applies the patch with ``patch -p1`` (a patch that does not apply fails) and relocates the copy (flow/lib/relocate_design.py): design.json and rtl/files.f name the copy's files, and the bench runs get ``+cases=`` for the copy's cases.
-
-Synthesis
-   The copy is synthesized by the same rules and script as the released RTL, into build/eco/1_synth.v.
+A change to a signed-off block can be made as a functional ECO on its routed database, so that only the cells and nets of the change move. pse's first, ECO 1 (every shadowed pixel flagged), was built this way as release 1.1, by the make rules, stage script and sign-off configuration of release 1.1's commit (flow/eco.mk, flow/pse/eco_shadow_flag.tcl, signoff/pse_shadow_flag.toml). Release 1.2 folded its patch into the sources and retired those files. The library keeps the two general parts, and release 1.1 is rebuilt from its own commit (see Releases).
 
 Patch
-   flow/lib/eco_patch.py reads the released block's final netlist and the new one, which share their register, macro and port names, and simulates both on the same 4,096 random values of those sources. Every new register, and every register or port whose input changed its function, is an end of the patch. From each end it walks back through the new netlist and stops at the nearest net whose function a net of the routed block already carries (either polarity, the other through one inverter), so the threshold products of ECO 1 are reused and not copied. Gates of the routed block that drive nothing once the changed pins move are removed. The patch is simulated again against the new netlist on fresh values, and any difference at a register, macro or port fails the step. It is written as JSON and as Tcl lists for the stage (build/eco/patch.tcl). For ECO 1 it holds 4 registers, 4 gates and 1 removed gate, with 7 reused nets.
+   The change's RTL, model, bench and expected results are one patch for ``patch -p1`` (eco/shadow_flag.patch for ECO 1), applied to a copy of the sources, which is synthesized by the same rules as the released RTL. flow/lib/eco_patch.py reads the released block's final netlist and the new one, which share their register, macro and port names, and simulates both on the same 4,096 random values of those sources. Every new register, and every register or port whose input changed its function, is an end of the patch. From each end it walks back through the new netlist and stops at the nearest net whose function a net of the routed block already carries (either polarity, the other through one inverter), so logic that the block already has is reused and not copied. Gates of the routed block that drive nothing once the changed pins move are removed. The patch is simulated again against the new netlist on fresh values, and any difference at a register, macro or port fails the step. It is written as JSON and as Tcl lists for the stage. For ECO 1 it held 4 registers, 4 gates and 1 removed gate, with 7 reused nets.
 
 Stage
-   flow/pse/eco_shadow_flag.tcl opens the released 6_final.odb with its extraction, takes the fill out and starts an incremental global route on the released guides. It removes the dead gates, creates the new cells (registers as the kit's scan flop, under the RTL's register names, the gates with the prefix ``eco1_``), places them at the mean of the cells that they connect to and legalizes them with every released cell locked. Each reused net is taken at its candidate nearest to the pin that joins it and with fewer than eight loads; a clock pin only on a leaf of the gate's tree (a net whose loads are all register clock pins) with fewer than eight sinks. The new flops join the four shortest core chains, one each, at the place and in the chain that give the shortest detour, and take scan enable from the nearest net that carries it with room. Only the nets whose pins changed lose their wires and are routed again. If the extracted block then has a setup, hold (below the ECO band), slew, capacitance or fanout miss, one repair round runs with every other net and cell marked dont_touch, and its cells are renamed ``eco1_repair_N``; ``ECO_REPAIR=always`` forces the round, which was tried once on ECO 1 and added five cells. The stage refills, writes 6_final (database, DEF, netlist, SPEF), reads sinks, slew and capacitance on every clock net that it touched, times the new registers' paths, and writes its slack loss against the released block into reports/stages.csv, held to the ``eco`` band. It runs on the thread count of the setup and repeats exactly.
+   The block's ECO stage opens the released 6_final.odb with its extraction, takes the fill out and starts an incremental global route on the released guides. It removes the dead gates, creates the new cells, places them at the mean of the cells that they connect to and legalizes them with every released cell locked. New flops join the shortest scan chains, and only the nets whose pins changed lose their wires and are routed again. A repair round runs only if the extracted block misses setup, hold, slew, capacitance or fanout. ECO 1's stage took 21 to 28 s and added 8 cells.
 
-Checks and sign-off
-   ``make eco-views`` writes the GDS, picture and views by the flow's own rules on build/eco/pse, and the ``eco-check-*`` targets run the project's checks on the changed block (placement targets with the chain balance, clock tree, RC correlation, scan shift, four-state reset, views, stage band and equivalence). signoff/pse_shadow_flag.toml includes the released limits, reads the copy's design and netlist, and has a [frozen] table on the released DEF with goals on the cells added and removed and the nets rerouted.
-
-A block that follows writes its own patch, stage script and configuration. eco_patch.py and relocate_design.py are general; the stage's choice of leaves, chains and the names of ECO 1 are pse's.
+Picture
+   flow/lib/eco_picture.tcl draws a close view of the changed cells and rerouted nets on the routed block (doc/eco1_cells.png for ECO 1).
 
 Names fixed to pse
 ------------------

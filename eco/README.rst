@@ -1,7 +1,7 @@
 ECO patches
 ===========
 
-Release 1.0's sources (rtl/, model/, tb/, tests/cases/ and design.json) stay as they were signed off, so that make still rebuilds release 1.0's routed block byte for byte. Each later change to them is one patch here, for ``patch -p1`` from the repository root, which make applies to a copy of the sources in build/eco/src. A patch that does not apply fails the build.
+A change to a released block's function is written as one patch for ``patch -p1`` from the repository root, holding its RTL, model, bench and expected results. It is applied to a copy of the released sources and built as a functional ECO on the released routed database (Functional ECOs in the flow reference).
 
 .. list-table::
    :header-rows: 1
@@ -9,9 +9,11 @@ Release 1.0's sources (rtl/, model/, tb/, tests/cases/ and design.json) stay as 
    * - Patch
      - Release
      - Change
+     - Folded
    * - shadow_flag.patch
      - 1.1
      - ECO 1, every shadowed pixel flagged: res_shadow is 1 for every result pixel that is not dark and has a low channel, at any x (specification, Classifier)
+     - release 1.2
 
 shadow_flag.patch holds:
 
@@ -20,6 +22,6 @@ shadow_flag.patch holds:
 - tb/: the case flags in both stalls runs, the plusarg ``+cases=DIR`` for the folder of the cases, and the testbench notes of release 1.1
 - tests/cases/: the patched model's expected results for every case (only flags change), and the new case flags with its description
 
-The expected results in the patch are written by the patched model, not by hand. To change them, apply the patch to a copy, run ``python3 model/gen_cases.py`` in that copy, and write the patch again as the difference between release 1.0's sources and the copy.
+The expected results in the patch were written by the patched model, not by hand.
 
-make relocates the copy (flow/lib/relocate_design.py): its design.json and rtl/files.f name the copy's files, and every bench run gets ``+cases=build/eco/src/tests/cases``, because the sign-off command runs the bench from the repository root. ``make eco-src`` applies the patch, and the ECO's sign-off configuration, signoff/pse_shadow_flag.toml, reads the copy.
+ECO 1 was folded into the sources at release 1.2: the patch was applied once with ``patch -p1``, so release 1.1's RTL, model, bench and expected results are the sources, and release 1.2 implements them from the netlist up. The make rules, stage script and sign-off configuration that built ECO 1 on release 1.0's database were retired with it. They stay in release 1.1's commit, which ``make release-build RELEASE=1.1`` rebuilds. The patch is kept as the record of the change and no longer applies to the sources.
