@@ -438,6 +438,141 @@ The register band is the repair's ``-hold_margin``. A class with a larger band g
 
 The flow's figures in this table are without the class bands. Sign-off's worst hold at fast is a register-to-register path on reg_clk, and the pixel inputs read +0.294 ns there.
 
+Hold cells and clock power
+--------------------------
+
+Two scripts measure a final layout, so that the cells spent on hold repair and the power of the clock tree can be compared from one layout to the next. flow/lib/hold_cells.py counts the hold cells, and flow/lib/clock_power.py splits the sign-off power into groups, with the clock network by level. Both read the final netlist (6_final.v) with the pin directions of the typical Liberty files of the cells and of the two SRAMs, and the cell areas from the cell LEF. A master that no file describes, a line that cannot be parsed and a missing file fail them. They read their inputs as they stand and build none.
+
+Hold cells
+~~~~~~~~~~
+
+A hold cell is every delay cell (sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1), whatever its name, and every cell that a hold repair inserted. Each stage that repairs hold writes the names of the cells that its repair added to reports/hold_cells_STAGE.txt, one a line, and a stage that removes such cells lists them in reports/hold_cells_removed.txt. A recorded cell counts whatever its master is now. A recorded name that is neither in the netlist nor removed fails the count. Layouts built before the records, release 1.1 among them, are counted with ``--inserted-prefix hold`` instead, which takes the buffers named hold* (the router's name for the cells of its hold repair). Exactly one of the two must be given.
+
+A hold cell is classed by the loads that it delays: from its output through any further hold cells to the first loads that are not hold cells. A cell whose loads fall into several classes takes the first of them in the table.
+
+.. list-table:: Load classes, in order of precedence
+   :header-rows: 1
+
+   * - Class
+     - Loads
+   * - output ports
+     - an output port of the block
+   * - SRAM inputs
+     - any input of a macro other than its clock pins (A_DIN, A_ADDR, A_BM, A_WEN, A_REN, A_MEN and the rest)
+   * - D and SCD
+     - register data inputs and scan inputs together
+   * - SCD only
+     - scan inputs without a data input
+   * - D only
+     - data inputs without a scan input
+   * - other logic
+     - every other pin, the register pins other than D and SCD included
+
+Registers are the cells with a flip-flop in their Liberty description (sg13g2_sdfrbpq_* and sg13g2_dfrbp_*). The capture clock of a register or SRAM load is found by tracing its clock pin back through clock gates (CLK to GCLK) and through every cell with one input and one output to an input port. The budget groups follow from class and clock: ``reg_clk`` holds the register classes with a load on reg_clk, ``core`` those with all loads on core_clk, ``sram`` the SRAM inputs, and ``other`` the output ports, other logic and registers whose clock reaches no port. The count fails above its limit (``HOLD_CELL_LIMIT``, 4,200). The budgets of 2,400 (reg_clk), 900 (sram), 500 (core) and 400 (other) are printed beside the groups and fail nothing.
+
+The report (reports/hold_cells.rpt) has the count by class and capture clock, by class and origin (recorded or named, or a delay cell only), by budget group and by master with its area, and ends on ``hold cells: N (limit L): passed`` or ``FAILED``. reports/hold_cells.tsv lists every hold cell with its master, origin, class, clock, group and number of loads, for comparing runs.
+
+Power by group
+~~~~~~~~~~~~~~
+
+clock_power.py reads the per-instance power table of a sign-off run (power/instances.tsv, in W). Every instance of the netlist must have a row with the same master. Rows that are not in the netlist are accepted only for cells without signal pins (fillers and decaps), which are counted in other logic, and any other difference fails and names the instance. Each instance goes to the first group that applies, and the groups must add up to the table's total.
+
+.. list-table:: Power groups
+   :header-rows: 1
+
+   * - Group
+     - Instances
+   * - SRAMs
+     - macros (a memory in their Liberty description)
+   * - registers
+     - flip-flops
+   * - clock network
+     - the buffers and inverters of the clock trace, by level
+   * - clock gates
+     - clock gates on the clock trace
+   * - hold cells
+     - as counted by hold_cells.py, with the same records or prefix
+   * - other logic
+     - the rest: logic, ties, antenna diodes, clock gates off the trace and fillers
+
+The clock trace starts at core_clk and reg_clk and goes forward through clock gates and through every cell with one input and one output, and it stops at register and macro clock pins. The clock network is the trace and nothing else, so a clock cell that the trace misses is not counted as clock power. Each traced cell takes the level of the first name rule that it matches. A traced cell that matches none is a leaf if it drives a register or macro clock pin and a tree level otherwise.
+
+.. list-table:: Clock levels, in order of the name rules
+   :header-rows: 1
+
+   * - Level
+     - Names
+   * - balance cells
+     - clock_balance*
+   * - leaves
+     - clock_leaf*, clkbuf_leaf_*
+   * - trunk and spurs
+     - clock_trunk*, clock_branch*, clock_spur*
+   * - taps and gate branches
+     - clock_tap*, clock_gate_buffer*, clock_macro*
+   * - tree levels
+     - clkbuf_*
+
+The report (reports/power_groups.rpt) gives cells and power of every group, then cells, power and masters of every level, the mean fanout of the leaves (the loads on their outputs over their number) and the sinks reached. It ends on ``power groups: P mW in R rows, clock network C mW in N cells: passed``. reports/power_groups.tsv holds the groups and levels with internal, switching, leakage and total power in mW.
+
+Running them
+~~~~~~~~~~~~
+
+``make hold-cells`` and ``make clock-power`` run the scripts on FLOW_BUILD/6_final.v. The make variables below let them measure another layout. Release 1.1, which has no records, is measured as follows::
+
+   make hold-cells HOLD_NETLIST=build/eco/pse/6_final.v HOLD_PREFIX=hold HOLD_OUT=build/eco/pse/reports/hold_cells
+   make clock-power POWER_NETLIST=build/eco/pse/6_final.v POWER_TABLE=build/signoff/pse_shadow_flag/power/instances.tsv \
+     HOLD_PREFIX=hold POWER_OUT=build/eco/pse/reports/power_groups
+
+.. list-table:: Make variables of the measurements
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - HOLD_NETLIST, POWER_NETLIST
+     - FLOW_BUILD/6_final.v
+     - the final netlist
+   * - HOLD_RECORDS
+     - FLOW_BUILD/reports/hold_cells_*.txt but the removed list, none if HOLD_PREFIX is set
+     - records of the cells that hold repair inserted
+   * - HOLD_REMOVED
+     - FLOW_BUILD/reports/hold_cells_removed.txt if it exists, none if HOLD_PREFIX is set
+     - recorded cells that a later stage removed
+   * - HOLD_PREFIX
+     - empty
+     - name prefix of the inserted buffers, for layouts without records
+   * - HOLD_CELL_LIMIT
+     - 4200
+     - most hold cells allowed
+   * - POWER_TABLE
+     - build/signoff/FLOW_BLOCK/power/instances.tsv
+     - the sign-off run's power table
+   * - HOLD_OUT, POWER_OUT
+     - FLOW_BUILD/reports/hold_cells, FLOW_BUILD/reports/power_groups
+     - report, table and log, without their extensions
+   * - MEASURE_LIBS, MEASURE_LEF
+     - the typical Liberty files of the cells and both SRAMs, the cell LEF
+     - pin directions and areas
+
+``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells at every level and one clock gate. The hold count must pass at a limit of 8 and fail at 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. Each failure is matched on its message.
+
+.. list-table:: Release 1.1 (build/eco/pse/6_final.v, hold cells named hold*, sign-off power table of pse_shadow_flag)
+   :header-rows: 1
+
+   * - Measure
+     - Result
+   * - hold cells
+     - 7,651 (5,653 delay cells and 1,998 buffers), 105,671 um2, over the limit of 4,200
+   * - by budget group
+     - reg_clk 3,367, sram 1,715, core 1,902, other 667
+   * - by class
+     - output ports 108, SRAM inputs 1,715, D and SCD 1,097, SCD only 2,905, D only 1,267, other logic 559
+   * - power
+     - 87.320 mW: SRAMs 37.009, registers 26.132 (8,665), clock network 14.409 (2,159 cells), clock gates 0.258 (89), hold cells 1.068, other logic 8.445
+   * - clock levels
+     - trunk and spurs 0.464 mW (13), taps and gate branches 2.320 (139), tree levels 2.951 (295), leaves 7.591 (1,282, mean fanout 6.7), balance cells 1.083 (430 buf_2)
+
 Make targets
 ------------
 

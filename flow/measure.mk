@@ -1,0 +1,101 @@
+# hold cells and power by group of a layout
+# Both read the files as they stand and build none, so a missing netlist,
+# record or power table fails them. They pass only on their exit code and
+# their last line.
+MEASURE_LIBS ?= $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_SRAMS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(KIT_SRAMS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+MEASURE_LEF ?= $(KIT_CELLS)/lef/sg13g2_stdcell.lef
+MEASURE_INPUTS = $(addprefix --lib ,$(MEASURE_LIBS)) $(addprefix --lef ,$(MEASURE_LEF))
+
+# The stages record the cells that their hold repair adds. HOLD_PREFIX=hold
+# takes the buffers named hold* instead, for layouts built before the records.
+HOLD_NETLIST ?= $(FLOW_BUILD)/6_final.v
+HOLD_PREFIX ?=
+HOLD_RECORDS ?= $(if $(HOLD_PREFIX),,$(filter-out %/hold_cells_removed.txt,$(wildcard $(FLOW_BUILD)/reports/hold_cells_*.txt)))
+HOLD_REMOVED ?= $(if $(HOLD_PREFIX),,$(wildcard $(FLOW_BUILD)/reports/hold_cells_removed.txt))
+HOLD_CELL_LIMIT ?= 4200
+HOLD_OUT ?= $(FLOW_BUILD)/reports/hold_cells
+HOLD_WAY = $(addprefix --record ,$(HOLD_RECORDS)) $(addprefix --removed ,$(HOLD_REMOVED)) \
+  $(if $(HOLD_PREFIX),--inserted-prefix $(HOLD_PREFIX))
+
+POWER_NETLIST ?= $(FLOW_BUILD)/6_final.v
+POWER_TABLE ?= $(BUILD)/signoff/$(FLOW_BLOCK)/power/instances.tsv
+POWER_OUT ?= $(FLOW_BUILD)/reports/power_groups
+
+.PHONY: hold-cells clock-power hold-cells-selftest clock-power-selftest
+
+hold-cells:
+	@mkdir -p $(dir $(HOLD_OUT))
+	@status=0; python3 flow/lib/hold_cells.py --netlist $(HOLD_NETLIST) $(MEASURE_INPUTS) $(HOLD_WAY) \
+	  --limit $(HOLD_CELL_LIMIT) --report $(HOLD_OUT).rpt --tsv $(HOLD_OUT).tsv > $(HOLD_OUT).log 2>&1 || status=$$?; \
+	  cat $(HOLD_OUT).log; \
+	  test $$status -eq 0 && tail -1 $(HOLD_OUT).log | grep -q -E '^hold cells: [0-9]+ \(limit [0-9]+\): passed$$'
+
+clock-power:
+	@mkdir -p $(dir $(POWER_OUT))
+	@status=0; python3 flow/lib/clock_power.py --netlist $(POWER_NETLIST) --power $(POWER_TABLE) $(MEASURE_INPUTS) \
+	  $(HOLD_WAY) --report $(POWER_OUT).rpt --tsv $(POWER_OUT).tsv > $(POWER_OUT).log 2>&1 || status=$$?; \
+	  cat $(POWER_OUT).log; \
+	  test $$status -eq 0 && tail -1 $(POWER_OUT).log | grep -q -E '^power groups: .*: passed$$'
+
+# The self-tests run the rules on a small hand-written block in tests/cases,
+# with its records copied to a build folder of their own as the stages write them.
+MEASURE_CASE = tests/cases/measure_small
+HOLD_TEST_DIR = $(CHECK_DIR)/hold_cells_selftest
+POWER_TEST_DIR = $(CHECK_DIR)/clock_power_selftest
+
+define measure_records
+rm -rf $(1) && mkdir -p $(1)/reports
+for stage in cts grt eco removed; do cp $(MEASURE_CASE)_hold_$$stage.txt $(1)/reports/hold_cells_$$stage.txt; done
+endef
+
+measure_run = $(MAKE) --no-print-directory FLOW_BUILD=$(1) HOLD_NETLIST=$(MEASURE_CASE).v \
+  POWER_NETLIST=$(MEASURE_CASE).v POWER_TABLE=$(MEASURE_CASE)_power.tsv
+
+# The block holds 8 hold cells, of which 7 are delay cells or named hold*. A
+# record naming a cell that is neither in the netlist nor removed, a limit
+# below the count and a build folder without records must each fail.
+hold-cells-selftest:
+	$(call measure_records,$(HOLD_TEST_DIR))
+	$(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 > $(HOLD_TEST_DIR)/good.log
+	grep -E '^hold cells: 8 \(limit 8\): passed$$' $(HOLD_TEST_DIR)/good.log
+	grep -P '^hold1\tsg13g2_dlygate4sd3_1\tinserted\td_scd\tcore_clk\tcore\t2$$' $(HOLD_TEST_DIR)/reports/hold_cells.tsv
+	grep -P '^eco1_repair_7\tsg13g2_buf_4\tinserted\td\tcore_clk\tcore\t1$$' $(HOLD_TEST_DIR)/reports/hold_cells.tsv
+	$(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 HOLD_PREFIX=hold HOLD_OUT=$(HOLD_TEST_DIR)/prefix/hold_cells \
+	  > $(HOLD_TEST_DIR)/prefix.log
+	grep -E '^hold cells: 7 \(limit 8\): passed$$' $(HOLD_TEST_DIR)/prefix.log
+	grep -E '^named hold\* but not buffers, left out: sg13g2_nand2_1 1$$' $(HOLD_TEST_DIR)/prefix.log
+	! $(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=7 HOLD_OUT=$(HOLD_TEST_DIR)/limit/hold_cells \
+	  > $(HOLD_TEST_DIR)/limit.log 2>&1
+	grep -E '^hold cells: 8 \(limit 7\): FAILED$$' $(HOLD_TEST_DIR)/limit.log
+	echo hold77 > $(HOLD_TEST_DIR)/reports/hold_cells_ghost.txt
+	! $(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 HOLD_OUT=$(HOLD_TEST_DIR)/ghost/hold_cells \
+	  > $(HOLD_TEST_DIR)/ghost.log 2>&1
+	grep -E '^error: hold77 of .*/hold_cells_ghost.txt is neither in the netlist nor removed$$' $(HOLD_TEST_DIR)/ghost.log
+	grep -E '^hold cells: FAILED \(recorded names neither in the netlist nor removed: 1\)$$' $(HOLD_TEST_DIR)/ghost.log
+	rm $(HOLD_TEST_DIR)/reports/hold_cells_*.txt
+	! $(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_OUT=$(HOLD_TEST_DIR)/none/hold_cells > $(HOLD_TEST_DIR)/none.log 2>&1
+	grep -E '^hold cells: FAILED \(no record of the cells that hold repair inserted' $(HOLD_TEST_DIR)/none.log
+	@echo "the hold cell count failed on a missing cell, a low limit and a folder without records"
+
+# The power table without the row of one clock buffer, and with a row for a
+# cell that the netlist lacks, must each fail.
+clock-power-selftest:
+	$(call measure_records,$(POWER_TEST_DIR))
+	$(call measure_run,$(POWER_TEST_DIR)) clock-power > $(POWER_TEST_DIR)/good.log
+	grep -E '^power groups: 4.485 mW in 37 rows, clock network 0.453 mW in 11 cells: passed$$' $(POWER_TEST_DIR)/good.log
+	grep -E '^leaves +4 +0.130 +buf_8 2 buf_4 1 inv_8 1$$' $(POWER_TEST_DIR)/good.log
+	grep -E '^classed by structure, their names matching no rule: tree levels 1, leaves 1$$' $(POWER_TEST_DIR)/good.log
+	grep -P '^hold cells\t-\t8\t' $(POWER_TEST_DIR)/reports/power_groups.tsv
+	grep -v -P '^clock_balance1\t' $(MEASURE_CASE)_power.tsv > $(POWER_TEST_DIR)/missing.tsv
+	! cmp -s $(MEASURE_CASE)_power.tsv $(POWER_TEST_DIR)/missing.tsv
+	! $(call measure_run,$(POWER_TEST_DIR)) clock-power POWER_TABLE=$(POWER_TEST_DIR)/missing.tsv \
+	  POWER_OUT=$(POWER_TEST_DIR)/missing/power_groups > $(POWER_TEST_DIR)/missing.log 2>&1
+	grep -E '^error: power table has no row for clock_balance1 \(sg13g2_buf_2\)$$' $(POWER_TEST_DIR)/missing.log
+	grep -E '^power groups: FAILED \(netlist instances without a row: 1, first clock_balance1\)$$' $(POWER_TEST_DIR)/missing.log
+	{ cat $(MEASURE_CASE)_power.tsv; printf 'ghost_buf\tsg13g2_buf_1\t1e-7\t0.0\t0.0\t1e-7\n'; } > $(POWER_TEST_DIR)/stray.tsv
+	! $(call measure_run,$(POWER_TEST_DIR)) clock-power POWER_TABLE=$(POWER_TEST_DIR)/stray.tsv \
+	  POWER_OUT=$(POWER_TEST_DIR)/stray/power_groups > $(POWER_TEST_DIR)/stray.log 2>&1
+	grep -E '^error: power table row ghost_buf \(sg13g2_buf_1\) is not in the netlist$$' $(POWER_TEST_DIR)/stray.log
+	@echo "the power groups failed on a missing row and on a row that the netlist lacks"
