@@ -71,3 +71,16 @@ reason = "answer held by the core until the next request, captured by the regist
 # core each; a release over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
+
+# release 1.2: power and area recovery of the clock tree's leaves and the hold repair
+[[goal]]
+figure = "power_mw"
+max = 85.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1095000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 1.0
