@@ -69,6 +69,7 @@ synth-count: $(SYNTH_BASE)_r2/counts.txt $(SYNTH_BASE)_r3/counts.txt
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/measure.mk
 include checks/checks.mk
 
 # continuous integration

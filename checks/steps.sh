@@ -47,12 +47,15 @@ case "$PROFILE" in
     step scan_shift_selftest make check-scan-shift-selftest
     step reset_x make check-reset-x
     step reset_x_selftest make check-reset-x-selftest
+    step hold_cells_selftest make hold-cells-selftest
+    step clock_power_selftest make clock-power-selftest
     ;;
   signoff|release)
     step layout make final views
     step views make check-views
     step views_selftest make check-views-selftest
     step stage_guard_bands make check-stages
+    step hold_cells make hold-cells
     step placement_targets make check-place
     step sram_input_reset make check-sram-reset
     step clock_tree make check-clock
@@ -68,6 +71,7 @@ case "$PROFILE" in
     else
       step signoff signoff run signoff/pse.toml
     fi
+    step power_groups make clock-power
     ;;
   *)
     echo "unknown profile $1" >&2
