@@ -18,12 +18,12 @@ set tap_pitch 450.0
 set smallest_pocket 40.0
 set branch_size 6
 set tree_skew 0.15
-set balance_cell sg13g2_buf_2
 set balance_step 0.06
-set balance_delay 0.09
 set balance_rounds 6
 set balance_allowance 0.35
-set macro_lead 0.3
+# delay cells and their delay at the slow corner on a light load, largest first
+set balance_cells {sg13g2_dlygate4sd3_1 0.59 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_1 0.12}
+set clock_cells [concat $kit_clock_cells [dict keys $balance_cells]]
 
 proc center {box} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -553,8 +553,13 @@ insert_buffer -buffer_cell $trunk_cell -net [get_nets [$register_net getName]] \
 # trees below the taps and behind the clock gates
 detailed_placement
 set_max_fanout 8 [current_design]
+# The tree's leaves come from the small cells, sized by the builder for a
+# slew at the sinks that stays under the limit with room at the slow corner.
+set leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_2 sg13g2_inv_4}
+set leaf_slew 0.2
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] \
-  -buf_list $kit_clock_cells -sink_clustering_size 8 -max_skew $tree_skew
+  -buf_list $kit_clock_cells -sink_clustering_buffer $leaf_cells -max_sink_slew $leaf_slew \
+  -sink_clustering_size 8 -max_skew $tree_skew
 
 # A gate with few registers can be left without a tree, which the sign-off
 # check of built trees fails, so such a net gets one buffer.
@@ -562,12 +567,12 @@ foreach name $gated_nets {
   set net [$block findNet $name]
   set buffered 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $kit_clock_cells} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_cells} {
       set buffered 1
     }
   }
   if {!$buffered} {
-    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 -buffer_name clock_leaf -net_name clock_leaf
+    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_2 -buffer_name clock_leaf -net_name clock_leaf
   }
 }
 
@@ -580,7 +585,7 @@ proc sinks_below {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {$master in $::kit_clock_cells || $master eq $::kit_clock_gate} {
+    if {$master in $::clock_cells || $master eq $::kit_clock_gate} {
       set output [$inst getFirstOutput]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend sinks {*}[sinks_below [$output getNet]]
@@ -599,13 +604,24 @@ proc late_arrival {iterm} {
 
 # balance the taps and gates
 # Every register tap and every gate of a clock that runs ahead of the latest
-# by more than a step gets buffers ahead of it, about two thirds of what fills
-# the gap, and the round is timed again. The latest may trail the rest by the
-# allowance, which keeps the chains short.
-proc delay_pin {pin count} {
+# by more than a step gets delay ahead of it, about two thirds of the gap,
+# and the round is timed again. The latest may trail the rest by the
+# allowance, which keeps the chains short. The delay is made of the largest
+# delay cells that fit, so that it takes the fewest and smallest cells.
+proc delay_pin {pin delay} {
   lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-  for {set k 0} {$k < $count} {incr k} {
-    insert_buffer -buffer_cell $::balance_cell -load_pins $pin \
+  set cells {}
+  dict for {cell cell_delay} $::balance_cells {
+    while {$delay >= $cell_delay} {
+      lappend cells $cell
+      set delay [expr {$delay - $cell_delay}]
+    }
+  }
+  if {![llength $cells]} {
+    set cells [lindex [dict keys $::balance_cells] end]
+  }
+  foreach cell $cells {
+    insert_buffer -buffer_cell $cell -load_pins $pin \
       -location [list [microns $x] [microns $y]] -buffer_name clock_balance -net_name clock_balance
   }
 }
@@ -650,7 +666,7 @@ proc balance {clock units} {
     foreach unit $units {
       set gap [expr {$target - [dict get $arrivals [lindex $unit 0]] * 1e9}]
       if {$gap > $::balance_step} {
-        delay_pin [lindex $unit 1] [expr {max(1, int(0.67 * $gap / $::balance_delay))}]
+        delay_pin [lindex $unit 1] [expr {0.67 * $gap}]
         incr early
       }
     }
@@ -669,6 +685,70 @@ proc balance {clock units} {
 # balanced on it came out 0.6 ns uneven once routed.
 global_route -allow_congestion
 estimate_parasitics -global_routing
+
+# leaves of the script's own
+# A cell that drives register or SRAM clock pins takes the smallest cell of
+# its polarity that keeps the slew at its loads within the leaves' aim at the
+# slow corner. Cells that drive other cells keep their strength, since the
+# latest branch sets the insertion delay of every other.
+set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set inverter_sizes {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set driver_slew [expr {0.8 * $leaf_slew}]
+
+proc drives_sinks {inst} {
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ([$master getName] ni $::clock_cells && [$master getName] ne $::kit_clock_gate)} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc load_slew {inst} {
+  set worst 0
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc network_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && ($master in $::clock_cells || $master eq $::kit_clock_gate)} {
+      if {$master ne $::kit_clock_gate} {
+        lappend cells $inst
+      }
+      lappend cells {*}[network_cells [[$inst getFirstOutput] getNet]]
+    }
+  }
+  return $cells
+}
+
+set sized {}
+foreach inst [concat [network_cells $core_net] [network_cells $register_net]] {
+  set name [$inst getName]
+  if {[regexp {^(clock_trunk|clock_branch|clock_spur|clock_macro|clkbuf_)} $name] || ![drives_sinks $inst]} {
+    continue
+  }
+  set sizes [expr {[string match *inv* [[$inst getMaster] getName]] ? $inverter_sizes : $buffer_sizes}]
+  foreach size $sizes {
+    replace_cell $name $size
+    if {[load_slew $inst] <= $driver_slew} {
+      break
+    }
+  }
+  dict incr sized $size
+}
+puts "clock drivers sized: [join [lmap {size count} $sized { string cat $count " " $size }] {, }]"
+
 set units {}
 foreach tap $taps {
   if {[dict get $tap kind] eq "registers"} {
@@ -689,30 +769,32 @@ foreach gate $register_gates {
 balance $register_clock_port $units
 
 # macros ahead of the registers
-# The SRAMs' clock leads the registers' mean by about macro_lead, which gives
-# their inputs hold margin and their read paths time. Each branch gets
-# buffers ahead of it until it no longer leads by more.
+# The clock-tree check counts the SRAM clock pins among the core sinks, so an
+# SRAM may lead the latest register by the skew limit. Each branch is delayed
+# until it leads by no more than macro_lead, which keeps a margin for what
+# routing moves, and is left as early as that allows.
+set macro_lead 0.5
 set register_arrivals {}
 foreach iterm [sinks_below $core_net] {
   if {![[[$iterm getInst] getMaster] isBlock]} {
     lappend register_arrivals [late_arrival $iterm]
   }
 }
-set register_mean [mean $register_arrivals]
+set register_latest [tcl::mathfunc::max {*}$register_arrivals]
 dict for {pocket branch} $macro_branches {
   set branch_net [[[sta::sta_to_db_inst $branch] getFirstOutput] getNet]
   for {set round 0} {$round < $balance_rounds} {incr round} {
     set pins [sinks_below $branch_net]
-    set lead [expr {($register_mean - [tcl::mathfunc::max {*}[lmap iterm $pins { late_arrival $iterm }]]) * 1e9}]
+    set lead [expr {($register_latest - [tcl::mathfunc::min {*}[lmap iterm $pins { late_arrival $iterm }]]) * 1e9}]
     if {$lead - $macro_lead < $balance_step} {
       break
     }
     global_route -start_incremental
-    delay_pin [input_pin $branch] [expr {max(1, int(($lead - $macro_lead) / $balance_delay))}]
+    delay_pin [input_pin $branch] [expr {$lead - $macro_lead}]
     global_route -end_incremental
     estimate_parasitics -global_routing
   }
-  puts [format "clock macro branch %s: leads the register mean by %.3f ns" $pocket $lead]
+  puts [format "clock macro branch %s: leads the latest register (%.3f ns) by %.3f ns" $pocket [expr {$register_latest * 1e9}] $lead]
 }
 
 # port registers
@@ -761,7 +843,7 @@ global_route -start_incremental
 foreach iterm $port_clock_pins {
   set lead [expr {($port_mean - [late_arrival $iterm]) * 1e9}]
   if {$lead > $port_lead} {
-    delay_pin [sta_pin $iterm] [expr {int(ceil(($lead - $port_lead) / $balance_delay))}]
+    delay_pin [sta_pin $iterm] [expr {$lead - $port_lead}]
     incr port_delayed
   }
 }
@@ -775,7 +857,7 @@ proc network_nets {net} {
   set nets [list [$net getName]]
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ([$master getName] in $::kit_clock_cells || [$master getName] eq $::kit_clock_gate)} {
+    if {[$iterm isInputSignal] && ([$master getName] in $::clock_cells || [$master getName] eq $::kit_clock_gate)} {
       lappend nets {*}[network_nets [[[$iterm getInst] getFirstOutput] getNet]]
     }
   }
