@@ -48,7 +48,7 @@ check-rc-layer-selftest: $(FLOW_KIT)
 # slack loss of each stage against the flow's guard band
 # A stage that is missing from the record, or has no verdict, fails as a miss does.
 STAGES_CSV = $(FLOW_BUILD)/reports/stages.csv
-STAGE_NAMES = placement clock_tree global_route detailed_route eco
+STAGE_NAMES = placement clock_tree global_route detailed_route recovery eco
 
 .PHONY: check-stages
 check-stages:

@@ -118,7 +118,7 @@ define stage_run
   echo "$(notdir $(basename $(3))): $$seconds s"
 endef
 
-.PHONY: cts route eco final views stages check-clock check-clock-selftest
+.PHONY: cts route recover eco final views stages check-clock check-clock-selftest
 
 # clock tree
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_SETUP) \
@@ -161,8 +161,23 @@ $(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/5_route.odb ;
 
 route: $(FLOW_BUILD)/5_route.odb
 
+# hold recovery on the routed block, on the setup's thread counts
+RECOVER_INPUTS = $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_1_grt.guide $(FLOW_SDC) $(FLOW_SETUP) \
+  flow/lib/recover.tcl flow/lib/stage.tcl
+
+$(FLOW_BUILD)/5_recover.md5: $(RECOVER_INPUTS) FORCE
+	$(call flow_stamp,$(RECOVER_INPUTS))
+
+$(FLOW_BUILD)/5_recover.odb: $(FLOW_BUILD)/5_recover.md5
+	$(call stage_run,flow/lib/recover.tcl,,$(FLOW_BUILD)/5_recover.log)
+	@grep -E '^(recovery|stage|guard band)' $(FLOW_BUILD)/5_recover.log
+
+$(FLOW_BUILD)/5_recover.def $(FLOW_BUILD)/5_recover.spef $(FLOW_BUILD)/5_recover.guide: $(FLOW_BUILD)/5_recover.odb ;
+
+recover: $(FLOW_BUILD)/5_recover.odb
+
 # scripted ECO on the routed block
-ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_1_grt.guide $(FLOW_SDC) $(FLOW_SETUP) \
+ECO_INPUTS = $(FLOW_BUILD)/5_recover.odb $(FLOW_BUILD)/5_recover.guide $(FLOW_SDC) $(FLOW_SETUP) \
   flow/$(FLOW_BLOCK)/eco.tcl flow/lib/stage.tcl
 
 $(FLOW_BUILD)/5_eco.md5: $(ECO_INPUTS) FORCE

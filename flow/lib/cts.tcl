@@ -16,8 +16,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
 
-# setup, then hold at slow and fast
-repair_setup_and_hold [setup_target clock_tree $cts_setup_margin] clock_tree
+# Setup only: hold is first repaired on global routes, whose estimate is
+# closer to sign-off than the placement's.
+repair_timing -setup -setup_margin [setup_target clock_tree $cts_setup_margin]
 
 detailed_placement
 check_placement

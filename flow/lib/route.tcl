@@ -101,16 +101,7 @@ if {$step eq "global"} {
 } else {
   # detailed routing on the guides of the global step
   read_guides [file join $build_dir 5_1_grt.guide]
-  set_thread_count $router_threads
-  detailed_route -output_drc [file join $report_dir 5_route_drc.rpt] \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
-  set_thread_count $threads
-  set violations 0
-  if {[file exists [file join $report_dir 5_route_drc.rpt]]} {
-    set stream [open [file join $report_dir 5_route_drc.rpt]]
-    set violations [regexp -all -line {^\s*violation type} [read $stream]]
-    close $stream
-  }
+  set violations [route_in_detail [file join $report_dir 5_route_drc.rpt]]
   puts "detailed route: $violations violations"
   set antennas [check_antennas -report_file [file join $report_dir 5_route_antenna.rpt]]
   puts "detailed route: $antennas antenna violations"

@@ -48,49 +48,105 @@ proc port_capture_clock_pins {patterns} {
   return [lsort -unique $pins]
 }
 
-# A class's band above the register band goes onto its clock pins as extra
-# hold uncertainty while hold is repaired or judged. A pin's uncertainty
-# replaces its clock's, so the clock's own is added back.
+# A class's band above the register band is added to the clock's own hold
+# uncertainty on the SRAMs' clock pins. For the port class it goes onto the
+# ports' minimum input delay instead, so that only the paths from the ports
+# carry it and the other paths into the same registers are not padded.
 proc apply_hold_bands {stage} {
   set bands [dict get $::hold_bands $stage]
   set register [dict get $bands register]
+  foreach class {sram port} {
+    set extra($class) [expr {[dict get $bands $class] - $register}]
+    if {$extra($class) < 0} {
+      error "hold band of $class at $stage is below the register band"
+    }
+  }
+  set pins [sram_clock_pins]
+  set_clock_uncertainty -hold [expr {[dict get $::hold_uncertainty core_clk] + $extra(sram)}] $pins
+  set ::hold_band_pins $pins
+
   set patterns $::port_clocks
   set chain 0
   foreach clock $::scan_chain_clocks {
     dict lappend patterns $clock "$::scan_in_port\\\[$chain\\\]"
     incr chain
   }
-  set groups [list sram core_clk [sram_clock_pins]]
-  dict for {clock ports} $patterns {
-    lappend groups port $clock [port_capture_clock_pins $ports]
-  }
-  set ::hold_band_pins {}
-  foreach {class clock pins} $groups {
-    set extra [expr {[dict get $bands $class] - $register}]
-    if {$extra < 0} {
-      error "hold band of $class at $stage is below the register band"
+  dict for {clock port_patterns} $patterns {
+    set ports {}
+    foreach pattern $port_patterns {
+      foreach port [get_ports -quiet $pattern] {
+        if {[get_property $port direction] eq "input"} {
+          lappend ports $port
+        }
+      }
     }
-    set_clock_uncertainty -hold [expr {[dict get $::hold_uncertainty $clock] + $extra}] $pins
-    lappend ::hold_band_pins {*}$pins
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$extra(port)}] $ports
   }
   return $register
 }
 
+# The constraints are read again to restore the ports' own input delays.
 proc clear_hold_bands {} {
   unset_clock_uncertainty -hold $::hold_band_pins
   set ::hold_band_pins {}
+  read_sdc $::sdc_func
+}
+
+proc instance_names {} {
+  return [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
+}
+
+# Hold is repaired with the largest delay cell first, so that a path that needs
+# much delay takes few cells. The smaller delay cells and the buffers then
+# mend what is left, on paths with less room. Every cell that the repair adds
+# is written to reports/hold_cells_STAGE.txt, whatever its name.
+proc repair_hold {setup_margin stage} {
+  set before [instance_names]
+  set hold_margin [apply_hold_bands $stage]
+  set largest [lindex $::kit_hold_cells end]
+  set smaller [concat [lrange $::kit_hold_cells 0 end-1] [get_lib_cells -quiet sg13g2_buf_*]]
+  unset_dont_use $largest
+  set_dont_use $smaller
+  repair_timing -hold -hold_missed_only -hold_margin $hold_margin -setup_margin $setup_margin
+  unset_dont_use $smaller
+  unset_dont_use $::kit_hold_cells
+  repair_timing -hold -hold_missed_only -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use $::kit_hold_cells
+  clear_hold_bands
+
+  set old [dict create {*}[concat {*}[lmap name $before { list $name 1 }]]]
+  set added [lsort [lmap name [instance_names] { expr {[dict exists $old $name] ? [continue] : $name} }]]
+  set stream [open [file join $::build_dir reports hold_cells_$stage.txt] w]
+  puts -nonewline $stream [join [lmap name $added { string cat $name \n }] ""]
+  close $stream
+  puts "hold repair $stage: [llength $added] cells added"
 }
 
 # setup, then hold at every corner loaded
-# Delay cells are free for hold repair alone. Hold repair keeps the setup
-# margin too, or its buffers spend the slack that the setup repair has just won.
+# Hold repair keeps the setup margin too, or its cells spend the slack that
+# the setup repair has just won.
 proc repair_setup_and_hold {setup_margin stage} {
   repair_timing -setup -setup_margin $setup_margin
-  set hold_margin [apply_hold_bands $stage]
-  unset_dont_use $::kit_hold_cells
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  set_dont_use $::kit_hold_cells
-  clear_hold_bands
+  repair_hold $setup_margin $stage
+}
+
+# detailed routing on the router's thread count, and the violations it reports
+proc router_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+proc route_in_detail {report} {
+  set_thread_count $::router_threads
+  detailed_route -output_drc $report \
+    -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer -verbose 1
+  set_thread_count $::threads
+  return [router_violations $report]
 }
 
 proc nanoseconds {seconds} {

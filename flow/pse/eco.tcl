@@ -3,7 +3,8 @@ source [file join $flow_lib_dir stage.tcl]
 set started [clock seconds]
 set report_dir [file join $build_dir reports]
 
-open_stage 5_route {slow fast}
+open_stage 5_recover {slow fast}
+close [open [file join $report_dir hold_cells_eco.txt] w]
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $kit_rc_tcl
@@ -41,28 +42,20 @@ if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
   # One round: fill out, repairs on the extracted wires, the touched nets
   # routed again globally and in detail, fill back.
   remove_fillers
-  read_guides [file join $build_dir 5_1_grt.guide]
+  read_guides [file join $build_dir 5_recover.guide]
   global_route -start_incremental
   repair_design
   repair_setup_and_hold $setup_margin eco
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $report_dir 5_eco_congestion.rpt]
-  set_thread_count $router_threads
-  detailed_route -output_drc [file join $report_dir 5_eco_drc.rpt] \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
-  set_thread_count $threads
+  route_in_detail [file join $report_dir 5_eco_drc.rpt]
   filler_placement $kit_fill_cells
   global_connect
   check_placement
 }
 
-set violations 0
 detailed_route -check_only -output_drc [file join $report_dir 5_eco_drc.rpt]
-if {[file exists [file join $report_dir 5_eco_drc.rpt]]} {
-  set stream [open [file join $report_dir 5_eco_drc.rpt]]
-  set violations [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
-}
+set violations [router_violations [file join $report_dir 5_eco_drc.rpt]]
 check_antennas -report_file [file join $report_dir 5_eco_antenna.rpt]
 save_stage 5_eco
 

@@ -74,6 +74,8 @@ dict set guard_bands clock_tree 0.3
 dict set guard_bands global_route 0.6
 # extraction replaces the global-route estimate and usually reads better
 dict set guard_bands detailed_route 0.2
+# hold recovery only removes and shrinks delay, which setup can only gain from
+dict set guard_bands recovery 0.1
 # an ECO round only repairs, so it may lose no more than resizing noise
 dict set guard_bands eco 0.1
 
@@ -82,11 +84,6 @@ dict set guard_bands eco 0.1
 # endpoint class: registers captured from the pixel, result and register
 # ports, SRAM inputs, and every other endpoint
 set hold_bands [dict create]
-# Placement estimates read port-captured registers 0.55 to 0.72 ns better than
-# sign-off, mostly because the port budgets' reference register is chosen
-# against both corners at once. Other registers read 0.04 ns better at the
-# 5th percentile; the tail is left to the later repairs.
-dict set hold_bands clock_tree {register 0.05 port 0.75 sram 0.25}
 # global routes: ports 0.27 ns, SRAM inputs 0.05 ns and registers 0.01 ns at
 # the 5th percentile; registers keep the ECO's band so that the ECO has little left
 dict set hold_bands global_route {register 0.06 port 0.30 sram 0.10}
