@@ -556,9 +556,10 @@ set_max_fanout 8 [current_design]
 # The tree's leaves come from the small cells, sized by the builder for a
 # slew at the sinks that stays under the limit with room at the slow corner.
 set leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_2 sg13g2_inv_4}
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set leaf_slew 0.2
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] \
-  -buf_list $kit_clock_cells -sink_clustering_buffer $leaf_cells -max_sink_slew $leaf_slew \
+  -buf_list $tree_cells -sink_clustering_buffer $leaf_cells -max_sink_slew $leaf_slew \
   -sink_clustering_size 8 -max_skew $tree_skew
 
 # A gate with few registers can be left without a tree, which the sign-off
@@ -694,6 +695,7 @@ estimate_parasitics -global_routing
 set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set inverter_sizes {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set driver_slew [expr {0.8 * $leaf_slew}]
+set branch_slew 0.08
 
 proc drives_sinks {inst} {
   foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
@@ -735,13 +737,14 @@ proc network_cells {net} {
 set sized {}
 foreach inst [concat [network_cells $core_net] [network_cells $register_net]] {
   set name [$inst getName]
-  if {[regexp {^(clock_trunk|clock_branch|clock_spur|clock_macro|clkbuf_)} $name] || ![drives_sinks $inst]} {
+  if {[regexp {^(clock_trunk|clock_branch|clock_spur|clock_macro|clkbuf_)} $name]} {
     continue
   }
+  set target [expr {[drives_sinks $inst] ? $driver_slew : $branch_slew}]
   set sizes [expr {[string match *inv* [[$inst getMaster] getName]] ? $inverter_sizes : $buffer_sizes}]
   foreach size $sizes {
     replace_cell $name $size
-    if {[load_slew $inst] <= $driver_slew} {
+    if {[load_slew $inst] <= $target} {
       break
     }
   }
