@@ -36,7 +36,7 @@ endef
 FORCE:
 
 # floorplan
-FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SETUP) flow/$(FLOW_BLOCK)/floorplan.tcl \
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SETUP) flow/$(FLOW_BLOCK)/floorplan.tcl $(wildcard flow/$(FLOW_BLOCK)/pins.tcl) \
   flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/power_grid.tcl
 
 $(FLOW_BUILD)/2_floorplan.md5: $(FLOORPLAN_INPUTS) FORCE

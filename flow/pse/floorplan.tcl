@@ -285,6 +285,10 @@ pin_group top:$west_strip_span {reg_clk reg_rst_n reg_req reg_ack reg_write reg_
 pin_group bottom:$west_strip_span {scan_en test_mode scan_in scan_out}
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 2 -min_distance_in_tracks
 
+# Every pin then goes back to its place in release 1.1's LEF view, since
+# the groups place a changed netlist's pins a few microns apart.
+source [file join $block_dir pins.tcl]
+
 # power grid
 # Rails reach TopMetal1 through a stack at every crossing, and the rails carry
 # most of the drop, which grows with the TopMetal1 pitch. At 76.8 um a
