@@ -14,7 +14,9 @@ read_spef [file join $build_dir 5_route.spef]
 
 # hold cells
 # The cells that hold repair added, by the stages' records, may go or shrink.
-# Delay cells that other repairs made stay on their nets and may only shrink.
+# Delay cells that other repairs made stay on their nets and may only shrink,
+# and cells that drive a dont_touch net, such as the clock network's balance
+# cells, are left alone.
 set removed_file [file join $report_dir hold_cells_removed.txt]
 file delete $removed_file
 set added {}
@@ -31,7 +33,8 @@ set block [ord::get_db_block]
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {([dict exists $added [$inst getName]] && [string match sg13g2_buf_* $master]) || $master in $kit_hold_cells} {
+  if {(([dict exists $added [$inst getName]] && [string match sg13g2_buf_* $master]) || $master in $kit_hold_cells)
+      && ![[[$inst findITerm X] getNet] isDoNotTouch]} {
     lappend candidates $inst
   }
 }

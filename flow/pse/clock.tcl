@@ -773,10 +773,11 @@ balance $register_clock_port $units
 
 # macros ahead of the registers
 # The clock-tree check counts the SRAM clock pins among the core sinks, so an
-# SRAM may lead the latest register by the skew limit. Each branch is delayed
-# until it leads by no more than macro_lead, which keeps a margin for what
-# routing moves, and is left as early as that allows.
-set macro_lead 0.5
+# SRAM may lead the latest register by the skew limit of 0.6 ns. Each branch
+# is delayed until it leads by no more than macro_lead, 0.05 ns under the
+# limit on the clock stage's estimate, and is otherwise left as early as the
+# tree makes it. Routing took about 0.04 ns off the lead (run 17).
+set macro_lead 0.55
 set register_arrivals {}
 foreach iterm [sinks_below $core_net] {
   if {![[[$iterm getInst] getMaster] isBlock]} {
