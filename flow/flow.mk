@@ -337,3 +337,14 @@ hold-correlation: $(foreach view,$(HOLD_VIEWS),$(HOLD_DIR)/$(view).tsv)
 	@for view in $(HOLD_VIEWS); do \
 	  echo "$$view"; tclsh flow/lib/hold_compare.tcl $(HOLD_DIR)/$$view.tsv $(HOLD_SIGNOFF) || exit 1; \
 	done
+
+# timing views against those of another release, arc by arc at each corner
+VIEWS_REFERENCE ?=
+
+.PHONY: compare-views
+compare-views:
+	@test -n "$(VIEWS_REFERENCE)" || { echo "VIEWS_REFERENCE names no views folder" >&2; exit 2; }
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$$corner"; \
+	  $(PYTHON_EXE) flow/lib/lib_compare.py $(VIEWS_REFERENCE)/$(FLOW_TOP)_$$corner.lib $(VIEW_DIR)/$(FLOW_TOP)_$$corner.lib || exit 1; \
+	done
