@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The review of the power and area recovery of release 1.2 added DR20 to DR23, which concern the clock tree and the hold repair. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,23 @@ The plan was reviewed against the requirements before any design work, by workin
      - moderate
      - The ECO patch carries the patched model's expected results for every case (nine cases change, only in the flag), and the released cases stay as they are. The new case flags has 216 flags, 151 of which release 1.0's rule does not set (65 at x < 8, 86 with two or three low channels).
      - every bench run of pse_shadow_flag; the hand mutants that drop the x < 8 term or the two- and three-channel term, which fail 12 and 11 of the 12 runs
+   * - DR20
+     - The SRAM inputs' hold cannot move into the clock tree within the skew limit. The clock-tree check counts the nine SRAM clock pins among the core sinks, so an SRAM may lead the latest register by 0.6 ns at most. At slow, u_grad_line led it by only 0.29 ns less than that in release 1.1, while A_DIN still needed a median 0.79 ns of data delay. Clocking the registers that drive the SRAM inputs late would move the cells onto their own inputs, since 390 of the 613 have only 0.134 to 0.224 ns of hold at fast.
+     - serious
+     - Each SRAM branch is delayed only until it leads the latest register by 0.5 ns at the clock stage (0.1 ns of margin for routing), and is otherwise left as early as the tree makes it. The registers that drive the SRAM inputs stay on the normal tree, and the remaining cells on A_DIN and A_ADDR are counted in the budget.
+     - the clock-tree check at every corner after the tree and after the ECO; the hold cells on SRAM inputs in the class report (run 17, run 18)
+   * - DR21
+     - Most scan hold cells come from reg_clk's 0.6 ns hold uncertainty, which re-stitching the chains by clock arrival cannot reach: 941 of chain 7's 946 hops carried cells, and only 168 of the 7,715 core hops needed any delay at sign-off. A perfect re-stitch would save about 250 cells and lengthen the scan wire from 220 to about 394 mm.
+     - serious
+     - The chains keep their order. Hold is repaired with dlygate4sd3_1 first, so that a reg_clk hop takes two delay cells, and the count target is set from a budget by class (2,400 reg_clk, 900 SRAM, 500 core, 400 other): at most 4,200.
+     - the hold cell count by capture clock and class on the final netlist in make signoff; the scan shift simulation (run 18)
+   * - DR22
+     - A tree change after the hold repair breaks hops that the repair has just met: core hops without hold cells had 0.09 to 0.14 ns of slack above the band at fast, and release 1.1's core skew moved from 0.454 ns on estimates to 0.359 ns after routing.
+     - moderate
+     - Every tree change (leaf sizing, SRAM lead, balance) is made in the clock stage, which no longer repairs hold. The first hold repair is on global routes, and the recovery judges on the routed extraction.
+     - the stage records, with the cells that each hold repair adds in reports/hold_cells_STAGE.txt (run 17)
+   * - DR23
+     - The clock power baseline left out a quarter of the clock network: the tree builder's cells alone gave 1,577 buffers at 10.54 mW, while the network traced from the clock ports holds 2,159 buffers and inverters at 14.40 mW, the script-built trunk, spurs, taps and gate branches and 430 balance buffers included. A change to those would have read as a logic saving.
+     - moderate
+     - Clock power is summed over the network traced from the clock ports (flow/lib/clock_power.py), by level, with the balance cells on a line of their own, and every traced cell is counted in exactly one level. The balance step leaves the SRAMs' lead in place.
+     - the clock power report of release 1.1 and release 1.2 in the run records, 14.41 mW for release 1.1 (run 16, run 18)

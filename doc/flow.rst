@@ -259,6 +259,11 @@ Each stage opens the database of the stage before it, loads the corners it names
      - flow/lib/route.tcl (ROUTE_STEP=detailed)
      - slow, fast
      - 5_route.odb, .def, 5_route.spef
+   * - hold recovery
+     - recover
+     - flow/lib/recover.tcl
+     - slow, fast
+     - 5_recover.odb, .def, .guide, 5_recover.spef, reports/hold_cells_removed.txt
    * - ECO
      - eco
      - block eco.tcl
@@ -285,13 +290,16 @@ Stage record
    The synthesized netlist is timed with ideal clocks and no wires once its large fanouts are buffered, and the placed block with wires estimated from the placement. They give the first two rows of reports/stages.csv, which the clock tree needs for its setup target.
 
 Clock tree
-   The block's clock script builds the network. The constraints are read again with propagated clocks, setup and then hold are repaired, and the block is placed legally and saved. A global route then writes wire estimates for the clock-tree check, one file for each corner.
+   The block's clock script builds the network. The constraints are read again with propagated clocks, setup is repaired, and the block is placed legally and saved. Hold is not repaired here, because placement estimates read hold up to 0.5 ns away from sign-off. A global route then writes wire estimates for the clock-tree check, one file for each corner.
 
 Global route
-   The route must fit the layers' whole capacity, or the stage stops. The guides for detailed routing come from a second route with capacity held back on Metal2 (65%), Metal3 (50%) and Metal4 to Metal5 (15%). Antenna diodes go in on the global routes, then the block is repaired (design rules, setup to its target, hold), setup is repaired once more on the new routes, and the rows are filled.
+   The route must fit the layers' whole capacity, or the stage stops. The guides for detailed routing come from a second route with capacity held back on Metal2 (65%), Metal3 (50%) and Metal4 to Metal5 (15%). Antenna diodes go in on the global routes, then the block is repaired (design rules, setup to its target, hold), setup is repaired once more on the new routes, and the rows are filled. This is the first hold repair of the flow.
 
 Detailed route
    The router works on the guides with ``router_threads``. Its DRC and antenna counts are logged, and the database is saved before extraction. The extracted timing is recorded.
+
+Hold recovery
+   The routed block is timed on its extraction with the ECO's bands, and every hold cell is visited, the one on the path with the most slack first. A cell takes the smallest delay of buf_1, dlygate4sd1_1, dlygate4sd2_1 and dlygate4sd3_1 that keeps every path through it at its band plus 0.02 ns at slow and fast, or keeps its own cell. A cell that hold repair added is removed where a buf_1 in its place leaves 2.5 times that buf_1's own delay at the fast corner to spare, and at least 0.15 ns. The bound covers the slow corner and the slew that the loads see without the cell, and one removal missed by 0.14 ns when the spare was a fixed 0.15 ns behind a cell that drove 0.16 pF (run 17). A removed cell's arc is timed at zero from then on, so that the cells in series with it see the loss. Delay cells that other repairs made only shrink. The removed cells' loads move onto their input nets by odb, every net at a changed cell loses its wires, and only those nets are routed again, globally on the stage's guides and in detail. The stage writes its own guides for the ECO, lists the removed cells, and records its row, held to the ``recovery`` band. It runs on the setup's thread counts (``threads`` and ``router_threads``) and repeats exactly.
 
 ECO
    pse's ECO extracts the routed block and counts what is left: setup below 0, hold below its class's ECO band at slow or fast, and slew, capacitance and fanout violations. If anything is left, one round repairs it on the extracted wires, routes the touched nets again globally and in detail, and fills the rows again. The stage is saved, extracted and recorded in every case.
@@ -333,6 +341,9 @@ Each stage may lose setup slack at the slow corner against the stage before it u
    * - detailed route
      - 0.2
      - extraction replaces the global-route estimate
+   * - hold recovery
+     - 0.1
+     - hold cells are only removed or shrunk, which setup can only gain from
    * - ECO
      - 0.1
      - an ECO round only repairs
@@ -405,9 +416,13 @@ The flow's slack comes from its own estimates and extraction. Sign-off read +1.0
 Hold
 ~~~~
 
-Hold is repaired at the clock tree, at global route and in the ECO, at slow and fast together and on each stage's own wire estimate. There is no hold repair before the tree, where the clocks are ideal. Each repair keeps a hold band beyond the clock's uncertainty, set per stage and per endpoint class in ``hold_bands``: registers that capture from a data or scan input port (``port``), SRAM inputs (``sram``), and every other endpoint (``register``). The bands and the measured differences that they cover are in the specification (Timing budgets).
+Hold is repaired at global route and in the ECO, at slow and fast together, on global-route estimates and on the extraction. Neither the placement nor the clock tree repairs hold, because the clocks are ideal before the tree and its placement estimates read hold far from sign-off. Every change to the clock tree is made in the clock stage, before the first hold repair, so that no later tree change undoes a repair. Each repair keeps a hold band beyond the clock's uncertainty, set per stage and per endpoint class in ``hold_bands``: registers that capture from a data or scan input port (``port``), SRAM inputs (``sram``), and every other endpoint (``register``). The bands and the measured differences that they cover are in the specification (Timing budgets).
 
-The register band is the repair's ``-hold_margin``. A class with a larger band gets the difference as extra hold uncertainty on its clock pins while hold is repaired or judged (``apply_hold_bands`` in flow/lib/stage.tcl), and the extra is added to the clock's own uncertainty from ``hold_uncertainty``, because a value set on a pin takes the place of the clock's. Left out, reg_clk's 0.6 ns was replaced by the band and its port captures were judged 0.48 ns too well (run 9). The port classes follow ``port_clocks`` and the scan inputs of ``scan_chain_clocks``. Every hold repair keeps the stage's setup target, because the hold buffers otherwise spend the slack that the setup repair has just won, and the delay cells are released for hold repair alone. The ECO runs a round whenever an endpoint has less slack than its class's ECO band.
+The register band is the repair's ``-hold_margin``, and a repair mends only the ends that miss it (``-hold_missed_only``). The SRAM band's excess over the register band is added to core_clk's own hold uncertainty on the SRAM clock pins. The port band's excess goes onto the ports' minimum input delay (``apply_hold_bands`` in flow/lib/stage.tcl), so that it pads only the paths from the ports. Carried as extra uncertainty on the capturing registers' clock pins, as in releases 1.0 and 1.1, it padded every other path into those registers too, chain 7's scan hops among them. The port classes follow ``port_clocks`` and the scan inputs of ``scan_chain_clocks``, and the constraints are read again afterwards to restore the ports' own delays.
+
+Each repair runs twice (``repair_hold``). The first pass may use dlygate4sd3_1 alone, so that a path that needs much delay takes few cells: a reg_clk scan hop, which needs about 0.5 ns at fast under reg_clk's 0.6 ns uncertainty, takes two of them. The second pass frees the smaller delay cells and the buffers for what is left. Every hold repair keeps the stage's setup target, because the hold cells otherwise spend the slack that the setup repair has just won. The names of the cells that a repair adds are written to reports/hold_cells_STAGE.txt, whatever the router names them.
+
+After detailed routing, the hold recovery removes or shrinks the hold cells that routed timing does not need (Hold recovery, above). The ECO then runs a round whenever an endpoint has less slack than its class's ECO band.
 
 ``make hold-correlation`` measures the bands on a routed block. It times every hold endpoint of 6_final with placement estimates, global routes and the flow's extraction (flow/lib/hold_slacks.tcl) and compares each with the slack of the sign-off run's timing folder on the same layout (flow/lib/hold_compare.tcl), by class and corner, over the endpoints with less than 0.3 ns at sign-off. A new block should run it once its first layout has passed sign-off, and set its bands from the worst difference for the port and SRAM classes and from the 5th percentile for the register class at the clock tree and global route.
 
@@ -587,7 +602,7 @@ Make targets
      - the kit set-up in build/kit
    * - synth, synth-count
      - the synthesized netlist, and the counts of both values of RELAX_STAGES side by side
-   * - floorplan, place, cts, route, eco, final
+   * - floorplan, place, cts, route, recover, eco, final
      - the stages up to the one named
    * - stages
      - the stage record, printed with the run times
@@ -607,6 +622,16 @@ Make targets
      - the hand-off views against the netlist, the floorplan and the routed block, and the check on bad views
    * - hold-correlation
      - the flow's hold slack at each repair stage's wire estimate against the sign-off run's, by endpoint class
+   * - hold-cells, hold-cells-selftest
+     - the hold cells of the final netlist by capture clock and load class, failing over 4,200 (HOLD_CELL_LIMIT), and the count on bad inputs
+   * - clock-power, clock-power-selftest
+     - power by group from the sign-off run's per-instance power, with the clock network by level, and the script on bad inputs
+   * - check-pins, check-pins-selftest
+     - the LEF view's pins, in order and with their shapes, against release 1.1's (runs/release_1_1_pins.txt), and the check on a reference with two pins swapped
+   * - compare-views
+     - the timing views against another release's (VIEWS_REFERENCE), arc by arc at each corner
+   * - release-build
+     - release 1.0 or 1.1 (RELEASE) rebuilt by its own commit's make release in a worktree under build/releases, its final DEF compared with the signed-off one
    * - drc-extra
      - the kit's extra DRC rules on the final GDS, through the sign-off command
    * - check-stages
@@ -616,11 +641,11 @@ Make targets
    * - check-selftest, check-clock-selftest, check-rc-selftest, check-stages-selftest, check-scan-shift-selftest, check-reset-x-selftest
      - each check run on its bad input from tests/cases, which must fail
    * - ci
-     - model tests, the sign-off command's function checks, synthesis, placement, equivalence, the early sign-off and the checks with their self-tests; then the ECO's patched copy and its function checks
+     - model tests, the sign-off command's function checks, synthesis, placement, equivalence, the early sign-off and the checks with their self-tests
    * - signoff
-     - every stage to the views, the project's checks and the whole sign-off command, for release 1.0 and then for ECO 1 on its routed database
+     - every stage to the views, the project's checks, the hold cell count and the whole sign-off command, then the power groups
    * - release
-     - the same from an empty build folder, ending on the sign-off command's release bars for both configurations
+     - the same from an empty build folder, ending on the sign-off command's release bars
    * - check-equivalence-final
      - the final netlist proved equal to the synthesized one, which with check-equivalence-synth proves it equal to the RTL
    * - eco-src, eco-synth, eco-patch

@@ -3,18 +3,20 @@ Integration notes
 
 ``pse_top`` is a hard macro of 2,509.92 x 1,568.70 um for the web-inspection camera controller. Its signal pins lie on its four edges on Metal3 and Metal4, its supply pins are TopMetal1 stripes, and TopMetal2 is left to the chip. The figures below are those of run 10, the layout of commit 9d584dc with the hold guard bands, signed off by a whole run of the sign-off command (run record "Runs 9 and 10: hold guard bands"). Its floorplan, placement, pins and scan chains equal those of run 8 (commit 09e8804), from which the pin and chain tables were first read. Each table names the check that measured it, so that a later run can replace its figures.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is release 1.0's routed block with ECO 1 (every shadowed pixel flagged). For the chip it changes this:
+Release 1.2 is release 1.1's function implemented again from synthesis, with less power and area in the clock tree's leaves and in the hold repair. The RTL, ports, registers, behaviour and constraints are release 1.1's. For the chip it changes this:
 
-- res_shadow is 1 for every result pixel that is not dark and has at least one low channel, at any x, also with two or three low channels and at x < 8. In release 1.0 it was 1 only where the case was not 0 (one low channel, not dark, x of 8 or more). Padded pixels and drain slots give 0 as before, and every other result field is unchanged (interface specification, Pixel and result streams).
-- No pin, port, edge, layer or supply changed. The abstract (LEF) and both SDC views of release 1.1 are the same as release 1.0's byte for byte, and the outline, macros, power grid and clock tree are release 1.0's.
-- The timing views differ from release 1.0's by at most 9.0 ps at slow, 6.5 ps at typical and 3.9 ps at fast over their 40,000 table values. The largest difference is scan_in[3]'s setup at each corner; the functional ports (pixel, result and register) move by at most 0.4 ps (views of run 14 against release 1.0's views rebuilt from run 10's layout). The sign-off slack, clock latency and skew of the block are unchanged to the picosecond (setup +1.079 ns at slow, hold +0.073 ns at fast, core_clk latency 2.046 ns and skew 0.381 ns; sign-off run of run 14).
-- The core scan chains hold 1,102 or 1,103 flops (Test), so a pattern set of release 1.0 must be regenerated for release 1.1.
-- The netlists and the GDS hold four new flops (u_loop.u_classify.c1_flag_q to c4_flag_q) and four gates named eco1_*, and lack one gate of release 1.0. Power is 87.32 mW against 87.31 mW.
+- Power is 82.92 mW against 87.32 mW (typical corner, the workload's activity), of which the clock network takes 10.70 mW against 14.41 mW and the hold cells 0.37 mW against 1.07 mW. The cell area is 1,081,776 um2 against 1,138,875 um2.
+- No pin moved. The LEF view's pins, with their order, layers and shapes, are release 1.1's (``make check-pins``), and the outline, the SRAMs' places and the power grid are unchanged. The antenna figures of the pins follow the new routing.
+- The timing views changed on the ports' paths, because release 1.1 had padded them with hold cells. At the slow corner the register interface's clock-to-output fell by up to 2.83 ns (reg_rdata[10], 5.96 to 3.14 ns) and its inputs' hold requirement rose by up to 1.62 ns, and the pixel and scan inputs' setup and hold moved by up to 1.63 ns either way; the result outputs moved by at most 0.47 ns. At fast the changes are about 40% of these. Every port path still meets the constraints of doc/interface.rst at every corner (sign-off slack check, run 18), so a chip that met release 1.1's constraints meets release 1.2's, but a chip timed against release 1.1's Liberty views must read the new ones.
+- The scan chains were stitched anew after the first placement of the folded RTL (Test). A pattern set of release 1.1 must be regenerated.
+- The netlists hold ECO 1's four flag registers under the same names; every other instance name of the clock tree and the repairs is new.
 
-The figures in the sections below are release 1.0's unless a table names release 1.1; they hold for release 1.1 within the differences above.
+Release 1.1 (commit e2e5aa8) is release 1.0's routed block with ECO 1 (every shadowed pixel flagged): res_shadow is 1 for every result pixel that is not dark and has at least one low channel, at any x. Its LEF and SDC views were release 1.0's byte for byte, and its timing views within 9.0 ps of them.
+
+The figures in the sections below are release 1.0's unless a table names a later release. They hold for release 1.1 within the differences above, and for release 1.2 apart from its port timing, power and scan chains.
 
 Views
 -----
@@ -333,7 +335,7 @@ Test
 
 scan_en selects the scan input of every flop, opens all 89 clock gates through their test enables (runs 8 and 10), and deselects every SRAM (A_MEN low), so shifting writes no memory. test_mode does one thing: it takes the reset synchronizers out of the path, so that core_rst_n and reg_rst_n drive the register resets directly. The reset pins must therefore stay high while the chains shift, or they clear every register that has a reset.
 
-.. list-table:: Scan chains: release 1.0 from runs 8 and 10 (placement log and placement targets check), release 1.1 from run 14 (ECO stage log and placement targets check)
+.. list-table:: Scan chains: release 1.0 from runs 8 and 10 (placement log and placement targets check), release 1.1 from run 14 (ECO stage log and placement targets check), release 1.2 from run 18 (placement log and placement targets check)
    :header-rows: 1
 
    * - Chain
@@ -342,17 +344,20 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - Clock
      - Flops, release 1.0
      - Flops, release 1.1
+     - Flops, release 1.2
    * - 0
      - scan_in[0]
      - scan_out[0]
      - core_clk
      - 1,102
      - 1,103
+     - 1,102
    * - 1
      - scan_in[1]
      - scan_out[1]
      - core_clk
      - 1,102
+     - 1,103
      - 1,103
    * - 2
      - scan_in[2]
@@ -360,10 +365,12 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - core_clk
      - 1,102
      - 1,103
+     - 1,103
    * - 3
      - scan_in[3]
      - scan_out[3]
      - core_clk
+     - 1,102
      - 1,102
      - 1,102
    * - 4
@@ -372,16 +379,19 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - core_clk
      - 1,102
      - 1,103
+     - 1,103
    * - 5
      - scan_in[5]
      - scan_out[5]
      - core_clk
      - 1,102
      - 1,102
+     - 1,103
    * - 6
      - scan_in[6]
      - scan_out[6]
      - core_clk
+     - 1,103
      - 1,103
      - 1,103
    * - 7
@@ -390,8 +400,9 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - reg_clk
      - 946
      - 946
+     - 946
 
-The chains hold all 8,661 flops of release 1.0 and all 8,665 of release 1.1, whose ECO put one flag flop into each of chains 0, 1, 2 and 4. They are stitched by location after the first placement, so their lengths and order belong to each run. No chain mixes clocks or inverts, and none ends on a synchronizer's first stage or on a flop that drives a port. In run 8 the scan-shift check shifted random bits, ones and zeros through all eight chains of the routed layout at 25 MHz in simulation.
+The chains hold all 8,661 flops of release 1.0 and all 8,665 of releases 1.1 and 1.2. Release 1.1's ECO put one flag flop into each of chains 0, 1, 2 and 4. The chains are stitched by location after the first placement, so their lengths and order belong to each run: release 1.2, placed anew from the folded RTL, has one flop fewer in chain 0 and one more in chain 5 than release 1.1, and every chain's order is new. No chain mixes clocks or inverts, and none ends on a synchronizer's first stage or on a flop that drives a port. In run 8 the scan-shift check shifted random bits, ones and zeros through all eight chains of the routed layout at 25 MHz in simulation.
 
 SRAMs
 -----

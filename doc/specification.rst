@@ -345,7 +345,7 @@ Signals route on Metal1 to Metal5.
 Clocking
 --------
 
-core_clk enters on the west edge. The clock pins of a macro column lie in pockets closed by macros, which block Metal1 to Metal4, and Metal5 runs only east to west over them, so no trunk can run down the column's centre line. The trunk is therefore built by script: strong clock buffers about every 0.6 mm along the west strip and the column channel, and a spur from east to west into each pocket from its open end. The tree builder builds only below the spurs. A clock gate whose registers lie in one area (the west strip or one pocket) is placed at the centre of its registers. A gate whose registers lie in several areas drives one tap in each area, and a gate that drives other gates feeds them directly, both through clock buffers beside the gate, because one tree over several areas runs round the macros and comes out five or six levels deep. Every tap and every gate is a unit of the balance step, which delays the early units towards the latest. The budget is about 2.2 ns of insertion against the limit of 2.7 ns. The nine SRAMs hang on their own branches and are clocked up to 0.4 ns ahead of the registers, within the skew limit of 0.6 ns. That early clock takes 0.4 ns of the SRAM inputs' hold requirement at the slow corner (up to 1.1 ns on A_DIN), and delay cells at the pin edges take the rest. reg_clk enters on the north edge and has its own small tree.
+core_clk enters on the west edge. The clock pins of a macro column lie in pockets closed by macros, which block Metal1 to Metal4, and Metal5 runs only east to west over them, so no trunk can run down the column's centre line. The trunk is therefore built by script: strong clock buffers about every 0.6 mm along the west strip and the column channel, and a spur from east to west into each pocket from its open end. The tree builder builds only below the spurs. A clock gate whose registers lie in one area (the west strip or one pocket) is placed at the centre of its registers. A gate whose registers lie in several areas drives one tap in each area, and a gate that drives other gates feeds them directly, both through clock buffers beside the gate, because one tree over several areas runs round the macros and comes out five or six levels deep. Every tap and every gate is a unit of the balance step, which delays the early units towards the latest with the largest delay cells that fit. The budget is about 2.2 ns of insertion against the limit of 2.7 ns. The strong buffers (buf_16) carry the trunk and the spurs, and the taps where their first wires are long. The tree builder's levels take cells up to size 8, and its leaves buf_2, buf_4, inv_2 and inv_4 for a slew of at most 0.2 ns at the slow corner, against the clock slew limit of 150 ps at the typical corner. The nine SRAMs hang on their own branches and are clocked ahead of the registers, by up to 0.55 ns on the clock stage's estimate, within the skew limit of 0.6 ns that counts their clock pins among the core sinks. That early clock takes about 0.45 ns of the SRAM inputs' hold requirement at the slow corner (up to 1.1 ns on A_DIN), and delay cells at the pin edges take the rest. The registers that drive the SRAM inputs stay on the normal tree, since most have only 0.13 to 0.22 ns of hold at fast on their own inputs. reg_clk enters on the north edge and has its own small tree.
 
 Timing budgets
 --------------
@@ -372,15 +372,18 @@ Each stage of the flow may lose setup slack at the slow corner against the stage
    * - detailed route
      - 0.2
      - extraction replaces the global-route estimate
+   * - hold recovery
+     - 0.1
+     - hold cells are only removed or shrunk
    * - ECO
      - 0.1
      - an ECO round only repairs
 
 Placement repairs setup to at least 0.9 ns, the bands of the clock tree and global route together, and the clock tree to at least 0.6 ns, so that the block reaches global route with slack in hand. Beyond that, the clock tree and global route repair until their loss is within their band, and every hold repair keeps the setup target of its stage.
 
-Hold is repaired at the clock tree, at global route and in the ECO, each time at the slow and fast corners together and on that stage's own wire estimate. Each repair keeps a hold guard band beyond the clock's hold uncertainty, which covers how much better the stage's estimate reads than sign-off on the routed block. The bands were measured on the layout of run 8 by ``make hold-correlation``, which times every hold endpoint with each stage's wire estimate and compares it with the sign-off run's slack on the same layout. Endpoints fall into three classes: registers that capture from a data or scan input port, SRAM inputs, and every other endpoint (register to register and output ports).
+Hold is repaired at global route and in the ECO, each time at the slow and fast corners together and on that stage's own wire estimate. The clock stage repairs only setup, because its placement estimates read hold up to 0.5 ns away from sign-off, and every change to the clock tree is made before the first hold repair. Each repair keeps a hold guard band beyond the clock's hold uncertainty, which covers how much better the stage's estimate reads than sign-off on the routed block, and mends only the ends that miss it, with the largest delay cell (dlygate4sd3_1) first. After detailed routing, the hold recovery removes or shrinks every hold cell whose paths keep the ECO band at slow and fast without it, and the ECO mends what is left. The bands were measured by ``make hold-correlation``, which times every hold endpoint with each stage's wire estimate and compares it with the sign-off run's slack on the same layout. Endpoints fall into three classes: registers that capture from a data or scan input port, SRAM inputs, and every other endpoint (register to register and output ports).
 
-.. list-table:: Hold guard bands, ns
+.. list-table:: Hold guard bands, ns, and the differences measured on release 1.2's layout (run 18)
    :header-rows: 1
 
    * - Stage
@@ -388,25 +391,22 @@ Hold is repaired at the clock tree, at global route and in the ECO, each time at
      - SRAM inputs
      - Other endpoints
      - Measured difference (port, SRAM, other)
-   * - clock tree
-     - 0.75
-     - 0.25
-     - 0.05
-     - 0.72, 0.23, 0.04 at the 5th percentile (0.37 at worst)
    * - global route
      - 0.30
      - 0.10
      - 0.06
-     - 0.27, 0.05 at the 5th percentile (0.50 at worst), 0.01 at the 5th percentile (0.11 at worst)
-   * - ECO
+     - 0.13 at worst, 0.04 at the 5th percentile (1.20 at worst), 0.01 at the 5th percentile (0.10 at worst)
+   * - ECO and hold recovery
      - 0.12
      - 0.10
      - 0.05
-     - 0.11, 0.03, 0.04
+     - 0.02, 0.03, 0.03 at worst
 
-The port captures read best in the flow because their port delays count from a reference register that the constraints choose nearest the mean clock arrival at every corner loaded. The flow loads the slow and fast corners together, and the register that suits both has a fast-corner arrival about 0.12 ns later than the one that sign-off, which loads one corner at a time, chooses. On placement estimates the clock tree's arrivals differ from the routed ones as well, which makes 0.55 to 0.72 ns. For the other endpoints the band covers 95% of the difference at the clock tree and at global route, since a band that covered the last few hundred paths would pad thousands, and the ECO, whose band covers the worst difference on extracted wires, repairs what is left. The ECO runs a round whenever an endpoint has less slack than its class's band. Scan inputs read up to 1.29 ns better on placement estimates and 0.57 ns better on global routes, beyond the port bands of those stages, so their repair rests on the ECO.
+For the SRAM inputs and the other endpoints the global-route band covers 95% of the difference, since a band that covered the last few paths would pad thousands, and the ECO, whose band covers the worst difference on extracted wires, repairs what is left. The port band covers the worst difference at both stages. The port captures read best in the flow because their port delays count from a reference register that the constraints choose nearest the mean clock arrival at every corner loaded. The flow loads the slow and fast corners together, and the register that suits both can differ from the one that sign-off, which loads one corner at a time, chooses. On release 1.1's layout, with hold repaired at the clock stage, the port captures read 0.55 to 0.72 ns better on placement estimates.
 
-A class's band above that of the other endpoints is applied as extra hold uncertainty on the clock pins of its registers and SRAMs while hold is repaired or judged. This also pads the register-to-register paths into the port capture registers, which costs a few delay cells.
+A port band's excess over that of the other endpoints is applied to the ports' minimum input delay while hold is repaired or judged, so that it pads only the paths from the ports. The SRAM band's excess is applied as extra hold uncertainty on the SRAMs' clock pins. Releases 1.0 and 1.1 carried the port band as extra uncertainty on the capturing registers' clock pins, which also padded every register-to-register path into them, chain 7's scan hops among them.
+
+A hold cell is every delay cell and every buffer that a hold repair added, whatever its name (each repair records them). The count on the final netlist is held to at most 4,200, from a budget of about 2,400 cells on reg_clk paths (a reg_clk scan hop needs about 0.5 ns at fast under reg_clk's 0.6 ns uncertainty, which two dlygate4sd3_1 give), 900 on SRAM inputs, 500 on core_clk registers and 400 on other logic and ports. The clock network's balance delay cells count among the other logic.
 
 Parasitics
 ----------
@@ -433,8 +433,8 @@ The kit set-up's wire capacitance assumes that each further track beside a wire 
 ECO 1: every shadowed pixel flagged
 -----------------------------------
 
-Release 1.1 widens the shadow flag (see Classifier) by a functional ECO on release 1.0's routed block. Release 1.0's sources, constraints and flow scripts stay as they were signed off, and make still rebuilds its layout byte for byte. The change to the RTL, the reference model, the testbench and the expected results is one patch (eco/shadow_flag.patch), which make applies to a copy of the sources.
+Release 1.1 widened the shadow flag (see Classifier) by a functional ECO on release 1.0's routed block, with release 1.0's sources, constraints and flow scripts as they were signed off. The change to the RTL, the reference model, the testbench and the expected results is one patch (eco/shadow_flag.patch). Release 1.2 folded the patch into the sources, so the RTL below is release 1.1's, and implemented it again from synthesis. The rest of this section describes release 1.1's layout.
 
 The flag is formed at classification as not dark, not a drain slot and any channel low, from the same low and dark tests that the case uses. It travels from C1 to C4 in four registers of its own (c1_flag_q to c4_flag_q), beside the packed C1 to C4 words, so that no register of release 1.0 changes its name. They are clocked by the loop's gated clock and load on the same advance as the case, so a stalled pixel keeps its own flag. The substituted pixel's shadow bit in L1 takes the flag from C4 in place of "case not 0". No port, register of the register file, memory, clock or budget changes.
 
-In the layout the flag is made from nets of release 1.0's netlist that already carry the low and dark tests, so the threshold products are not copied: four gates and the four flops are added and the one gate that formed the old flag is removed. Every other cell stays where it was. Each new flop hangs on a leaf of the loop gate's tree that keeps at most eight sinks, and joins one of the four shortest core chains, so the core chains stay within one flop of each other (1,102 or 1,103 flops). The layout flow's ECO stage and its checks are described in the flow reference (Functional ECOs). Release 1.1 is signed off under the same limits as release 1.0, with a frozen table on release 1.0's routed block and bounds on the cells added and removed and on the nets rerouted (signoff/pse_shadow_flag.toml).
+In the layout the flag is made from nets of release 1.0's netlist that already carry the low and dark tests, so the threshold products are not copied: four gates and the four flops are added and the one gate that formed the old flag is removed. Every other cell stays where it was. Each new flop hangs on a leaf of the loop gate's tree that keeps at most eight sinks, and joins one of the four shortest core chains, so the core chains stay within one flop of each other (1,102 or 1,103 flops). The layout flow's ECO stage and its checks are described in the flow reference (Functional ECOs). Release 1.1 was signed off under the same limits as release 1.0, with a frozen table on release 1.0's routed block and bounds on the cells added and removed and on the nets rerouted (signoff/pse_shadow_flag.toml in release 1.1's commit).

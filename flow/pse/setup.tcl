@@ -84,10 +84,12 @@ dict set guard_bands eco 0.1
 # endpoint class: registers captured from the pixel, result and register
 # ports, SRAM inputs, and every other endpoint
 set hold_bands [dict create]
-# global routes: ports 0.27 ns, SRAM inputs 0.05 ns and registers 0.01 ns at
-# the 5th percentile; registers keep the ECO's band so that the ECO has little left
+# global routes: ports 0.13 ns at worst, SRAM inputs 0.04 ns and registers
+# 0.01 ns at the 5th percentile (run 18); registers keep the ECO's band so
+# that the ECO has little left
 dict set hold_bands global_route {register 0.06 port 0.30 sram 0.10}
-# extracted wires: ports 0.11 ns, SRAM inputs 0.03 ns and registers 0.04 ns at worst
+# extracted wires, also for the hold recovery: ports 0.02 ns, SRAM inputs
+# 0.03 ns and registers 0.03 ns at worst (run 18)
 dict set hold_bands eco {register 0.05 port 0.12 sram 0.10}
 
 # setup repair reserves
