@@ -110,7 +110,7 @@ The plan was reviewed against the requirements before any design work, by workin
    * - DR20
      - The SRAM inputs' hold cannot move into the clock tree within the skew limit. The clock-tree check counts the nine SRAM clock pins among the core sinks, so an SRAM may lead the latest register by 0.6 ns at most. At slow, u_grad_line led it by only 0.29 ns less than that in release 1.1, while A_DIN still needed a median 0.79 ns of data delay. Clocking the registers that drive the SRAM inputs late would move the cells onto their own inputs, since 390 of the 613 have only 0.134 to 0.224 ns of hold at fast.
      - serious
-     - Each SRAM branch is delayed only until it leads the latest register by 0.5 ns at the clock stage (0.1 ns of margin for routing), and is otherwise left as early as the tree makes it. The registers that drive the SRAM inputs stay on the normal tree, and the remaining cells on A_DIN and A_ADDR are counted in the budget.
+     - Each SRAM branch is delayed only until it leads the latest register by 0.55 ns on the clock stage's estimate, and is otherwise left as early as the tree makes it. After routing the SRAMs led by 0.44 ns at slow, within the limit with 0.16 ns to spare. The registers that drive the SRAM inputs stay on the normal tree, and the remaining cells on A_DIN and A_ADDR are counted in the budget.
      - the clock-tree check at every corner after the tree and after the ECO; the hold cells on SRAM inputs in the class report (run 17, run 18)
    * - DR21
      - Most scan hold cells come from reg_clk's 0.6 ns hold uncertainty, which re-stitching the chains by clock arrival cannot reach: 941 of chain 7's 946 hops carried cells, and only 168 of the 7,715 core hops needed any delay at sign-off. A perfect re-stitch would save about 250 cells and lengthen the scan wire from 220 to about 394 mm.

@@ -533,11 +533,12 @@ The report (reports/power_groups.rpt) gives cells and power of every group, then
 Running them
 ~~~~~~~~~~~~
 
-``make hold-cells`` and ``make clock-power`` run the scripts on FLOW_BUILD/6_final.v. The make variables below let them measure another layout. Release 1.1, which has no records, is measured as follows::
+``make hold-cells`` and ``make clock-power`` run the scripts on FLOW_BUILD/6_final.v. The make variables below let them measure another layout. Release 1.1, which has no records, is measured after ``make release-build RELEASE=1.1`` as follows (run 16)::
 
-   make hold-cells HOLD_NETLIST=build/eco/pse/6_final.v HOLD_PREFIX=hold HOLD_OUT=build/eco/pse/reports/hold_cells
-   make clock-power POWER_NETLIST=build/eco/pse/6_final.v POWER_TABLE=build/signoff/pse_shadow_flag/power/instances.tsv \
-     HOLD_PREFIX=hold POWER_OUT=build/eco/pse/reports/power_groups
+   R=build/releases/1.1/source/build
+   make hold-cells HOLD_NETLIST=$R/eco/pse/6_final.v HOLD_PREFIX=hold HOLD_OUT=build/measure/release_1_1_hold
+   make clock-power POWER_NETLIST=$R/eco/pse/6_final.v POWER_TABLE=$R/signoff/pse_shadow_flag/power/instances.tsv \
+     HOLD_PREFIX=hold POWER_OUT=build/measure/release_1_1_power
 
 .. list-table:: Make variables of the measurements
    :header-rows: 1
@@ -572,7 +573,7 @@ Running them
 
 ``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells at every level and one clock gate. The hold count must pass at a limit of 8 and fail at 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. Each failure is matched on its message.
 
-.. list-table:: Release 1.1 (build/eco/pse/6_final.v, hold cells named hold*, sign-off power table of pse_shadow_flag)
+.. list-table:: Release 1.1 (run 16: its final netlist, hold cells named hold*, the power table of its pse_shadow_flag sign-off run)
    :header-rows: 1
 
    * - Measure

@@ -166,5 +166,45 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0
      - 1,138,875
      - r15_release.rst
+   * - 16
+     - e2e5aa8 by make release-build of 28a91d3; cf40dd7 for the baseline
+     - release 1.1 rebuilt from its commit, SIGNOFF PASS for both configurations; the folded RTL through release 1.1's flow, whole sign-off
+     - +1.079; baseline +1.066
+     - 0
+     - +0.329 / +0.073; baseline +0.074 at fast
+     - 0
+     - 0
+     - 1,138,875; baseline 1,140,060
+     - r16_baseline.rst
+   * - 17
+     - 5085675 to a15491c
+     - clock tree and hold changes, judged at the clock stage and on the flow's stage record, one whole sign-off (5085675)
+     - +1.750 (sign-off of 5085675)
+     - 0
+     - flow only
+     - 0
+     - 0
+     - 1,075,500 (sign-off of 5085675)
+     - r17_recovery.rst
+   * - 18
+     - a15491c
+     - whole sign-off with --record, SIGNOFF PASS; hold correlation
+     - +1.237
+     - 0
+     - +0.196 / +0.045
+     - 0
+     - 0
+     - 1,081,776
+     - r18_signoff.rst
+   * - 19
+     - 73e00ee (release 1.2), clean checkout
+     - whole make release, SIGNOFF PASS at the release bars, 3,985 hold cells
+     - +1.237
+     - 0
+     - +0.196 / +0.045
+     - 0
+     - 0
+     - 1,081,776
+     - r19_release.rst
 
-runs/signoff.csv holds the main figures of run 10 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``), and those of run 14 for release 1.1 (``signoff run signoff/pse_shadow_flag.toml --record``). runs/release_1_0_def.md5 holds the md5 sum of run 10's final DEF, written by md5sum, against which make signoff and make release check release 1.0's rebuilt layout.
+runs/signoff.csv holds the main figures of run 18 for release 1.2 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``), and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. runs/release_1_0_def.md5 and runs/release_1_1_def.md5 hold the md5 sums of the final DEFs of runs 10 and 14, written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.
