@@ -299,7 +299,7 @@ Detailed route
    The router works on the guides with ``router_threads``. Its DRC and antenna counts are logged, and the database is saved before extraction. The extracted timing is recorded.
 
 Hold recovery
-   The routed block is timed on its extraction with the ECO's bands, and every hold cell is visited, the one on the path with the most slack first. A cell takes the smallest delay of buf_1, dlygate4sd1_1, dlygate4sd2_1 and dlygate4sd3_1 that keeps every path through it at its band plus 0.02 ns at slow and fast, or keeps its own cell. A cell that hold repair added is removed where a buf_1 in its place leaves 2.5 times that buf_1's own delay at the fast corner to spare, and at least 0.15 ns. The bound covers the slow corner and the slew that the loads see without the cell, and one removal missed by 0.14 ns when the spare was a fixed 0.15 ns behind a cell that drove 0.16 pF (run 17). A removed cell's arc is timed at zero from then on, so that the cells in series with it see the loss. Delay cells that other repairs made only shrink. The removed cells' loads move onto their input nets by odb, every net at a changed cell loses its wires, and only those nets are routed again, globally on the stage's guides and in detail. The stage writes its own guides for the ECO, lists the removed cells, and records its row, held to the ``recovery`` band. It runs on the setup's thread counts (``threads`` and ``router_threads``) and repeats exactly.
+   The routed block is timed on its extraction with the ECO's bands, and every hold cell is visited, the one on the path with the most slack first. A cell takes the smallest delay of buf_1, dlygate4sd1_1, dlygate4sd2_1 and dlygate4sd3_1 that keeps every path through it at its band plus 0.02 ns at slow and fast, or keeps its own cell. A cell that hold repair added is removed where a buf_1 in its place leaves 2.5 times that buf_1's own delay at the fast corner to spare, and at least 0.15 ns. The bound covers the slow corner and the slew that the loads see without the cell, and one removal missed by 0.14 ns when the spare was a fixed 0.15 ns behind a cell that drove 0.16 pF (run 17). A removed cell's arc is timed at zero from then on, so that the cells in series with it see the loss. Delay cells that other repairs made only shrink. The removed cells' loads move onto their input nets by odb, every net at a changed cell loses its wires, and only those nets are routed again, globally on the stage's guides and in detail. The stage writes its own guides for the ECO, lists the removed cells, and records its row, held to the ``recovery`` band. It runs on the setup's thread counts (``threads`` and ``router_threads``) and repeats exactly. The judgement keeps the routed wires of the nets that it changes, so a net that is rerouted shorter after a removal makes its driver faster than judged. In run 19 this left the SRAM input A_DIN[62] of g_relax[2]'s line memory B 0.09 ns short at slow (buf_2 rebuffer9933 fell from 0.524 to 0.224 ns once hold17538 was removed), and the ECO mended it and the other ends below their band with 33 cells.
 
 ECO
    pse's ECO extracts the routed block and counts what is left: setup below 0, hold below its class's ECO band at slow or fast, and slew, capacitance and fanout violations. If anything is left, one round repairs it on the extracted wires, routes the touched nets again globally and in detail, and fills the rows again. The stage is saved, extracted and recorded in every case.
@@ -452,6 +452,52 @@ After detailed routing, the hold recovery removes or shrinks the hold cells that
      - +0.073
 
 The flow's figures in this table are without the class bands. Sign-off's worst hold at fast is a register-to-register path on reg_clk, and the pixel inputs read +0.294 ns there.
+
+.. list-table:: Release 1.2 by stage, run 19 (commit 73e00ee), reports/stages.csv and sign-off
+   :header-rows: 1
+
+   * - Stage
+     - Setup, ns
+     - Hold slow / fast, ns
+     - Cell area, um2
+     - Seconds
+   * - placement
+     - +1.096
+     - -0.623 / -0.432
+     - 979,145
+     -
+   * - clock tree (no hold repair)
+     - +1.033
+     - -0.815 / -0.704
+     - 1,020,206
+     - 56
+   * - global route (first hold repair)
+     - +1.100
+     - +0.173 / +0.046
+     - 1,087,606
+     - 46
+   * - detailed route
+     - +1.187
+     - +0.086 / +0.009
+     - 1,087,606
+     - 21
+   * - hold recovery
+     - +1.188
+     - -0.090 / -0.034
+     - 1,081,092
+     - 72
+   * - ECO
+     - +1.188
+     - +0.131 / +0.051
+     - 1,081,776
+     - 36
+   * - sign-off
+     - +1.237
+     - +0.196 / +0.045
+     - 1,081,776
+     -
+
+The hold recovery's row is read on its own extraction without the class bands: it left hold missed by up to 0.09 ns at slow, which the ECO mended with 33 cells.
 
 Hold cells and clock power
 --------------------------

@@ -71,6 +71,6 @@ The first whole sign-off (run r1 below, commit 5085675) passed every check but t
      - 1,081,776
      - +1.188
 
-The last step's count rose because the earlier ones owed part of their SRAM figure to the shrunk balance cells, which had put the SRAMs' clock up to 0.8 ns earlier than the skew limit allows. The recovery then removed 22 cells and shrank 1,220, and left 0.09 ns of hold at slow below its band on its own layout, which the ECO mended with 33 cells.
+The last step's count rose because the earlier ones owed part of their SRAM figure to the shrunk balance cells, which had put the SRAMs' clock up to 0.8 ns earlier than the skew limit allows. The recovery then removed 22 cells and shrank 1,220, and left hold missed by up to 0.09 ns at slow on its own extraction, which the ECO mended with 33 cells. The worst was g_relax[2]'s line memory B at A_DIN[62]: the recovery removed hold17538 (dlygate4sd3_1, 0.875 ns at slow) and shrank hold17539 to dlygate4sd1_1 against 1.383 ns of slack, judged with the routed wires, and the rerouted net made the driving buf_2 0.30 ns faster than judged.
 
 Hold correlation on the final layout is in run 18.

@@ -146,7 +146,7 @@ Release 1.1's figures are those of its rebuild in run 16, its sign-off run of ps
      - 0.100% / 0.119%
      - 0.098% / 0.119%
 
-The worst setup path moved from u_grad_line's read data (+1.079 ns) to g_relax[2]'s line memory B (+1.237 ns), since the SRAMs' clocks now lead the registers by more. Hold at fast is lowest on u_regs.thresh_g[6] to thresh_b[4] (scan input, reg_clk). The hold recovery left 0.09 ns of slow hold below the band on its own layout, and the ECO mended it with 33 cells (run 17).
+The worst setup path moved from u_grad_line's read data (+1.079 ns) to g_relax[2]'s line memory B (+1.237 ns), since the SRAMs' clocks now lead the registers by more. Hold at fast is lowest on u_regs.thresh_g[6] to thresh_b[4] (scan input, reg_clk). The hold recovery left hold missed by up to 0.09 ns at slow on its own extraction, and the ECO mended it with 33 cells (run 17).
 
 .. list-table:: Stage run times, s (reports/run_times.txt; release 1.1 from its run 16 rebuild, whose ECO 1 stage ran on top)
    :header-rows: 1
@@ -175,4 +175,4 @@ The worst setup path moved from u_grad_line's read data (+1.079 ns) to g_relax[2
 
 The clock stage now sizes its cells and balances with more rounds, global route holds the first hold repair, and the hold recovery reroutes 2,380 nets. make release took 37.0 minutes against release 1.1's 70.4, which built two layouts and ran two sign-off runs.
 
-Not run or open: the kit's extra DRC rules on this layout ran on their own after run 18 (``make drc-extra``, outcome below); density rules were not run. The scan chains' order is new, so pattern sets must be regenerated (integration notes, Release 1.2).
+The kit's extra DRC rules ran on their own on run 18's layout, which is this one (``make drc-extra``, 57 minutes): 862 rules, no marker, and the GDS holds every shape and cell of the database. Density rules were not run. The scan chains' order is new, so pattern sets must be regenerated (integration notes, Release 1.2).
