@@ -8,6 +8,8 @@ proc setting {name default} {
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 source [setting KIT_TCL [file join $project_root build kit kit.tcl]]
 set design [setting CLOCK_DESIGN ""]
+set netlist [setting CLOCK_NETLIST ""]
+set top [setting CLOCK_TOP ""]
 set sdc [setting CLOCK_SDC [file join $project_root constraints pse_func.sdc]]
 set spef [setting CLOCK_SPEF ""]
 set rules [setting CLOCK_RULES ""]
@@ -15,7 +17,14 @@ set clocks [setting CLOCK_NAMES {core_clk reg_clk}]
 set corners [setting CLOCK_CORNERS {slow typ fast}]
 set max_insertion [setting CLOCK_MAX_INSERTION 2.7]
 set max_skew [setting CLOCK_MAX_SKEW 0.6]
-if {$design eq "" || ![file exists $design]} {
+set report [setting CLOCK_REPORT [file join [pwd] clock_tree]]
+if {$netlist ne ""} {
+  if {![file exists $netlist] || $top eq ""} {
+    puts "FAIL no netlist to read: CLOCK_NETLIST is '$netlist', CLOCK_TOP is '$top'"
+    exit 1
+  }
+  set design $netlist
+} elseif {$design eq "" || ![file exists $design]} {
   puts "FAIL no layout to read: CLOCK_DESIGN is '$design'"
   exit 1
 }
@@ -31,7 +40,12 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_def $design
+if {$netlist ne ""} {
+  read_verilog $netlist
+  link_design $top
+} else {
+  read_def $design
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 source $kit_rc_tcl
@@ -39,7 +53,9 @@ source $kit_rc_tcl
 # parasitics
 # A SPEF name holds CORNER where the corner's name goes. Without one, a routed
 # layout is extracted with the given rules, and a placed one estimated.
-if {$spef ne ""} {
+if {$netlist ne ""} {
+  set parasitics "no parasitics"
+} elseif {$spef ne ""} {
   foreach corner $corners {
     read_spef -corner $corner [string map [list CORNER $corner] $spef]
   }
@@ -124,8 +140,340 @@ foreach clock $clocks {
   }
 }
 
+# cells of the clock networks
+# The kit marks its clock gates dont_use, but the RTL places them behind a
+# wrapper for the clock gating that the requirements ask for, so a gate met
+# on its clock pin is allowed besides the kit clock list.
+set gate_masters [list $kit_clock_gate]
+foreach lib $kit_libs([lindex $corners 0]) {
+  set handle [open $lib]
+  set cell ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+      set cell $name
+    } elseif {[string match *clock_gating_integrated_cell* $line] && $cell ni $gate_masters} {
+      lappend gate_masters $cell
+    }
+  }
+  close $handle
+}
+
+proc net_loads {net} {
+  set loads {}
+  set ports 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_top_level_port]} {
+      if {[$pin is_load]} {
+        incr ports
+      }
+    } elseif {[$pin is_load]} {
+      lappend loads $pin
+    }
+  }
+  $pins finish
+  return [list $loads $ports]
+}
+
+proc output_nets {instance} {
+  set nets {}
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver] && [$pin net] ni {"" NULL}} {
+      lappend nets [$pin net]
+    }
+  }
+  $pins finish
+  return $nets
+}
+
+proc port_is {port property} {
+  return [expr {$port ni {"" NULL} && [get_property $port $property]}]
+}
+
+# trace from each port
+# Buffers and inverters are known by their Liberty function and every one of
+# them is traced through, on the list or not, to find what it feeds.
+set problems {}
+foreach clock $clocks {
+  set port [get_ports -quiet $clock]
+  if {$port eq ""} {
+    lappend problems "$clock is no port of the design"
+    continue
+  }
+  set port_net [[[sta::get_port_pin $port] term] net]
+  if {$port_net in {"" NULL}} {
+    lappend problems "port $clock drives no net"
+    continue
+  }
+  set members($clock) {}
+  set pending [list [list $port_net ""]]
+  while {[llength $pending]} {
+    set pending [lassign $pending next]
+    lassign $next net driver
+    lassign [net_loads $net] loads ports
+    if {$driver ne ""} {
+      set only_load($driver) [expr {[llength $loads] == 1 && $ports == 0 ? [lindex $loads 0] : ""}]
+    }
+    foreach pin $loads {
+      set instance [$pin instance]
+      set name [get_full_name $instance]
+      if {[info exists kind($name)]} {
+        continue
+      }
+      set cell [$instance liberty_cell]
+      set master [get_name [$instance cell]]
+      set port [$pin liberty_port]
+      set feeder($name) $driver
+      set entry($name) $pin
+      set master_of($name) $master
+      set only_load($name) ""
+      lappend members($clock) $name
+      if {[port_is $port is_register_clock] || ($cell ni {"" NULL} && [get_property $cell is_memory]
+          && [port_is $port is_clock])} {
+        set kind($name) [expr {$cell ni {"" NULL} && [get_property $cell is_memory] ? "SRAM" : "register"}]
+      } elseif {$master in $gate_masters && [port_is $port is_clock]} {
+        set kind($name) gate
+        foreach output [output_nets $instance] {
+          lappend pending [list $output $name]
+        }
+      } elseif {$cell ni {"" NULL} && ([$cell is_buffer] || [$cell is_inverter])} {
+        set kind($name) [expr {$master in $kit_clock_cells ? "listed" : "offender"}]
+        set buffer($name) 1
+        foreach output [output_nets $instance] {
+          lappend pending [list $output $name]
+        }
+      } else {
+        set kind($name) offender
+      }
+    }
+  }
+}
+
+proc in_run {name} {
+  return [expr {[info exists ::buffer($name)] && $::only_load($name) ne ""}]
+}
+
+proc load_name {name} {
+  return [get_full_name [$::only_load($name) instance]]
+}
+
+# unit of a cell: itself, or what its run of single loads ends at
+proc unit_of {name} {
+  set steps 0
+  while {[in_run $name] && [incr steps] < 100000} {
+    set name [load_name $name]
+  }
+  return $name
+}
+
+proc late_arrival {pin corner clock} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\d+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> tag_corner tag_clock]
+            && $tag_corner eq $corner && $tag_clock eq $clock} {
+          set arrival [$path arrival]
+          if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+          }
+        }
+      }
+      $paths finish
+    }
+  }
+  return $latest
+}
+
+# a run without arrivals has a delay of -1 and fails the check
+proc delay_text {delay} {
+  if {$delay eq "" || $delay < 0} {
+    return -
+  }
+  return [nanoseconds $delay]
+}
+
+proc count_of {count word} {
+  return "$count $word[expr {$count == 1 ? "" : "s"}]"
+}
+
+proc counts_text {counts} {
+  set parts {}
+  foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]] {
+    lappend parts "$key $count"
+  }
+  return [join $parts ", "]
+}
+
+set delay_corner slow
+if {$delay_corner ni $corners} {
+  set delay_corner [lindex $corners 0]
+}
+
+puts ""
+puts "clock cells of [file tail $design]"
+if {$delay_corner ne "slow"} {
+  puts "slow corner not loaded: run delays are at $delay_corner"
+}
+set offender_total 0
+set run_rows {}
+set offender_rows {}
+foreach clock $clocks {
+  if {![info exists members($clock)]} {
+    continue
+  }
+
+  # cells by kind
+  set tally [dict create listed 0 offender 0 gate 0 register 0 SRAM 0]
+  set offenders {}
+  set gates {}
+  set fed {}
+  foreach name $members($clock) {
+    dict incr tally $kind($name)
+    if {$kind($name) eq "offender"} {
+      dict incr offenders $master_of($name)
+      set unit [unit_of $name]
+      dict lappend fed $unit $master_of($name)
+      lappend offender_rows [list $clock $name $master_of($name) $unit $master_of($unit)]
+    } elseif {$kind($name) eq "gate"} {
+      dict incr gates $master_of($name)
+    }
+  }
+  puts "$clock: [count_of [dict get $tally listed] cell] on the kit clock list, [dict get $tally offender] off it,\
+    [count_of [dict get $tally gate] "clock gate"], [dict get $tally register] register and [dict get $tally SRAM] SRAM clock pins"
+  if {[dict get $tally register] + [dict get $tally SRAM] == 0} {
+    lappend problems "$clock reaches no register or SRAM clock pin"
+  }
+  if {[dict size $gates]} {
+    puts "$clock: [count_of [dict get $tally gate] "clock gate"] ([join [lsort [dict keys $gates]] ", "]),\
+      the stated exception to the kit clock list"
+  }
+
+  # offenders by unit
+  set count [dict get $tally offender]
+  incr offender_total $count
+  if {$count} {
+    puts "FAIL $clock: [count_of $count cell] off the kit clock list: [counts_text $offenders]"
+    set units [lsort -command [list apply {{fed a b} {
+      set difference [expr {[llength [dict get $fed $b]] - [llength [dict get $fed $a]]}]
+      expr {$difference ? $difference : [string compare $a $b]}
+    }} $fed] [dict keys $fed]]
+    foreach unit [lrange $units 0 19] {
+      set masters {}
+      foreach master [dict get $fed $unit] {
+        dict incr masters $master
+      }
+      puts "  [llength [dict get $fed $unit]] at or ahead of $unit ($master_of($unit)): [counts_text $masters]"
+    }
+    if {[llength $units] > 20} {
+      puts "  [expr {[llength $units] - 20}] more units, every one in ${report}_offenders.tsv"
+    }
+  }
+
+  # runs of single-load buffers and inverters
+  set runs 0
+  set run_cells {}
+  set lengths {}
+  foreach name $members($clock) {
+    if {![in_run $name] || ($feeder($name) ne "" && [in_run $feeder($name)])} {
+      continue
+    }
+    set cells [list $name]
+    while {[in_run [load_name [lindex $cells end]]]} {
+      lappend cells [load_name [lindex $cells end]]
+    }
+    set last_pin $only_load([lindex $cells end])
+    set unit [get_full_name [$last_pin instance]]
+    set start [late_arrival $entry($name) $delay_corner $clock]
+    set end [late_arrival $last_pin $delay_corner $clock]
+    if {$start eq "" || $end eq ""} {
+      lappend problems "$clock: no arrival at $delay_corner for the run ahead of $unit"
+      set delay -1
+    } else {
+      set delay [expr {$end - $start}]
+    }
+    set masters {}
+    foreach cell $cells {
+      lappend masters $master_of($cell)
+      dict incr run_cells $master_of($cell)
+    }
+    incr runs
+    dict incr lengths [llength $cells]
+    lappend run_rows [list $clock $unit $master_of($unit) [llength $cells] $masters $delay]
+  }
+  set balance($clock) [tcl::mathop::+ 0 {*}[dict values $run_cells]]
+  set histogram {}
+  foreach length [lsort -integer [dict keys $lengths]] {
+    lappend histogram "[count_of $length cell] [dict get $lengths $length]"
+  }
+  puts "$clock: [count_of $runs run] of single-load buffers and inverters, [count_of $balance($clock) cell]:\
+    [counts_text $run_cells]"
+  puts "$clock run lengths: [join $histogram ", "]"
+}
+
+# longest runs
+set run_rows [lsort -real -decreasing -index 5 $run_rows]
+if {[llength $run_rows]} {
+  puts "longest runs by delay at $delay_corner"
+  puts [format "  %-10s %8s %6s  %s" clock ns cells unit]
+  foreach row [lrange $run_rows 0 19] {
+    lassign $row clock unit master cells masters delay
+    puts [format "  %-10s %8s %6d  %s (%s)" $clock [delay_text $delay] $cells $unit $master]
+  }
+}
+
+# tables
+set handle [open ${report}_offenders.tsv w]
+puts $handle [join {clock instance master unit unit_master} \t]
+foreach row $offender_rows {
+  puts $handle [join $row \t]
+}
+close $handle
+set handle [open ${report}_runs.tsv w]
+puts $handle [join [list clock unit unit_master cells masters delay_${delay_corner}_ns] \t]
+foreach row $run_rows {
+  lassign $row clock unit master cells masters delay
+  puts $handle [join [list $clock $unit $master $cells [join $masters ,] [delay_text $delay]] \t]
+}
+close $handle
+
+set balance_total 0
+set balance_parts {}
+foreach clock $clocks {
+  if {[info exists balance($clock)]} {
+    incr balance_total $balance($clock)
+    lappend balance_parts "$clock $balance($clock)"
+  }
+}
+set longest [lindex $run_rows 0]
+puts [format "balance cells: %d in %d runs (%s), longest %s ns ahead of %s" $balance_total [llength $run_rows] \
+  [join $balance_parts ", "] [delay_text [lindex $longest 5]] \
+  [expr {$longest eq "" ? "none" : [lindex $longest 1]}]]
+
+# verdict
+foreach problem $problems {
+  puts "FAIL $problem"
+}
+set verdicts {}
+if {[llength $problems]} {
+  lappend verdicts "[count_of [llength $problems] "tracing problem"]"
+}
+if {$offender_total} {
+  lappend verdicts "[count_of $offender_total cell] off the kit clock list"
+} else {
+  lappend verdicts "every cell on the kit clock list or a clock gate"
+}
 if {$failures} {
-  puts "clock tree: $failures of [expr {[llength $clocks] * [llength $corners]}] over the limits"
+  lappend verdicts "$failures of [expr {[llength $clocks] * [llength $corners]}] over the insertion or skew limits"
+} else {
+  lappend verdicts "insertion within $max_insertion ns and skew within $max_skew ns at every corner"
+}
+puts "clock tree: [join $verdicts "; "]"
+if {$failures || $offender_total || [llength $problems]} {
   exit 1
 }
-puts "clock tree: insertion within $max_insertion ns and skew within $max_skew ns at every corner"

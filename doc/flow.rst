@@ -635,6 +635,119 @@ Running them
    * - clock levels
      - trunk and spurs 0.464 mW (13), taps and gate branches 2.320 (139), tree levels 2.951 (295), leaves 7.591 (1,282, mean fanout 6.7), balance cells 1.083 (430 buf_2)
 
+Clock-tree check
+----------------
+
+checks/clock_tree.tcl reads a layout with its parasitics and judges both clock networks, core_clk and reg_clk, on their timing and on their cells. ``make check-clock`` runs it on the clock-tree stage's layout (4_cts.def with the global-route estimates of slow and fast) and on the ECO's (5_eco.def, extracted, every corner). Both layouts are checked before the rule fails on either. Each run writes its log and two tables to FLOW_BUILD/checks.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The arrival of the rising edge at each register and SRAM clock pin is taken midway between its early and late arrival. The insertion delay of a clock is the mean of these arrivals and the skew is their spread. Each must stay within its limit (2.7 ns and 0.6 ns) at every loaded corner.
+
+Cells
+~~~~~
+
+Each network is traced forward from its clock port. Every instance with an input pin on a traced net is in the network. The trace goes on through buffers and inverters, which are known by their Liberty function and not by their names, and through clock gates that are met on their clock pin. It stops at register and SRAM clock pins. Every instance that the trace meets is classed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Instances
+     - Verdict
+   * - on the kit clock list
+     - buffers and inverters whose master is in ``kit_clock_cells`` (sg13g2_buf_2, _4, _8, _16 and sg13g2_inv_2, _4, _8, _16)
+     - passes
+   * - clock gate
+     - ``kit_clock_gate`` (sg13g2_slgcp_1) or a Liberty cell marked clock_gating_integrated_cell, met on its clock pin
+     - passes, counted
+   * - sink
+     - register and SRAM clock pins
+     - passes, counted
+   * - off the list
+     - every other instance, whatever its name, a logic gate that a clock net drives on another pin included
+     - fails the check
+
+The kit marks its clock gates dont_use, but the RTL places them behind a wrapper because the requirements ask for clock gating, so they are the one stated exception to the list. The trace continues through buffers and inverters that are off the list, so the cells behind them are still classed.
+
+Cells off the list are counted by master and grouped by the unit that they feed. The unit of a cell is the first instance at or after it that is not a single-load buffer or inverter: a clock gate, a cell that drives more than one load, a register or SRAM clock pin, or a cell that is no buffer at all. The log lists the 20 units with the most such cells.
+
+Balance cells
+~~~~~~~~~~~~~
+
+A run is a maximal chain of network buffers and inverters, of any master, in which the output net of each cell has exactly one load, an instance input and no port. Clock gates are never part of a run. The run ends at the load of its last cell, the unit that it is ahead of. The cells in runs are the balance cells, whatever their names. The delay of a run is the late arrival of the rising clock edge at the unit's pin less that at the input of the first cell, at the slow corner. Where slow is not loaded, the log names the corner that it used instead.
+
+The log gives the runs of each clock with their cells by master and a histogram of their lengths, the 20 longest runs by delay, and one line for run records::
+
+   balance cells: 423 in 190 runs (core_clk 378, reg_clk 45), longest 2.028 ns ahead of u_ingress.read_index$_DFFE_PP0P_
+
+Output
+~~~~~~
+
+The log ends on ``clock tree:`` with the cell verdict and the timing verdict. The check passes only on exit code 0, which needs every cell on the list or a clock gate and every clock within both limits. A clock port that is missing, a clock that reaches no register or SRAM, or a run without arrivals also fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (check-clock)
+     - Columns or content
+   * - clock_tree_cts.log, clock_tree_routed.log
+     - the output of each layout's run
+   * - clock_tree_cts_offenders.tsv, clock_tree_routed_offenders.tsv
+     - clock, instance, master, unit, unit_master of every cell off the list
+   * - clock_tree_cts_runs.tsv, clock_tree_routed_runs.tsv
+     - clock, unit, unit_master, cells, masters (in order from the clock port), delay_slow_ns of every run
+
+.. list-table:: Settings (environment of checks/clock_tree.tcl)
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - CLOCK_DESIGN
+     - none
+     - DEF of the layout
+   * - CLOCK_SPEF
+     - none
+     - parasitics, with CORNER standing for the corner's name. Without it the layout is extracted with CLOCK_RULES or, failing those, estimated from placement.
+   * - CLOCK_NETLIST, CLOCK_TOP
+     - none
+     - a Verilog netlist and its top module, read in place of CLOCK_DESIGN without parasitics
+   * - CLOCK_SDC
+     - constraints/pse_func.sdc
+     - constraints
+   * - CLOCK_NAMES, CLOCK_CORNERS
+     - core_clk reg_clk, slow typ fast
+     - clocks and corners to check
+   * - CLOCK_MAX_INSERTION, CLOCK_MAX_SKEW
+     - 2.7, 0.6
+     - limits in ns
+   * - CLOCK_REPORT
+     - clock_tree in the working folder
+     - path and stem of the two tables
+
+.. list-table:: Release 1.2 (its clean build, check-clock)
+   :header-rows: 1
+
+   * - Layout
+     - Cells off the list
+     - Clock gates
+     - Balance cells
+     - Longest run
+   * - clock tree (4_cts.def)
+     - 335: core_clk 321 (buf_1 208, dlygate4sd1_1 77, dlygate4sd3_1 36), reg_clk 14 (buf_1 13, dlygate4sd1_1 1)
+     - 60 and 29
+     - 423 in 190 runs (core_clk 378, reg_clk 45)
+     - 2.028 ns, 7 cells ahead of u_ingress.read_index$_DFFE_PP0P_
+   * - ECO (5_eco.def)
+     - 335, the same cells
+     - 60 and 29
+     - 423 in 190 runs, the same
+     - 1.962 ns, the same run
+
+Every one of the 335 cells off the list is named clock_balance*. The balance cells by structure add 88 cells of the list to them, such as leaf buffers that drive a single register.
+
 Make targets
 ------------
 
@@ -662,7 +775,7 @@ Make targets
    * - check-sram-reset
      - that every SRAM input comes from a register without a reset, or is tied
    * - check-clock
-     - insertion within 2.7 ns and skew within 0.6 ns after the tree (global-route estimates, slow and fast) and after the ECO (extracted, every corner)
+     - insertion within 2.7 ns and skew within 0.6 ns after the tree (global-route estimates, slow and fast) and after the ECO (extracted, every corner), every clock cell on the kit clock list or a clock gate, and the balance cells by run
    * - check-rc, check-rc-layer-selftest
      - the flow's wire values against OpenRCX on the routed layout, and the check on a length threshold that leaves a layer without a net
    * - check-views, check-views-selftest

@@ -306,10 +306,11 @@ check-clock: $(FLOW_BUILD)/4_cts.def $(FLOW_BUILD)/4_cts_slow.spef $(FLOW_BUILD)
 .PHONY: clock-check-cts clock-check-routed
 clock-check-cts:
 	$(call clock_check,$(CHECK_DIR)/clock_tree_cts.log,CLOCK_DESIGN=$(FLOW_BUILD)/4_cts.def \
-	  CLOCK_SPEF=$(FLOW_BUILD)/4_cts_CORNER.spef CLOCK_CORNERS="slow fast")
+	  CLOCK_SPEF=$(FLOW_BUILD)/4_cts_CORNER.spef CLOCK_CORNERS="slow fast" CLOCK_REPORT=$(CHECK_DIR)/clock_tree_cts)
 
 clock-check-routed:
-	$(call clock_check,$(CHECK_DIR)/clock_tree_routed.log,CLOCK_DESIGN=$(FLOW_BUILD)/5_eco.def CLOCK_SPEF=$(FLOW_BUILD)/5_eco.spef)
+	$(call clock_check,$(CHECK_DIR)/clock_tree_routed.log,CLOCK_DESIGN=$(FLOW_BUILD)/5_eco.def CLOCK_SPEF=$(FLOW_BUILD)/5_eco.spef \
+	  CLOCK_REPORT=$(CHECK_DIR)/clock_tree_routed)
 
 # The check must fail on a tree that breaks a limit: the skew limit is cut
 # to 50 ps, which no tree of this block meets.
