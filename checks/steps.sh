@@ -38,6 +38,7 @@ case "$PROFILE" in
     step signoff_function signoff run signoff/pse.toml --only lock,design,bench,mutants,coverage
     step synthesis make synth
     step placement make place
+    step clock_cells_selftest make check-clock-cells-selftest
     step equivalence make check-equivalence-place
     step signoff_early signoff run signoff/pse.toml --early build/pse/3_place.def
     step placement_targets make check-place
@@ -59,6 +60,7 @@ case "$PROFILE" in
     step placement_targets make check-place
     step sram_input_reset make check-sram-reset
     step clock_tree make check-clock
+    step clock_cells_selftest make check-clock-cells-selftest
     step rc_correlation make check-rc
     step scan_shift make check-scan-shift SCAN_DESIGN=build/pse/6_final.def
     step reset_x make check-reset-x

@@ -727,6 +727,8 @@ The log ends on ``clock tree:`` with the cell verdict and the timing verdict. Th
      - clock_tree in the working folder
      - path and stem of the two tables
 
+``make check-clock-cells-selftest`` needs only the kit set-up. It runs the check on a small hand-written block, tests/cases/clock_cells.v, with its own constraints and no layout. Its core_clk trunk (buf_16) feeds a buf_4 tap ahead of a clock gate, a run of three buf_2 ahead of a register tap (buf_8) and a pair of inv_2 ahead of the SRAM's A_CLK, and reg_clk has a buf_4 spur ahead of its leaf. The block must pass with 7 balance cells in 4 runs. tests/cases/clock_cells_bad.sed turns the gate's tap (keeping its name clock_tap_gate) and the middle buf_2 into sg13g2_dlygate4sd3_1, the last buf_2 and the reg_clk spur into sg13g2_buf_1, and connects the trunk to an input of a NAND gate. The bad copy must fail with these 5 cells off the list, each under its unit, and with the run lengths unchanged.
+
 .. list-table:: Release 1.2 (its clean build, check-clock)
    :header-rows: 1
 
@@ -798,7 +800,7 @@ Make targets
      - every stage within its guard band
    * - check-scan-shift, check-reset-x
      - scan shift through every chain, and the four-state reset of the RTL and the synthesized netlist, in the simulator
-   * - check-selftest, check-clock-selftest, check-rc-selftest, check-stages-selftest, check-scan-shift-selftest, check-reset-x-selftest
+   * - check-selftest, check-clock-selftest, check-clock-cells-selftest, check-rc-selftest, check-stages-selftest, check-scan-shift-selftest, check-reset-x-selftest
      - each check run on its bad input from tests/cases, which must fail
    * - ci
      - model tests, the sign-off command's function checks, synthesis, placement, equivalence, the early sign-off and the checks with their self-tests

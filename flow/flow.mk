@@ -118,7 +118,7 @@ define stage_run
   echo "$(notdir $(basename $(3))): $$seconds s"
 endef
 
-.PHONY: cts route recover eco final views stages check-clock check-clock-selftest
+.PHONY: cts route recover eco final views stages check-clock check-clock-selftest check-clock-cells-selftest
 
 # clock tree
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_SETUP) \
@@ -320,6 +320,43 @@ check-clock-selftest: $(FLOW_BUILD)/4_cts.def $(FLOW_BUILD)/4_cts_slow.spef chec
 	  CLOCK_MAX_SKEW=0.05 $(CLOCK_CHECK) > $(CHECK_DIR)/clock_tree_bad.log 2>&1
 	grep -E '^FAIL core_clk at slow: .*skew [0-9.]+ ns \(limit 0.05\)' $(CHECK_DIR)/clock_tree_bad.log
 	@echo "the clock tree check failed on a skew limit of 50 ps"
+
+# A small hand-written block must pass with every clock cell on the kit list,
+# and its bad copy must fail on each cell that the sed script puts in. It needs
+# no layout, so arrivals carry no wire delay.
+CLOCK_CELLS_CASE = tests/cases/clock_cells
+CLOCK_CELLS_DIR = $(CHECK_DIR)/clock_cells_selftest
+CLOCK_CELLS_RUN = $(FLOW_ENV) CLOCK_TOP=clock_cells CLOCK_SDC=$(CLOCK_CELLS_CASE).sdc
+
+check-clock-cells-selftest: $(FLOW_KIT) checks/clock_tree.tcl $(CLOCK_CELLS_CASE).v $(CLOCK_CELLS_CASE).sdc \
+  $(CLOCK_CELLS_CASE)_bad.sed
+	rm -rf $(CLOCK_CELLS_DIR) && mkdir -p $(CLOCK_CELLS_DIR)
+	$(CLOCK_CELLS_RUN) CLOCK_NETLIST=$(CLOCK_CELLS_CASE).v CLOCK_REPORT=$(CLOCK_CELLS_DIR)/good \
+	  $(CLOCK_CHECK) > $(CLOCK_CELLS_DIR)/good.log 2>&1 || { tail -20 $(CLOCK_CELLS_DIR)/good.log; exit 1; }
+	grep -E '^clock tree: every cell on the kit clock list or a clock gate; insertion within' $(CLOCK_CELLS_DIR)/good.log
+	grep -E '^core_clk: 1 clock gate \(sg13g2_slgcp_1\), the stated exception to the kit clock list$$' $(CLOCK_CELLS_DIR)/good.log
+	grep -E '^core_clk: 3 runs of single-load buffers and inverters, 6 cells: sg13g2_buf_2 3, sg13g2_inv_2 2, sg13g2_buf_4 1$$' \
+	  $(CLOCK_CELLS_DIR)/good.log
+	grep -E '^core_clk run lengths: 1 cell 1, 2 cells 1, 3 cells 1$$' $(CLOCK_CELLS_DIR)/good.log
+	grep -E '^balance cells: 7 in 4 runs \(core_clk 6, reg_clk 1\), longest [0-9.]+ ns ahead of clock_tap_registers$$' \
+	  $(CLOCK_CELLS_DIR)/good.log
+	grep -P '^core_clk\tu_sram\tRM_IHPSG13_1P_64x64_c2_bm_bist\t2\tsg13g2_inv_2,sg13g2_inv_2\t[0-9.]+$$' $(CLOCK_CELLS_DIR)/good_runs.tsv
+	sed -f $(CLOCK_CELLS_CASE)_bad.sed $(CLOCK_CELLS_CASE).v > $(CLOCK_CELLS_DIR)/clock_cells_bad.v
+	! cmp -s $(CLOCK_CELLS_CASE).v $(CLOCK_CELLS_DIR)/clock_cells_bad.v
+	! $(CLOCK_CELLS_RUN) CLOCK_NETLIST=$(CLOCK_CELLS_DIR)/clock_cells_bad.v CLOCK_REPORT=$(CLOCK_CELLS_DIR)/bad \
+	  $(CLOCK_CHECK) > $(CLOCK_CELLS_DIR)/bad.log 2>&1
+	grep -E '^FAIL core_clk: 4 cells off the kit clock list: sg13g2_dlygate4sd3_1 2, sg13g2_buf_1 1, sg13g2_nand2_1 1$$' \
+	  $(CLOCK_CELLS_DIR)/bad.log
+	grep -E '^  2 at or ahead of clock_tap_registers \(sg13g2_buf_8\): sg13g2_buf_1 1, sg13g2_dlygate4sd3_1 1$$' $(CLOCK_CELLS_DIR)/bad.log
+	grep -E '^  1 at or ahead of u_gate\.u_cell \(sg13g2_slgcp_1\): sg13g2_dlygate4sd3_1 1$$' $(CLOCK_CELLS_DIR)/bad.log
+	grep -E '^  1 at or ahead of u_logic \(sg13g2_nand2_1\): sg13g2_nand2_1 1$$' $(CLOCK_CELLS_DIR)/bad.log
+	grep -E '^FAIL reg_clk: 1 cell off the kit clock list: sg13g2_buf_1 1$$' $(CLOCK_CELLS_DIR)/bad.log
+	grep -E '^core_clk run lengths: 1 cell 1, 2 cells 1, 3 cells 1$$' $(CLOCK_CELLS_DIR)/bad.log
+	grep -P '^core_clk\tclock_tap_gate\tsg13g2_dlygate4sd3_1\tu_gate\.u_cell\tsg13g2_slgcp_1$$' $(CLOCK_CELLS_DIR)/bad_offenders.tsv
+	grep -P '^core_clk\tclock_tap_registers\tsg13g2_buf_8\t3\tsg13g2_buf_2,sg13g2_dlygate4sd3_1,sg13g2_buf_1\t[0-9.]+$$' \
+	  $(CLOCK_CELLS_DIR)/bad_runs.tsv
+	grep -E '^clock tree: 5 cells off the kit clock list; ' $(CLOCK_CELLS_DIR)/bad.log
+	@echo "the clock tree check passed the block with kit clock cells and failed its bad copy on every planted cell"
 
 # hold slack of the flow against sign-off's
 # Each wire view is the one that a repair stage sees: placement estimates at
