@@ -556,15 +556,13 @@ clock_power.py reads the per-instance power table of a sign-off run (power/insta
    * - other logic
      - the rest: logic, ties, antenna diodes, clock gates off the trace and fillers
 
-The clock trace starts at core_clk and reg_clk and goes forward through clock gates and through every cell with one input and one output, and it stops at register and macro clock pins. The clock network is the trace and nothing else, so a clock cell that the trace misses is not counted as clock power. Each traced cell takes the level of the first name rule that it matches. A traced cell that matches none is a leaf if it drives a register or macro clock pin and a tree level otherwise.
+The clock trace starts at core_clk and reg_clk and goes forward through clock gates and through every cell with one input and one output, and it stops at register and macro clock pins. The clock network is the trace and nothing else, so a clock cell that the trace misses is not counted as clock power. A buffer or inverter whose output has exactly one load, an instance input and no port, is a balance cell whatever its name. This is the run of the clock-tree check (Clock-tree check, Balance cells), so both count the same cells. Every other traced cell takes the level of the first name rule that it matches. A traced cell that matches none is a leaf if it drives a register or macro clock pin and a tree level otherwise.
 
-.. list-table:: Clock levels, in order of the name rules
+.. list-table:: Clock levels of the cells outside runs, in order of the name rules
    :header-rows: 1
 
    * - Level
      - Names
-   * - balance cells
-     - clock_balance*
    * - leaves
      - clock_leaf*, clkbuf_leaf_*
    * - trunk and spurs
@@ -617,7 +615,9 @@ Running them
      - the typical Liberty files of the cells and both SRAMs, the cell LEF
      - pin directions and areas
 
-``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells at every level and one clock gate. The hold count must pass at a limit of 8 and fail at 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. Each failure is matched on its message.
+``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells (6 of them balance cells in runs) and one clock gate. The hold count must pass at a limit of 8 and fail at 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. Each failure is matched on its message.
+
+Release 1.1's clock levels below were classed when balance cells were still found by name (clock_balance*).
 
 .. list-table:: Release 1.1 (run 16: its final netlist, hold cells named hold*, the power table of its pse_shadow_flag sign-off run)
    :header-rows: 1

@@ -85,8 +85,9 @@ clock-power-selftest:
 	$(call measure_records,$(POWER_TEST_DIR))
 	$(call measure_run,$(POWER_TEST_DIR)) clock-power > $(POWER_TEST_DIR)/good.log
 	grep -E '^power groups: 4.485 mW in 37 rows, clock network 0.453 mW in 11 cells: passed$$' $(POWER_TEST_DIR)/good.log
-	grep -E '^leaves +4 +0.130 +buf_8 2 buf_4 1 inv_8 1$$' $(POWER_TEST_DIR)/good.log
-	grep -E '^classed by structure, their names matching no rule: tree levels 1, leaves 1$$' $(POWER_TEST_DIR)/good.log
+	grep -E '^leaves +3 +0.100 +buf_4 1 buf_8 1 inv_8 1$$' $(POWER_TEST_DIR)/good.log
+	grep -E '^balance cells +6 +0.183 +buf_16 2 buf_8 2 buf_2 1 buf_4 1$$' $(POWER_TEST_DIR)/good.log
+	grep -E '^classed by structure, their names matching no rule: leaves 1$$' $(POWER_TEST_DIR)/good.log
 	grep -P '^hold cells\t-\t8\t' $(POWER_TEST_DIR)/reports/power_groups.tsv
 	grep -v -P '^clock_balance1\t' $(MEASURE_CASE)_power.tsv > $(POWER_TEST_DIR)/missing.tsv
 	! cmp -s $(MEASURE_CASE)_power.tsv $(POWER_TEST_DIR)/missing.tsv

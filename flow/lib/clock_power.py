@@ -11,9 +11,8 @@ COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 GROUPS = ("SRAMs", "registers", "clock network", "clock gates", "hold cells", "other logic")
 LEVELS = ("trunk and spurs", "taps and gate branches", "tree levels", "leaves", "balance cells")
 
-# first match wins
+# first match wins, for the cells outside runs
 NAME_RULES = (
-    ("clock_balance", "balance cells"),
     ("clock_leaf", "leaves"),
     ("clkbuf_leaf_", "leaves"),
     ("clock_trunk", "trunk and spurs"),
@@ -60,6 +59,7 @@ def trace_network(netlist, library, clocks):
     sinks = Counter()
     others = []
     fanout = {}
+    runs = set()
     for clock in clocks:
         if clock not in netlist.inputs:
             raise MeasureError(f"clock {clock} is not an input port of {netlist.top}")
@@ -83,10 +83,13 @@ def trace_network(netlist, library, clocks):
                         cells[instance] = clock
                         outputs = netlist.output_nets(instance, library)
                         fanout[instance] = sum(len(netlist.loads.get(output, [])) for output in outputs)
+                        ports = sum(len(netlist.output_ports.get(output, [])) for output in outputs)
+                        if (master.buffer() or master.inverter()) and fanout[instance] == 1 and ports == 0:
+                            runs.add(instance)
                         nets.extend(outputs)
                 else:
                     others.append(f"{instance}/{pin}")
-    return cells, gates, sinks, others, fanout
+    return cells, gates, sinks, others, fanout, runs
 
 
 def drives_sinks(netlist, library, instance):
@@ -98,7 +101,9 @@ def drives_sinks(netlist, library, instance):
     return False
 
 
-def level_of(netlist, library, instance):
+def level_of(netlist, library, instance, runs):
+    if instance in runs:
+        return "balance cells", "run"
     for prefix, level in NAME_RULES:
         if instance.startswith(prefix):
             return level, "name"
@@ -159,7 +164,7 @@ def main():
                 print(f"error: power table row {name} ({power[name][0]}) is not in the netlist")
             raise MeasureError(f"power table rows not in the netlist: {len(stray)}, first {stray[0]}")
 
-        network, gates, sinks, others, fanout = trace_network(netlist, library, clocks)
+        network, gates, sinks, others, fanout, runs = trace_network(netlist, library, clocks)
     except (MeasureError, OSError) as error:
         print(f"power groups: FAILED ({error})")
         return 1
@@ -178,7 +183,7 @@ def main():
             group_of[name] = "registers"
         elif name in network:
             group_of[name] = "clock network"
-            level[name], rule = level_of(netlist, library, name)
+            level[name], rule = level_of(netlist, library, name, runs)
             how[(level[name], rule)] += 1
         elif name in gates:
             group_of[name] = "clock gates"

@@ -50,6 +50,12 @@ class Master:
         function = self.functions.get(self.outputs()[0], "")
         return function.replace("(", "").replace(")", "").strip() == self.inputs()[0]
 
+    def inverter(self):
+        if not self.single():
+            return False
+        function = self.functions.get(self.outputs()[0], "").replace("(", "").replace(")", "").replace(" ", "")
+        return function in ("!" + self.inputs()[0], self.inputs()[0] + "'")
+
     def physical(self):
         return not self.pins
 
