@@ -29,11 +29,12 @@ foreach file [lsort [glob -nocomplain [file join $report_dir hold_cells_*.txt]]]
   }
   close $stream
 }
+set buffers [kit_buffers]
 set block [ord::get_db_block]
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {(([dict exists $added [$inst getName]] && [string match sg13g2_buf_* $master]) || $master in $kit_hold_cells)
+  if {(([dict exists $added [$inst getName]] && $master in $buffers) || $master in $kit_hold_cells)
       && ![[[$inst findITerm X] getNet] isDoNotTouch]} {
     lappend candidates $inst
   }
@@ -42,14 +43,15 @@ foreach inst [$block getInsts] {
 # Each cell, the path with the most slack first, takes the least delay that
 # keeps every path through it at the ECO band at slow and fast, plus a guard
 # for the new routes. A cell that hold repair added goes altogether where its
-# path keeps the band with a buf_1 in its place and room for what the buf_1
-# gives: 2.5 times its delay on its load at the fast corner, which covers the
-# slow corner and the slew that its loads then see, and at least
-# removal_delay. A removed cell's arc is timed at zero from then on, so the
+# path keeps the band with the smallest buffer in its place and room for what
+# that buffer gives: 2.5 times its delay on its load at the fast corner, which
+# covers the slow corner and the slew that its loads then see, and at least
+# removal_delay. The ladder is the smallest buffer and then the kit's delay
+# cells in the kit set-up's order, which for this kit runs from the shortest. A removed cell's arc is timed at zero from then on, so the
 # cells in series with it see the loss.
 set removal_delay 0.15
 set recovery_guard 0.02
-set ladder {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set ladder [concat [lindex $buffers 0] $kit_hold_cells]
 set floor [expr {[apply_hold_bands eco] + $recovery_guard}]
 
 proc output_slack {inst} {
@@ -80,7 +82,7 @@ foreach entry $ranked {
     }
   }
   set own_delay [expr {[get_property [get_pins $name/X] arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
-  if {$choice eq "sg13g2_buf_1" && [dict exists $added $name] && ![llength [[[$inst findITerm X] getNet] getBTerms]]
+  if {$choice eq [lindex $ladder 0] && [dict exists $added $name] && ![llength [[[$inst findITerm X] getNet] getBTerms]]
       && [output_slack $inst] >= $floor + max($removal_delay, 2.5 * $own_delay)} {
     foreach scene {slow fast} {
       set_assigned_delay -cell -scene $scene -from $name/A -to $name/X 0.0

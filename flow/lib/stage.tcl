@@ -96,6 +96,18 @@ proc instance_names {} {
   return [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
 }
 
+# buffers of the kit that are not delay cells, the smallest first
+proc kit_buffers {} {
+  set found {}
+  foreach cell [get_lib_cells */*] {
+    set name [$cell name]
+    if {[$cell is_buffer] && $name ni $::kit_hold_cells && $name ni $::kit_dont_use && $name ni [lmap entry $found { lindex $entry 0 }]} {
+      lappend found [list $name [get_property $cell area]]
+    }
+  }
+  return [lmap entry [lsort -real -index 1 $found] { lindex $entry 0 }]
+}
+
 # Hold is repaired with the largest delay cell first, so that a path that needs
 # much delay takes few cells. The smaller delay cells and the buffers then
 # mend what is left, on paths with less room. Every cell that the repair adds
@@ -104,7 +116,7 @@ proc repair_hold {setup_margin stage} {
   set before [instance_names]
   set hold_margin [apply_hold_bands $stage]
   set largest [lindex $::kit_hold_cells end]
-  set smaller [concat [lrange $::kit_hold_cells 0 end-1] [get_lib_cells -quiet sg13g2_buf_*]]
+  set smaller [concat [lrange $::kit_hold_cells 0 end-1] [kit_buffers]]
   unset_dont_use $largest
   set_dont_use $smaller
   repair_timing -hold -hold_missed_only -hold_margin $hold_margin -setup_margin $setup_margin
