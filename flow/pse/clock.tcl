@@ -10,20 +10,34 @@ set register_clock_port reg_clk
 set core_net [[$block findBTerm $core_clock_port] getNet]
 set register_net [[$block findBTerm $register_clock_port] getNet]
 
-set trunk_cell sg13g2_buf_16
-set tap_cell sg13g2_buf_16
-set macro_branch_cell sg13g2_buf_8
+# clock cells
+# Every cell of the networks comes from the kit's clock list, apart from the
+# clock gates that the RTL places. Each kind is sorted from the smallest.
+proc clock_masters {kind} {
+  set found {}
+  foreach name $::kit_clock_cells {
+    set cell [lindex [get_lib_cells */$name] 0]
+    if {[$cell $kind]} {
+      lappend found [list $name [get_property $cell area]]
+    }
+  }
+  return [lmap entry [lsort -real -index 1 $found] { lindex $entry 0 }]
+}
+set clock_cells $kit_clock_cells
+set buffer_sizes [clock_masters is_buffer]
+set inverter_sizes [clock_masters is_inverter]
+if {[llength $buffer_sizes] < 3 || [llength $inverter_sizes] < 2} {
+  error "clock cells: the kit's clock list has too few buffers or inverters ($kit_clock_cells)"
+}
+
+set trunk_cell [lindex $buffer_sizes end]
+set tap_cell [lindex $buffer_sizes end]
+set macro_branch_cell [lindex $buffer_sizes end-1]
 set trunk_pitch 600.0
 set tap_pitch 450.0
 set smallest_pocket 40.0
 set branch_size 6
 set tree_skew 0.15
-set balance_step 0.06
-set balance_rounds 6
-set balance_allowance 0.35
-# delay cells and their delay at the slow corner on a light load, largest first
-set balance_cells {sg13g2_dlygate4sd3_1 0.59 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_1 0.12}
-set clock_cells [concat $kit_clock_cells [dict keys $balance_cells]]
 
 proc center {box} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -555,8 +569,8 @@ detailed_placement
 set_max_fanout 8 [current_design]
 # The tree's leaves come from the small cells, sized by the builder for a
 # slew at the sinks that stays under the limit with room at the slow corner.
-set leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_2 sg13g2_inv_4}
-set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+set leaf_cells [concat [lrange $buffer_sizes 0 1] [lrange $inverter_sizes 0 1]]
+set tree_cells [concat [lrange $buffer_sizes 0 end-1] [lrange $inverter_sizes 0 end-1]]
 set leaf_slew 0.2
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] \
   -buf_list $tree_cells -sink_clustering_buffer $leaf_cells -max_sink_slew $leaf_slew \
@@ -573,7 +587,7 @@ foreach name $gated_nets {
     }
   }
   if {!$buffered} {
-    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_2 -buffer_name clock_leaf -net_name clock_leaf
+    insert_buffer -net [get_nets $name] -buffer_cell [lindex $buffer_sizes 0] -buffer_name clock_leaf -net_name clock_leaf
   }
 }
 
@@ -603,29 +617,23 @@ proc late_arrival {iterm} {
   return [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
 }
 
-# balance the taps and gates
-# Every register tap and every gate of a clock that runs ahead of the latest
-# by more than a step gets delay ahead of it, about two thirds of the gap,
-# and the round is timed again. The latest may trail the rest by the
-# allowance, which keeps the chains short. The delay is made of the largest
-# delay cells that fit, so that it takes the fewest and smallest cells.
-proc delay_pin {pin delay} {
-  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-  set cells {}
-  dict for {cell cell_delay} $::balance_cells {
-    while {$delay >= $cell_delay} {
-      lappend cells $cell
-      set delay [expr {$delay - $cell_delay}]
-    }
-  }
-  if {![llength $cells]} {
-    set cells [lindex [dict keys $::balance_cells] end]
-  }
-  foreach cell $cells {
-    insert_buffer -buffer_cell $cell -load_pins $pin \
-      -location [list [microns $x] [microns $y]] -buffer_name clock_balance -net_name clock_balance
-  }
-}
+# balance
+# A unit is a register tap, a gate, or a tap or inner gate of a split gate,
+# and an SRAM branch. Each unit that runs ahead of its target gets delay from
+# a chain of the smallest clock buffer, which gives about chain_delay at the
+# slow corner on a light load. The chains are planned from the port down,
+# once a round: on each net, the loads whose units all still need delay share
+# one chain, and a load leaves the chain at the node where its own need ends.
+# A round adds chain_share of the least need of its loads and is timed again.
+# An inverter pair gives less delay than one buffer of the same drive, so
+# the chains hold buffers alone.
+set balance_step 0.06
+set balance_rounds 24
+set balance_allowance 0.35
+set chain_delay 0.09
+set chain_share 0.7
+set chain_cell [lindex $buffer_sizes 0]
+set chain_names {}
 
 proc unit {inst pin} {
   return [list [$inst getName] $pin [[$inst getFirstOutput] getNet]]
@@ -651,33 +659,193 @@ proc gate_units {gate} {
   return $units
 }
 
-proc balance {clock units} {
+proc pin_key {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc network_cell {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ([$master getName] in $::clock_cells || [$master getName] eq $::kit_clock_gate)}]
+}
+
+# least need of the units below a load, with sinks outside any unit at zero
+proc load_need {iterm} {
+  set key [pin_key $iterm]
+  if {[dict exists $::unit_need $key]} {
+    return [dict get $::unit_need $key]
+  }
+  set inst [$iterm getInst]
+  if {[network_cell $inst]} {
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      return [net_need [$output getNet]]
+    }
+  }
+  return 0.0
+}
+
+proc net_need {net} {
+  if {[dict exists $::net_needs [$net getName]]} {
+    return [dict get $::net_needs [$net getName]]
+  }
+  set need ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set value [load_need $iterm]
+      if {$need eq "" || $value < $need} {
+        set need $value
+      }
+    }
+  }
+  if {$need eq ""} {
+    set need 0.0
+  }
+  dict set ::net_needs [$net getName] $need
+  return $need
+}
+
+# chains of a round, from a net down, each as its loads and its cell count
+proc plan_chains {net} {
+  set needing {}
+  set least ""
+  set plans {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set need [load_need $iterm]
+    if {$need > $::balance_step} {
+      lappend needing $iterm
+      if {$least eq "" || $need < $least} {
+        set least $need
+      }
+    } elseif {![dict exists $::unit_need [pin_key $iterm]] && [network_cell [$iterm getInst]]} {
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend plans {*}[plan_chains [$output getNet]]
+      }
+    }
+  }
+  if {[llength $needing]} {
+    lappend plans [list $needing [expr {max(1, int($::chain_share * $least / $::chain_delay))}]]
+  }
+  return $plans
+}
+
+proc insert_chain {iterms cells} {
+  set pins [lmap iterm $iterms { sta_pin $iterm }]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs [microns $x]
+    lappend ys [microns $y]
+  }
+  for {set k 0} {$k < $cells} {incr k} {
+    set cell [insert_buffer -buffer_cell $::chain_cell -load_pins $pins -location [list [mean $xs] [mean $ys]] \
+      -buffer_name clock_balance -net_name clock_balance]
+    lappend ::chain_names [get_full_name $cell]
+  }
+}
+
+# Each chain cell takes the smallest buffer that keeps the slew at its loads
+# within the aim of the script's own cells.
+proc size_chains {} {
+  foreach name $::chain_names {
+    set inst [[ord::get_db_block] findInst $name]
+    set target [expr {[drives_sinks $inst] ? $::driver_slew : $::branch_slew}]
+    foreach size $::buffer_sizes {
+      replace_cell $name $size
+      if {[load_slew $inst] <= $target} {
+        break
+      }
+    }
+  }
+}
+
+# A unit's arrival is the mean late arrival of its sinks, or for an SRAM
+# branch the earliest. The first rounds put only the heads of the chains in
+# place, two cells so that the first is a small load. They take the early
+# loads off the nets that the latest units share, which makes those earlier,
+# and the heads go on while the latest unit still gains. The target follows
+# the latest unit less the allowance until then and may only fall after. An
+# SRAM branch aims at macro_lead ahead of the latest register of the round,
+# to half a chain cell.
+proc balance {clock root units macro_units} {
+  set target ""
+  set cells_before [llength $::chain_names]
   for {set round 0} {$round < $::balance_rounds} {incr round} {
     set arrivals {}
     foreach unit $units {
       lassign $unit name pin net
-      dict set arrivals $name [mean [lmap iterm [sinks_below $net] { late_arrival $iterm }]]
+      dict set arrivals $name [expr {1e9 * [mean [lmap iterm [sinks_below $net] { late_arrival $iterm }]]}]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    foreach unit $macro_units {
+      lassign $unit name pin net
+      dict set arrivals $name [expr {1e9 * [tcl::mathfunc::min {*}[lmap iterm [sinks_below $net] { late_arrival $iterm }]]}]
+    }
+    set unit_arrivals [lmap unit $units { dict get $arrivals [lindex $unit 0] }]
+    set latest [tcl::mathfunc::max {*}$unit_arrivals]
+    set heads [expr {$round == 0 || $previous_latest - $latest > $::balance_step / 2}]
     if {$round == 0} {
-      set target [expr {$latest * 1e9 - $::balance_allowance}]
+      set first_latest $latest
     }
+    if {$heads} {
+      set target [expr {$latest - $::balance_allowance}]
+    } else {
+      set target [expr {min($target, $latest - $::balance_allowance)}]
+    }
+    set previous_latest $latest
+    set register_latest 0
+    foreach iterm [sinks_below $root] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set register_latest [expr {max($register_latest, 1e9 * [late_arrival $iterm])}]
+      }
+    }
+    set ::unit_need {}
+    set ::net_needs {}
     set early 0
-    global_route -start_incremental
     foreach unit $units {
-      set gap [expr {$target - [dict get $arrivals [lindex $unit 0]] * 1e9}]
-      if {$gap > $::balance_step} {
-        delay_pin [lindex $unit 1] [expr {0.67 * $gap}]
+      lassign $unit name pin net
+      set need [expr {$target - [dict get $arrivals $name]}]
+      dict set ::unit_need [pin_key [sta::sta_to_db_pin $pin]] $need
+      if {$need > $::balance_step} {
         incr early
       }
     }
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    puts [format "clock balance %s round %d: %d units from %.3f to %.3f ns, target %.3f ns, %d early" $clock $round \
-      [llength $units] [expr {[tcl::mathfunc::min {*}[dict values $arrivals]] * 1e9}] [expr {$latest * 1e9}] $target $early]
-    if {!$early} {
+    foreach unit $macro_units {
+      lassign $unit name pin net
+      set need [expr {$register_latest - $::macro_lead - [dict get $arrivals $name]}]
+      set lead [expr {$register_latest - [dict get $arrivals $name]}]
+      puts [format "clock balance %s round %d: %s leads the latest register (%.3f ns) by %.3f ns" $clock $round $name \
+        $register_latest $lead]
+      if {$need < $::chain_delay / 2} {
+        set need 0.0
+      } else {
+        set need [expr {max($need, $::balance_step + 0.001)}]
+        incr early
+      }
+      dict set ::unit_need [pin_key [sta::sta_to_db_pin $pin]] $need
+    }
+    set plans [plan_chains $root]
+    if {$heads} {
+      set plans [lmap plan $plans { list [lindex $plan 0] [expr {min(2, [lindex $plan 1])}] }]
+    }
+    set cells [tcl::mathop::+ 0 {*}[lmap plan $plans { lindex $plan 1 }]]
+    puts [format "clock balance %s round %d: %d units from %.3f to %.3f ns, target %.3f ns, %d early, %d chains of %d cells" \
+      $clock $round [llength $units] [tcl::mathfunc::min {*}$unit_arrivals] $latest $target $early [llength $plans] $cells]
+    if {![llength $plans]} {
+      puts [format "clock balance %s: latest unit from %.3f to %.3f ns, %d chain cells" $clock $first_latest $latest \
+        [expr {[llength $::chain_names] - $cells_before}]]
       break
     }
+    global_route -start_incremental
+    foreach plan $plans {
+      insert_chain {*}$plan
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    size_chains
   }
 }
 
@@ -692,8 +860,6 @@ estimate_parasitics -global_routing
 # its polarity that keeps the slew at its loads within the leaves' aim at the
 # slow corner. Cells that drive other cells keep their strength, since the
 # latest branch sets the insertion delay of every other.
-set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set inverter_sizes {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set driver_slew [expr {0.8 * $leaf_slew}]
 set branch_slew 0.08
 
@@ -752,6 +918,11 @@ foreach inst [concat [network_cells $core_net] [network_cells $register_net]] {
 }
 puts "clock drivers sized: [join [lmap {size count} $sized { string cat $count " " $size }] {, }]"
 
+# The clock-tree check counts the SRAM clock pins among the core sinks, so an
+# SRAM may lead the latest register by no more than the skew limit of 0.6 ns.
+# Each SRAM branch is delayed until it leads by macro_lead on this estimate,
+# which routing cuts by about 0.1 ns, and hangs from its pocket's chain.
+set macro_lead [expr {[info exists ::env(CLOCK_MACRO_LEAD)] ? $::env(CLOCK_MACRO_LEAD) : 0.62}]
 set units {}
 foreach tap $taps {
   if {[dict get $tap kind] eq "registers"} {
@@ -761,7 +932,9 @@ foreach tap $taps {
 foreach gate $core_gates {
   lappend units {*}[gate_units $gate]
 }
-balance $core_clock_port $units
+set macro_units [lmap {pocket branch} $macro_branches { unit [sta::sta_to_db_inst $branch] [input_pin $branch] }]
+balance $core_clock_port $core_net $units $macro_units
+
 set units {}
 foreach tap $register_taps {
   lappend units [unit [sta::sta_to_db_inst $tap] [input_pin $tap]]
@@ -769,43 +942,13 @@ foreach tap $register_taps {
 foreach gate $register_gates {
   lappend units {*}[gate_units $gate]
 }
-balance $register_clock_port $units
-
-# macros ahead of the registers
-# The clock-tree check counts the SRAM clock pins among the core sinks, so an
-# SRAM may lead the latest register by the skew limit of 0.6 ns. Each branch
-# is delayed until it leads by no more than macro_lead, 0.05 ns under the
-# limit on the clock stage's estimate, and is otherwise left as early as the
-# tree makes it. Routing took about 0.04 ns off the lead (run 17).
-set macro_lead 0.55
-set register_arrivals {}
-foreach iterm [sinks_below $core_net] {
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    lappend register_arrivals [late_arrival $iterm]
-  }
-}
-set register_latest [tcl::mathfunc::max {*}$register_arrivals]
-dict for {pocket branch} $macro_branches {
-  set branch_net [[[sta::sta_to_db_inst $branch] getFirstOutput] getNet]
-  for {set round 0} {$round < $balance_rounds} {incr round} {
-    set pins [sinks_below $branch_net]
-    set lead [expr {($register_latest - [tcl::mathfunc::min {*}[lmap iterm $pins { late_arrival $iterm }]]) * 1e9}]
-    if {$lead - $macro_lead < $balance_step} {
-      break
-    }
-    global_route -start_incremental
-    delay_pin [input_pin $branch] [expr {$lead - $macro_lead}]
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-  }
-  puts [format "clock macro branch %s: leads the latest register (%.3f ns) by %.3f ns" $pocket [expr {$register_latest * 1e9}] $lead]
-}
+balance $register_clock_port $register_net $units {}
 
 # port registers
 # Sign-off holds the core_clk registers on port paths within 0.5 ns of their
 # mean arrival. The egress sits at the end of a short branch at the east edge
 # and ran 0.55 ns early at the slow corner, so each port register that leads
-# the mean by more than port_lead gets buffers ahead of its clock pin.
+# the mean by more than port_lead gets a chain ahead of its clock pin.
 set port_lead 0.25
 # Registers are found from each port through at most port_depth cells.
 set port_depth 3
@@ -847,12 +990,13 @@ global_route -start_incremental
 foreach iterm $port_clock_pins {
   set lead [expr {($port_mean - [late_arrival $iterm]) * 1e9}]
   if {$lead > $port_lead} {
-    delay_pin [sta_pin $iterm] [expr {$lead - $port_lead}]
+    insert_chain [list $iterm] [expr {max(1, int(($lead - $port_lead) / $chain_delay))}]
     incr port_delayed
   }
 }
 global_route -end_incremental
 estimate_parasitics -global_routing
+size_chains
 puts [format "clock port registers: %d of %d delayed, mean arrival %.3f ns" \
   $port_delayed [llength $port_clock_pins] [expr {$port_mean * 1e9}]]
 
