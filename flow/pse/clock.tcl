@@ -920,9 +920,10 @@ puts "clock drivers sized: [join [lmap {size count} $sized { string cat $count "
 
 # The clock-tree check counts the SRAM clock pins among the core sinks, so an
 # SRAM may lead the latest register by no more than the skew limit of 0.6 ns.
-# Each SRAM branch is delayed until it leads by macro_lead on this estimate,
-# which routing cuts by about 0.1 ns, and hangs from its pocket's chain.
-set macro_lead [expr {[info exists ::env(CLOCK_MACRO_LEAD)] ? $::env(CLOCK_MACRO_LEAD) : 0.62}]
+# Each SRAM branch hangs from its pocket's chain where it leads by macro_lead
+# on this estimate. Routing takes about 0.12 ns off, which leaves 0.50 to
+# 0.55 ns, and the lead spares the SRAM inputs' hold cells.
+set macro_lead 0.66
 set units {}
 foreach tap $taps {
   if {[dict get $tap kind] eq "registers"} {
