@@ -73,7 +73,11 @@ if {$netlist ne ""} {
 # midway between its early and late arrival.
 sta::worst_slack_cmd max
 set arrivals {}
+set macro_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    dict set macro_pins [get_full_name $pin] 1
+  }
   foreach vertex [$pin vertices] {
     foreach min_max {min max} {
       set paths [$vertex path_iterator rise $min_max]
@@ -95,6 +99,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 proc nanoseconds {seconds} {
   return [format %.3f [expr {$seconds * 1e9}]]
 }
+
+set leads {}
 
 puts [format "clock tree of %s (%s)" [file tail $design] $parasitics]
 puts [format "%-10s %-6s %6s %10s %8s %8s %8s  %s" clock corner sinks insertion earliest latest skew verdict]
@@ -126,6 +132,26 @@ foreach clock $clocks {
     }
     set insertion [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set skew [expr {$latest - $earliest}]
+
+    # SRAM clock pins against the latest register
+    set register_latest ""
+    set macro_times {}
+    dict for {pin sides} [dict get $arrivals $clock $corner] {
+      if {![dict exists $sides min] || ![dict exists $sides max]} {
+        continue
+      }
+      set time [expr {([dict get $sides min] + [dict get $sides max]) / 2}]
+      if {[dict exists $macro_pins $pin]} {
+        lappend macro_times $time
+      } elseif {$register_latest eq "" || $time > $register_latest} {
+        set register_latest $time
+      }
+    }
+    if {[llength $macro_times] && $register_latest ne ""} {
+      lappend leads [format "%s %s: %d SRAM clock pins lead the latest register by %s to %s ns" $clock $corner \
+        [llength $macro_times] [nanoseconds [expr {$register_latest - [tcl::mathfunc::max {*}$macro_times]}]] \
+        [nanoseconds [expr {$register_latest - [tcl::mathfunc::min {*}$macro_times]}]]]
+    }
     set verdict ok
     if {$insertion * 1e9 > $max_insertion || $skew * 1e9 > $max_skew} {
       set verdict FAIL
@@ -138,6 +164,10 @@ foreach clock $clocks {
         skew [nanoseconds $skew] ns (limit $max_skew) from $first to $last"
     }
   }
+}
+
+foreach line $leads {
+  puts $line
 }
 
 # cells of the clock networks
