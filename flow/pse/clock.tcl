@@ -625,13 +625,14 @@ proc late_arrival {iterm} {
 # once a round: on each net, the loads whose units all still need delay share
 # one chain, and a load leaves the chain at the node where its own need ends.
 # A round adds chain_share of the least need of its loads and is timed again.
-# An inverter pair gives less delay than one buffer of the same drive, so
-# the chains hold buffers alone.
+# The chains hold buffers alone: on a buf_2 load at the slow corner a buf_2
+# gives 0.13 ns and a pair of inv_2 0.09 ns in two cells.
 set balance_step 0.06
 set balance_rounds 24
 set balance_allowance 0.35
 set chain_delay 0.09
 set chain_share 0.7
+set head_need 0.5
 set chain_cell [lindex $buffer_sizes 0]
 set chain_names {}
 
@@ -705,7 +706,7 @@ proc net_need {net} {
 }
 
 # chains of a round, from a net down, each as its loads and its cell count
-proc plan_chains {net} {
+proc plan_chains {net least_need} {
   set needing {}
   set least ""
   set plans {}
@@ -714,7 +715,7 @@ proc plan_chains {net} {
       continue
     }
     set need [load_need $iterm]
-    if {$need > $::balance_step} {
+    if {$need > $least_need} {
       lappend needing $iterm
       if {$least eq "" || $need < $least} {
         set least $need
@@ -722,7 +723,7 @@ proc plan_chains {net} {
     } elseif {![dict exists $::unit_need [pin_key $iterm]] && [network_cell [$iterm getInst]]} {
       set output [[$iterm getInst] getFirstOutput]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend plans {*}[plan_chains [$output getNet]]
+        lappend plans {*}[plan_chains [$output getNet] $least_need]
       }
     }
   }
@@ -749,14 +750,14 @@ proc insert_chain {iterms cells} {
 }
 
 # Each chain cell takes the smallest buffer that keeps the slew at its loads
-# within the aim of the script's own cells.
+# within the leaves' aim. A slower edge at a tap or gate only adds to the
+# delay that the chain is there to give.
 proc size_chains {} {
   foreach name $::chain_names {
     set inst [[ord::get_db_block] findInst $name]
-    set target [expr {[drives_sinks $inst] ? $::driver_slew : $::branch_slew}]
     foreach size $::buffer_sizes {
       replace_cell $name $size
-      if {[load_slew $inst] <= $target} {
+      if {[load_slew $inst] <= $::driver_slew} {
         break
       }
     }
@@ -765,14 +766,17 @@ proc size_chains {} {
 
 # A unit's arrival is the mean late arrival of its sinks, or for an SRAM
 # branch the earliest. The first rounds put only the heads of the chains in
-# place, two cells so that the first is a small load. They take the early
-# loads off the nets that the latest units share, which makes those earlier,
-# and the heads go on while the latest unit still gains. The target follows
-# the latest unit less the allowance until then and may only fall after. An
-# SRAM branch aims at macro_lead ahead of the latest register of the round,
-# to half a chain cell.
+# place, two cells so that the first is a small load, ahead of loads that need
+# more than head_need. They take the early loads off the nets that the latest
+# units share, which makes those earlier, and the heads go on while the
+# latest unit still gains. The latest fell by about 0.4 ns in them (run 21),
+# so a unit that needs less waits for the target to settle. The target
+# follows the latest unit less the allowance until then and may only fall
+# after. An SRAM branch aims at macro_lead ahead of the latest register of
+# the round, and joins a chain once it needs half a chain cell.
 proc balance {clock root units macro_units} {
   set target ""
+  set heads 1
   set cells_before [llength $::chain_names]
   for {set round 0} {$round < $::balance_rounds} {incr round} {
     set arrivals {}
@@ -786,7 +790,7 @@ proc balance {clock root units macro_units} {
     }
     set unit_arrivals [lmap unit $units { dict get $arrivals [lindex $unit 0] }]
     set latest [tcl::mathfunc::max {*}$unit_arrivals]
-    set heads [expr {$round == 0 || $previous_latest - $latest > $::balance_step / 2}]
+    set heads [expr {$round == 0 || ($heads && $previous_latest - $latest > $::balance_step / 2)}]
     if {$round == 0} {
       set first_latest $latest
     }
@@ -816,9 +820,6 @@ proc balance {clock root units macro_units} {
     foreach unit $macro_units {
       lassign $unit name pin net
       set need [expr {$register_latest - $::macro_lead - [dict get $arrivals $name]}]
-      set lead [expr {$register_latest - [dict get $arrivals $name]}]
-      puts [format "clock balance %s round %d: %s leads the latest register (%.3f ns) by %.3f ns" $clock $round $name \
-        $register_latest $lead]
       if {$need < $::chain_delay / 2} {
         set need 0.0
       } else {
@@ -827,7 +828,11 @@ proc balance {clock root units macro_units} {
       }
       dict set ::unit_need [pin_key [sta::sta_to_db_pin $pin]] $need
     }
-    set plans [plan_chains $root]
+    set plans [plan_chains $root [expr {$heads ? $::head_need : $::balance_step}]]
+    if {$heads && ![llength $plans]} {
+      set heads 0
+      set plans [plan_chains $root $::balance_step]
+    }
     if {$heads} {
       set plans [lmap plan $plans { list [lindex $plan 0] [expr {min(2, [lindex $plan 1])}] }]
     }
@@ -920,10 +925,10 @@ puts "clock drivers sized: [join [lmap {size count} $sized { string cat $count "
 
 # The clock-tree check counts the SRAM clock pins among the core sinks, so an
 # SRAM may lead the latest register by no more than the skew limit of 0.6 ns.
-# Each SRAM branch hangs from its pocket's chain where it leads by macro_lead
-# on this estimate. Routing takes about 0.12 ns off, which leaves 0.50 to
-# 0.55 ns, and the lead spares the SRAM inputs' hold cells.
-set macro_lead 0.66
+# The lead spares the SRAM inputs' hold cells. The balance aims each SRAM
+# branch at macro_lead on its own estimate, and the branch is then set on its
+# chain node below.
+set macro_lead 0.62
 set units {}
 foreach tap $taps {
   if {[dict get $tap kind] eq "registers"} {
@@ -935,6 +940,158 @@ foreach gate $core_gates {
 }
 set macro_units [lmap {pocket branch} $macro_branches { unit [sta::sta_to_db_inst $branch] [input_pin $branch] }]
 balance $core_clock_port $core_net $units $macro_units
+
+# SRAM branches on their chain nodes
+# The branches are judged as the clock-tree check judges them, at the slow
+# corner midway between early and late arrival, on a fresh global route like
+# the one that the check reads after this stage. Each branch is tried on its
+# own node, and where its driver is a chain cell on the node above, straight
+# or behind one chain cell of its own, with every size of its buffer. It
+# takes the choice whose lead on the latest register comes nearest
+# macro_check_lead without passing macro_check_cap, 20 ps under the skew
+# limit. Routing takes 0.03 to 0.09 ns more off the lead (run 21). Chain
+# cells left without a load go.
+set macro_check_lead 0.57
+set macro_check_cap 0.58
+
+proc slow_arrival {iterm} {
+  set sides {}
+  set vertex [lindex [[lindex [sta_pin $iterm] 0] vertices] 0]
+  foreach min_max {min max} {
+    set paths [$vertex path_iterator rise $min_max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\d+ slow \^(min|max) } [$path tag]]} {
+        dict set sides $min_max [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {[dict size $sides] != 2} {
+    error "clock macro branch: no slow arrival at [$iterm getInst] [[$iterm getMTerm] getName]"
+  }
+  return [expr {1e9 * ([dict get $sides min] + [dict get $sides max]) / 2}]
+}
+
+proc macro_lead_of {net} {
+  return [expr {$::check_latest - [tcl::mathfunc::min {*}[lmap iterm [sinks_below $net] { slow_arrival $iterm }]]}]
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+proc loads_of {net} {
+  return [llength [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]]
+}
+
+# The branch hangs on a node, straight or behind a cell of its own, which is
+# made or removed as needed.
+proc hang {iterm node own_cell} {
+  set net [$iterm getNet]
+  set driver [[net_driver $net] getInst]
+  set has_cell [expr {[$driver getName] in $::branch_cells}]
+  if {$has_cell == $own_cell && ($own_cell ? [input_net $driver] : $net) eq $node} {
+    return
+  }
+  global_route -start_incremental
+  $iterm disconnect
+  if {$has_cell} {
+    set ::branch_cells [lsearch -all -inline -not -exact $::branch_cells [$driver getName]]
+    set ::chain_names [lsearch -all -inline -not -exact $::chain_names [$driver getName]]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  $iterm connect $node
+  if {$own_cell} {
+    insert_chain [list $iterm] 1
+    lappend ::branch_cells [lindex $::chain_names end]
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set check_latest 0
+foreach iterm [sinks_below $core_net] {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    set check_latest [expr {max($check_latest, [slow_arrival $iterm])}]
+  }
+}
+proc set_branch {unit} {
+  global chain_names buffer_sizes macro_check_lead macro_check_cap block driver_slew
+  lassign $unit name pin net
+  set iterm [sta::sta_to_db_pin $pin]
+  set own [$iterm getNet]
+  set driver [[net_driver $own] getInst]
+  set choices [list [list $own 0]]
+  if {[$driver getName] in $chain_names} {
+    lappend choices [list [input_net $driver] 0] [list [input_net $driver] 1]
+  }
+  set best ""
+  foreach choice $choices {
+    hang $iterm {*}$choice
+    foreach size [lrange $buffer_sizes 1 end] {
+      replace_cell $name $size
+      set lead [macro_lead_of $net]
+      set gap [expr {abs($lead - $macro_check_lead)}]
+      if {$lead <= $macro_check_cap && [load_slew [$block findInst $name]] <= $driver_slew
+          && ($best eq "" || $gap < $best_gap)} {
+        set best [list $choice $size]
+        set best_gap $gap
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "clock macro branch $name: no node and size lead by at most $macro_check_cap ns"
+  }
+  lassign $best choice size
+  hang $iterm {*}$choice
+  replace_cell $name $size
+  if {[lindex $choice 0] ne $own && ![loads_of $own]} {
+    set chain_names [lsearch -all -inline -not -exact $chain_names [$driver getName]]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $own
+  }
+  puts [format "clock macro branch %s: %s node%s, %s, leads the latest register by %.3f ns" $name \
+    [expr {[lindex $choice 0] eq $own ? "own" : "upper"}] [expr {[lindex $choice 1] ? " and a cell of its own" : ""}] \
+    $size [macro_lead_of $net]]
+}
+
+
+set branch_cells {}
+foreach unit $macro_units {
+  set_branch $unit
+}
+
+# A branch set early can drift with those set after it, so each is judged
+# again and, over the cap, takes the size of its buffer that brings it back.
+foreach unit $macro_units {
+  lassign $unit name pin net
+  if {[macro_lead_of $net] <= $macro_check_cap} {
+    continue
+  }
+  set best ""
+  foreach size [lrange $buffer_sizes 1 end] {
+    replace_cell $name $size
+    set lead [macro_lead_of $net]
+    if {$lead <= $macro_check_cap && [load_slew [$block findInst $name]] <= $driver_slew
+        && ($best eq "" || abs($lead - $macro_check_lead) < $best_gap)} {
+      set best $size
+      set best_gap [expr {abs($lead - $macro_check_lead)}]
+    }
+  }
+  if {$best eq ""} {
+    error "clock macro branch $name: no size leads by at most $macro_check_cap ns"
+  }
+  replace_cell $name $best
+  puts [format "clock macro branch %s: judged again, %s, leads the latest register by %.3f ns" $name $best [macro_lead_of $net]]
+}
 
 set units {}
 foreach tap $register_taps {
