@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The review of the power and area recovery of release 1.2 added DR20 to DR23, which concern the clock tree and the hold repair. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The review of the power and area recovery of release 1.2 added DR20 to DR23, which concern the clock tree and the hold repair, and the review of release 1.3, which takes the clock networks from the kit's clock cells alone, added DR24 to DR28. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,28 @@ The plan was reviewed against the requirements before any design work, by workin
      - moderate
      - Clock power is summed over the network traced from the clock ports (flow/lib/clock_power.py), by level, with the balance cells on a line of their own, and every traced cell is counted in exactly one level. The balance step leaves the SRAMs' lead in place.
      - the clock power report of release 1.1 and release 1.2 in the run records, 14.41 mW for release 1.1 (run 16, run 18)
+   * - DR24
+     - Release 1.2's clock networks hold cells that are not clock cells. Its clock script added sg13g2_buf_1, dlygate4sd1_1 and dlygate4sd3_1 to its own clock list, and the balance step built 335 of them into the networks (core_clk 208 buf_1, 77 dlygate4sd1_1, 36 dlygate4sd3_1; reg_clk 13 buf_1, 1 dlygate4sd1_1). The kit set-up's clock list holds the buffers and inverters of strength 2 to 16, clock trees may take only clock buffers and inverters, and delay cells serve hold repair alone. No check read the cells' types, so the release passed.
+     - serious
+     - The clock networks take cells of the kit set-up's clock list alone, apart from the clock gates. The clock script takes its cells from that list and the clock gate, and the hold recovery takes its ladder from the kit's hold cells and its smallest buffer. The clock-tree check reads the master of every traced cell after the clock stage and on the final layout.
+     - the clock-tree check in make signoff, which failed on release 1.2's rebuilt layouts with the 335 cells (run 20) and passes on release 1.3's with none (runs 22 and 23); its self-test on a hand-written block in CI
+   * - DR25
+     - Taking the west strip's units later removes only a third of release 1.2's balance delay, which totals 61.3 ns at slow on core_clk in 98 chains. The latest units, inner clock gates two gate levels below a spur, set the target for every other, and one west-strip tap alone had a 1.134 ns chain, so short chains of clock buffers cannot hold the skew within 0.6 ns.
+     - serious
+     - The latest units are made earlier first: the first rounds of the balance put only the heads of the chains in place, which take the early units' loads off the nets that the latest units share, and the latest unit's arrival fell from 2.962 to 2.584 ns at slow before the target was set. Chains are shared by feeder and planned from the port down, and the balance cells are the smallest clock buffer with each chain's last cell sized for its loads.
+     - the balance lines of the clock stage's log and the clock-tree check's balance report by structure (runs 21 and 22)
+   * - DR26
+     - The SRAM branches cannot keep their lead on a short chain of clock buffers: each carried 0.91 to 1.01 ns of delay cells, four clock buffers give 0.49 ns, and hung below its register tap a branch would lead by only about 0.3 ns, which would raise the SRAM inputs' hold cells past the count's limit.
+     - serious
+     - Each SRAM branch is a unit of the balance and hangs from its pocket's shared chain. It is then set on its own node, the node above, or the node above behind a cell of its own, with the buffer size that brings its lead nearest 0.57 ns at slow on the clock stage's estimate, at most 0.58 ns, as the clock-tree check reads it after the stage.
+     - the clock-tree check's SRAM lead at every corner after the tree and after the ECO, and the SRAM class of the hold count (runs 21 and 22)
+   * - DR27
+     - The balance was counted by instance name. The clock power report took each traced cell's level from the first name rule that matched, so a chain rebuilt from cells named clock_branch or clock_tap would show no balance at all, and no chain length was reported.
+     - moderate
+     - The clock-tree check finds delay chains by structure, as runs of buffers and inverters that each drive one load, and reports their cells and the longest run ahead of each unit with its delay at slow. The power report takes its balance level from the same rule.
+     - the check's balance report on release 1.2 (423 cells in 190 runs, run 20) and on release 1.3 (runs 22 and 23); the self-tests of the check and of the power report on hand-written blocks
+   * - DR28
+     - The clock gates are cells that the kit bars: sg13g2_slgcp_1 and sg13g2_lgcp_1 are dont_use in all three Liberty files and named in the kit's synthesis and layout exclude lists, and the design holds 89 gates (60 on core_clk, 29 on reg_clk) through the clock-gate wrapper.
+     - moderate
+     - The specification, the flow reference and the README state the gates as the one exception to the kit's lists, with its reason: the requirements ask for clock gating and the kit has no integrated clock gate outside its exclusions. The kit set-up keeps sg13g2_slgcp_1 dont_use, so only the RTL places it. The clock-tree check counts the gates as that exception.
+     - the clock-tree check's report of the gates by count (runs 20, 22 and 23)

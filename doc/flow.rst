@@ -160,7 +160,7 @@ The lists are built from the slow Liberty file, the cell LEF and the kit's synth
      - synthesis and repair must not pick cells that the kit bars or that cannot be placed or timed at every corner. The clock gate sg13g2_slgcp_1 is among them, so only the RTL places gates.
    * - clock cells (8)
      - buffers and inverters of drive strength 2 to 16 that are not barred, delay cells excepted
-     - the cells the tree builder may use
+     - the only cells of the clock networks, the clock gates apart. The clock script's trunk, spurs, taps and balance chains and the tree builder take them from this list, no script adds to it, and the clock-tree check fails on any other cell in a network.
    * - hold cells (3)
      - buffers whose footprint names a delay cell
      - they are slow by design, so they are barred and released only while hold is repaired
@@ -290,7 +290,7 @@ Stage record
    The synthesized netlist is timed with ideal clocks and no wires once its large fanouts are buffered, and the placed block with wires estimated from the placement. They give the first two rows of reports/stages.csv, which the clock tree needs for its setup target.
 
 Clock tree
-   The block's clock script builds the network. The constraints are read again with propagated clocks, setup is repaired, and the block is placed legally and saved. Hold is not repaired here, because placement estimates read hold up to 0.5 ns away from sign-off. A global route then writes wire estimates for the clock-tree check, one file for each corner.
+   The block's clock script builds the network from the kit's clock cells and the RTL's clock gates. It balances the network with chains of the smallest clock buffer, shared by the units that hang on one feeder and planned from the port down on global routes, and it sets each SRAM branch on the node of its chain and the buffer size that bring its lead nearest 0.57 ns on the estimate that the clock-tree check reads (specification, Clocking). The constraints are read again with propagated clocks, setup is repaired, and the block is placed legally and saved. Hold is not repaired here, because placement estimates read hold up to 0.5 ns away from sign-off. A global route then writes wire estimates for the clock-tree check, one file for each corner.
 
 Global route
    The route must fit the layers' whole capacity, or the stage stops. The guides for detailed routing come from a second route with capacity held back on Metal2 (65%), Metal3 (50%) and Metal4 to Metal5 (15%). Antenna diodes go in on the global routes, then the block is repaired (design rules, setup to its target, hold), setup is repaired once more on the new routes, and the rows are filled. This is the first hold repair of the flow.
@@ -299,7 +299,7 @@ Detailed route
    The router works on the guides with ``router_threads``. Its DRC and antenna counts are logged, and the database is saved before extraction. The extracted timing is recorded.
 
 Hold recovery
-   The routed block is timed on its extraction with the ECO's bands, and every hold cell is visited, the one on the path with the most slack first. A cell takes the smallest delay of buf_1, dlygate4sd1_1, dlygate4sd2_1 and dlygate4sd3_1 that keeps every path through it at its band plus 0.02 ns at slow and fast, or keeps its own cell. A cell that hold repair added is removed where a buf_1 in its place leaves 2.5 times that buf_1's own delay at the fast corner to spare, and at least 0.15 ns. The bound covers the slow corner and the slew that the loads see without the cell, and one removal missed by 0.14 ns when the spare was a fixed 0.15 ns behind a cell that drove 0.16 pF (run 17). A removed cell's arc is timed at zero from then on, so that the cells in series with it see the loss. Delay cells that other repairs made only shrink. The removed cells' loads move onto their input nets by odb, every net at a changed cell loses its wires, and only those nets are routed again, globally on the stage's guides and in detail. The stage writes its own guides for the ECO, lists the removed cells, and records its row, held to the ``recovery`` band. It runs on the setup's thread counts (``threads`` and ``router_threads``) and repeats exactly. The judgement keeps the routed wires of the nets that it changes, so a net that is rerouted shorter after a removal makes its driver faster than judged. In run 19 this left the SRAM input A_DIN[62] of g_relax[2]'s line memory B 0.09 ns short at slow (buf_2 rebuffer9933 fell from 0.524 to 0.224 ns once hold17538 was removed), and the ECO mended it and the other ends below their band with 33 cells.
+   The routed block is timed on its extraction with the ECO's bands, and every hold cell is visited, the one on the path with the most slack first. A cell takes the smallest delay of the ladder that keeps every path through it at its band plus 0.02 ns at slow and fast, or keeps its own cell. The ladder is the kit's smallest buffer (buf_1) and then its delay cells (dlygate4sd1_1, dlygate4sd2_1 and dlygate4sd3_1), both taken from the kit set-up's lists and library, as the hold repair takes its buffers. A cell that hold repair added is removed where the smallest buffer in its place leaves 2.5 times that buffer's own delay at the fast corner to spare, and at least 0.15 ns. The bound covers the slow corner and the slew that the loads see without the cell, and one removal missed by 0.14 ns when the spare was a fixed 0.15 ns behind a cell that drove 0.16 pF (run 17). A removed cell's arc is timed at zero from then on, so that the cells in series with it see the loss. Delay cells that other repairs made only shrink. The removed cells' loads move onto their input nets by odb, every net at a changed cell loses its wires, and only those nets are routed again, globally on the stage's guides and in detail. The stage writes its own guides for the ECO, lists the removed cells, and records its row, held to the ``recovery`` band. It runs on the setup's thread counts (``threads`` and ``router_threads``) and repeats exactly. The judgement keeps the routed wires of the nets that it changes, so a net that is rerouted shorter after a removal makes its driver faster than judged. In run 19 this left the SRAM input A_DIN[62] of g_relax[2]'s line memory B 0.09 ns short at slow (buf_2 rebuffer9933 fell from 0.524 to 0.224 ns once hold17538 was removed), and the ECO mended it and the other ends below their band with 33 cells.
 
 ECO
    pse's ECO extracts the routed block and counts what is left: setup below 0, hold below its class's ECO band at slow or fast, and slew, capacitance and fanout violations. If anything is left, one round repairs it on the extracted wires, routes the touched nets again globally and in detail, and fills the rows again. The stage is saved, extracted and recorded in every case.
@@ -643,7 +643,7 @@ checks/clock_tree.tcl reads a layout with its parasitics and judges both clock n
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The arrival of the rising edge at each register and SRAM clock pin is taken midway between its early and late arrival. The insertion delay of a clock is the mean of these arrivals and the skew is their spread. Each must stay within its limit (2.7 ns and 0.6 ns) at every loaded corner.
+The arrival of the rising edge at each register and SRAM clock pin is taken midway between its early and late arrival. The insertion delay of a clock is the mean of these arrivals and the skew is their spread. Each must stay within its limit (2.7 ns and 0.6 ns) at every loaded corner. The log also gives, at each corner, how far the SRAM clock pins lead the latest register, the figure that the clock script's SRAM branches aim at.
 
 Cells
 ~~~~~

@@ -3,6 +3,17 @@ Integration notes
 
 ``pse_top`` is a hard macro of 2,509.92 x 1,568.70 um for the web-inspection camera controller. Its signal pins lie on its four edges on Metal3 and Metal4, its supply pins are TopMetal1 stripes, and TopMetal2 is left to the chip. The figures below are those of run 10, the layout of commit 9d584dc with the hold guard bands, signed off by a whole run of the sign-off command (run record "Runs 9 and 10: hold guard bands"). Its floorplan, placement, pins and scan chains equal those of run 8 (commit 09e8804), from which the pin and chain tables were first read. Each table names the check that measured it, so that a later run can replace its figures.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with both clock networks built from the kit set-up's clock cells alone, apart from the clock gates. Release 1.2's clock networks held 335 buf_1 and delay cells, which its balance step had added. The RTL, ports, registers, constraints, outline, floorplan, SRAM places, power grid, placement and scan stitching are release 1.2's, and only the clock stage and what follows it were built again. For the chip it changes this:
+
+- Power is 82.81 mW against 82.92 mW (typical corner, the workload's activity), of which the clock network takes 10.55 mW against 10.70 mW. The cell area is 1,084,734 um2 against 1,081,776 um2.
+- No pin moved. The LEF view's pins, with their order, layers and shapes, are release 1.1's and release 1.2's (``make check-pins``).
+- The core clock's insertion delay fell by about 0.28 ns at slow (1.903 ns against 2.185 ns after the ECO), so the timing views' clock-to-output arcs are earlier: at slow by up to 0.84 ns on scan_out, 0.52 ns on the results, 0.42 ns on the pixel interface's outputs and 0.30 ns on the register interface, which also has arcs up to 0.47 ns later. The inputs' setup and hold requirements moved by up to 0.49 ns either way. At fast the changes are about 40% of these (``make compare-views`` against release 1.2's views). Every port path meets the constraints of doc/interface.rst at every corner (sign-off slack check, run 22), but a chip timed against release 1.2's Liberty views must read the new ones.
+- The scan chains' order and lengths are release 1.2's, since placement and stitching were not run again (3_place.def is release 1.2's byte for byte). A pattern set of release 1.2 holds.
+- The instance names of the clock network's balance cells and of the hold cells are new.
+
 Release 1.2
 -----------
 
@@ -16,7 +27,7 @@ Release 1.2 is release 1.1's function implemented again from synthesis, with les
 
 Release 1.1 (commit e2e5aa8) is release 1.0's routed block with ECO 1 (every shadowed pixel flagged): res_shadow is 1 for every result pixel that is not dark and has at least one low channel, at any x. Its LEF and SDC views were release 1.0's byte for byte, and its timing views within 9.0 ps of them.
 
-The figures in the sections below are release 1.0's unless a table names a later release. They hold for release 1.1 within the differences above, and for release 1.2 apart from its port timing, power and scan chains.
+The figures in the sections below are release 1.0's unless a table names a later release. They hold for release 1.1 within the differences above, and for releases 1.2 and 1.3 apart from their port timing, power and scan chains.
 
 Views
 -----

@@ -1,20 +1,20 @@
 name,figure,value
 pse,bench_cycles,41455
 pse,bench_line_cycles,1035
-pse,cell_area_um2,1.08178e+06
+pse,cell_area_um2,1.08473e+06
 pse,core_area_um2,3.84922e+06
 pse,die_area_um2,3.93731e+06
 pse,die_aspect,1.6
 pse,excepted_endpoints,7744
 pse,exceptions,20
-pse,hold_slack_ns,0.045305
+pse,hold_slack_ns,0.0441
 pse,max_delays_ns,68.51
 pse,period_ns,8.51
-pse,power_mw,82.9222
-pse,setup_slack_ns,1.23675
+pse,power_mw,82.8135
+pse,setup_slack_ns,1.27435
 pse,synth_cells,44675
 pse,timed_endpoints,41038
-pse,wire_length_um,3.31666e+06
+pse,wire_length_um,3.34425e+06
 pse_shadow_flag,bench_cycles,41455
 pse_shadow_flag,bench_line_cycles,1035
 pse_shadow_flag,cell_area_um2,1.13888e+06
