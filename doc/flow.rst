@@ -499,6 +499,52 @@ The flow's figures in this table are without the class bands. Sign-off's worst h
 
 The hold recovery's row is read on its own extraction without the class bands: it left hold missed by up to 0.09 ns at slow, which the ECO mended with 33 cells.
 
+.. list-table:: Release 1.3 by stage, run 22 (commit 33ac16a, the same layout as release 1.3's run 23), reports/stages.csv and sign-off
+   :header-rows: 1
+
+   * - Stage
+     - Setup, ns
+     - Hold slow / fast, ns
+     - Cell area, um2
+     - Seconds
+   * - placement
+     - +1.096
+     - -0.623 / -0.432
+     - 979,145
+     -
+   * - clock tree (no hold repair)
+     - +1.080
+     - -0.934 / -0.698
+     - 1,021,006
+     - 33
+   * - global route (first hold repair)
+     - +1.238
+     - +0.136 / +0.021
+     - 1,091,091
+     - 24
+   * - detailed route
+     - +1.244
+     - +0.005 / -0.023
+     - 1,091,091
+     - 15
+   * - hold recovery
+     - +1.245
+     - +0.002 / -0.028
+     - 1,084,344
+     - 54
+   * - ECO
+     - +1.245
+     - +0.204 / +0.051
+     - 1,084,734
+     - 24
+   * - sign-off
+     - +1.274
+     - +0.249 / +0.044
+     - 1,084,734
+     -
+
+Run 22 shared the machine with other runs, so its stage times are not comparable with run 19's.
+
 Hold cells and clock power
 --------------------------
 
@@ -729,7 +775,7 @@ The log ends on ``clock tree:`` with the cell verdict and the timing verdict. Th
 
 ``make check-clock-cells-selftest`` needs only the kit set-up. It runs the check on a small hand-written block, tests/cases/clock_cells.v, with its own constraints and no layout. Its core_clk trunk (buf_16) feeds a buf_4 tap ahead of a clock gate, a run of three buf_2 ahead of a register tap (buf_8) and a pair of inv_2 ahead of the SRAM's A_CLK, and reg_clk has a buf_4 spur ahead of its leaf. The block must pass with 7 balance cells in 4 runs. tests/cases/clock_cells_bad.sed turns the gate's tap (keeping its name clock_tap_gate) and the middle buf_2 into sg13g2_dlygate4sd3_1, the last buf_2 and the reg_clk spur into sg13g2_buf_1, and connects the trunk to an input of a NAND gate. The bad copy must fail with these 5 cells off the list, each under its unit, and with the run lengths unchanged.
 
-.. list-table:: Release 1.2 (its clean build, check-clock)
+.. list-table:: Release 1.2 (rebuilt, run 20) and release 1.3 (run 22), check-clock
    :header-rows: 1
 
    * - Layout
@@ -737,16 +783,21 @@ The log ends on ``clock tree:`` with the cell verdict and the timing verdict. Th
      - Clock gates
      - Balance cells
      - Longest run
-   * - clock tree (4_cts.def)
+   * - release 1.2, clock tree (4_cts.def)
      - 335: core_clk 321 (buf_1 208, dlygate4sd1_1 77, dlygate4sd3_1 36), reg_clk 14 (buf_1 13, dlygate4sd1_1 1)
      - 60 and 29
      - 423 in 190 runs (core_clk 378, reg_clk 45)
      - 2.028 ns, 7 cells ahead of u_ingress.read_index$_DFFE_PP0P_
-   * - ECO (5_eco.def)
+   * - release 1.2, ECO (5_eco.def)
      - 335, the same cells
      - 60 and 29
      - 423 in 190 runs, the same
      - 1.962 ns, the same run
+   * - release 1.3, clock tree and ECO
+     - none
+     - 60 and 29
+     - 182 in 133 runs (core_clk 139, reg_clk 43)
+     - 0.664 ns after the tree and 0.642 ns after the ECO, 6 cells ahead of the chain node from which pocket west_0552's SRAM branch and two further chains hang
 
 Every one of the 335 cells off the list is named clock_balance*. The balance cells by structure add 88 cells of the list to them, such as leaf buffers that drive a single register.
 
@@ -793,7 +844,7 @@ Make targets
    * - compare-views
      - the timing views against another release's (VIEWS_REFERENCE), arc by arc at each corner
    * - release-build
-     - release 1.0 or 1.1 (RELEASE) rebuilt by its own commit's make release in a worktree under build/releases, its final DEF compared with the signed-off one
+     - release 1.0, 1.1, 1.2 or 1.3 (RELEASE) rebuilt by its own commit's make release in a worktree under build/releases, its final DEF compared with the signed-off one
    * - drc-extra
      - the kit's extra DRC rules on the final GDS, through the sign-off command
    * - check-stages
@@ -810,12 +861,6 @@ Make targets
      - the same from an empty build folder, ending on the sign-off command's release bars
    * - check-equivalence-final
      - the final netlist proved equal to the synthesized one, which with check-equivalence-synth proves it equal to the RTL
-   * - eco-src, eco-synth, eco-patch
-     - the patched copy of the sources, its synthesis, and the patch against the released netlist
-   * - eco-layout, eco-views
-     - the ECO stage on the released routed database, its GDS and picture, and its hand-off views
-   * - eco-check-place, eco-check-clock, eco-check-rc, eco-check-scan-shift, eco-check-reset-x, eco-check-views, eco-check-stage, eco-check-equivalence
-     - the project's checks on the changed block
 
 .. list-table:: Make variables
    :header-rows: 1

@@ -347,7 +347,7 @@ Clocking
 
 core_clk enters on the west edge. The clock pins of a macro column lie in pockets closed by macros, which block Metal1 to Metal4, and Metal5 runs only east to west over them, so no trunk can run down the column's centre line. The trunk is therefore built by script: strong clock buffers about every 0.6 mm along the west strip and the column channel, and a spur from east to west into each pocket from its open end. The tree builder builds only below the spurs. A clock gate whose registers lie in one area (the west strip or one pocket) is placed at the centre of its registers. A gate whose registers lie in several areas drives one tap in each area, and a gate that drives other gates feeds them directly, both through clock buffers beside the gate, because one tree over several areas runs round the macros and comes out five or six levels deep. Every cell of both clock networks is a buffer or an inverter of the kit set-up's clock list (sg13g2_buf and sg13g2_inv of drive strength 2 to 16), apart from the clock gates, and delay cells serve hold repair alone. The clock gates are the one exception. The kit marks both of its integrated clock gates (sg13g2_lgcp_1 and sg13g2_slgcp_1) dont_use and names them in its synthesis and layout exclude lists, while the block needs clock gating and the kit has no other integrated gate. The kit set-up therefore keeps sg13g2_slgcp_1 on its dont-use list, so that synthesis and repair never pick it, and only the RTL places it, behind the clock-gate wrapper (89 gates). The clock-tree check fails on any other cell in a network whose master is not on the list.
 
-Every register tap, every gate and every tap or inner gate of a split gate is a unit of the balance step, and so is each SRAM branch. The balance delays the early units towards the latest with chains of the smallest clock buffer, whose last cell is sized for its loads. Units with one feeder share one chain and leave it at the node where their own need ends, so that one chain behind a spur serves its pocket's register taps and SRAM branch, and one behind a gate buffer serves that gate's taps. The first cells of each chain take the early units' loads off the nets that the latest units share, which makes the latest units earlier before the rest is delayed. The budget is about 2.0 ns of insertion against the limit of 2.7 ns. The strong buffers (buf_16) carry the trunk and the spurs, and the taps where their first wires are long. The tree builder's levels take cells up to size 8, and its leaves buf_2, buf_4, inv_2 and inv_4 for a slew of at most 0.2 ns at the slow corner, against the clock slew limit of 150 ps at the typical corner. The nine SRAMs hang on their own branches and are clocked ahead of the registers, by at most 0.58 ns at slow on the estimate that the clock-tree check reads after the clock stage, within the skew limit of 0.6 ns that counts their clock pins among the core sinks. Routing takes 0.03 to 0.1 ns off that lead. The early clock takes about 0.45 ns of the SRAM inputs' hold requirement at the slow corner (up to 1.1 ns on A_DIN), and delay cells at the pin edges take the rest. The registers that drive the SRAM inputs stay on the normal tree, since most have only 0.13 to 0.22 ns of hold at fast on their own inputs. reg_clk enters on the north edge and has its own small tree.
+Every register tap, every gate and every tap or inner gate of a split gate is a unit of the balance step, and so is each SRAM branch. The balance delays the early units towards the latest with chains of the smallest clock buffer, whose last cell is sized for its loads. Units with one feeder share one chain and leave it at the node where their own need ends, so that one chain behind a spur serves its pocket's register taps and SRAM branch, and one behind a gate buffer serves that gate's taps. The first cells of each chain take the early units' loads off the nets that the latest units share, which makes the latest units earlier before the rest is delayed. The budget is about 2.0 ns of insertion against the limit of 2.7 ns. The strong buffers (buf_16) carry the trunk and the spurs, and the taps where their first wires are long. The tree builder's levels take cells up to size 8, and its leaves buf_2, buf_4, inv_2 and inv_4 for a slew of at most 0.2 ns at the slow corner, against the clock slew limit of 150 ps at the typical corner. The nine SRAMs hang on their own branches and are clocked ahead of the registers, by at most 0.58 ns at slow on the estimate that the clock-tree check reads after the clock stage, within the skew limit of 0.6 ns that counts their clock pins among the core sinks. Routing took 0.04 to 0.09 ns off that lead in release 1.3, which leaves 0.43 to 0.53 ns at slow. The early clock takes about 0.45 ns of the SRAM inputs' hold requirement at the slow corner (up to 1.1 ns on A_DIN), and delay cells at the pin edges take the rest. The registers that drive the SRAM inputs stay on the normal tree, since most have only 0.13 to 0.22 ns of hold at fast on their own inputs. reg_clk enters on the north edge and has its own small tree.
 
 Timing budgets
 --------------

@@ -206,5 +206,45 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0
      - 1,081,776
      - r19_release.rst
+   * - 20
+     - 73e00ee (release 1.2), rebuilt with make release-build
+     - release 1.2 rebuilt, SIGNOFF PASS; the extended clock-tree check fails on it with 335 cells off the kit clock list
+     - +1.237
+     - 0
+     - +0.196 / +0.045
+     - 0
+     - 0
+     - 1,081,776
+     - r20_release_1_2_clock_cells.rst
+   * - 21
+     - feb4235 to 33ac16a
+     - kit-cell clock balance, five trials through the flow to the ECO
+     - +1.04 to +1.245 (flow)
+     - 0
+     - flow only
+     - 0
+     - 0
+     - 1,076,106 to 1,089,906 (flow)
+     - r21_clock_balance.rst
+   * - 22
+     - 33ac16a
+     - make signoff, SIGNOFF PASS; whole sign-off with --record on the same layout
+     - +1.274
+     - 0
+     - +0.249 / +0.044
+     - 0
+     - 0
+     - 1,084,734
+     - r22_signoff.rst
+   * - 23
+     - 7900ae6 (release 1.3), clean checkout
+     - whole make release, SIGNOFF PASS at the release bars, 3,820 hold cells
+     - +1.274
+     - 0
+     - +0.249 / +0.044
+     - 0
+     - 0
+     - 1,084,734
+     - r23_release.rst
 
-runs/signoff.csv holds the main figures of run 18 for release 1.2 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``), and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. runs/release_1_0_def.md5 and runs/release_1_1_def.md5 hold the md5 sums of the final DEFs of runs 10 and 14, written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.
+runs/signoff.csv holds the main figures of run 22 for release 1.3 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``), and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. Release 1.2's record of run 18 is in its own commit. runs/release_1_0_def.md5, runs/release_1_1_def.md5, runs/release_1_2_def.md5 and runs/release_1_3_def.md5 hold the md5 sums of the final DEFs of runs 10, 14, 18 and 22, written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.
