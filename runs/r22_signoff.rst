@@ -64,4 +64,6 @@ The hold class report was read after the clock stage, after global route and on 
      - 2,471 / 940 / 255 / 319 = 3,985
      - 2,447 / 933 / 271 / 169 = 3,820
 
+``make drc-extra`` then ran the kit's 862 extra DRC rules on the same layout's GDS, through the sign-off command with only its drc check, in 52 minutes with no marker (``PASS  drc  3 of 3 items passed, 3138 s``).
+
 The clock power by level was read on the final layout only, since the per-instance power table comes from the sign-off run. Release 1.3's figures against release 1.2's are in run 23.
