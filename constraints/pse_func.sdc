@@ -1,5 +1,12 @@
 # clocks
-set core_period 8.51
+# The core clock's period is the speed grade's: 8.51 ns (117.5 MHz) unless the
+# global core_clk_period_ns names another. The 140 MHz grade's configuration
+# sets it to 7.14 ns, and so does the flow, which builds for the faster grade.
+if {[info exists ::core_clk_period_ns]} {
+    set core_period $::core_clk_period_ns
+} else {
+    set core_period 8.51
+}
 set reg_period 20.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
