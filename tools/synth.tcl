@@ -52,7 +52,10 @@ set_register_policy keep
 set_keep_registers
 set_tie_cells -high $::kit_tie_hi -low $::kit_tie_lo
 
-# constraints
+# constraints, at the flow's core period when one is given
+if {[info exists option(period)]} {
+    set ::core_clk_period_ns $option(period)
+}
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # clock gates placed in the RTL stay, also those whose enable is constant

@@ -18,13 +18,13 @@ $(SYNTH_BASE)_r%/inputs.md5: $(KIT) FORCE
 	@test -f $(SYNTH_FILES) || { echo "synthesis: $(SYNTH_FILES) is missing" >&2; exit 1; }
 	@mkdir -p $(@D)
 	@{ md5sum $(SYNTH_FILES) $(wildcard $(SYNTH_SOURCES)) tools/synth.tcl $(SYNTH_SDC) /opt/signoff/sdc.tcl $(KIT_DIR)/*.tcl; \
-	   echo "relax_stages $*"; $(GATESYN) --version; } > $@.new
+	   echo "relax_stages $*"; echo "core period $(SYNTH_PERIOD)"; $(GATESYN) --version; } > $@.new
 	@$(call replace_if_changed,$@)
 
 $(SYNTH_BASE)_r%/1_synth.v: $(SYNTH_BASE)_r%/inputs.md5
 	rm -rf $(@D)/stages
 	$(GATESYN) tools/synth.tcl kit=$(KIT) files=$(SYNTH_FILES) sdc=$(SYNTH_SDC) out=$(@D) \
-	  relax=$* threads=$(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	  relax=$* period=$(SYNTH_PERIOD) threads=$(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(Warning|ERROR|Note: \[FLOW-040\])' $(@D)/synth.log || true
 	@cat $(@D)/counts.txt
 
