@@ -46,6 +46,11 @@ kit: $(KIT)
 # synthesis
 SYNTH_FILES ?= rtl/files.f
 SYNTH_SDC := constraints/pse_func.sdc
+# the period that the layout is built for, from the flow's setup
+SYNTH_PERIOD := $(shell echo 'source flow/pse/setup.tcl; puts $$flow_core_period' | tclsh)
+ifeq ($(SYNTH_PERIOD),)
+$(error flow/pse/setup.tcl gives no flow_core_period)
+endif
 SYNTH_BASE ?= $(BUILD)/synth
 SYNTH_DIR = $(SYNTH_BASE)_r$(RELAX_STAGES)
 SYNTH_NETLIST ?= $(BUILD)/pse/1_synth.v

@@ -52,7 +52,7 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
 # placement
 PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_SETUP) \
-  flow/lib/place.tcl flow/lib/scan.tcl
+  flow/lib/place.tcl flow/lib/stage.tcl flow/lib/scan.tcl
 
 $(FLOW_BUILD)/3_place.md5: $(PLACE_INPUTS) FORCE
 	$(call flow_stamp,$(PLACE_INPUTS))
@@ -63,7 +63,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.md5
 
 $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb ;
 
-$(FLOW_BUILD)/reports/3_place.log: $(FLOW_BUILD)/3_place.odb flow/lib/report.tcl
+$(FLOW_BUILD)/reports/3_place.log: $(FLOW_BUILD)/3_place.odb flow/lib/report.tcl flow/lib/stage.tcl
 	@mkdir -p $(@D)
 	$(call flow_run,flow/lib/report.tcl,REPORT_STAGE=3_place,$@)
 	@grep -E '^(setup|hold|scan enable)' $@

@@ -1,5 +1,6 @@
 set flow_lib_dir [file dirname [file normalize [info script]]]
 source [file join $flow_lib_dir .. [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "pse"}] setup.tcl]
+set ::core_clk_period_ns $flow_core_period
 
 if {![file exists $kit_tcl]} {
   error "kit set-up $kit_tcl is missing, run make kit first"

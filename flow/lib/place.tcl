@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_lib_dir stage.tcl]
 source [file join $flow_lib_dir scan.tcl]
 
 open_stage 2_floorplan {slow fast}
 read_sdc $sdc_func
+model_clock_plan
 source $kit_rc_tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $kit_dont_use

@@ -11,11 +11,13 @@ if {$stage eq "synthesis"} {
   read_verilog $netlist
   link_design $top
   read_sdc $sdc_func
+  model_clock_plan
   set_dont_use $kit_dont_use
   repair_design -pre_placement
 } else {
   open_stage 3_place {slow fast}
   read_sdc $sdc_func
+  model_clock_plan
   source $kit_rc_tcl
   estimate_parasitics -placement
 }

@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] common.tcl]
 set stage [setting_from_env REPORT_STAGE 3_place]
 open_stage $stage {slow fast}
 read_sdc $sdc_func
+if {$stage eq "3_place"} {
+  source [file join $flow_lib_dir stage.tcl]
+  model_clock_plan
+}
 source $kit_rc_tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set report_dir [file join $build_dir reports]

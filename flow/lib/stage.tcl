@@ -16,6 +16,64 @@ proc sram_clock_pins {} {
   return $pins
 }
 
+# clock pins of the planned macros and of the registers that capture their
+# read data, directly or through buffers
+proc planned_clock_pins {} {
+  set macros {}
+  set captures {}
+  foreach macro [macro_instances] {
+    if {[[$macro getMaster] getName] ne $::planned_macro} {
+      continue
+    }
+    set found {}
+    foreach iterm [$macro getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend found {*}[capture_registers [$iterm getNet] 2]
+      }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+        if {[sta::is_clock $pin]} {
+          lappend macros $pin
+        }
+      }
+    }
+    if {![llength $found]} {
+      error "the read data of [$macro getName] reaches no register"
+    }
+    lappend captures {*}$found
+  }
+  return [list $macros [lsort -unique $captures]]
+}
+
+proc capture_registers {net depth} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set clock [$master findMTerm CLK]
+    if {$clock ne "NULL"} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    } elseif {$depth > 0 && [[lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+      lappend pins {*}[capture_registers [[$inst getFirstOutput] getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $pins
+}
+
+proc model_clock_plan {} {
+  lassign [planned_clock_pins] macros captures
+  set_clock_latency [dict get $::planned_latency macro] $macros
+  set_clock_latency [dict get $::planned_latency capture] $captures
+  puts [format "clock plan: %d macro clock pins at %+.2f ns, %d capture registers at %+.2f ns" \
+    [llength $macros] [dict get $::planned_latency macro] [llength $captures] [dict get $::planned_latency capture]]
+}
+
 # clock pins of the registers that capture from the given input ports
 proc port_capture_clock_pins {patterns} {
   set ports {}

@@ -303,6 +303,19 @@ proc build_gate {gate location} {
       -location $location -buffer_name clock_gate_buffer -net_name clock_gate_buffer
   }
 }
+# The gates that clock the read-data capture registers of the planned macros
+# are balanced to the latest unit rather than to the target, so that each
+# such SRAM leads its own capture registers by about the skew window.
+set capture_gates {}
+foreach pin [lindex [planned_clock_pins] 1] {
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $kit_clock_gate} {
+    error "capture register [get_full_name $pin] is not clocked by a clock gate"
+  }
+  dict set capture_gates [[$driver getInst] getName] 1
+}
+puts "clock capture gates: [join [lsort [dict keys $capture_gates]] {, }]"
+
 foreach name [dict keys $gate_areas] {
   if {![dict exists $nested $name]} {
     build_gate [$block findInst $name] ""
@@ -633,6 +646,7 @@ set balance_allowance 0.35
 set chain_delay 0.09
 set chain_share 0.7
 set head_need 0.5
+set capture_allowance 0.05
 set chain_cell [lindex $buffer_sizes 0]
 set chain_names {}
 
@@ -842,6 +856,7 @@ proc balance {clock root units macro_units} {
     if {![llength $plans]} {
       puts [format "clock balance %s: latest unit from %.3f to %.3f ns, %d chain cells" $clock $first_latest $latest \
         [expr {[llength $::chain_names] - $cells_before}]]
+      set ::balance_latest $latest
       break
     }
     global_route -start_incremental
@@ -940,6 +955,33 @@ foreach gate $core_gates {
 }
 set macro_units [lmap {pocket branch} $macro_branches { unit [sta::sta_to_db_inst $branch] [input_pin $branch] }]
 balance $core_clock_port $core_net $units $macro_units
+
+# late capture registers
+# Each capture gate takes chain cells ahead of its clock pin, one at a time,
+# until its registers come within capture_allowance of the latest unit. The
+# cells sit below every shared node, so no other unit moves.
+set capture_units [lmap unit $units { expr {[dict exists $capture_gates [lindex $unit 0]] ? $unit : [continue]} }]
+set capture_aim [expr {$balance_latest - $capture_allowance}]
+proc unit_arrival {net} {
+  return [expr {1e9 * [mean [lmap iterm [sinks_below $net] { late_arrival $iterm }]]}]
+}
+foreach unit $capture_units {
+  lassign $unit name pin net
+  set iterm [sta::sta_to_db_pin $pin]
+  set before [unit_arrival $net]
+  set arrival $before
+  set cells 0
+  while {$arrival < $capture_aim - $chain_delay / 2 && $cells < 12} {
+    global_route -start_incremental
+    insert_chain [list $iterm] 1
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    size_chains
+    incr cells
+    set arrival [unit_arrival $net]
+  }
+  puts [format "clock capture gate %s: %d chain cells, %.3f to %.3f ns, aim %.3f ns" $name $cells $before $arrival $capture_aim]
+}
 
 # SRAM branches on their chain nodes
 # The branches are judged as the clock-tree check judges them, at the slow

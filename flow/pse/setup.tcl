@@ -51,6 +51,19 @@ set place_density 0.62
 set tie_separation 2
 set threads 4
 
+# speed grade
+# The block is built for the faster of its two grades, 140 MHz, and signed off
+# at both. The functional constraints take the period from core_clk_period_ns.
+set flow_core_period 7.14
+
+# planned clock latencies
+# Each 512x64 SRAM is clocked early and its read-data capture registers late,
+# which the clock tree builds. Until the tree is built, placement and repair see
+# the plan as ideal latencies on those clock pins, in ns against the other
+# registers, so that they do not chase reads that the tree will mend.
+set planned_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set planned_latency {macro -0.30 capture 0.15}
+
 # clock tree and repair
 # Trunk nets, which reach no register, run on the two upper signal layers.
 set min_trunk_layer Metal4
@@ -93,9 +106,10 @@ dict set hold_bands global_route {register 0.06 port 0.30 sram 0.10}
 dict set hold_bands eco {register 0.05 port 0.12 sram 0.10}
 
 # setup repair reserves
-# Placement and the clock tree repair setup at least to the slack that the
-# later stages on estimated wires may still lose, so that the block reaches
-# global route with slack in hand. Beyond that a stage repairs until its loss
-# is within its band (setup_target in the flow library).
-set place_setup_margin [expr {[dict get $guard_bands clock_tree] + [dict get $guard_bands global_route]}]
-set cts_setup_margin [dict get $guard_bands global_route]
+# At 7.14 ns the logic keeps about 0.5 ns after placement, and the stages
+# after it lost at most 0.02 ns on the logic in run 22 (global route gained
+# 0.16 ns), so placement repairs to 0.25 ns and the clock tree to 0.15 ns.
+# Beyond that a stage repairs until its loss is within its band (setup_target
+# in the flow library).
+set place_setup_margin 0.25
+set cts_setup_margin 0.15
