@@ -10,13 +10,15 @@ MEASURE_INPUTS = $(addprefix --lib ,$(MEASURE_LIBS)) $(addprefix --lef ,$(MEASUR
 
 # The stages record the cells that their hold repair adds. HOLD_PREFIX=hold
 # takes the buffers named hold* instead, for layouts built before the records.
+# The delay cells are the kit set-up's kit_hold_cells.
 HOLD_NETLIST ?= $(FLOW_BUILD)/6_final.v
+HOLD_KIT ?= $(FLOW_KIT)
 HOLD_PREFIX ?=
 HOLD_RECORDS ?= $(if $(HOLD_PREFIX),,$(filter-out %/hold_cells_removed.txt,$(wildcard $(FLOW_BUILD)/reports/hold_cells_*.txt)))
 HOLD_REMOVED ?= $(if $(HOLD_PREFIX),,$(wildcard $(FLOW_BUILD)/reports/hold_cells_removed.txt))
 HOLD_CELL_LIMIT ?= 4200
 HOLD_OUT ?= $(FLOW_BUILD)/reports/hold_cells
-HOLD_WAY = $(addprefix --record ,$(HOLD_RECORDS)) $(addprefix --removed ,$(HOLD_REMOVED)) \
+HOLD_WAY = --kit $(HOLD_KIT) $(addprefix --record ,$(HOLD_RECORDS)) $(addprefix --removed ,$(HOLD_REMOVED)) \
   $(if $(HOLD_PREFIX),--inserted-prefix $(HOLD_PREFIX))
 
 POWER_NETLIST ?= $(FLOW_BUILD)/6_final.v
@@ -55,8 +57,9 @@ measure_run = $(MAKE) --no-print-directory FLOW_BUILD=$(1) HOLD_NETLIST=$(MEASUR
 
 # The block holds 8 hold cells, of which 7 are delay cells or named hold*. A
 # record naming a cell that is neither in the netlist nor removed, a limit
-# below the count and a build folder without records must each fail.
-hold-cells-selftest:
+# below the count, a build folder without records and a kit set-up without a
+# readable list of buffers as hold cells must each fail.
+hold-cells-selftest: $(FLOW_KIT)
 	$(call measure_records,$(HOLD_TEST_DIR))
 	$(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 > $(HOLD_TEST_DIR)/good.log
 	grep -E '^hold cells: 8 \(limit 8\): passed$$' $(HOLD_TEST_DIR)/good.log
@@ -74,14 +77,27 @@ hold-cells-selftest:
 	  > $(HOLD_TEST_DIR)/ghost.log 2>&1
 	grep -E '^error: hold77 of .*/hold_cells_ghost.txt is neither in the netlist nor removed$$' $(HOLD_TEST_DIR)/ghost.log
 	grep -E '^hold cells: FAILED \(recorded names neither in the netlist nor removed: 1\)$$' $(HOLD_TEST_DIR)/ghost.log
+	rm $(HOLD_TEST_DIR)/reports/hold_cells_ghost.txt
+	grep -v '^set ::kit_hold_cells ' $(FLOW_KIT) > $(HOLD_TEST_DIR)/kit_unset.tcl
+	! grep -q kit_hold_cells $(HOLD_TEST_DIR)/kit_unset.tcl
+	! $(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 HOLD_KIT=$(HOLD_TEST_DIR)/kit_unset.tcl \
+	  HOLD_OUT=$(HOLD_TEST_DIR)/unset/hold_cells > $(HOLD_TEST_DIR)/unset.log 2>&1
+	grep -E '^hold cells: FAILED \(kit set-up .*/kit_unset\.tcl: sets no kit_hold_cells\)$$' $(HOLD_TEST_DIR)/unset.log
+	! $(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 HOLD_KIT=$(HOLD_TEST_DIR)/kit_absent.tcl \
+	  HOLD_OUT=$(HOLD_TEST_DIR)/absent/hold_cells > $(HOLD_TEST_DIR)/absent.log 2>&1
+	grep -E '^hold cells: FAILED \(kit set-up .*/kit_absent\.tcl: couldn.t read file' $(HOLD_TEST_DIR)/absent.log
+	{ cat $(FLOW_KIT); echo 'lappend ::kit_hold_cells sg13g2_nand2_1'; } > $(HOLD_TEST_DIR)/kit_nand.tcl
+	! $(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 HOLD_KIT=$(HOLD_TEST_DIR)/kit_nand.tcl \
+	  HOLD_OUT=$(HOLD_TEST_DIR)/nand/hold_cells > $(HOLD_TEST_DIR)/nand.log 2>&1
+	grep -E '^hold cells: FAILED \(kit hold cell sg13g2_nand2_1 is not a buffer in the Liberty files\)$$' $(HOLD_TEST_DIR)/nand.log
 	rm $(HOLD_TEST_DIR)/reports/hold_cells_*.txt
 	! $(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_OUT=$(HOLD_TEST_DIR)/none/hold_cells > $(HOLD_TEST_DIR)/none.log 2>&1
 	grep -E '^hold cells: FAILED \(no record of the cells that hold repair inserted' $(HOLD_TEST_DIR)/none.log
-	@echo "the hold cell count failed on a missing cell, a low limit and a folder without records"
+	@echo "the hold cell count failed on a missing cell, a low limit, a folder without records and three bad kit set-ups"
 
 # The power table without the row of one clock buffer, and with a row for a
 # cell that the netlist lacks, must each fail.
-clock-power-selftest:
+clock-power-selftest: $(FLOW_KIT)
 	$(call measure_records,$(POWER_TEST_DIR))
 	$(call measure_run,$(POWER_TEST_DIR)) clock-power > $(POWER_TEST_DIR)/good.log
 	grep -E '^power groups: 4.485 mW in 37 rows, clock network 0.453 mW in 11 cells: passed$$' $(POWER_TEST_DIR)/good.log

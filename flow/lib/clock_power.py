@@ -4,8 +4,8 @@ import math
 import sys
 from collections import Counter, defaultdict
 
-from hold_cells import (CLOCK_PORTS, Library, MeasureError, add_hold_arguments, base_pin, read_netlist,
-                        select_hold_cells, table)
+from hold_cells import (CLOCK_PORTS, Library, MeasureError, add_hold_arguments, base_pin, read_kit_hold_cells,
+                        read_netlist, select_hold_cells, table)
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 GROUPS = ("SRAMs", "registers", "clock network", "clock gates", "hold cells", "other logic")
@@ -131,9 +131,10 @@ def main():
 
     try:
         library = Library(arguments.lib, arguments.lef)
+        delay_cells = read_kit_hold_cells(arguments.kit, library)
         netlist = read_netlist(arguments.netlist, library)
         power = read_power(arguments.power)
-        hold, _, errors = select_hold_cells(netlist, library, arguments)
+        hold, _, errors = select_hold_cells(netlist, library, arguments, delay_cells)
         if errors:
             for error in errors[:20]:
                 print(f"error: {error}")

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
+import subprocess
 import sys
 from collections import Counter, defaultdict
 
-DELAY_CELLS = ("sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1")
 CLOCK_PORTS = ("core_clk", "reg_clk")
 DATA_PIN = "D"
 SCAN_PIN = "SCD"
@@ -496,6 +497,39 @@ def read_netlist(path, library):
 
 
 # hold cells
+# tclsh reading a script from its input goes on after an error, so every step exits itself on failure
+KIT_HOLD_CELLS = r"""
+if {[catch {source $env(HOLD_KIT)} message]} {
+    puts stderr $message
+    exit 1
+}
+if {![info exists ::kit_hold_cells]} {
+    puts stderr "sets no kit_hold_cells"
+    exit 1
+}
+puts [join $::kit_hold_cells \n]
+"""
+
+
+def read_kit_hold_cells(path, library):
+    environment = dict(os.environ, HOLD_KIT=path)
+    try:
+        result = subprocess.run(["tclsh"], input=KIT_HOLD_CELLS, env=environment,
+                                capture_output=True, text=True, timeout=60)
+    except subprocess.TimeoutExpired:
+        raise MeasureError(f"kit set-up {path}: tclsh timed out")
+    if result.returncode != 0:
+        message = " ".join(result.stderr.split()) or f"tclsh exit {result.returncode}"
+        raise MeasureError(f"kit set-up {path}: {message}")
+    cells = result.stdout.split()
+    if not cells:
+        raise MeasureError(f"kit set-up {path}: kit_hold_cells is empty")
+    for cell in cells:
+        if not library.master(cell).buffer():
+            raise MeasureError(f"kit hold cell {cell} is not a buffer in the Liberty files")
+    return tuple(cells)
+
+
 def read_names(path):
     names = []
     try:
@@ -514,6 +548,8 @@ def read_names(path):
 
 
 def add_hold_arguments(parser):
+    parser.add_argument("--kit", required=True, metavar="KIT_TCL",
+                        help="kit set-up whose kit_hold_cells names the delay cells")
     parser.add_argument("--record", action="append", default=[], metavar="FILE",
                         help="names of the cells that a stage's hold repair added, one a line")
     parser.add_argument("--removed", action="append", default=[], metavar="FILE",
@@ -522,7 +558,7 @@ def add_hold_arguments(parser):
                         help="take the buffers named PREFIX* as inserted by hold repair, for layouts without records")
 
 
-def select_hold_cells(netlist, library, arguments):
+def select_hold_cells(netlist, library, arguments, delay_cells):
     if arguments.inserted_prefix and (arguments.record or arguments.removed):
         raise MeasureError("give either --record (with --removed) or --inserted-prefix, not both")
     if not arguments.inserted_prefix and not arguments.record:
@@ -533,7 +569,7 @@ def select_hold_cells(netlist, library, arguments):
     origin = {}
     notes = []
     for name in netlist.order:
-        if netlist.masters[name] in DELAY_CELLS:
+        if netlist.masters[name] in delay_cells:
             origin[name] = "delay cell"
 
     if arguments.inserted_prefix:
@@ -692,7 +728,7 @@ def table(header, rows, left=(0,)):
     return lines
 
 
-def report(arguments, netlist, library, rows, origin, notes):
+def report(arguments, netlist, library, rows, origin, notes, delay_cells):
     lines = [f"hold cells of {arguments.netlist}"]
     if arguments.inserted_prefix:
         lines.append(f"inserted buffers: named {arguments.inserted_prefix}* (no record)")
@@ -700,7 +736,7 @@ def report(arguments, netlist, library, rows, origin, notes):
         lines.append("inserted cells: records " + " ".join(arguments.record))
         if arguments.removed:
             lines.append("removed cells: " + " ".join(arguments.removed))
-    delay = sum(1 for row in rows if row["master"] in DELAY_CELLS)
+    delay = sum(1 for row in rows if row["master"] in delay_cells)
     lines.append(f"instances {len(netlist.order)}, hold cells {len(rows)}: delay cells {delay}, "
                  f"other inserted cells {len(rows) - delay}")
     areas = [library.masters[row["master"]].area for row in rows]
@@ -765,8 +801,9 @@ def main():
     try:
         arguments.budgets = parse_budgets(arguments.budget)
         library = Library(arguments.lib, arguments.lef)
+        delay_cells = read_kit_hold_cells(arguments.kit, library)
         netlist = read_netlist(arguments.netlist, library)
-        origin, notes, errors = select_hold_cells(netlist, library, arguments)
+        origin, notes, errors = select_hold_cells(netlist, library, arguments, delay_cells)
         if errors:
             for error in errors[:20]:
                 print(f"error: {error}")
@@ -778,7 +815,7 @@ def main():
         print(f"hold cells: FAILED ({error})")
         return 1
 
-    lines = report(arguments, netlist, library, rows, origin, notes)
+    lines = report(arguments, netlist, library, rows, origin, notes, delay_cells)
     passed = len(rows) <= arguments.limit
     lines += ["", f"hold cells: {len(rows)} (limit {arguments.limit}): {'passed' if passed else 'FAILED'}"]
     with open(arguments.report, "w") as handle:
