@@ -124,3 +124,33 @@ check-pins-selftest: $(VIEW_DIR)/$(FLOW_TOP).lef
 	! $(MAKE) --no-print-directory check-pins PINS_REFERENCE=$(CHECK_DIR)/pins_bad.txt > $(CHECK_DIR)/pins_bad.log 2>&1
 	grep -E '^< +PIN res_(valid|ready)$$' $(CHECK_DIR)/pins_bad.log
 	@echo "the pins check failed on a reference with two pins swapped"
+
+# read capture of the hand-written block's SRAM
+# Its 64x64 SRAM stands in for the 512x64 ones, with one capture register
+# behind a buffer. The bad copy cuts that buffer off the read data, which must
+# fail once, whatever the number of corners. make check-clock-cells-selftest
+# runs this one first.
+CLOCK_CAPTURE_DIR = $(CHECK_DIR)/clock_capture_selftest
+CLOCK_CAPTURE_RUN = $(CLOCK_CELLS_RUN) CLOCK_CAPTURE_MACROS=RM_IHPSG13_1P_64x64_c2_bm_bist
+CLOCK_CAPTURE_LINE = u_sram leads its 1 capture register by [0-9.]+ ns \(mean [0-9.]+ ns\), clock path below \
+  clock_trunk_0 [0-9.]+ ns to the SRAM and [0-9.]+ ns to the earliest register, derate cost [0-9.]+ ns, worth -?[0-9.]+ ns
+
+.PHONY: check-clock-capture-selftest
+check-clock-cells-selftest: check-clock-capture-selftest
+check-clock-capture-selftest: $(FLOW_KIT) checks/clock_tree.tcl $(CLOCK_CELLS_CASE).v $(CLOCK_CELLS_CASE).sdc \
+  $(CLOCK_CELLS_CASE)_bad.sed
+	rm -rf $(CLOCK_CAPTURE_DIR) && mkdir -p $(CLOCK_CAPTURE_DIR)
+	$(CLOCK_CAPTURE_RUN) CLOCK_NETLIST=$(CLOCK_CELLS_CASE).v CLOCK_REPORT=$(CLOCK_CAPTURE_DIR)/good \
+	  $(CLOCK_CHECK) > $(CLOCK_CAPTURE_DIR)/good.log 2>&1 || { tail -20 $(CLOCK_CAPTURE_DIR)/good.log; exit 1; }
+	grep -E '^clock tree: every cell on the kit clock list or a clock gate; insertion within' $(CLOCK_CAPTURE_DIR)/good.log
+	grep -E '^core_clk (slow|typ|fast): $(CLOCK_CAPTURE_LINE)$$' $(CLOCK_CAPTURE_DIR)/good.log
+	test $$(grep -c -E '^core_clk (slow|typ|fast): $(CLOCK_CAPTURE_LINE)$$' $(CLOCK_CAPTURE_DIR)/good.log) -eq 3
+	grep -P '^core_clk\tslow\tu_sram\t1(\t[0-9.]+){4}\tr_read\$$_DFF_P_\tclock_trunk_0(\t[0-9.]+){3}\t-?[0-9.]+$$' \
+	  $(CLOCK_CAPTURE_DIR)/good_captures.tsv
+	sed -f $(CLOCK_CELLS_CASE)_bad.sed $(CLOCK_CELLS_CASE).v > $(CLOCK_CAPTURE_DIR)/clock_cells_bad.v
+	! $(CLOCK_CAPTURE_RUN) CLOCK_NETLIST=$(CLOCK_CAPTURE_DIR)/clock_cells_bad.v CLOCK_REPORT=$(CLOCK_CAPTURE_DIR)/bad \
+	  $(CLOCK_CHECK) > $(CLOCK_CAPTURE_DIR)/bad.log 2>&1
+	grep -E '^FAIL core_clk: u_sram drives no capture register, so its lead can.t be reported$$' $(CLOCK_CAPTURE_DIR)/bad.log
+	test $$(grep -c 'u_sram drives no capture register' $(CLOCK_CAPTURE_DIR)/bad.log) -eq 1
+	! grep -E ': u_sram leads ' $(CLOCK_CAPTURE_DIR)/bad.log
+	@echo "the clock tree check gave the SRAM's lead on its capture register and failed the copy without one"

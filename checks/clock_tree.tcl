@@ -257,10 +257,12 @@ foreach clock $clocks {
       set master [get_name [$instance cell]]
       set port [$pin liberty_port]
       set feeder($name) $driver
+      set feed_net($name) $net
       set entry($name) $pin
       set master_of($name) $master
       set only_load($name) ""
       lappend members($clock) $name
+      set clock_of($name) $clock
       if {[port_is $port is_register_clock] || ($cell ni {"" NULL} && [get_property $cell is_memory]
           && [port_is $port is_clock])} {
         set kind($name) [expr {$cell ni {"" NULL} && [get_property $cell is_memory] ? "SRAM" : "register"}]
@@ -272,6 +274,7 @@ foreach clock $clocks {
       } elseif {$cell ni {"" NULL} && ([$cell is_buffer] || [$cell is_inverter])} {
         set kind($name) [expr {$master in $kit_clock_cells ? "listed" : "offender"}]
         set buffer($name) 1
+        set inverts($name) [$cell is_inverter]
         foreach output [output_nets $instance] {
           lappend pending [list $output $name]
         }
@@ -338,6 +341,209 @@ proc counts_text {counts} {
     lappend parts "$key $count"
   }
   return [join $parts ", "]
+}
+
+# read capture of the large SRAMs
+# The capture registers are those whose D pins an SRAM output reaches through
+# buffers and inverters. Their common clock node is the deepest cell that
+# drives the SRAM and all of them, and every arrival is the midpoint taken
+# for the lead lines above.
+set capture_macros [setting CLOCK_CAPTURE_MACROS RM_IHPSG13_1P_512x64_c2_bm_bist]
+set derate [setting CLOCK_DERATE 0.05]
+
+proc capture_registers {instance clock} {
+  set found {}
+  set seen {}
+  set pending [output_nets $instance]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach pin [lindex [net_loads $net] 0] {
+      set load [$pin instance]
+      set name [get_full_name $load]
+      set cell [$load liberty_cell]
+      if {$cell ni {"" NULL} && ([$cell is_buffer] || [$cell is_inverter])} {
+        if {![dict exists $seen $name]} {
+          dict set seen $name 1
+          lappend pending {*}[output_nets $load]
+        }
+      } elseif {[get_name [$pin port]] eq "D" && [info exists ::kind($name)] && $::kind($name) eq "register"
+          && $::clock_of($name) eq $clock} {
+        dict set found $name 1
+      }
+    }
+  }
+  return [lsort [dict keys $found]]
+}
+
+# clock cells above a sink, nearest first
+proc drivers_above {name} {
+  set chain {}
+  while {$::feeder($name) ne "" && [llength $chain] < 100000} {
+    set name $::feeder($name)
+    lappend chain $name
+  }
+  return $chain
+}
+
+proc net_driver {net} {
+  set driver ""
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver]} {
+      set driver $pin
+    }
+  }
+  $pins finish
+  return $driver
+}
+
+proc inversions {cells} {
+  set count 0
+  foreach cell $cells {
+    if {[info exists ::inverts($cell)] && $::inverts($cell)} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc sink_arrival {clock corner pin} {
+  if {![dict exists $::arrivals $clock $corner $pin min] || ![dict exists $::arrivals $clock $corner $pin max]} {
+    return ""
+  }
+  return [expr {([dict get $::arrivals $clock $corner $pin min] + [dict get $::arrivals $clock $corner $pin max]) / 2}]
+}
+
+# midpoint at a clock node, on the transition that becomes the sink's rising edge
+proc node_arrival {pin corner clock inverted} {
+  set transition [expr {$inverted % 2 ? "fall" : "rise"}]
+  foreach vertex [$pin vertices] {
+    foreach min_max {min max} {
+      set paths [$vertex path_iterator $transition $min_max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\d+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> tag_corner tag_clock]
+            && $tag_corner eq $corner && $tag_clock eq $clock} {
+          set side($min_max) [$path arrival]
+        }
+      }
+      $paths finish
+    }
+  }
+  if {![info exists side(min)] || ![info exists side(max)]} {
+    return ""
+  }
+  return [expr {($side(min) + $side(max)) / 2}]
+}
+
+# capture groups and common nodes
+set captures {}
+set capture_srams {}
+foreach pattern $capture_macros {
+  foreach instance [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern" *] {
+    set name [get_full_name $instance]
+    if {[dict exists $capture_srams $name]} {
+      continue
+    }
+    dict set capture_srams $name 1
+    if {![info exists kind($name)] || $kind($name) ne "SRAM"} {
+      lappend problems "$name ([get_name [$instance cell]]) has no clock pin on a traced clock network"
+      continue
+    }
+    set clock $clock_of($name)
+    set registers [capture_registers $instance $clock]
+    if {![llength $registers]} {
+      lappend problems "$clock: $name drives no capture register, so its lead can't be reported"
+      continue
+    }
+    set above [drivers_above $name]
+    set position {}
+    for {set index 0} {$index < [llength $above]} {incr index} {
+      dict set position [lindex $above $index] $index
+    }
+    set depth 0
+    foreach register $registers {
+      set meet [llength $above]
+      foreach driver [drivers_above $register] {
+        if {[dict exists $position $driver]} {
+          set meet [dict get $position $driver]
+          break
+        }
+      }
+      set depth [expr {max($depth, $meet)}]
+    }
+    set node [lindex $above $depth]
+    set child [expr {$depth ? [lindex $above [expr {$depth - 1}]] : $name}]
+    set node_pin [net_driver $feed_net($child)]
+    if {$node_pin eq ""} {
+      lappend problems "$clock: no driver found for the clock node above $name"
+      continue
+    }
+    set below {}
+    foreach register $registers {
+      set chain [drivers_above $register]
+      set cut [lsearch -exact $chain $node]
+      lappend below $register [inversions [expr {$cut < 0 ? $chain : [lrange $chain 0 [expr {$cut - 1}]]}]]
+    }
+    dict set captures $name [dict create clock $clock registers $registers below $below node $node node_pin $node_pin \
+      inverted [inversions [lrange $above 0 [expr {$depth - 1}]]]]
+  }
+}
+
+# leads on the capture registers
+set capture_rows {}
+if {![dict size $capture_srams]} {
+  puts "no instance of [join $capture_macros " or "], so no capture leads"
+}
+foreach clock $clocks {
+  foreach corner $corners {
+    foreach name [lsort [dict keys $captures]] {
+      set capture [dict get $captures $name]
+      if {[dict get $capture clock] ne $clock} {
+        continue
+      }
+      set sram_time [sink_arrival $clock $corner [get_full_name $entry($name)]]
+      set times {}
+      set earliest ""
+      foreach register [dict get $capture registers] {
+        set time [sink_arrival $clock $corner [get_full_name $entry($register)]]
+        if {$time eq ""} {
+          set times {}
+          break
+        }
+        lappend times $time
+        if {$earliest eq "" || $time < $earliest} {
+          set earliest $time
+          set first $register
+        }
+      }
+      set node_pin [dict get $capture node_pin]
+      if {$sram_time ne "" && [llength $times]} {
+        set sram_node [node_arrival $node_pin $corner $clock [dict get $capture inverted]]
+        set register_node [node_arrival $node_pin $corner $clock [dict get [dict get $capture below] $first]]
+      }
+      if {$sram_time eq "" || ![llength $times] || $sram_node eq "" || $register_node eq ""} {
+        lappend problems "$clock at $corner: no arrival for $name, its capture registers or their common node"
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set sram_path [expr {$sram_time - $sram_node}]
+      set register_path [expr {$earliest - $register_node}]
+      set cost [expr {$derate * ($sram_path + $register_path)}]
+      set node [dict get $capture node]
+      set node_text [expr {$node eq "" ? "port $clock" : $node}]
+      set lead [expr {$earliest - $sram_time}]
+      puts [format "%s %s: %s leads its %s by %s ns (mean %s ns), clock path below %s %s ns to the SRAM and %s ns\
+        to the earliest register, derate cost %s ns, worth %s ns" $clock $corner $name \
+        [count_of [llength $times] "capture register"] [nanoseconds $lead] [nanoseconds [expr {$mean - $sram_time}]] \
+        $node_text [nanoseconds $sram_path] [nanoseconds $register_path] [nanoseconds $cost] \
+        [nanoseconds [expr {$lead - $cost}]]]
+      lappend capture_rows [list $clock $corner $name [llength $times] [nanoseconds $sram_time] [nanoseconds $earliest] \
+        [nanoseconds $lead] [nanoseconds [expr {$mean - $sram_time}]] $first $node_text [nanoseconds $sram_path] \
+        [nanoseconds $register_path] [nanoseconds $cost] [nanoseconds [expr {$lead - $cost}]]]
+    }
+  }
 }
 
 set delay_corner slow
@@ -461,6 +667,13 @@ if {[llength $run_rows]} {
 set handle [open ${report}_offenders.tsv w]
 puts $handle [join {clock instance master unit unit_master} \t]
 foreach row $offender_rows {
+  puts $handle [join $row \t]
+}
+close $handle
+set handle [open ${report}_captures.tsv w]
+puts $handle [join {clock corner sram registers sram_ns earliest_ns lead_ns mean_lead_ns earliest_register common_node
+  sram_path_ns register_path_ns derate_ns worth_ns} \t]
+foreach row $capture_rows {
   puts $handle [join $row \t]
 }
 close $handle

@@ -36,6 +36,9 @@ module clock_cells (core_clk,
  wire q_core_d;
  wire q_reg_a;
  wire q_reg_b;
+ wire [63:0] sram_dout;
+ wire read_data;
+ wire q_read;
 
  sg13g2_buf_16 clock_trunk_0 (.A(core_clk),
     .X(trunk));
@@ -100,6 +103,12 @@ module clock_cells (core_clk,
     .SCD(q_reg_a),
     .D(q_reg_a),
     .SCE(scan_en));
+ sg13g2_sdfrbpq_1 \r_read$_DFF_P_  (.Q(q_read),
+    .CLK(leaf_plain),
+    .RESET_B(rst_n),
+    .SCD(q_core_d),
+    .D(read_data),
+    .SCE(scan_en));
  RM_IHPSG13_1P_64x64_c2_bm_bist \u_sram  (.A_CLK(macro_clock),
     .A_ADDR({lo,
     lo,
@@ -107,7 +116,7 @@ module clock_cells (core_clk,
     lo,
     lo,
     lo}),
-    .A_DOUT(),
+    .A_DOUT(sram_dout),
     .A_WEN(lo),
     .A_REN(hi),
     .A_MEN(hi),
@@ -118,6 +127,8 @@ module clock_cells (core_clk,
     .A_BIST_WEN(lo),
     .A_BIST_REN(lo));
 
+ sg13g2_buf_2 u_read_buffer (.A(sram_dout[0]),
+    .X(read_data));
  sg13g2_nand2_1 u_logic (.A(q_core_a),
     .B(in_b),
     .Y(logic_out));
