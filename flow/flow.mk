@@ -101,10 +101,11 @@ check-selftest: $(FLOW_BUILD)/3_place.def $(FLOW_NETLIST)
 	! $(FLOW_ENV) PLACE_DEF=$(CHECK_DIR)/place_targets_bad.def $(OPENROAD) -no_init -exit \
 	  checks/place_targets.tcl > $(CHECK_DIR)/place_targets_bad.log 2>&1
 	grep -E '^FAIL macro .*u_coef_hi.* is in R90' $(CHECK_DIR)/place_targets_bad.log
+	tclsh tests/cases/scan_cuts.tcl
 	! $(FLOW_ENV) SRAM_DESIGN=tests/cases/sram_reset_bad.v SRAM_TOP=sram_reset_bad $(OPENROAD) -no_init -exit \
 	  checks/sram_reset.tcl > $(CHECK_DIR)/sram_reset_bad.log 2>&1
 	grep -E '^FAIL u_sram/A_MEN comes from u_enable' $(CHECK_DIR)/sram_reset_bad.log
-	@echo "both checks failed on their bad inputs"
+	@echo "both checks failed on their bad inputs, and the chain cuts kept every capture group whole"
 
 # A stage's run time goes into the stage's line of reports/run_times.txt.
 define stage_run

@@ -281,10 +281,170 @@ proc hilbert_index {size x y} {
   return $index
 }
 
+# A cell with one input and one output passes a value on: a buffer, an
+# inverter or a delay cell. Gives its input and output nets.
+proc buffer_nets {inst} {
+  if {![[$inst getMaster] isCore]} {
+    return ""
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+    return ""
+  }
+  return [list [[lindex $inputs 0] getNet] [[lindex $outputs 0] getNet]]
+}
+
+# flops whose D a net reaches, directly or through buffers
+proc data_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_scan_flop [$inst getMaster]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+      continue
+    }
+    set nets [buffer_nets $inst]
+    if {$nets ne "" && [lindex $nets 1] ne "NULL" && $depth < 16} {
+      lappend found {*}[data_registers [lindex $nets 1] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+proc clock_gate_of {inst} {
+  set net [[signal_iterm $inst CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      return [$driver getInst]
+    }
+    set nets [buffer_nets [$driver getInst]]
+    if {$nets eq ""} {
+      return ""
+    }
+    set net [lindex $nets 0]
+  }
+  return ""
+}
+
+# Capture groups: the flops behind each clock gate that clocks a register
+# whose D the read data of one of the given macros reaches. Gives each gate's
+# name with the macros that it captures from.
+proc capture_groups {masters} {
+  set sources [dict create]
+  foreach macro [macro_instances] {
+    if {[[$macro getMaster] getName] ni $masters} {
+      continue
+    }
+    set gates {}
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || ![string match "*DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach register [data_registers [$iterm getNet] 0] {
+        set gate [clock_gate_of $register]
+        if {$gate ne ""} {
+          lappend gates [$gate getName]
+        }
+      }
+    }
+    if {[llength $gates] == 0} {
+      error "read data of [$macro getName] reaches no clock-gated register"
+    }
+    foreach gate [lsort -unique $gates] {
+      dict lappend sources $gate [$macro getName]
+    }
+  }
+  if {[dict size $sources] == 0} {
+    error "no [join $masters {, }] in the design"
+  }
+  return $sources
+}
+
+# Cuts an order of flops into count chains whose lengths differ by at most
+# one. A run of equal tags other than "" is a capture group: where a cut falls
+# inside one, the group moves wholly to the side that passes fewer single
+# flops across the cut, and those flops change chain.
+proc cut_chains {ordered tags count clock} {
+  set total [llength $ordered]
+  for {set part 1} {$part < $count} {incr part} {
+    set cut [expr {$part * $total / $count}]
+    set gate [lindex $tags $cut]
+    if {$gate eq "" || [lindex $tags [expr {$cut - 1}]] ne $gate} {
+      continue
+    }
+    set start $cut
+    while {$start > 0 && [lindex $tags [expr {$start - 1}]] eq $gate} {
+      incr start -1
+    }
+    set end $cut
+    while {$end < $total && [lindex $tags $end] eq $gate} {
+      incr end
+    }
+    set length [expr {$end - $start}]
+    set low [expr {($part - 1) * $total / $count}]
+    set high [expr {($part + 1) * $total / $count}]
+    set options {}
+    set passed [lrange $tags $end [expr {$cut + $length - 1}]]
+    if {$cut + $length <= $high && [lsearch -exact -not $passed ""] < 0} {
+      lappend options [list [llength $passed] after]
+    }
+    set passed [lrange $tags [expr {$cut - $length}] [expr {$start - 1}]]
+    if {$cut - $length >= $low && [lsearch -exact -not $passed ""] < 0} {
+      lappend options [list [llength $passed] before]
+    }
+    if {[llength $options] == 0} {
+      error "capture group $gate ($length flops) can't be moved off the cut at flop $cut on $clock"
+    }
+    lassign [lindex [lsort -integer -index 0 $options] 0] moved side
+    puts "scan stitch: $gate moved $side the cut at flop $cut on $clock,\
+      [expr {$moved == 1 ? "1 flop changes" : "$moved flops change"}] chain"
+    if {$side eq "after"} {
+      set first $start
+      set last [expr {$cut + $length - 1}]
+      set order [concat [lrange $ordered $end $last] [lrange $ordered $start [expr {$end - 1}]]]
+      set order_tags [concat [lrange $tags $end $last] [lrange $tags $start [expr {$end - 1}]]]
+    } else {
+      set first [expr {$cut - $length}]
+      set last [expr {$end - 1}]
+      set order [concat [lrange $ordered $start $last] [lrange $ordered $first [expr {$start - 1}]]]
+      set order_tags [concat [lrange $tags $start $last] [lrange $tags $first [expr {$start - 1}]]]
+    }
+    set ordered [lreplace $ordered $first $last {*}$order]
+    set tags [lreplace $tags $first $last {*}$order_tags]
+  }
+
+  set chains {}
+  for {set part 0} {$part < $count} {incr part} {
+    lappend chains [lrange $ordered [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+  }
+  return $chains
+}
+
 # Chains by location, after a first global placement. The flops of each clock
 # are ordered along a Hilbert curve over the die, which starts and ends on the
 # south edge beside the scan ports, and cut into chains of equal length.
-proc scan_stitch {} {
+# The read-data capture registers of the late macros are clocked later than
+# the rest for useful skew, and each hop into them from an earlier register
+# needs hold delay in shift. Each capture group is therefore one run of one
+# chain, entered once.
+proc scan_stitch {{late_macros RM_IHPSG13_1P_512x64_c2_bm_bist}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set width [$die dx]
@@ -293,6 +453,9 @@ proc scan_stitch {} {
   set enable [port_net $::scan_enable_port]
   set ::domain_clocks {}
   array unset ::net_domain
+
+  set group_sources [capture_groups $late_macros]
+  array set group_of {}
 
   # flops by clock
   array set flops_of {}
@@ -308,6 +471,10 @@ proc scan_stitch {} {
     set cell_x [expr {min($size - 1, int(double($x - [$die xMin]) / $width * $size))}]
     set cell_y [expr {min($size - 1, int(double($y - [$die yMin]) / $height * $size))}]
     lappend flops_of($clock) [list [hilbert_index $size $cell_x $cell_y] $inst]
+    set gate [clock_gate_of $inst]
+    if {$gate ne "" && [dict exists $group_sources [$gate getName]]} {
+      set group_of($inst) [$gate getName]
+    }
   }
   foreach clock [array names flops_of] {
     if {[lsearch -exact $::scan_chain_clocks $clock] < 0} {
@@ -316,26 +483,47 @@ proc scan_stitch {} {
   }
 
   # cut into chains
+  # A capture group goes in as one block at its members' median on the curve.
   foreach clock [lsort -unique $::scan_chain_clocks] {
     set indexes [lsearch -all -exact $::scan_chain_clocks $clock]
     if {![info exists flops_of($clock)]} {
       error "no flops on $clock for chains $indexes"
     }
-    set ordered {}
-    foreach pair [lsort -integer -index 0 $flops_of($clock)] {
-      lappend ordered [lindex $pair 1]
+    set items {}
+    array unset group_flops
+    foreach pair $flops_of($clock) {
+      set inst [lindex $pair 1]
+      if {[info exists group_of($inst)]} {
+        lappend group_flops($group_of($inst)) $pair
+      } else {
+        lappend items [list [lindex $pair 0] [list $inst] ""]
+      }
     }
-    set total [llength $ordered]
-    set count [llength $indexes]
-    for {set part 0} {$part < $count} {incr part} {
-      set first [expr {$part * $total / $count}]
-      set last [expr {($part + 1) * $total / $count - 1}]
-      set members([lindex $indexes $part]) [lrange $ordered $first $last]
+    foreach gate [array names group_flops] {
+      set sorted [lsort -integer -index 0 $group_flops($gate)]
+      set insts {}
+      foreach pair $sorted {
+        lappend insts [lindex $pair 1]
+      }
+      lappend items [list [lindex $sorted [expr {[llength $sorted] / 2}] 0] $insts $gate]
+    }
+    set ordered {}
+    set tags {}
+    foreach item [lsort -integer -index 0 $items] {
+      foreach inst [lindex $item 1] {
+        lappend ordered $inst
+        lappend tags [lindex $item 2]
+      }
+    }
+    set chains [cut_chains $ordered $tags [llength $indexes] $clock]
+    foreach chain $indexes part_members $chains {
+      set members($chain) $part_members
     }
   }
 
   # A chain must not end on a synchronizer's first stage, nor on a flop that
-  # drives a port: the last flop that is neither is moved to the end.
+  # drives a port: the last flop that is neither, and is not inside a capture
+  # group, is moved to the end.
   set first_stages 0
   foreach chain [array names members] {
     set own_bit [clock_bit [lindex $::scan_chain_clocks $chain]]
@@ -352,7 +540,8 @@ proc scan_stitch {} {
       set inst [lindex $list $last]
       set q [[signal_iterm $inst Q] getNet]
       set drives_port [expr {$q ne "NULL" && [llength [$q getBTerms]] > 0}]
-      if {![is_first_stage $inst $own_bit] && !$drives_port} {
+      set movable [expr {$last == [llength $list] - 1 || ![info exists group_of($inst)]}]
+      if {![is_first_stage $inst $own_bit] && !$drives_port && $movable} {
         break
       }
     }
@@ -361,6 +550,42 @@ proc scan_stitch {} {
     }
     set members($chain) [concat [lreplace $list $last $last] [list [lindex $list $last]]]
   }
+
+  # capture group runs
+  array set runs_of {}
+  set hops 0
+  foreach chain [lsort -integer [array names members]] {
+    set previous ""
+    set position 0
+    foreach inst $members($chain) {
+      incr position
+      set gate [expr {[info exists group_of($inst)] ? $group_of($inst) : ""}]
+      if {$gate ne "" && $gate ne $previous} {
+        lappend runs_of($gate) [list $chain $position $position]
+        if {$position > 1} {
+          incr hops
+        }
+      } elseif {$gate ne ""} {
+        lset runs_of($gate) end 2 $position
+      }
+      set previous $gate
+    }
+  }
+  dict for {gate sources} $group_sources {
+    if {![info exists runs_of($gate)]} {
+      error "capture group $gate is on no chain"
+    }
+    set flops 0
+    foreach {inst group} [array get group_of] {
+      incr flops [expr {$group eq $gate}]
+    }
+    if {[llength $runs_of($gate)] != 1} {
+      error "capture group $gate is split into [llength $runs_of($gate)] runs"
+    }
+    lassign [lindex $runs_of($gate) 0] chain first last
+    puts "scan group $gate ([join $sources {, }]): $flops flops on chain $chain, positions $first to $last"
+  }
+  puts "scan stitch: $hops hops into capture groups from other registers"
 
   # wire the chains
   foreach chain [lsort -integer [array names members]] {
