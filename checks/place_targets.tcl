@@ -297,6 +297,7 @@ for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
     continue
   }
   set net [$in_port getNet]
+  set chain_order($chain) {}
   set length 0
   set wrong_clock 0
   set end ""
@@ -317,6 +318,7 @@ for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
       break
     }
     set seen($object) 1
+    lappend chain_order($chain) $object
     incr length
     if {[clock_port [$object findITerm CLK]] ne $clock} {
       incr wrong_clock
@@ -347,6 +349,154 @@ foreach clock [array names length_of_clock] {
 }
 if {$chained != $scan_flops} {
   fault "[expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain"
+}
+
+# capture groups of the 512x64 SRAMs
+# Their registers are clocked late for useful skew, so each group must be one
+# run of one chain: every hop into it from an earlier register needs hold delay.
+proc buffer_nets {inst} {
+  if {![[$inst getMaster] isCore]} {
+    return ""
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+    return ""
+  }
+  return [list [[lindex $inputs 0] getNet] [[lindex $outputs 0] getNet]]
+}
+
+proc data_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+      continue
+    }
+    set nets [buffer_nets $inst]
+    if {$nets ne "" && [lindex $nets 1] ne "NULL" && $depth < 16} {
+      lappend found {*}[data_registers [lindex $nets 1] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      return [$driver getInst]
+    }
+    set nets [buffer_nets [$driver getInst]]
+    if {$nets eq ""} {
+      return ""
+    }
+    set net [lindex $nets 0]
+  }
+  return ""
+}
+
+set capture_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+array set sources_of_gate {}
+set capture_macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $capture_macro} {
+    continue
+  }
+  incr capture_macros
+  set gates {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || ![string match "*DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach register [data_registers [$iterm getNet] 0] {
+      set gate [clock_gate $register]
+      if {$gate ne ""} {
+        lappend gates [$gate getName]
+      }
+    }
+  }
+  if {[llength $gates] == 0} {
+    fault "read data of [$inst getName] reaches no clock-gated register"
+  }
+  foreach gate [lsort -unique $gates] {
+    lappend sources_of_gate($gate) [$inst getName]
+  }
+}
+if {$capture_macros == 0} {
+  fault "no $capture_macro in the design"
+}
+
+array set group_of {}
+array set group_members {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  set gate [clock_gate $inst]
+  if {$gate ne "" && [info exists sources_of_gate([$gate getName])]} {
+    set group_of([$inst getName]) [$gate getName]
+    incr group_members([$gate getName])
+  }
+}
+
+array set group_chains {}
+array set group_runs {}
+array set group_hops {}
+array set group_placed {}
+foreach chain [array names chain_order] {
+  set previous "scan input"
+  foreach inst $chain_order($chain) {
+    set name [$inst getName]
+    set group [expr {[info exists group_of($name)] ? $group_of($name) : ""}]
+    if {$group ne ""} {
+      lappend group_chains($group) $chain
+      incr group_placed($group)
+      if {$group ne $previous} {
+        incr group_runs($group)
+        if {$previous ne "scan input"} {
+          incr group_hops($group)
+        }
+      }
+    }
+    set previous $group
+  }
+}
+foreach gate [lsort [array names sources_of_gate]] {
+  set chains [expr {[info exists group_chains($gate)] ? [lsort -unique -integer $group_chains($gate)] : {}}]
+  set runs [expr {[info exists group_runs($gate)] ? $group_runs($gate) : 0}]
+  set placed [expr {[info exists group_placed($gate)] ? $group_placed($gate) : 0}]
+  set hops [expr {[info exists group_hops($gate)] ? $group_hops($gate) : 0}]
+  set count [expr {[info exists group_members($gate)] ? $group_members($gate) : 0}]
+  set message "capture group $gate ([join [lsort $sources_of_gate($gate)] {, }]): $count flops on chain [join $chains {, }],\
+    $runs [expr {$runs == 1 ? "entry" : "entries"}], $hops from other registers"
+  if {[llength $chains] != 1 || $runs != 1 || $placed != $count} {
+    fault $message
+  } else {
+    pass $message
+  }
 }
 
 if {$faults} {

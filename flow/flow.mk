@@ -95,12 +95,23 @@ check-sram-reset: $(FLOW_BUILD)/3_place.def
 	$(call check_run,checks/sram_reset.tcl,SRAM_DESIGN=$<,$(CHECK_DIR)/sram_reset.log)
 
 # Each check must fail on its bad input, with the fault that the input holds.
+# The scan case swaps the scan inputs of a capture register and a register on
+# another chain, so the two chains trade tails there and the capture group is
+# split over both.
 check-selftest: $(FLOW_BUILD)/3_place.def $(FLOW_NETLIST)
 	@mkdir -p $(CHECK_DIR)
 	sed -f tests/cases/place_targets_bad.sed $< > $(CHECK_DIR)/place_targets_bad.def
 	! $(FLOW_ENV) PLACE_DEF=$(CHECK_DIR)/place_targets_bad.def $(OPENROAD) -no_init -exit \
 	  checks/place_targets.tcl > $(CHECK_DIR)/place_targets_bad.log 2>&1
 	grep -E '^FAIL macro .*u_coef_hi.* is in R90' $(CHECK_DIR)/place_targets_bad.log
+	sed -f tests/cases/place_targets_scan_bad.sed $< > $(CHECK_DIR)/place_targets_scan_bad.def
+	! cmp -s $< $(CHECK_DIR)/place_targets_scan_bad.def
+	! $(FLOW_ENV) PLACE_DEF=$(CHECK_DIR)/place_targets_scan_bad.def $(OPENROAD) -no_init -exit \
+	  checks/place_targets.tcl > $(CHECK_DIR)/place_targets_scan_bad.log 2>&1
+	grep -E '^FAIL capture group u_integrate\.u_fetch\.u_capture_gate\.u_cell .*: 64 flops on chain .*, ([2-9]|[1-9][0-9]+) entries' \
+	  $(CHECK_DIR)/place_targets_scan_bad.log
+	grep -E '^ok   capture group g_relax\\\[0\\\]\.u_relax\.u_fetch\.u_capture_gate\.u_cell .*, 1 entry' \
+	  $(CHECK_DIR)/place_targets_scan_bad.log
 	tclsh tests/cases/scan_cuts.tcl
 	! $(FLOW_ENV) SRAM_DESIGN=tests/cases/sram_reset_bad.v SRAM_TOP=sram_reset_bad $(OPENROAD) -no_init -exit \
 	  checks/sram_reset.tcl > $(CHECK_DIR)/sram_reset_bad.log 2>&1
