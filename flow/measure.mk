@@ -8,8 +8,10 @@ MEASURE_LIBS ?= $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 MEASURE_LEF ?= $(KIT_CELLS)/lef/sg13g2_stdcell.lef
 MEASURE_INPUTS = $(addprefix --lib ,$(MEASURE_LIBS)) $(addprefix --lef ,$(MEASURE_LEF))
 
-# The stages record the cells that their hold repair adds. HOLD_PREFIX=hold
-# takes the buffers named hold* instead, for layouts built before the records.
+# The stages record the cells that their hold repair adds. Setup repair also
+# pads hold on its own and names those buffers hold*, which no record lists,
+# so they are counted by name. HOLD_PREFIX=hold takes every buffer named
+# hold* instead, for layouts built before the records.
 # The delay cells are the kit set-up's kit_hold_cells.
 HOLD_NETLIST ?= $(FLOW_BUILD)/6_final.v
 HOLD_KIT ?= $(FLOW_KIT)
@@ -19,7 +21,7 @@ HOLD_REMOVED ?= $(if $(HOLD_PREFIX),,$(wildcard $(FLOW_BUILD)/reports/hold_cells
 HOLD_CELL_LIMIT ?= 4200
 HOLD_OUT ?= $(FLOW_BUILD)/reports/hold_cells
 HOLD_WAY = --kit $(HOLD_KIT) $(addprefix --record ,$(HOLD_RECORDS)) $(addprefix --removed ,$(HOLD_REMOVED)) \
-  $(if $(HOLD_PREFIX),--inserted-prefix $(HOLD_PREFIX))
+  $(if $(HOLD_PREFIX),--inserted-prefix $(HOLD_PREFIX),--setup-prefix hold)
 
 POWER_NETLIST ?= $(FLOW_BUILD)/6_final.v
 POWER_TABLE ?= $(BUILD)/signoff/$(FLOW_BLOCK)/power/instances.tsv

@@ -21,6 +21,12 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin [setup_target clock_tree $cts_setup_margin]
 
 detailed_placement
+
+# the block's own last touches to the tree, once the repair is placed
+if {[llength [info procs trim_clock]]} {
+  trim_clock
+  detailed_placement
+}
 check_placement
 estimate_parasitics -placement
 save_stage 4_cts

@@ -18,7 +18,7 @@ CLASSES = (
     ("d", "D only"),
     ("logic", "other logic"),
 )
-BUDGETS = {"reg_clk": 2400, "sram": 900, "core": 500, "other": 400}
+BUDGETS = {"reg_clk": 2550, "sram": 1050, "core": 250, "other": 350}
 
 
 class MeasureError(Exception):
@@ -556,6 +556,9 @@ def add_hold_arguments(parser):
                         help="names of recorded cells that a later stage removed, one a line")
     parser.add_argument("--inserted-prefix", metavar="PREFIX",
                         help="take the buffers named PREFIX* as inserted by hold repair, for layouts without records")
+    parser.add_argument("--setup-prefix", metavar="PREFIX",
+                        help="with --record, take the buffers named PREFIX* that no record lists as inserted by "
+                             "the hold passes of setup repair")
 
 
 def select_hold_cells(netlist, library, arguments, delay_cells):
@@ -604,6 +607,14 @@ def select_hold_cells(netlist, library, arguments, delay_cells):
     kept = len(removed & recorded & set(netlist.masters))
     if kept:
         notes.append(f"listed as removed but still in the netlist, counted: {kept}")
+    if arguments.setup_prefix:
+        unrecorded = [name for name in netlist.order
+                      if name.startswith(arguments.setup_prefix) and name not in recorded
+                      and library.master(netlist.masters[name]).buffer()]
+        for name in unrecorded:
+            origin[name] = "inserted"
+        notes.append(f"buffers named {arguments.setup_prefix}* in no record, added by the hold passes of setup "
+                     f"repair and counted: {len(unrecorded)}")
     return origin, notes, errors
 
 

@@ -304,8 +304,9 @@ proc build_gate {gate location} {
   }
 }
 # The gates that clock the read-data capture registers of the planned macros
-# are balanced to the latest unit rather than to the target, so that each
-# such SRAM leads its own capture registers by about the skew window.
+# are delayed after the balance until their registers are the latest sinks,
+# so that each such SRAM leads its own capture registers by about the skew
+# window.
 set capture_gates {}
 foreach pin [lindex [planned_clock_pins] 1] {
   set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
@@ -646,7 +647,7 @@ set balance_allowance 0.35
 set chain_delay 0.09
 set chain_share 0.7
 set head_need 0.5
-set capture_allowance 0.05
+set capture_lag 0.05
 set chain_cell [lindex $buffer_sizes 0]
 set chain_names {}
 
@@ -856,7 +857,6 @@ proc balance {clock root units macro_units} {
     if {![llength $plans]} {
       puts [format "clock balance %s: latest unit from %.3f to %.3f ns, %d chain cells" $clock $first_latest $latest \
         [expr {[llength $::chain_names] - $cells_before}]]
-      set ::balance_latest $latest
       break
     }
     global_route -start_incremental
@@ -958,43 +958,107 @@ balance $core_clock_port $core_net $units $macro_units
 
 # late capture registers
 # Each capture gate takes chain cells ahead of its clock pin, one at a time,
-# until its registers come within capture_allowance of the latest unit. The
-# cells sit below every shared node, so no other unit moves.
+# until its earliest register reaches the aim: capture_lag after the latest
+# register outside the capture groups, or the latest group where that is
+# later. The count whose arrival lies nearer the aim stands, and a last cell
+# that passes the aim takes the size that brings it nearest from above. The cells sit below every shared
+# node, so no other register moves, and each SRAM's lead on the latest
+# register is then about its lead on its own capture registers. The lag
+# covers the deeper capture trees of the relaxation stages, which lost up to
+# 0.08 ns more than the integrator's from this estimate to extraction.
 set capture_units [lmap unit $units { expr {[dict exists $capture_gates [lindex $unit 0]] ? $unit : [continue]} }]
-set capture_aim [expr {$balance_latest - $capture_allowance}]
-proc unit_arrival {net} {
-  return [expr {1e9 * [mean [lmap iterm [sinks_below $net] { late_arrival $iterm }]]}]
-}
+set capture_pins {}
 foreach unit $capture_units {
-  lassign $unit name pin net
-  set iterm [sta::sta_to_db_pin $pin]
-  set before [unit_arrival $net]
-  set arrival $before
-  set cells 0
-  while {$arrival < $capture_aim - $chain_delay / 2 && $cells < 12} {
-    global_route -start_incremental
-    insert_chain [list $iterm] 1
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    size_chains
-    incr cells
-    set arrival [unit_arrival $net]
+  foreach iterm [sinks_below [lindex $unit 2]] {
+    dict set capture_pins [pin_key $iterm] 1
   }
-  puts [format "clock capture gate %s: %d chain cells, %.3f to %.3f ns, aim %.3f ns" $name $cells $before $arrival $capture_aim]
 }
+# The chain cell next to a pin goes, and the pin takes the cell's input net.
+proc remove_chain_cell {iterm} {
+  set net [$iterm getNet]
+  set cell [[net_driver $net] getInst]
+  set above [[lindex [lmap pin [$cell getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0] getNet]
+  global_route -start_incremental
+  $iterm disconnect
+  set ::chain_names [lsearch -all -inline -not -exact $::chain_names [$cell getName]]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  $iterm connect $above
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+proc earliest_arrival {net} {
+  return [expr {1e9 * [tcl::mathfunc::min {*}[lmap iterm [sinks_below $net] { late_arrival $iterm }]]}]
+}
+proc delay_captures {} {
+  global capture_units capture_pins core_net capture_lag chain_delay chain_names buffer_sizes block driver_slew
+  set capture_aim 0
+  foreach iterm [sinks_below $core_net] {
+    if {![[[$iterm getInst] getMaster] isBlock] && ![dict exists $capture_pins [pin_key $iterm]]} {
+      set capture_aim [expr {max($capture_aim, 1e9 * [late_arrival $iterm])}]
+    }
+  }
+  set capture_aim [expr {$capture_aim + $capture_lag}]
+  foreach unit $capture_units {
+    set capture_aim [expr {max($capture_aim, [earliest_arrival [lindex $unit 2]])}]
+  }
+  foreach unit $capture_units {
+    lassign $unit name pin net
+    set iterm [sta::sta_to_db_pin $pin]
+    set before [earliest_arrival $net]
+    set arrival $before
+    set cells 0
+    while {$arrival < $capture_aim && $cells < 12} {
+      set previous $arrival
+      global_route -start_incremental
+      insert_chain [list $iterm] 1
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      size_chains
+      incr cells
+      set arrival [earliest_arrival $net]
+    }
+    if {$cells && $arrival - $capture_aim > $capture_aim - $previous} {
+      remove_chain_cell $iterm
+      incr cells -1
+      set arrival [earliest_arrival $net]
+    }
+    if {$cells && $arrival >= $capture_aim} {
+      set last [lindex $chain_names end]
+      set best ""
+      foreach size $buffer_sizes {
+        replace_cell $last $size
+        set arrival [earliest_arrival $net]
+        if {$arrival >= $capture_aim && [load_slew [$block findInst $last]] <= $driver_slew
+            && ($best eq "" || $arrival < $best_arrival)} {
+          set best $size
+          set best_arrival $arrival
+        }
+      }
+      if {$best ne ""} {
+        replace_cell $last $best
+      }
+      set arrival [earliest_arrival $net]
+    }
+    puts [format "clock capture gate %s: %d chain cells, earliest register from %.3f to %.3f ns, aim %.3f ns" \
+      $name $cells $before $arrival $capture_aim]
+  }
+}
+delay_captures
 
 # SRAM branches on their chain nodes
 # The branches are judged as the clock-tree check judges them, at the slow
 # corner midway between early and late arrival, on a fresh global route like
 # the one that the check reads after this stage. Each branch is tried on its
-# own node, and where its driver is a chain cell on the node above, straight
-# or behind one chain cell of its own, with every size of its buffer. It
-# takes the choice whose lead on the latest register comes nearest
+# own node and on the node above where its driver is a chain cell, each
+# straight or behind up to three chain cells of its own, with every size of
+# its buffer. It takes the choice whose lead on the latest register comes nearest
 # macro_check_lead without passing macro_check_cap, 20 ps under the skew
 # limit. Routing takes 0.03 to 0.09 ns more off the lead (run 21). Chain
 # cells left without a load go.
-set macro_check_lead 0.57
-set macro_check_cap 0.58
+set macro_check_lead 0.565
+set macro_check_cap 0.575
 
 proc slow_arrival {iterm} {
   set sides {}
@@ -1031,25 +1095,43 @@ proc loads_of {net} {
   return [llength [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]]
 }
 
-# The branch hangs on a node, straight or behind a cell of its own, which is
-# made or removed as needed.
-proc hang {iterm node own_cell} {
+# The branch hangs on a node, straight or behind chain cells of its own,
+# which are made or removed as needed.
+proc own_cells {iterm} {
+  set cells {}
   set net [$iterm getNet]
   set driver [[net_driver $net] getInst]
-  set has_cell [expr {[$driver getName] in $::branch_cells}]
-  if {$has_cell == $own_cell && ($own_cell ? [input_net $driver] : $net) eq $node} {
+  while {[$driver getName] in $::branch_cells} {
+    lappend cells $driver
+    set net [input_net $driver]
+    set driver [[net_driver $net] getInst]
+  }
+  return [list $net $cells]
+}
+
+proc hang {iterm node count} {
+  lassign [own_cells $iterm] home cells
+  if {$home eq $node && [llength $cells] == $count} {
     return
   }
   global_route -start_incremental
+  set nets [list [$iterm getNet]]
+  foreach cell [lrange $cells 0 end-1] {
+    lappend nets [input_net $cell]
+  }
   $iterm disconnect
-  if {$has_cell} {
-    set ::branch_cells [lsearch -all -inline -not -exact $::branch_cells [$driver getName]]
-    set ::chain_names [lsearch -all -inline -not -exact $::chain_names [$driver getName]]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+  foreach cell $cells {
+    set ::branch_cells [lsearch -all -inline -not -exact $::branch_cells [$cell getName]]
+    set ::chain_names [lsearch -all -inline -not -exact $::chain_names [$cell getName]]
+    odb::dbInst_destroy $cell
+  }
+  if {[llength $cells]} {
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
   }
   $iterm connect $node
-  if {$own_cell} {
+  for {set k 0} {$k < $count} {incr k} {
     insert_chain [list $iterm] 1
     lappend ::branch_cells [lindex $::chain_names end]
   }
@@ -1057,23 +1139,31 @@ proc hang {iterm node own_cell} {
   estimate_parasitics -global_routing
 }
 
-global_route -allow_congestion
-estimate_parasitics -global_routing
-set check_latest 0
-foreach iterm [sinks_below $core_net] {
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    set check_latest [expr {max($check_latest, [slow_arrival $iterm])}]
+proc latest_register {} {
+  set latest 0
+  foreach iterm [sinks_below $::core_net] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set latest [expr {max($latest, [slow_arrival $iterm])}]
+    }
   }
+  return $latest
 }
+
 proc set_branch {unit} {
   global chain_names buffer_sizes macro_check_lead macro_check_cap block driver_slew
   lassign $unit name pin net
   set iterm [sta::sta_to_db_pin $pin]
-  set own [$iterm getNet]
-  set driver [[net_driver $own] getInst]
-  set choices [list [list $own 0]]
+  set home [lindex [own_cells $iterm] 0]
+  set driver [[net_driver $home] getInst]
+  set nodes [list $home]
   if {[$driver getName] in $chain_names} {
-    lappend choices [list [input_net $driver] 0] [list [input_net $driver] 1]
+    lappend nodes [input_net $driver]
+  }
+  set choices {}
+  foreach node $nodes {
+    foreach count {0 1 2 3} {
+      lappend choices [list $node $count]
+    }
   }
   set best ""
   foreach choice $choices {
@@ -1095,45 +1185,52 @@ proc set_branch {unit} {
   lassign $best choice size
   hang $iterm {*}$choice
   replace_cell $name $size
-  if {[lindex $choice 0] ne $own && ![loads_of $own]} {
+  if {[lindex $choice 0] ne $home && ![loads_of $home]} {
     set chain_names [lsearch -all -inline -not -exact $chain_names [$driver getName]]
     odb::dbInst_destroy $driver
-    odb::dbNet_destroy $own
+    odb::dbNet_destroy $home
   }
-  puts [format "clock macro branch %s: %s node%s, %s, leads the latest register by %.3f ns" $name \
-    [expr {[lindex $choice 0] eq $own ? "own" : "upper"}] [expr {[lindex $choice 1] ? " and a cell of its own" : ""}] \
-    $size [macro_lead_of $net]]
+  puts [format "clock macro branch %s: %s node, %d cells of its own, %s, leads the latest register by %.3f ns" $name \
+    [expr {[lindex $choice 0] eq $home ? "own" : "upper"}] [lindex $choice 1] $size [macro_lead_of $net]]
 }
 
-
-set branch_cells {}
-foreach unit $macro_units {
-  set_branch $unit
-}
-
-# A branch set early can drift with those set after it, so each is judged
-# again and, over the cap, takes the size of its buffer that brings it back.
-foreach unit $macro_units {
-  lassign $unit name pin net
-  if {[macro_lead_of $net] <= $macro_check_cap} {
-    continue
+proc set_branches {} {
+  global macro_units macro_check_cap buffer_sizes block driver_slew macro_check_lead
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set ::check_latest [latest_register]
+  foreach unit $macro_units {
+    set_branch $unit
   }
-  set best ""
-  foreach size [lrange $buffer_sizes 1 end] {
-    replace_cell $name $size
-    set lead [macro_lead_of $net]
-    if {$lead <= $macro_check_cap && [load_slew [$block findInst $name]] <= $driver_slew
-        && ($best eq "" || abs($lead - $macro_check_lead) < $best_gap)} {
-      set best $size
-      set best_gap [expr {abs($lead - $macro_check_lead)}]
+
+  # A branch set early can drift with those set after it, so each is judged
+  # again and, over the cap, takes the size of its buffer that brings it back,
+  # or else is set again from its present node.
+  foreach unit $macro_units {
+    lassign $unit name pin net
+    if {[macro_lead_of $net] <= $macro_check_cap} {
+      continue
     }
+    set best ""
+    foreach size [lrange $buffer_sizes 1 end] {
+      replace_cell $name $size
+      set lead [macro_lead_of $net]
+      if {$lead <= $macro_check_cap && [load_slew [$block findInst $name]] <= $driver_slew
+          && ($best eq "" || abs($lead - $macro_check_lead) < $best_gap)} {
+        set best $size
+        set best_gap [expr {abs($lead - $macro_check_lead)}]
+      }
+    }
+    if {$best eq ""} {
+      set_branch $unit
+      continue
+    }
+    replace_cell $name $best
+    puts [format "clock macro branch %s: judged again, %s, leads the latest register by %.3f ns" $name $best [macro_lead_of $net]]
   }
-  if {$best eq ""} {
-    error "clock macro branch $name: no size leads by at most $macro_check_cap ns"
-  }
-  replace_cell $name $best
-  puts [format "clock macro branch %s: judged again, %s, leads the latest register by %.3f ns" $name $best [macro_lead_of $net]]
 }
+set branch_cells {}
+set_branches
 
 set units {}
 foreach tap $register_taps {
@@ -1214,3 +1311,18 @@ proc network_nets {net} {
 set network [concat [network_nets $core_net] [network_nets $register_net]]
 set_dont_touch [get_nets $network]
 puts "clock network: [llength $network] nets kept"
+
+# The setup repair behind the tree moves cells, which shifted the capture
+# registers of one group 0.035 ns earlier and the others up to 0.04 ns later.
+# The clock stage calls this once the repair is placed: the capture gates and
+# SRAM branches are then set again, before any hold repair.
+proc trim_clock {} {
+  set network [concat [network_nets $::core_net] [network_nets $::register_net]]
+  unset_dont_touch [get_nets $network]
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  delay_captures
+  set_branches
+  set network [concat [network_nets $::core_net] [network_nets $::register_net]]
+  set_dont_touch [get_nets $network]
+}
