@@ -648,6 +648,7 @@ set chain_delay 0.09
 set chain_share 0.7
 set head_need 0.5
 set capture_lag 0.05
+set capture_tolerance 0.03
 set chain_cell [lindex $buffer_sizes 0]
 set chain_names {}
 
@@ -958,14 +959,16 @@ balance $core_clock_port $core_net $units $macro_units
 
 # late capture registers
 # Each capture gate takes chain cells ahead of its clock pin, one at a time,
-# until its earliest register reaches the aim: capture_lag after the latest
-# register outside the capture groups, or the latest group where that is
-# later. The count whose arrival lies nearer the aim stands, and a last cell
-# that passes the aim takes the size that brings it nearest from above. The cells sit below every shared
-# node, so no other register moves, and each SRAM's lead on the latest
-# register is then about its lead on its own capture registers. The lag
-# covers the deeper capture trees of the relaxation stages, which lost up to
-# 0.08 ns more than the integrator's from this estimate to extraction.
+# while its earliest register is more than capture_tolerance short of the
+# aim: capture_lag after the latest register outside the capture groups, or
+# the latest group where that is later. Each cell takes the size that brings
+# the group nearest the aim, and a cell that still passes the aim by more
+# than the tolerance goes again, since a group past the aim takes the lead
+# from every other SRAM. The cells sit below every shared node, so no other
+# register moves, and each SRAM's lead on the latest register is then about
+# its lead on its own capture registers. The lag covers the deeper capture
+# trees of the relaxation stages, which lost up to 0.08 ns more than the
+# integrator's from this estimate to extraction (run 26).
 set capture_units [lmap unit $units { expr {[dict exists $capture_gates [lindex $unit 0]] ? $unit : [continue]} }]
 set capture_pins {}
 foreach unit $capture_units {
@@ -992,7 +995,7 @@ proc earliest_arrival {net} {
   return [expr {1e9 * [tcl::mathfunc::min {*}[lmap iterm [sinks_below $net] { late_arrival $iterm }]]}]
 }
 proc delay_captures {} {
-  global capture_units capture_pins core_net capture_lag chain_delay chain_names buffer_sizes block driver_slew
+  global capture_units capture_pins core_net capture_lag capture_tolerance chain_delay chain_names buffer_sizes block driver_slew
   set capture_aim 0
   foreach iterm [sinks_below $core_net] {
     if {![[[$iterm getInst] getMaster] isBlock] && ![dict exists $capture_pins [pin_key $iterm]]} {
@@ -1009,37 +1012,31 @@ proc delay_captures {} {
     set before [earliest_arrival $net]
     set arrival $before
     set cells 0
-    while {$arrival < $capture_aim && $cells < 12} {
-      set previous $arrival
+    while {$arrival < $capture_aim - $capture_tolerance && $cells < 12} {
       global_route -start_incremental
       insert_chain [list $iterm] 1
       global_route -end_incremental
       estimate_parasitics -global_routing
       size_chains
       incr cells
-      set arrival [earliest_arrival $net]
-    }
-    if {$cells && $arrival - $capture_aim > $capture_aim - $previous} {
-      remove_chain_cell $iterm
-      incr cells -1
-      set arrival [earliest_arrival $net]
-    }
-    if {$cells && $arrival >= $capture_aim} {
       set last [lindex $chain_names end]
       set best ""
       foreach size $buffer_sizes {
         replace_cell $last $size
-        set arrival [earliest_arrival $net]
-        if {$arrival >= $capture_aim && [load_slew [$block findInst $last]] <= $driver_slew
-            && ($best eq "" || $arrival < $best_arrival)} {
+        set gap [expr {abs([earliest_arrival $net] - $capture_aim)}]
+        if {[load_slew [$block findInst $last]] <= $driver_slew && ($best eq "" || $gap < $best_gap)} {
           set best $size
-          set best_arrival $arrival
+          set best_gap $gap
         }
       }
-      if {$best ne ""} {
-        replace_cell $last $best
-      }
+      replace_cell $last $best
       set arrival [earliest_arrival $net]
+      if {$arrival > $capture_aim + $capture_tolerance} {
+        remove_chain_cell $iterm
+        incr cells -1
+        set arrival [earliest_arrival $net]
+        break
+      }
     }
     puts [format "clock capture gate %s: %d chain cells, earliest register from %.3f to %.3f ns, aim %.3f ns" \
       $name $cells $before $arrival $capture_aim]

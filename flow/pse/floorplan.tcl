@@ -39,13 +39,21 @@ set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 
 # die height h from (1.6 h - 2 margin_x) (h - 2 margin_y) = core area
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set b [expr {2 * $margin_x + 2 * $margin_y * $aspect_ratio}]
-set c [expr {4 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4 * $aspect_ratio * $c)) / (2 * $aspect_ratio)}]
-set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+# An outline fixed at RTL freeze (core_rows, core_sites) stands whatever the
+# netlist: the 140 MHz netlist's 1,492 um2 of extra cells gave a die 6.24 um
+# wider and 3.78 um taller.
+if {[info exists core_rows] && [info exists core_sites]} {
+  set rows $core_rows
+  set sites $core_sites
+} else {
+  set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+  set b [expr {2 * $margin_x + 2 * $margin_y * $aspect_ratio}]
+  set c [expr {4 * $margin_x * $margin_y - $core_target}]
+  set die_height [expr {($b + sqrt($b * $b - 4 * $aspect_ratio * $c)) / (2 * $aspect_ratio)}]
+  set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+  set sites [expr {round(($aspect_ratio * ($rows * $row_height + 2 * $margin_y) - 2 * $margin_x) / $site_width)}]
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round(($aspect_ratio * ($core_height + 2 * $margin_y) - 2 * $margin_x) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -3,6 +3,9 @@ set top pse_top
 set relax_stages 3
 set core_utilization 0.53
 set aspect_ratio 1.6
+# outline fixed at RTL freeze: core 2,489.76 x 1,546.02 um, die 2,509.92 x 1,568.70 um
+set core_rows 409
+set core_sites 5187
 
 # paths
 set project_root [file normalize [file join [file dirname [info script]] .. ..]]
