@@ -233,7 +233,7 @@ final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final
 VIEW_DIR = $(FLOW_BUILD)/views
 VIEW_WORK = $(FLOW_BUILD)/views_work
 VIEW_CORNERS = slow typ fast
-VIEW_MODES = func shift
+VIEW_MODES = func func_140 shift
 VIEW_FILES = $(addprefix $(VIEW_DIR)/$(FLOW_TOP),.gds .lef .v _pg.v $(VIEW_MODES:%=_%.sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
 
@@ -242,13 +242,24 @@ $(VIEW_DIR)/$(FLOW_TOP)_%.spef: $(FLOW_BUILD)/6_final.odb flow/lib/views.tcl
 	$(call stage_run,flow/lib/views.tcl,VIEW_STEP=parasitics VIEW_CORNER=$*,$(VIEW_WORK)/views_parasitics_$*.log)
 
 # The mode's own constraints are read against this layout's clock tree and
-# written out resolved, so the view sources nothing.
+# written out resolved, so the view sources nothing. Each speed grade has its
+# functional view: func keeps the constraints' own 8.51 ns (117.5 MHz), and
+# func_140 sets the core period to 7.14 ns (140 MHz).
+VIEW_SDC_func = $(FLOW_SDC)
+VIEW_SDC_func_140 = $(FLOW_SDC)
+VIEW_SDC_shift = $(FLOW_SDC_SHIFT)
+VIEW_CORE_PERIOD_func_140 = 7.14
+
 $(VIEW_MODES:%=$(VIEW_DIR)/$(FLOW_TOP)_%.sdc): $(VIEW_DIR)/$(FLOW_TOP)_%.sdc: $(FLOW_BUILD)/6_final.odb \
   $(FLOW_SDC) $(FLOW_SDC_SHIFT) /opt/signoff/sdc.tcl $(VIEW_CORNERS:%=$(VIEW_DIR)/$(FLOW_TOP)_%.spef) flow/lib/views.tcl
-	$(call stage_run,flow/lib/views.tcl,VIEW_STEP=constraints VIEW_MODE=$* SDC_SHIFT=$(FLOW_SDC_SHIFT),$(VIEW_WORK)/views_$*.log)
+	$(call stage_run,flow/lib/views.tcl,VIEW_STEP=constraints VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC_$*) \
+	  VIEW_CORE_PERIOD=$(VIEW_CORE_PERIOD_$*),$(VIEW_WORK)/views_$*.log)
 
 # Timing views are made from the functional view without the driving cells,
-# which name the slow library and would be counted into every arc.
+# which name the slow library and would be counted into every arc. The arcs
+# do not follow the core period (the 140 MHz view gave the same Liberty to
+# 0.01 ps), so one set serves both grades, made from the 117.5 MHz view as in
+# earlier releases.
 $(VIEW_WORK)/timing_model.sdc: $(VIEW_DIR)/$(FLOW_TOP)_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 

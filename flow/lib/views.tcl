@@ -23,7 +23,16 @@ switch $step {
     foreach extracted {slow typ fast} {
       read_spef -corner $extracted [file join $view_dir ${top}_$extracted.spef]
     }
-    read_sdc [set sdc_$mode]
+
+    # speed grade
+    # A core period that the flow sets for itself is dropped, so that a view
+    # without one of its own keeps the constraints' 8.51 ns.
+    unset -nocomplain ::core_clk_period_ns
+    set core_period [setting_from_env VIEW_CORE_PERIOD ""]
+    if {$core_period ne ""} {
+      set ::core_clk_period_ns $core_period
+    }
+    read_sdc [setting_from_env VIEW_SDC $sdc_func]
     write_sdc [file join $view_dir ${top}_$mode.sdc]
   }
 
