@@ -89,15 +89,19 @@ endef
 check-views:
 	$(call view_check,$(VIEW_CHECK_DIR))
 
-# A copy of the views with one pin of the LEF on the wrong layer and the setup
-# and hold of one pixel input swapped in the slow Liberty must fail on both.
+# A copy of the views with one pin of the LEF on the wrong layer, the setup
+# and hold of one pixel input swapped in the slow Liberty, and in the 140 MHz
+# constraints one scan input at the slower grade's quarter period and one
+# pixel budget cut must fail on each.
 check-views-selftest:
 	rm -rf $(VIEW_BAD_DIR) && mkdir -p $(VIEW_BAD_DIR)
-	ln -s $(abspath $(filter-out %.lef %_slow.lib,$(VIEW_FILES))) $(VIEW_BAD_DIR)/
+	ln -s $(abspath $(filter-out %.lef %_slow.lib %_func_140.sdc,$(VIEW_FILES))) $(VIEW_BAD_DIR)/
 	sed -f tests/cases/views_lef_bad.sed $(VIEW_DIR)/$(FLOW_TOP).lef > $(VIEW_BAD_DIR)/$(FLOW_TOP).lef
 	sed -f tests/cases/views_lib_bad.sed $(VIEW_DIR)/$(FLOW_TOP)_slow.lib > $(VIEW_BAD_DIR)/$(FLOW_TOP)_slow.lib
+	sed -f tests/cases/views_sdc_bad.sed $(VIEW_DIR)/$(FLOW_TOP)_func_140.sdc > $(VIEW_BAD_DIR)/$(FLOW_TOP)_func_140.sdc
 	! cmp -s $(VIEW_DIR)/$(FLOW_TOP).lef $(VIEW_BAD_DIR)/$(FLOW_TOP).lef
 	! cmp -s $(VIEW_DIR)/$(FLOW_TOP)_slow.lib $(VIEW_BAD_DIR)/$(FLOW_TOP)_slow.lib
+	! cmp -s $(VIEW_DIR)/$(FLOW_TOP)_func_140.sdc $(VIEW_BAD_DIR)/$(FLOW_TOP)_func_140.sdc
 	! $(MAKE) --no-print-directory check-views VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)/selftest \
 	  VIEW_DIR=$(VIEW_BAD_DIR) VIEW_CORNERS=slow > $(VIEW_CHECK_DIR)/selftest.log 2>&1
 	grep -E '^FAIL LEF pin places: 1 off' $(VIEW_CHECK_DIR)/selftest.log
@@ -105,6 +109,12 @@ check-views-selftest:
 	grep -E '^FAIL slow setup: .*, 2 apart$$' $(VIEW_CHECK_DIR)/selftest.log
 	grep -E '^FAIL slow hold: .*, 2 apart$$' $(VIEW_CHECK_DIR)/selftest.log
 	grep -E '^ +pix_r\[0\] rise: Liberty -?[0-9.]+ ps, timer -?[0-9.]+ ps$$' $(VIEW_CHECK_DIR)/selftest.log
+	grep -E '^FAIL func_140 constraints: .*, 1 wrong$$' $(VIEW_CHECK_DIR)/selftest.log
+	grep -E '^ +input scan_in\[3\] max: 2\.1275 ns on core_clk, not 1\.7850 ns on core_clk$$' $(VIEW_CHECK_DIR)/selftest.log
+	grep -E '^ok   func constraints: ' $(VIEW_CHECK_DIR)/selftest.log
+	grep -E '^FAIL port budgets of func and func_140: .*, 1 apart$$' $(VIEW_CHECK_DIR)/selftest.log
+	grep -E '^ +input pix_valid max: 3\.4000 ns on core_clk in func, 2\.8500 ns on core_clk in func_140$$' \
+	  $(VIEW_CHECK_DIR)/selftest.log
 	tail -1 $(VIEW_CHECK_DIR)/selftest/views.log | grep -E '^views check: [0-9]+ passed, [1-9][0-9]* failed$$'
 	@echo "the views check failed on its bad views"
 

@@ -8,6 +8,7 @@ set corners [setting_from_env VIEW_CORNERS {slow typ fast}]
 set input_limit_ps [setting_from_env VIEW_INPUT_LIMIT_PS 3]
 set output_limit_ps [setting_from_env VIEW_OUTPUT_LIMIT_PS 10]
 set part [setting_from_env VIEW_PART ""]
+set grades [setting_from_env VIEW_GRADES {func 8.51 func_140 7.14}]
 file mkdir $work_dir
 set check_sdc [file join $work_dir check_func.sdc]
 
@@ -133,6 +134,60 @@ proc matching_files {pattern files} {
 
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# a written SDC: the core period, the core_rst_n release bound and the port
+# delays by "direction port min|max", each a text such as "3.4000 ns on core_clk"
+# A delay that is not in the form that write_sdc gives is an error.
+proc written_constraints {file} {
+  set stream [open $file]
+  set text [string map [list "\\\n" " "] [read $stream]]
+  close $stream
+  set period ""
+  set release ""
+  set edges [dict create]
+  set delays [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^create_clock -name core_clk -period ([0-9.]+) } $line -> value]} {
+      set period $value
+    } elseif {[regexp {^set_max_delay } $line]} {
+      if {[regexp {^set_max_delay -ignore_clock_latency\s+-from \[get_ports \{core_rst_n\}\] ([0-9.]+)$} $line -> value]} {
+        set release $value
+      }
+    } elseif {[regexp {^set_(input|output)_delay } $line]} {
+      if {![regexp {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\w+)\}\]((?: -(?:rise|fall|max|min|add_delay))*) -reference_pin \[get_pins \{[^\}]+\}\] \[get_ports \{([^\}\s]+)\}\]$} \
+          $line -> direction value clock flags port]} {
+        error "unread line in [file tail $file]: [string range $line 0 119]"
+      }
+      set limits {}
+      foreach limit {min max} {
+        if {"-$limit" in $flags} {
+          lappend limits $limit
+        }
+      }
+      set transitions {}
+      foreach transition {rise fall} {
+        if {"-$transition" in $flags} {
+          lappend transitions $transition
+        }
+      }
+      foreach limit [expr {[llength $limits] ? $limits : "min max"}] {
+        foreach transition [expr {[llength $transitions] ? $transitions : "rise fall"}] {
+          dict set edges "$direction $port $limit" $transition "$value ns on $clock"
+        }
+      }
+    }
+  }
+
+  # one text for both transitions where they agree
+  dict for {key both} $edges {
+    if {[dict size $both] == 2 && [dict get $both rise] eq [dict get $both fall]} {
+      dict set delays $key [dict get $both rise]
+    } else {
+      dict set delays $key [join [lmap {transition text} $both { string cat "$transition " $text }] ", "]
+    }
+  }
+  return [list $period $release $delays]
 }
 
 # names missing from found, found with another value, or found and not expected
@@ -445,7 +500,7 @@ switch $part {
   "" {
     # views folder and standalone views
     set expected [dict create]
-    foreach ending {.gds .lef .v _pg.v _func.sdc _shift.sdc _slow.lib _slow.spef _typ.lib _typ.spef _fast.lib _fast.spef} {
+    foreach ending {.gds .lef .v _pg.v _func.sdc _func_140.sdc _shift.sdc _slow.lib _slow.spef _typ.lib _typ.spef _fast.lib _fast.spef} {
       dict set expected $top$ending view
     }
     set present [dict create]
@@ -467,6 +522,96 @@ switch $part {
       fault "views stand alone: [join [concat $named $sourcing] {, }] name /opt, constraints/ or source a file"
     } else {
       pass "views stand alone: none names /opt or constraints/, and no SDC sources a file"
+    }
+
+    # functional constraints of each speed grade
+    # The ports that take a quarter of the core period, and the core_rst_n
+    # release that one period bounds, follow the grade. Every other budget
+    # must be the same in ns at both.
+    set quarter_ports [list core_rst_n $scan_enable_port test_mode]
+    set chain 0
+    foreach clock $scan_chain_clocks {
+      if {$clock eq "core_clk"} {
+        lappend quarter_ports "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"
+      }
+      incr chain
+    }
+    set grade_delays [dict create]
+    foreach {grade period} $grades {
+      set file [file join $view_dir ${top}_$grade.sdc]
+      if {[catch { lassign [written_constraints $file] found_period release delays } message]} {
+        fault "$grade constraints: not read ($message)"
+        continue
+      }
+      dict set grade_delays $grade $delays
+      set quarter [expr {$period / 4}]
+      set wrong {}
+      if {$found_period eq "" || abs($found_period - $period) > 1e-4} {
+        lappend wrong "core_clk period [expr {$found_period eq "" ? "not set" : "$found_period ns"}], not $period"
+      }
+      if {$release eq "" || abs($release - $period) > 1e-4} {
+        lappend wrong "core_rst_n release [expr {$release eq "" ? "not bounded" : "bounded at $release ns"}], not $period"
+      }
+      set expected [format "%.4f ns on core_clk" $quarter]
+      set ports 0
+      foreach port $quarter_ports {
+        set keys [lsearch -all -inline -exact -index 1 [dict keys $delays] $port]
+        set keys [lsearch -all -inline -exact -index 2 $keys max]
+        if {![llength $keys]} {
+          lappend wrong "$port has no -max delay"
+        }
+        foreach key $keys {
+          if {[dict get $delays $key] ne $expected} {
+            lappend wrong "$key: [dict get $delays $key], not $expected"
+          }
+        }
+        incr ports [expr {[llength $keys] > 0}]
+      }
+      set line [format "%s constraints: core_clk %s ns, %d ports at a quarter of it (%.4f ns), core_rst_n released within one period" \
+        $grade $period $ports $quarter]
+      if {[llength $wrong]} {
+        fault "$line, [llength $wrong] wrong"
+        foreach line $wrong { detail $line }
+      } else {
+        pass $line
+      }
+    }
+    if {[dict size $grade_delays] == [llength $grades] / 2} {
+      set first [lindex $grades 0]
+      set wrong {}
+      set compared [dict create]
+      foreach {grade period} [lrange $grades 2 end] {
+        foreach key [lsort -unique [concat [dict keys [dict get $grade_delays $first]] [dict keys [dict get $grade_delays $grade]]]] {
+          lassign $key - port limit
+          if {$port in $quarter_ports && $limit eq "max"} {
+            continue
+          }
+          dict set compared $port 1
+          set values [lmap name [list $first $grade] {
+            expr {[dict exists $grade_delays $name $key] ? [dict get $grade_delays $name $key] : "no delay"}
+          }]
+          if {[lindex $values 0] ne [lindex $values 1]} {
+            lappend wrong "$key: [lindex $values 0] in $first, [lindex $values 1] in $grade"
+          }
+        }
+      }
+      set interfaces 0
+      foreach port [dict keys $compared] {
+        foreach pattern [concat {*}[dict values $port_clocks]] {
+          if {[string match $pattern $port] && $port ni $asynchronous_ports} {
+            incr interfaces
+            break
+          }
+        }
+      }
+      set line [format "port budgets of %s: %d pixel, result and register ports and %d others" \
+        [join [dict keys $grade_delays] " and "] $interfaces [expr {[dict size $compared] - $interfaces}]]
+      if {!$interfaces || [llength $wrong]} {
+        fault "$line, [llength $wrong] apart"
+        foreach line [lrange $wrong 0 19] { detail $line }
+      } else {
+        pass "$line, alike in ns"
+      }
     }
 
     # the constraints of the check
