@@ -35,12 +35,17 @@ case "$PROFILE" in
   ci)
     step model_selftest python3 model/test_model.py
     step model_tables python3 model/gen_tables.py --check
-    step signoff_function signoff run signoff/pse.toml --only lock,design,bench,mutants,coverage
+    # Both grades share the RTL and the bench, so mutants and coverage run once.
+    # Each function run has its own folder, since build/signoff/NAME holds a whole run.
+    step signoff_function signoff run signoff/pse.toml --only lock,design,bench,mutants,coverage \
+      --out build/signoff/pse.function
+    step signoff_function_140 signoff run signoff/pse_140.toml --only lock,design,bench --out build/signoff/pse_140.function
     step synthesis make synth
     step placement make place
     step clock_cells_selftest make check-clock-cells-selftest
     step equivalence make check-equivalence-place
     step signoff_early signoff run signoff/pse.toml --early build/pse/3_place.def
+    step signoff_early_140 signoff run signoff/pse_140.toml --early build/pse/3_place.def
     step placement_targets make check-place
     step sram_input_reset make check-sram-reset
     step check_selftests make check-selftest
