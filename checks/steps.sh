@@ -27,7 +27,31 @@ step() {
     failures+=("$name")
     echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/      /'
+    return 1
   fi
+}
+
+# steps side by side
+# Each runs in a subshell of its own and is counted when all have ended, and
+# its lines are printed then, in the order the steps were started.
+aside=()
+step_aside() {
+  step "$@" > "build/$PROFILE/$1.step" &
+  aside+=("$!:$1")
+}
+
+join_steps() {
+  local entry
+  for entry in "${aside[@]}"; do
+    if wait "${entry%%:*}"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("${entry#*:}")
+    fi
+    cat "build/$PROFILE/${entry#*:}.step"
+  done
+  aside=()
 }
 
 
@@ -73,11 +97,16 @@ case "$PROFILE" in
     step equivalence_final make check-equivalence-final
     step pins make check-pins
     step pins_selftest make check-pins-selftest
-    if [ "$PROFILE" = release ]; then
-      step signoff signoff run signoff/pse.toml --release
-    else
-      step signoff signoff run signoff/pse.toml
-    fi
+    # both grades on the same final DEF
+    # Each run writes only its own build/signoff/NAME, so the two go side by
+    # side. Each hands out cores and memory as if it were alone, so each gets
+    # half the cores, which keeps the tools running at once near one run's.
+    release=()
+    [ "$PROFILE" = release ] && release=(--release)
+    cores=$(( $(nproc) / 2 > 1 ? $(nproc) / 2 : 1 ))
+    step_aside signoff signoff run signoff/pse.toml -j "$cores" "${release[@]}"
+    step_aside signoff_140 signoff run signoff/pse_140.toml -j "$cores" "${release[@]}"
+    join_steps
     step power_groups make clock-power
     ;;
   *)
