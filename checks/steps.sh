@@ -27,7 +27,31 @@ step() {
     failures+=("$name")
     echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/      /'
+    return 1
   fi
+}
+
+# steps side by side
+# Each runs in a subshell of its own and is counted when all have ended, and
+# its lines are printed then, in the order the steps were started.
+aside=()
+step_aside() {
+  step "$@" > "build/$PROFILE/$1.step" &
+  aside+=("$!:$1")
+}
+
+join_steps() {
+  local entry
+  for entry in "${aside[@]}"; do
+    if wait "${entry%%:*}"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("${entry#*:}")
+    fi
+    cat "build/$PROFILE/${entry#*:}.step"
+  done
+  aside=()
 }
 
 
@@ -35,12 +59,17 @@ case "$PROFILE" in
   ci)
     step model_selftest python3 model/test_model.py
     step model_tables python3 model/gen_tables.py --check
-    step signoff_function signoff run signoff/pse.toml --only lock,design,bench,mutants,coverage
+    # Both grades share the RTL and the bench, so mutants and coverage run once.
+    # Each function run has its own folder, since build/signoff/NAME holds a whole run.
+    step signoff_function signoff run signoff/pse.toml --only lock,design,bench,mutants,coverage \
+      --out build/signoff/pse.function
+    step signoff_function_140 signoff run signoff/pse_140.toml --only lock,design,bench --out build/signoff/pse_140.function
     step synthesis make synth
     step placement make place
     step clock_cells_selftest make check-clock-cells-selftest
     step equivalence make check-equivalence-place
     step signoff_early signoff run signoff/pse.toml --early build/pse/3_place.def
+    step signoff_early_140 signoff run signoff/pse_140.toml --early build/pse/3_place.def
     step placement_targets make check-place
     step sram_input_reset make check-sram-reset
     step check_selftests make check-selftest
@@ -68,11 +97,16 @@ case "$PROFILE" in
     step equivalence_final make check-equivalence-final
     step pins make check-pins
     step pins_selftest make check-pins-selftest
-    if [ "$PROFILE" = release ]; then
-      step signoff signoff run signoff/pse.toml --release
-    else
-      step signoff signoff run signoff/pse.toml
-    fi
+    # both grades on the same final DEF
+    # Each run writes only its own build/signoff/NAME, so the two go side by
+    # side. Each hands out cores and memory as if it were alone, so each gets
+    # half the cores, which keeps the tools running at once near one run's.
+    release=()
+    [ "$PROFILE" = release ] && release=(--release)
+    cores=$(( $(nproc) / 2 > 1 ? $(nproc) / 2 : 1 ))
+    step_aside signoff signoff run signoff/pse.toml -j "$cores" "${release[@]}"
+    step_aside signoff_140 signoff run signoff/pse_140.toml -j "$cores" "${release[@]}"
+    join_steps
     step power_groups make clock-power
     ;;
   *)
