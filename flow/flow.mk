@@ -95,9 +95,9 @@ check-sram-reset: $(FLOW_BUILD)/3_place.def
 	$(call check_run,checks/sram_reset.tcl,SRAM_DESIGN=$<,$(CHECK_DIR)/sram_reset.log)
 
 # Each check must fail on its bad input, with the fault that the input holds.
-# The scan case swaps the scan inputs of a capture register and a register on
-# another chain, so the two chains trade tails there and the capture group is
-# split over both.
+# The scan case swaps the scan inputs of two capture registers with those of
+# two registers of the reg_clk chain, so the chains trade tails there and the
+# capture group is split over both, wherever the placement put it.
 check-selftest: $(FLOW_BUILD)/3_place.def $(FLOW_NETLIST)
 	@mkdir -p $(CHECK_DIR)
 	sed -f tests/cases/place_targets_bad.sed $< > $(CHECK_DIR)/place_targets_bad.def

@@ -18,7 +18,7 @@ estimate_parasitics -placement
 
 # Setup only: hold is first repaired on global routes, whose estimate is
 # closer to sign-off than the placement's.
-repair_timing -setup -setup_margin [setup_target clock_tree $cts_setup_margin]
+repair_setup clock_tree -setup_margin [setup_target clock_tree $cts_setup_margin]
 
 detailed_placement
 

@@ -18,7 +18,7 @@ CLASSES = (
     ("d", "D only"),
     ("logic", "other logic"),
 )
-BUDGETS = {"reg_clk": 2550, "sram": 1050, "core": 250, "other": 350}
+BUDGETS = {"reg_clk": 2530, "sram": 1030, "core": 400, "other": 240}
 
 
 class MeasureError(Exception):

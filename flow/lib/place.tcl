@@ -24,7 +24,7 @@ repair_design
 # Setup repair here only sizes and buffers: swapped pins on the arithmetic
 # cones kept the equivalence proof of the placed netlist running for over
 # half an hour, against under a minute without them.
-repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
+repair_setup placement -setup_margin $place_setup_margin -skip_pin_swap
 
 detailed_placement
 check_placement

@@ -78,7 +78,7 @@ if {$step eq "global"} {
   # on shared paths, so setup is repaired once more on the routes as they are.
   global_route -start_incremental
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $target
+  repair_setup global_route -setup_margin $target
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_congestion_repaired.rpt]
   check_antennas -report_file [file join $report_dir 5_1_antenna.rpt]

@@ -196,8 +196,55 @@ proc repair_hold {setup_margin stage} {
 # Hold repair keeps the setup margin too, or its cells spend the slack that
 # the setup repair has just won.
 proc repair_setup_and_hold {setup_margin stage} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_setup $stage -setup_margin $setup_margin
   repair_hold $setup_margin $stage
+}
+
+# Setup repair pads hold on its own as it goes, with buffers that it names
+# hold*. They go into reports/hold_cells_STAGE_setup.txt, so that the hold
+# count and the hold recovery see them like the hold repair's own cells, and
+# the names that a later repair has taken out leave every such record, those
+# that the hold recovery lists as removed apart.
+set setup_records {}
+proc repair_setup {stage args} {
+  set before [dict create {*}[concat {*}[lmap name [instance_names] { list $name 1 }]]]
+  repair_timing -setup {*}$args
+  set buffers [kit_buffers]
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && [string match hold* $name] && [[$inst getMaster] getName] in $buffers} {
+      lappend added $name
+    }
+  }
+  set present [dict create {*}[concat {*}[lmap name [instance_names] { list $name 1 }]]]
+  set removed [file join $::build_dir reports hold_cells_removed.txt]
+  if {[file exists $removed]} {
+    set stream [open $removed]
+    foreach name [split [string trim [read $stream]] \n] {
+      dict set present $name 1
+    }
+    close $stream
+  }
+  set own [file join $::build_dir reports hold_cells_${stage}_setup.txt]
+  file mkdir [file dirname $own]
+  if {![dict exists $::setup_records $stage]} {
+    close [open $own w]
+    dict set ::setup_records $stage 1
+  }
+  foreach file [glob -nocomplain [file join $::build_dir reports hold_cells_*_setup.txt]] {
+    set stream [open $file]
+    set names [split [string trim [read $stream]] \n]
+    close $stream
+    if {$file eq $own} {
+      lappend names {*}$added
+    }
+    set kept [lsort -unique [lmap name $names { expr {$name ne "" && [dict exists $present $name] ? $name : [continue]} }]]
+    set stream [open $file w]
+    puts -nonewline $stream [join [lmap name $kept { string cat $name \n }] ""]
+    close $stream
+  }
+  puts "setup repair $stage: [llength $added] hold buffers recorded"
 }
 
 # detailed routing on the router's thread count, and the violations it reports
