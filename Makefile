@@ -90,14 +90,20 @@ prove-mutants:
 # the kit's extra DRC rules on the final GDS
 # A sign-off run leaves them out at this size, even at a release, and they
 # take over an hour, so they run on their own from a copy of the configuration.
+# The decks' setting stands in the shared part of the configurations, so the
+# copy of the configuration includes a copy of that part.
 DRC_EXTRA_CONFIG ?= signoff/pse.toml
+DRC_EXTRA_SHARED ?= signoff/pse_block.toml
 DRC_EXTRA_DIR ?= $(BUILD)/drc_extra
 DRC_EXTRA_COPY = $(DRC_EXTRA_DIR)/$(basename $(notdir $(DRC_EXTRA_CONFIG)))_extra_rules.toml
+DRC_EXTRA_SHARED_COPY = $(DRC_EXTRA_DIR)/$(basename $(notdir $(DRC_EXTRA_SHARED)))_extra_rules.toml
 .PHONY: drc-extra
 drc-extra:
 	@mkdir -p $(DRC_EXTRA_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_COPY)
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA_COPY)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_SHARED) > $(DRC_EXTRA_SHARED_COPY)
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_SHARED_COPY)
+	sed 's|"$(DRC_EXTRA_SHARED)"|"$(DRC_EXTRA_SHARED_COPY)"|' $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_COPY)
+	grep -q '"$(DRC_EXTRA_SHARED_COPY)"' $(DRC_EXTRA_COPY)
 	signoff run $(DRC_EXTRA_COPY) --only drc -j 4 --out $(DRC_EXTRA_DIR)/run
 
 # the whole sign-off: every stage to GDS and the views, the own checks and the sign-off command

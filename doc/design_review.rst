@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The review of the power and area recovery of release 1.2 added DR20 to DR23, which concern the clock tree and the hold repair, and the review of release 1.3, which takes the clock networks from the kit's clock cells alone, added DR24 to DR28. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The review of the power and area recovery of release 1.2 added DR20 to DR23, which concern the clock tree and the hold repair, the review of release 1.3, which takes the clock networks from the kit's clock cells alone, added DR24 to DR28, and the review of release 1.4, a 140 MHz speed grade on the same block, added DR29 to DR33. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,28 @@ The plan was reviewed against the requirements before any design work, by workin
      - moderate
      - The specification, the flow reference and the README state the gates as the one exception to the kit's lists, with its reason: the requirements ask for clock gating and the kit has no integrated clock gate outside its exclusions. The kit set-up keeps sg13g2_slgcp_1 dont_use, so only the RTL places it. The clock-tree check counts the gates as that exception.
      - the clock-tree check's report of the gates by count (runs 20, 22 and 23)
+   * - DR29
+     - The read margin at 140 MHz left out the derates on the clock paths. On release 1.3's layout the grad line SRAM's clock arrives at 1.840 ns late and its capture registers' at 1.872 ns early at slow, and the two share only the path to their pocket's spur, so a nominal lead of 0.218 ns is worth 0.111 ns at sign-off. With about 2.2 to 2.4 ns of path unshared, about 0.12 ns of any lead is lost, and the SRAM's clock-to-output grows by about 0.07 ns if its clock slew rises from 0.06 to 0.35 ns.
+     - serious
+     - Each 512x64 SRAM's capture registers are delayed until they are the latest sinks, and each SRAM leads them by about the skew window. The chains enter each capture group once (DR32). Each read is budgeted on its nominal lead less 5% of the clock path below the last common node on each side, with the SRAM clock slew at slow, and its margin is its sign-off setup slack at 7.14 ns, at least +0.05 ns.
+     - sign-off of pse_140, whose worst read keeps +0.117 ns (run 27); the clock-tree check's lead on the capture registers with the path below the common node and its derate share, after the clock stage and on the final layout (runs 26 and 27)
+   * - DR30
+     - A routed lead of 0.50 to 0.55 ns cannot pass the clock-tree check after the clock stage. That check holds the skew, SRAM pins included, within 0.6 ns on global-route estimates, which read 0.04 to 0.1 ns longer than the extraction, and release 1.3's aim of 0.57 ns gave 0.434 to 0.525 ns after routing. Once the capture registers are the latest sinks and the SRAM the earliest, the lead equals the skew.
+     - moderate
+     - The target is each read's sign-off slack at 7.14 ns, and the lead is reported. The SRAM branches aim at 0.565 ns on the check's estimate (at most 0.575 ns), and both they and the capture gates are set again once the clock stage's setup repair is placed.
+     - sign-off of pse_140 and the clock-tree check after the clock stage and on the final layout, with routed leads of 0.42 to 0.48 ns at slow (runs 26 and 27)
+   * - DR31
+     - pse_140 would run its bench at 8.51 ns. The sign-off command adds the design description's first clock period to every bench run, last, and the bench takes the first period it finds, so with a shared design description the bench, gate simulation, mutants and power of pse_140 would all run at 8.51 ns. Power would read about 82.8 mW against the 101.3 mW goal and pass, and no crossing or reset would be simulated at 140 MHz.
+     - serious
+     - pse_140 has its own design description with core_clk at 7.14 ns, and its functional mode sets the constraints' core period to 7.14 ns. Its bench, gate simulation and power run at 7.14 ns, and pse's stay at 8.51 ns.
+     - pse_140's bench check, whose runs apply +period_ns=7.14 and which finds that the locked testbench's meet run cannot reach its case at 7.14 ns (tb/pending), and its power check on the workload at 7.14 ns, 95.55 mW (run 27)
+   * - DR32
+     - Scan hops into the late capture groups would fail hold in shift. Release 1.3's chains entered the capture groups 44 times from other registers, with +0.090 to +0.114 ns of hold at fast in shift, and a capture clock 0.26 ns later at slow is about 0.12 ns later at fast.
+     - moderate
+     - The chains are stitched again so that each capture group is one run of one chain, with the chains still balanced within one register. The chains enter the groups 4 times, once each, against 45 on the same flow before, and the hold cells that this costs count within the limit of 4,200.
+     - the placement targets check, which fails a group entered more than once or split over chains and is seen to fail on a DEF with two scan inputs swapped; the scan shift simulation; the hold count by class (runs 26 and 27)
+   * - DR33
+     - The budgets of seventeen ports are not the same in ns at both grades. The functional constraints give core_rst_n, scan_en, test_mode, scan_in and scan_out a quarter of the period each way (2.128 ns at 8.51 ns, 1.785 ns at 7.14 ns), and one core period bounds the release of core_rst_n.
+     - low
+     - The views carry each grade's functional constraints, and the integration notes list these budgets for each grade. The pixel, result and register port budgets are the same in ns at both grades.
+     - the views check on each grade's functional constraints, and its self-test on a 140 MHz view with one scan input at the 117.5 MHz budget (run 27)

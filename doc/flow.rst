@@ -45,8 +45,10 @@ What a block provides
      - the design's description for the sign-off command: top, sources, clocks, resets, testbench, macros, platform, the flow's set-up and constraints, goal
    * - signoff/BLOCK.toml, signoff/BLOCK.limits.toml
      - the sign-off configuration (files, kit LEF, macros, modes and their constraints, ports inserted by the layout, power workload, crossings, decks) and the locked limits from the requirements
+   * - design_140.json, signoff/pse_140.toml, signoff/pse_block.toml
+     - pse's second speed grade: its design description with core_clk at 7.14 ns, so that every testbench, gate simulation and power run of the grade applies that period, and its configuration, whose functional mode sets core_clk_period_ns to 7.14 ns; both grades include pse_block.toml, which holds what they share
 
-The block's setup.tcl is sourced by flow/lib/common.tcl at the start of every stage, so it holds plain settings only. Its paths can be overridden from the environment (BUILD_DIR, KIT_TCL, NETLIST, SDC_FUNC, SDC_SHIFT), which flow.mk does for every stage.
+The block's setup.tcl is sourced by flow/lib/common.tcl at the start of every stage, so it holds plain settings only. common.tcl sets the constraints' core period, core_clk_period_ns, to the setup's ``flow_core_period`` (7.14 ns for pse), and synthesis takes the same period. The views step sets each grade's period itself. Its paths can be overridden from the environment (BUILD_DIR, KIT_TCL, NETLIST, SDC_FUNC, SDC_SHIFT), which flow.mk does for every stage.
 
 .. list-table:: Settings of setup.tcl
    :header-rows: 1
@@ -63,6 +65,15 @@ The block's setup.tcl is sourced by flow/lib/common.tcl at the start of every st
    * - core_utilization, aspect_ratio
      - 0.53, 1.6
      - block floorplan, placement targets check
+   * - core_rows, core_sites
+     - 409, 5,187: the outline fixed at RTL freeze, which the floorplan takes in place of the one that core_utilization gives
+     - block floorplan
+   * - flow_core_period
+     - 7.14 ns
+     - synthesis, every stage (through core_clk_period_ns)
+   * - planned_macro, planned_latency
+     - RM_IHPSG13_1P_512x64_c2_bm_bist, -0.30 ns on its clock pins and +0.15 ns on its capture registers
+     - placement and its stage records, scan stitching through the capture groups
    * - min_signal_layer, max_signal_layer
      - Metal2, Metal5
      - every stage after the floorplan, placement targets check
@@ -284,13 +295,13 @@ Floorplan
    The netlist is linked on the slow corner and the block's floorplan is sourced. Every flop is then replaced by the scan flop under its own name, with RESET_B tied high where the flop had no reset and an inverter where it drove Q_N. Tie fanout is repaired and the power grid is built and checked: Metal1 rails, Metal5 straps, TopMetal1 stripes as the block's supply pins, and Metal5 straps over each macro's supply pins.
 
 Placement
-   A first global placement gives the chain order. The flops of each clock are ordered along a Hilbert curve over the die and cut into chains of equal length, and a chain's last flop is never a synchronizer's first stage nor a flop that drives a port. The flops' scan enables were joined to scan_en at the swap, and the stitching joins every clock gate's test enable to it too. Placement then runs again, timing-driven. Every switching port gets a buffer of its own, and setup is repaired to ``place_setup_margin`` without pin swaps, because swapped pins on the arithmetic cones kept the equivalence proof of the placed netlist running for over half an hour.
+   The functional constraints are read with the block's planned clock latencies on the clock pins (``planned_latency``: the 512x64 SRAMs and the registers that capture their read data), as ideal latencies. A first global placement gives the chain order. The flops of each clock are ordered along a Hilbert curve over the die and cut into chains of equal length, and a chain's last flop is never a synchronizer's first stage nor a flop that drives a port. The capture registers behind each SRAM's capture gate, found from the SRAM's read-data pins, form one block in that order at their members' median position, and a cut that falls inside a block moves the block wholly to the side that moves fewer flops across. The flops' scan enables were joined to scan_en at the swap, and the stitching joins every clock gate's test enable to it too. Placement then runs again, timing-driven. Every switching port gets a buffer of its own, and setup is repaired to ``place_setup_margin`` without pin swaps, because swapped pins on the arithmetic cones kept the equivalence proof of the placed netlist running for over half an hour.
 
 Stage record
-   The synthesized netlist is timed with ideal clocks and no wires once its large fanouts are buffered, and the placed block with wires estimated from the placement. They give the first two rows of reports/stages.csv, which the clock tree needs for its setup target.
+   The synthesized netlist is timed with ideal clocks and no wires once its large fanouts are buffered, and the placed block with wires estimated from the placement, both with the planned latencies. They give the first two rows of reports/stages.csv, which the clock tree needs for its setup target.
 
 Clock tree
-   The block's clock script builds the network from the kit's clock cells and the RTL's clock gates. It balances the network with chains of the smallest clock buffer, shared by the units that hang on one feeder and planned from the port down on global routes, and it sets each SRAM branch on the node of its chain and the buffer size that bring its lead nearest 0.57 ns on the estimate that the clock-tree check reads (specification, Clocking). The constraints are read again with propagated clocks, setup is repaired, and the block is placed legally and saved. Hold is not repaired here, because placement estimates read hold up to 0.5 ns away from sign-off. A global route then writes wire estimates for the clock-tree check, one file for each corner.
+   The block's clock script builds the network from the kit's clock cells and the RTL's clock gates. It balances the network with chains of the smallest clock buffer, shared by the units that hang on one feeder and planned from the port down on global routes. It then delays each capture gate, with chain cells of its own, until its registers are the latest sinks within 0.03 ns of their aim, and sets each SRAM branch on the node of its chain, the cells of its own and the buffer size that bring its lead on the latest register nearest 0.565 ns on the estimate that the clock-tree check reads (specification, Clocking). No planned latency is read in this stage. The constraints are read again with propagated clocks, setup is repaired, and the block is placed legally. The block's ``trim_clock``, where it has one, then sets the capture gates and SRAM branches again on the placed repair, and the block is placed legally and saved. Hold is not repaired here, because placement estimates read hold up to 0.5 ns away from sign-off. A global route then writes wire estimates for the clock-tree check, one file for each corner.
 
 Global route
    The route must fit the layers' whole capacity, or the stage stops. The guides for detailed routing come from a second route with capacity held back on Metal2 (65%), Metal3 (50%) and Metal4 to Metal5 (15%). Antenna diodes go in on the global routes, then the block is repaired (design rules, setup to its target, hold), setup is repaired once more on the new routes, and the rows are filled. This is the first hold repair of the flow.
@@ -308,7 +319,7 @@ Final
    The database gets its supply connections and is checked for placement and wiring, then the netlist is written without fill cells. The GDS is merged in KLayout from the final DEF with the kit's own layouts in place of the LEF views of cells and SRAMs.
 
 Views
-   Each corner's timing view and parasitics are written in a session that loads that corner alone, from constraints without driving cells. The abstract, netlist and constraints are written in a typical session.
+   Each corner's timing view and parasitics are written in a session that loads that corner alone, from constraints without driving cells. The abstract, netlist and constraints are written in a typical session, the functional constraints once for each of pse's grades (pse_top_func.sdc at 8.51 ns and pse_top_func_140.sdc at 7.14 ns), each with the period that the view step sets itself. One Liberty set serves both grades, written from the 117.5 MHz view.
 
 Every timed stage appends its run time to reports/run_times.txt, and ``make stages`` prints it with reports/stages.csv.
 
@@ -348,7 +359,7 @@ Each stage may lose setup slack at the slow corner against the stage before it u
      - 0.1
      - an ECO round only repairs
 
-A stage that repairs setup takes the target ``max(previous - band, reserve)``, where previous is the slack of the stage before it. The reserve is the slack that the later stages on estimated wires may still lose.
+A stage that repairs setup takes the target ``max(previous - band, reserve)``, where previous is the slack of the stage before it. The reserve is the slack that the later stages on estimated wires may still lose. The flow builds pse at 7.14 ns (``flow_core_period``), and its reserves follow the losses measured in run 22 (specification, Timing budgets). Releases 1.0 to 1.3 were built at 8.51 ns with reserves of 0.9 and 0.6 ns.
 
 .. list-table::
    :header-rows: 1
@@ -357,11 +368,11 @@ A stage that repairs setup takes the target ``max(previous - band, reserve)``, w
      - Repairs setup to
      - Value (pse)
    * - placement
-     - ``place_setup_margin``, the clock-tree and global-route bands together
-     - 0.9 ns
+     - ``place_setup_margin``
+     - 0.25 ns
    * - clock tree
-     - the target, with the reserve ``cts_setup_margin``, the global-route band
-     - reserve 0.6 ns
+     - the target, with the reserve ``cts_setup_margin``
+     - reserve 0.15 ns
    * - global route
      - the target, with the reserve ``setup_margin``
      - reserve 0.05 ns
@@ -411,7 +422,7 @@ A stage that repairs setup takes the target ``max(previous - band, reserve)``, w
      - 0.1
      - 0.05
 
-The flow's slack comes from its own estimates and extraction. Sign-off read +1.079 ns on the same layout. The clock tree's loss of 0.297 ns sits at its band, because that stage repairs setup only to the target that the band gives.
+The flow's slack comes from its own estimates and extraction. Sign-off read +1.079 ns on the same layout. The clock tree's loss of 0.297 ns sits at its band, because that stage repairs setup only to the target that the band gives. Run 10 was built at 8.51 ns; the stage table of release 1.4 is in the run records (run 27).
 
 Hold
 ~~~~
@@ -420,7 +431,7 @@ Hold is repaired at global route and in the ECO, at slow and fast together, on g
 
 The register band is the repair's ``-hold_margin``, and a repair mends only the ends that miss it (``-hold_missed_only``). The SRAM band's excess over the register band is added to core_clk's own hold uncertainty on the SRAM clock pins. The port band's excess goes onto the ports' minimum input delay (``apply_hold_bands`` in flow/lib/stage.tcl), so that it pads only the paths from the ports. Carried as extra uncertainty on the capturing registers' clock pins, as in releases 1.0 and 1.1, it padded every other path into those registers too, chain 7's scan hops among them. The port classes follow ``port_clocks`` and the scan inputs of ``scan_chain_clocks``, and the constraints are read again afterwards to restore the ports' own delays.
 
-Each repair runs twice (``repair_hold``). The first pass may use dlygate4sd3_1 alone, so that a path that needs much delay takes few cells: a reg_clk scan hop, which needs about 0.5 ns at fast under reg_clk's 0.6 ns uncertainty, takes two of them. The second pass frees the smaller delay cells and the buffers for what is left. Every hold repair keeps the stage's setup target, because the hold cells otherwise spend the slack that the setup repair has just won. The names of the cells that a repair adds are written to reports/hold_cells_STAGE.txt, whatever the router names them.
+Each repair runs twice (``repair_hold``). The first pass may use dlygate4sd3_1 alone, so that a path that needs much delay takes few cells: a reg_clk scan hop, which needs about 0.5 ns at fast under reg_clk's 0.6 ns uncertainty, takes two of them. The second pass frees the smaller delay cells and the buffers for what is left. Every hold repair keeps the stage's setup target, because the hold cells otherwise spend the slack that the setup repair has just won. The names of the cells that a repair adds are written to reports/hold_cells_STAGE.txt, whatever the router names them. Setup repair also pads hold on its own as it goes, with buffers that the router names hold*, at placement and the clock stage on estimates that read hold far from sign-off. Each setup repair (``repair_setup``) writes those to reports/hold_cells_STAGE_setup.txt, so that the hold recovery may remove them and the hold count sees them, and drops from every such record the names that a later repair has taken out, those that the recovery lists as removed apart.
 
 After detailed routing, the hold recovery removes or shrinks the hold cells that routed timing does not need (Hold recovery, above). The ECO then runs a round whenever an endpoint has less slack than its class's ECO band.
 
@@ -553,7 +564,7 @@ Two scripts measure a final layout, so that the cells spent on hold repair and t
 Hold cells
 ~~~~~~~~~~
 
-A hold cell is every delay cell (sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1), whatever its name, and every cell that a hold repair inserted. Each stage that repairs hold writes the names of the cells that its repair added to reports/hold_cells_STAGE.txt, one a line, and a stage that removes such cells lists them in reports/hold_cells_removed.txt. A recorded cell counts whatever its master is now. A recorded name that is neither in the netlist nor removed fails the count. Layouts built before the records, release 1.1 among them, are counted with ``--inserted-prefix hold`` instead, which takes the buffers named hold* (the router's name for the cells of its hold repair). Exactly one of the two must be given.
+A hold cell is every delay cell of the kit set-up's ``kit_hold_cells`` (sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1), whatever its name, and every cell that a hold repair inserted. The script reads the list from the kit set-up given with ``--kit`` and fails if it cannot. Each stage that repairs hold writes the names of the cells that its repair added to reports/hold_cells_STAGE.txt, one a line, and a stage that removes such cells lists them in reports/hold_cells_removed.txt. A recorded cell counts whatever its master is now. A recorded name that is neither in the netlist nor removed fails the count. The setup repairs' own hold buffers are recorded too (reports/hold_cells_STAGE_setup.txt). With ``--setup-prefix hold``, which the make rule passes, any buffer named hold* that no record lists is counted as well and the report gives their number, which the records leave at none. Releases 1.2 and 1.3 counted without those buffers, 241 of them on a layout of run 26. Layouts built before the records, release 1.1 among them, are counted with ``--inserted-prefix hold`` instead, which takes every buffer named hold*. Exactly one of the records and that prefix must be given.
 
 A hold cell is classed by the loads that it delays: from its output through any further hold cells to the first loads that are not hold cells. A cell whose loads fall into several classes takes the first of them in the table.
 
@@ -575,7 +586,7 @@ A hold cell is classed by the loads that it delays: from its output through any 
    * - other logic
      - every other pin, the register pins other than D and SCD included
 
-Registers are the cells with a flip-flop in their Liberty description (sg13g2_sdfrbpq_* and sg13g2_dfrbp_*). The capture clock of a register or SRAM load is found by tracing its clock pin back through clock gates (CLK to GCLK) and through every cell with one input and one output to an input port. The budget groups follow from class and clock: ``reg_clk`` holds the register classes with a load on reg_clk, ``core`` those with all loads on core_clk, ``sram`` the SRAM inputs, and ``other`` the output ports, other logic and registers whose clock reaches no port. The count fails above its limit (``HOLD_CELL_LIMIT``, 4,200). The budgets of 2,400 (reg_clk), 900 (sram), 500 (core) and 400 (other) are printed beside the groups and fail nothing.
+Registers are the cells with a flip-flop in their Liberty description (sg13g2_sdfrbpq_* and sg13g2_dfrbp_*). The capture clock of a register or SRAM load is found by tracing its clock pin back through clock gates (CLK to GCLK) and through every cell with one input and one output to an input port. The budget groups follow from class and clock: ``reg_clk`` holds the register classes with a load on reg_clk, ``core`` those with all loads on core_clk, ``sram`` the SRAM inputs, and ``other`` the output ports, other logic and registers whose clock reaches no port. The count fails above its limit (``HOLD_CELL_LIMIT``, 4,200). The budgets of 2,530 (reg_clk), 1,030 (sram), 400 (core) and 240 (other), derived in the specification (Timing budgets) from run 27's count, are printed beside the groups and fail nothing.
 
 The report (reports/hold_cells.rpt) has the count by class and capture clock, by class and origin (recorded or named, or a delay cell only), by budget group and by master with its area, and ends on ``hold cells: N (limit L): passed`` or ``FAILED``. reports/hold_cells.tsv lists every hold cell with its master, origin, class, clock, group and number of loads, for comparing runs.
 
@@ -690,6 +701,8 @@ Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
 The arrival of the rising edge at each register and SRAM clock pin is taken midway between its early and late arrival. The insertion delay of a clock is the mean of these arrivals and the skew is their spread. Each must stay within its limit (2.7 ns and 0.6 ns) at every loaded corner. The log also gives, at each corner, how far the SRAM clock pins lead the latest register, the figure that the clock script's SRAM branches aim at.
+
+For each SRAM of ``CLOCK_CAPTURE_MACROS`` (the 512x64 macro by default) the check also finds its capture registers, the registers on its clock whose D pins its read-data pins reach directly or through buffers and inverters, and gives at each corner its lead on them: the earliest capture register's arrival less the SRAM pin's, and the mean. It names the deepest clock cell that drives both, gives the clock path from that cell's output to the SRAM pin and to the earliest capture register, and the share of it that the derates take (``CLOCK_DERATE`` of 0.05 times the sum of both paths), with the lead less that share as the lead's worth. These figures bound nothing, but an SRAM without capture registers or a missing arrival fails the check. The lines follow the SRAM lead lines in the log, and FLOW_BUILD/checks/clock_tree_STAGE_captures.tsv holds them as a table. ``make check-clock-capture-selftest``, which the cell self-test runs first, passes a hand-written block with one capture register behind a buffer on a 64x64 SRAM and fails its bad copy, whose buffer no longer reaches the read data.
 
 Cells
 ~~~~~
@@ -828,7 +841,7 @@ Make targets
    * - check-sram-reset
      - that every SRAM input comes from a register without a reset, or is tied
    * - check-clock
-     - insertion within 2.7 ns and skew within 0.6 ns after the tree (global-route estimates, slow and fast) and after the ECO (extracted, every corner), every clock cell on the kit clock list or a clock gate, and the balance cells by run
+     - insertion within 2.7 ns and skew within 0.6 ns after the tree (global-route estimates, slow and fast) and after the ECO (extracted, every corner), every clock cell on the kit clock list or a clock gate, the balance cells by run, and each 512x64 SRAM's lead on its own capture registers
    * - check-rc, check-rc-layer-selftest
      - the flow's wire values against OpenRCX on the routed layout, and the check on a length threshold that leaves a layer without a net
    * - check-views, check-views-selftest
@@ -844,21 +857,21 @@ Make targets
    * - compare-views
      - the timing views against another release's (VIEWS_REFERENCE), arc by arc at each corner
    * - release-build
-     - release 1.0, 1.1, 1.2 or 1.3 (RELEASE) rebuilt by its own commit's make release in a worktree under build/releases, its final DEF compared with the signed-off one
+     - release 1.0, 1.1, 1.2, 1.3 or 1.4 (RELEASE) rebuilt by its own commit's make release in a worktree under build/releases, its final DEF compared with the signed-off one
    * - drc-extra
-     - the kit's extra DRC rules on the final GDS, through the sign-off command
+     - the kit's extra DRC rules on the final GDS, through the sign-off command, from copies of pse.toml and of pse_block.toml with the extra rules turned on
    * - check-stages
      - every stage within its guard band
    * - check-scan-shift, check-reset-x
      - scan shift through every chain, and the four-state reset of the RTL and the synthesized netlist, in the simulator
-   * - check-selftest, check-clock-selftest, check-clock-cells-selftest, check-rc-selftest, check-stages-selftest, check-scan-shift-selftest, check-reset-x-selftest
+   * - check-selftest, check-clock-selftest, check-clock-cells-selftest, check-clock-capture-selftest, check-rc-selftest, check-stages-selftest, check-scan-shift-selftest, check-reset-x-selftest
      - each check run on its bad input from tests/cases, which must fail
    * - ci
-     - model tests, the sign-off command's function checks, synthesis, placement, equivalence, the early sign-off and the checks with their self-tests
+     - model tests, the sign-off command's function checks of both grades (lock, design and bench only at 140 MHz), synthesis, placement, equivalence, the early sign-off of both grades and the checks with their self-tests
    * - signoff
-     - every stage to the views, the project's checks, the hold cell count and the whole sign-off command, then the power groups
+     - every stage to the views, the project's checks, the hold cell count and the whole sign-off command under pse.toml and pse_140.toml side by side, then the power groups
    * - release
-     - the same from an empty build folder, ending on the sign-off command's release bars
+     - the same from an empty build folder, with pse.toml at the sign-off command's release bars; pse_140.toml is judged without them while its locked-testbench items stand open
    * - check-equivalence-final
      - the final netlist proved equal to the synthesized one, which with check-equivalence-synth proves it equal to the RTL
 

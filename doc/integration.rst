@@ -3,6 +3,19 @@ Integration notes
 
 ``pse_top`` is a hard macro of 2,509.92 x 1,568.70 um for the web-inspection camera controller. Its signal pins lie on its four edges on Metal3 and Metal4, its supply pins are TopMetal1 stripes, and TopMetal2 is left to the chip. The figures below are those of run 10, the layout of commit 9d584dc with the hold guard bands, signed off by a whole run of the sign-off command (run record "Runs 9 and 10: hold guard bands"). Its floorplan, placement, pins and scan chains equal those of run 8 (commit 09e8804), from which the pin and chain tables were first read. Each table names the check that measured it, so that a later run can replace its figures.
 
+Release 1.4
+-----------
+
+Release 1.4 is one layout of the block with two speed grades: 117.5 MHz (core_clk 8.51 ns) and 140 MHz (7.14 ns). The chip picks the grade by the clock that it supplies. The pins, outline, footprint, SRAM places, power grid and register clock are those of releases 1.1 to 1.3, and so are the RTL and its function. The layout was built anew from synthesis at 7.14 ns, with each 512x64 SRAM clocked ahead of its own read-data capture registers (specification, Clocking and Timing budgets). For the chip it changes this:
+
+- The views hold one LEF, one netlist and one Liberty set for both grades, and a functional SDC for each: pse_top_func.sdc (8.51 ns) and pse_top_func_140.sdc (7.14 ns). Time the block with the SDC of the grade in use. The scan shift SDC is the same for both.
+- The pixel, result and register port budgets are the same in ns at both grades. core_rst_n, scan_en, test_mode and the core clock's scan ports have a quarter of the period outside the block, 2.1275 ns at 117.5 MHz and 1.785 ns at 140 MHz, and one core period bounds the release of core_rst_n (Clocks, port table).
+- Power is 83.01 mW at 117.5 MHz and 95.55 mW at 140 MHz (typical corner, the workload's activity at each grade's period), against 82.81 mW for release 1.3 at 117.5 MHz. The cell area is 1,078,507 um2 against 1,084,734 um2 (run 27).
+- No pin moved. The LEF view's pins, with their order, layers and shapes, are release 1.1's (``make check-pins``).
+- The core clock's insertion delay after routing is 2.003 ns at slow, 1.308 ns at typical and 0.909 ns at fast, against 1.903, 1.246 and 0.870 ns for release 1.3, and the timing views' arcs moved against release 1.3's (``make compare-views``): at slow by up to 0.60 ns on scan_out, 0.46 ns on the register interface's outputs, 0.24 ns on the results and 0.12 ns on pix_ready, and the inputs' setup and hold requirements by up to 0.88 ns on the register interface, 0.45 ns on the pixel inputs and 0.26 ns on the other core inputs. At fast the changes are about 40% of these. Every port path meets the constraints of both grades at every corner (sign-off slack checks, run 27), but a chip timed against release 1.3's Liberty views must read the new ones.
+- The scan chains were stitched anew, and each 512x64 SRAM's capture registers form one run of one chain. A pattern set of release 1.3 must be regenerated.
+- The instance names of the clock network's cells and of the repair and hold cells are new.
+
 Release 1.3
 -----------
 
@@ -27,7 +40,7 @@ Release 1.2 is release 1.1's function implemented again from synthesis, with les
 
 Release 1.1 (commit e2e5aa8) is release 1.0's routed block with ECO 1 (every shadowed pixel flagged): res_shadow is 1 for every result pixel that is not dark and has at least one low channel, at any x. Its LEF and SDC views were release 1.0's byte for byte, and its timing views within 9.0 ps of them.
 
-The figures in the sections below are release 1.0's unless a table names a later release. They hold for release 1.1 within the differences above, and for releases 1.2 and 1.3 apart from their port timing, power and scan chains.
+The figures in the sections below are release 1.0's unless a table names a later release. They hold for release 1.1 within the differences above, and for releases 1.2 to 1.4 apart from their port timing, power and scan chains.
 
 Views
 -----
@@ -47,8 +60,8 @@ Views
      - routed netlist without the fill cells
    * - pse_top_pg.v
      - the same netlist with the ports VDD and VSS, to which the supply pins of every instance are joined, for LVS of the chip
-   * - pse_top_func.sdc, pse_top_shift.sdc
-     - constraints of functional use and of scan shift, resolved against this layout
+   * - pse_top_func.sdc, pse_top_func_140.sdc, pse_top_shift.sdc
+     - constraints of functional use at 117.5 MHz (8.51 ns) and at 140 MHz (7.14 ns), and of scan shift, resolved against this layout
    * - pse_top_slow.lib, pse_top_typ.lib, pse_top_fast.lib
      - timing models in functional use at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
    * - pse_top_slow.spef, pse_top_typ.spef, pse_top_fast.spef
@@ -60,7 +73,7 @@ Each timing model is written in a session that loads only its own corner, so the
 
 ``make check-views`` checks the views as they stand and builds none. It prints one line for each item and ends on the line ``views check: N passed, M failed``. It passes only with exit code 0 and no failed item, and a view that it cannot read, or a session that stops early, fails it. The items are:
 
-- the folder holds the twelve views above and nothing else, and no view names /opt or constraints/ or sources a file
+- the folder holds the thirteen views above and nothing else, and no view names /opt or constraints/ or sources a file
 - the LEF's size equals the die of the routed DEF, its signal pins are the netlist's ports with their directions, and each pin lies on the edge and layer that the floorplan gives its port (see Placement and power)
 - the supply netlist has the netlist's ports with VDD and VSS, and every instance is joined to both
 - at each corner, the Liberty has every port with its direction and is timed in OpenROAD as the one instance of a wrapper, and the SPEF annotates every net that has a load
@@ -68,7 +81,9 @@ Each timing model is written in a session that loads only its own corner, so the
 
 For the last item each session gives every checked port a delay of 0 from its clock's edge at the clock pin and takes the worst path of each port and transition. The block's setup and hold are taken as the data delay against the clock latency and library check at the capturing register, as the Liberty gives them, and its clock-to-output as the arrival at the port. The model and the flat block are timed in separate sessions, each with one corner loaded.
 
-The Liberty must agree with the flat timing within 3 ps on setup and hold and within 10 ps on clock-to-output. The input arcs are read at the zero slew that the check applies, so they differ mainly by the delay calculation of the router, which wrote them, against that of OpenROAD. The output arcs are interpolated in a table over the load, with the port's wire lumped into it, and differ more. Each limit is two to three times the worst difference measured on run 8's layout. In the Liberty figures of that run, all but one of the 592 checked arcs differ by more than 10 ps between any two corners, so a model of the wrong corner fails. ``make check-views-selftest`` runs the check on a copy of the views in which pix_r[0] is moved to Metal4 in the LEF and its setup and hold are swapped in the slow Liberty, and expects both faults.
+The Liberty must agree with the flat timing within 3 ps on setup and hold and within 10 ps on clock-to-output. The input arcs are read at the zero slew that the check applies, so they differ mainly by the delay calculation of the router, which wrote them, against that of OpenROAD. The output arcs are interpolated in a table over the load, with the port's wire lumped into it, and differ more. Each limit is two to three times the worst difference measured on run 8's layout. In the Liberty figures of that run, all but one of the 592 checked arcs differ by more than 10 ps between any two corners, so a model of the wrong corner fails. ``make check-views-selftest`` runs the check on a copy of the views in which pix_r[0] is moved to Metal4 in the LEF and its setup and hold are swapped in the slow Liberty, and whose 140 MHz view gives scan_in[3] the 117.5 MHz budget and cuts pix_valid's, and expects every fault.
+
+One Liberty set serves both grades. It is made from the 117.5 MHz view, and the 140 MHz view gives the same arcs to 0.01 ps. The views check also holds each grade's functional view to its period: core_clk at 8.51 or 7.14 ns, core_rst_n, scan_en, test_mode, scan_in[6:0] and scan_out[6:0] at a quarter of it, the release of core_rst_n bounded by one period, and every other port budget the same in ns in both.
 
 The limits were set from run 8's layout, where the worst differences were +1.12 ps (setup), -1.06 ps (hold), +4.40 ps and -3.28 ps (clock-to-output late and early), all at slow. On the signed-off layout they are these:
 
@@ -198,7 +213,7 @@ The check solves the grid at the typical corner with the activity of the testben
 Clocks
 ------
 
-core_clk (8.51 ns) and reg_clk (20 ns) are asynchronous to each other. In scan shift both run at 40 ns. core_clk enters on the west edge and drives a scripted trunk with a tree below each tap, and reg_clk enters on the north edge and has its own small tree (see Clocking in the specification). The core_clk insertion stays within 2.7 ns at every corner, to match the trees of the front end and of the frame-buffer writer, and the skew within 0.6 ns.
+core_clk (8.51 ns at 117.5 MHz, 7.14 ns at 140 MHz) and reg_clk (20 ns) are asynchronous to each other. In scan shift both run at 40 ns. core_clk enters on the west edge and drives a scripted trunk with a tree below each tap, and reg_clk enters on the north edge and has its own small tree (see Clocking in the specification). The core_clk insertion stays within 2.7 ns at every corner, to match the trees of the front end and of the frame-buffer writer, and the skew within 0.6 ns.
 
 .. list-table:: Insertion delay after routing, run 10 (commit 9d584dc)
    :header-rows: 1
@@ -249,26 +264,31 @@ Port budgets count from the mean clock arrival at the registers, not from the cl
    * - Ports
      - Direction
      - Clock
-     - Functional
+     - Functional, 117.5 MHz
+     - Functional, 140 MHz
      - Shift
    * - pix_valid, pix_sof, pix_eol, pix_r, pix_g, pix_b
      - in
      - core_clk
+     - 3.4
      - 3.4
      - 10.0
    * - pix_ready
      - out
      - core_clk
      - 3.4
+     - 3.4
      - 10.0
    * - res_ready
      - in
      - core_clk
      - 3.8
+     - 3.8
      - 10.0
    * - res_valid, res_sof, res_eol, res_shadow, res_height, res_albedo
      - out
      - core_clk
+     - 3.8
      - 3.8
      - 10.0
    * - reg_req, reg_write, reg_addr, reg_wdata
@@ -276,33 +296,39 @@ Port budgets count from the mean clock arrival at the registers, not from the cl
      - reg_clk
      - 10.0
      - 10.0
+     - 10.0
    * - reg_ack, reg_rdata
      - out
      - reg_clk
+     - 10.0
      - 10.0
      - 10.0
    * - core_rst_n, scan_en, test_mode, scan_in[6:0]
      - in
      - core_clk
      - 2.1275
+     - 1.785
      - 10.0
    * - scan_out[6:0]
      - out
      - core_clk
      - 2.1275
+     - 1.785
      - 10.0
    * - reg_rst_n, scan_in[7]
      - in
      - reg_clk
+     - 5.0
      - 5.0
      - 10.0
    * - scan_out[7]
      - out
      - reg_clk
      - 5.0
+     - 5.0
      - 10.0
 
-The ports of the last four rows have a quarter of their clock's period outside the block, and every port has a quarter of the 40 ns period in shift. The constraints take sg13g2_buf_2 as the driver of every input (sg13g2_buf_8 for the clocks) and 20 fF on every output, with 5% derates and the uncertainties of the specification's Clocks and resets section.
+The ports of the last four rows have a quarter of their clock's period outside the block, so core_rst_n, scan_en, test_mode and the core clock's scan ports have 2.1275 ns at 117.5 MHz and 1.785 ns at 140 MHz, and every port has a quarter of the 40 ns period in shift. One core period, 8.51 or 7.14 ns, bounds the release of core_rst_n. The constraints take sg13g2_buf_2 as the driver of every input (sg13g2_buf_8 for the clocks) and 20 fF on every output, with 5% derates and the uncertainties of the specification's Clocks and resets section.
 
 Resets
 ------

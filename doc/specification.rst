@@ -254,7 +254,7 @@ Clocks and resets
      - Uncertainty, setup and hold
      - Mode
    * - core_clk
-     - 8.51 ns (117.5 MHz)
+     - 8.51 ns (117.5 MHz) or 7.14 ns (140 MHz)
      - 0.25 ns, 0.05 ns
      - func
    * - reg_clk
@@ -266,6 +266,8 @@ Clocks and resets
      - as in func
      - shift
 
+The block has two speed grades on one layout, which differ only in the core clock's period: 117.5 MHz and 140 MHz. The chip picks the grade by the clock it supplies. The functional constraints take the period from the Tcl variable core_clk_period_ns, 8.51 ns when it is not set, and the layout is built at 7.14 ns and signed off at both periods.
+
 The clocks are asynchronous. Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. In test mode the synchronizers are bypassed, so the reset pins control the registers directly. A reset of one domain alone leaves the other running. Behaviour at resets and their minimum length are given in the interface specification.
 
 The modes are func and shift. In shift both clocks run at 25 MHz, scan_en and test_mode are 1, every clock gate is open through its test enable, and every SRAM is deselected.
@@ -275,7 +277,7 @@ Clock gates are sg13g2_slgcp_1 cells behind the wrapper pse_clock_gate, with sca
 Test
 ----
 
-Every register is a scan flop (sg13g2_sdfrbpq_1), swapped in after the floorplan. Eight chains are stitched by location: chains 0 to 6 hold the core domain and chain 7 the register domain, so no chain mixes clocks. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL, with scan_out tied low there.
+Every register is a scan flop (sg13g2_sdfrbpq_1), swapped in after the floorplan. Eight chains are stitched by location: chains 0 to 6 hold the core domain and chain 7 the register domain, so no chain mixes clocks. The chains of a domain differ in length by one flop at most. No chain ends on a synchronizer's first stage. The read-data capture registers of each 512x64 SRAM, which are clocked late, form one run of one chain, so that a chain enters each such group once. The scan ports stand in the RTL, with scan_out tied low there.
 
 Size
 ----
@@ -347,12 +349,22 @@ Clocking
 
 core_clk enters on the west edge. The clock pins of a macro column lie in pockets closed by macros, which block Metal1 to Metal4, and Metal5 runs only east to west over them, so no trunk can run down the column's centre line. The trunk is therefore built by script: strong clock buffers about every 0.6 mm along the west strip and the column channel, and a spur from east to west into each pocket from its open end. The tree builder builds only below the spurs. A clock gate whose registers lie in one area (the west strip or one pocket) is placed at the centre of its registers. A gate whose registers lie in several areas drives one tap in each area, and a gate that drives other gates feeds them directly, both through clock buffers beside the gate, because one tree over several areas runs round the macros and comes out five or six levels deep. Every cell of both clock networks is a buffer or an inverter of the kit set-up's clock list (sg13g2_buf and sg13g2_inv of drive strength 2 to 16), apart from the clock gates, and delay cells serve hold repair alone. The clock gates are the one exception. The kit marks both of its integrated clock gates (sg13g2_lgcp_1 and sg13g2_slgcp_1) dont_use and names them in its synthesis and layout exclude lists, while the block needs clock gating and the kit has no other integrated gate. The kit set-up therefore keeps sg13g2_slgcp_1 on its dont-use list, so that synthesis and repair never pick it, and only the RTL places it, behind the clock-gate wrapper (89 gates). The clock-tree check fails on any other cell in a network whose master is not on the list.
 
-Every register tap, every gate and every tap or inner gate of a split gate is a unit of the balance step, and so is each SRAM branch. The balance delays the early units towards the latest with chains of the smallest clock buffer, whose last cell is sized for its loads. Units with one feeder share one chain and leave it at the node where their own need ends, so that one chain behind a spur serves its pocket's register taps and SRAM branch, and one behind a gate buffer serves that gate's taps. The first cells of each chain take the early units' loads off the nets that the latest units share, which makes the latest units earlier before the rest is delayed. The budget is about 2.0 ns of insertion against the limit of 2.7 ns. The strong buffers (buf_16) carry the trunk and the spurs, and the taps where their first wires are long. The tree builder's levels take cells up to size 8, and its leaves buf_2, buf_4, inv_2 and inv_4 for a slew of at most 0.2 ns at the slow corner, against the clock slew limit of 150 ps at the typical corner. The nine SRAMs hang on their own branches and are clocked ahead of the registers, by at most 0.58 ns at slow on the estimate that the clock-tree check reads after the clock stage, within the skew limit of 0.6 ns that counts their clock pins among the core sinks. Routing took 0.04 to 0.09 ns off that lead in release 1.3, which leaves 0.43 to 0.53 ns at slow. The early clock takes about 0.45 ns of the SRAM inputs' hold requirement at the slow corner (up to 1.1 ns on A_DIN), and delay cells at the pin edges take the rest. The registers that drive the SRAM inputs stay on the normal tree, since most have only 0.13 to 0.22 ns of hold at fast on their own inputs. reg_clk enters on the north edge and has its own small tree.
+Every register tap, every gate and every tap or inner gate of a split gate is a unit of the balance step, and so is each SRAM branch. The balance delays the early units towards the latest with chains of the smallest clock buffer, whose last cell is sized for its loads. Units with one feeder share one chain and leave it at the node where their own need ends, so that one chain behind a spur serves its pocket's register taps and SRAM branch, and one behind a gate buffer serves that gate's taps. The first cells of each chain take the early units' loads off the nets that the latest units share, which makes the latest units earlier before the rest is delayed. The budget is about 2.0 ns of insertion at slow against the limit of 2.7 ns. The strong buffers (buf_16) carry the trunk and the spurs, and the taps where their first wires are long. The tree builder's levels take cells up to size 8, and its leaves buf_2, buf_4, inv_2 and inv_4 for a slew of at most 0.2 ns at the slow corner, against the clock slew limit of 150 ps at the typical corner. The nine SRAMs hang on their own branches and are clocked ahead of the registers, by at most 0.58 ns at slow on the estimate that the clock-tree check reads after the clock stage, within the skew limit of 0.6 ns that counts their clock pins among the core sinks. Routing took 0.04 to 0.09 ns off that lead in release 1.3, which leaves 0.43 to 0.53 ns at slow. The early clock takes about 0.45 ns of the SRAM inputs' hold requirement at the slow corner (up to 1.1 ns on A_DIN), and delay cells at the pin edges take the rest. The registers that drive the SRAM inputs stay on the normal tree, since most have only 0.13 to 0.22 ns of hold at fast on their own inputs. reg_clk enters on the north edge and has its own small tree.
+
+The skew at the 512x64 SRAMs is planned, so that each leads its own read-data capture registers by about the skew window. The capture registers of a line prefetch sit behind one clock gate: the integrator's serves u_grad_line, and each relaxation stage's serves both of that stage's SRAMs. After the balance, each of the four capture gates takes chain cells of the smallest clock buffer ahead of its clock pin while its earliest register is more than 0.03 ns short of the aim: the latest register outside the capture groups plus 0.05 ns, or the latest capture group where that is later. Each cell takes the size that brings the group nearest the aim, and a cell that still passes the aim by more than 0.03 ns is taken back, because a group past the aim would take the lead from every other SRAM. The capture groups are then the latest sinks, within about 0.06 ns of each other on the clock stage's estimate. Each SRAM branch then leads the latest register by 0.565 ns at slow on the clock-tree check's estimate, at most 0.575 ns, from its own node or the node above, straight or behind up to three chain cells of its own. Both steps are taken again once the clock stage's setup repair is placed, whose cell moves shifted one capture group 0.035 ns earlier and the others up to 0.04 ns later, and both come before the first hold repair. A capture path and its SRAM's part at the pocket's spur. A relaxation stage's capture gate is among the latest units even before it is delayed, because it lies two gate levels below the spur, so no chain above the stage's gate can be shared with the SRAM's. The clock-tree check reports each SRAM's lead on its own capture registers at every corner, with the path below the last common node on each side and what the derates take of it.
 
 Timing budgets
 --------------
 
-The 512x64 SRAM gives read data 6.42 to 6.56 ns after its clock at the slow corner, 6.89 ns with the 5% derate. The scan flop's setup of 0.3 ns and the uncertainty of 0.25 ns leave 1.07 ns for the wire to the capture register at zero skew, and about 1.47 ns with the SRAM clocked 0.4 ns early, so the capture register stands next to the SRAM's pins. The 64x64 SRAM gives 5.2 ns and leaves about 2.4 ns. Pixel inputs leave 4.6 ns inside the block after their 3.4 ns outside, and results 4.4 ns after 3.8 ns, so the port registers stand at their edges. Port budgets count from the mean clock arrival at the registers.
+The 512x64 SRAM gives read data 6.42 to 6.56 ns after its clock at the slow corner, 6.89 ns with the 5% derate. With the scan flop's setup of 0.32 ns and the uncertainty of 0.25 ns, a read needs 7.46 ns at zero skew, which 8.51 ns gives and 7.14 ns does not. At 140 MHz each 512x64 SRAM is therefore clocked ahead of its own capture registers, whose reads must keep at least 0.05 ns of setup slack at slow. A nominal lead L of the SRAM's clock on its capture registers' is worth less at sign-off, because the derates take the SRAM's clock path late and the capture registers' early below the last node that the two share. With P the clock path below that node on each side, a read keeps about
+
+    slack = L - 0.05 (P_SRAM + P_capture) - 0.32 ns
+
+at 7.14 ns. The skew limit of 0.6 ns counts the SRAM clock pins among the core sinks, so L is at most the skew once the capture registers are the latest sinks and the SRAM the earliest. The clock stage sets it to about 0.56 ns on its estimate, which routing cut to 0.42 to 0.48 ns at slow in run 27. The two paths part at the pocket's spur, P_SRAM + P_capture is 2.45 to 2.62 ns, and the derates take 0.12 to 0.13 ns of the lead. The reads then kept +0.117 ns at worst at sign-off. The SRAM's clock-to-output grows by about 0.07 ns if its clock slew rises from 0.06 to 0.35 ns, and the branch buffers hold it near 0.07 ns.
+
+140 MHz is the fastest round grade that single-cycle reads of this macro allow. 150 MHz (6.67 ns) would need about 0.8 ns of nominal lead, beyond the skew limit, and would leave the coefficient read inside the shadow loop at about +0.002 ns. It would need a two-cycle read, which changes the architecture and rests on the macro holding its output through a write cycle.
+
+On release 1.3's layout, every other setup path kept at least +0.56 ns at 7.14 ns, the input ports +1.19 ns (pix_valid), the outputs +2.33 ns, the reset recovery +1.1 ns and the coefficient reads +0.47 ns. The capture registers' own fan-out pays for their later clock and keeps +0.42 ns or more. The SRAM inputs are captured earlier, which costs setup on paths with several ns in hand and helps hold. The 64x64 SRAM gives 5.2 ns and leaves about 2.4 ns at 8.51 ns. Pixel inputs have 3.4 ns outside the block and results 3.8 ns at both grades, which leaves 4.6 and 4.4 ns inside at 8.51 ns and 3.23 and 3.03 ns at 7.14 ns, so the port registers stand at their edges. The reset, test and scan ports have a quarter of the period outside the block (2.128 ns at 8.51 ns, 1.785 ns at 7.14 ns), and one core period bounds the release of core_rst_n. Port budgets count from the mean clock arrival at the registers.
 
 Each stage of the flow may lose setup slack at the slow corner against the stage before it up to a guard band. The bands follow from what each stage changes in the timing.
 
@@ -381,7 +393,7 @@ Each stage of the flow may lose setup slack at the slow corner against the stage
      - 0.1
      - an ECO round only repairs
 
-Placement repairs setup to at least 0.9 ns, the bands of the clock tree and global route together, and the clock tree to at least 0.6 ns, so that the block reaches global route with slack in hand. Beyond that, the clock tree and global route repair until their loss is within their band, and every hold repair keeps the setup target of its stage.
+The flow builds at 7.14 ns, where the logic keeps about 0.5 ns after placement. Placement repairs setup to at least 0.25 ns and the clock tree to at least 0.15 ns. In run 22 the stages after placement lost at most 0.02 ns on the logic and global route gained 0.16 ns, so these reserves cover the later stages with room, while the reserves of releases 1.0 to 1.3 (0.9 and 0.6 ns, the bands added up) would upsize logic that has no need of it at 7.14 ns. Until the tree is built, placement and its stage records see the planned clock as ideal latencies on the clock pins: -0.30 ns on the 512x64 SRAMs and +0.15 ns on their 430 capture registers, so that repair does not chase reads that the tree mends. The clock stage reads none of them, and neither does sign-off. Beyond the reserves, the clock tree and global route repair until their loss is within their band, and every hold repair keeps the setup target of its stage. The clock stage's loss against placement is mostly the reads, whose planned lead the placement estimate prices at about 0.45 ns.
 
 Hold is repaired at global route and in the ECO, each time at the slow and fast corners together and on that stage's own wire estimate. The clock stage repairs only setup, because its placement estimates read hold up to 0.5 ns away from sign-off, and every change to the clock tree is made before the first hold repair. Each repair keeps a hold guard band beyond the clock's hold uncertainty, which covers how much better the stage's estimate reads than sign-off on the routed block, and mends only the ends that miss it, with the largest delay cell (dlygate4sd3_1) first. After detailed routing, the hold recovery removes or shrinks every hold cell whose paths keep the ECO band at slow and fast without it, and the ECO mends what is left. The bands were measured by ``make hold-correlation``, which times every hold endpoint with each stage's wire estimate and compares it with the sign-off run's slack on the same layout. Endpoints fall into three classes: registers that capture from a data or scan input port, SRAM inputs, and every other endpoint (register to register and output ports).
 
@@ -408,7 +420,33 @@ For the SRAM inputs and the other endpoints the global-route band covers 95% of 
 
 A port band's excess over that of the other endpoints is applied to the ports' minimum input delay while hold is repaired or judged, so that it pads only the paths from the ports. The SRAM band's excess is applied as extra hold uncertainty on the SRAMs' clock pins. Releases 1.0 and 1.1 carried the port band as extra uncertainty on the capturing registers' clock pins, which also padded every register-to-register path into them, chain 7's scan hops among them.
 
-A hold cell is every delay cell and every buffer that a hold repair added, whatever its name (each repair records them). The count on the final netlist is held to at most 4,200, from a budget of about 2,400 cells on reg_clk paths (a reg_clk scan hop needs about 0.5 ns at fast under reg_clk's 0.6 ns uncertainty, which two dlygate4sd3_1 give), 900 on SRAM inputs, 500 on core_clk registers and 400 on other logic and ports. The clock networks hold no delay cells.
+A hold cell is every delay cell and every buffer that a hold repair added, whatever its name (each repair records them). Setup repair also pads hold on its own with buffers named hold*, which each setup repair records as well, so that the hold recovery may remove them and the count sees them. The count on the final netlist is held to at most 4,200. Its budget by class follows the figures measured on release 1.4's layout (run 27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Budget
+     - Measured
+     - Reason
+   * - reg_clk paths
+     - 2,530
+     - 2,507
+     - 946 scan hops on chain 7, each about 0.43 ns short at fast under reg_clk's 0.6 ns uncertainty, which two dlygate4sd3_1 give, and a third cell on about a third of them for reg_clk's skew
+   * - SRAM inputs
+     - 1,030
+     - 1,009
+     - 678 pins, A_DIN needing up to 1.05 ns at slow, of which the early SRAM clock covers about 0.45 ns
+   * - core_clk registers
+     - 400
+     - 378
+     - the measured count with room, the setup repairs' own hold buffers from before the tree among them
+   * - other logic and ports
+     - 240
+     - 216
+     - the measured count with room, within the limit of 4,200
+
+Releases 1.2 and 1.3 held budgets of 2,400, 900, 500 and 400 and did not count the buffers of setup repair, and release 1.3's reg_clk and SRAM classes (2,447 and 933) stood over them. The clock networks hold no delay cells.
 
 Parasitics
 ----------

@@ -246,5 +246,45 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0
      - 1,084,734
      - r23_release.rst
+   * - 24
+     - 8f2949c, release 1.3's layout
+     - timing of the 140 MHz configuration only, SIGNOFF FAIL on the 64 grad line reads
+     - -0.096 (7.14 ns)
+     - -5.509
+     - +0.249 / +0.044
+     - 0
+     - 0
+     - 1,084,734
+     - r24_baseline_140.rst
+   * - 25
+     - bced674
+     - final layout built at 7.14 ns, timing of both grades
+     - +0.093 (7.14 ns), +1.463 (8.51 ns)
+     - 0
+     - +0.263 / +0.050
+     - 0
+     - 0
+     - 1,081,613 (flow)
+     - r25_first_140.rst
+   * - 26
+     - 60ff6fd to 501862f
+     - six trials of the capture gates and SRAM branches, each to the final layout, timing at 7.14 ns
+     - -0.003 to +0.089 (7.14 ns)
+     - 0
+     - +0.04 to +0.05 at fast
+     - 0
+     - 0
+     - 1,077,451 to 1,082,045 (flow)
+     - r26_capture_skew.rst
+   * - 27
+     - 42775e6
+     - make signoff of both grades; pse 29 passed, record apart; pse_140 open on the locked testbench's meet run; then --record of both on the same layout
+     - +0.117 (7.14 ns), +1.487 (8.51 ns)
+     - 0
+     - +0.178 / +0.051
+     - 0
+     - 0
+     - 1,078,507
+     - r27_signoff.rst
 
-runs/signoff.csv holds the main figures of run 22 for release 1.3 as the sign-off command recorded them (``signoff run signoff/pse.toml --record``), and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. Release 1.2's record of run 18 is in its own commit. runs/release_1_0_def.md5, runs/release_1_1_def.md5, runs/release_1_2_def.md5 and runs/release_1_3_def.md5 hold the md5 sums of the final DEFs of runs 10, 14, 18 and 22, written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.
+runs/signoff.csv holds the main figures of run 27 for release 1.4 under both configurations, pse and pse_140, as the sign-off command recorded them (``signoff run signoff/pse.toml --record`` and the same for pse_140); run 22's record of release 1.3 is in release 1.3's commit, and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. Release 1.2's record of run 18 is in its own commit. runs/release_1_0_def.md5, runs/release_1_1_def.md5, runs/release_1_2_def.md5 and runs/release_1_3_def.md5 hold the md5 sums of the final DEFs of runs 10, 14, 18 and 22, written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.
