@@ -63,30 +63,35 @@ The record check failed in both only because the layout is new; the runs with ``
      - 3.344 m
      - 3.286 m
 
-.. list-table:: Leads at slow on the routed layout (clock-tree check) and the clock path below the pocket's spur
+.. list-table:: Clock arrivals and leads at slow on the routed layout (clock-tree check, midway between early and late), and the clock path below the pocket's spur
    :header-rows: 1
 
    * - SRAM
+     - SRAM clock pin / earliest capture register, ns
      - Lead, ns
      - Path to SRAM / capture, ns
      - Derate share, ns
      - Worth, ns
    * - u_grad_line
+     - 1.827 / 2.302
      - 0.475
      - 1.072 / 1.547
      - 0.131
      - 0.344
    * - stage 0, line A and B
+     - 1.800 / 2.219
      - 0.419
      - 1.016 / 1.434
      - 0.123
      - 0.296
    * - stage 1, line A and B
+     - 1.823 / 2.253
      - 0.430
      - 1.040 / 1.470
      - 0.125
      - 0.305
    * - stage 2, line A and B
+     - 1.818 / 2.268
      - 0.450
      - 1.060 / 1.510
      - 0.129
