@@ -25,6 +25,6 @@ Commit bced674 builds the layout at 7.14 ns, from synthesis: the flow sets core_
      - +0.050
      - 1,081,613
 
-Sign-off slack at slow was +0.093 ns at 7.14 ns, on the reads of relaxation stage 2, and +1.463 ns at 8.51 ns. Hold met at every corner in both modes (+0.263, +0.152 and +0.050 ns at slow, typical and fast). In an OpenROAD session on the sign-off extraction at slow, which reads the SRAM reads about 0.04 ns lower than the sign-off command, the worst path at 7.14 ns that no 512x64 SRAM launches kept +1.006 ns, a reset recovery path. The routed leads of the SRAMs on their own capture registers were 0.414 to 0.516 ns at slow. The hold cells numbered 3,797 (2,437 reg_clk, 920 SRAM, 224 core, 216 other).
+Sign-off slack at slow was +0.093 ns at 7.14 ns, on the reads of relaxation stage 2, and +1.463 ns at 8.51 ns. Hold met at every corner in both modes (+0.263, +0.152 and +0.050 ns at slow, typical and fast). In the sign-off setup report at slow, the worst path at 7.14 ns that no 512x64 SRAM launches kept +1.077 ns, a reset recovery path from u_core_reset_sync. The routed leads of the SRAMs on their own capture registers were 0.414 to 0.516 ns at slow. The hold cells numbered 3,797 (2,437 reg_clk, 920 SRAM, 224 core, 216 other).
 
 Left open by this run: the chains still entered the capture groups 45 times (DR32), and the capture gates' step left stage 2's group 0.04 ns short of its aim.

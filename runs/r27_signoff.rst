@@ -97,7 +97,7 @@ The record check failed in both only because the layout is new; the runs with ``
      - 0.129
      - 0.322
 
-The sign-off reports name only the worst paths of each group; in an OpenROAD session of the project's on the sign-off extraction at slow, which reads these reads about 0.038 ns lower than the sign-off command, the worst read of each SRAM kept +0.079 ns (stage 1 line A, stage 2 line A) to +0.109 ns (grad line).
+The sign-off reports name only the worst paths of each group. ``make sram-reads`` (flow/lib/sram_reads.tcl) times each SRAM's reads on the sign-off run's slow extraction and layout, and reads them about 0.038 ns lower than the sign-off command on the same path (+0.079 against +0.117 ns for stage 1's line A), for a cause not found: the worst read of each SRAM kept +0.079 ns (stage 1 line A, stage 2 line A) to +0.109 ns (grad line) there, so every read keeps more than +0.05 ns on either reading.
 
 .. list-table:: Stage record, reports/stages.csv, setup at slow at 7.14 ns
    :header-rows: 1
