@@ -15,3 +15,5 @@ Commit 9e4ca4f was cloned into a fresh folder and built by one ``make release``,
 Both record checks passed (18 of 18 against run 27's figures), and both goal checks (7 of 7). The final DEF is run 27's byte for byte (md5 6ce5b2fb..., runs/release_1_4_def.md5), and the hold count read 4,110 of 4,200. The lock check is not applicable in a clone that has no locked copy beside it; it passed in run 27.
 
 The figures are run 27's: setup +0.117 ns at 7.14 ns and +1.487 ns at 8.51 ns, hold +0.051 ns at fast, 83.01 mW at 117.5 MHz and 95.55 mW at 140 MHz, 1,078,507 um2.
+
+``make drc-extra`` then ran the kit's 862 extra DRC rules on run 27's GDS in the main build folder, whose DEF is the one above, through the sign-off command with its drc check alone: 53.8 minutes, no marker (``PASS  drc  3 of 3 items passed, 3226 s``).
