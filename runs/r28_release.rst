@@ -17,3 +17,5 @@ Both record checks passed (18 of 18 against run 27's figures), and both goal che
 The figures are run 27's: setup +0.117 ns at 7.14 ns and +1.487 ns at 8.51 ns, hold +0.051 ns at fast, 83.01 mW at 117.5 MHz and 95.55 mW at 140 MHz, 1,078,507 um2.
 
 ``make drc-extra`` then ran the kit's 862 extra DRC rules on run 27's GDS in the main build folder, whose DEF is the one above, through the sign-off command with its drc check alone: 53.8 minutes, no marker (``PASS  drc  3 of 3 items passed, 3226 s``).
+
+``make release-build RELEASE=1.3`` on commit ff1b9b3 checked release 1.3's commit 7900ae6 out in a worktree and ran its ``make release``: 18 of 18 steps in about 32 minutes, SIGNOFF PASS (29 checks), and its final DEF is release 1.3's byte for byte (``build/pse/6_final.def: OK`` against runs/release_1_3_def.md5). The three runs shared the machine, so their times are longer than alone.
