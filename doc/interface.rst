@@ -328,7 +328,88 @@ A coefficient command is acknowledged at once and sets COEF_BUSY. COEF_BUSY clea
 Clock-domain crossing
 ---------------------
 
-The register side carries a snapshot of RUN, an abort count bit, the whole configuration and the pending coefficient command to the core by a toggle handshake, and the core answers with its status, its line-error events since its last answer and the read coefficient word. The register side starts a new transfer as soon as the previous one is answered, so status is never more than one round trip old (about 8 reg_clk cycles). The snapshot is held stable until it is answered. The core loads configuration only while it is stopped. Within one transfer it applies the configuration and a coefficient command before RUN. The request toggle passes three synchronizer stages and the other domain's reset two, so a reset is always seen before the toggle that it clears.
+The register side carries a snapshot of RUN, an abort count bit, the whole configuration and the pending coefficient command to the core by a toggle handshake, and the core answers with its status, its line-error events since its last answer and the read coefficient word. The register side starts a new transfer as soon as the previous one is answered, so status is never more than one snapshot interval old (see Crossing timing). The snapshot is held stable until it is answered. The core loads configuration only while it is stopped. Within one transfer it applies the configuration and a coefficient command before RUN. The request toggle passes three synchronizer stages and the other domain's reset two, so a reset is always seen before the toggle that it clears.
+
+Crossing timing
+~~~~~~~~~~~~~~~
+
+The figures below hold for a core_clk period of 6.5 to 10 ns with reg_clk at 20 ns. They count reg_clk edges and follow from the synchronizer stages and the core's cycles in the RTL, with each synchronizer stage taking a changed input on the first edge of its own clock after the change. A register access acts on the reg_clk edge after the one that first samples reg_req high: a write takes effect on that edge, and a read returns the state just before it. reg_ack rises one edge later, so it comes two cycles after the first sampling edge in this release.
+
+The register side launches a snapshot on a reg_clk edge by toggling its request. A write is carried by the first snapshot launched at least one edge after the write took effect. The core sees the request after its three synchronizer stages, decides in two core cycles and answers on the next edge. A coefficient command adds five core cycles, in which the command is issued, the coefficient memories are accessed and the word is read back. The answer toggle passes three register-side stages, the answer fields are loaded on the next edge, and STATUS shows the answer, with the next snapshot launched, on the edge after that.
+
+Let x be the time from the launch edge to the core edge that toggles the answer: x = d + 5 Tc without a command and x = d + 10 Tc with one, where Tc is the core period and d, between 0 and Tc, is the time from the launch to the first core edge that samples the request. The snapshot interval, from one launch to the next, is 5 + floor(x / 20 ns) reg_clk cycles, and the round trip, from the launch to the edge on which the register side loads the answer, is one cycle less. The phase of the two clocks sets d, and it drifts from one transfer to the next unless the periods have a small common multiple.
+
+A coefficient command takes effect on edge A and is launched on edge L, at least one and at most one snapshot interval later, because a snapshot launched on edge A does not yet hold it. COEF_BUSY clears when the answer to that snapshot reaches STATUS, which is one command interval after L. A STATUS read first sampled k edges after the COEF_CMD write was first sampled returns COEF_BUSY = 1 for k from 1 to the duration D, and 0 after. A CTRL write sets SYNC_PENDING in the same way and clears when the answer to the snapshot that carries it reaches STATUS. Its duration lies between one edge plus the shortest interval and the interval in flight plus the interval that carries the write. A coefficient command can ride in one of the two, and then its interval counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, in reg_clk cycles
+     - 6.5 ns
+     - 7.14 ns
+     - 8.51 ns
+     - 9.97 ns
+     - 6.5 to 10 ns
+   * - round trip, no command
+     - 5
+     - 5 to 6
+     - 6
+     - 6
+     - 5 to 7
+   * - round trip, with a command
+     - 7
+     - 7
+     - 8
+     - 8 to 9
+     - 7 to 9
+   * - snapshot interval, no command
+     - 6
+     - 6 to 7
+     - 7
+     - 7
+     - 6 to 8
+   * - snapshot interval, with a command
+     - 8
+     - 8
+     - 9
+     - 9 to 10
+     - 8 to 10
+   * - COEF_BUSY, from the write taking effect to clearing
+     - 9 to 14
+     - 9 to 15
+     - 10 to 16
+     - 10 to 17
+     - 9 to 18
+   * - SYNC_PENDING after a CTRL write, no command in either snapshot
+     - 7 to 12
+     - 7 to 14
+     - 8 to 14
+     - 8 to 14
+     - 7 to 16
+   * - SYNC_PENDING after a CTRL write, a command in one of them
+     - 7 to 14
+     - 7 to 15
+     - 8 to 16
+     - 8 to 17
+     - 7 to 18
+   * - SYNC_PENDING after a core reset, from the edge on which CORE_IN_RESET clears
+     - 7
+     - 7 to 8
+     - 8
+     - 8
+     - 7 to 9
+   * - SYNC_PENDING after a register reset, from the edge on which the register side leaves reset
+     - 9
+     - 9 to 10
+     - 10
+     - 10
+     - 9 to 11
+
+After a core reset, the register side sees the release on the second reg_clk edge after core_rst_n rises (CORE_IN_RESET clears) and launches on the next edge. After a register reset it launches on the third edge after it leaves reset, once the copy of the core reset has settled. Both first snapshots carry no command.
+
+In core cycles, the longest transfer, a snapshot interval with a command at the table's upper end for the period, lasts 25 cycles at 6.5 ns, 23 at 7.14 ns, 22 at 8.51 ns, 21 at 9.97 ns and 20 at 10 ns, rounded up to whole cycles. A sequence that must place an event in every core cycle of a transfer spans that many cycles from the launch, and the launch itself lies up to one snapshot interval after the write that the transfer carries.
+
+In the last column, a snapshot interval of 8 cycles without a command, and the upper ends that follow from it (COEF_BUSY 18, SYNC_PENDING 16 and 18, and 9 and 11 after resets), occur only at 10 ns when a core edge falls exactly on a reg_clk edge. In silicon a synchronizer stage can take an input that changes at its sampling edge one edge later. That adds up to one core cycle to x and one reg_clk cycle to each interval, so a system that waits on these bits should allow two cycles beyond the upper ends.
 
 Resets
 ------
