@@ -74,3 +74,8 @@ check-reset-x-selftest: $(KIT)
 	! $(MAKE) --no-print-directory check-reset-x-rtl RESET_FILES=$(RESET_DIR)/bad/files.f RESET_DIR=$(RESET_DIR)/bad
 	grep -m1 -E '^reset check fault .*pix_ready x' $(RESET_DIR)/bad/rtl/check.log
 	@echo "the reset check failed on the bad RTL"
+
+# testbench of the own runs at several core periods, built through the
+# simulator's Verilator interface, as the sign-off command builds it in Verilator
+BENCH_BUILD = $(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j $(SIM_THREADS)
