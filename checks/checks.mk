@@ -164,3 +164,30 @@ check-clock-capture-selftest: $(FLOW_KIT) checks/clock_tree.tcl $(CLOCK_CELLS_CA
 	test $$(grep -c 'u_sram drives no capture register' $(CLOCK_CAPTURE_DIR)/bad.log) -eq 1
 	! grep -E ': u_sram leads ' $(CLOCK_CAPTURE_DIR)/bad.log
 	@echo "the clock tree check gave the SRAM's lead on its capture register and failed the copy without one"
+
+# meet, access and resets runs at four core periods
+# 9.97 ns stands for 10 ns, which is half of reg_clk and never lets the phase
+# drift. Each seed starts reg_clk at its own fraction of a core period.
+BENCH_PERIODS ?= 6.5 7.14 8.51 9.97
+BENCH_PERIOD_TESTS ?= meet access resets
+BENCH_PERIOD_SEEDS ?= 1 2 3 4
+BENCH_PERIODS_DIR ?= $(SIM_CHECK_DIR)/bench_periods
+BENCH_PERIODS_JOBS ?= 8
+BENCH_RTL_FILES ?= rtl/files.f
+BENCH_MODELS = $(addprefix $(KIT_SRAMS)/verilog/RM_IHPSG13_1P_,core_behavioral_bm_bist.v 64x64_c2_bm_bist.v \
+  512x64_c2_bm_bist.v) tb/sg13g2_slgcp_1.v
+
+define bench_periods_build
+@mkdir -p $(1)
+$(BENCH_BUILD) --top-module pse_tb -Mdir $(1)/obj -o bench $(BENCH_MODELS) -f $(2) tb/pse_tb_pkg.sv tb/pse_tb.sv \
+  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+.PHONY: bench-periods bench-periods-selftest
+
+# A miss listed in signoff/pending stays open, except under make release.
+bench-periods:
+	$(call bench_periods_build,$(BENCH_PERIODS_DIR),$(BENCH_RTL_FILES))
+	python3 checks/bench_periods.py --bench $(BENCH_PERIODS_DIR)/obj/bench --out $(BENCH_PERIODS_DIR)/runs \
+	  --periods $(BENCH_PERIODS) --tests $(BENCH_PERIOD_TESTS) --seeds $(BENCH_PERIOD_SEEDS) \
+	  --pending signoff/pending --jobs $(BENCH_PERIODS_JOBS) $(if $(BENCH_PERIODS_RELEASE),--release)
