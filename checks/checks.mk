@@ -191,3 +191,35 @@ bench-periods:
 	python3 checks/bench_periods.py --bench $(BENCH_PERIODS_DIR)/obj/bench --out $(BENCH_PERIODS_DIR)/runs \
 	  --periods $(BENCH_PERIODS) --tests $(BENCH_PERIOD_TESTS) --seeds $(BENCH_PERIOD_SEEDS) \
 	  --pending signoff/pending --jobs $(BENCH_PERIODS_JOBS) $(if $(BENCH_PERIODS_RELEASE),--release)
+
+# crossing timing measured inside the RTL against the interface specification's table
+CROSSING_DIR ?= $(SIM_CHECK_DIR)/crossing_timing
+CROSSING_RTL_FILES ?= rtl/files.f
+
+define crossing_timing_run
+@mkdir -p $(1)
+$(BENCH_BUILD) --top-module crossing_timing_tb -Mdir $(1)/obj -o bench $(BENCH_MODELS) -f $(2) tb/crossing_timing_tb.sv \
+  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+python3 checks/crossing_timing.py --bench $(1)/obj/bench --spec doc/interface.rst --out $(1)/runs > $(1)/check.log 2>&1 \
+  || { cat $(1)/check.log; exit 1; }
+cat $(1)/check.log
+endef
+
+.PHONY: check-crossing-timing check-crossing-timing-selftest
+
+check-crossing-timing:
+	$(call crossing_timing_run,$(CROSSING_DIR),$(CROSSING_RTL_FILES))
+
+# The bad RTL gives the answer toggle a fourth stage, which lengthens every transfer by a cycle.
+check-crossing-timing-selftest:
+	@mkdir -p $(CROSSING_DIR)/bad
+	sed -f tests/cases/crossing_timing_bad.sed rtl/pse_config_sync_reg.sv > $(CROSSING_DIR)/bad/pse_config_sync_reg.sv
+	! cmp -s rtl/pse_config_sync_reg.sv $(CROSSING_DIR)/bad/pse_config_sync_reg.sv
+	sed 's|^rtl/pse_config_sync_reg.sv$$|$(CROSSING_DIR)/bad/pse_config_sync_reg.sv|' $(CROSSING_RTL_FILES) \
+	  > $(CROSSING_DIR)/bad/files.f
+	! cmp -s $(CROSSING_RTL_FILES) $(CROSSING_DIR)/bad/files.f
+	! $(MAKE) --no-print-directory check-crossing-timing CROSSING_DIR=$(CROSSING_DIR)/bad/run \
+	  CROSSING_RTL_FILES=$(CROSSING_DIR)/bad/files.f > $(CROSSING_DIR)/bad/make.log 2>&1
+	grep -E '^interval none +7-7! +7-8! +8-8! +8-8!' $(CROSSING_DIR)/bad/run/check.log
+	grep -E '^crossing timing: FAIL, [0-9]+ figures differ' $(CROSSING_DIR)/bad/run/check.log
+	@echo "the crossing timing check failed on the bad RTL"

@@ -77,6 +77,8 @@ case "$PROFILE" in
     step scan_shift_selftest make check-scan-shift-selftest
     step reset_x make check-reset-x
     step reset_x_selftest make check-reset-x-selftest
+    step crossing_timing make check-crossing-timing
+    step crossing_timing_selftest make check-crossing-timing-selftest
     step hold_cells_selftest make hold-cells-selftest
     step clock_power_selftest make clock-power-selftest
     ;;

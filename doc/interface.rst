@@ -333,7 +333,7 @@ The register side carries a snapshot of RUN, an abort count bit, the whole confi
 Crossing timing
 ~~~~~~~~~~~~~~~
 
-The figures below hold for a core_clk period of 6.5 to 10 ns with reg_clk at 20 ns. They count reg_clk edges and follow from the synchronizer stages and the core's cycles in the RTL, with each synchronizer stage taking a changed input on the first edge of its own clock after the change. A register access acts on the reg_clk edge after the one that first samples reg_req high: a write takes effect on that edge, and a read returns the state just before it. reg_ack rises one edge later, so it comes two cycles after the first sampling edge in this release.
+The figures below hold for a core_clk period of 6.5 to 10 ns with reg_clk at 20 ns. They count reg_clk edges and follow from the synchronizer stages and the core's cycles in the RTL, with each synchronizer stage taking a changed input on the first edge of its own clock after the change. ``make check-crossing-timing`` measures every figure inside the RTL at the four periods, eight reg_clk offsets each, and fails where a measured range is not the stated one. A register access acts on the reg_clk edge after the one that first samples reg_req high: a write takes effect on that edge, and a read returns the state just before it. reg_ack rises one edge later, so it comes two cycles after the first sampling edge in this release.
 
 The register side launches a snapshot on a reg_clk edge by toggling its request. A write is carried by the first snapshot launched at least one edge after the write took effect. The core sees the request after its three synchronizer stages, decides in two core cycles and answers on the next edge. A coefficient command adds five core cycles, in which the command is issued, the coefficient memories are accessed and the word is read back. The answer toggle passes three register-side stages, the answer fields are loaded on the next edge, and STATUS shows the answer, with the next snapshot launched, on the edge after that.
 
