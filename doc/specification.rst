@@ -356,7 +356,7 @@ The skew at the 512x64 SRAMs is planned, so that each leads its own read-data ca
 Timing budgets
 --------------
 
-The 512x64 SRAM gives read data 6.42 to 6.56 ns after its clock at the slow corner, 6.89 ns with the 5% derate. With the scan flop's setup of 0.32 ns and the uncertainty of 0.25 ns, a read needs 7.46 ns at zero skew, which 8.51 ns gives and 7.14 ns does not. At 140 MHz each 512x64 SRAM is therefore clocked ahead of its own capture registers, whose reads must keep at least 0.05 ns of setup slack at slow. A nominal lead L of the SRAM's clock on its capture registers' is worth less at sign-off, because the derates take the SRAM's clock path late and the capture registers' early below the last node that the two share. With P the clock path below that node on each side, a read keeps about
+The 512x64 SRAM gives read data 6.42 to 6.56 ns after its clock at the slow corner, 6.89 ns with the 5% derate. With the scan flop's setup of 0.32 ns and the uncertainty of 0.25 ns, a read needs 7.46 ns at zero skew, which 8.51 ns gives and 7.14 ns does not. At 140 MHz each 512x64 SRAM is therefore clocked ahead of its own capture registers, whose reads must keep at least 0.05 ns of setup slack at slow. The sign-off command's worst setup slack at 7.14 ns bounds every read, so the goal of signoff/pse_140.toml on that slack stands for the target, and each SRAM's own figure is its lead on its capture registers in the clock-tree check. A nominal lead L of the SRAM's clock on its capture registers' is worth less at sign-off, because the derates take the SRAM's clock path late and the capture registers' early below the last node that the two share. With P the clock path below that node on each side, a read keeps about
 
     slack = L - 0.05 (P_SRAM + P_capture) - 0.32 ns
 
