@@ -73,7 +73,7 @@ The block's setup.tcl is sourced by flow/lib/common.tcl at the start of every st
      - synthesis, every stage (through core_clk_period_ns)
    * - planned_macro, planned_latency
      - RM_IHPSG13_1P_512x64_c2_bm_bist, -0.30 ns on its clock pins and +0.15 ns on its capture registers
-     - placement and its stage records, scan stitching through the capture groups
+     - the capture-register search, for the planned latencies of placement and its stage records, the capture gates of the clock stage and the scan stitching
    * - min_signal_layer, max_signal_layer
      - Metal2, Metal5
      - every stage after the floorplan, placement targets check
@@ -295,13 +295,13 @@ Floorplan
    The netlist is linked on the slow corner and the block's floorplan is sourced. Every flop is then replaced by the scan flop under its own name, with RESET_B tied high where the flop had no reset and an inverter where it drove Q_N. Tie fanout is repaired and the power grid is built and checked: Metal1 rails, Metal5 straps, TopMetal1 stripes as the block's supply pins, and Metal5 straps over each macro's supply pins.
 
 Placement
-   The functional constraints are read with the block's planned clock latencies on the clock pins (``planned_latency``: the 512x64 SRAMs and the registers that capture their read data), as ideal latencies. A first global placement gives the chain order. The flops of each clock are ordered along a Hilbert curve over the die and cut into chains of equal length, and a chain's last flop is never a synchronizer's first stage nor a flop that drives a port. The capture registers behind each SRAM's capture gate, found from the SRAM's read-data pins, form one block in that order at their members' median position, and a cut that falls inside a block moves the block wholly to the side that moves fewer flops across. The flops' scan enables were joined to scan_en at the swap, and the stitching joins every clock gate's test enable to it too. Placement then runs again, timing-driven. Every switching port gets a buffer of its own, and setup is repaired to ``place_setup_margin`` without pin swaps, because swapped pins on the arithmetic cones kept the equivalence proof of the placed netlist running for over half an hour.
+   The functional constraints are read with the block's planned clock latencies on the clock pins (``planned_latency``: the 512x64 SRAMs and the registers that capture their read data, see Capture registers), as ideal latencies. A first global placement gives the chain order. The flops of each clock are ordered along a Hilbert curve over the die and cut into chains of equal length, and a chain's last flop is never a synchronizer's first stage nor a flop that drives a port. The flops behind each capture gate form one block in that order at their members' median position, and a cut that falls inside a block moves the block wholly to the side that moves fewer flops across. The flops' scan enables were joined to scan_en at the swap, and the stitching joins every clock gate's test enable to it too. Placement then runs again, timing-driven. Every switching port gets a buffer of its own, and setup is repaired to ``place_setup_margin`` without pin swaps, because swapped pins on the arithmetic cones kept the equivalence proof of the placed netlist running for over half an hour.
 
 Stage record
    The synthesized netlist is timed with ideal clocks and no wires once its large fanouts are buffered, and the placed block with wires estimated from the placement, both with the planned latencies. They give the first two rows of reports/stages.csv, which the clock tree needs for its setup target.
 
 Clock tree
-   The block's clock script builds the network from the kit's clock cells and the RTL's clock gates. It balances the network with chains of the smallest clock buffer, shared by the units that hang on one feeder and planned from the port down on global routes. It then delays each capture gate, with chain cells of its own, until its registers are the latest sinks within 0.03 ns of their aim, and sets each SRAM branch on the node of its chain, the cells of its own and the buffer size that bring its lead on the latest register nearest 0.565 ns on the estimate that the clock-tree check reads (specification, Clocking). No planned latency is read in this stage. The constraints are read again with propagated clocks, setup is repaired, and the block is placed legally. The block's ``trim_clock``, where it has one, then sets the capture gates and SRAM branches again on the placed repair, and the block is placed legally and saved. Hold is not repaired here, because placement estimates read hold up to 0.5 ns away from sign-off. A global route then writes wire estimates for the clock-tree check, one file for each corner.
+   The block's clock script builds the network from the kit's clock cells and the RTL's clock gates. It balances the network with chains of the smallest clock buffer, shared by the units that hang on one feeder and planned from the port down on global routes. It then delays each capture gate (the clock gate that drives the capture registers' clock pins), with chain cells of its own, until its registers are the latest sinks within 0.03 ns of their aim, and sets each SRAM branch on the node of its chain, the cells of its own and the buffer size that bring its lead on the latest register nearest 0.565 ns on the estimate that the clock-tree check reads (specification, Clocking). No planned latency is read in this stage. The constraints are read again with propagated clocks, setup is repaired, and the block is placed legally. The block's ``trim_clock``, where it has one, then sets the capture gates and SRAM branches again on the placed repair, and the block is placed legally and saved. Hold is not repaired here, because placement estimates read hold up to 0.5 ns away from sign-off. A global route then writes wire estimates for the clock-tree check, one file for each corner.
 
 Global route
    The route must fit the layers' whole capacity, or the stage stops. The guides for detailed routing come from a second route with capacity held back on Metal2 (65%), Metal3 (50%) and Metal4 to Metal5 (15%). Antenna diodes go in on the global routes, then the block is repaired (design rules, setup to its target, hold), setup is repaired once more on the new routes, and the rows are filled. This is the first hold repair of the flow.
@@ -322,6 +322,33 @@ Views
    Each corner's timing view and parasitics are written in a session that loads that corner alone, from constraints without driving cells. The abstract, netlist and constraints are written in a typical session, the functional constraints once for each of pse's grades (pse_top_func.sdc at 8.51 ns and pse_top_func_140.sdc at 7.14 ns), each with the period that the view step sets itself. One Liberty set serves both grades, written from the 117.5 MHz view.
 
 Every timed stage appends its run time to reports/run_times.txt, and ``make stages`` prints it with reports/stages.csv.
+
+Capture registers
+~~~~~~~~~~~~~~~~~
+
+The registers that capture the read data of the planned SRAMs are found by one procedure, ``sram_capture_registers master`` in flow/lib/common.tcl, which every stage sources. For each macro of the master it follows every connected output pin through cells with one input and one output (buffers, inverters and delay cells), at most 15 in series, to the D pins of registers. It gives the registers of each macro, and it stops the stage with an error where the read data of a macro reaches no register. The flow calls it with ``planned_macro`` wherever the capture registers are needed, so the planned latencies, the capture gates and the scan stitching see the same registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Procedure
+     - Netlist
+     - Takes
+   * - planned latencies
+     - ``model_clock_plan`` through ``planned_clock_pins`` (stage.tcl)
+     - the synthesized netlist (stage record), 2_floorplan.odb (placement), 3_place.odb (stage record and placement report)
+     - the clock pin of each register
+   * - capture gates
+     - ``planned_clock_pins``, in the block's clock script
+     - 3_place.odb, before the tree is built
+     - the clock gate that drives each register's clock pin, which must be the kit's clock gate
+   * - scan stitching
+     - ``capture_groups`` (scan.tcl)
+     - the floorplan's netlist after the first global placement
+     - the clock gate above each register, through buffers and inverters, whose flops form one capture group
+
+On pse it finds 430 registers for the seven 512x64 SRAMs behind four capture gates (``clock plan`` and ``scan group`` lines of 3_place.log, ``make place``). The placement targets check and the clock-tree check search for the capture registers on their own, so that a fault in the flow's search cannot pass them.
 
 Guard bands
 -----------

@@ -63,7 +63,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.md5
 
 $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb ;
 
-$(FLOW_BUILD)/reports/3_place.log: $(FLOW_BUILD)/3_place.odb flow/lib/report.tcl flow/lib/stage.tcl
+$(FLOW_BUILD)/reports/3_place.log: $(FLOW_BUILD)/3_place.odb flow/lib/report.tcl flow/lib/stage.tcl flow/lib/common.tcl
 	@mkdir -p $(@D)
 	$(call flow_run,flow/lib/report.tcl,REPORT_STAGE=3_place,$@)
 	@grep -E '^(setup|hold|scan enable)' $@
@@ -296,7 +296,8 @@ views: $(VIEW_FILES)
 # stage record
 # Synthesis and placement are timed here, ahead of the clock tree; the later
 # stages add their own lines as they run.
-$(FLOW_BUILD)/reports/placement.record: $(FLOW_NETLIST) $(FLOW_BUILD)/3_place.odb flow/lib/record.tcl flow/lib/stage.tcl
+$(FLOW_BUILD)/reports/placement.record: $(FLOW_NETLIST) $(FLOW_BUILD)/3_place.odb flow/lib/record.tcl flow/lib/stage.tcl \
+  flow/lib/common.tcl
 	$(call stage_run,flow/lib/record.tcl,RECORD_STAGE=synthesis,$(FLOW_BUILD)/reports/record_synthesis.log)
 	$(call stage_run,flow/lib/record.tcl,RECORD_STAGE=placement,$(FLOW_BUILD)/reports/record_placement.log)
 	@grep -h '^guard band' $(FLOW_BUILD)/reports/record_synthesis.log $(FLOW_BUILD)/reports/record_placement.log

@@ -55,6 +55,72 @@ proc net_driver {net} {
   return ""
 }
 
+# A cell with one input and one output passes a value on: a buffer, an
+# inverter or a delay cell. Gives its input and output nets.
+proc buffer_nets {inst} {
+  if {![[$inst getMaster] isCore]} {
+    return ""
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+    return ""
+  }
+  return [list [[lindex $inputs 0] getNet] [[lindex $outputs 0] getNet]]
+}
+
+# registers whose D the read data of each macro of a master reaches, directly
+# or through buffers and inverters, by macro
+proc sram_capture_registers {master} {
+  set found [dict create]
+  foreach macro [macro_instances] {
+    if {[[$macro getMaster] getName] ne $master} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$macro getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    set registers {}
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+              lappend registers $inst
+            }
+            continue
+          }
+          set pair [buffer_nets $inst]
+          if {$pair ne "" && [lindex $pair 1] ne "NULL"} {
+            lappend next [lindex $pair 1]
+          }
+        }
+      }
+      set nets $next
+    }
+    if {![llength $registers]} {
+      error "the read data of [$macro getName] reaches no register"
+    }
+    dict set found $macro $registers
+  }
+  return $found
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }

@@ -281,49 +281,6 @@ proc hilbert_index {size x y} {
   return $index
 }
 
-# A cell with one input and one output passes a value on: a buffer, an
-# inverter or a delay cell. Gives its input and output nets.
-proc buffer_nets {inst} {
-  if {![[$inst getMaster] isCore]} {
-    return ""
-  }
-  set inputs {}
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      lappend outputs $iterm
-    }
-  }
-  if {[llength $inputs] != 1 || [llength $outputs] != 1} {
-    return ""
-  }
-  return [list [[lindex $inputs 0] getNet] [[lindex $outputs 0] getNet]]
-}
-
-# flops whose D a net reaches, directly or through buffers
-proc data_registers {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_scan_flop [$inst getMaster]]} {
-      if {[[$iterm getMTerm] getName] eq "D"} {
-        lappend found $inst
-      }
-      continue
-    }
-    set nets [buffer_nets $inst]
-    if {$nets ne "" && [lindex $nets 1] ne "NULL" && $depth < 16} {
-      lappend found {*}[data_registers [lindex $nets 1] [expr {$depth + 1}]]
-    }
-  }
-  return $found
-}
-
 proc clock_gate_of {inst} {
   set net [[signal_iterm $inst CLK] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -344,24 +301,16 @@ proc clock_gate_of {inst} {
 }
 
 # Capture groups: the flops behind each clock gate that clocks a register
-# whose D the read data of one of the given macros reaches. Gives each gate's
-# name with the macros that it captures from.
-proc capture_groups {masters} {
+# capturing the read data of a macro of the master. Gives each gate's name
+# with the macros that it captures from.
+proc capture_groups {master} {
   set sources [dict create]
-  foreach macro [macro_instances] {
-    if {[[$macro getMaster] getName] ni $masters} {
-      continue
-    }
+  dict for {macro registers} [sram_capture_registers $master] {
     set gates {}
-    foreach iterm [$macro getITerms] {
-      if {![$iterm isOutputSignal] || ![string match "*DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach register [data_registers [$iterm getNet] 0] {
-        set gate [clock_gate_of $register]
-        if {$gate ne ""} {
-          lappend gates [$gate getName]
-        }
+    foreach register $registers {
+      set gate [clock_gate_of $register]
+      if {$gate ne ""} {
+        lappend gates [$gate getName]
       }
     }
     if {[llength $gates] == 0} {
@@ -372,7 +321,7 @@ proc capture_groups {masters} {
     }
   }
   if {[dict size $sources] == 0} {
-    error "no [join $masters {, }] in the design"
+    error "no $master in the design"
   }
   return $sources
 }
@@ -440,11 +389,11 @@ proc cut_chains {ordered tags count clock} {
 # Chains by location, after a first global placement. The flops of each clock
 # are ordered along a Hilbert curve over the die, which starts and ends on the
 # south edge beside the scan ports, and cut into chains of equal length.
-# The read-data capture registers of the late macros are clocked later than
-# the rest for useful skew, and each hop into them from an earlier register
-# needs hold delay in shift. Each capture group is therefore one run of one
-# chain, entered once.
-proc scan_stitch {{late_macros RM_IHPSG13_1P_512x64_c2_bm_bist}} {
+# The read-data capture registers of the planned macros are clocked later
+# than the rest for useful skew, and each hop into them from an earlier
+# register needs hold delay in shift. Each capture group is therefore one run
+# of one chain, entered once.
+proc scan_stitch {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set width [$die dx]
@@ -454,7 +403,7 @@ proc scan_stitch {{late_macros RM_IHPSG13_1P_512x64_c2_bm_bist}} {
   set ::domain_clocks {}
   array unset ::net_domain
 
-  set group_sources [capture_groups $late_macros]
+  set group_sources [capture_groups $::planned_macro]
   array set group_of {}
 
   # flops by clock

@@ -17,19 +17,12 @@ proc sram_clock_pins {} {
 }
 
 # clock pins of the planned macros and of the registers that capture their
-# read data, directly or through buffers
+# read data
 proc planned_clock_pins {} {
   set macros {}
   set captures {}
-  foreach macro [macro_instances] {
-    if {[[$macro getMaster] getName] ne $::planned_macro} {
-      continue
-    }
-    set found {}
+  dict for {macro registers} [sram_capture_registers $::planned_macro] {
     foreach iterm [$macro getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend found {*}[capture_registers [$iterm getNet] 2]
-      }
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
         if {[sta::is_clock $pin]} {
@@ -37,33 +30,11 @@ proc planned_clock_pins {} {
         }
       }
     }
-    if {![llength $found]} {
-      error "the read data of [$macro getName] reaches no register"
+    foreach register $registers {
+      lappend captures [get_pins [$register getName]/CLK]
     }
-    lappend captures {*}$found
   }
   return [list $macros [lsort -unique $captures]]
-}
-
-proc capture_registers {net depth} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      continue
-    }
-    set clock [$master findMTerm CLK]
-    if {$clock ne "NULL"} {
-      lappend pins [get_pins [$inst getName]/CLK]
-    } elseif {$depth > 0 && [[lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
-      lappend pins {*}[capture_registers [[$inst getFirstOutput] getNet] [expr {$depth - 1}]]
-    }
-  }
-  return $pins
 }
 
 proc model_clock_plan {} {
