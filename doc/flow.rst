@@ -883,8 +883,6 @@ Make targets
      - the LEF view's pins, in order and with their shapes, against release 1.1's (runs/release_1_1_pins.txt), and the check on a reference with two pins swapped
    * - compare-views
      - the timing views against another release's (VIEWS_REFERENCE), arc by arc at each corner
-   * - sram-reads
-     - the worst read of each 512x64 SRAM on a sign-off run's slow extraction (READS_SIGNOFF, READS_PERIOD), which reads about 0.04 ns lower than the sign-off command
    * - release-build
      - release 1.0, 1.1, 1.2, 1.3 or 1.4 (RELEASE) rebuilt by its own commit's make release in a worktree under build/releases, its final DEF compared with the signed-off one
    * - drc-extra

@@ -400,22 +400,6 @@ hold-correlation: $(foreach view,$(HOLD_VIEWS),$(HOLD_DIR)/$(view).tsv)
 	  echo "$$view"; tclsh flow/lib/hold_compare.tcl $(HOLD_DIR)/$$view.tsv $(HOLD_SIGNOFF) || exit 1; \
 	done
 
-# worst read of each planned SRAM on a sign-off run's extraction
-# The sign-off reports give only the worst paths of each group. This reads
-# the reads about 0.04 ns lower than the sign-off command on the same layout
-# (run 27), so the sign-off figures stand.
-READS_SIGNOFF ?= build/signoff/pse_140
-READS_PERIOD ?= 7.14
-
-.PHONY: sram-reads
-sram-reads:
-	@test -f $(READS_SIGNOFF)/layout/final.odb || { echo "$(READS_SIGNOFF) holds no sign-off layout" >&2; exit 1; }
-	$(FLOW_ENV) READS_ODB=$(READS_SIGNOFF)/layout/final.odb READS_PERIOD=$(READS_PERIOD) \
-	  READS_SPEF=$(READS_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(OPENROAD) -no_init -exit flow/lib/sram_reads.tcl \
-	  > $(FLOW_BUILD)/reports/sram_reads.log 2>&1 || { tail -20 $(FLOW_BUILD)/reports/sram_reads.log; exit 1; }
-	@grep -E '^(read |sram reads:)' $(FLOW_BUILD)/reports/sram_reads.log
-	@grep -q '^sram reads: 7 SRAMs' $(FLOW_BUILD)/reports/sram_reads.log
-
 # timing views against those of another release, arc by arc at each corner
 VIEWS_REFERENCE ?=
 
