@@ -210,10 +210,11 @@ endef
 check-crossing-timing:
 	$(call crossing_timing_run,$(CROSSING_DIR),$(CROSSING_RTL_FILES))
 
-# The bad RTL gives the answer toggle a fourth stage, which lengthens every transfer by a cycle.
+# The bad RTL gives the answer toggle a fourth stage (the late copy of the
+# testbench's crossing faults), which lengthens every transfer by a cycle.
 check-crossing-timing-selftest:
 	@mkdir -p $(CROSSING_DIR)/bad
-	sed -f tests/cases/crossing_timing_bad.sed rtl/pse_config_sync_reg.sv > $(CROSSING_DIR)/bad/pse_config_sync_reg.sv
+	sed -f tests/cases/coef_busy_late_bad.sed rtl/pse_config_sync_reg.sv > $(CROSSING_DIR)/bad/pse_config_sync_reg.sv
 	! cmp -s rtl/pse_config_sync_reg.sv $(CROSSING_DIR)/bad/pse_config_sync_reg.sv
 	sed 's|^rtl/pse_config_sync_reg.sv$$|$(CROSSING_DIR)/bad/pse_config_sync_reg.sv|' $(CROSSING_RTL_FILES) \
 	  > $(CROSSING_DIR)/bad/files.f
@@ -223,3 +224,20 @@ check-crossing-timing-selftest:
 	grep -E '^interval none +7-7! +7-8! +8-8! +8-8!' $(CROSSING_DIR)/bad/run/check.log
 	grep -E '^crossing timing: FAIL, [0-9]+ figures differ' $(CROSSING_DIR)/bad/run/check.log
 	@echo "the crossing timing check failed on the bad RTL"
+
+# Copies of the RTL whose answer synchronizer has a stage fewer or more clear
+# COEF_BUSY an edge early or late, which the meet run must fail on its durations.
+bench-periods-selftest:
+	@for fault in early late; do \
+	  dir=$(BENCH_PERIODS_DIR)/bad_$$fault; mkdir -p $$dir; \
+	  sed -f tests/cases/coef_busy_$${fault}_bad.sed rtl/pse_config_sync_reg.sv > $$dir/pse_config_sync_reg.sv; \
+	  ! cmp -s rtl/pse_config_sync_reg.sv $$dir/pse_config_sync_reg.sv || exit 1; \
+	  sed "s|^rtl/pse_config_sync_reg.sv$$|$$dir/pse_config_sync_reg.sv|" $(BENCH_RTL_FILES) > $$dir/files.f; \
+	  ! cmp -s $(BENCH_RTL_FILES) $$dir/files.f || exit 1; \
+	  ! $(MAKE) --no-print-directory bench-periods BENCH_PERIODS_DIR=$$dir/run BENCH_RTL_FILES=$$dir/files.f \
+	    BENCH_PERIODS="7.14 8.51" BENCH_PERIOD_TESTS=meet BENCH_PERIOD_SEEDS="1 2" > $$dir/make.log 2>&1 || exit 1; \
+	  grep -E '^bench periods: FAIL, 4 of 4 runs$$' $$dir/make.log || exit 1; \
+	  grep -h -m1 -E 'COEF_BUSY reads [01] in a read [0-9]+ edges after the write, so it lasts (less than the shortest|more than the longest)' \
+	    $$dir/run/runs/meet_*.log || exit 1; \
+	done
+	@echo "the four-period runs failed on both bad copies of the crossing"

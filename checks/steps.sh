@@ -79,6 +79,8 @@ case "$PROFILE" in
     step reset_x_selftest make check-reset-x-selftest
     step crossing_timing make check-crossing-timing
     step crossing_timing_selftest make check-crossing-timing-selftest
+    step bench_periods make bench-periods
+    step bench_periods_selftest make bench-periods-selftest
     step hold_cells_selftest make hold-cells-selftest
     step clock_power_selftest make clock-power-selftest
     ;;
@@ -99,6 +101,10 @@ case "$PROFILE" in
     step equivalence_final make check-equivalence-final
     step pins make check-pins
     step pins_selftest make check-pins-selftest
+    step crossing_timing make check-crossing-timing
+    periods=()
+    [ "$PROFILE" = release ] && periods=(BENCH_PERIODS_RELEASE=1)
+    step bench_periods make bench-periods "${periods[@]}"
     # both grades on the same final DEF
     # Each run writes only its own build/signoff/NAME, so the two go side by
     # side. Each hands out cores and memory as if it were alone, so each gets
@@ -107,10 +113,7 @@ case "$PROFILE" in
     [ "$PROFILE" = release ] && release=(--release)
     cores=$(( $(nproc) / 2 > 1 ? $(nproc) / 2 : 1 ))
     step_aside signoff signoff run signoff/pse.toml -j "$cores" "${release[@]}"
-    # The 140 MHz grade stands open on the locked testbench's meet run, which
-    # cannot reach its case at 7.14 ns (tb/pending). The release bars allow no
-    # open item, so this grade is judged without them and ends SIGNOFF OPEN.
-    step_aside signoff_140 signoff run signoff/pse_140.toml -j "$cores"
+    step_aside signoff_140 signoff run signoff/pse_140.toml -j "$cores" "${release[@]}"
     join_steps
     step power_groups make clock-power
     ;;
