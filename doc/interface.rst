@@ -337,9 +337,9 @@ The figures below hold for a core_clk period of 6.5 to 10 ns with reg_clk at 20 
 
 The register side launches a snapshot on a reg_clk edge by toggling its request. A write is carried by the first snapshot launched at least one edge after the write took effect. The core sees the request after its three synchronizer stages, decides in two core cycles and answers on the next edge. A coefficient command adds five core cycles, in which the command is issued, the coefficient memories are accessed and the word is read back. The answer toggle passes three register-side stages, the answer fields are loaded on the next edge, and STATUS shows the answer, with the next snapshot launched, on the edge after that.
 
-Let x be the time from the launch edge to the core edge that toggles the answer: x = d + 5 Tc without a command and x = d + 10 Tc with one, where Tc is the core period and d, between 0 and Tc, is the time from the launch to the first core edge that samples the request. The snapshot interval, from one launch to the next, is 5 + floor(x / 20 ns) reg_clk cycles, and the round trip, from the launch to the edge on which the register side loads the answer, is one cycle less. The phase of the two clocks sets d, and it drifts from one transfer to the next unless the periods have a small common multiple.
+Let x be the time from the launch edge to the core edge that toggles the answer: x = d + 5 Tc without a command and x = d + 10 Tc with one, where Tc is the core period and d, with 0 < d <= Tc, is the time from the launch to the first core edge that samples the request (d = Tc where a core edge falls exactly on the launch edge, since that edge still samples the old request). The snapshot interval, from one launch to the next, is 5 + floor(x / 20 ns) reg_clk cycles, and the round trip, from the launch to the edge on which the register side loads the answer, is one cycle less. The phase of the two clocks sets d, and it drifts from one transfer to the next unless the periods have a small common multiple.
 
-A coefficient command takes effect on edge A and is launched on edge L, at least one and at most one snapshot interval later, because a snapshot launched on edge A does not yet hold it. COEF_BUSY clears when the answer to that snapshot reaches STATUS, which is one command interval after L. A STATUS read first sampled k edges after the COEF_CMD write was first sampled returns COEF_BUSY = 1 for k from 1 to the duration D, and 0 after. A CTRL write sets SYNC_PENDING in the same way and clears when the answer to the snapshot that carries it reaches STATUS. Its duration lies between one edge plus the shortest interval and the interval in flight plus the interval that carries the write. A coefficient command can ride in one of the two, and then its interval counts.
+Transfers run back to back, so a snapshot is always in flight, and a write goes with the first snapshot launched at least one edge after it takes effect. A coefficient command takes effect on edge A and is launched on edge L, at least one edge and at most the interval in flight later (a snapshot interval without a command, since a second command is refused while COEF_BUSY is 1), because a snapshot launched on edge A does not yet hold it. COEF_BUSY clears when the answer to that snapshot reaches STATUS, which is one command interval after L. Its duration D counts the edges from A to the edge on which COEF_BUSY clears. Since a write and a read both act on the edge after their first sampling edge, a STATUS read first sampled k edges after the COEF_CMD write was first sampled returns COEF_BUSY = 1 for k from 1 to D, and 0 after. A CTRL write sets SYNC_PENDING in the same way and clears when the answer to the snapshot that carries it reaches STATUS. Its duration lies between one edge plus the shortest interval and the interval in flight plus the interval that carries the write. A coefficient command can ride in one of the two, and then its interval counts.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +407,7 @@ A coefficient command takes effect on edge A and is launched on edge L, at least
 
 After a core reset, the register side sees the release on the second reg_clk edge after core_rst_n rises (CORE_IN_RESET clears) and launches on the next edge. After a register reset it launches on the third edge after it leaves reset, once the copy of the core reset has settled. Both first snapshots carry no command.
 
-In core cycles, the longest transfer, a snapshot interval with a command at the table's upper end for the period, lasts 25 cycles at 6.5 ns, 23 at 7.14 ns, 22 at 8.51 ns, 21 at 9.97 ns and 20 at 10 ns, rounded up to whole cycles. A sequence that must place an event in every core cycle of a transfer spans that many cycles from the launch, and the launch itself lies up to one snapshot interval after the write that the transfer carries.
+In core cycles, the longest transfer, a snapshot interval with a command at the table's upper end for the period, lasts 25 cycles at 6.5 ns, 23 at 7.14 ns, 22 at 8.51 ns, 21 at 9.97 ns and 20 at 10 ns, rounded up to whole cycles. A sequence that must place an event in every core cycle of a transfer spans that many cycles from the launch, and the launch itself lies up to the longest snapshot interval without a command after the write that the transfer carries.
 
 In the last column, a snapshot interval of 8 cycles without a command, and the upper ends that follow from it (COEF_BUSY 18, SYNC_PENDING 16 and 18, and 9 and 11 after resets), occur only at 10 ns when a core edge falls exactly on a reg_clk edge. In silicon a synchronizer stage can take an input that changes at its sampling edge one edge later. That adds up to one core cycle to x and one reg_clk cycle to each interval, so a system that waits on these bits should allow two cycles beyond the upper ends.
 
