@@ -891,14 +891,18 @@ Make targets
      - every stage within its guard band
    * - check-scan-shift, check-reset-x
      - scan shift through every chain, and the four-state reset of the RTL and the synthesized netlist, in the simulator
-   * - check-selftest, check-clock-selftest, check-clock-cells-selftest, check-clock-capture-selftest, check-rc-selftest, check-stages-selftest, check-scan-shift-selftest, check-reset-x-selftest
+   * - check-crossing-timing
+     - the crossing's round trips, snapshot intervals, COEF_BUSY and SYNC_PENDING measured inside the RTL at 6.5, 7.14, 8.51 and 9.97 ns (tb/crossing_timing_tb.sv, eight reg_clk offsets each), each range held to the interface specification's Crossing timing table
+   * - bench-periods
+     - the testbench's meet, access and resets runs at 6.5, 7.14, 8.51 and 9.97 ns (BENCH_PERIODS), four seeds each with reg_clk started at its own quarter of a core period, tabulated with their FIGURE lines in build/v2/bench_periods/runs/table.tsv; a miss fails unless signoff/pending lists it as ``periods:test=NAME,period_ns=P,seed=N``, and fails at a release (BENCH_PERIODS_RELEASE) in any case
+   * - check-selftest, check-clock-selftest, check-clock-cells-selftest, check-clock-capture-selftest, check-rc-selftest, check-stages-selftest, check-scan-shift-selftest, check-reset-x-selftest, check-crossing-timing-selftest, bench-periods-selftest
      - each check run on its bad input from tests/cases, which must fail
    * - ci
-     - model tests, the sign-off command's function checks of both grades (lock, design and bench only at 140 MHz), synthesis, placement, equivalence, the early sign-off of both grades and the checks with their self-tests
+     - model tests, the sign-off command's function checks of both grades (lock, design and bench only at 140 MHz), synthesis, placement, equivalence, the early sign-off of both grades, the crossing timing, the four-period runs and the checks with their self-tests
    * - signoff
-     - every stage to the views, the project's checks, the hold cell count and the whole sign-off command under pse.toml and pse_140.toml side by side, then the power groups
+     - every stage to the views, the project's checks, the hold cell count, the crossing timing, the four-period runs and the whole sign-off command under pse.toml and pse_140.toml side by side, then the power groups
    * - release
-     - the same from an empty build folder, with pse.toml at the sign-off command's release bars; pse_140.toml is judged without them while its locked-testbench items stand open
+     - the same from an empty build folder, with both configurations at the sign-off command's release bars and no four-period miss accepted
    * - check-equivalence-final
      - the final netlist proved equal to the synthesized one, which with check-equivalence-synth proves it equal to the RTL
 
