@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The review of the power and area recovery of release 1.2 added DR20 to DR23, which concern the clock tree and the hold repair, the review of release 1.3, which takes the clock networks from the kit's clock cells alone, added DR24 to DR28, and the review of release 1.4, a 140 MHz speed grade on the same block, added DR29 to DR33. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The review of the power and area recovery of release 1.2 added DR20 to DR23, which concern the clock tree and the hold repair, the review of release 1.3, which takes the clock networks from the kit's clock cells alone, added DR24 to DR28, the review of release 1.4, a 140 MHz speed grade on the same block, added DR29 to DR33, and the review of release 1.5, which signs the 140 MHz grade off on release 1.4's layout with a testbench that reaches every meeting case by construction, added DR34 to DR40. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,38 @@ The plan was reviewed against the requirements before any design work, by workin
      - low
      - The views carry each grade's functional constraints, and the integration notes list these budgets for each grade. The pixel, result and register port budgets are the same in ns at both grades.
      - the views check on each grade's functional constraints, and its self-test on a 140 MHz view with one scan input at the 117.5 MHz budget (run 27)
+   * - DR34
+     - The confirming STATUS read of the meet run came too late to decide the meeting. COEF_CMD is taken near reg_clk edge 1, CTRL near edge 5 and STATUS sampled near edge 9, and COEF_BUSY lasts at least one round trip, so the CTRL write meets a pending command at every period and phase, and the phase decided only whether the answer landed before edge 9. At 7.14 ns it did, and the run stopped with "case not reached".
+     - serious
+     - The interface specification states the round trip, the snapshot interval and the shortest and longest COEF_BUSY and SYNC_PENDING in reg_clk cycles for core periods of 6.5 to 10 ns (Crossing timing). The meet run reaches its case by those bounds: replayed trials, which all see the same snapshot launches, step the COEF_CMD write one edge at a time over the longest snapshot interval with CTRL in the next access, and at least the shortest interval less the two writes' distance of those steps join both writes in one snapshot.
+     - ``make check-crossing-timing``, which measures every figure of the table inside the RTL and holds it to the stated range; the meet run at 6.5, 7.14, 8.51 and 9.97 ns (``make bench-periods``), with 1, 1, 2 and 2 steps joining both writes by the bounds (runs 30 and 31)
+   * - DR35
+     - Stepping the write offset absorbs faults that move the crossing's latency. A fault that clears COEF_BUSY when the core receives the command, or adds a wait state, only changes which offset reaches the case, and a testbench that steps until one confirms passes it.
+     - serious
+     - The testbench checks every COEF_BUSY after an accepted command and every SYNC_PENDING after a CTRL write against the stated bounds for its period, with a read placed exactly at the shortest duration and one just past the longest, runs every step and checks each outcome.
+     - copies of the RTL whose answer synchronizer has one stage fewer or more fail the meet run on their durations at 7.14 and 8.51 ns (``make bench-periods-selftest``), and every testbench run but the workload at all four periods; the mutant draws of both grades, 27 of 30 and 19 of 20 at 8.51 and 7.14 ns (run 31)
+   * - DR36
+     - New hold bands contradict a layout kept byte for byte. The hold repair and the recovery read the bands, so bands measured again on release 1.4's layout and applied would change the hold cells and the DEF, and keeping the DEF while changing the bands would leave a flow that no longer rebuilds the released layout.
+     - serious
+     - ``make hold-correlation`` is run and recorded, the bands stay, and a band that falls short is listed open for the next layout.
+     - run 29: every band covers its measurement but the SRAM band at global route, 0.10 ns against 0.134 ns at slow on five endpoints that keep +0.266 ns at sign-off, which is open; the final DEF against release 1.4's md5 (runs 31 and 32)
+   * - DR37
+     - The reset sweep did not follow the clock ratio. The requirements ask for each reset in each cycle of a transfer between clocks, and a round trip is about 19 core cycles at 8.51 ns, 22 at 7.14 ns, 25 at 6.5 ns and 16 at 10 ns. Twenty-four resets 25 ns apart over 600 ns skip core cycles at every period, and the resets run had no check of what it reached.
+     - serious
+     - The sweep steps each reset one core cycle at a time from a write's edge over the snapshot interval in flight and the longest transfer that the specification states for the period, counts the offsets that it reached, and fails on a gap. It runs for core resets and for register resets.
+     - the resets runs at the four periods (``make bench-periods``), every offset reached: 44, 43, 39 and 36 core cycles for core and register resets (run 30)
+   * - DR38
+     - A miss at another period would reach nobody, since the four-period runs were a make target outside make signoff, with no key for an open item.
+     - low
+     - ``make signoff`` and ``make release`` run ``make bench-periods`` as a step, and a miss stands in signoff/pending under a key of its own (``periods:test=NAME,period_ns=P,seed=N``), which the step accepts outside a release and never at one.
+     - make signoff and make release (runs 31 and 32)
+   * - DR39
+     - At 10 ns the clocks never drift against each other. With reg_clk at 20 ns and core_clk at 10 ns each seed tests one phase, and stepping by whole reg_clk cycles never changes it.
+     - low
+     - 9.97 ns stands for 10 ns, and each of the four seeds starts reg_clk at its own quarter of a core period (``+reg_phase_ns``).
+     - ``make bench-periods``, 48 runs
+   * - DR40
+     - A report of the worst paths can leave a SRAM's reads out. At 7.14 ns the sign-off timing report lists 20 paths, among them the reads of three SRAMs only, and the project's own timing of each SRAM's reads read about 0.04 ns below the sign-off command.
+     - low
+     - The own read timing (``make sram-reads``) is removed. The read target stands on the sign-off command's worst setup slack at 7.14 ns, which bounds every read, and each SRAM's own figure is its lead in the clock-tree check.
+     - the slack check and setup goal of pse_140 (+0.117 ns against +0.05 ns, runs 31 and 32); the clock-tree check's leads

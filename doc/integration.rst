@@ -3,6 +3,14 @@ Integration notes
 
 ``pse_top`` is a hard macro of 2,509.92 x 1,568.70 um for the web-inspection camera controller. Its signal pins lie on its four edges on Metal3 and Metal4, its supply pins are TopMetal1 stripes, and TopMetal2 is left to the chip. The figures below are those of run 10, the layout of commit 9d584dc with the hold guard bands, signed off by a whole run of the sign-off command (run record "Runs 9 and 10: hold guard bands"). Its floorplan, placement, pins and scan chains equal those of run 8 (commit 09e8804), from which the pin and chain tables were first read. Each table names the check that measured it, so that a later run can replace its figures.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout with both speed grades signed off. The final DEF is release 1.4's byte for byte, and so are the pins, netlist and views, the port budgets of both grades, the power figures and the scan chains, so a chip built around release 1.4 takes release 1.5 without change. What is new for the chip is in the documents:
+
+- The 140 MHz grade is signed off at the sign-off command's release bars, with the same timing, power and layout figures as release 1.4 (runs 31 and 32).
+- The interface specification states the crossing's timing in reg_clk cycles for core periods of 6.5 to 10 ns (Crossing timing): the round trip, the snapshot interval, and the shortest and longest COEF_BUSY and SYNC_PENDING. Software that polls STATUS can bound its waits by them. A coefficient command clears COEF_BUSY within 15 reg_clk cycles at 140 MHz and 16 at 117.5 MHz in simulation, and a system should allow two cycles more for the synchronizers in silicon.
+
 Release 1.4
 -----------
 

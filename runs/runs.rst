@@ -296,5 +296,35 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0
      - 1,078,507
      - r28_release.rst
+   * - 29
+     - a9549a9, main build (release 1.4's layout)
+     - make hold-correlation on the released layout
+     - +0.117 (7.14 ns), +1.487 (8.51 ns)
+     - 0
+     - +0.178 / +0.051
+     - 0
+     - 0
+     - 1,078,507
+     - r29_hold_correlation.rst
+   * - 30
+     - 8bb001e
+     - testbench at four core periods (make bench-periods, 48 runs), broken crossing copies, mutants and coverage of both grades
+     - not a layout run
+     - none
+     - none
+     - none
+     - none
+     - none
+     - r30_bench_periods.rst
+   * - 31
+     - 8bb001e
+     - make signoff of both grades on release 1.4's DEF: 29 checks each, record failing only on the new bench figures, which were then recorded
+     - +0.117 (7.14 ns), +1.487 (8.51 ns)
+     - 0
+     - +0.178 / +0.051
+     - 0
+     - 0
+     - 1,078,507
+     - r31_signoff.rst
 
-runs/signoff.csv holds the main figures of run 27 for release 1.4 under both configurations, pse and pse_140, as the sign-off command recorded them (``signoff run signoff/pse.toml --record`` and the same for pse_140); run 22's record of release 1.3 is in release 1.3's commit, and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. Release 1.2's record of run 18 is in its own commit. runs/release_1_0_def.md5 to runs/release_1_4_def.md5 hold the md5 sums of the final DEFs of runs 10, 14, 18, 22 and 27, written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.
+runs/signoff.csv holds the main figures of run 27 for release 1.4 under both configurations, pse and pse_140, as the sign-off command recorded them (``signoff run signoff/pse.toml --record`` and the same for pse_140), with the testbench's figures of run 31 (``--only design,bench --record``); run 22's record of release 1.3 is in release 1.3's commit, and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. Release 1.2's record of run 18 is in its own commit. runs/release_1_0_def.md5 to runs/release_1_4_def.md5 hold the md5 sums of the final DEFs of runs 10, 14, 18, 22 and 27, written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.

@@ -1,6 +1,29 @@
 name,figure,value
+pse,bench_coef_busy_checked,128
+pse,bench_coef_busy_lasted_from,10
+pse,bench_coef_busy_lasted_to,16
+pse,bench_coef_busy_read_at_shortest,128
+pse,bench_coef_busy_read_past_longest,128
+pse,bench_core_reset_offsets,39
+pse,bench_core_reset_offsets_reached,39
 pse,bench_cycles,41455
 pse,bench_line_cycles,1035
+pse,bench_meet_abort_margin_cycles,171
+pse,bench_meet_config_launch_steps,1
+pse,bench_meet_config_steps,9
+pse,bench_meet_joined_read_steps,2
+pse,bench_meet_joined_steps,2
+pse,bench_meet_read_steps,9
+pse,bench_meet_write_steps,9
+pse,bench_refused_command_edge,6
+pse,bench_refused_write_edge,5
+pse,bench_register_reset_offsets,39
+pse,bench_register_reset_offsets_reached,39
+pse,bench_sync_pending_checked,10
+pse,bench_sync_pending_lasted_from,8
+pse,bench_sync_pending_lasted_to,14
+pse,bench_sync_pending_read_at_shortest,10
+pse,bench_sync_pending_read_past_longest,10
 pse,cell_area_um2,1.07851e+06
 pse,core_area_um2,3.84922e+06
 pse,die_area_um2,3.93731e+06
@@ -15,8 +38,31 @@ pse,setup_slack_ns,1.48743
 pse,synth_cells,44715
 pse,timed_endpoints,41038
 pse,wire_length_um,3.28628e+06
+pse_140,bench_coef_busy_checked,128
+pse_140,bench_coef_busy_lasted_from,9
+pse_140,bench_coef_busy_lasted_to,15
+pse_140,bench_coef_busy_read_at_shortest,128
+pse_140,bench_coef_busy_read_past_longest,128
+pse_140,bench_core_reset_offsets,43
+pse_140,bench_core_reset_offsets_reached,43
 pse_140,bench_cycles,43084
 pse_140,bench_line_cycles,1035
+pse_140,bench_meet_abort_margin_cycles,163
+pse_140,bench_meet_config_launch_steps,1
+pse_140,bench_meet_config_steps,8
+pse_140,bench_meet_joined_read_steps,1
+pse_140,bench_meet_joined_steps,1
+pse_140,bench_meet_read_steps,8
+pse_140,bench_meet_write_steps,8
+pse_140,bench_refused_command_edge,6
+pse_140,bench_refused_write_edge,5
+pse_140,bench_register_reset_offsets,43
+pse_140,bench_register_reset_offsets_reached,43
+pse_140,bench_sync_pending_checked,10
+pse_140,bench_sync_pending_lasted_from,7
+pse_140,bench_sync_pending_lasted_to,14
+pse_140,bench_sync_pending_read_at_shortest,10
+pse_140,bench_sync_pending_read_past_longest,10
 pse_140,cell_area_um2,1.07851e+06
 pse_140,core_area_um2,3.84922e+06
 pse_140,die_area_um2,3.93731e+06

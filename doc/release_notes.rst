@@ -1,0 +1,36 @@
+Release notes
+=============
+
+Each release of ``pse_top`` is one commit, built from a clean checkout by one ``make release`` and judged by the sign-off command at its release bars. ``make release-build RELEASE=N`` rebuilds an earlier release from its commit and holds its final DEF to the signed-off one (runs/release_*_def.md5). The integration notes say what each release changes for the chip, and the run records hold the figures.
+
+Release 1.5
+-----------
+
+Run 32 (figures of runs 27 and 31). Release 1.4's layout, byte for byte, with both speed grades judged at the sign-off command's release bars. The interface specification states the crossing's timing (round trip, snapshot interval, and the shortest and longest COEF_BUSY and SYNC_PENDING for core periods of 6.5 to 10 ns), and ``make check-crossing-timing`` holds the RTL to it. The testbench, written from that statement, judges every COEF_BUSY and SYNC_PENDING duration, reaches the meeting cases of the crossing by replayed trials that step a write one edge at a time over the longest snapshot interval, sweeps each reset over every core cycle of a transfer, and runs at 6.5, 7.14, 8.51 and 9.97 ns in ``make bench-periods``. Every change against release 1.1's testbench is listed in the testbench notes. The flow library finds the SRAM capture registers with one procedure, and the own read timing of each SRAM is gone. The hold bands were measured on the released layout and kept (run 29).
+
+Release 1.4
+-----------
+
+Commit 9e4ca4f, run 28 (figures of run 27). One layout, built from synthesis at 7.14 ns, with two speed grades judged by their own configurations: signoff/pse.toml (117.5 MHz, core_clk 8.51 ns) and signoff/pse_140.toml (140 MHz, 7.14 ns). Each 512x64 SRAM is clocked ahead of its own read-data capture registers, the capture gates are delayed after the balance, placement sees the clock plan as ideal latencies, the scan chains keep each capture group one run, and the setup repairs' hold buffers are recorded and counted. The outline, pins, SRAM places, power grid, RTL and testbench are release 1.3's, and the functional constraints take the core period from one variable.
+
+117.5 MHz was signed off (SIGNOFF PASS at the release bars, 4,110 hold cells). 140 MHz ended SIGNOFF OPEN: every check of the layout, timing (+0.117 ns of setup at slow), power (95.55 mW) and logic passed, but the testbench, locked at that time, stopped its meet run at 7.14 ns with "case not reached", because its confirming STATUS read came after the coefficient command had been answered. Release 1.5 answers it.
+
+Release 1.3
+-----------
+
+Commit 7900ae6, run 23. Release 1.2 with both clock networks built from the kit set-up's clock cells alone, the clock gates apart. Only the clock stage and what follows it were built again. Setup +1.274 ns at 8.51 ns, 82.81 mW, 1,084,734 um2, 3,820 hold cells, SIGNOFF PASS at the release bars. On this layout the 140 MHz grade missed setup by 0.096 ns on the integrator's line memory reads (run 24), which release 1.4 answered.
+
+Release 1.2
+-----------
+
+Commit 73e00ee, run 19. Release 1.1's function implemented again from synthesis with less power and area in the clock tree's leaves and in the hold repair: 82.92 mW, 1,081,776 um2, setup +1.237 ns, 3,985 hold cells, SIGNOFF PASS at the release bars. It is superseded by release 1.3, because its clock networks hold 335 cells that are not on the kit set-up's clock list (run 20).
+
+Release 1.1
+-----------
+
+Commit e2e5aa8, run 15. Release 1.0's routed block with ECO 1 (every shadowed pixel flagged), applied as a patch and an ECO script on release 1.0's routed database and judged by its own configuration with a frozen table. Its LEF and SDC views are release 1.0's, and its timing views within 9.0 ps of them. The RTL, model, testbench and expected results of ECO 1 were folded into the sources afterwards, and releases 1.2 to 1.4 carry them.
+
+Release 1.0
+-----------
+
+Commit d14b381, run 13 (figures of run 10). The first signed-off layout at 117.5 MHz: setup +1.079 ns, hold +0.073 ns at fast, 1,138,600 um2, SIGNOFF PASS at the release bars.
