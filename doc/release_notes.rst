@@ -6,7 +6,7 @@ Each release of ``pse_top`` is one commit, built from a clean checkout by one ``
 Release 1.5
 -----------
 
-Run 32 (figures of runs 27 and 31). Release 1.4's layout, byte for byte, with both speed grades judged at the sign-off command's release bars. The interface specification states the crossing's timing (round trip, snapshot interval, and the shortest and longest COEF_BUSY and SYNC_PENDING for core periods of 6.5 to 10 ns), and ``make check-crossing-timing`` holds the RTL to it. The testbench, written from that statement, judges every COEF_BUSY and SYNC_PENDING duration, reaches the meeting cases of the crossing by replayed trials that step a write one edge at a time over the longest snapshot interval, sweeps each reset over every core cycle of a transfer, and runs at 6.5, 7.14, 8.51 and 9.97 ns in ``make bench-periods``. Every change against release 1.1's testbench is listed in the testbench notes. The flow library finds the SRAM capture registers with one procedure, and the own read timing of each SRAM is gone. The hold bands were measured on the released layout and kept (run 29).
+Commit 1be9833, run 32 (figures of runs 27 and 31). Release 1.4's layout, byte for byte, with both speed grades signed off at the sign-off command's release bars (SIGNOFF PASS for pse and pse_140, nothing open). The interface specification states the crossing's timing (round trip, snapshot interval, and the shortest and longest COEF_BUSY and SYNC_PENDING for core periods of 6.5 to 10 ns), and ``make check-crossing-timing`` holds the RTL to it. The testbench, written from that statement, judges every COEF_BUSY and SYNC_PENDING duration, reaches the meeting cases of the crossing by replayed trials that step a write one edge at a time over the longest snapshot interval, sweeps each reset over every core cycle of a transfer, and runs at 6.5, 7.14, 8.51 and 9.97 ns in ``make bench-periods``. Every change against release 1.1's testbench is listed in the testbench notes. The flow library finds the SRAM capture registers with one procedure, and the own read timing of each SRAM is gone. The hold bands were measured on the released layout and kept (run 29).
 
 Release 1.4
 -----------

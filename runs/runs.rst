@@ -326,5 +326,15 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0
      - 1,078,507
      - r31_signoff.rst
+   * - 32
+     - 1be9833 (release 1.5), clean checkout
+     - whole make release, 21 of 21 steps: SIGNOFF PASS at the release bars for pse and pse_140, 4,110 hold cells, final DEF release 1.4's
+     - +0.117 (7.14 ns), +1.487 (8.51 ns)
+     - 0
+     - +0.178 / +0.051
+     - 0
+     - 0
+     - 1,078,507
+     - r32_release.rst
 
-runs/signoff.csv holds the main figures of run 27 for release 1.4 under both configurations, pse and pse_140, as the sign-off command recorded them (``signoff run signoff/pse.toml --record`` and the same for pse_140), with the testbench's figures of run 31 (``--only design,bench --record``); run 22's record of release 1.3 is in release 1.3's commit, and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. Release 1.2's record of run 18 is in its own commit. runs/release_1_0_def.md5 to runs/release_1_4_def.md5 hold the md5 sums of the final DEFs of runs 10, 14, 18, 22 and 27, written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.
+runs/signoff.csv holds the main figures of run 27 for release 1.4 under both configurations, pse and pse_140, as the sign-off command recorded them (``signoff run signoff/pse.toml --record`` and the same for pse_140), with the testbench's figures of run 31 (``--only design,bench --record``); run 22's record of release 1.3 is in release 1.3's commit, and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. Release 1.2's record of run 18 is in its own commit. runs/release_1_0_def.md5 to runs/release_1_5_def.md5 hold the md5 sums of the final DEFs of runs 10, 14, 18, 22, 27 and 32 (the last two equal), written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.
