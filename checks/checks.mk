@@ -173,6 +173,7 @@ BENCH_PERIOD_TESTS ?= meet access resets
 BENCH_PERIOD_SEEDS ?= 1 2 3 4
 BENCH_PERIODS_DIR ?= $(SIM_CHECK_DIR)/bench_periods
 BENCH_PERIODS_JOBS ?= 8
+BENCH_PERIODS_PENDING ?= signoff/pending
 BENCH_RTL_FILES ?= rtl/files.f
 BENCH_MODELS = $(addprefix $(KIT_SRAMS)/verilog/RM_IHPSG13_1P_,core_behavioral_bm_bist.v 64x64_c2_bm_bist.v \
   512x64_c2_bm_bist.v) tb/sg13g2_slgcp_1.v
@@ -190,7 +191,7 @@ bench-periods:
 	$(call bench_periods_build,$(BENCH_PERIODS_DIR),$(BENCH_RTL_FILES))
 	python3 checks/bench_periods.py --bench $(BENCH_PERIODS_DIR)/obj/bench --out $(BENCH_PERIODS_DIR)/runs \
 	  --periods $(BENCH_PERIODS) --tests $(BENCH_PERIOD_TESTS) --seeds $(BENCH_PERIOD_SEEDS) \
-	  --pending signoff/pending --jobs $(BENCH_PERIODS_JOBS) $(if $(BENCH_PERIODS_RELEASE),--release)
+	  --pending $(BENCH_PERIODS_PENDING) --jobs $(BENCH_PERIODS_JOBS) $(if $(BENCH_PERIODS_RELEASE),--release)
 
 # crossing timing measured inside the RTL against the interface specification's table
 CROSSING_DIR ?= $(SIM_CHECK_DIR)/crossing_timing
@@ -241,3 +242,19 @@ bench-periods-selftest:
 	    $$dir/run/runs/meet_*.log || exit 1; \
 	done
 	@echo "the four-period runs failed on both bad copies of the crossing"
+	@dir=$(BENCH_PERIODS_DIR)/bad_late; \
+	  printf '%s   open\n' periods:test=meet,period_ns=7.14,seed=1 periods:test=meet,period_ns=7.14,seed=2 \
+	    periods:test=meet,period_ns=8.51,seed=1 periods:test=meet,period_ns=8.51,seed=2 > $$dir/pending; \
+	  $(MAKE) --no-print-directory bench-periods BENCH_PERIODS_DIR=$$dir/open BENCH_RTL_FILES=$$dir/files.f \
+	    BENCH_PERIODS="7.14 8.51" BENCH_PERIOD_TESTS=meet BENCH_PERIOD_SEEDS="1 2" BENCH_PERIODS_PENDING=$$dir/pending \
+	    > $$dir/open.log 2>&1 || exit 1; \
+	  grep -E '^bench periods: passed with 4 open of 4 runs$$' $$dir/open.log || exit 1; \
+	  ! $(MAKE) --no-print-directory bench-periods BENCH_PERIODS_DIR=$$dir/open BENCH_RTL_FILES=$$dir/files.f \
+	    BENCH_PERIODS="7.14 8.51" BENCH_PERIOD_TESTS=meet BENCH_PERIOD_SEEDS="1 2" BENCH_PERIODS_PENDING=$$dir/pending \
+	    BENCH_PERIODS_RELEASE=1 > $$dir/release.log 2>&1 || exit 1; \
+	  grep -E '^bench periods: FAIL, 4 of 4 runs$$' $$dir/release.log || exit 1; \
+	  ! $(MAKE) --no-print-directory bench-periods BENCH_PERIODS_DIR=$(BENCH_PERIODS_DIR)/stale \
+	    BENCH_PERIODS=7.14 BENCH_PERIOD_TESTS=meet BENCH_PERIOD_SEEDS=1 BENCH_PERIODS_PENDING=$$dir/pending \
+	    > $$dir/stale.log 2>&1 || exit 1; \
+	  grep -E '^FAIL periods:test=meet,period_ns=7.14,seed=1: listed as open, but the run passed' $$dir/stale.log || exit 1
+	@echo "listed misses stay open outside a release, fail at one, and a listed run that passes fails"
