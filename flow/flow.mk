@@ -37,7 +37,7 @@ FORCE:
 
 # floorplan
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SETUP) flow/$(FLOW_BLOCK)/floorplan.tcl $(wildcard flow/$(FLOW_BLOCK)/pins.tcl) \
-  flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/power_grid.tcl
+  flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/power_grid.tcl
 
 $(FLOW_BUILD)/2_floorplan.md5: $(FLOORPLAN_INPUTS) FORCE
 	$(call flow_stamp,$(FLOORPLAN_INPUTS))
@@ -52,7 +52,7 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
 # placement
 PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_SETUP) \
-  flow/lib/place.tcl flow/lib/stage.tcl flow/lib/scan.tcl
+  flow/lib/place.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 
 $(FLOW_BUILD)/3_place.md5: $(PLACE_INPUTS) FORCE
 	$(call flow_stamp,$(PLACE_INPUTS))

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_lib_dir stage.tcl]
 source [file join $flow_lib_dir scan.tcl]
+source [file join $flow_lib_dir spares.tcl]
 
 open_stage 2_floorplan {slow fast}
 read_sdc $sdc_func
@@ -11,10 +12,14 @@ set_dont_use $kit_dont_use
 
 # first placement, for the chain order
 global_placement -density $place_density
+assign_spare_clocks
 scan_stitch
 
 # timing-driven placement of the stitched netlist
 global_placement -incremental -timing_driven -density $place_density
+
+# one tie cell for each cluster of placed loads
+share_tie_cells
 estimate_parasitics -placement
 
 # every switching port gets a buffer of its own, which sign-off asks for

@@ -16,7 +16,7 @@ read_spef [file join $build_dir 5_route.spef]
 # The cells that hold repair added, by the stages' records, may go or shrink.
 # Delay cells that other repairs made stay on their nets and may only shrink,
 # and cells that drive a dont_touch net, such as the clock network's balance
-# cells, are left alone.
+# cells, are left alone, as are dont_touch cells such as the spares.
 set removed_file [file join $report_dir hold_cells_removed.txt]
 file delete $removed_file
 set added {}
@@ -34,6 +34,9 @@ set block [ord::get_db_block]
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   if {(([dict exists $added [$inst getName]] && $master in $buffers) || $master in $kit_hold_cells)
       && ![[[$inst findITerm X] getNet] isDoNotTouch]} {
     lappend candidates $inst
@@ -71,9 +74,13 @@ foreach entry $ranked {
     continue
   }
   set choice $master
+  set width [[$inst getMaster] getWidth]
   foreach size $ladder {
     if {$size eq $master} {
       break
+    }
+    if {[[[ord::get_db] findMaster $size] getWidth] > $width} {
+      continue
     }
     replace_cell $name $size
     if {[output_slack $inst] >= $floor} {
@@ -103,7 +110,7 @@ puts "recovery: [llength $candidates] hold cells, [llength $removed] removed, $r
 # the edits and their nets routed again
 # Every net at a changed cell loses its wires, those of the removed cells
 # included, and only those nets are routed again. The smaller cells keep
-# their places, which stay legal.
+# their places, which stay legal, since a cell never takes a wider master.
 set changed {}
 foreach entry $ranked {
   set inst [lindex $entry 0]

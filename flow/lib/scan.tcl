@@ -549,10 +549,15 @@ proc scan_stitch {} {
       }
     }
 
-    # scan_out takes over the last flop's Q net, which drops the tie
+    # scan_out takes over the last flop's Q net, which drops the tie and the
+    # buffer that synthesis put in front of the port
     set out_net [port_net "$::scan_out_port\[$chain\]"]
     foreach iterm [$out_net getITerms] {
+      set inst [$iterm getInst]
       $iterm disconnect
+      if {[buffer_nets $inst] ne ""} {
+        odb::dbInst_destroy $inst
+      }
     }
     foreach iterm [$previous getITerms] {
       $iterm disconnect

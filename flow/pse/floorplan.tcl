@@ -252,6 +252,27 @@ foreach role $roles {
   puts [format "capture band %s: %d registers in %.1f x %.1f um" $role [llength $registers] [expr {$x1 - $x0}] $capture_depth]
 }
 
+# spare cell areas
+# Each is a rectangle of rows, between the halos of the macros around it.
+set column_x1 [expr {$middle_x + $column_width}]
+proc channel {x0 x1 below above} {
+  return [list $x0 [expr {$::macro_y1($below) + $::halo_y}] $x1 [expr {$::macro_y0($above) - $::halo_y}]]
+}
+set spare_areas [list \
+  west [list $core_x0 $core_y0 [expr {$middle_x - $halo_x}] $core_y1] \
+  solve [channel $middle_x $column_x1 coef_lo coef_hi] \
+  integrator [channel $middle_x $column_x1 coef_hi grad_line] \
+  stage0 [channel $middle_x $column_x1 stage0_b stage0_a] \
+  column [list [expr {$column_x1 + $halo_x}] $core_y0 [expr {$east_x - $halo_x}] $core_y1] \
+  stage1 [channel $east_x $core_x1 stage1_b stage1_a]]
+if {$relax_stages > 2} {
+  lappend spare_areas \
+    stage2 [channel $east_x $core_x1 stage2_a stage2_b] \
+    egress [channel $east_x $core_x1 stage2_b stage1_b]
+} else {
+  lappend spare_areas egress [list $east_x $core_y0 $core_x1 [expr {$macro_y0(stage1_b) - $halo_y}]]
+}
+
 # pins
 proc bus_pins {base} {
   set names {}

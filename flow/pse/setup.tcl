@@ -52,6 +52,36 @@ set inverter_cell sg13g2_inv_1
 # placement
 set place_density 0.62
 set tie_separation 2
+
+# shared tie cells
+# A tie net keeps the kit's default fanout limit of 8, and its pins lie within
+# 100 um of half perimeter, which holds its wire near 150 um (about 30 fF,
+# a tenth of the limit) and the ties' wire near 2% of the block's.
+set tie_fanout 8
+set tie_span 100.0
+
+# spare cells
+# Each group sits in four rows, every gate input on one of its ties and no
+# tie over the fanout limit. The flops' reset pins are tied inactive and their
+# data pins low.
+set spare_layout {
+  {flop_0 sg13g2_sdfrbpq_1 tiehi_0 sg13g2_tiehi tielo_0 sg13g2_tielo inv_0 sg13g2_inv_1}
+  {flop_1 sg13g2_sdfrbpq_1 tielo_1 sg13g2_tielo tielo_2 sg13g2_tielo inv_1 sg13g2_inv_1}
+  {mux2_0 sg13g2_mux2_1 mux2_1 sg13g2_mux2_1 xor2_0 sg13g2_xor2_1 nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1
+   nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1 tielo_3 sg13g2_tielo}
+  {a21oi_0 sg13g2_a21oi_1 o21ai_0 sg13g2_o21ai_1 and2_0 sg13g2_and2_1 or2_0 sg13g2_or2_1 buf4_0 sg13g2_buf_4
+   dly_0 sg13g2_dlygate4sd3_1 dly_1 sg13g2_dlygate4sd3_1}
+}
+set spare_ties {
+  tiehi_0 {flop_0/RESET_B flop_1/RESET_B nand2_0 nand2_1 and2_0}
+  tielo_0 {flop_0/D flop_1/D nor2_0 nor2_1 or2_0}
+  tielo_1 {inv_0 inv_1 mux2_0 mux2_1}
+  tielo_2 {xor2_0 a21oi_0 o21ai_0}
+  tielo_3 {buf4_0 dly_0 dly_1}
+}
+set spare_reach 250.0
+# areas whose groups all carry a flop on reg_clk
+set spare_register_areas {solve integrator}
 set threads 4
 
 # speed grade
@@ -100,10 +130,10 @@ dict set guard_bands eco 0.1
 # endpoint class: registers captured from the pixel, result and register
 # ports, SRAM inputs, and every other endpoint
 set hold_bands [dict create]
-# global routes: ports 0.13 ns at worst, SRAM inputs 0.04 ns and registers
-# 0.01 ns at the 5th percentile (run 18); registers keep the ECO's band so
-# that the ECO has little left
-dict set hold_bands global_route {register 0.06 port 0.30 sram 0.10}
+# global routes: ports 0.13 ns at worst and registers 0.01 ns at the 5th
+# percentile (run 18), SRAM inputs 0.134 ns at worst (run 29); registers keep
+# the ECO's band so that the ECO has little left
+dict set hold_bands global_route {register 0.06 port 0.30 sram 0.14}
 # extracted wires, also for the hold recovery: ports 0.02 ns, SRAM inputs
 # 0.03 ns and registers 0.03 ns at worst (run 18)
 dict set hold_bands eco {register 0.05 port 0.12 sram 0.10}
