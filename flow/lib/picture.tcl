@@ -31,6 +31,7 @@ set units {
   u_config_sync registers
 }
 array set unit {}
+array set spare_cells {}
 set unnamed {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -41,6 +42,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     lappend macros $name
+  }
+  if {[regexp {^(spare_[a-z]+[0-9]?_[0-9]+)_} $name -> group]} {
+    lappend spare_cells($group) $inst
+    continue
   }
   foreach {prefix label} $units {
     if {[string equal -length [string length $prefix] $prefix $name] && [string index $name [string length $prefix]] in {. \\ [}} {
@@ -153,11 +158,23 @@ set bottom [ord::dbu_to_microns [$die yMin]]
 set right [ord::dbu_to_microns [$die xMax]]
 set top_edge [ord::dbu_to_microns [$die yMax]]
 set legend_height [expr {0.07 * ($top_edge - $bottom)}]
-set step [expr {($right - $left) / ([llength $groups] / 3)}]
+set entries [lmap {label group color} $groups { list $label $color }]
+if {[array size spare_cells]} {
+  lappend entries [list "+ spares" #ffffff]
+}
+set step [expr {($right - $left) / [llength $entries]}]
 set x [expr {$left + $step / 2}]
-foreach {label group color} $groups {
-  gui::add_label $x [expr {$bottom - $legend_height / 2}] $label center $color 12
+foreach entry $entries {
+  gui::add_label $x [expr {$bottom - $legend_height / 2}] [lindex $entry 0] center [lindex $entry 1] 12
   set x [expr {$x + $step}]
+}
+
+# spare groups, which the highlight groups have no colour left for
+foreach group [array names spare_cells] {
+  set boxes [lmap inst $spare_cells($group) { $inst getBBox }]
+  set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] + [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] + [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]) / 2}]]
+  gui::add_label $x $y "+" center #ffffff 14
 }
 
 # macro names
