@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] .. flow [expr {[info exists ::env
 source $kit_tcl
 
 set placed_def [setting_from_env PLACE_DEF [file join $build_dir 3_place.def]]
+set placed_db [setting_from_env PLACE_DB ""]
+set placed_file [expr {$placed_db ne "" ? $placed_db : $placed_def}]
 set faults 0
 proc fault {message} {
   puts "FAIL $message"
@@ -10,7 +12,7 @@ proc fault {message} {
 proc pass {message} {
   puts "ok   $message"
 }
-foreach file [list $netlist $placed_def] {
+foreach file [list $netlist $placed_file] {
   if {![file exists $file]} {
     puts "FAIL $file is missing"
     exit 1
@@ -43,11 +45,19 @@ foreach register [all_registers -edge_triggered -cells] {
 }
 
 # placed design in a database of its own
-set placed [odb::dbDatabase_create]
-foreach lef [concat [list $kit_tech_lef $kit_cell_lef] $kit_macro_lefs] {
-  odb::read_lef $placed $lef
+# Only one database is open in the router, which alone reads its own
+# databases, so the netlist's is cleared before PLACE_DB is read.
+if {$placed_db ne ""} {
+  ord::clear
+  read_db $placed_db
+  set placed [ord::get_db]
+} else {
+  set placed [odb::dbDatabase_create]
+  foreach lef [concat [list $kit_tech_lef $kit_cell_lef] $kit_macro_lefs] {
+    odb::read_lef $placed $lef
+  }
+  odb::read_def [$placed getTech] $placed_def
 }
-odb::read_def [$placed getTech] $placed_def
 set block [[$placed getChip] getBlock]
 set tech [$placed getTech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -203,11 +213,24 @@ foreach net [$block getNets] {
 }
 
 # scan chains
-proc clock_port {iterm} {
-  set net [$iterm getNet]
+# The port that a pin's net comes from, through cells with one connected input
+# and through clock gates, with the clock gates on the way. A net that no such
+# cell drives ends the trace with no port. Results are kept by net, because
+# the unbuffered clock nets of a placed block have thousands of pins.
+array set traced {}
+proc traced_port {iterm} {
+  set start [$iterm getNet]
+  if {[info exists ::traced($start)]} {
+    return $::traced($start)
+  }
+  set net $start
+  set port ""
+  set gates {}
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      set port [[lindex $bterms 0] getName]
+      break
     }
     set driver ""
     foreach candidate [$net getITerms] {
@@ -216,10 +239,11 @@ proc clock_port {iterm} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      break
     }
     set inst [$driver getInst]
     if {[[$driver getMTerm] getName] eq "GCLK"} {
+      lappend gates [$inst getName]
       set net [[$inst findITerm CLK] getNet]
       continue
     }
@@ -230,11 +254,16 @@ proc clock_port {iterm} {
       }
     }
     if {[llength $inputs] != 1} {
-      return ""
+      break
     }
     set net [[lindex $inputs 0] getNet]
   }
-  return ""
+  set ::traced($start) [list $port $gates]
+  return $::traced($start)
+}
+
+proc clock_port {iterm} {
+  return [lindex [traced_port $iterm] 0]
 }
 
 # The next element of a chain on a net, through repair buffers: the SCD pin
