@@ -528,6 +528,8 @@ foreach gate [lsort [array names sources_of_gate]] {
   }
 }
 
+source [file join [file dirname [info script]] spare_targets.tcl]
+
 if {$faults} {
   puts "placement targets: $faults faults"
   exit 1

@@ -91,6 +91,7 @@ case "$PROFILE" in
     step stage_guard_bands make check-stages
     step hold_cells make hold-cells
     step placement_targets make check-place
+    step placement_targets_final make check-place-final
     step sram_input_reset make check-sram-reset
     step clock_tree make check-clock
     step clock_cells_selftest make check-clock-cells-selftest

@@ -864,7 +864,9 @@ Make targets
    * - check-equivalence-synth, check-equivalence-place
      - the synthesized and the placed netlist against the RTL
    * - check-place
-     - the placement targets: starting utilization, outline, macros, port edges and layers, routing layers and chains
+     - the placement targets: starting utilization, outline, macros, port edges and layers, routing layers, chains, spare groups and tie cells. A spare group must hold its whole mix with every pin where the layout flow puts it, lie outside the macro halos and capture bands and measure at most 25 um each way. The reach of the groups and of their flops is measured on a 5 um grid round the macros.
+   * - check-place-final
+     - the same on the final layout, read from the router's database so that the dont_touch marks of the spare gates and ties are checked too (a DEF does not carry them, and check-place says so)
    * - check-sram-reset
      - that every SRAM input comes from a register without a reset, or is tied
    * - check-clock

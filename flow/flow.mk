@@ -32,7 +32,7 @@ define flow_run
 $(FLOW_ENV) $(2) $(PNR_RUN) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
 
-.PHONY: FORCE floorplan place check-place check-sram-reset check-selftest
+.PHONY: FORCE floorplan place check-place check-place-final check-sram-reset check-selftest
 FORCE:
 
 # floorplan
@@ -80,16 +80,23 @@ place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/reports/3_place.log $(FLOW_BUILD)
 CHECK_DIR = $(FLOW_BUILD)/checks
 
 # A check passes on its exit code and its summary line, so a crash fails.
+# A fourth argument runs the check in another program than OpenROAD.
 define check_run
 @mkdir -p $(CHECK_DIR)
-@status=0; $(FLOW_ENV) $(2) $(OPENROAD) -no_init -exit $(1) > $(3) 2>&1 || status=$$?; \
-  grep -E '^(ok|FAIL|placement targets|SRAM input reset)' $(3) || true; \
+@status=0; $(FLOW_ENV) $(2) $(or $(4),$(OPENROAD) -no_init -exit) $(1) > $(3) 2>&1 || status=$$?; \
+  grep -E '^(ok|FAIL|skip|placement targets|SRAM input reset)' $(3) || true; \
   grep -q -E '^(placement targets|SRAM input reset):' $(3) || { tail -20 $(3); status=1; }; \
   exit $$status
 endef
 
 check-place: $(FLOW_BUILD)/3_place.def $(FLOW_NETLIST)
 	$(call check_run,checks/place_targets.tcl,PLACE_DEF=$<,$(CHECK_DIR)/place_targets.log)
+
+# The final layout is checked in its database, because only the database holds
+# the dont_touch marks, and only the router reads the router's databases.
+check-place-final: $(FLOW_BUILD)/6_final.odb $(FLOW_NETLIST)
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set" >&2; exit 1; }
+	$(call check_run,checks/place_targets.tcl,PLACE_DB=$<,$(CHECK_DIR)/place_targets_final.log,$(PNR_RUN))
 
 check-sram-reset: $(FLOW_BUILD)/3_place.def
 	$(call check_run,checks/sram_reset.tcl,SRAM_DESIGN=$<,$(CHECK_DIR)/sram_reset.log)
