@@ -101,24 +101,33 @@ check-place-final: $(FLOW_BUILD)/6_final.odb $(FLOW_NETLIST)
 check-sram-reset: $(FLOW_BUILD)/3_place.def
 	$(call check_run,checks/sram_reset.tcl,SRAM_DESIGN=$<,$(CHECK_DIR)/sram_reset.log)
 
+# a bad copy of the placed DEF from a sed script of tests/cases, which must
+# change it, and the placement targets check run on it, which must fail
+define place_bad_case
+sed -f tests/cases/$(1).sed $< > $(CHECK_DIR)/$(1).def
+! cmp -s $< $(CHECK_DIR)/$(1).def
+! $(FLOW_ENV) PLACE_DEF=$(CHECK_DIR)/$(1).def $(OPENROAD) -no_init -exit \
+  checks/place_targets.tcl > $(CHECK_DIR)/$(1).log 2>&1
+endef
+
 # Each check must fail on its bad input, with the fault that the input holds.
 # The scan case swaps the scan inputs of two capture registers with those of
 # two registers of the reg_clk chain, so the chains trade tails there and the
-# capture group is split over both, wherever the placement put it.
+# capture group is split over both, wherever the placement put it. The spare
+# cases take one cell out of a group and one whole group out of the layout.
 check-selftest: $(FLOW_BUILD)/3_place.def $(FLOW_NETLIST)
 	@mkdir -p $(CHECK_DIR)
-	sed -f tests/cases/place_targets_bad.sed $< > $(CHECK_DIR)/place_targets_bad.def
-	! $(FLOW_ENV) PLACE_DEF=$(CHECK_DIR)/place_targets_bad.def $(OPENROAD) -no_init -exit \
-	  checks/place_targets.tcl > $(CHECK_DIR)/place_targets_bad.log 2>&1
+	$(call place_bad_case,place_targets_bad)
 	grep -E '^FAIL macro .*u_coef_hi.* is in R90' $(CHECK_DIR)/place_targets_bad.log
-	sed -f tests/cases/place_targets_scan_bad.sed $< > $(CHECK_DIR)/place_targets_scan_bad.def
-	! cmp -s $< $(CHECK_DIR)/place_targets_scan_bad.def
-	! $(FLOW_ENV) PLACE_DEF=$(CHECK_DIR)/place_targets_scan_bad.def $(OPENROAD) -no_init -exit \
-	  checks/place_targets.tcl > $(CHECK_DIR)/place_targets_scan_bad.log 2>&1
+	$(call place_bad_case,place_targets_scan_bad)
 	grep -E '^FAIL capture group u_integrate\.u_fetch\.u_capture_gate\.u_cell .*: 64 flops on chain .*, ([2-9]|[1-9][0-9]+) entries' \
 	  $(CHECK_DIR)/place_targets_scan_bad.log
 	grep -E '^ok   capture group g_relax\\\[0\\\]\.u_relax\.u_fetch\.u_capture_gate\.u_cell .*, 1 entry' \
 	  $(CHECK_DIR)/place_targets_scan_bad.log
+	$(call place_bad_case,place_targets_spare_cell_bad)
+	grep -E '^FAIL spare group solve_00: 22 of 23 cells, nand2_1 missing' $(CHECK_DIR)/place_targets_spare_cell_bad.log
+	$(call place_bad_case,place_targets_spare_group_bad)
+	grep -E '^FAIL spare groups of west: 01 missing among 00 to [0-9]{2}$$' $(CHECK_DIR)/place_targets_spare_group_bad.log
 	tclsh tests/cases/scan_cuts.tcl
 	! $(FLOW_ENV) SRAM_DESIGN=tests/cases/sram_reset_bad.v SRAM_TOP=sram_reset_bad $(OPENROAD) -no_init -exit \
 	  checks/sram_reset.tcl > $(CHECK_DIR)/sram_reset_bad.log 2>&1
