@@ -114,8 +114,9 @@ endef
 # The scan case swaps the scan inputs of two capture registers with those of
 # two registers of the reg_clk chain, so the chains trade tails there and the
 # capture group is split over both, wherever the placement put it. The spare
-# cases take one cell out of a group and one whole group out of the layout.
-check-selftest: $(FLOW_BUILD)/3_place.def $(FLOW_NETLIST)
+# cases take one cell out of a group and one whole group out of the layout,
+# and clear one spare gate's dont_touch in a copy of the database.
+check-selftest: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/3_place.odb $(FLOW_NETLIST)
 	@mkdir -p $(CHECK_DIR)
 	$(call place_bad_case,place_targets_bad)
 	grep -E '^FAIL macro .*u_coef_hi.* is in R90' $(CHECK_DIR)/place_targets_bad.log
@@ -128,6 +129,12 @@ check-selftest: $(FLOW_BUILD)/3_place.def $(FLOW_NETLIST)
 	grep -E '^FAIL spare group solve_00: 22 of 23 cells, nand2_1 missing' $(CHECK_DIR)/place_targets_spare_cell_bad.log
 	$(call place_bad_case,place_targets_spare_group_bad)
 	grep -E '^FAIL spare groups of west: 01 missing among 00 to [0-9]{2}$$' $(CHECK_DIR)/place_targets_spare_group_bad.log
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set" >&2; exit 1; }
+	PLACE_DB_SOURCE=$(FLOW_BUILD)/3_place.odb PLACE_DB_BAD=$(CHECK_DIR)/place_targets_dont_touch_bad.odb \
+	  $(PNR_RUN) tests/cases/place_targets_dont_touch_bad.tcl > $(CHECK_DIR)/place_targets_dont_touch_bad_odb.log 2>&1
+	! $(FLOW_ENV) PLACE_DB=$(CHECK_DIR)/place_targets_dont_touch_bad.odb $(PNR_RUN) \
+	  checks/place_targets.tcl > $(CHECK_DIR)/place_targets_dont_touch_bad.log 2>&1
+	grep -E '^FAIL spare group west_02: inv_1 not dont_touch' $(CHECK_DIR)/place_targets_dont_touch_bad.log
 	tclsh tests/cases/scan_cuts.tcl
 	! $(FLOW_ENV) SRAM_DESIGN=tests/cases/sram_reset_bad.v SRAM_TOP=sram_reset_bad $(OPENROAD) -no_init -exit \
 	  checks/sram_reset.tcl > $(CHECK_DIR)/sram_reset_bad.log 2>&1
