@@ -148,7 +148,7 @@ proc build_spare_group {area number x y} {
   foreach {tie loads} $::spare_ties {
     set inst [$block findInst [spare_name $area $number $tie]]
     set side [expr {[string match tiehi* $tie] ? "hi" : "lo"}]
-    set net [odb::dbNet_create $block [$inst getName]]
+    set net [odb::dbNet_create $block [$inst getName]_net]
     [$inst findITerm [lindex [set ::kit_tie_$side] 1]] connect $net
     $inst setDoNotTouch 1
     foreach load $loads {
@@ -254,12 +254,54 @@ proc box_centre {insts} {
   return [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]]
 }
 
+# input ports whose nets reach a register of the clock through buffers and
+# inverters alone
+proc sampled_ports {clock} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    set found 0
+    for {set depth 0} {$depth < 4 && !$found && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCE SCD}} {
+            continue
+          }
+          if {[is_scan_flop [$inst getMaster]]} {
+            if {[clock_port [clock_iterm $inst]] eq $clock} {
+              set found 1
+            }
+          } elseif {[set pair [buffer_nets $inst]] ne "" && [lindex $pair 1] ne "NULL"} {
+            lappend next [lindex $pair 1]
+          }
+        }
+      }
+      set nets $next
+    }
+    if {$found} {
+      set box [$bterm getBBox]
+      lappend ports [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  return $ports
+}
+
 # The second flop of a group goes on the register clock in the register areas
-# and wherever a register of that clock lies within reach of the group.
+# and wherever a register of that clock lies within reach of the group. The
+# ports that those registers sample count as registers too, because the
+# timing-driven placement moves such a register to its port: a reset
+# synchronizer's first stage moved 930 um to core_rst_n after the first
+# placement.
 proc assign_spare_clocks {} {
   set block [ord::get_db_block]
   set register_clock [lindex $::scan_chain_clocks end]
-  set registers {}
+  set registers [sampled_ports $register_clock]
+  set ports [llength $registers]
   foreach inst [$block getInsts] {
     if {[is_scan_flop [$inst getMaster]] && [spare_group_of [$inst getName]] eq ""
         && [clock_port [clock_iterm $inst]] eq $register_clock} {
@@ -284,7 +326,7 @@ proc assign_spare_clocks {} {
       incr moved
     }
   }
-  puts "spare flops: $moved groups with a flop on $register_clock, [llength $registers] registers on it"
+  puts "spare flops: $moved groups with a flop on $register_clock, [expr {[llength $registers] - $ports}] registers on it and $ports ports that they sample"
 }
 
 # shared tie cells
@@ -403,7 +445,7 @@ proc share_tie_cells {} {
       foreach cluster $clusters {
         set name "tie_${side}_[incr ::tie_count]"
         set inst [odb::dbInst_create $block [master_of $cell] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$inst findITerm $pin] connect $net
         foreach point $cluster {
           [lindex $point 2] connect $net
