@@ -593,6 +593,12 @@ Hold cells
 
 A hold cell is every delay cell of the kit set-up's ``kit_hold_cells`` (sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1), whatever its name, and every cell that a hold repair inserted. The script reads the list from the kit set-up given with ``--kit`` and fails if it cannot. Each stage that repairs hold writes the names of the cells that its repair added to reports/hold_cells_STAGE.txt, one a line, and a stage that removes such cells lists them in reports/hold_cells_removed.txt. A recorded cell counts whatever its master is now. A recorded name that is neither in the netlist nor removed fails the count. The setup repairs' own hold buffers are recorded too (reports/hold_cells_STAGE_setup.txt). With ``--setup-prefix hold``, which the make rule passes, any buffer named hold* that no record lists is counted as well and the report gives their number, which the records leave at none. Releases 1.2 and 1.3 counted without those buffers, 241 of them on a layout of run 26. Layouts built before the records, release 1.1 among them, are counted with ``--inserted-prefix hold`` instead, which takes every buffer named hold*. Exactly one of the records and that prefix must be given.
 
+Spare cells are never hold cells, the spare delay cells (sg13g2_dlygate4sd3_1, named spare_*_dly_*) included. A spare cell is known by its name alone, which must match ``spare_name_pattern`` of the block's setup::
+
+   ^spare_(west|solve|integrator|stage[0-9]|column|egress)_[0-9]{2}_[a-z0-9]+_[0-9]$
+
+The make rules pass the pattern with ``--spares``. Spare cells are left out of every count and of the table, and the report gives their number apart. A hold cell that repair inserted on a scan hop into or out of a spare flop is an ordinary inserted cell and is counted, with the spare flop as its load.
+
 A hold cell is classed by the loads that it delays: from its output through any further hold cells to the first loads that are not hold cells. A cell whose loads fall into several classes takes the first of them in the table.
 
 .. list-table:: Load classes, in order of precedence
@@ -699,7 +705,7 @@ Running them
      - the typical Liberty files of the cells and both SRAMs, the cell LEF
      - pin directions and areas
 
-``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells (6 of them balance cells in runs) and one clock gate. The hold count must pass at a limit of 8 and fail at 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. Each failure is matched on its message.
+``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells (6 of them balance cells in runs), one clock gate and five cells of a spare group (a flop, a delay cell, a NAND gate and its two ties). The hold cell hold3 feeds the spare flop's scan input. The hold count must pass at a limit of 8 with the spare delay cell left out, count 9 and fail once that cell is renamed out of the spare pattern, fail at a limit of 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. Each failure is matched on its message.
 
 Release 1.1's clock levels below were classed when balance cells were still found by name (clock_balance*).
 

@@ -21,7 +21,14 @@ HOLD_REMOVED ?= $(if $(HOLD_PREFIX),,$(wildcard $(FLOW_BUILD)/reports/hold_cells
 HOLD_CELL_LIMIT ?= 4200
 HOLD_OUT ?= $(FLOW_BUILD)/reports/hold_cells
 HOLD_WAY = --kit $(HOLD_KIT) $(addprefix --record ,$(HOLD_RECORDS)) $(addprefix --removed ,$(HOLD_REMOVED)) \
-  $(if $(HOLD_PREFIX),--inserted-prefix $(HOLD_PREFIX),--setup-prefix hold)
+  $(if $(HOLD_PREFIX),--inserted-prefix $(HOLD_PREFIX),--setup-prefix hold) --spares '$(SPARE_PATTERN)'
+
+# Spare cells are known by name alone, from the block's setup. They are never
+# hold cells, not even the spare delay cells.
+SPARE_PATTERN := $(shell echo 'source flow/$(FLOW_BLOCK)/setup.tcl; puts $$spare_name_pattern' | tclsh)
+ifeq ($(SPARE_PATTERN),)
+$(error flow/$(FLOW_BLOCK)/setup.tcl gives no spare_name_pattern)
+endif
 
 POWER_NETLIST ?= $(FLOW_BUILD)/6_final.v
 POWER_TABLE ?= $(BUILD)/signoff/$(FLOW_BLOCK)/power/instances.tsv
@@ -57,16 +64,28 @@ endef
 measure_run = $(MAKE) --no-print-directory FLOW_BUILD=$(1) HOLD_NETLIST=$(MEASURE_CASE).v \
   POWER_NETLIST=$(MEASURE_CASE).v POWER_TABLE=$(MEASURE_CASE)_power.tsv
 
-# The block holds 8 hold cells, of which 7 are delay cells or named hold*. A
-# record naming a cell that is neither in the netlist nor removed, a limit
-# below the count, a build folder without records and a kit set-up without a
-# readable list of buffers as hold cells must each fail.
+# The block holds 8 hold cells, of which 7 are delay cells or named hold*,
+# and a spare group's flop, delay cell, gate and ties. hold3 is on the scan hop
+# into the spare flop and stays counted. Renamed out of the spare pattern, the
+# spare delay cell counts as a ninth. A record naming a cell that is neither in
+# the netlist nor removed, a limit below the count, a build folder without
+# records and a kit set-up without a readable list of buffers as hold cells
+# must each fail.
 hold-cells-selftest: $(FLOW_KIT)
 	$(call measure_records,$(HOLD_TEST_DIR))
 	$(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 > $(HOLD_TEST_DIR)/good.log
 	grep -E '^hold cells: 8 \(limit 8\): passed$$' $(HOLD_TEST_DIR)/good.log
+	grep -E '^spare cells, never hold cells: 5 \(delay cells 1\)$$' $(HOLD_TEST_DIR)/good.log
 	grep -P '^hold1\tsg13g2_dlygate4sd3_1\tinserted\td_scd\tcore_clk\tcore\t2$$' $(HOLD_TEST_DIR)/reports/hold_cells.tsv
 	grep -P '^eco1_repair_7\tsg13g2_buf_4\tinserted\td\tcore_clk\tcore\t1$$' $(HOLD_TEST_DIR)/reports/hold_cells.tsv
+	grep -P '^hold3\tsg13g2_dlygate4sd1_1\tinserted\tscd\treg_clk\treg_clk\t1$$' $(HOLD_TEST_DIR)/reports/hold_cells.tsv
+	! grep -q '^spare_' $(HOLD_TEST_DIR)/reports/hold_cells.tsv
+	sed 's/spare_west_00_dly_0/spare_west_0_dly_0/' $(MEASURE_CASE).v > $(HOLD_TEST_DIR)/renamed.v
+	! cmp -s $(MEASURE_CASE).v $(HOLD_TEST_DIR)/renamed.v
+	! $(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 HOLD_NETLIST=$(HOLD_TEST_DIR)/renamed.v \
+	  HOLD_OUT=$(HOLD_TEST_DIR)/renamed/hold_cells > $(HOLD_TEST_DIR)/renamed.log 2>&1
+	grep -E '^spare cells, never hold cells: 4 \(delay cells 0\)$$' $(HOLD_TEST_DIR)/renamed.log
+	grep -E '^hold cells: 9 \(limit 8\): FAILED$$' $(HOLD_TEST_DIR)/renamed.log
 	$(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 HOLD_PREFIX=hold HOLD_OUT=$(HOLD_TEST_DIR)/prefix/hold_cells \
 	  > $(HOLD_TEST_DIR)/prefix.log
 	grep -E '^hold cells: 7 \(limit 8\): passed$$' $(HOLD_TEST_DIR)/prefix.log
@@ -95,14 +114,15 @@ hold-cells-selftest: $(FLOW_KIT)
 	rm $(HOLD_TEST_DIR)/reports/hold_cells_*.txt
 	! $(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_OUT=$(HOLD_TEST_DIR)/none/hold_cells > $(HOLD_TEST_DIR)/none.log 2>&1
 	grep -E '^hold cells: FAILED \(no record of the cells that hold repair inserted' $(HOLD_TEST_DIR)/none.log
-	@echo "the hold cell count failed on a missing cell, a low limit, a folder without records and three bad kit set-ups"
+	@echo "the hold cell count left out the spare cells, and failed on a spare delay cell renamed out of their pattern, a missing cell, a low limit, a folder without records and three bad kit set-ups"
 
 # The power table without the row of one clock buffer, and with a row for a
-# cell that the netlist lacks, must each fail.
+# cell that the netlist lacks, must each fail. The spare group's five rows add
+# 0.001 mW to the block's 4.485 mW.
 clock-power-selftest: $(FLOW_KIT)
 	$(call measure_records,$(POWER_TEST_DIR))
 	$(call measure_run,$(POWER_TEST_DIR)) clock-power > $(POWER_TEST_DIR)/good.log
-	grep -E '^power groups: 4.485 mW in 37 rows, clock network 0.453 mW in 11 cells: passed$$' $(POWER_TEST_DIR)/good.log
+	grep -E '^power groups: 4.486 mW in 42 rows, clock network 0.453 mW in 11 cells: passed$$' $(POWER_TEST_DIR)/good.log
 	grep -E '^leaves +3 +0.100 +buf_4 1 buf_8 1 inv_8 1$$' $(POWER_TEST_DIR)/good.log
 	grep -E '^balance cells +6 +0.183 +buf_16 2 buf_8 2 buf_2 1 buf_4 1$$' $(POWER_TEST_DIR)/good.log
 	grep -E '^classed by structure, their names matching no rule: leaves 1$$' $(POWER_TEST_DIR)/good.log

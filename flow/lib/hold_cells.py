@@ -559,6 +559,18 @@ def add_hold_arguments(parser):
     parser.add_argument("--setup-prefix", metavar="PREFIX",
                         help="with --record, take the buffers named PREFIX* that no record lists as inserted by "
                              "the hold passes of setup repair")
+    parser.add_argument("--spares", required=True, metavar="PATTERN",
+                        help="regular expression of the spare cells' names, which are never hold cells")
+
+
+def spare_cells(netlist, pattern):
+    if not pattern:
+        raise MeasureError("no spare name pattern, which would take every cell")
+    try:
+        expression = re.compile(pattern)
+    except re.error as error:
+        raise MeasureError(f"spare name pattern {pattern!r}: {error}")
+    return {name for name in netlist.order if expression.search(name)}
 
 
 def select_hold_cells(netlist, library, arguments, delay_cells):
@@ -569,16 +581,18 @@ def select_hold_cells(netlist, library, arguments, delay_cells):
     if arguments.removed and not arguments.record:
         raise MeasureError("--removed needs --record")
 
+    # spare cells first, the spare delay cells among them
+    spares = spare_cells(netlist, arguments.spares)
     origin = {}
     notes = []
     for name in netlist.order:
-        if netlist.masters[name] in delay_cells:
+        if netlist.masters[name] in delay_cells and name not in spares:
             origin[name] = "delay cell"
 
     if arguments.inserted_prefix:
         skipped = Counter()
         for name in netlist.order:
-            if not name.startswith(arguments.inserted_prefix):
+            if not name.startswith(arguments.inserted_prefix) or name in spares:
                 continue
             if library.master(netlist.masters[name]).buffer():
                 origin[name] = "inserted"
@@ -597,10 +611,14 @@ def select_hold_cells(netlist, library, arguments, delay_cells):
     for path in arguments.record:
         for name in read_names(path):
             recorded.add(name)
+            if name in spares:
+                continue
             if name in netlist.masters:
                 origin[name] = "inserted"
             elif name not in removed:
                 errors.append(f"{name} of {path} is neither in the netlist nor removed")
+    if spares & recorded:
+        notes.append(f"spare cells in a record, left out: {len(spares & recorded)}")
     stray = sorted(removed - recorded)
     if stray:
         notes.append(f"removed but in no record: {len(stray)} ({', '.join(stray[:5])}{', ...' if len(stray) > 5 else ''})")
@@ -609,7 +627,7 @@ def select_hold_cells(netlist, library, arguments, delay_cells):
         notes.append(f"listed as removed but still in the netlist, counted: {kept}")
     if arguments.setup_prefix:
         unrecorded = [name for name in netlist.order
-                      if name.startswith(arguments.setup_prefix) and name not in recorded
+                      if name.startswith(arguments.setup_prefix) and name not in recorded and name not in spares
                       and library.master(netlist.masters[name]).buffer()]
         for name in unrecorded:
             origin[name] = "inserted"
@@ -753,6 +771,9 @@ def report(arguments, netlist, library, rows, origin, notes, delay_cells):
     areas = [library.masters[row["master"]].area for row in rows]
     if all(area is not None for area in areas):
         lines.append(f"hold cell area {sum(areas):.1f} um2")
+    spares = spare_cells(netlist, arguments.spares)
+    spare_delay = sum(1 for name in spares if netlist.masters[name] in delay_cells)
+    lines.append(f"spare cells, never hold cells: {len(spares)} (delay cells {spare_delay})")
     lines.extend(notes)
 
     clocks = sorted({row["clock"] for row in rows}, key=lambda clock: (clock in ("port", "logic"), clock))

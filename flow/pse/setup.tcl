@@ -107,6 +107,9 @@ set hold_uncertainty {core_clk 0.05 reg_clk 0.6}
 # routing
 set router_threads 8
 
+# spare cells by name, in a form that Tcl and Python read alike
+set spare_name_pattern {^spare_(west|solve|integrator|stage[0-9]|column|egress)_[0-9]{2}_[a-z0-9]+_[0-9]$}
+
 # guard bands
 # setup slack in ns that each stage may lose against the stage before it
 set guard_bands [dict create]

@@ -46,6 +46,9 @@ module measure_small (core_clk,
  wire q_core_e;
  wire q_reg_a;
  wire q_reg_b;
+ wire q_spare;
+ wire spare_west_00_tiehi_0;
+ wire spare_west_00_tielo_0;
  wire [1:0] dout;
 
  sg13g2_buf_16 clock_trunk_west_0 (.A(core_clk),
@@ -108,7 +111,7 @@ module measure_small (core_clk,
  sg13g2_sdfrbpq_1 \r_reg_a$_DFF_P_  (.Q(q_reg_a),
     .CLK(leaf_reg),
     .RESET_B(rst_n),
-    .SCD(h3),
+    .SCD(q_spare),
     .D(in_b),
     .SCE(scan_en));
  sg13g2_sdfrbpq_1 \r_reg_b$_DFF_P_  (.Q(q_reg_b),
@@ -160,6 +163,20 @@ module measure_small (core_clk,
  sg13g2_tielo u_tie_lo (.L_LO(lo));
  sg13g2_tiehi u_tie_hi (.L_HI(hi));
  sg13g2_antennanp ANTENNA_1 (.A(in_a));
+
+ sg13g2_sdfrbpq_1 spare_west_00_flop_0 (.Q(q_spare),
+    .CLK(leaf_reg),
+    .RESET_B(spare_west_00_tiehi_0),
+    .SCD(h3),
+    .D(spare_west_00_tielo_0),
+    .SCE(scan_en));
+ sg13g2_dlygate4sd3_1 spare_west_00_dly_0 (.A(spare_west_00_tielo_0),
+    .X());
+ sg13g2_nand2_1 spare_west_00_nand2_0 (.A(spare_west_00_tiehi_0),
+    .B(spare_west_00_tiehi_0),
+    .Y());
+ sg13g2_tiehi spare_west_00_tiehi_0 (.L_HI(spare_west_00_tiehi_0));
+ sg13g2_tielo spare_west_00_tielo_0 (.L_LO(spare_west_00_tielo_0));
  assign out_q[1] = dout[1];
  assign out_q[0] = q_core_e;
 endmodule
