@@ -628,11 +628,13 @@ Power by group
 
 clock_power.py reads the per-instance power table of a sign-off run (power/instances.tsv, in W). Every instance of the netlist must have a row with the same master. Rows that are not in the netlist are accepted only for cells without signal pins (fillers and decaps), which are counted in other logic, and any other difference fails and names the instance. Each instance goes to the first group that applies, and the groups must add up to the table's total.
 
-.. list-table:: Power groups
+.. list-table:: Power groups, in order of precedence
    :header-rows: 1
 
    * - Group
      - Instances
+   * - spares
+     - the spare cells, known by name as for the hold cells, the spare flops and ties included
    * - SRAMs
      - macros (a memory in their Liberty description)
    * - registers
@@ -662,7 +664,7 @@ The clock trace starts at core_clk and reg_clk and goes forward through clock ga
    * - tree levels
      - clkbuf_*
 
-The report (reports/power_groups.rpt) gives cells and power of every group, then cells, power and masters of every level, the mean fanout of the leaves (the loads on their outputs over their number) and the sinks reached. It ends on ``power groups: P mW in R rows, clock network C mW in N cells: passed``. reports/power_groups.tsv holds the groups and levels with internal, switching, leakage and total power in mW.
+The report (reports/power_groups.rpt) gives cells, area and power of every group, with the spares' groups and masters on a line of their own, then cells, power and masters of every level, the mean fanout of the leaves (the loads on their outputs over their number) and the sinks reached, the spare flops' clock pins apart. It ends on ``power groups: P mW in R rows, clock network C mW in N cells: passed``. reports/power_groups.tsv holds the groups and levels with internal, switching, leakage and total power in mW, and the groups with their area in um2. Areas come from the cell LEF and, for the SRAMs, from their Liberty files. A master without an area fails the script.
 
 Running them
 ~~~~~~~~~~~~
@@ -705,7 +707,7 @@ Running them
      - the typical Liberty files of the cells and both SRAMs, the cell LEF
      - pin directions and areas
 
-``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells (6 of them balance cells in runs), one clock gate and five cells of a spare group (a flop, a delay cell, a NAND gate and its two ties). The hold cell hold3 feeds the spare flop's scan input. The hold count must pass at a limit of 8 with the spare delay cell left out, count 9 and fail once that cell is renamed out of the spare pattern, fail at a limit of 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. Each failure is matched on its message.
+``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells (6 of them balance cells in runs), one clock gate and five cells of a spare group (a flop, a delay cell, a NAND gate and its two ties). The hold cell hold3 feeds the spare flop's scan input. The hold count must pass at a limit of 8 with the spare delay cell left out, count 9 and fail once that cell is renamed out of the spare pattern, fail at a limit of 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must give the five spare cells a group of their own, 101.6 um2 and 0.001 mW, with 7 registers and 8 hold cells beside it, and 8 registers and 9 hold cells under a pattern that names no spare. They must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. Each failure is matched on its message.
 
 Release 1.1's clock levels below were classed when balance cells were still found by name (clock_balance*).
 

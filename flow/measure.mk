@@ -116,9 +116,11 @@ hold-cells-selftest: $(FLOW_KIT)
 	grep -E '^hold cells: FAILED \(no record of the cells that hold repair inserted' $(HOLD_TEST_DIR)/none.log
 	@echo "the hold cell count left out the spare cells, and failed on a spare delay cell renamed out of their pattern, a missing cell, a low limit, a folder without records and three bad kit set-ups"
 
-# The power table without the row of one clock buffer, and with a row for a
-# cell that the netlist lacks, must each fail. The spare group's five rows add
-# 0.001 mW to the block's 4.485 mW.
+# The spare group's five cells form a group of their own, so its flop is no
+# register and its delay cell no hold cell, which a pattern that names no
+# spare shows. Its rows add 0.001 mW to the block's 4.485 mW. The power table
+# without the row of one clock buffer, and with a row for a cell that the
+# netlist lacks, must each fail.
 clock-power-selftest: $(FLOW_KIT)
 	$(call measure_records,$(POWER_TEST_DIR))
 	$(call measure_run,$(POWER_TEST_DIR)) clock-power > $(POWER_TEST_DIR)/good.log
@@ -126,7 +128,17 @@ clock-power-selftest: $(FLOW_KIT)
 	grep -E '^leaves +3 +0.100 +buf_4 1 buf_8 1 inv_8 1$$' $(POWER_TEST_DIR)/good.log
 	grep -E '^balance cells +6 +0.183 +buf_16 2 buf_8 2 buf_2 1 buf_4 1$$' $(POWER_TEST_DIR)/good.log
 	grep -E '^classed by structure, their names matching no rule: leaves 1$$' $(POWER_TEST_DIR)/good.log
+	grep -E '^spares: 5 cells in 1 group, 101.6 um2, 0.0010 mW: dlygate4sd3_1 1 nand2_1 1 sdfrbpq_1 1 tiehi 1 tielo 1$$' \
+	  $(POWER_TEST_DIR)/good.log
+	grep -E '^sinks: SRAM clock pins 1, register clock pins 7, spare flop clock pins 1$$' $(POWER_TEST_DIR)/good.log
+	grep -P '^spares\t-\t5\t0.001000\t0.000000\t0.000001\t0.001001\t101.61$$' $(POWER_TEST_DIR)/reports/power_groups.tsv
+	grep -P '^registers\t-\t7\t' $(POWER_TEST_DIR)/reports/power_groups.tsv
 	grep -P '^hold cells\t-\t8\t' $(POWER_TEST_DIR)/reports/power_groups.tsv
+	$(call measure_run,$(POWER_TEST_DIR)) clock-power SPARE_PATTERN='^none$$' POWER_OUT=$(POWER_TEST_DIR)/unspared/power_groups \
+	  > $(POWER_TEST_DIR)/unspared.log
+	grep -P '^spares\t-\t0\t' $(POWER_TEST_DIR)/unspared/power_groups.tsv
+	grep -P '^registers\t-\t8\t' $(POWER_TEST_DIR)/unspared/power_groups.tsv
+	grep -P '^hold cells\t-\t9\t' $(POWER_TEST_DIR)/unspared/power_groups.tsv
 	grep -v -P '^clock_balance1\t' $(MEASURE_CASE)_power.tsv > $(POWER_TEST_DIR)/missing.tsv
 	! cmp -s $(MEASURE_CASE)_power.tsv $(POWER_TEST_DIR)/missing.tsv
 	! $(call measure_run,$(POWER_TEST_DIR)) clock-power POWER_TABLE=$(POWER_TEST_DIR)/missing.tsv \
@@ -137,4 +149,4 @@ clock-power-selftest: $(FLOW_KIT)
 	! $(call measure_run,$(POWER_TEST_DIR)) clock-power POWER_TABLE=$(POWER_TEST_DIR)/stray.tsv \
 	  POWER_OUT=$(POWER_TEST_DIR)/stray/power_groups > $(POWER_TEST_DIR)/stray.log 2>&1
 	grep -E '^error: power table row ghost_buf \(sg13g2_buf_1\) is not in the netlist$$' $(POWER_TEST_DIR)/stray.log
-	@echo "the power groups failed on a missing row and on a row that the netlist lacks"
+	@echo "the power groups kept the spares apart, and failed on a missing row and on a row that the netlist lacks"

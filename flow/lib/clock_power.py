@@ -5,10 +5,10 @@ import sys
 from collections import Counter, defaultdict
 
 from hold_cells import (CLOCK_PORTS, Library, MeasureError, add_hold_arguments, base_pin, read_kit_hold_cells,
-                        read_netlist, select_hold_cells, table)
+                        read_netlist, select_hold_cells, spare_cells, table)
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-GROUPS = ("SRAMs", "registers", "clock network", "clock gates", "hold cells", "other logic")
+GROUPS = ("SRAMs", "registers", "clock network", "clock gates", "hold cells", "spares", "other logic")
 LEVELS = ("trunk and spurs", "taps and gate branches", "tree levels", "leaves", "balance cells")
 
 # first match wins, for the cells outside runs
@@ -53,7 +53,7 @@ def read_power(path):
     return rows
 
 
-def trace_network(netlist, library, clocks):
+def trace_network(netlist, library, clocks, spares):
     cells = {}
     gates = {}
     sinks = Counter()
@@ -71,7 +71,7 @@ def trace_network(netlist, library, clocks):
                 master = library.master(netlist.masters[instance])
                 clock_pin = base_pin(pin) in master.clock_pins
                 if master.register and clock_pin:
-                    sinks["register clock pins"] += 1
+                    sinks["spare flop clock pins" if instance in spares else "register clock pins"] += 1
                 elif master.macro and clock_pin:
                     sinks["SRAM clock pins"] += 1
                 elif master.clock_gate and clock_pin:
@@ -165,12 +165,23 @@ def main():
                 print(f"error: power table row {name} ({power[name][0]}) is not in the netlist")
             raise MeasureError(f"power table rows not in the netlist: {len(stray)}, first {stray[0]}")
 
-        network, gates, sinks, others, fanout, runs = trace_network(netlist, library, clocks)
+        spares = spare_cells(netlist, arguments.spares)
+        network, gates, sinks, others, fanout, runs = trace_network(netlist, library, clocks, spares)
+        unknown = sorted({master for master, _ in power.values()
+                          if master not in library.masters or library.masters[master].area is None})
+        if unknown:
+            raise MeasureError(f"masters without an area in the LEF or Liberty files: {', '.join(unknown[:5])}")
     except (MeasureError, OSError) as error:
         print(f"power groups: FAILED ({error})")
         return 1
 
     # groups
+    # Spare cells go to their own group first, so a spare flop is no register.
+    # A spare cell met on the clock trace leaves the network.
+    traced_spares = [name for name in network if name in spares] + [name for name in gates if name in spares]
+    for name in traced_spares:
+        network.pop(name, None)
+        gates.pop(name, None)
     group_of = {}
     level = {}
     how = Counter()
@@ -178,6 +189,8 @@ def main():
         master = library.masters.get(power[name][0])
         if name not in netlist.masters:
             group_of[name] = "other logic"
+        elif name in spares:
+            group_of[name] = "spares"
         elif master.macro:
             group_of[name] = "SRAMs"
         elif master.register:
@@ -195,12 +208,14 @@ def main():
 
     sums = defaultdict(lambda: [0.0] * 4)
     counts = Counter()
+    areas = Counter()
     level_sums = defaultdict(lambda: [0.0] * 4)
     level_counts = Counter()
     level_masters = defaultdict(Counter)
     for name, (master, values) in power.items():
         group = group_of[name]
         counts[group] += 1
+        areas[group] += library.masters[master].area
         sums[group] = [total + value for total, value in zip(sums[group], values)]
         if group == "clock network":
             key = level[name]
@@ -225,17 +240,28 @@ def main():
         lines.append("hold cells: delay cells and the cells of " + " ".join(arguments.record))
     totals = [math.fsum(sums[group][index] for group in GROUPS) for index in range(4)]
     body = []
-    for group, cells, values in [(group, counts[group], sums[group]) for group in GROUPS] + [("total", len(power), totals)]:
+    for group, cells, area, values in [(group, counts[group], areas[group], sums[group]) for group in GROUPS] + \
+            [("total", len(power), sum(areas.values()), totals)]:
         internal, switching, leakage, total = milliwatts(values)
         share = f"{100 * values[3] / table_total:.1f}" if table_total else "-"
-        body.append([group, cells, f"{internal:.3f}", f"{switching:.3f}", f"{leakage:.4f}", f"{total:.3f}", share])
-    lines += [""] + table(["group", "cells", "internal mW", "switching mW", "leakage mW", "total mW", "%"], body)
+        body.append([group, cells, f"{area:.1f}", f"{internal:.3f}", f"{switching:.3f}", f"{leakage:.4f}",
+                     f"{total:.3f}", share])
+    lines += [""] + table(["group", "cells", "area um2", "internal mW", "switching mW", "leakage mW", "total mW", "%"],
+                          body)
     if physical:
         lines.append(f"other logic holds {sum(physical.values())} physical-only rows of the table that are not in the "
                      "netlist: " + ", ".join(f"{master} {count}" for master, count in sorted(physical.items())))
     overlap = sum(1 for name in hold if name in network or name in gates)
     if overlap:
         lines.append(f"hold cells on the clock network, counted there: {overlap}")
+    spare_groups = {name.rsplit("_", 2)[0] for name in spares}
+    spare_masters = Counter(netlist.masters[name].replace("sg13g2_", "") for name in spares)
+    lines.append(f"spares: {len(spares)} cells in {len(spare_groups)} group{'' if len(spare_groups) == 1 else 's'}, "
+                 f"{areas['spares']:.1f} um2, "
+                 f"{sums['spares'][3] * 1e3:.4f} mW" + (": " if spares else "") + " ".join(
+                     f"{master} {count}" for master, count in sorted(spare_masters.items(), key=lambda item: (-item[1], item[0]))))
+    if traced_spares:
+        lines.append(f"spare cells on the clock trace, counted as spares: {len(traced_spares)}")
 
     body = []
     for key in LEVELS:
@@ -266,14 +292,16 @@ def main():
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(arguments.tsv, "w") as handle:
-        handle.write("group\tlevel\tcells\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw\n")
+        handle.write("group\tlevel\tcells\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw\tarea_um2\n")
         for group in GROUPS:
-            handle.write("\t".join([group, "-", str(counts[group])] + [f"{value:.6f}" for value in milliwatts(sums[group])]) + "\n")
+            handle.write("\t".join([group, "-", str(counts[group])] + [f"{value:.6f}" for value in milliwatts(sums[group])]
+                                    + [f"{areas[group]:.2f}"]) + "\n")
             if group == "clock network":
                 for key in LEVELS:
                     handle.write("\t".join([group, key, str(level_counts[key])]
-                                           + [f"{value:.6f}" for value in milliwatts(level_sums[key])]) + "\n")
-        handle.write("\t".join(["total", "-", str(len(power))] + [f"{value:.6f}" for value in milliwatts(totals)]) + "\n")
+                                           + [f"{value:.6f}" for value in milliwatts(level_sums[key])] + ["-"]) + "\n")
+        handle.write("\t".join(["total", "-", str(len(power))] + [f"{value:.6f}" for value in milliwatts(totals)]
+                                + [f"{sum(areas.values()):.2f}"]) + "\n")
     print("\n".join(lines))
     return 0
 
