@@ -4,8 +4,8 @@ import math
 import sys
 from collections import Counter, defaultdict
 
-from hold_cells import (CLOCK_PORTS, Library, MeasureError, add_hold_arguments, base_pin, read_kit_hold_cells,
-                        read_netlist, select_hold_cells, spare_cells, table)
+from hold_cells import (CLOCK_PORTS, MeasureError, add_layout_arguments, base_pin, hold_cells_of, load_layout,
+                        open_text, spare_cells, table)
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 GROUPS = ("SRAMs", "registers", "clock network", "clock gates", "hold cells", "spares", "other logic")
@@ -27,11 +27,7 @@ NAME_RULES = (
 
 def read_power(path):
     rows = {}
-    try:
-        handle = open(path, encoding="utf-8")
-    except OSError as error:
-        raise MeasureError(f"cannot read {path}: {error.strerror}")
-    with handle:
+    with open_text(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header != COLUMNS:
             raise MeasureError(f"{path}: header is not {' '.join(COLUMNS)}")
@@ -118,27 +114,17 @@ def milliwatts(values):
 
 def main():
     parser = argparse.ArgumentParser(description="Split the sign-off power of a layout into groups and the clock network into levels.")
-    parser.add_argument("--netlist", required=True, help="structural Verilog of the layout")
+    add_layout_arguments(parser, clocks=True)
     parser.add_argument("--power", required=True, help="per-instance power table of the sign-off run")
-    parser.add_argument("--lib", action="append", default=[], required=True, help="Liberty file, for pin directions")
-    parser.add_argument("--lef", action="append", default=[], help="LEF file, for physical-only cells")
-    add_hold_arguments(parser)
-    parser.add_argument("--clock", action="append", default=[], help="clock port to trace (default: core_clk and reg_clk)")
     parser.add_argument("--report", required=True, help="report to write")
     parser.add_argument("--tsv", required=True, help="table of the groups and levels to write")
     arguments = parser.parse_args()
     clocks = arguments.clock or list(CLOCK_PORTS)
 
     try:
-        library = Library(arguments.lib, arguments.lef)
-        delay_cells = read_kit_hold_cells(arguments.kit, library)
-        netlist = read_netlist(arguments.netlist, library)
+        library, delay_cells, netlist = load_layout(arguments)
         power = read_power(arguments.power)
-        hold, _, errors = select_hold_cells(netlist, library, arguments, delay_cells)
-        if errors:
-            for error in errors[:20]:
-                print(f"error: {error}")
-            raise MeasureError(f"recorded names neither in the netlist nor removed: {len(errors)}")
+        hold, _ = hold_cells_of(netlist, library, arguments, delay_cells)
 
         # the table against the netlist
         missing = [name for name in netlist.order if name not in power]
@@ -167,10 +153,7 @@ def main():
 
         spares = spare_cells(netlist, arguments.spares)
         network, gates, sinks, others, fanout, runs = trace_network(netlist, library, clocks, spares)
-        unknown = sorted({master for master, _ in power.values()
-                          if master not in library.masters or library.masters[master].area is None})
-        if unknown:
-            raise MeasureError(f"masters without an area in the LEF or Liberty files: {', '.join(unknown[:5])}")
+        library.require_areas(master for master, _ in power.values())
     except (MeasureError, OSError) as error:
         print(f"power groups: FAILED ({error})")
         return 1

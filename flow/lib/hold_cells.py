@@ -206,6 +206,11 @@ class Library:
             raise MeasureError(f"master {name} is in no Liberty or LEF file given, so its pin directions are unknown")
         return self.masters[name]
 
+    def require_areas(self, names):
+        unknown = sorted({name for name in names if self.master(name).area is None})
+        if unknown:
+            raise MeasureError(f"masters without an area in the LEF or Liberty files: {', '.join(unknown[:5])}")
+
 
 # netlist
 VERILOG_TOKEN = re.compile(
@@ -530,13 +535,16 @@ def read_kit_hold_cells(path, library):
     return tuple(cells)
 
 
-def read_names(path):
-    names = []
+def open_text(path):
     try:
-        handle = open(path, encoding="utf-8")
+        return open(path, encoding="utf-8", errors="replace")
     except OSError as error:
         raise MeasureError(f"cannot read {path}: {error.strerror}")
-    with handle:
+
+
+def read_names(path):
+    names = []
+    with open_text(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
             if not text:
@@ -547,7 +555,13 @@ def read_names(path):
     return names
 
 
-def add_hold_arguments(parser):
+def add_layout_arguments(parser, clocks=False):
+    if clocks:
+        parser.add_argument("--clock", action="append", default=[],
+                            help="clock port to trace (default: core_clk and reg_clk)")
+    parser.add_argument("--netlist", required=True, help="structural Verilog of the layout")
+    parser.add_argument("--lib", action="append", default=[], required=True, help="Liberty file, for pin directions")
+    parser.add_argument("--lef", action="append", default=[], help="LEF file, for cell areas and physical-only cells")
     parser.add_argument("--kit", required=True, metavar="KIT_TCL",
                         help="kit set-up whose kit_hold_cells names the delay cells")
     parser.add_argument("--record", action="append", default=[], metavar="FILE",
@@ -571,6 +585,23 @@ def spare_cells(netlist, pattern):
     except re.error as error:
         raise MeasureError(f"spare name pattern {pattern!r}: {error}")
     return {name for name in netlist.order if expression.search(name)}
+
+
+def load_layout(arguments):
+    library = Library(arguments.lib, arguments.lef)
+    delay_cells = read_kit_hold_cells(arguments.kit, library)
+    return library, delay_cells, read_netlist(arguments.netlist, library)
+
+
+def hold_cells_of(netlist, library, arguments, delay_cells):
+    origin, notes, errors = select_hold_cells(netlist, library, arguments, delay_cells)
+    if errors:
+        for error in errors[:20]:
+            print(f"error: {error}")
+        if len(errors) > 20:
+            print(f"error: ... and {len(errors) - 20} more")
+        raise MeasureError(f"recorded names neither in the netlist nor removed: {len(errors)}")
+    return origin, notes
 
 
 def select_hold_cells(netlist, library, arguments, delay_cells):
@@ -819,10 +850,7 @@ def parse_budgets(values):
 
 def main():
     parser = argparse.ArgumentParser(description="Count the hold cells of a final netlist by load class and capture clock.")
-    parser.add_argument("--netlist", required=True, help="structural Verilog of the layout")
-    parser.add_argument("--lib", action="append", default=[], required=True, help="Liberty file, for pin directions")
-    parser.add_argument("--lef", action="append", default=[], help="LEF file, for cell areas")
-    add_hold_arguments(parser)
+    add_layout_arguments(parser)
     parser.add_argument("--limit", type=int, required=True, help="most hold cells allowed")
     parser.add_argument("--budget", action="append", default=[], metavar="GROUP=CELLS",
                         help="budget of a group, shown beside its count")
@@ -832,16 +860,8 @@ def main():
 
     try:
         arguments.budgets = parse_budgets(arguments.budget)
-        library = Library(arguments.lib, arguments.lef)
-        delay_cells = read_kit_hold_cells(arguments.kit, library)
-        netlist = read_netlist(arguments.netlist, library)
-        origin, notes, errors = select_hold_cells(netlist, library, arguments, delay_cells)
-        if errors:
-            for error in errors[:20]:
-                print(f"error: {error}")
-            if len(errors) > 20:
-                print(f"error: ... and {len(errors) - 20} more")
-            raise MeasureError(f"recorded names neither in the netlist nor removed: {len(errors)}")
+        library, delay_cells, netlist = load_layout(arguments)
+        origin, notes = hold_cells_of(netlist, library, arguments, delay_cells)
         rows = classify(netlist, library, origin)
     except (MeasureError, OSError) as error:
         print(f"hold cells: FAILED ({error})")
