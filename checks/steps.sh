@@ -83,6 +83,7 @@ case "$PROFILE" in
     step bench_periods_selftest make bench-periods-selftest
     step hold_cells_selftest make hold-cells-selftest
     step clock_power_selftest make clock-power-selftest
+    step netlist_makeup_selftest make netlist-makeup-selftest
     ;;
   signoff|release)
     step layout make final views
@@ -90,6 +91,7 @@ case "$PROFILE" in
     step views_selftest make check-views-selftest
     step stage_guard_bands make check-stages
     step hold_cells make hold-cells
+    step netlist_makeup make netlist-makeup
     step placement_targets make check-place
     step placement_targets_final make check-place-final
     step sram_input_reset make check-sram-reset

@@ -586,7 +586,7 @@ Run 22 shared the machine with other runs, so its stage times are not comparable
 Hold cells and clock power
 --------------------------
 
-Two scripts measure a final layout, so that the cells spent on hold repair and the power of the clock tree can be compared from one layout to the next. flow/lib/hold_cells.py counts the hold cells, and flow/lib/clock_power.py splits the sign-off power into groups, with the clock network by level. Both read the final netlist (6_final.v) with the pin directions of the typical Liberty files of the cells and of the two SRAMs, and the cell areas from the cell LEF. A master that no file describes, a line that cannot be parsed and a missing file fail them. They read their inputs as they stand and build none.
+Three scripts measure a final layout, so that the cells spent on hold repair, the power of the clock tree and the make-up of the netlist can be compared from one layout to the next. flow/lib/hold_cells.py counts the hold cells, flow/lib/clock_power.py splits the sign-off power into groups, with the clock network by level, and flow/lib/netlist_makeup.py splits the cells by origin. All three read the final netlist (6_final.v) with the pin directions of the typical Liberty files of the cells and of the two SRAMs, and the cell areas from the cell LEF. A master that no file describes, a line that cannot be parsed and a missing file fail them. They read their inputs as they stand and build none.
 
 Hold cells
 ~~~~~~~~~~
@@ -666,10 +666,65 @@ The clock trace starts at core_clk and reg_clk and goes forward through clock ga
 
 The report (reports/power_groups.rpt) gives cells, area and power of every group, with the spares' groups and masters on a line of their own, then cells, power and masters of every level, the mean fanout of the leaves (the loads on their outputs over their number) and the sinks reached, the spare flops' clock pins apart. It ends on ``power groups: P mW in R rows, clock network C mW in N cells: passed``. reports/power_groups.tsv holds the groups and levels with internal, switching, leakage and total power in mW, and the groups with their area in um2. Areas come from the cell LEF and, for the SRAMs, from their Liberty files. A master without an area fails the script.
 
+Netlist make-up
+~~~~~~~~~~~~~~~
+
+flow/lib/netlist_makeup.py splits the instances of the final netlist into six rows by where they came from, and gives the cells and area of each. Each instance takes the first row that applies.
+
+.. list-table:: Rows of the netlist make-up, in order of precedence
+   :header-rows: 1
+
+   * - Row
+     - Instances
+   * - spares
+     - the spare cells, known by name as for the hold cells
+   * - hold cells
+     - the hold cells as hold_cells.py counts them, with the same records or prefix
+   * - clock network
+     - the cells of the clock trace of the power groups (Power by group), and a clock gate that is not in the floorplan
+   * - tie cells
+     - cells with an output and no input (sg13g2_tiehi and sg13g2_tielo) outside the spare groups, whatever their origin
+   * - function
+     - every other cell of the floorplan's database (2_floorplan.def), which holds the synthesized netlist after its scan swap, the scan flops included
+   * - repair cells
+     - the rest, which repair added outside hold repair and the clock tree: port buffers, design and timing repair, remapped logic and antenna diodes
+
+The clock gates are instantiated in the RTL, so they stay in the function row, which names their number. A synthesized cell that repair resized keeps its name and stays in the function row, and one that repair removed is simply absent. The report breaks the rows down by kind (scan flops, clock gates, SRAMs, buffers, inverters, logic, antenna diodes), the tie cells by master, the repair cells also by the leading word of their names (rebuffer, fanout, input and the like), and the spares by master. It also gives the area without the SRAMs, the figure that the release notes quote as cell area.
+
+The total comes from the final DEF. Its cells without signal pins (fill, decap and tap cells) are not counted, and the report names them by master. This kit needs no tap cells, and the layout uses no decap cells. Every other component of the DEF must be an instance of the netlist with the same master and the reverse, and the rows must add up to the DEF's count and area, or the script fails and names the first 20 differences. The report (reports/netlist_makeup.rpt) ends on ``netlist make-up: N cells, A um2, as in the final DEF: passed``, and reports/netlist_makeup.tsv holds the rows with their cells and area.
+
+.. list-table:: Release 1.5's layout (make netlist-makeup)
+   :header-rows: 1
+
+   * - Row
+     - Cells
+     - Area, um2
+   * - function
+     - 43,398 (8,665 scan flops, 89 clock gates, 9 SRAMs)
+     - 2,036,668.7
+   * - tie cells
+     - 7,844 (6,551 sg13g2_tiehi, 1,293 sg13g2_tielo)
+     - 56,928.6
+   * - clock network
+     - 2,534
+     - 38,710.2
+   * - hold cells
+     - 4,110
+     - 58,528.9
+   * - repair cells
+     - 5,388 (3,565 buffers, 1,709 inverters, 113 logic, 1 antenna diode)
+     - 39,365.2
+   * - spares
+     - 0
+     - 0
+   * - total
+     - 63,274, with 134,578 fill cells in the DEF not counted
+     - 2,230,201.7 (1,078,506.6 without the SRAMs)
+
 Running them
 ~~~~~~~~~~~~
 
-``make hold-cells`` and ``make clock-power`` run the scripts on FLOW_BUILD/6_final.v. The make variables below let them measure another layout. Release 1.1, which has no records, is measured after ``make release-build RELEASE=1.1`` as follows (run 16)::
+``make hold-cells``, ``make clock-power`` and ``make netlist-makeup`` run the scripts on FLOW_BUILD/6_final.v. The make variables below let them measure another layout. Release 1.1, which has no records, is measured after ``make release-build RELEASE=1.1`` as follows (run 16)::
 
    R=build/releases/1.1/source/build
    make hold-cells HOLD_NETLIST=$R/eco/pse/6_final.v HOLD_PREFIX=hold HOLD_OUT=build/measure/release_1_1_hold
@@ -700,14 +755,17 @@ Running them
    * - POWER_TABLE
      - build/signoff/FLOW_BLOCK/power/instances.tsv
      - the sign-off run's power table
-   * - HOLD_OUT, POWER_OUT
-     - FLOW_BUILD/reports/hold_cells, FLOW_BUILD/reports/power_groups
+   * - MAKEUP_NETLIST, MAKEUP_DEF, MAKEUP_REFERENCE
+     - FLOW_BUILD/6_final.v, FLOW_BUILD/6_final.def, FLOW_BUILD/2_floorplan.def
+     - the final netlist, the final DEF for the total, and the floorplan's DEF whose cells are the function
+   * - HOLD_OUT, POWER_OUT, MAKEUP_OUT
+     - FLOW_BUILD/reports/hold_cells, FLOW_BUILD/reports/power_groups, FLOW_BUILD/reports/netlist_makeup
      - report, table and log, without their extensions
    * - MEASURE_LIBS, MEASURE_LEF
      - the typical Liberty files of the cells and both SRAMs, the cell LEF
      - pin directions and areas
 
-``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells (6 of them balance cells in runs), one clock gate and five cells of a spare group (a flop, a delay cell, a NAND gate and its two ties). The hold cell hold3 feeds the spare flop's scan input. The hold count must pass at a limit of 8 with the spare delay cell left out, count 9 and fail once that cell is renamed out of the spare pattern, fail at a limit of 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must give the five spare cells a group of their own, 101.6 um2 and 0.001 mW, with 7 registers and 8 hold cells beside it, and 8 registers and 9 hold cells under a pattern that names no spare. They must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. Each failure is matched on its message.
+``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells (6 of them balance cells in runs), one clock gate and five cells of a spare group (a flop, a delay cell, a NAND gate and its two ties). The hold cell hold3 feeds the spare flop's scan input. The hold count must pass at a limit of 8 with the spare delay cell left out, count 9 and fail once that cell is renamed out of the spare pattern, fail at a limit of 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must give the five spare cells a group of their own, 101.6 um2 and 0.001 mW, with 7 registers and 8 hold cells beside it, and 8 registers and 9 hold cells under a pattern that names no spare. They must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. ``make netlist-makeup-selftest`` reads the block with a final DEF (measure_small.def, the 39 cells and three fill cells) and a floorplan DEF (measure_small_floorplan.def). The block must split into 11 function cells, 2 tie cells, 11 clock cells, 8 hold cells, 2 repair cells and 5 spares, and a copy of the final DEF without fanout3 must fail. Each failure is matched on its message.
 
 Release 1.1's clock levels below were classed when balance cells were still found by name (clock_balance*).
 
@@ -888,7 +946,9 @@ Make targets
    * - hold-cells, hold-cells-selftest
      - the hold cells of the final netlist by capture clock and load class, failing over 4,200 (HOLD_CELL_LIMIT), and the count on bad inputs
    * - clock-power, clock-power-selftest
-     - power by group from the sign-off run's per-instance power, with the clock network by level, and the script on bad inputs
+     - power and area by group from the sign-off run's per-instance power, with the spares apart and the clock network by level, and the script on bad inputs
+   * - netlist-makeup, netlist-makeup-selftest
+     - the final netlist's cells and area split into function, tie cells, clock network, hold cells, repair cells and spares, adding up to the final DEF less its fill cells, and the script on a DEF that lacks a cell
    * - check-pins, check-pins-selftest
      - the LEF view's pins, in order and with their shapes, against release 1.1's (runs/release_1_1_pins.txt), and the check on a reference with two pins swapped
    * - compare-views
@@ -910,7 +970,7 @@ Make targets
    * - ci
      - model tests, the sign-off command's function checks of both grades (lock, design and bench only at 140 MHz), synthesis, placement, equivalence, the early sign-off of both grades, the crossing timing, the four-period runs and the checks with their self-tests
    * - signoff
-     - every stage to the views, the project's checks, the hold cell count, the crossing timing, the four-period runs and the whole sign-off command under pse.toml and pse_140.toml side by side, then the power groups
+     - every stage to the views, the project's checks, the hold cell count, the netlist make-up, the crossing timing, the four-period runs and the whole sign-off command under pse.toml and pse_140.toml side by side, then the power groups
    * - release
      - the same from an empty build folder, with both configurations at the sign-off command's release bars and no four-period miss accepted
    * - check-equivalence-final

@@ -34,7 +34,14 @@ POWER_NETLIST ?= $(FLOW_BUILD)/6_final.v
 POWER_TABLE ?= $(BUILD)/signoff/$(FLOW_BLOCK)/power/instances.tsv
 POWER_OUT ?= $(FLOW_BUILD)/reports/power_groups
 
-.PHONY: hold-cells clock-power hold-cells-selftest clock-power-selftest
+# The floorplan's cells, after the scan swap, are the function. The final DEF
+# gives the total, less the fill cells.
+MAKEUP_NETLIST ?= $(FLOW_BUILD)/6_final.v
+MAKEUP_DEF ?= $(FLOW_BUILD)/6_final.def
+MAKEUP_REFERENCE ?= $(FLOW_BUILD)/2_floorplan.def
+MAKEUP_OUT ?= $(FLOW_BUILD)/reports/netlist_makeup
+
+.PHONY: hold-cells clock-power netlist-makeup hold-cells-selftest clock-power-selftest netlist-makeup-selftest
 
 hold-cells:
 	@mkdir -p $(dir $(HOLD_OUT))
@@ -50,11 +57,20 @@ clock-power:
 	  cat $(POWER_OUT).log; \
 	  test $$status -eq 0 && tail -1 $(POWER_OUT).log | grep -q -E '^power groups: .*: passed$$'
 
+netlist-makeup:
+	@mkdir -p $(dir $(MAKEUP_OUT))
+	@status=0; python3 flow/lib/netlist_makeup.py --netlist $(MAKEUP_NETLIST) --def $(MAKEUP_DEF) \
+	  --reference $(MAKEUP_REFERENCE) $(MEASURE_INPUTS) $(HOLD_WAY) --report $(MAKEUP_OUT).rpt --tsv $(MAKEUP_OUT).tsv \
+	  > $(MAKEUP_OUT).log 2>&1 || status=$$?; \
+	  cat $(MAKEUP_OUT).log; \
+	  test $$status -eq 0 && tail -1 $(MAKEUP_OUT).log | grep -q -E '^netlist make-up: [0-9]+ cells, [0-9.]+ um2, as in the final DEF: passed$$'
+
 # The self-tests run the rules on a small hand-written block in tests/cases,
 # with its records copied to a build folder of their own as the stages write them.
 MEASURE_CASE = tests/cases/measure_small
 HOLD_TEST_DIR = $(CHECK_DIR)/hold_cells_selftest
 POWER_TEST_DIR = $(CHECK_DIR)/clock_power_selftest
+MAKEUP_TEST_DIR = $(CHECK_DIR)/netlist_makeup_selftest
 
 define measure_records
 rm -rf $(1) && mkdir -p $(1)/reports
@@ -62,7 +78,8 @@ for stage in cts grt eco removed; do cp $(MEASURE_CASE)_hold_$$stage.txt $(1)/re
 endef
 
 measure_run = $(MAKE) --no-print-directory FLOW_BUILD=$(1) HOLD_NETLIST=$(MEASURE_CASE).v \
-  POWER_NETLIST=$(MEASURE_CASE).v POWER_TABLE=$(MEASURE_CASE)_power.tsv
+  POWER_NETLIST=$(MEASURE_CASE).v POWER_TABLE=$(MEASURE_CASE)_power.tsv \
+  MAKEUP_NETLIST=$(MEASURE_CASE).v MAKEUP_DEF=$(MEASURE_CASE).def MAKEUP_REFERENCE=$(MEASURE_CASE)_floorplan.def
 
 # The block holds 8 hold cells, of which 7 are delay cells or named hold*,
 # and a spare group's flop, delay cell, gate and ties. hold3 is on the scan hop
@@ -150,3 +167,22 @@ clock-power-selftest: $(FLOW_KIT)
 	  POWER_OUT=$(POWER_TEST_DIR)/stray/power_groups > $(POWER_TEST_DIR)/stray.log 2>&1
 	grep -E '^error: power table row ghost_buf \(sg13g2_buf_1\) is not in the netlist$$' $(POWER_TEST_DIR)/stray.log
 	@echo "the power groups kept the spares apart, and failed on a missing row and on a row that the netlist lacks"
+
+# The block's 39 cells split into every row. A final DEF without fanout3,
+# which the netlist still holds, must fail.
+netlist-makeup-selftest: $(FLOW_KIT)
+	$(call measure_records,$(MAKEUP_TEST_DIR))
+	$(call measure_run,$(MAKEUP_TEST_DIR)) netlist-makeup > $(MAKEUP_TEST_DIR)/good.log
+	cut -f 1,2 $(MAKEUP_TEST_DIR)/reports/netlist_makeup.tsv | tr '\t\n' ' ;' \
+	  | grep -x 'row cells;function 11;tie cells 2;clock network 11;hold cells 8;repair cells 2;spares 5;total 39;'
+	grep -E '^not counted, without signal pins: 3 \(sg13g2_fill_1 1, sg13g2_fill_4 1, sg13g2_fill_8 1\)$$' $(MAKEUP_TEST_DIR)/good.log
+	grep -E '^function: scan flops 7, logic 2, SRAMs 1, clock gates 1$$' $(MAKEUP_TEST_DIR)/good.log
+	grep -E '^netlist make-up: 39 cells, 51508.8 um2, as in the final DEF: passed$$' $(MAKEUP_TEST_DIR)/good.log
+	sed -f tests/cases/measure_small_def_bad.sed $(MEASURE_CASE).def > $(MAKEUP_TEST_DIR)/bad.def
+	! cmp -s $(MEASURE_CASE).def $(MAKEUP_TEST_DIR)/bad.def
+	! $(call measure_run,$(MAKEUP_TEST_DIR)) netlist-makeup MAKEUP_DEF=$(MAKEUP_TEST_DIR)/bad.def \
+	  MAKEUP_OUT=$(MAKEUP_TEST_DIR)/bad/netlist_makeup > $(MAKEUP_TEST_DIR)/bad.log 2>&1
+	grep -E '^error: fanout3 \(sg13g2_buf_1\) is in the netlist, not in the final DEF$$' $(MAKEUP_TEST_DIR)/bad.log
+	grep -E '^netlist make-up: FAILED \(rows add up to 39 cells and 51508.8 um2, the final DEF holds 38 cells with signal pins and 51501.6 um2\)$$' \
+	  $(MAKEUP_TEST_DIR)/bad.log
+	@echo "the netlist make-up split the block into its six rows and failed on a final DEF that lacks one of its cells"

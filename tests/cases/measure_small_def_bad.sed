@@ -1,0 +1,2 @@
+/^    - fanout3 /d
+s/^COMPONENTS 42 ;$/COMPONENTS 41 ;/
