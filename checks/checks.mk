@@ -90,18 +90,21 @@ check-views:
 	$(call view_check,$(VIEW_CHECK_DIR))
 
 # A copy of the views with one pin of the LEF on the wrong layer, the setup
-# and hold of one pixel input swapped in the slow Liberty, and in the 140 MHz
+# and hold of one pixel input swapped in the slow Liberty, in the 140 MHz
 # constraints one scan input at the slower grade's quarter period and one
-# pixel budget cut must fail on each.
+# pixel budget cut, and a spare list with a row for a cell that the netlist
+# lacks must fail on each.
 check-views-selftest:
 	rm -rf $(VIEW_BAD_DIR) && mkdir -p $(VIEW_BAD_DIR)
-	ln -s $(abspath $(filter-out %.lef %_slow.lib %_func_140.sdc,$(VIEW_FILES))) $(VIEW_BAD_DIR)/
+	ln -s $(abspath $(filter-out %.lef %_slow.lib %_func_140.sdc %_spares.tsv,$(VIEW_FILES))) $(VIEW_BAD_DIR)/
 	sed -f tests/cases/views_lef_bad.sed $(VIEW_DIR)/$(FLOW_TOP).lef > $(VIEW_BAD_DIR)/$(FLOW_TOP).lef
 	sed -f tests/cases/views_lib_bad.sed $(VIEW_DIR)/$(FLOW_TOP)_slow.lib > $(VIEW_BAD_DIR)/$(FLOW_TOP)_slow.lib
 	sed -f tests/cases/views_sdc_bad.sed $(VIEW_DIR)/$(FLOW_TOP)_func_140.sdc > $(VIEW_BAD_DIR)/$(FLOW_TOP)_func_140.sdc
+	sed -f tests/cases/views_spares_bad.sed $(VIEW_DIR)/$(FLOW_TOP)_spares.tsv > $(VIEW_BAD_DIR)/$(FLOW_TOP)_spares.tsv
 	! cmp -s $(VIEW_DIR)/$(FLOW_TOP).lef $(VIEW_BAD_DIR)/$(FLOW_TOP).lef
 	! cmp -s $(VIEW_DIR)/$(FLOW_TOP)_slow.lib $(VIEW_BAD_DIR)/$(FLOW_TOP)_slow.lib
 	! cmp -s $(VIEW_DIR)/$(FLOW_TOP)_func_140.sdc $(VIEW_BAD_DIR)/$(FLOW_TOP)_func_140.sdc
+	! cmp -s $(VIEW_DIR)/$(FLOW_TOP)_spares.tsv $(VIEW_BAD_DIR)/$(FLOW_TOP)_spares.tsv
 	! $(MAKE) --no-print-directory check-views VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)/selftest \
 	  VIEW_DIR=$(VIEW_BAD_DIR) VIEW_CORNERS=slow > $(VIEW_CHECK_DIR)/selftest.log 2>&1
 	grep -E '^FAIL LEF pin places: 1 off' $(VIEW_CHECK_DIR)/selftest.log
@@ -115,6 +118,8 @@ check-views-selftest:
 	grep -E '^FAIL port budgets of func and func_140: .*, 1 apart$$' $(VIEW_CHECK_DIR)/selftest.log
 	grep -E '^ +input pix_valid max: 3\.4000 ns on core_clk in func, 2\.8500 ns on core_clk in func_140$$' \
 	  $(VIEW_CHECK_DIR)/selftest.log
+	grep -E '^FAIL spare list: [0-9]+ rows? for [0-9]+ spare cells of the netlist, [1-9][0-9]* wrong$$' $(VIEW_CHECK_DIR)/selftest.log
+	grep -E '^ +spare_west_99_inv_0 is not a spare cell of the netlist$$' $(VIEW_CHECK_DIR)/selftest.log
 	tail -1 $(VIEW_CHECK_DIR)/selftest/views.log | grep -E '^views check: [0-9]+ passed, [1-9][0-9]* failed$$'
 	@echo "the views check failed on its bad views"
 

@@ -190,6 +190,40 @@ proc written_constraints {file} {
   return [list $period $release $delays]
 }
 
+# spare cells of a netlist view: name {master clocked}, clocked when it has a CLK pin
+proc netlist_spares {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set spares [dict create]
+  foreach {match master name pins} [regexp -all -inline {\n\s*(\w+)\s+(spare_[^\s(]+)\s*\(([^;]*)\);} $text] {
+    if {[regexp $::spare_name_pattern $name]} {
+      dict set spares $name [list $master [regexp {\.CLK\(} $pins]]
+    }
+  }
+  return $spares
+}
+
+# places of the spare cells in a DEF: name {x y orientation} in um
+proc placed_spares {file} {
+  set stream [open $file]
+  set units 0
+  set places [dict create]
+  while {[gets $stream line] >= 0} {
+    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+    if {[string match "*- spare_*" $line] && $units
+        && [regexp {^\s*- (\S+) \S+ .*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name x y orientation]
+        && [regexp $::spare_name_pattern $name]} {
+      dict set places $name [list [expr {double($x) / $units}] [expr {double($y) / $units}] $orientation]
+    }
+    if {[string match "END COMPONENTS*" $line]} {
+      break
+    }
+  }
+  close $stream
+  return $places
+}
+
 # names missing from found, found with another value, or found and not expected
 proc differences {expected found} {
   set wrong {}
@@ -500,7 +534,8 @@ switch $part {
   "" {
     # views folder and standalone views
     set expected [dict create]
-    foreach ending {.gds .lef .v _pg.v _func.sdc _func_140.sdc _shift.sdc _slow.lib _slow.spef _typ.lib _typ.spef _fast.lib _fast.spef} {
+    foreach ending {.gds .lef .v _pg.v _func.sdc _func_140.sdc _shift.sdc _slow.lib _slow.spef _typ.lib _typ.spef _fast.lib _fast.spef
+        _spares.tsv} {
       dict set expected $top$ending view
     }
     set present [dict create]
@@ -522,6 +557,80 @@ switch $part {
       fault "views stand alone: [join [concat $named $sourcing] {, }] name /opt, constraints/ or source a file"
     } else {
       pass "views stand alone: none names /opt or constraints/, and no SDC sources a file"
+    }
+
+    # spare list against the netlist view and the routed DEF
+    # An empty list passes only where the netlist holds no spare cell.
+    set columns {instance master group area_um2 x_um y_um orientation clock}
+    if {[catch {
+      set spares [netlist_spares [file join $view_dir $top.v]]
+      set places [placed_spares $die_def]
+      set stream [open [file join $view_dir ${top}_spares.tsv]]
+      set lines [split [string trimright [read $stream] \n] \n]
+      close $stream
+    } message]} {
+      fault "spare list: not read ($message)"
+    } else {
+      set wrong {}
+      set listed [dict create]
+      if {[lindex $lines 0] ne [join $columns \t]} {
+        lappend wrong "the first line is not the header [join $columns]"
+      }
+      set number 1
+      foreach line [lrange $lines 1 end] {
+        incr number
+        set fields [split $line \t]
+        if {[llength $fields] != [llength $columns]} {
+          lappend wrong "line $number has [llength $fields] fields, not [llength $columns]"
+          continue
+        }
+        lassign $fields name master group area x y orientation clock
+        if {[dict exists $listed $name]} {
+          lappend wrong "$name is listed more than once"
+          continue
+        }
+        dict set listed $name 1
+        if {![dict exists $spares $name]} {
+          lappend wrong "$name is not a spare cell of the netlist"
+          continue
+        }
+        lassign [dict get $spares $name] netlist_master clocked
+        if {$master ne $netlist_master} {
+          lappend wrong "$name is $master in the list and $netlist_master in the netlist"
+        }
+        if {![regexp {^spare_(.+)_[a-z0-9]+_[0-9]$} $name -> name_group] || $group ne $name_group} {
+          lappend wrong "$name is in group $group"
+        }
+        if {![dict exists $places $name]} {
+          lappend wrong "$name has no place in $die_def"
+        } else {
+          lassign [dict get $places $name] place_x place_y place_orientation
+          if {![string is double -strict $x] || ![string is double -strict $y]
+              || abs($x - $place_x) > 0.0005 || abs($y - $place_y) > 0.0005 || $orientation ne $place_orientation} {
+            lappend wrong [format "%s at (%s %s) %s, the DEF places it at (%.3f %.3f) %s" $name $x $y $orientation \
+              $place_x $place_y $place_orientation]
+          }
+        }
+        if {$clocked && $clock ni [dict keys $port_clocks]} {
+          lappend wrong "$name is clocked, but its clock is '$clock', not one of [dict keys $port_clocks]"
+        } elseif {!$clocked && $clock ne "-"} {
+          lappend wrong "$name has no clock pin, but its clock is '$clock'"
+        }
+      }
+      foreach name [dict keys $spares] {
+        if {![dict exists $listed $name]} {
+          lappend wrong "$name is missing"
+        }
+      }
+      set line "spare list: [dict size $listed] row[expr {[dict size $listed] == 1 ? "" : "s"}] for [dict size $spares] spare cells of the netlist"
+      if {[llength $wrong]} {
+        fault "$line, [llength $wrong] wrong"
+        foreach line [lrange $wrong 0 19] { detail $line }
+      } elseif {![dict size $spares]} {
+        pass "$line: the netlist holds none, and the list is empty"
+      } else {
+        pass "$line, each once with its master, group, place and clock"
+      }
     }
 
     # functional constraints of each speed grade

@@ -926,7 +926,7 @@ Make targets
    * - stages
      - the stage record, printed with the run times
    * - views
-     - the hand-off views in build/BLOCK/views
+     - the hand-off views in build/BLOCK/views, the spare list among them
    * - check-equivalence-synth, check-equivalence-place
      - the synthesized and the placed netlist against the RTL
    * - check-place
@@ -940,7 +940,7 @@ Make targets
    * - check-rc, check-rc-layer-selftest
      - the flow's wire values against OpenRCX on the routed layout, and the check on a length threshold that leaves a layer without a net
    * - check-views, check-views-selftest
-     - the hand-off views against the netlist, the floorplan and the routed block, and the check on bad views
+     - the hand-off views against the netlist, the floorplan and the routed block, the spare list included, and the check on bad views
    * - hold-correlation
      - the flow's hold slack at each repair stage's wire estimate against the sign-off run's, by endpoint class
    * - hold-cells, hold-cells-selftest

@@ -74,6 +74,8 @@ Views
      - timing models in functional use at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
    * - pse_top_slow.spef, pse_top_typ.spef, pse_top_fast.spef
      - extracted wires of the routed block at each corner
+   * - pse_top_spares.tsv
+     - the spare cells, one a row, for functional ECOs (see Spare cells below)
 
 The two SDC files are written from the routed database with the three corners and their parasitics loaded, and their clocks are propagated. Port delays count from the mean clock arrival at the registers (see Clocks and resets). In the views each port delay counts from the clock pin of one register (``-reference_pin``), the one whose clock arrives nearest the mean at all three corners together. The sign-off command picks that register at each corner alone, so its port budgets can differ from the views' by the gap between the two registers' clock arrivals. On the routed block of run 8, timed in OpenROAD at the slow corner with the views' SPEF, the worst slack of each kind of port path differs by up to 11.9 ps between the functional view and the project's constraints read for that corner alone (input hold 18.3 ps against 6.4 ps). Input drivers (sg13g2_buf_8 on the clocks, sg13g2_buf_2 on the other inputs) and output loads of 20 fF stand in for the chip.
 
@@ -81,7 +83,8 @@ Each timing model is written in a session that loads only its own corner, so the
 
 ``make check-views`` checks the views as they stand and builds none. It prints one line for each item and ends on the line ``views check: N passed, M failed``. It passes only with exit code 0 and no failed item, and a view that it cannot read, or a session that stops early, fails it. The items are:
 
-- the folder holds the thirteen views above and nothing else, and no view names /opt or constraints/ or sources a file
+- the folder holds the fourteen views above and nothing else, and no view names /opt or constraints/ or sources a file
+- the spare list has its header and a row for every spare cell of the netlist, each once and nothing else, with the netlist's master, the group of its name, the place and orientation of the routed DEF, a clock port (core_clk or reg_clk) for a cell with a clock pin and ``-`` for any other. An empty list passes only where the netlist holds no spare cell, and the line gives both counts.
 - the LEF's size equals the die of the routed DEF, its signal pins are the netlist's ports with their directions, and each pin lies on the edge and layer that the floorplan gives its port (see Placement and power)
 - the supply netlist has the netlist's ports with VDD and VSS, and every instance is joined to both
 - at each corner, the Liberty has every port with its direction and is timed in OpenROAD as the one instance of a wrapper, and the SPEF annotates every net that has a load
@@ -89,7 +92,7 @@ Each timing model is written in a session that loads only its own corner, so the
 
 For the last item each session gives every checked port a delay of 0 from its clock's edge at the clock pin and takes the worst path of each port and transition. The block's setup and hold are taken as the data delay against the clock latency and library check at the capturing register, as the Liberty gives them, and its clock-to-output as the arrival at the port. The model and the flat block are timed in separate sessions, each with one corner loaded.
 
-The Liberty must agree with the flat timing within 3 ps on setup and hold and within 10 ps on clock-to-output. The input arcs are read at the zero slew that the check applies, so they differ mainly by the delay calculation of the router, which wrote them, against that of OpenROAD. The output arcs are interpolated in a table over the load, with the port's wire lumped into it, and differ more. Each limit is two to three times the worst difference measured on run 8's layout. In the Liberty figures of that run, all but one of the 592 checked arcs differ by more than 10 ps between any two corners, so a model of the wrong corner fails. ``make check-views-selftest`` runs the check on a copy of the views in which pix_r[0] is moved to Metal4 in the LEF and its setup and hold are swapped in the slow Liberty, and whose 140 MHz view gives scan_in[3] the 117.5 MHz budget and cuts pix_valid's, and expects every fault.
+The Liberty must agree with the flat timing within 3 ps on setup and hold and within 10 ps on clock-to-output. The input arcs are read at the zero slew that the check applies, so they differ mainly by the delay calculation of the router, which wrote them, against that of OpenROAD. The output arcs are interpolated in a table over the load, with the port's wire lumped into it, and differ more. Each limit is two to three times the worst difference measured on run 8's layout. In the Liberty figures of that run, all but one of the 592 checked arcs differ by more than 10 ps between any two corners, so a model of the wrong corner fails. ``make check-views-selftest`` runs the check on a copy of the views in which pix_r[0] is moved to Metal4 in the LEF and its setup and hold are swapped in the slow Liberty, whose 140 MHz view gives scan_in[3] the 117.5 MHz budget and cuts pix_valid's, and whose spare list has a row for spare_west_99_inv_0, which no netlist holds, and expects every fault.
 
 One Liberty set serves both grades. It is made from the 117.5 MHz view, and the 140 MHz view gives the same arcs to 0.01 ps. The views check also holds each grade's functional view to its period: core_clk at 8.51 or 7.14 ns, core_rst_n, scan_en, test_mode, scan_in[6:0] and scan_out[6:0] at a quarter of it, the release of core_rst_n bounded by one period, and every other port budget the same in ns in both.
 
@@ -118,6 +121,31 @@ The limits were set from run 8's layout, where the worst differences were +1.12 
      - -0.87 (reg_wdata[29])
      - +2.17 (reg_rdata[27])
      - -2.57 (reg_rdata[10])
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells lie in groups that the floorplan places over every area of rows, for functional ECOs on the routed block. Each group holds the same mix of cells, named spare_AREA_NN_KIND_I with NN counted from 00 within the area, and its gates have their inputs on the group's own tie cells and their outputs open. The spare flops are in the scan chains and on the ungated clock tree. pse_top_spares.tsv lists every spare cell with the columns below, in order of name. Release 1.5's layout has no spare cells, so its list holds the header alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - instance
+     - instance name, such as spare_west_00_nand2_0
+   * - master
+     - cell of the kit
+   * - group
+     - area and number of its group, such as west_00
+   * - area_um2
+     - area of the cell
+   * - x_um, y_um
+     - origin of the cell as the routed DEF places it
+   * - orientation
+     - DEF orientation (N, S, FN, FS and so on)
+   * - clock
+     - for a flop, the clock port that its clock pin reaches through the tree, core_clk or reg_clk, and ``-`` for every other cell
 
 Outline and pins
 ----------------

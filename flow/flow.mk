@@ -270,7 +270,7 @@ VIEW_WORK = $(FLOW_BUILD)/views_work
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func func_140 shift
 VIEW_FILES = $(addprefix $(VIEW_DIR)/$(FLOW_TOP),.gds .lef .v _pg.v $(VIEW_MODES:%=_%.sdc) \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) _spares.tsv)
 
 $(VIEW_DIR)/$(FLOW_TOP)_%.spef: $(FLOW_BUILD)/6_final.odb flow/lib/views.tcl
 	@mkdir -p $(VIEW_WORK)
@@ -307,6 +307,12 @@ $(VIEW_DIR)/$(FLOW_TOP).lef: $(FLOW_BUILD)/6_final.odb flow/lib/views.tcl
 	$(call stage_run,flow/lib/views.tcl,VIEW_STEP=abstract,$(VIEW_WORK)/views_abstract.log)
 
 $(VIEW_DIR)/$(FLOW_TOP).v $(VIEW_DIR)/$(FLOW_TOP)_pg.v: $(VIEW_DIR)/$(FLOW_TOP).lef ;
+
+# one row a spare cell, with its master, group, area, place and a flop's clock
+$(VIEW_DIR)/$(FLOW_TOP)_spares.tsv: $(FLOW_BUILD)/6_final.odb flow/lib/views.tcl flow/lib/scan.tcl
+	@mkdir -p $(VIEW_WORK)
+	$(call stage_run,flow/lib/views.tcl,VIEW_STEP=spares,$(VIEW_WORK)/views_spares.log)
+	@grep '^spare list:' $(VIEW_WORK)/views_spares.log
 
 $(VIEW_DIR)/$(FLOW_TOP).gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(@D)

@@ -54,6 +54,40 @@ switch $step {
     write_verilog -include_pwr_gnd -remove_cells $kit_fill_cells [file join $view_dir ${top}_pg.v]
   }
 
+  spares {
+    # Placement needs no timing views, and the clock of a flop is the port
+    # that its clock pin traces back to.
+    source [file join $flow_lib_dir scan.tcl]
+    read_db [file join $build_dir 6_final.odb]
+    set orientations {R0 N R90 W R180 S R270 E MY FN MX FS MXR90 FW MYR90 FE}
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![regexp $spare_name_pattern $name]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set clock -
+      if {[is_scan_flop $master]} {
+        set clock [clock_port [clock_iterm $inst]]
+        if {$clock eq ""} {
+          error "spare flop $name reaches no clock port"
+        }
+      }
+      lassign [$inst getLocation] x y
+      lappend rows [list $name [$master getName] [regsub {^spare_(.+)_[a-z0-9]+_[0-9]$} $name {\1}] \
+        [format %.4f [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]] \
+        [format %.3f [microns $x]] [format %.3f [microns $y]] [dict get $orientations [$inst getOrient]] $clock]
+    }
+    set stream [open [file join $view_dir ${top}_spares.tsv] w]
+    puts $stream [join {instance master group area_um2 x_um y_um orientation clock} \t]
+    foreach row [lsort -index 0 $rows] {
+      puts $stream [join $row \t]
+    }
+    close $stream
+    puts "spare list: [llength $rows] spare cells"
+  }
+
   default {
     error "unknown view step $step"
   }
