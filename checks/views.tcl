@@ -622,7 +622,8 @@ switch $part {
           lappend wrong "$name is missing"
         }
       }
-      set line "spare list: [dict size $listed] row[expr {[dict size $listed] == 1 ? "" : "s"}] for [dict size $spares] spare cells of the netlist"
+      set rows [expr {[llength $lines] - 1}]
+      set line "spare list: $rows row[expr {$rows == 1 ? "" : "s"}] for [dict size $spares] spare cells of the netlist"
       if {[llength $wrong]} {
         fault "$line, [llength $wrong] wrong"
         foreach line [lrange $wrong 0 19] { detail $line }
