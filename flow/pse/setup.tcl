@@ -55,8 +55,8 @@ set tie_separation 2
 
 # shared tie cells
 # A tie net keeps the kit's default fanout limit of 8, and its pins lie within
-# 100 um of half perimeter, which holds its wire near 150 um (about 30 fF,
-# a tenth of the limit) and the ties' wire near 2% of the block's.
+# 100 um of half perimeter, which holds its wire near 150 um and its load
+# near 70 fF, under a quarter of the default limit of 0.3 pF.
 set tie_fanout 8
 set tie_span 100.0
 
@@ -137,9 +137,9 @@ set hold_bands [dict create]
 # percentile (run 18), SRAM inputs 0.134 ns at worst (run 29); registers keep
 # the ECO's band so that the ECO has little left
 dict set hold_bands global_route {register 0.06 port 0.30 sram 0.14}
-# extracted wires, also for the hold recovery: ports 0.02 ns, SRAM inputs
-# 0.03 ns and registers 0.03 ns at worst (run 18)
-dict set hold_bands eco {register 0.05 port 0.12 sram 0.10}
+# extracted wires, also for the hold recovery: ports 0.02 ns and registers
+# 0.03 ns at worst (run 18), SRAM inputs 0.03 ns at worst (runs 29 and 33)
+dict set hold_bands eco {register 0.05 port 0.12 sram 0.05}
 
 # setup repair reserves
 # At 7.14 ns the logic keeps about 0.5 ns after placement, and the stages
