@@ -1051,11 +1051,12 @@ delay_captures
 # own node and on the node above where its driver is a chain cell, each
 # straight or behind up to three chain cells of its own, with every size of
 # its buffer. It takes the choice whose lead on the latest register comes nearest
-# macro_check_lead without passing macro_check_cap, 20 ps under the skew
-# limit. Routing takes 0.03 to 0.09 ns more off the lead (run 21). Chain
-# cells left without a load go.
-set macro_check_lead 0.565
-set macro_check_cap 0.575
+# macro_check_lead without passing macro_check_cap, 40 ps under the skew
+# limit, because the check's own route after the stage read a lead 0.03 ns
+# above the stage's (run 33). Routing takes 0.03 to 0.09 ns more off the lead
+# (run 21). Chain cells left without a load go.
+set macro_check_lead 0.550
+set macro_check_cap 0.560
 
 proc slow_arrival {iterm} {
   set sides {}
