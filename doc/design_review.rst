@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The review of the power and area recovery of release 1.2 added DR20 to DR23, which concern the clock tree and the hold repair, the review of release 1.3, which takes the clock networks from the kit's clock cells alone, added DR24 to DR28, the review of release 1.4, a 140 MHz speed grade on the same block, added DR29 to DR33, and the review of release 1.5, which signs the 140 MHz grade off on release 1.4's layout with a testbench that reaches every meeting case by construction, added DR34 to DR40. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The review of the power and area recovery of release 1.2 added DR20 to DR23, which concern the clock tree and the hold repair, the review of release 1.3, which takes the clock networks from the kit's clock cells alone, added DR24 to DR28, the review of release 1.4, a 140 MHz speed grade on the same block, added DR29 to DR33, the review of release 1.5, which signs the 140 MHz grade off on release 1.4's layout with a testbench that reaches every meeting case by construction, added DR34 to DR40, and the review of release 1.6, a new layout with shared tie cells and spare cells, added DR41 to DR44. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,23 @@ The plan was reviewed against the requirements before any design work, by workin
      - low
      - The own read timing (``make sram-reads``) is removed. The read target stands on the sign-off command's worst setup slack at 7.14 ns, which bounds every read, and each SRAM's own figure is its lead in the clock-tree check.
      - the slack check and setup goal of pse_140 (+0.117 ns against +0.05 ns, runs 31 and 32); the clock-tree check's leads
+   * - DR41
+     - A metal-only fix on a short reg_clk path cannot meet hold. reg_clk has 0.6 ns of hold uncertainty and its registers about 0.21 ns of clock-to-output, so a short register-to-register path needs about 0.4 ns of added delay at the fast corner. A spare gate gives a few hundredths of a ns and the group's buf_4 about 0.04 ns.
+     - serious
+     - Every group carries two delay cells (sg13g2_dlygate4sd3_1, about 0.28 ns each at fast), also where both flops are on core_clk, so that the mix is the same everywhere.
+     - the placement targets check counts both delay cells in every group of the final layout (``make check-place-final``); the sign-off hold check of the first metal-only ECO
+   * - DR42
+     - The reach rule left an area of rows out and measured through macros. The integrator channel was not listed, Manhattan distance passed a site in a stage channel that lies 1.7 mm from a group by any route round the stage's macro, and a group of either clock counted for every register.
+     - serious
+     - Every area of rows has its own grid of groups, reach is measured along a path that crosses no macro, and it is met by the flops of each clock. flop_1 is on reg_clk in the solve and integrator channels and wherever a reg_clk register, or a port that one samples, lies within reach after the first placement.
+     - the placement targets check on the final layout: every row site, every core_clk register and every reg_clk register within 250 um round the macros (``make check-place-final``, runs 33 and 34); its self-test with one group removed
+   * - DR43
+     - The tie target lay below the fanout floor. The kit's Liberty gives a default fanout limit of 8, which sign-off applies, so the 6,551 tied-high and 1,293 tied-low pins need at least 981 tie cells, and a target of 1,000 that counted the spare groups' ties too could not be met.
+     - moderate
+     - At most 1,200 tie cells outside the spare groups and none over eight pins. Clusters of at most eight pins within 100 um of half perimeter, their nets dont_touch so that design repair does not split them again.
+     - the placement targets check's tie count and largest tie net, and the sign-off electrical check (runs 33 and 34)
+   * - DR44
+     - An ungated spare flop cannot stand in for a gated register. A spare flop on the ungated tree loads D in every stalled cycle, so a register of the shadow loop's gated clock, such as ECO 1's flags, would be overwritten.
+     - moderate
+     - Every group has two mux2, one for the hold path of each flop, and a gated use brings the unit's enable in through the mux.
+     - the placement targets check on the group mix; the testbench of the first metal-only ECO

@@ -344,6 +344,95 @@ The power grid uses Metal1 rails, Metal5 stripes running east to west and TopMet
 
 Signals route on Metal1 to Metal5.
 
+Tie cells
+~~~~~~~~~
+
+The kit's only scan flop has a reset pin, so every register without a reset ties RESET_B high. With the SRAMs' unused mask and BIST inputs and a few constant register inputs, the block ties 7,844 pins: 6,551 high and 1,293 low. The Liberty files give every output a default fanout limit of 8, which sign-off applies, so the tied pins need at least 819 tie-high and 162 tie-low cells (981 in all).
+
+Tie cells are shared by location once the loads are placed, after the timing-driven global placement. The pins of each polarity are taken in Hilbert-curve order over the die, or along the pin edge for each SRAM, and cut into clusters of at most 8 pins whose bounding box has a half perimeter of at most 100 um. Neighbouring clusters that still fit together are merged. Each cluster gets one tie cell at the centre of its box, or for an SRAM in the first row in front of its halo. The tie nets are dont_touch, because design repair would otherwise split every tie net that it finds long.
+
+A tie net carries no transition, so the span is limited by the wire that it adds, not by timing. A cluster within 100 um of half perimeter has a tree of about 150 um, which is about 29 fF at 0.19 fF/um. With eight RESET_B pins of 4.8 fF it loads its tie with about 68 fF, under a quarter of the default limit of 0.3 pF. On release 1.5's placement, the rule gave 1,427 tie cells with a span of 60 um, 1,156 with 80 um, 1,086 with 100 um and 1,025 with 150 um. 100 um is the shortest span that keeps clear of the target of 1,200 with room for a new placement. The tie nets then hold about 60 mm of wire, or 2% of the block's 3.3 m.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stand in groups for metal-only fixes after release. Every group has the same 23 cells in four rows, 23.0 x 15.1 um and 337.5 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Use
+   * - flop_0, flop_1
+     - sg13g2_sdfrbpq_1
+     - registers, flop_0 on core_clk and flop_1 on core_clk or reg_clk
+   * - mux2_0, mux2_1
+     - sg13g2_mux2_1
+     - hold path of a flop that stands in for a gated register, one for each flop
+   * - nand2_0, nand2_1, nor2_0, nor2_1, inv_0, inv_1
+     - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - logic
+   * - xor2_0, a21oi_0, o21ai_0, and2_0, or2_0
+     - sg13g2_xor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_and2_1, sg13g2_or2_1
+     - logic
+   * - buf4_0
+     - sg13g2_buf_4
+     - drive
+   * - dly_0, dly_1
+     - sg13g2_dlygate4sd3_1
+     - hold delay
+   * - tiehi_0, tielo_0 to tielo_3
+     - sg13g2_tiehi, sg13g2_tielo
+     - the group's own ties
+
+Cells are named spare_AREA_NN_CELL, for example spare_west_07_mux2_1, where AREA is one of west, solve, integrator, stage0, column, stage1, stage2 and egress and NN counts the area's groups from 00. Every gate input is on one of the group's ties, every gate output is open, and the gates and ties are dont_touch. The ties take eight pins each at most, so a group needs five: tiehi_0 drives both flops' reset pins and the nand2 and and2 inputs, and the four tie-low cells drive the rest. The flops have D low and RESET_B inactive, are clocked straight from their clock's ungated tree and are stitched into the scan chains by location like every other register. They are not dont_touch, because the tree builder stops at a dont_touch sink. An ECO register that stands in for a gated one keeps its value through one of the group's mux2, with the unit's enable brought in, since the scan flop has no enable.
+
+A register on reg_clk, whose hold uncertainty is 0.6 ns, needs about 0.4 ns of added delay at the fast corner behind a short path, so every group has two delay cells (about 0.28 ns each at fast). The second is kept in every group so that the mix does not depend on the flops' clocks.
+
+Groups stand on a grid over each area of rows: the west strip, the solve, integrator and stage 0 channels of the middle column, the column channel, and the stage 1, stage 2 and egress channels of the east column. An area of W by H um with an nx by ny grid leaves no point farther than W/(2 nx) + H/(2 ny) from a group's centre, and each area takes the smallest grid that keeps this within 250 um once the groups are moved clear of the capture bands and onto whole rows. Inside one area this distance is a path that crosses no macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Rows, um
+     - Grid
+     - Groups
+     - Farthest point, um
+   * - west strip
+     - 855 x 1,546
+     - 4 x 6
+     - 24
+     - 236
+   * - solve channel
+     - 784 x 222
+     - 3 x 1
+     - 3
+     - 242
+   * - integrator channel
+     - 784 x 320
+     - 5 x 1
+     - 5
+     - 239
+   * - stage 0, 1 and 2 channels
+     - 784 x 231
+     - 3 x 1
+     - 3 each
+     - 247
+   * - column channel
+     - 50 x 1,546
+     - 1 x 4
+     - 4
+     - 248
+   * - egress
+     - 784 x 257
+     - 4 x 1
+     - 4
+     - 226
+
+The 49 groups hold 1,127 cells and 16,536 um2, 1.6% of the cell area. flop_1 is on reg_clk in every group of the solve and integrator channels, which hold most of the register domain outside the west strip, and in every other group within 250 um of a reg_clk register or of a port that such a register samples after the first placement. The timing-driven placement moves a register that samples a port next to that port, by up to 930 um. Every core_clk register then lies within 250 um of a core_clk spare flop and every reg_clk register within 250 um of a reg_clk spare flop, measured round the macros. The placement targets check holds the mix, the ties, the open outputs, dont_touch and the three reaches on the final layout.
+
 Clocking
 --------
 
