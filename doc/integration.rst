@@ -3,6 +3,16 @@ Integration notes
 
 ``pse_top`` is a hard macro of 2,509.92 x 1,568.70 um for the web-inspection camera controller. Its signal pins lie on its four edges on Metal3 and Metal4, its supply pins are TopMetal1 stripes, and TopMetal2 is left to the chip. The figures below are those of run 10, the layout of commit 9d584dc with the hold guard bands, signed off by a whole run of the sign-off command (run record "Runs 9 and 10: hold guard bands"). Its floorplan, placement, pins and scan chains equal those of run 8 (commit 09e8804), from which the pin and chain tables were first read. Each table names the check that measured it, so that a later run can replace its figures.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of release 1.5's RTL, with its tie cells shared by location and spare cells for metal-only ECOs (specification, Tie cells and Spare cells). The outline, the pins (release 1.1's, ``make check-pins``), the SRAM places, the power grid, the constraints and both speed grades are release 1.5's. The cells are placed and routed anew, so the chip takes release 1.6's views in full:
+
+- The timing views moved against release 1.5's (``make compare-views``). At slow the core inputs' setup and hold requirements moved by up to 0.59 ns and their clock-to-output by 0.02 ns, the register interface by up to 0.66 ns either way, the scan ports by up to 0.54 ns, and the pixel and result ports by at most 0.14 ns. At fast the changes are about 40% of these. Every port path meets the constraints of both grades at every corner (sign-off slack checks, run 34).
+- The scan chains hold the 98 spare flops besides the block's 8,665, so chains 0 to 6 hold 1,114 or 1,115 flops and chain 7 holds 963 (see Test). Test patterns must be generated for the new chains.
+- Power on the workload at typical is 84.46 mW at 117.5 MHz and 97.23 mW at 140 MHz, of which the spare cells take 0.47 mW, almost all of it in the spare flops' clock pins (run 34).
+- pse_top_spares.tsv lists the 1,127 spare cells with their masters, groups, places and clocks (see Views). A chip-level ECO uses only these cells and changes metal alone. A spare gate's inputs come off its group's tie net and its output is open, so a fix cuts the tie connections that it needs and wires the gate in. The spare flops are on the ungated trees of core_clk (81) and reg_clk (17) and in the scan chains, with D tied low and RESET_B tied high. A flop that stands in for a gated register keeps its value through one of the group's two mux2, with the unit's enable brought in. Each group has two delay cells, which a short path needs on reg_clk, where hold uncertainty is 0.6 ns. Every row site lies within 250 um of a group, and every register within 250 um of a spare flop of its own clock, measured round the macros.
+
 Release 1.5
 -----------
 
@@ -408,7 +418,7 @@ Test
 
 scan_en selects the scan input of every flop, opens all 89 clock gates through their test enables (runs 8 and 10), and deselects every SRAM (A_MEN low), so shifting writes no memory. test_mode does one thing: it takes the reset synchronizers out of the path, so that core_rst_n and reg_rst_n drive the register resets directly. The reset pins must therefore stay high while the chains shift, or they clear every register that has a reset.
 
-.. list-table:: Scan chains: release 1.0 from runs 8 and 10 (placement log and placement targets check), release 1.1 from run 14 (ECO stage log and placement targets check), release 1.2 from run 18 (placement log and placement targets check)
+.. list-table:: Scan chains: release 1.0 from runs 8 and 10 (placement log and placement targets check), release 1.1 from run 14 (ECO stage log and placement targets check), release 1.2 from run 18 (placement log and placement targets check), release 1.6 from run 34 (placement targets check on the final database), spare flops included
    :header-rows: 1
 
    * - Chain
@@ -418,6 +428,7 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - Flops, release 1.0
      - Flops, release 1.1
      - Flops, release 1.2
+     - Flops, release 1.6
    * - 0
      - scan_in[0]
      - scan_out[0]
@@ -425,6 +436,7 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - 1,102
      - 1,103
      - 1,102
+     - 1,114
    * - 1
      - scan_in[1]
      - scan_out[1]
@@ -432,6 +444,7 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - 1,102
      - 1,103
      - 1,103
+     - 1,114
    * - 2
      - scan_in[2]
      - scan_out[2]
@@ -439,6 +452,7 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - 1,102
      - 1,103
      - 1,103
+     - 1,114
    * - 3
      - scan_in[3]
      - scan_out[3]
@@ -446,6 +460,7 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - 1,102
      - 1,102
      - 1,102
+     - 1,115
    * - 4
      - scan_in[4]
      - scan_out[4]
@@ -453,6 +468,7 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - 1,102
      - 1,103
      - 1,103
+     - 1,114
    * - 5
      - scan_in[5]
      - scan_out[5]
@@ -460,6 +476,7 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - 1,102
      - 1,102
      - 1,103
+     - 1,114
    * - 6
      - scan_in[6]
      - scan_out[6]
@@ -467,6 +484,7 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - 1,103
      - 1,103
      - 1,103
+     - 1,115
    * - 7
      - scan_in[7]
      - scan_out[7]
@@ -474,8 +492,9 @@ scan_en selects the scan input of every flop, opens all 89 clock gates through t
      - 946
      - 946
      - 946
+     - 963
 
-The chains hold all 8,661 flops of release 1.0 and all 8,665 of releases 1.1 and 1.2. Release 1.1's ECO put one flag flop into each of chains 0, 1, 2 and 4. The chains are stitched by location after the first placement, so their lengths and order belong to each run: release 1.2, placed anew from the folded RTL, has one flop fewer in chain 0 and one more in chain 5 than release 1.1, and every chain's order is new. No chain mixes clocks or inverts, and none ends on a synchronizer's first stage or on a flop that drives a port. In run 8 the scan-shift check shifted random bits, ones and zeros through all eight chains of the routed layout at 25 MHz in simulation.
+The chains hold all 8,661 flops of release 1.0 and all 8,665 of releases 1.1 and 1.2, and release 1.6's chains hold its 8,665 flops and 98 spare flops, 81 on core_clk and 17 on reg_clk. Release 1.1's ECO put one flag flop into each of chains 0, 1, 2 and 4. The chains are stitched by location after the first placement, so their lengths and order belong to each run: release 1.2, placed anew from the folded RTL, has one flop fewer in chain 0 and one more in chain 5 than release 1.1, and every chain's order is new. No chain mixes clocks or inverts, and none ends on a synchronizer's first stage or on a flop that drives a port. In run 8 the scan-shift check shifted random bits, ones and zeros through all eight chains of the routed layout at 25 MHz in simulation.
 
 SRAMs
 -----

@@ -311,6 +311,38 @@ The first synthesis counted both values of RELAX_STAGES on the same RTL (slow co
 
 The cell area column includes the SRAMs. RELAX_STAGES stays 3, which gives the nine SRAMs of the requirements.
 
+The layout adds scan, the clock networks, tie cells, repair and spare cells to the synthesized netlist. Release 1.6's final netlist holds 57,989 cells with signal pins (``make netlist-makeup``, run 34), besides 133,000 fill cells. Spare cells are counted first, by name, then the hold cells as ``make hold-cells`` counts them, the clock trees' buffers and inverters, and the tie cells. Every other cell of the floorplan's netlist, which is the synthesized one after the scan swap, counts as function, and the rest as repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Cells
+     - Area, um2
+   * - function (8,665 scan flops, 89 clock gates, 9 SRAMs among them)
+     - 43,273
+     - 2,034,983
+   * - tie cells
+     - 1,088
+     - 7,896
+   * - clock networks
+     - 2,699
+     - 41,713
+   * - hold cells
+     - 4,073
+     - 58,460
+   * - repair buffers and cells
+     - 5,729
+     - 41,869
+   * - spare cells, 49 groups
+     - 1,127
+     - 16,536
+   * - total
+     - 57,989
+     - 2,201,458 (1,049,763 without the SRAMs)
+
+Release 1.5's final netlist held 63,274 cells, 7,844 of them tie cells of 56,929 um2, one for every tied pin.
+
 Floorplan
 ---------
 
@@ -440,7 +472,7 @@ core_clk enters on the west edge. The clock pins of a macro column lie in pocket
 
 Every register tap, every gate and every tap or inner gate of a split gate is a unit of the balance step, and so is each SRAM branch. The balance delays the early units towards the latest with chains of the smallest clock buffer, whose last cell is sized for its loads. Units with one feeder share one chain and leave it at the node where their own need ends, so that one chain behind a spur serves its pocket's register taps and SRAM branch, and one behind a gate buffer serves that gate's taps. The first cells of each chain take the early units' loads off the nets that the latest units share, which makes the latest units earlier before the rest is delayed. The budget is about 2.0 ns of insertion at slow against the limit of 2.7 ns. The strong buffers (buf_16) carry the trunk and the spurs, and the taps where their first wires are long. The tree builder's levels take cells up to size 8, and its leaves buf_2, buf_4, inv_2 and inv_4 for a slew of at most 0.2 ns at the slow corner, against the clock slew limit of 150 ps at the typical corner. The nine SRAMs hang on their own branches and are clocked ahead of the registers, by at most 0.58 ns at slow on the estimate that the clock-tree check reads after the clock stage, within the skew limit of 0.6 ns that counts their clock pins among the core sinks. Routing took 0.04 to 0.09 ns off that lead in release 1.3, which leaves 0.43 to 0.53 ns at slow. The early clock takes about 0.45 ns of the SRAM inputs' hold requirement at the slow corner (up to 1.1 ns on A_DIN), and delay cells at the pin edges take the rest. The registers that drive the SRAM inputs stay on the normal tree, since most have only 0.13 to 0.22 ns of hold at fast on their own inputs. reg_clk enters on the north edge and has its own small tree.
 
-The skew at the 512x64 SRAMs is planned, so that each leads its own read-data capture registers by about the skew window. The capture registers of a line prefetch sit behind one clock gate: the integrator's serves u_grad_line, and each relaxation stage's serves both of that stage's SRAMs. After the balance, each of the four capture gates takes chain cells of the smallest clock buffer ahead of its clock pin while its earliest register is more than 0.03 ns short of the aim: the latest register outside the capture groups plus 0.05 ns, or the latest capture group where that is later. Each cell takes the size that brings the group nearest the aim, and a cell that still passes the aim by more than 0.03 ns is taken back, because a group past the aim would take the lead from every other SRAM. The capture groups are then the latest sinks, within about 0.06 ns of each other on the clock stage's estimate. Each SRAM branch then leads the latest register by 0.565 ns at slow on the clock-tree check's estimate, at most 0.575 ns, from its own node or the node above, straight or behind up to three chain cells of its own. Both steps are taken again once the clock stage's setup repair is placed, whose cell moves shifted one capture group 0.035 ns earlier and the others up to 0.04 ns later, and both come before the first hold repair. A capture path and its SRAM's part at the pocket's spur. A relaxation stage's capture gate is among the latest units even before it is delayed, because it lies two gate levels below the spur, so no chain above the stage's gate can be shared with the SRAM's. The clock-tree check reports each SRAM's lead on its own capture registers at every corner, with the path below the last common node on each side and what the derates take of it.
+The skew at the 512x64 SRAMs is planned, so that each leads its own read-data capture registers by about the skew window. The capture registers of a line prefetch sit behind one clock gate: the integrator's serves u_grad_line, and each relaxation stage's serves both of that stage's SRAMs. After the balance, each of the four capture gates takes chain cells of the smallest clock buffer ahead of its clock pin while its earliest register is more than 0.03 ns short of the aim: the latest register outside the capture groups plus 0.05 ns, or the latest capture group where that is later. Each cell takes the size that brings the group nearest the aim, and a cell that still passes the aim by more than 0.03 ns is taken back, because a group past the aim would take the lead from every other SRAM. The capture groups are then the latest sinks, within about 0.06 ns of each other on the clock stage's estimate. Each SRAM branch then leads the latest register by 0.550 ns at slow on the clock-tree check's estimate, at most 0.560 ns, from its own node or the node above, straight or behind up to three chain cells of its own. The cap lies 40 ps under the skew limit, because the check's own route after the stage read a lead 0.03 ns above the stage's in run 33. Both steps are taken again once the clock stage's setup repair is placed, whose cell moves shifted one capture group 0.035 ns earlier and the others up to 0.04 ns later, and both come before the first hold repair. A capture path and its SRAM's part at the pocket's spur. A relaxation stage's capture gate is among the latest units even before it is delayed, because it lies two gate levels below the spur, so no chain above the stage's gate can be shared with the SRAM's. The clock-tree check reports each SRAM's lead on its own capture registers at every corner, with the path below the last common node on each side and what the derates take of it.
 
 Timing budgets
 --------------
@@ -449,7 +481,7 @@ The 512x64 SRAM gives read data 6.42 to 6.56 ns after its clock at the slow corn
 
     slack = L - 0.05 (P_SRAM + P_capture) - 0.32 ns
 
-at 7.14 ns. The skew limit of 0.6 ns counts the SRAM clock pins among the core sinks, so L is at most the skew once the capture registers are the latest sinks and the SRAM the earliest. The clock stage sets it to about 0.56 ns on its estimate, which routing cut to 0.42 to 0.48 ns at slow in run 27. The two paths part at the pocket's spur, P_SRAM + P_capture is 2.45 to 2.62 ns, and the derates take 0.12 to 0.13 ns of the lead. The reads then kept +0.117 ns at worst at sign-off. The SRAM's clock-to-output grows by about 0.07 ns if its clock slew rises from 0.06 to 0.35 ns, and the branch buffers hold it near 0.07 ns.
+at 7.14 ns. The skew limit of 0.6 ns counts the SRAM clock pins among the core sinks, so L is at most the skew once the capture registers are the latest sinks and the SRAM the earliest. The clock stage set it to about 0.56 ns on its estimate in release 1.4, which routing cut to 0.42 to 0.48 ns at slow in run 27, and the reads kept +0.117 ns at worst at sign-off. Release 1.6's clock stage sets it to about 0.55 ns, routing cuts it to 0.39 to 0.44 ns, and the reads keep +0.075 ns (run 34). The two paths part at the pocket's spur, P_SRAM + P_capture is 2.45 to 2.62 ns, and the derates take 0.12 to 0.13 ns of the lead. The SRAM's clock-to-output grows by about 0.07 ns if its clock slew rises from 0.06 to 0.35 ns, and the branch buffers hold it near 0.07 ns.
 
 140 MHz is the fastest round grade that single-cycle reads of this macro allow. 150 MHz (6.67 ns) would need about 0.8 ns of nominal lead, beyond the skew limit, and would leave the coefficient read inside the shadow loop at about +0.002 ns. It would need a two-cycle read, which changes the architecture and rests on the macro holding its output through a write cycle.
 
@@ -486,30 +518,33 @@ The flow builds at 7.14 ns, where the logic keeps about 0.5 ns after placement. 
 
 Hold is repaired at global route and in the ECO, each time at the slow and fast corners together and on that stage's own wire estimate. The clock stage repairs only setup, because its placement estimates read hold up to 0.5 ns away from sign-off, and every change to the clock tree is made before the first hold repair. Each repair keeps a hold guard band beyond the clock's hold uncertainty, which covers how much better the stage's estimate reads than sign-off on the routed block, and mends only the ends that miss it, with the largest delay cell (dlygate4sd3_1) first. After detailed routing, the hold recovery removes or shrinks every hold cell whose paths keep the ECO band at slow and fast without it, and the ECO mends what is left. The bands were measured by ``make hold-correlation``, which times every hold endpoint with each stage's wire estimate and compares it with the sign-off run's slack on the same layout. Endpoints fall into three classes: registers that capture from a data or scan input port, SRAM inputs, and every other endpoint (register to register and output ports).
 
-.. list-table:: Hold guard bands, ns, and the differences measured on release 1.2's layout (run 18)
+.. list-table:: Hold guard bands, ns, and the differences measured on release 1.2's layout (run 18) and release 1.6's (run 35)
    :header-rows: 1
 
    * - Stage
      - Port captures
      - SRAM inputs
      - Other endpoints
-     - Measured difference (port, SRAM, other)
+     - Run 18 (port, SRAM, other)
+     - Run 35 (port, SRAM, other)
    * - global route
      - 0.30
-     - 0.10
+     - 0.14
      - 0.06
      - 0.13 at worst, 0.04 at the 5th percentile (1.20 at worst), 0.01 at the 5th percentile (0.10 at worst)
+     - 0.12 at worst, 0.24 at worst (0.12 at the 5th percentile), 0.08 at the 5th percentile
    * - ECO and hold recovery
      - 0.12
-     - 0.10
+     - 0.05
      - 0.05
      - 0.02, 0.03, 0.03 at worst
+     - 0.03, 0.03, 0.05 at worst
 
-For the SRAM inputs and the other endpoints the global-route band covers 95% of the difference, since a band that covered the last few paths would pad thousands, and the ECO, whose band covers the worst difference on extracted wires, repairs what is left. The port band covers the worst difference at both stages. The port captures read best in the flow because their port delays count from a reference register that the constraints choose nearest the mean clock arrival at every corner loaded. The flow loads the slow and fast corners together, and the register that suits both can differ from the one that sign-off, which loads one corner at a time, chooses. On release 1.1's layout, with hold repaired at the clock stage, the port captures read 0.55 to 0.72 ns better on placement estimates.
+The register band at global route covers 95% of the difference, since a band that covered the last few paths would pad thousands, and the ECO, whose band covers the worst difference on extracted wires, repairs what is left. The SRAM band at global route is the worst difference that release 1.4's layout gave at slow (0.134 ns, run 29), and the ECO's SRAM band the worst on the extraction of runs 29 and 33 (0.031 ns). On release 1.6's layout (run 35) the global-route SRAM band covers the 5th percentile but not the worst difference, 0.24 ns at slow, the register band at global route falls 0.016 ns short at slow, where only 19 endpoints come within 0.3 ns of sign-off, and the ECO's register band falls 0.001 ns short at fast. Sign-off's hold slack stays positive at every corner, at least +0.036 ns, because the ECO and the recovery judge the extraction. The port band covers the worst difference at both stages. The port captures read best in the flow because their port delays count from a reference register that the constraints choose nearest the mean clock arrival at every corner loaded. The flow loads the slow and fast corners together, and the register that suits both can differ from the one that sign-off, which loads one corner at a time, chooses. On release 1.1's layout, with hold repaired at the clock stage, the port captures read 0.55 to 0.72 ns better on placement estimates.
 
 A port band's excess over that of the other endpoints is applied to the ports' minimum input delay while hold is repaired or judged, so that it pads only the paths from the ports. The SRAM band's excess is applied as extra hold uncertainty on the SRAMs' clock pins. Releases 1.0 and 1.1 carried the port band as extra uncertainty on the capturing registers' clock pins, which also padded every register-to-register path into them, chain 7's scan hops among them.
 
-A hold cell is every delay cell and every buffer that a hold repair added, whatever its name (each repair records them). Setup repair also pads hold on its own with buffers named hold*, which each setup repair records as well, so that the hold recovery may remove them and the count sees them. The count on the final netlist is held to at most 4,200. Its budget by class follows the figures measured on release 1.4's layout (run 27):
+A hold cell is every delay cell and every buffer that a hold repair added, whatever its name (each repair records them). Setup repair also pads hold on its own with buffers named hold*, which each setup repair records as well, so that the hold recovery may remove them and the count sees them. The count on the final netlist is held to at most 4,200. Its budget by class follows the figures measured on release 1.6's layout (run 34):
 
 .. list-table::
    :header-rows: 1
@@ -519,23 +554,23 @@ A hold cell is every delay cell and every buffer that a hold repair added, whate
      - Measured
      - Reason
    * - reg_clk paths
-     - 2,530
-     - 2,507
-     - 946 scan hops on chain 7, each about 0.43 ns short at fast under reg_clk's 0.6 ns uncertainty, which two dlygate4sd3_1 give, and a third cell on about a third of them for reg_clk's skew
+     - 2,590
+     - 2,560
+     - 963 scan hops on chain 7, the 17 spare flops on reg_clk among them, each about 0.43 ns short at fast under reg_clk's 0.6 ns uncertainty, which two dlygate4sd3_1 give, and a third cell on about a third of them for reg_clk's skew
    * - SRAM inputs
-     - 1,030
-     - 1,009
-     - 678 pins, A_DIN needing up to 1.05 ns at slow, of which the early SRAM clock covers about 0.45 ns
+     - 1,100
+     - 1,076
+     - 678 pins, A_DIN needing up to 1.05 ns at slow, of which the early SRAM clock covers about 0.45 ns, and the global-route band of 0.14 ns
    * - core_clk registers
-     - 400
-     - 378
+     - 260
+     - 238
      - the measured count with room, the setup repairs' own hold buffers from before the tree among them
    * - other logic and ports
-     - 240
-     - 216
-     - the measured count with room, within the limit of 4,200
+     - 250
+     - 199
+     - the rest of the limit of 4,200
 
-Releases 1.2 and 1.3 held budgets of 2,400, 900, 500 and 400 and did not count the buffers of setup repair, and release 1.3's reg_clk and SRAM classes (2,447 and 933) stood over them. The clock networks hold no delay cells.
+Release 1.4's layout held 2,507, 1,009, 378 and 216 against budgets of 2,530, 1,030, 400 and 240 (run 27). Releases 1.2 and 1.3 held budgets of 2,400, 900, 500 and 400 and did not count the buffers of setup repair, and release 1.3's reg_clk and SRAM classes (2,447 and 933) stood over them. The clock networks hold no delay cells.
 
 Parasitics
 ----------

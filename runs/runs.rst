@@ -336,5 +336,35 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0
      - 1,078,507
      - r32_release.rst
+   * - 33
+     - a87e9dc to a3f40cc
+     - layouts with spare groups and shared tie cells: four flow faults mended, layouts A to D; A signed off but for its record, 998 um2 short of the area target; D the release's layout
+     - +0.109 (7.14 ns, A); flow +0.037 (D)
+     - 0
+     - +0.033 / +0.033 (A)
+     - 0
+     - 0
+     - 1,051,042 (A), 1,049,763 (D)
+     - r33_spares_and_ties.rst
+   * - 34
+     - 810e881 and the record, layout D
+     - make signoff, 23 of 23 steps, both grades SIGNOFF PASS with 30 checks; the record taken again with --record
+     - +0.075 (7.14 ns), +1.445 (8.51 ns)
+     - 0
+     - +0.168 / +0.036
+     - 0
+     - 0
+     - 1,049,763
+     - r34_signoff.rst
+   * - 35
+     - layout D
+     - make hold-correlation against run 34's sign-off: the SRAM and register bands at global route and the register band on the extraction fall short, listed open
+     - not a layout run
+     - none
+     - none
+     - none
+     - none
+     - none
+     - r35_hold_correlation.rst
 
-runs/signoff.csv holds the main figures of run 27 for release 1.4 under both configurations, pse and pse_140, as the sign-off command recorded them (``signoff run signoff/pse.toml --record`` and the same for pse_140), with the testbench's figures of run 31 (``--only design,bench --record``); run 22's record of release 1.3 is in release 1.3's commit, and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. Release 1.2's record of run 18 is in its own commit. runs/release_1_0_def.md5 to runs/release_1_5_def.md5 hold the md5 sums of the final DEFs of runs 10, 14, 18, 22, 27 and 32 (the last two equal), written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.
+runs/signoff.csv holds the main figures of run 34 for release 1.6's layout under both configurations, pse and pse_140, as the sign-off command recorded them (``signoff run signoff/pse.toml --record`` and the same for pse_140); the record of run 27 with run 31's testbench figures, for releases 1.4 and 1.5, is in release 1.5's commit, run 22's record of release 1.3 is in release 1.3's commit, and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. Release 1.2's record of run 18 is in its own commit. runs/release_1_0_def.md5 to runs/release_1_5_def.md5 hold the md5 sums of the final DEFs of runs 10, 14, 18, 22, 27 and 32 (the last two equal), written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.

@@ -24,20 +24,20 @@ pse,bench_sync_pending_lasted_from,8
 pse,bench_sync_pending_lasted_to,14
 pse,bench_sync_pending_read_at_shortest,10
 pse,bench_sync_pending_read_past_longest,10
-pse,cell_area_um2,1.07851e+06
+pse,cell_area_um2,1.04976e+06
 pse,core_area_um2,3.84922e+06
 pse,die_area_um2,3.93731e+06
 pse,die_aspect,1.6
 pse,excepted_endpoints,7744
 pse,exceptions,20
-pse,hold_slack_ns,0.05073
+pse,hold_slack_ns,0.035785
 pse,max_delays_ns,68.51
 pse,period_ns,8.51
-pse,power_mw,83.0127
-pse,setup_slack_ns,1.48743
+pse,power_mw,84.457
+pse,setup_slack_ns,1.44504
 pse,synth_cells,44715
-pse,timed_endpoints,41038
-pse,wire_length_um,3.28628e+06
+pse,timed_endpoints,41234
+pse,wire_length_um,3.30987e+06
 pse_140,bench_coef_busy_checked,128
 pse_140,bench_coef_busy_lasted_from,9
 pse_140,bench_coef_busy_lasted_to,15
@@ -63,20 +63,20 @@ pse_140,bench_sync_pending_lasted_from,7
 pse_140,bench_sync_pending_lasted_to,14
 pse_140,bench_sync_pending_read_at_shortest,10
 pse_140,bench_sync_pending_read_past_longest,10
-pse_140,cell_area_um2,1.07851e+06
+pse_140,cell_area_um2,1.04976e+06
 pse_140,core_area_um2,3.84922e+06
 pse_140,die_area_um2,3.93731e+06
 pse_140,die_aspect,1.6
 pse_140,excepted_endpoints,7744
 pse_140,exceptions,20
-pse_140,hold_slack_ns,0.05073
+pse_140,hold_slack_ns,0.035785
 pse_140,max_delays_ns,67.14
 pse_140,period_ns,7.14
-pse_140,power_mw,95.5511
-pse_140,setup_slack_ns,0.117431
+pse_140,power_mw,97.234
+pse_140,setup_slack_ns,0.075043
 pse_140,synth_cells,44715
-pse_140,timed_endpoints,41038
-pse_140,wire_length_um,3.28628e+06
+pse_140,timed_endpoints,41234
+pse_140,wire_length_um,3.30987e+06
 pse_shadow_flag,bench_cycles,41455
 pse_shadow_flag,bench_line_cycles,1035
 pse_shadow_flag,cell_area_um2,1.13888e+06

@@ -15,9 +15,11 @@ sdc = ["constraints/pse_shift.sdc"]
 figure = "power_mw"
 max = 85.0
 
+# release 1.6: the cell area of its layout, 1,049,763 um2 with the spare
+# groups, and 1% for the repairs of a later layout
 [[goal]]
 figure = "cell_area_um2"
-max = 1095000
+max = 1060000
 
 [[goal]]
 figure = "setup_slack_ns"

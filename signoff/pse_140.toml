@@ -19,9 +19,11 @@ sdc = ["constraints/pse_shift.sdc"]
 figure = "power_mw"
 max = 101.3
 
+# release 1.6: the cell area of its layout, 1,049,763 um2 with the spare
+# groups, and 1% for the repairs of a later layout
 [[goal]]
 figure = "cell_area_um2"
-max = 1095000
+max = 1060000
 
 # each read of a 512x64 SRAM keeps at least 0.05 ns at slow, and every other
 # path has more, so the worst setup slack stands for the reads

@@ -18,7 +18,7 @@ CLASSES = (
     ("d", "D only"),
     ("logic", "other logic"),
 )
-BUDGETS = {"reg_clk": 2530, "sram": 1030, "core": 400, "other": 240}
+BUDGETS = {"reg_clk": 2590, "sram": 1100, "core": 260, "other": 250}
 
 
 class MeasureError(Exception):
