@@ -6,7 +6,7 @@ Each release of ``pse_top`` is one commit, built from a clean checkout by one ``
 Release 1.6
 -----------
 
-A new layout of release 1.5's RTL, with the tie cells shared by location and spare cells for metal-only ECOs (figures of runs 34 and 35). The tied pins share 1,088 tie cells of at most eight pins each, where release 1.5 gave each of its 7,844 tied pins a cell of its own, and the cell area without the spares fell by 45,280 um2. 49 spare groups of 23 cells stand on a grid over every area of rows: two scan flops (on core_clk, and on reg_clk in 17 groups), two each of nand2, nor2, inverters and mux2, an xor2, a21oi, o21ai, and2, or2, buf_4, two delay cells and five ties. Every row site lies within 250 um of a group and every register within 250 um of a spare flop of its own clock, round the macros. The placement targets check holds the groups on the final database, and the hand-off views list every spare cell. Both speed grades are signed off on the new layout: setup +0.075 ns at 7.14 ns and +1.445 ns at 8.51 ns, 84.46 and 97.23 mW, 4,073 hold cells. The flow's clock stage caps each SRAM's lead 15 ps lower, and the hold recovery and the ECO keep 0.05 ns on the SRAM inputs, as their extraction measured. Three hold bands fall a few ps to 0.1 ns short of their measurement on the new layout and are open. The outline, pins, SRAM places, power grid, constraints and testbench are release 1.5's.
+Commit 53a3b55, run 36 (figures of runs 34 and 35). A new layout of release 1.5's RTL, with the tie cells shared by location and spare cells for metal-only ECOs, SIGNOFF PASS for pse and pse_140 at the release bars. The tied pins share 1,088 tie cells of at most eight pins each, where release 1.5 gave each of its 7,844 tied pins a cell of its own, and the cell area without the spares fell by 45,280 um2. 49 spare groups of 23 cells stand on a grid over every area of rows: two scan flops (on core_clk, and on reg_clk in 17 groups), two each of nand2, nor2, inverters and mux2, an xor2, a21oi, o21ai, and2, or2, buf_4, two delay cells and five ties. Every row site lies within 250 um of a group and every register within 250 um of a spare flop of its own clock, round the macros. The placement targets check holds the groups on the final database, and the hand-off views list every spare cell. Both speed grades are signed off on the new layout: setup +0.075 ns at 7.14 ns and +1.445 ns at 8.51 ns, 84.46 and 97.23 mW, 4,073 hold cells. The flow's clock stage caps each SRAM's lead 15 ps lower, and the hold recovery and the ECO keep 0.05 ns on the SRAM inputs, as their extraction measured. Three hold bands fall a few ps to 0.1 ns short of their measurement on the new layout and are open. The outline, pins, SRAM places, power grid, constraints and testbench are release 1.5's.
 
 Release 1.5
 -----------
