@@ -76,6 +76,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/measure.mk
 include checks/checks.mk
+include flow/eco.mk
 
 # continuous integration
 .PHONY: ci

@@ -180,12 +180,13 @@ BENCH_PERIODS_DIR ?= $(SIM_CHECK_DIR)/bench_periods
 BENCH_PERIODS_JOBS ?= 8
 BENCH_PERIODS_PENDING ?= signoff/pending
 BENCH_RTL_FILES ?= rtl/files.f
+BENCH_TB_DIR ?= tb
 BENCH_MODELS = $(addprefix $(KIT_SRAMS)/verilog/RM_IHPSG13_1P_,core_behavioral_bm_bist.v 64x64_c2_bm_bist.v \
   512x64_c2_bm_bist.v) tb/sg13g2_slgcp_1.v
 
 define bench_periods_build
 @mkdir -p $(1)
-$(BENCH_BUILD) --top-module pse_tb -Mdir $(1)/obj -o bench $(BENCH_MODELS) -f $(2) tb/pse_tb_pkg.sv tb/pse_tb.sv \
+$(BENCH_BUILD) --top-module pse_tb -Mdir $(1)/obj -o bench $(BENCH_MODELS) -f $(2) $(BENCH_TB_DIR)/pse_tb_pkg.sv $(BENCH_TB_DIR)/pse_tb.sv \
   > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 endef
 

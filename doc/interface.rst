@@ -160,8 +160,8 @@ Addresses are word addresses. Fields not listed read 0 and ignore writes.
      - ID
      - 31:0
      - RO
-     - 0x50534531
-     - block identifier
+     - 0x50534532
+     - block identifier; it reads 0x50534532 (PSE2) from release 1.7, the first metal revision, and read 0x50534531 (PSE1) up to release 1.6
    * - 0x01
      - CTRL
      - 0 RUN, 1 ABORT
@@ -320,8 +320,14 @@ STATUS bits:
      - NO_SOF
      - W1C
      - a pixel arrived with no frame open and was discarded
+   * - 14
+     - COEF_REFUSED
+     - W1C
+     - a write to a coefficient register was refused (see below); from release 1.7, and always 0 up to release 1.6
 
 The engine counts as stopped when RUN is 0, IDLE is 1, and CORE_IN_RESET and SYNC_PENDING are 0. A write to a configuration register or a coefficient register while the engine is not stopped, a COEF_CMD write while COEF_BUSY is 1, and a CTRL write while CORE_IN_RESET is 1 complete at once without effect and set REFUSED. Reads are never refused. Configuration written while stopped reaches the core before RUN does, so no frame mixes two settings. A frame open when RUN is cleared is finished, with its results, before the core reports IDLE. With no frame open the core stops as soon as its units are empty.
+
+COEF_REFUSED (STATUS bit 14, from release 1.7) is set on the edge on which a write to any coefficient register (COEF_ADDR, COEF_DATA0 to COEF_DATA3 or COEF_CMD, addresses 0x20 to 0x25) is refused, whatever the cause: the engine not stopped (RUN 1, IDLE 0, CORE_IN_RESET 1 or SYNC_PENDING 1), or COEF_BUSY 1 for a COEF_CMD write. REFUSED is set by the same write, as before. A refused configuration write or CTRL write sets REFUSED alone and leaves COEF_REFUSED as it was. Addresses 0x26 and 0x27 are not registers: a write to them is never refused and never sets either bit. Reads never set it. COEF_REFUSED stays set until a STATUS write with bit 14 at 1 clears it, on the edge on which that write takes effect; a STATUS write with bit 9 at 1 and bit 14 at 0 clears REFUSED alone, and bit 14 at 1 with bit 9 at 0 clears COEF_REFUSED alone. A register reset clears it, and a core reset alone leaves it as it was. STATUS reads 0x0000_0008 after a register reset, as in release 1.6. Up to release 1.6, bit 14 read 0 and a refused coefficient write set REFUSED alone, so software could not tell a lost coefficient word from a lost setting. A refused COEF_ADDR or COEF_DATA write loses its word as surely as a refused COEF_CMD write, because a later command can be accepted once SYNC_PENDING clears and then stores stale data.
 
 A coefficient command is acknowledged at once and sets COEF_BUSY. COEF_BUSY clears when the core has carried it out, and for READ the word is then in COEF_DATA.
 
