@@ -35,6 +35,9 @@ if {[file extension $design] eq ".f"} {
 set list [file join $work sim.f]
 set file [open $list w]
 set bench [file join [file dirname $checks_dir] tb reset_x_tb.sv]
+if {[info exists ::env(RESET_BENCH)] && $::env(RESET_BENCH) ne ""} {
+  set bench $::env(RESET_BENCH)
+}
 puts $file [join [concat [macro_models] $sources [list $bench]] "\n"]
 close $file
 

@@ -180,10 +180,16 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   }
   set inverted [expr {$inverted | ($parity << $chain)}]
   lappend plusargs "+length$chain=[llength $flops]"
+  lappend chain_orders "chain $chain: [join [lmap flop $flops { $flop getName }] { }]"
   puts [format "scan chain %d on %s: %d flops%s" $chain $clock [llength $flops] \
     [expr {$parity ? ", inverting" : ""}]]
 }
 lappend plusargs [format "+inverted=%x" $inverted]
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""} {
+  set file [open $::env(SCAN_ORDER) w]
+  puts $file [join $chain_orders "\n"]
+  close $file
+}
 
 set unchained {}
 foreach inst [$block getInsts] {

@@ -14,7 +14,7 @@ ECO_BUILD := $(ECO_DIR)/pse
 ECO_NETLIST := $(ECO_DIR)/1_synth.v
 ECO_START := $(BUILD)/pse
 ECO_START_MD5 := runs/release_1_6_def.md5
-ECO_COPIED := rtl model tb tests/cases design.json
+ECO_COPIED := rtl model tb tests/cases design.json design_140.json
 ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort)
 
 .PHONY: eco-src eco-bench-periods eco-bench-release
@@ -28,12 +28,13 @@ $(ECO_DIR)/src.md5: FORCE
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.md5
 	rm -rf $(ECO_SRC) $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new/tests
-	cp -r rtl model tb design.json $(ECO_SRC).new/
+	cp -r rtl model tb design.json design_140.json $(ECO_SRC).new/
 	cp -r tests/cases $(ECO_SRC).new/tests/
 	patch -p1 -s -N -d $(ECO_SRC).new < $(ECO_PATCH_FILE) || { echo "eco: $(ECO_PATCH_FILE) does not apply" >&2; exit 1; }
 	! find $(ECO_SRC).new -name '*.rej' -o -name '*.orig' | grep .
 	mv $(ECO_SRC).new $(ECO_SRC)
-	$(PYTHON_EXE) flow/lib/relocate_design.py --copy $(ECO_SRC) --cases tests/cases
+	$(PYTHON_EXE) flow/lib/relocate_design.py --copy $(ECO_SRC) --cases tests/cases --design design.json \
+	  --design design_140.json
 	@echo "eco: $(ECO_PATCH_FILE) applied to a copy in $(ECO_SRC)"
 
 eco-src: $(ECO_SRC)/design.json
@@ -53,3 +54,90 @@ eco-bench-release: $(ECO_SRC)/design.json
 	  BENCH_PERIOD_SEEDS=1 > $(ECO_DIR)/bench_release/make.log 2>&1
 	grep -E '^bench periods: FAIL, 1 of 1 runs$$' $(ECO_DIR)/bench_release/make.log
 	@echo "the patched bench failed on release 1.6's RTL"
+
+# synthesis of the copy, by the same rules as release 1.6's, for the
+# equivalence proofs of the changed block
+ECO_SYNTH_MAKE = $(MAKE) --no-print-directory SYNTH_FILES=$(ECO_SRC)/rtl/files.f SYNTH_BASE=$(ECO_DIR)/synth \
+  SYNTH_NETLIST=$(ECO_NETLIST) ECO_SUBMAKE=1
+
+.PHONY: eco-synth
+ifndef ECO_SUBMAKE
+$(ECO_NETLIST): $(ECO_SRC)/design.json FORCE
+	$(ECO_SYNTH_MAKE) $(ECO_NETLIST)
+endif
+
+eco-synth: $(ECO_NETLIST)
+
+# the ECO stage on release 1.6's routed block
+# The block must be release 1.6's exactly, so its final DEF is held to the
+# signed-off sum before anything is changed.
+ECO_ENV = BLOCK=$(FLOW_BLOCK) BUILD_DIR=$(ECO_BUILD) KIT_TCL=$(FLOW_KIT) NETLIST=$(ECO_START)/6_final.v \
+  SDC_FUNC=$(FLOW_SDC)
+ECO_LIBS = $(shell echo 'source $(FLOW_KIT); puts $$::kit_libs(slow)' | tclsh 2>/dev/null)
+
+.PHONY: eco-start eco-layout eco-views
+eco-start: $(ECO_START)/6_final.def
+	md5sum -c $(ECO_START_MD5)
+
+$(ECO_DIR)/terms.md5: $(ECO_START)/6_final.v flow/lib/eco_terms.py flow/lib/eco_patch.py $(FLOW_KIT) FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^))
+
+$(ECO_DIR)/terms.tcl: $(ECO_DIR)/terms.md5
+	$(MAKE) --no-print-directory eco-start
+	$(PYTHON_EXE) flow/lib/eco_terms.py --netlist $(ECO_START)/6_final.v $(addprefix --lib ,$(ECO_LIBS)) \
+	  --out $@.new > $(ECO_DIR)/terms.log 2>&1 || { tail -20 $(ECO_DIR)/terms.log; exit 1; }
+	@mv $@.new $@
+	@cat $(ECO_DIR)/terms.log
+
+ECO_EDIT_INPUTS = $(ECO_START)/6_final.odb $(ECO_DIR)/terms.tcl $(FLOW_SDC) $(FLOW_SETUP) \
+  flow/$(FLOW_BLOCK)/eco_coef_refused.tcl flow/lib/stage.tcl
+ECO_ROUTE_INPUTS = flow/lib/eco_route.tcl flow/lib/eco_splice.py flow/lib/eco_finish.tcl
+
+$(ECO_DIR)/layout.md5: $(ECO_EDIT_INPUTS) $(ECO_ROUTE_INPUTS) FORCE
+	$(call flow_stamp,$(ECO_EDIT_INPUTS) $(ECO_ROUTE_INPUTS))
+
+# In the sub-make that runs the flow's own rules on the ECO's folder, those
+# rules take the ECO's files, and the stage itself is left out.
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+$(ECO_BUILD)/6_final.odb: $(ECO_DIR)/layout.md5
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set" >&2; exit 1; }
+	rm -rf $(ECO_BUILD)
+	mkdir -p $(ECO_BUILD)/reports
+	$(ECO_ENV) ECO_TERMS=$(ECO_DIR)/terms.tcl ECO_START=$(ECO_START)/6_final.odb \
+	  $(PNR_RUN) flow/$(FLOW_BLOCK)/eco_coef_refused.tcl > $(ECO_BUILD)/eco_edit.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/eco_edit.log; exit 1; }
+	@grep -E '^eco: ' $(ECO_BUILD)/eco_edit.log
+	$(ECO_ENV) ECO_CHANGES=$(ECO_BUILD)/eco_changes.tcl ECO_EDIT_DEF=$(ECO_BUILD)/eco_edit.def \
+	  $(PNR_RUN) flow/lib/eco_route.tcl > $(ECO_BUILD)/eco_route.log 2>&1 || { tail -30 $(ECO_BUILD)/eco_route.log; exit 1; }
+	@grep -E '^(eco route|Violations left)' $(ECO_BUILD)/eco_route.log
+	$(PYTHON_EXE) flow/lib/eco_splice.py splice --edit $(ECO_BUILD)/eco_edit.def --scratch $(ECO_BUILD)/eco_scratch.def \
+	  --changes $(ECO_BUILD)/eco_changes.tcl --branches $(ECO_BUILD)/eco_branches.tcl --out $(ECO_BUILD)/eco_spliced.def
+	$(ECO_ENV) ECO_CHANGES=$(ECO_BUILD)/eco_changes.tcl ECO_DONT_TOUCH=$(ECO_BUILD)/eco_dont_touch.tcl \
+	  ECO_SPLICED_DEF=$(ECO_BUILD)/eco_spliced.def $(PNR_RUN) flow/lib/eco_finish.tcl > $(ECO_BUILD)/6_final.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/6_final.log; rm -f $@; exit 1; }
+	@grep -E '^eco final' $(ECO_BUILD)/6_final.log
+	$(PYTHON_EXE) flow/lib/eco_splice.py compare --released $(ECO_START)/6_final.def --changed $(ECO_BUILD)/6_final.def \
+	  --changes $(ECO_BUILD)/eco_changes.tcl | tee $(ECO_BUILD)/reports/eco_wiring.txt || { rm -f $@; exit 1; }
+
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb ;
+endif
+
+# GDS, pictures and views by the flow's own rules on the ECO's folder
+ECO_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) FLOW_NETLIST=$(ECO_NETLIST) \
+  -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.v
+
+# a close view of the used spares and the changed nets
+$(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/6_final.def flow/lib/eco_picture.tcl
+	BLOCK=$(FLOW_BLOCK) KIT_TCL=$(FLOW_KIT) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PREFIX=eco2_ \
+	  PICTURE_REGISTERS="$$(tail -n +2 $(ECO_BUILD)/reports/eco_spares.tsv | cut -f1 | tr '\n' ' ')" \
+	  PICTURE_NETS=$(ECO_BUILD)/reports/eco_touched.txt PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -exit flow/lib/eco_picture.tcl > $(ECO_BUILD)/eco_picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/eco_picture.log; exit 1; }
+	@test -s $@
+
+eco-layout: $(ECO_BUILD)/6_final.odb
+	$(ECO_FLOW) $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png
+	$(MAKE) --no-print-directory $(ECO_BUILD)/eco_cells.png
+
+eco-views: eco-layout
+	$(ECO_FLOW) views

@@ -16,26 +16,28 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--copy", required=True, help="the copy's folder, relative to the project's root")
     parser.add_argument("--cases", required=True, help="the bench's case folder inside the copy")
+    parser.add_argument("--design", action="append", default=[], help="design descriptions inside the copy")
     arguments = parser.parse_args()
     copy = arguments.copy.rstrip("/")
 
     def moved(path):
         return f"{copy}/{path}"
 
-    design_file = os.path.join(copy, "design.json")
-    with open(design_file) as stream:
-        design = json.load(stream)
-    design["files"] = [moved(path) for path in design["files"]]
-    design["inc"] = [moved(path) for path in design["inc"]]
-    bench = design["bench"]
-    bench["files"] = [moved(path) for path in bench["files"]]
-    bench["inc"] = [moved(path) for path in bench["inc"]]
-    bench["data"] = [moved(path) for path in bench["data"]]
-    bench["plusargs"] = [f"{plusargs} +cases={moved(arguments.cases)}" for plusargs in bench["plusargs"]]
-    design["model"] = moved(design["model"])
-    with open(design_file, "w") as stream:
-        json.dump(design, stream, indent=2)
-        stream.write("\n")
+    for name in arguments.design or ["design.json"]:
+        design_file = os.path.join(copy, name)
+        with open(design_file) as stream:
+            design = json.load(stream)
+        design["files"] = [moved(path) for path in design["files"]]
+        design["inc"] = [moved(path) for path in design["inc"]]
+        bench = design["bench"]
+        bench["files"] = [moved(path) for path in bench["files"]]
+        bench["inc"] = [moved(path) for path in bench["inc"]]
+        bench["data"] = [moved(path) for path in bench["data"]]
+        bench["plusargs"] = [f"{plusargs} +cases={moved(arguments.cases)}" for plusargs in bench["plusargs"]]
+        design["model"] = moved(design["model"])
+        with open(design_file, "w") as stream:
+            json.dump(design, stream, indent=2)
+            stream.write("\n")
 
     files_list = os.path.join(copy, "rtl", "files.f")
     with open(files_list) as stream:
