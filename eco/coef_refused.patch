@@ -72,6 +72,17 @@
        "+test=frames",
        "+test=edges",
        "+test=markers",
+--- a/design_140.json
++++ b/design_140.json
+@@ -71,7 +71,7 @@
+       "+test=workload",
+       "+test=stalls +seed=1",
+       "+test=stalls +seed=2",
+-      "+test=access",
++      "+test=access,coef_refused",
+       "+test=frames",
+       "+test=edges",
+       "+test=markers",
 --- a/tb/pse_tb_pkg.sv
 +++ b/tb/pse_tb_pkg.sv
 @@ -22,10 +22,12 @@
