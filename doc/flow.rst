@@ -599,6 +599,8 @@ Spare cells are never hold cells, the spare delay cells (sg13g2_dlygate4sd3_1, n
 
 The make rules pass the pattern with ``--spares``. Spare cells are left out of every count and of the table, and the report gives their number apart. A hold cell that repair inserted on a scan hop into or out of a spare flop is an ordinary inserted cell and is counted, with the spare flop as its load.
 
+A metal-only ECO wires spare cells into the logic, and spare delay cells can then fix hold on its new paths. The ECO stage lists the spare cells that it used in a tab-separated file with the header line ``cell<TAB>function`` and one row an instance, giving what the cell now serves (reports/eco_spares.tsv in the ECO's build folder). Given this list in ``SPARES_USED``, the count takes every listed delay cell as a hold cell of origin ``spare delay cell``, within the same limit, and its last line reads ``hold cells: N (limit L), of which S spare delay cells: passed``. The other listed cells and every unlisted spare cell stay out. A listed name that is no spare cell of the netlist, a name listed twice, a row without a function and a list without rows fail the count. Without the list, the default, nothing changes.
+
 A hold cell is classed by the loads that it delays: from its output through any further hold cells to the first loads that are not hold cells. A cell whose loads fall into several classes takes the first of them in the table.
 
 .. list-table:: Load classes, in order of precedence
@@ -752,6 +754,9 @@ Running them
    * - HOLD_CELL_LIMIT
      - 4200
      - most hold cells allowed
+   * - SPARES_USED
+     - empty
+     - the ECO's list of the spare cells that it used, for the hold count, the netlist make-up and the spare list view
    * - POWER_TABLE
      - build/signoff/FLOW_BLOCK/power/instances.tsv
      - the sign-off run's power table
@@ -765,7 +770,7 @@ Running them
      - the typical Liberty files of the cells and both SRAMs, the cell LEF
      - pin directions and areas
 
-``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells (6 of them balance cells in runs), one clock gate and five cells of a spare group (a flop, a delay cell, a NAND gate and its two ties). The hold cell hold3 feeds the spare flop's scan input. The hold count must pass at a limit of 8 with the spare delay cell left out, count 9 and fail once that cell is renamed out of the spare pattern, fail at a limit of 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must give the five spare cells a group of their own, 101.6 um2 and 0.001 mW, with 7 registers and 8 hold cells beside it, and 8 registers and 9 hold cells under a pattern that names no spare. They must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. ``make netlist-makeup-selftest`` reads the block with a final DEF (measure_small.def, the 39 cells and three fill cells) and a floorplan DEF (measure_small_floorplan.def). The block must split into 11 function cells, 2 tie cells, 11 clock cells, 8 hold cells, 2 repair cells and 5 spares, and a copy of the final DEF without fanout3 must fail. Each failure is matched on its message.
+``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells (6 of them balance cells in runs), one clock gate and five cells of a spare group (a flop, a delay cell, a NAND gate and its two ties). The hold cell hold3 feeds the spare flop's scan input. The hold count must pass at a limit of 8 with the spare delay cell left out, count 9 and fail once that cell is renamed out of the spare pattern, count the same 9 under a used list that names the spare delay cell and the NAND gate (measure_small_spares_used.tsv), pass with it at a limit of 9 and fail at 8, fail on that list with a row for hold1, fail at a limit of 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must give the five spare cells a group of their own, 101.6 um2 and 0.001 mW, with 7 registers and 8 hold cells beside it, and 8 registers and 9 hold cells under a pattern that names no spare. They must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. ``make netlist-makeup-selftest`` reads the block with a final DEF (measure_small.def, the 39 cells and three fill cells) and a floorplan DEF (measure_small_floorplan.def). The block must split into 11 function cells, 2 tie cells, 11 clock cells, 8 hold cells, 2 repair cells and 5 spares, and a copy of the final DEF without fanout3 must fail. Each failure is matched on its message.
 
 Release 1.1's clock levels below were classed when balance cells were still found by name (clock_balance*).
 

@@ -262,6 +262,9 @@ $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def flow/lib/picture.tcl
 
 final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
 
+# spare cells that an ECO wired in, as its stage lists them (cell and function)
+SPARES_USED ?=
+
 # hand-off views
 # Logs and the timing-model constraints go beside the views, so the hand-off
 # folder holds the views alone.

@@ -20,11 +20,13 @@ HOLD_RECORDS ?= $(if $(HOLD_PREFIX),,$(filter-out %/hold_cells_removed.txt,$(wil
 HOLD_REMOVED ?= $(if $(HOLD_PREFIX),,$(wildcard $(FLOW_BUILD)/reports/hold_cells_removed.txt))
 HOLD_CELL_LIMIT ?= 4200
 HOLD_OUT ?= $(FLOW_BUILD)/reports/hold_cells
+USED_WAY = $(if $(SPARES_USED),--used-spares $(SPARES_USED))
 HOLD_WAY = --kit $(HOLD_KIT) $(addprefix --record ,$(HOLD_RECORDS)) $(addprefix --removed ,$(HOLD_REMOVED)) \
   $(if $(HOLD_PREFIX),--inserted-prefix $(HOLD_PREFIX),--setup-prefix hold) --spares '$(SPARE_PATTERN)'
 
 # Spare cells are known by name alone, from the block's setup. They are never
-# hold cells, not even the spare delay cells.
+# hold cells, not even the spare delay cells, unless SPARES_USED lists them as
+# wired in by an ECO.
 SPARE_PATTERN := $(shell echo 'source flow/$(FLOW_BLOCK)/setup.tcl; puts $$spare_name_pattern' | tclsh)
 ifeq ($(SPARE_PATTERN),)
 $(error flow/$(FLOW_BLOCK)/setup.tcl gives no spare_name_pattern)
@@ -45,10 +47,11 @@ MAKEUP_OUT ?= $(FLOW_BUILD)/reports/netlist_makeup
 
 hold-cells:
 	@mkdir -p $(dir $(HOLD_OUT))
-	@status=0; python3 flow/lib/hold_cells.py --netlist $(HOLD_NETLIST) $(MEASURE_INPUTS) $(HOLD_WAY) \
+	@status=0; python3 flow/lib/hold_cells.py --netlist $(HOLD_NETLIST) $(MEASURE_INPUTS) $(HOLD_WAY) $(USED_WAY) \
 	  --limit $(HOLD_CELL_LIMIT) --report $(HOLD_OUT).rpt --tsv $(HOLD_OUT).tsv > $(HOLD_OUT).log 2>&1 || status=$$?; \
 	  cat $(HOLD_OUT).log; \
-	  test $$status -eq 0 && tail -1 $(HOLD_OUT).log | grep -q -E '^hold cells: [0-9]+ \(limit [0-9]+\): passed$$'
+	  test $$status -eq 0 && tail -1 $(HOLD_OUT).log \
+	  | grep -q -E '^hold cells: [0-9]+ \(limit [0-9]+\)(, of which [0-9]+ spare delay cells?)?: passed$$'
 
 clock-power:
 	@mkdir -p $(dir $(POWER_OUT))
@@ -77,17 +80,18 @@ rm -rf $(1) && mkdir -p $(1)/reports
 for stage in cts grt eco removed; do cp $(MEASURE_CASE)_hold_$$stage.txt $(1)/reports/hold_cells_$$stage.txt; done
 endef
 
-measure_run = $(MAKE) --no-print-directory FLOW_BUILD=$(1) HOLD_NETLIST=$(MEASURE_CASE).v \
+measure_run = $(MAKE) --no-print-directory FLOW_BUILD=$(1) SPARES_USED= HOLD_NETLIST=$(MEASURE_CASE).v \
   POWER_NETLIST=$(MEASURE_CASE).v POWER_TABLE=$(MEASURE_CASE)_power.tsv \
   MAKEUP_NETLIST=$(MEASURE_CASE).v MAKEUP_DEF=$(MEASURE_CASE).def MAKEUP_REFERENCE=$(MEASURE_CASE)_floorplan.def
 
 # The block holds 8 hold cells, of which 7 are delay cells or named hold*,
 # and a spare group's flop, delay cell, gate and ties. hold3 is on the scan hop
 # into the spare flop and stays counted. Renamed out of the spare pattern, the
-# spare delay cell counts as a ninth. A record naming a cell that is neither in
-# the netlist nor removed, a limit below the count, a build folder without
-# records and a kit set-up without a readable list of buffers as hold cells
-# must each fail.
+# spare delay cell counts as a ninth, and so it does when a used list names
+# it, with the spare NAND gate, which stays out. A record naming a cell that is
+# neither in the netlist nor removed, a used list naming a cell that is no
+# spare, a limit below the count, a build folder without records and a kit
+# set-up without a readable list of buffers as hold cells must each fail.
 hold-cells-selftest: $(FLOW_KIT)
 	$(call measure_records,$(HOLD_TEST_DIR))
 	$(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 > $(HOLD_TEST_DIR)/good.log
@@ -103,6 +107,19 @@ hold-cells-selftest: $(FLOW_KIT)
 	  HOLD_OUT=$(HOLD_TEST_DIR)/renamed/hold_cells > $(HOLD_TEST_DIR)/renamed.log 2>&1
 	grep -E '^spare cells, never hold cells: 4 \(delay cells 0\)$$' $(HOLD_TEST_DIR)/renamed.log
 	grep -E '^hold cells: 9 \(limit 8\): FAILED$$' $(HOLD_TEST_DIR)/renamed.log
+	$(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=9 SPARES_USED=$(MEASURE_CASE)_spares_used.tsv \
+	  HOLD_OUT=$(HOLD_TEST_DIR)/used/hold_cells > $(HOLD_TEST_DIR)/used.log
+	grep -E '^hold cells: 9 \(limit 9\), of which 1 spare delay cell: passed$$' $(HOLD_TEST_DIR)/used.log
+	grep -E '^spare cells, never hold cells: 4 \(delay cells 0\)$$' $(HOLD_TEST_DIR)/used.log
+	grep -P '^spare_west_00_dly_0\tsg13g2_dlygate4sd3_1\tspare delay cell\t' $(HOLD_TEST_DIR)/used/hold_cells.tsv
+	! grep -q '^spare_west_00_nand2_0' $(HOLD_TEST_DIR)/used/hold_cells.tsv
+	! $(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 SPARES_USED=$(MEASURE_CASE)_spares_used.tsv \
+	  HOLD_OUT=$(HOLD_TEST_DIR)/used_limit/hold_cells > $(HOLD_TEST_DIR)/used_limit.log 2>&1
+	grep -E '^hold cells: 9 \(limit 8\), of which 1 spare delay cell: FAILED$$' $(HOLD_TEST_DIR)/used_limit.log
+	{ cat $(MEASURE_CASE)_spares_used.tsv; printf 'hold1\thold on a reg_clk path\n'; } > $(HOLD_TEST_DIR)/used_stray.tsv
+	! $(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=9 SPARES_USED=$(HOLD_TEST_DIR)/used_stray.tsv \
+	  HOLD_OUT=$(HOLD_TEST_DIR)/used_stray/hold_cells > $(HOLD_TEST_DIR)/used_stray.log 2>&1
+	grep -E '^hold cells: FAILED \(used spares .*/used_stray\.tsv line 4: hold1 is not a spare cell\)$$' $(HOLD_TEST_DIR)/used_stray.log
 	$(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_CELL_LIMIT=8 HOLD_PREFIX=hold HOLD_OUT=$(HOLD_TEST_DIR)/prefix/hold_cells \
 	  > $(HOLD_TEST_DIR)/prefix.log
 	grep -E '^hold cells: 7 \(limit 8\): passed$$' $(HOLD_TEST_DIR)/prefix.log
@@ -131,7 +148,7 @@ hold-cells-selftest: $(FLOW_KIT)
 	rm $(HOLD_TEST_DIR)/reports/hold_cells_*.txt
 	! $(call measure_run,$(HOLD_TEST_DIR)) hold-cells HOLD_OUT=$(HOLD_TEST_DIR)/none/hold_cells > $(HOLD_TEST_DIR)/none.log 2>&1
 	grep -E '^hold cells: FAILED \(no record of the cells that hold repair inserted' $(HOLD_TEST_DIR)/none.log
-	@echo "the hold cell count left out the spare cells, and failed on a spare delay cell renamed out of their pattern, a missing cell, a low limit, a folder without records and three bad kit set-ups"
+	@echo "the hold cell count left out the spare cells but a used spare delay cell, and failed on a spare delay cell renamed out of their pattern, a missing cell, a used list naming no spare, low limits, a folder without records and three bad kit set-ups"
 
 # The spare group's five cells form a group of their own, so its flop is no
 # register and its delay cell no hold cell, which a pattern that names no

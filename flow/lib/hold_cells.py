@@ -555,7 +555,7 @@ def read_names(path):
     return names
 
 
-def add_layout_arguments(parser, clocks=False):
+def add_layout_arguments(parser, clocks=False, used=False):
     if clocks:
         parser.add_argument("--clock", action="append", default=[],
                             help="clock port to trace (default: core_clk and reg_clk)")
@@ -575,6 +575,10 @@ def add_layout_arguments(parser, clocks=False):
                              "the hold passes of setup repair")
     parser.add_argument("--spares", required=True, metavar="PATTERN",
                         help="regular expression of the spare cells' names, which are never hold cells")
+    if used:
+        parser.add_argument("--used-spares", metavar="TSV",
+                            help="spare cells that an ECO wired in, with a cell and function column; "
+                                 "the delay cells among them count as hold cells")
 
 
 def spare_cells(netlist, pattern):
@@ -587,10 +591,47 @@ def spare_cells(netlist, pattern):
     return {name for name in netlist.order if expression.search(name)}
 
 
+USED_HEADER = "cell\tfunction"
+# the spare list view marks every other spare cell with this word
+FREE = "free"
+
+
+def read_used_spares(path, netlist, spares):
+    used = {}
+    with open_text(path) as handle:
+        lines = handle.read().split("\n")
+    if lines[0].rstrip("\r") != USED_HEADER:
+        raise MeasureError(f"used spares {path}: the first line is not the header cell<TAB>function")
+    for number, line in enumerate(lines[1:], 2):
+        line = line.rstrip("\r")
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or not fields[0].strip() or not fields[1].strip():
+            raise MeasureError(f"used spares {path} line {number}: not a cell and its function")
+        name, function = fields
+        if function == FREE:
+            raise MeasureError(f"used spares {path} line {number}: '{FREE}' marks an unused cell, not a function")
+        if name in used:
+            raise MeasureError(f"used spares {path} line {number}: {name} is listed twice")
+        if name not in netlist.masters:
+            raise MeasureError(f"used spares {path} line {number}: {name} is not in the netlist")
+        if name not in spares:
+            raise MeasureError(f"used spares {path} line {number}: {name} is not a spare cell")
+        used[name] = function
+    if not used:
+        raise MeasureError(f"used spares {path}: names no cell")
+    return used
+
+
 def load_layout(arguments):
     library = Library(arguments.lib, arguments.lef)
     delay_cells = read_kit_hold_cells(arguments.kit, library)
-    return library, delay_cells, read_netlist(arguments.netlist, library)
+    netlist = read_netlist(arguments.netlist, library)
+    arguments.used = {}
+    if getattr(arguments, "used_spares", None):
+        arguments.used = read_used_spares(arguments.used_spares, netlist, spare_cells(netlist, arguments.spares))
+    return library, delay_cells, netlist
 
 
 def hold_cells_of(netlist, library, arguments, delay_cells):
@@ -619,6 +660,9 @@ def select_hold_cells(netlist, library, arguments, delay_cells):
     for name in netlist.order:
         if netlist.masters[name] in delay_cells and name not in spares:
             origin[name] = "delay cell"
+    for name in arguments.used:
+        if netlist.masters[name] in delay_cells:
+            origin[name] = "spare delay cell"
 
     if arguments.inserted_prefix:
         skipped = Counter()
@@ -802,9 +846,12 @@ def report(arguments, netlist, library, rows, origin, notes, delay_cells):
     areas = [library.masters[row["master"]].area for row in rows]
     if all(area is not None for area in areas):
         lines.append(f"hold cell area {sum(areas):.1f} um2")
-    spares = spare_cells(netlist, arguments.spares)
+    spares = [name for name in spare_cells(netlist, arguments.spares) if name not in origin]
     spare_delay = sum(1 for name in spares if netlist.masters[name] in delay_cells)
     lines.append(f"spare cells, never hold cells: {len(spares)} (delay cells {spare_delay})")
+    if arguments.used:
+        lines.append(f"spare cells used by ECOs ({arguments.used_spares}): {len(arguments.used)}, "
+                     f"their delay cells counted as hold cells: {spare_delay_cells(rows, origin)}")
     lines.extend(notes)
 
     clocks = sorted({row["clock"] for row in rows}, key=lambda clock: (clock in ("port", "logic"), clock))
@@ -817,12 +864,13 @@ def report(arguments, netlist, library, rows, origin, notes, delay_cells):
     lines += ["", "by load class and capture clock"] + table(["class"] + clocks + ["total"], body)
 
     inserted = Counter((row["class"], origin[row["instance"]]) for row in rows)
+    origins = ["inserted", "delay cell"] + (["spare delay cell"] if arguments.used else [])
     body = []
     for key, label in CLASSES:
-        body.append([label, inserted[(key, "inserted")], inserted[(key, "delay cell")]])
-    body.append(["total", sum(inserted[(key, "inserted")] for key, _ in CLASSES),
-                 sum(inserted[(key, "delay cell")] for key, _ in CLASSES)])
-    lines += ["", "by load class and origin"] + table(["class", "inserted", "delay cells only"], body)
+        body.append([label] + [inserted[(key, kind)] for kind in origins])
+    body.append(["total"] + [sum(inserted[(key, kind)] for key, _ in CLASSES) for kind in origins])
+    header = ["class", "inserted", "delay cells only"] + (["spare delay cells"] if arguments.used else [])
+    lines += ["", "by load class and origin"] + table(header, body)
 
     groups = Counter(row["group"] for row in rows)
     body = [[group, groups[group], budget] for group, budget in arguments.budgets.items()]
@@ -838,6 +886,10 @@ def report(arguments, netlist, library, rows, origin, notes, delay_cells):
     return lines
 
 
+def spare_delay_cells(rows, origin):
+    return sum(1 for row in rows if origin[row["instance"]] == "spare delay cell")
+
+
 def parse_budgets(values):
     budgets = dict(BUDGETS)
     for value in values:
@@ -850,7 +902,7 @@ def parse_budgets(values):
 
 def main():
     parser = argparse.ArgumentParser(description="Count the hold cells of a final netlist by load class and capture clock.")
-    add_layout_arguments(parser)
+    add_layout_arguments(parser, used=True)
     parser.add_argument("--limit", type=int, required=True, help="most hold cells allowed")
     parser.add_argument("--budget", action="append", default=[], metavar="GROUP=CELLS",
                         help="budget of a group, shown beside its count")
@@ -869,7 +921,11 @@ def main():
 
     lines = report(arguments, netlist, library, rows, origin, notes, delay_cells)
     passed = len(rows) <= arguments.limit
-    lines += ["", f"hold cells: {len(rows)} (limit {arguments.limit}): {'passed' if passed else 'FAILED'}"]
+    count = f"{len(rows)} (limit {arguments.limit})"
+    if arguments.used:
+        spare = spare_delay_cells(rows, origin)
+        count += f", of which {spare} spare delay cell{'' if spare == 1 else 's'}"
+    lines += ["", f"hold cells: {count}: {'passed' if passed else 'FAILED'}"]
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(arguments.tsv, "w") as handle:
