@@ -678,6 +678,8 @@ flow/lib/netlist_makeup.py splits the instances of the final netlist into six ro
 
    * - Row
      - Instances
+   * - spares used by ECOs
+     - the spare cells of the ECO's used list, a row only where SPARES_USED gives the list
    * - spares
      - the spare cells, known by name as for the hold cells
    * - hold cells
@@ -690,6 +692,8 @@ flow/lib/netlist_makeup.py splits the instances of the final netlist into six ro
      - every other cell of the floorplan's database (2_floorplan.def), which holds the synthesized netlist after its scan swap, the scan flops included
    * - repair cells
      - the rest, which repair added outside hold repair and the clock tree: port buffers, design and timing repair, remapped logic and antenna diodes
+
+An ECO's spare cells are shown apart from the unused ones when the ECO's list of used spares is given (SPARES_USED, see Hold cells). Their row gives their cells and area beside the spares, and the report names their masters. A listed delay cell stays in this row although the hold count takes it, so the report also gives how many of the row the hold count takes. The rows still add up to the final DEF.
 
 The clock gates are instantiated in the RTL, so they stay in the function row, which names their number. A synthesized cell that repair resized keeps its name and stays in the function row, and one that repair removed is simply absent. The report breaks the rows down by kind (scan flops, clock gates, SRAMs, buffers, inverters, logic, antenna diodes), the tie cells by master, the repair cells also by the leading word of their names (rebuffer, fanout, input and the like), and the spares by master. It also gives the area without the SRAMs, the figure that the release notes quote as cell area.
 
@@ -770,7 +774,7 @@ Running them
      - the typical Liberty files of the cells and both SRAMs, the cell LEF
      - pin directions and areas
 
-``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells (6 of them balance cells in runs), one clock gate and five cells of a spare group (a flop, a delay cell, a NAND gate and its two ties). The hold cell hold3 feeds the spare flop's scan input. The hold count must pass at a limit of 8 with the spare delay cell left out, count 9 and fail once that cell is renamed out of the spare pattern, count the same 9 under a used list that names the spare delay cell and the NAND gate (measure_small_spares_used.tsv), pass with it at a limit of 9 and fail at 8, fail on that list with a row for hold1, fail at a limit of 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must give the five spare cells a group of their own, 101.6 um2 and 0.001 mW, with 7 registers and 8 hold cells beside it, and 8 registers and 9 hold cells under a pattern that names no spare. They must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. ``make netlist-makeup-selftest`` reads the block with a final DEF (measure_small.def, the 39 cells and three fill cells) and a floorplan DEF (measure_small_floorplan.def). The block must split into 11 function cells, 2 tie cells, 11 clock cells, 8 hold cells, 2 repair cells and 5 spares, and a copy of the final DEF without fanout3 must fail. Each failure is matched on its message.
+``make hold-cells-selftest`` and ``make clock-power-selftest`` need no layout. They run the two rules on a small hand-written block in tests/cases (measure_small.v, its power table and its records), which has 8 hold cells, 11 clock cells (6 of them balance cells in runs), one clock gate and five cells of a spare group (a flop, a delay cell, a NAND gate and its two ties). The hold cell hold3 feeds the spare flop's scan input. The hold count must pass at a limit of 8 with the spare delay cell left out, count 9 and fail once that cell is renamed out of the spare pattern, count the same 9 under a used list that names the spare delay cell and the NAND gate (measure_small_spares_used.tsv), pass with it at a limit of 9 and fail at 8, fail on that list with a row for hold1, fail at a limit of 7, fail on a record that names a cell which is neither in the netlist nor removed, and fail on a build folder without records. The power groups must give the five spare cells a group of their own, 101.6 um2 and 0.001 mW, with 7 registers and 8 hold cells beside it, and 8 registers and 9 hold cells under a pattern that names no spare. They must fail on the table without the row of clock_balance1 and on a row for a cell that the netlist lacks. ``make netlist-makeup-selftest`` reads the block with a final DEF (measure_small.def, the 39 cells and three fill cells) and a floorplan DEF (measure_small_floorplan.def). The block must split into 11 function cells, 2 tie cells, 11 clock cells, 8 hold cells, 2 repair cells and 5 spares, and under the used list into the same rows with 3 spares and 2 spares used by ECOs. A copy of the final DEF without fanout3 must fail. Each failure is matched on its message.
 
 Release 1.1's clock levels below were classed when balance cells were still found by name (clock_balance*).
 

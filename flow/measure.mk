@@ -63,7 +63,7 @@ clock-power:
 netlist-makeup:
 	@mkdir -p $(dir $(MAKEUP_OUT))
 	@status=0; python3 flow/lib/netlist_makeup.py --netlist $(MAKEUP_NETLIST) --def $(MAKEUP_DEF) \
-	  --reference $(MAKEUP_REFERENCE) $(MEASURE_INPUTS) $(HOLD_WAY) --report $(MAKEUP_OUT).rpt --tsv $(MAKEUP_OUT).tsv \
+	  --reference $(MAKEUP_REFERENCE) $(MEASURE_INPUTS) $(HOLD_WAY) $(USED_WAY) --report $(MAKEUP_OUT).rpt --tsv $(MAKEUP_OUT).tsv \
 	  > $(MAKEUP_OUT).log 2>&1 || status=$$?; \
 	  cat $(MAKEUP_OUT).log; \
 	  test $$status -eq 0 && tail -1 $(MAKEUP_OUT).log | grep -q -E '^netlist make-up: [0-9]+ cells, [0-9.]+ um2, as in the final DEF: passed$$'
@@ -185,8 +185,9 @@ clock-power-selftest: $(FLOW_KIT)
 	grep -E '^error: power table row ghost_buf \(sg13g2_buf_1\) is not in the netlist$$' $(POWER_TEST_DIR)/stray.log
 	@echo "the power groups kept the spares apart, and failed on a missing row and on a row that the netlist lacks"
 
-# The block's 39 cells split into every row. A final DEF without fanout3,
-# which the netlist still holds, must fail.
+# The block's 39 cells split into every row, and under the used list its spare
+# delay cell and NAND gate move to a row of their own with the same total. A
+# final DEF without fanout3, which the netlist still holds, must fail.
 netlist-makeup-selftest: $(FLOW_KIT)
 	$(call measure_records,$(MAKEUP_TEST_DIR))
 	$(call measure_run,$(MAKEUP_TEST_DIR)) netlist-makeup > $(MAKEUP_TEST_DIR)/good.log
@@ -195,6 +196,13 @@ netlist-makeup-selftest: $(FLOW_KIT)
 	grep -E '^not counted, without signal pins: 3 \(sg13g2_fill_1 1, sg13g2_fill_4 1, sg13g2_fill_8 1\)$$' $(MAKEUP_TEST_DIR)/good.log
 	grep -E '^function: scan flops 7, logic 2, SRAMs 1, clock gates 1$$' $(MAKEUP_TEST_DIR)/good.log
 	grep -E '^netlist make-up: 39 cells, 51508.8 um2, as in the final DEF: passed$$' $(MAKEUP_TEST_DIR)/good.log
+	$(call measure_run,$(MAKEUP_TEST_DIR)) netlist-makeup SPARES_USED=$(MEASURE_CASE)_spares_used.tsv \
+	  MAKEUP_OUT=$(MAKEUP_TEST_DIR)/used/netlist_makeup > $(MAKEUP_TEST_DIR)/used.log
+	cut -f 1,2 $(MAKEUP_TEST_DIR)/used/netlist_makeup.tsv | tr '\t\n' ' ;' | grep -x \
+	  'row cells;function 11;tie cells 2;clock network 11;hold cells 8;repair cells 2;spares 3;spares used by ECOs 2;total 39;'
+	grep -E '^spares used by ECOs: 2 cells \(dlygate4sd3_1 1, nand2_1 1\), of which 1 delay cell counted by the hold count$$' \
+	  $(MAKEUP_TEST_DIR)/used.log
+	grep -E '^netlist make-up: 39 cells, 51508.8 um2, as in the final DEF: passed$$' $(MAKEUP_TEST_DIR)/used.log
 	sed -f tests/cases/measure_small_def_bad.sed $(MEASURE_CASE).def > $(MAKEUP_TEST_DIR)/bad.def
 	! cmp -s $(MEASURE_CASE).def $(MAKEUP_TEST_DIR)/bad.def
 	! $(call measure_run,$(MAKEUP_TEST_DIR)) netlist-makeup MAKEUP_DEF=$(MAKEUP_TEST_DIR)/bad.def \
@@ -202,4 +210,4 @@ netlist-makeup-selftest: $(FLOW_KIT)
 	grep -E '^error: fanout3 \(sg13g2_buf_1\) is in the netlist, not in the final DEF$$' $(MAKEUP_TEST_DIR)/bad.log
 	grep -E '^netlist make-up: FAILED \(rows add up to 39 cells and 51508.8 um2, the final DEF holds 38 cells with signal pins and 51501.6 um2\)$$' \
 	  $(MAKEUP_TEST_DIR)/bad.log
-	@echo "the netlist make-up split the block into its six rows and failed on a final DEF that lacks one of its cells"
+	@echo "the netlist make-up split the block into its six rows, and seven with the used spares, and failed on a final DEF that lacks one of its cells"

@@ -9,6 +9,7 @@ from hold_cells import (CLOCK_PORTS, MeasureError, add_layout_arguments, hold_ce
                         spare_cells, table)
 
 ROWS = ("function", "tie cells", "clock network", "hold cells", "repair cells", "spares")
+USED_ROW = "spares used by ECOs"
 
 
 def read_components(path):
@@ -64,7 +65,9 @@ def classify(netlist, library, arguments, delay_cells, reference, clocks):
     row_of = {}
     for name in netlist.order:
         master = library.master(netlist.masters[name])
-        if name in spares:
+        if name in arguments.used:
+            row_of[name] = USED_ROW
+        elif name in spares:
             row_of[name] = "spares"
         elif name in hold:
             row_of[name] = "hold cells"
@@ -97,7 +100,7 @@ def kind_of(master):
 
 def main():
     parser = argparse.ArgumentParser(description="Split the instances of a final netlist by where they came from.")
-    add_layout_arguments(parser, clocks=True)
+    add_layout_arguments(parser, clocks=True, used=True)
     parser.add_argument("--def", dest="final_def", required=True, help="final DEF of the layout, for the total")
     parser.add_argument("--reference", required=True,
                         help="DEF of the floorplan, after the scan swap, whose cells are the function")
@@ -115,11 +118,12 @@ def main():
     except (MeasureError, OSError) as error:
         print(f"netlist make-up: FAILED ({error})")
         return 1
+    rows = ROWS + ((USED_ROW,) if arguments.used else ())
 
     # rows
     cells = Counter(row_of.values())
     areas = Counter()
-    kinds = {row: Counter() for row in ROWS}
+    kinds = {row: Counter() for row in rows}
     for name, row in row_of.items():
         master = library.masters[netlist.masters[name]]
         areas[row] += master.area
@@ -135,8 +139,8 @@ def main():
                for name, master in signal.items() if name not in netlist.masters]
     errors += [f"{name} is {netlist.masters[name]} in the netlist and {master} in the final DEF"
                for name, master in signal.items() if name in netlist.masters and netlist.masters[name] != master]
-    row_cells = sum(cells[row] for row in ROWS)
-    row_area = sum(areas[row] for row in ROWS)
+    row_cells = sum(cells[row] for row in rows)
+    row_area = sum(areas[row] for row in rows)
 
     lines = [f"netlist make-up of {arguments.netlist}",
              f"final DEF {arguments.final_def}: {len(final)} components, {len(signal)} with signal pins"]
@@ -147,7 +151,7 @@ def main():
     lines += [f"function: the cells of {arguments.reference} ({len(reference)} components), after the scan swap",
               f"clocks traced: {', '.join(clocks)}", ""]
     body = [[row, cells[row], f"{areas[row]:.1f}", f"{100 * areas[row] / row_area:.1f}" if row_area else "-"]
-            for row in ROWS]
+            for row in rows]
     body.append(["total", row_cells, f"{row_area:.1f}", "100.0" if row_area else "-"])
     lines += table(["row", "cells", "area um2", "area %"], body)
     macro_area = sum(library.masters[netlist.masters[name]].area for name in netlist.order
@@ -155,18 +159,25 @@ def main():
     lines.append(f"area without the SRAMs: {row_area - macro_area:.1f} um2")
 
     prefixes = Counter(name_prefix(name) for name, row in row_of.items() if row == "repair cells")
-    groups = {name.rsplit("_", 2)[0] for name in spares}
+    held = [name for name, row in row_of.items() if row == "hold cells"]
+    unused = [name for name in spares if name not in arguments.used]
+    groups = {name.rsplit("_", 2)[0] for name in unused}
     lines += ["",
               f"function: {counted(kinds['function']) or 'none'}",
               "tie cells: " + (counted(Counter(netlist.masters[name] for name, row in row_of.items()
                                                 if row == "tie cells")) or "none"),
               f"clock network: {counted(kinds['clock network']) or 'none'}",
-              f"hold cells: {sum(1 for name in hold if netlist.masters[name] in delay_cells)} delay cells, "
-              f"{sum(1 for name in hold if netlist.masters[name] not in delay_cells)} other inserted cells",
+              f"hold cells: {sum(1 for name in held if netlist.masters[name] in delay_cells)} delay cells, "
+              f"{sum(1 for name in held if netlist.masters[name] not in delay_cells)} other inserted cells",
               f"repair cells: {counted(kinds['repair cells']) or 'none'}",
               f"repair cells by name: {counted(prefixes) or 'none'}",
-              f"spares: {len(spares)} cells in {len(groups)} group{'' if len(groups) == 1 else 's'}"
-              + (": " + counted(Counter(netlist.masters[name].replace("sg13g2_", "") for name in spares)) if spares else "")]
+              f"spares: {len(unused)} cells in {len(groups)} group{'' if len(groups) == 1 else 's'}"
+              + (": " + counted(Counter(netlist.masters[name].replace("sg13g2_", "") for name in unused)) if unused else "")]
+    if arguments.used:
+        counted_hold = sum(1 for name in arguments.used if name in hold)
+        lines.append(f"{USED_ROW}: {len(arguments.used)} cells ("
+                     + counted(Counter(netlist.masters[name].replace("sg13g2_", "") for name in arguments.used))
+                     + f"), of which {counted_hold} delay cell{'' if counted_hold == 1 else 's'} counted by the hold count")
     for error in errors[:20]:
         lines.append(f"error: {error}")
     if len(errors) > 20:
@@ -182,7 +193,7 @@ def main():
         handle.write("\n".join(lines) + "\n")
     with open(arguments.tsv, "w") as handle:
         handle.write("row\tcells\tarea_um2\n")
-        for row in ROWS:
+        for row in rows:
             handle.write(f"{row}\t{cells[row]}\t{areas[row]:.2f}\n")
         handle.write(f"total\t{row_cells}\t{row_area:.2f}\n")
     print("\n".join(lines))
