@@ -7,6 +7,10 @@ SYNTH_THREADS ?= 4
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL_S ?= 3600
 
+# The router starts every view that it writes with a line that names its own
+# version, which a comparison of two releases' views leaves out.
+VIEW_STAMP ?= ^\# generated-by: laypnr [0-9]
+
 # sources named by the file list, with the contents of its include folders
 SYNTH_SOURCES = $(shell test -f $(SYNTH_FILES) && \
 	sed -e 's@//.*@@' -e 's@\#.*@@' $(SYNTH_FILES) | tr -s ' \t' '\n' | \
