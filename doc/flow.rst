@@ -962,6 +962,8 @@ Make targets
      - the LEF view's pins, in order and with their shapes, against release 1.1's (runs/release_1_1_pins.txt), and the check on a reference with two pins swapped
    * - compare-views
      - the timing views against another release's (VIEWS_REFERENCE), arc by arc at each corner
+   * - compare-views-release, compare-views-release-selftest
+     - the LEF and SDC views equal to another release's and every Liberty table point within COMPARE_MARGIN_NS (0.02 ns) or COMPARE_MARGIN_PERCENT (0.5%), for a metal-only ECO, and the comparison on copies with a point moved, a pin moved and the version line changed
    * - release-build
      - release 1.0, 1.1, 1.2, 1.3 or 1.4 (RELEASE) rebuilt by its own commit's make release in a worktree under build/releases, its final DEF compared with the signed-off one
    * - drc-extra
@@ -1023,6 +1025,31 @@ Stage
 
 Picture
    flow/lib/eco_picture.tcl draws a close view of the changed cells and rerouted nets on the routed block (doc/eco1_cells.png for ECO 1).
+
+Views
+   A metal-only ECO must leave the block's abstract and constraints as they are and may move its timing only a little. ``make compare-views-release VIEWS_REFERENCE=DIR`` holds the LEF view and the three SDC views to those of the released views in DIR byte for byte. Only the first line of each is left out where it is the router's version line (VIEW_STAMP, set in tools/). Every point of every table of the three Liberty views must lie within COMPARE_MARGIN_NS or COMPARE_MARGIN_PERCENT of the reference's value, and a pin or arc that only one side has fails. Where a table's index differs from the reference's, the table is read at the reference's index. The log (FLOW_BUILD/checks/compare_views_release.log) gives the largest difference of each corner with its arc.
+
+   Release 1.6's views, rebuilt from its final database, equal the released ones byte for byte. A copy of its layout with two spare cells wired in (the delay cell of integrator_00 into the D path of u_regs.refused, and its NAND gate onto that register's output, five nets routed again) moved the Liberty tables by the amounts below. Nearly all of it is core_clk's insertion delay, up to 3 ps longer at slow because the new wires couple to the clock wires, and it moves every core_clk arc alike. The margin of 0.02 ns allows about six times this for an ECO of a few gates, a flop and up to four delay cells. The relative margin of 0.5% adds room only on points above 4 ns, the slow clock-to-output tables at their largest loads.
+
+   .. list-table:: Largest difference of the Liberty tables against release 1.6, two spare cells wired in
+      :header-rows: 1
+
+      * - Corner
+        - Largest difference
+        - Arc and point
+      * - slow
+        - +3.2 ps
+        - res_ready hold, rise, at the largest slews (1.337 ns)
+      * - typical
+        - +2.3 ps
+        - res_ready hold, rise, at the smallest slews (0.801 ns)
+      * - fast
+        - +1.8 ps
+        - res_ready hold, rise (0.596 ns)
+
+   Note that the same copy failed on its SDC views. Their port delays count from the clock pin of the register nearest the mean clock arrival, and the few picoseconds of insertion delay made that register u_integrate.u_fetch.g_entry[0].entry[39] in place of entry[38], in 180 lines of each view. An ECO can therefore fail the comparison on its constraints while every budget is unchanged, and the register must then be looked at before the views are handed off.
+
+   ``make compare-views-release-selftest`` compares the block's views with copies of themselves. The views themselves must pass, and so must a copy whose slow Liberty has the first setup point of reg_wdata[3] moved by 0.015 ns (tests/cases/views_lib_shift.awk), while the same point moved by 0.03 ns must fail. A LEF with pix_r[0] on Metal4 must fail. A LEF whose version line names another build of the router must pass, and fail once no version line is left out.
 
 Names fixed to pse
 ------------------

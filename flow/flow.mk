@@ -442,3 +442,69 @@ compare-views:
 	  echo "$$corner"; \
 	  $(PYTHON_EXE) flow/lib/lib_compare.py $(VIEWS_REFERENCE)/$(FLOW_TOP)_$$corner.lib $(VIEW_DIR)/$(FLOW_TOP)_$$corner.lib || exit 1; \
 	done
+
+# views of a metal-only ECO held to the release that it changes
+# The abstract and the constraints must equal the reference's, but for the
+# writer's version line (VIEW_STAMP, set in tools/). Every point of every timing
+# table must lie within COMPARE_MARGIN_NS or COMPARE_MARGIN_PERCENT of the
+# reference's. A 2-cell ECO on release 1.6 moved no point by more than 3.2 ps.
+COMPARE_MARGIN_NS ?= 0.02
+COMPARE_MARGIN_PERCENT ?= 0.5
+VIEW_STAMP ?=
+COMPARE_OUT ?= $(CHECK_DIR)/compare_views_release.log
+COMPARED_VIEWS = $(FLOW_TOP).lef $(VIEW_MODES:%=$(FLOW_TOP)_%.sdc) $(VIEW_CORNERS:%=$(FLOW_TOP)_%.lib)
+
+.PHONY: compare-views-release compare-views-release-selftest
+compare-views-release:
+	@test -n "$(VIEWS_REFERENCE)" || { echo "VIEWS_REFERENCE names no views folder" >&2; exit 2; }
+	@mkdir -p $(dir $(COMPARE_OUT))
+	@status=0; $(PYTHON_EXE) flow/lib/view_compare.py --reference $(VIEWS_REFERENCE) --views $(VIEW_DIR) \
+	  $(addprefix --exact ,$(filter-out %.lib,$(COMPARED_VIEWS))) $(addprefix --liberty ,$(filter %.lib,$(COMPARED_VIEWS))) \
+	  --margin-ns $(COMPARE_MARGIN_NS) --margin-percent $(COMPARE_MARGIN_PERCENT) --stamp '$(VIEW_STAMP)' \
+	  > $(COMPARE_OUT) 2>&1 || status=$$?; \
+	  cat $(COMPARE_OUT); \
+	  test $$status -eq 0 && tail -1 $(COMPARE_OUT) | grep -q -E '^view comparison: [0-9]+ passed, 0 failed$$'
+
+# The views pass against themselves. Copies in which the first setup point of
+# reg_wdata[3] in the slow Liberty moved by 0.015 ns must pass and by 0.03 ns
+# fail, and a LEF with pix_r[0] on Metal4 must fail. A LEF whose version line
+# names another writer build passes, and fails where no stamp is left out.
+COMPARE_TEST_DIR = $(CHECK_DIR)/compare_views_selftest
+
+define compare_copy
+rm -rf $(COMPARE_TEST_DIR)/$(1) && mkdir -p $(COMPARE_TEST_DIR)/$(1)
+ln -s $(abspath $(addprefix $(VIEW_DIR)/,$(filter-out $(2),$(COMPARED_VIEWS)))) $(COMPARE_TEST_DIR)/$(1)/
+endef
+
+compare_run = $(MAKE) --no-print-directory compare-views-release VIEWS_REFERENCE=$(VIEW_DIR) VIEW_DIR=$(COMPARE_TEST_DIR)/$(1) \
+  COMPARE_MARGIN_NS=0.02 COMPARE_MARGIN_PERCENT=0.5 COMPARE_OUT=$(COMPARE_TEST_DIR)/$(1).log
+
+compare-views-release-selftest:
+	$(call compare_copy,same,)
+	$(call compare_run,same) > /dev/null
+	grep -E '^ok   $(FLOW_TOP)_slow\.lib: [0-9]+ tables, every point equal to the reference.s$$' $(COMPARE_TEST_DIR)/same.log
+	$(call compare_copy,within,$(FLOW_TOP)_slow.lib)
+	awk -v delta=0.015 -f tests/cases/views_lib_shift.awk $(VIEW_DIR)/$(FLOW_TOP)_slow.lib > $(COMPARE_TEST_DIR)/within/$(FLOW_TOP)_slow.lib
+	! cmp -s $(VIEW_DIR)/$(FLOW_TOP)_slow.lib $(COMPARE_TEST_DIR)/within/$(FLOW_TOP)_slow.lib
+	$(call compare_run,within) > /dev/null
+	grep -E '^ok   $(FLOW_TOP)_slow\.lib: [0-9]+ tables, largest difference \+0\.0150 ns at reg_wdata\[3\] rise_constraint from reg_clk \(setup_rising\), entry 1,1: ' \
+	  $(COMPARE_TEST_DIR)/within.log
+	$(call compare_copy,beyond,$(FLOW_TOP)_slow.lib)
+	awk -v delta=0.03 -f tests/cases/views_lib_shift.awk $(VIEW_DIR)/$(FLOW_TOP)_slow.lib > $(COMPARE_TEST_DIR)/beyond/$(FLOW_TOP)_slow.lib
+	! $(call compare_run,beyond) > /dev/null 2>&1
+	grep -E '^FAIL $(FLOW_TOP)_slow\.lib: .*; 0 arcs or pins unmatched, 1 table beyond 0\.02 ns or 0\.5 %$$' $(COMPARE_TEST_DIR)/beyond.log
+	grep -E '^ +reg_wdata\[3\] rise_constraint from reg_clk \(setup_rising\): \+0\.0300 ns, entry 1,1: ' $(COMPARE_TEST_DIR)/beyond.log
+	$(call compare_copy,lef,$(FLOW_TOP).lef)
+	sed -f tests/cases/views_lef_bad.sed $(VIEW_DIR)/$(FLOW_TOP).lef > $(COMPARE_TEST_DIR)/lef/$(FLOW_TOP).lef
+	! cmp -s $(VIEW_DIR)/$(FLOW_TOP).lef $(COMPARE_TEST_DIR)/lef/$(FLOW_TOP).lef
+	! $(call compare_run,lef) > /dev/null 2>&1
+	grep -E '^FAIL $(FLOW_TOP)\.lef: 1 line differs' $(COMPARE_TEST_DIR)/lef.log
+	grep -E '^ +views: +LAYER Metal4 ;$$' $(COMPARE_TEST_DIR)/lef.log
+	test -n '$(VIEW_STAMP)' && head -1 $(VIEW_DIR)/$(FLOW_TOP).lef | grep -q -E '$(VIEW_STAMP)'
+	$(call compare_copy,stamp,$(FLOW_TOP).lef)
+	sed '1s/$$/ rebuilt/' $(VIEW_DIR)/$(FLOW_TOP).lef > $(COMPARE_TEST_DIR)/stamp/$(FLOW_TOP).lef
+	$(call compare_run,stamp) > /dev/null
+	grep -E "^ok   $(FLOW_TOP)\.lef: equal byte for byte after the writer's version lines, " $(COMPARE_TEST_DIR)/stamp.log
+	! $(call compare_run,stamp) VIEW_STAMP= > /dev/null 2>&1
+	grep -E '^FAIL $(FLOW_TOP)\.lef: 1 line differs, first at line 1$$' $(COMPARE_TEST_DIR)/stamp.log
+	@echo "the view comparison passed the views against themselves and a table point moved within the margin, and failed on one moved beyond it, on a LEF pin on another layer and on a LEF version line where none is left out"
