@@ -79,7 +79,7 @@ VIEW_BAD_DIR = $(VIEW_CHECK_DIR)/selftest/views
 
 define view_check
 @mkdir -p $(1)
-@status=0; $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CHECK_DIR=$(1) $(OPENROAD) -no_init -exit checks/views.tcl > $(1)/views.log 2>&1 \
+@status=0; $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CHECK_DIR=$(1) VIEW_SPARES_USED=$(SPARES_USED) $(OPENROAD) -no_init -exit checks/views.tcl > $(1)/views.log 2>&1 \
   || status=$$?; \
   grep -E '^(ok|FAIL|       |views check:)' $(1)/views.log || tail -20 $(1)/views.log; \
   test $$status -eq 0 && tail -1 $(1)/views.log | grep -q -E '^views check: [0-9]+ passed, 0 failed$$'
@@ -93,20 +93,31 @@ check-views:
 # and hold of one pixel input swapped in the slow Liberty, in the 140 MHz
 # constraints one scan input at the slower grade's quarter period and one
 # pixel budget cut, and a spare list with a row for a cell that the netlist
-# lacks must fail on each.
+# lacks must fail on each. The spare list is written afresh from the final
+# database under a used list of two west_00 cells, and its bad copy also has
+# the listed NAND gate marked free and an unlisted NOR gate marked in use.
+VIEW_MARKED_DIR = $(VIEW_CHECK_DIR)/selftest/marked
+VIEW_USED_CASE = tests/cases/views_spares_used.tsv
+
 check-views-selftest:
-	rm -rf $(VIEW_BAD_DIR) && mkdir -p $(VIEW_BAD_DIR)
+	rm -rf $(VIEW_BAD_DIR) $(VIEW_MARKED_DIR) && mkdir -p $(VIEW_BAD_DIR) $(VIEW_MARKED_DIR)
+	ln -s $(abspath $(FLOW_BUILD)/6_final.odb) $(VIEW_MARKED_DIR)/
+	$(FLOW_ENV) BUILD_DIR=$(VIEW_MARKED_DIR) VIEW_STEP=spares VIEW_SPARES_USED=$(VIEW_USED_CASE) $(PNR_RUN) flow/lib/views.tcl \
+	  > $(VIEW_MARKED_DIR)/views_spares.log 2>&1 || { tail -20 $(VIEW_MARKED_DIR)/views_spares.log; exit 1; }
+	grep -E '^spare list: [0-9]+ spare cells, 2 in use$$' $(VIEW_MARKED_DIR)/views_spares.log
+	grep -P '^spare_west_00_nand2_0\tsg13g2_nand2_1\t.*\tcoef_refused set term$$' $(VIEW_MARKED_DIR)/views/$(FLOW_TOP)_spares.tsv
+	grep -P '^spare_west_00_nor2_0\tsg13g2_nor2_1\t.*\tfree$$' $(VIEW_MARKED_DIR)/views/$(FLOW_TOP)_spares.tsv
 	ln -s $(abspath $(filter-out %.lef %_slow.lib %_func_140.sdc %_spares.tsv,$(VIEW_FILES))) $(VIEW_BAD_DIR)/
 	sed -f tests/cases/views_lef_bad.sed $(VIEW_DIR)/$(FLOW_TOP).lef > $(VIEW_BAD_DIR)/$(FLOW_TOP).lef
 	sed -f tests/cases/views_lib_bad.sed $(VIEW_DIR)/$(FLOW_TOP)_slow.lib > $(VIEW_BAD_DIR)/$(FLOW_TOP)_slow.lib
 	sed -f tests/cases/views_sdc_bad.sed $(VIEW_DIR)/$(FLOW_TOP)_func_140.sdc > $(VIEW_BAD_DIR)/$(FLOW_TOP)_func_140.sdc
-	sed -f tests/cases/views_spares_bad.sed $(VIEW_DIR)/$(FLOW_TOP)_spares.tsv > $(VIEW_BAD_DIR)/$(FLOW_TOP)_spares.tsv
+	sed -f tests/cases/views_spares_bad.sed $(VIEW_MARKED_DIR)/views/$(FLOW_TOP)_spares.tsv > $(VIEW_BAD_DIR)/$(FLOW_TOP)_spares.tsv
 	! cmp -s $(VIEW_DIR)/$(FLOW_TOP).lef $(VIEW_BAD_DIR)/$(FLOW_TOP).lef
 	! cmp -s $(VIEW_DIR)/$(FLOW_TOP)_slow.lib $(VIEW_BAD_DIR)/$(FLOW_TOP)_slow.lib
 	! cmp -s $(VIEW_DIR)/$(FLOW_TOP)_func_140.sdc $(VIEW_BAD_DIR)/$(FLOW_TOP)_func_140.sdc
-	! cmp -s $(VIEW_DIR)/$(FLOW_TOP)_spares.tsv $(VIEW_BAD_DIR)/$(FLOW_TOP)_spares.tsv
+	! cmp -s $(VIEW_MARKED_DIR)/views/$(FLOW_TOP)_spares.tsv $(VIEW_BAD_DIR)/$(FLOW_TOP)_spares.tsv
 	! $(MAKE) --no-print-directory check-views VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)/selftest \
-	  VIEW_DIR=$(VIEW_BAD_DIR) VIEW_CORNERS=slow > $(VIEW_CHECK_DIR)/selftest.log 2>&1
+	  VIEW_DIR=$(VIEW_BAD_DIR) VIEW_CORNERS=slow SPARES_USED=$(VIEW_USED_CASE) > $(VIEW_CHECK_DIR)/selftest.log 2>&1
 	grep -E '^FAIL LEF pin places: 1 off' $(VIEW_CHECK_DIR)/selftest.log
 	grep -E '^ +pix_r\[0\] at .* on Metal4, the floorplan gives the west edge on Metal3$$' $(VIEW_CHECK_DIR)/selftest.log
 	grep -E '^FAIL slow setup: .*, 2 apart$$' $(VIEW_CHECK_DIR)/selftest.log
@@ -118,8 +129,11 @@ check-views-selftest:
 	grep -E '^FAIL port budgets of func and func_140: .*, 1 apart$$' $(VIEW_CHECK_DIR)/selftest.log
 	grep -E '^ +input pix_valid max: 3\.4000 ns on core_clk in func, 2\.8500 ns on core_clk in func_140$$' \
 	  $(VIEW_CHECK_DIR)/selftest.log
-	grep -E '^FAIL spare list: [0-9]+ rows? for [0-9]+ spare cells of the netlist, [1-9][0-9]* wrong$$' $(VIEW_CHECK_DIR)/selftest.log
+	grep -E '^FAIL spare list: [0-9]+ rows? for [0-9]+ spare cells of the netlist, 3 wrong$$' $(VIEW_CHECK_DIR)/selftest.log
 	grep -E '^ +spare_west_99_inv_0 is not a spare cell of the netlist$$' $(VIEW_CHECK_DIR)/selftest.log
+	grep -E "^ +spare_west_00_nand2_0 is marked 'free', the used list gives 'coef_refused set term'$$" $(VIEW_CHECK_DIR)/selftest.log
+	grep -E "^ +spare_west_00_nor2_0 is marked 'coef_refused clear term', but the used list does not name it$$" \
+	  $(VIEW_CHECK_DIR)/selftest.log
 	tail -1 $(VIEW_CHECK_DIR)/selftest/views.log | grep -E '^views check: [0-9]+ passed, [1-9][0-9]* failed$$'
 	@echo "the views check failed on its bad views"
 

@@ -224,6 +224,41 @@ proc placed_spares {file} {
   return $places
 }
 
+# an ECO's used spares: name function, from the header cell<TAB>function and one row a cell
+proc used_spares {file} {
+  set used [dict create]
+  if {$file eq ""} {
+    return $used
+  }
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  if {[string trimright [lindex $lines 0] \r] ne "cell\tfunction"} {
+    error "$file: the first line is not the header cell<TAB>function"
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set line [string trimright $line \r]
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    lassign $fields name function
+    if {[llength $fields] != 2 || [string trim $name] eq "" || [string trim $function] in {"" free}} {
+      error "$file line $number: not a cell and its function"
+    }
+    if {[dict exists $used $name]} {
+      error "$file line $number: $name is listed twice"
+    }
+    dict set used $name $function
+  }
+  if {![dict size $used]} {
+    error "$file names no cell"
+  }
+  return $used
+}
+
 # names missing from found, found with another value, or found and not expected
 proc differences {expected found} {
   set wrong {}
@@ -560,9 +595,16 @@ switch $part {
     }
 
     # spare list against the netlist view and the routed DEF
-    # An empty list passes only where the netlist holds no spare cell.
+    # An empty list passes only where the netlist holds no spare cell. With an
+    # ECO's used list the use column marks each listed cell with its function
+    # and every other cell free.
     set columns {instance master group area_um2 x_um y_um orientation clock}
+    set used_file [setting_from_env VIEW_SPARES_USED ""]
+    if {$used_file ne ""} {
+      lappend columns use
+    }
     if {[catch {
+      set used [used_spares $used_file]
       set spares [netlist_spares [file join $view_dir $top.v]]
       set places [placed_spares $die_def]
       set stream [open [file join $view_dir ${top}_spares.tsv]]
@@ -584,7 +626,7 @@ switch $part {
           lappend wrong "line $number has [llength $fields] fields, not [llength $columns]"
           continue
         }
-        lassign $fields name master group area x y orientation clock
+        lassign $fields name master group area x y orientation clock use
         if {[dict exists $listed $name]} {
           lappend wrong "$name is listed more than once"
           continue
@@ -616,10 +658,22 @@ switch $part {
         } elseif {!$clocked && $clock ne "-"} {
           lappend wrong "$name has no clock pin, but its clock is '$clock'"
         }
+        if {$used_file ne ""} {
+          if {[dict exists $used $name] && $use ne [dict get $used $name]} {
+            lappend wrong "$name is marked '$use', the used list gives '[dict get $used $name]'"
+          } elseif {![dict exists $used $name] && $use ne "free"} {
+            lappend wrong "$name is marked '$use', but the used list does not name it"
+          }
+        }
       }
       foreach name [dict keys $spares] {
         if {![dict exists $listed $name]} {
           lappend wrong "$name is missing"
+        }
+      }
+      foreach name [dict keys $used] {
+        if {![dict exists $spares $name]} {
+          lappend wrong "$name of the used list is not a spare cell of the netlist"
         }
       }
       set rows [expr {[llength $lines] - 1}]
@@ -629,6 +683,9 @@ switch $part {
         foreach line [lrange $wrong 0 19] { detail $line }
       } elseif {![dict size $spares]} {
         pass "$line: the netlist holds none, and the list is empty"
+      } elseif {[dict size $used]} {
+        pass "$line, each once with its master, group, place and clock, the [dict size $used] of the used list\
+          marked with their functions and the others free"
       } else {
         pass "$line, each once with its master, group, place and clock"
       }

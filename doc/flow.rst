@@ -935,7 +935,7 @@ Make targets
    * - stages
      - the stage record, printed with the run times
    * - views
-     - the hand-off views in build/BLOCK/views, the spare list among them
+     - the hand-off views in build/BLOCK/views, the spare list among them, with the ECO's used spares marked where SPARES_USED gives them
    * - check-equivalence-synth, check-equivalence-place
      - the synthesized and the placed netlist against the RTL
    * - check-place
@@ -1025,6 +1025,9 @@ Stage
 
 Picture
    flow/lib/eco_picture.tcl draws a close view of the changed cells and rerouted nets on the routed block (doc/eco1_cells.png for ECO 1).
+
+Spare list
+   The ECO's own views mark the spare cells that it used. Given the ECO's list of used spares (SPARES_USED, see Hold cells), ``make views`` adds a last column, use, to pse_top_spares.tsv. It holds the function from the list for each listed cell and ``free`` for every other, so ``free`` is refused as a function. ``make check-views`` with the same list holds the column to the list: every listed cell must be a spare cell of the netlist view and carry its function exactly, and every other cell must be free. Without the list the spare list keeps its eight columns as released, and the check fails a list with a use column. A list that is given, changed or dropped remakes the spare list. ``make check-views-selftest`` writes the spare list afresh from the final database under tests/cases/views_spares_used.tsv, which names the NAND gate and a delay cell of group west_00. Its bad copy must fail with that NAND gate marked free and the group's NOR gate marked in use, beside the row for a cell that no netlist holds.
 
 Views
    A metal-only ECO must leave the block's abstract and constraints as they are and may move its timing only a little. ``make compare-views-release VIEWS_REFERENCE=DIR`` holds the LEF view and the three SDC views to those of the released views in DIR byte for byte. Only the first line of each is left out where it is the router's version line (VIEW_STAMP, set in tools/). Every point of every table of the three Liberty views must lie within COMPARE_MARGIN_NS or COMPARE_MARGIN_PERCENT of the reference's value, and a pin or arc that only one side has fails. Where a table's index differs from the reference's, the table is read at the reference's index. The log (FLOW_BUILD/checks/compare_views_release.log) gives the largest difference of each corner with its arc.

@@ -311,10 +311,17 @@ $(VIEW_DIR)/$(FLOW_TOP).lef: $(FLOW_BUILD)/6_final.odb flow/lib/views.tcl
 
 $(VIEW_DIR)/$(FLOW_TOP).v $(VIEW_DIR)/$(FLOW_TOP)_pg.v: $(VIEW_DIR)/$(FLOW_TOP).lef ;
 
-# one row a spare cell, with its master, group, area, place and a flop's clock
-$(VIEW_DIR)/$(FLOW_TOP)_spares.tsv: $(FLOW_BUILD)/6_final.odb flow/lib/views.tcl flow/lib/scan.tcl
+# one row a spare cell, with its master, group, area, place and a flop's clock,
+# and with an ECO's used list what each cell serves
+# The stamp holds the list's sum, so a list given, changed or dropped remakes the view.
+$(VIEW_WORK)/spares_used.md5: FORCE
+	@mkdir -p $(@D)
+	@{ echo "used spares: $(or $(SPARES_USED),none)"; $(if $(SPARES_USED),md5sum $(SPARES_USED);) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEW_DIR)/$(FLOW_TOP)_spares.tsv: $(FLOW_BUILD)/6_final.odb flow/lib/views.tcl flow/lib/scan.tcl $(VIEW_WORK)/spares_used.md5
 	@mkdir -p $(VIEW_WORK)
-	$(call stage_run,flow/lib/views.tcl,VIEW_STEP=spares,$(VIEW_WORK)/views_spares.log)
+	$(call stage_run,flow/lib/views.tcl,VIEW_STEP=spares VIEW_SPARES_USED=$(SPARES_USED),$(VIEW_WORK)/views_spares.log)
 	@grep '^spare list:' $(VIEW_WORK)/views_spares.log
 
 $(VIEW_DIR)/$(FLOW_TOP).gds: $(FLOW_BUILD)/6_final.gds

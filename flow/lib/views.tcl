@@ -59,6 +59,39 @@ switch $step {
     # that its clock pin traces back to.
     source [file join $flow_lib_dir scan.tcl]
     read_db [file join $build_dir 6_final.odb]
+
+    # cells that an ECO wired in, with what each now serves
+    set used [dict create]
+    set used_file [setting_from_env VIEW_SPARES_USED ""]
+    if {$used_file ne ""} {
+      set stream [open $used_file]
+      set lines [split [read $stream] \n]
+      close $stream
+      if {[string trimright [lindex $lines 0] \r] ne "cell\tfunction"} {
+        error "used spares $used_file: the first line is not the header cell<TAB>function"
+      }
+      set number 1
+      foreach line [lrange $lines 1 end] {
+        incr number
+        set line [string trimright $line \r]
+        if {[string trim $line] eq ""} {
+          continue
+        }
+        set fields [split $line \t]
+        lassign $fields name function
+        if {[llength $fields] != 2 || [string trim $name] eq "" || [string trim $function] in {"" free}} {
+          error "used spares $used_file line $number: not a cell and its function"
+        }
+        if {[dict exists $used $name]} {
+          error "used spares $used_file line $number: $name is listed twice"
+        }
+        dict set used $name $function
+      }
+      if {![dict size $used]} {
+        error "used spares $used_file: names no cell"
+      }
+    }
+
     set orientations {R0 N R90 W R180 S R270 E MY FN MX FS MXR90 FW MYR90 FE}
     set rows {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -75,17 +108,38 @@ switch $step {
         }
       }
       lassign [$inst getLocation] x y
-      lappend rows [list $name [$master getName] [regsub {^spare_(.+)_[a-z0-9]+_[0-9]$} $name {\1}] \
+      set row [list $name [$master getName] [regsub {^spare_(.+)_[a-z0-9]+_[0-9]$} $name {\1}] \
         [format %.4f [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]] \
         [format %.3f [microns $x]] [format %.3f [microns $y]] [dict get $orientations [$inst getOrient]] $clock]
+      if {$used_file ne ""} {
+        lappend row [expr {[dict exists $used $name] ? [dict get $used $name] : "free"}]
+      }
+      lappend rows $row
+    }
+    set names [lmap row $rows { lindex $row 0 }]
+    set strays {}
+    foreach name [dict keys $used] {
+      if {$name ni $names} {
+        lappend strays $name
+      }
+    }
+    if {[llength $strays]} {
+      error "used spares $used_file: [join $strays {, }] not a spare cell of the layout"
+    }
+
+    # The use column stands only where an ECO's list is given, so a layout
+    # without one keeps its list as released.
+    set columns {instance master group area_um2 x_um y_um orientation clock}
+    if {$used_file ne ""} {
+      lappend columns use
     }
     set stream [open [file join $view_dir ${top}_spares.tsv] w]
-    puts $stream [join {instance master group area_um2 x_um y_um orientation clock} \t]
+    puts $stream [join $columns \t]
     foreach row [lsort -index 0 $rows] {
       puts $stream [join $row \t]
     }
     close $stream
-    puts "spare list: [llength $rows] spare cells"
+    puts "spare list: [llength $rows] spare cells[expr {$used_file eq "" ? "" : ", [dict size $used] in use"}]"
   }
 
   default {
