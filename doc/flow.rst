@@ -1032,7 +1032,7 @@ Spare list
 Views
    A metal-only ECO must leave the block's abstract and constraints as they are and may move its timing only a little. ``make compare-views-release VIEWS_REFERENCE=DIR`` holds the LEF view and the three SDC views to those of the released views in DIR byte for byte. Only the first line of each is left out where it is the router's version line (VIEW_STAMP, set in tools/). Every point of every table of the three Liberty views must lie within COMPARE_MARGIN_NS or COMPARE_MARGIN_PERCENT of the reference's value, and a pin or arc that only one side has fails. Where a table's index differs from the reference's, the table is read at the reference's index. The log (FLOW_BUILD/checks/compare_views_release.log) gives the largest difference of each corner with its arc.
 
-   Release 1.6's views, rebuilt from its final database, equal the released ones byte for byte. A copy of its layout with two spare cells wired in (the delay cell of integrator_00 into the D path of u_regs.refused, and its NAND gate onto that register's output, five nets routed again) moved the Liberty tables by the amounts below. Nearly all of it is core_clk's insertion delay, up to 3 ps longer at slow because the new wires couple to the clock wires, and it moves every core_clk arc alike. The margin of 0.02 ns allows about six times this for an ECO of a few gates, a flop and up to four delay cells. The relative margin of 0.5% adds room only on points above 4 ns, the slow clock-to-output tables at their largest loads.
+   Release 1.6's views, rebuilt from its final database, equal the released ones byte for byte. A copy of its layout with two spare cells wired in (the delay cell of integrator_00 into the D path of u_regs.refused, and its NAND gate onto that register's output, five nets routed again) moved the Liberty tables by the amounts below. Nearly all of it is core_clk's insertion delay, up to 3 ps longer at slow because the new wires couple to the clock wires, and it moves every core_clk arc alike. The margin of 0.02 ns is about six times this. A clock's minimum period is one value in the model, taken from the block's worst internal path of that clock, so it moves with any ECO that lengthens that path and no small margin holds it. The relative margin of 0.5% adds room only on points above 4 ns, the slow clock-to-output tables at their largest loads.
 
    .. list-table:: Largest difference of the Liberty tables against release 1.6, two spare cells wired in
       :header-rows: 1
