@@ -111,13 +111,15 @@ $(ECO_BUILD)/6_final.odb: $(ECO_DIR)/layout.md5
 	  $(PNR_RUN) flow/lib/eco_route.tcl > $(ECO_BUILD)/eco_route.log 2>&1 || { tail -30 $(ECO_BUILD)/eco_route.log; exit 1; }
 	@grep -E '^(eco route|Violations left)' $(ECO_BUILD)/eco_route.log
 	$(PYTHON_EXE) flow/lib/eco_splice.py splice --edit $(ECO_BUILD)/eco_edit.def --scratch $(ECO_BUILD)/eco_scratch.def \
-	  --changes $(ECO_BUILD)/eco_changes.tcl --branches $(ECO_BUILD)/eco_branches.tcl --out $(ECO_BUILD)/eco_spliced.def
-	$(ECO_ENV) ECO_CHANGES=$(ECO_BUILD)/eco_changes.tcl ECO_DONT_TOUCH=$(ECO_BUILD)/eco_dont_touch.tcl \
-	  ECO_SPLICED_DEF=$(ECO_BUILD)/eco_spliced.def $(PNR_RUN) flow/lib/eco_finish.tcl > $(ECO_BUILD)/6_final.log 2>&1 \
+	  --changes $(ECO_BUILD)/eco_changes.tcl --branches $(ECO_BUILD)/eco_branches.tcl --out $(ECO_BUILD)/eco_spliced.def \
+	  --tcl $(ECO_BUILD)/eco_wires.tcl
+	$(ECO_ENV) ECO_CHANGES=$(ECO_BUILD)/eco_changes.tcl ECO_WIRES=$(ECO_BUILD)/eco_wires.tcl \
+	  ECO_EDIT_DB=$(ECO_BUILD)/eco_edit.odb $(PNR_RUN) flow/lib/eco_finish.tcl > $(ECO_BUILD)/6_final.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD)/6_final.log; rm -f $@; exit 1; }
 	@grep -E '^eco final' $(ECO_BUILD)/6_final.log
 	$(PYTHON_EXE) flow/lib/eco_splice.py compare --released $(ECO_START)/6_final.def --changed $(ECO_BUILD)/6_final.def \
-	  --changes $(ECO_BUILD)/eco_changes.tcl | tee $(ECO_BUILD)/reports/eco_wiring.txt || { rm -f $@; exit 1; }
+	  --changes $(ECO_BUILD)/eco_changes.tcl --spliced $(ECO_BUILD)/eco_spliced.def | tee $(ECO_BUILD)/reports/eco_wiring.txt \
+	  || { rm -f $@; exit 1; }
 
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb ;
 endif
@@ -139,5 +141,71 @@ eco-layout: $(ECO_BUILD)/6_final.odb
 	$(ECO_FLOW) $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png
 	$(MAKE) --no-print-directory $(ECO_BUILD)/eco_cells.png
 
+# The clock tree and the ports are release 1.6's ([frozen] clock_tree and
+# pins), so the constraint views are release 1.6's resolved constraints read
+# again. Resolving the constraints anew picks the register nearest the mean
+# clock arrival as the ports' reference, which a change of a fraction of a
+# picosecond in the mean moves to another register.
+ECO_VIEW_SDC = $(foreach mode,$(VIEW_MODES),VIEW_SDC_$(mode)=$(ECO_START)/views/$(FLOW_TOP)_$(mode).sdc)
+
+# a clock's minimum period in the timing views is held to the faster grade's period
+ECO_CLOCK_PERIODS = core_clk=7.14 reg_clk=20.0
+
 eco-views: eco-layout
-	$(ECO_FLOW) views
+	$(ECO_FLOW) views SPARES_USED=$(ECO_USED) $(ECO_VIEW_SDC)
+
+# the project's checks on the changed block
+ECO_CHECK_DIR = $(ECO_DIR)/checks
+.PHONY: eco-check-clock eco-check-scan-shift eco-check-reset-x eco-check-equivalence
+
+eco-check-clock: CHECK_DIR = $(ECO_CHECK_DIR)
+eco-check-clock: $(ECO_BUILD)/6_final.odb checks/clock_tree.tcl
+	$(call clock_check,$(ECO_CHECK_DIR)/clock_tree_routed.log,CLOCK_DESIGN=$(ECO_BUILD)/6_final.def \
+	  CLOCK_SPEF=$(ECO_BUILD)/6_final.spef CLOCK_REPORT=$(ECO_CHECK_DIR)/clock_tree_routed)
+
+# every chain in release 1.6's order and length
+eco-check-scan-shift: $(ECO_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory check-scan-shift SCAN_DESIGN=$(ECO_BUILD)/6_final.def SIM_CHECK_DIR=$(ECO_DIR)/v2 \
+	  SCAN_ORDER=$(CURDIR)/$(ECO_DIR)/v2/scan_order.txt
+	$(MAKE) --no-print-directory check-scan-shift SCAN_DESIGN=$(ECO_START)/6_final.def SIM_CHECK_DIR=$(ECO_DIR)/v2_release \
+	  SCAN_ORDER=$(CURDIR)/$(ECO_DIR)/v2_release/scan_order.txt
+	cmp $(ECO_DIR)/v2/scan_order.txt $(ECO_DIR)/v2_release/scan_order.txt
+	@echo "eco: every scan chain has release 1.6's flops in release 1.6's order"
+
+# four-state reset of the patched RTL and of the ECO's final netlist, with the
+# patched bench, which reads STATUS and ID after the release
+eco-check-reset-x: $(ECO_BUILD)/6_final.odb $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory check-reset-x-rtl RESET_FILES=$(ECO_SRC)/rtl/files.f \
+	  RESET_BENCH=$(CURDIR)/$(ECO_SRC)/tb/reset_x_tb.sv SIM_CHECK_DIR=$(ECO_DIR)/v2
+	$(MAKE) --no-print-directory check-reset-x-synth RESET_NETLIST=$(ECO_BUILD)/6_final.v \
+	  RESET_BENCH=$(CURDIR)/$(ECO_SRC)/tb/reset_x_tb.sv SIM_CHECK_DIR=$(ECO_DIR)/v2
+
+# the patched RTL against its synthesis, and that against the ECO's final netlist
+eco-check-equivalence: $(ECO_BUILD)/6_final.odb $(ECO_NETLIST)
+	$(ECO_SYNTH_MAKE) check-equivalence-synth
+	$(ECO_SYNTH_MAKE) check-equivalence-final EQFINAL_DIR=$(ECO_DIR)/eqcheck_final EQFINAL_ODB=$(ECO_BUILD)/6_final.odb
+
+# hold cells, make-up, power groups and views with the used spares apart
+# The hold records are release 1.6's, since the ECO adds no cell.
+ECO_USED = $(ECO_BUILD)/reports/eco_spares.tsv
+ECO_MEASURE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) SPARES_USED=$(ECO_USED) \
+  HOLD_RECORDS="$(filter-out %/hold_cells_removed.txt,$(wildcard $(ECO_START)/reports/hold_cells_*.txt))" \
+  HOLD_REMOVED=$(ECO_START)/reports/hold_cells_removed.txt MAKEUP_REFERENCE=$(ECO_START)/2_floorplan.def
+
+.PHONY: eco-hold-cells eco-netlist-makeup eco-clock-power eco-check-views eco-compare-views
+eco-hold-cells: $(ECO_BUILD)/6_final.odb
+	$(ECO_MEASURE) hold-cells
+
+eco-netlist-makeup: $(ECO_BUILD)/6_final.odb
+	$(ECO_MEASURE) netlist-makeup
+
+eco-clock-power: $(ECO_BUILD)/6_final.odb
+	$(ECO_MEASURE) clock-power POWER_TABLE=$(BUILD)/signoff/pse_coef_refused/power/instances.tsv
+
+eco-check-views: eco-views
+	$(ECO_FLOW) check-views SPARES_USED=$(ECO_USED) CHECK_DIR=$(ECO_CHECK_DIR)
+
+# the views against release 1.6's
+eco-compare-views: eco-views
+	$(ECO_FLOW) compare-views-release VIEWS_REFERENCE=$(ECO_START)/views COMPARE_OUT=$(ECO_CHECK_DIR)/compare_views.log \
+	  COMPARE_PERIODS="$(ECO_CLOCK_PERIODS)"

@@ -457,6 +457,7 @@ compare-views:
 # reference's. A 2-cell ECO on release 1.6 moved no point by more than 3.2 ps.
 COMPARE_MARGIN_NS ?= 0.02
 COMPARE_MARGIN_PERCENT ?= 0.5
+COMPARE_PERIODS ?=
 VIEW_STAMP ?=
 COMPARE_OUT ?= $(CHECK_DIR)/compare_views_release.log
 COMPARED_VIEWS = $(FLOW_TOP).lef $(VIEW_MODES:%=$(FLOW_TOP)_%.sdc) $(VIEW_CORNERS:%=$(FLOW_TOP)_%.lib)
@@ -467,14 +468,17 @@ compare-views-release:
 	@mkdir -p $(dir $(COMPARE_OUT))
 	@status=0; $(PYTHON_EXE) flow/lib/view_compare.py --reference $(VIEWS_REFERENCE) --views $(VIEW_DIR) \
 	  $(addprefix --exact ,$(filter-out %.lib,$(COMPARED_VIEWS))) $(addprefix --liberty ,$(filter %.lib,$(COMPARED_VIEWS))) \
-	  --margin-ns $(COMPARE_MARGIN_NS) --margin-percent $(COMPARE_MARGIN_PERCENT) --stamp '$(VIEW_STAMP)' \
+	  --margin-ns $(COMPARE_MARGIN_NS) --margin-percent $(COMPARE_MARGIN_PERCENT) $(addprefix --period ,$(COMPARE_PERIODS)) \
+	  --stamp '$(VIEW_STAMP)' \
 	  > $(COMPARE_OUT) 2>&1 || status=$$?; \
 	  cat $(COMPARE_OUT); \
 	  test $$status -eq 0 && tail -1 $(COMPARE_OUT) | grep -q -E '^view comparison: [0-9]+ passed, 0 failed$$'
 
 # The views pass against themselves. Copies in which the first setup point of
 # reg_wdata[3] in the slow Liberty moved by 0.015 ns must pass and by 0.03 ns
-# fail, and a LEF with pix_r[0] on Metal4 must fail. A LEF whose version line
+# fail, one whose reg_clk minimum period grew by 5 ns must pass under a 20 ns
+# period and fail under 14 ns or with no period stated, and a LEF with
+# pix_r[0] on Metal4 must fail. A LEF whose version line
 # names another writer build passes, and fails where no stamp is left out.
 COMPARE_TEST_DIR = $(CHECK_DIR)/compare_views_selftest
 
@@ -501,6 +505,15 @@ compare-views-release-selftest:
 	! $(call compare_run,beyond) > /dev/null 2>&1
 	grep -E '^FAIL $(FLOW_TOP)_slow\.lib: .*; 0 arcs or pins unmatched, 1 table beyond 0\.02 ns or 0\.5 %$$' $(COMPARE_TEST_DIR)/beyond.log
 	grep -E '^ +reg_wdata\[3\] rise_constraint from reg_clk \(setup_rising\): \+0\.0300 ns, entry 1,1: ' $(COMPARE_TEST_DIR)/beyond.log
+	$(call compare_copy,period,$(FLOW_TOP)_slow.lib)
+	awk -v delta=5 -f tests/cases/views_lib_period.awk $(VIEW_DIR)/$(FLOW_TOP)_slow.lib > $(COMPARE_TEST_DIR)/period/$(FLOW_TOP)_slow.lib
+	! cmp -s $(VIEW_DIR)/$(FLOW_TOP)_slow.lib $(COMPARE_TEST_DIR)/period/$(FLOW_TOP)_slow.lib
+	$(call compare_run,period) COMPARE_PERIODS="reg_clk=20.0" > /dev/null
+	grep -E '^ +reg_clk rise_constraint from reg_clk \(minimum_period\): [0-9.]+ ns against [0-9.]+ ns, within the 20 ns period$$' \
+	  $(COMPARE_TEST_DIR)/period.log
+	! $(call compare_run,period) COMPARE_PERIODS="reg_clk=14.0" > /dev/null 2>&1
+	grep -E '^ +reg_clk rise_constraint from reg_clk \(minimum_period\): [0-9.]+ ns, over the 14 ns period$$' $(COMPARE_TEST_DIR)/period.log
+	! $(call compare_run,period) > /dev/null 2>&1
 	$(call compare_copy,lef,$(FLOW_TOP).lef)
 	sed -f tests/cases/views_lef_bad.sed $(VIEW_DIR)/$(FLOW_TOP).lef > $(COMPARE_TEST_DIR)/lef/$(FLOW_TOP).lef
 	! cmp -s $(VIEW_DIR)/$(FLOW_TOP).lef $(COMPARE_TEST_DIR)/lef/$(FLOW_TOP).lef
@@ -514,4 +527,4 @@ compare-views-release-selftest:
 	grep -E "^ok   $(FLOW_TOP)\.lef: equal byte for byte after the writer's version lines, " $(COMPARE_TEST_DIR)/stamp.log
 	! $(call compare_run,stamp) VIEW_STAMP= > /dev/null 2>&1
 	grep -E '^FAIL $(FLOW_TOP)\.lef: 1 line differs, first at line 1$$' $(COMPARE_TEST_DIR)/stamp.log
-	@echo "the view comparison passed the views against themselves and a table point moved within the margin, and failed on one moved beyond it, on a LEF pin on another layer and on a LEF version line where none is left out"
+	@echo "the view comparison passed the views against themselves and a table point moved within the margin, and failed on one moved beyond it, on a clock's minimum period over its stated period or moved beyond the margin where none is stated, on a LEF pin on another layer and on a LEF version line where none is left out"

@@ -51,7 +51,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
 [power]
-workload = "test=workload"
+# the copy's bench runs name their case folder
+workload = "test=workload,cases=cases"
 
 # crossings between core_clk and reg_clk
 

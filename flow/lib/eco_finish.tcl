@@ -1,22 +1,70 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_lib_dir stage.tcl]
-source $::env(ECO_DONT_TOUCH)
 source $::env(ECO_CHANGES)
+source $::env(ECO_WIRES)
 set started [clock seconds]
 set report_dir [file join $build_dir reports]
 
-read_physical_views
-read_def $::env(ECO_SPLICED_DEF)
+# The edited database keeps release 1.6's order of nets, pins and cells and
+# its dont_touch marks, so the changed nets' wiring is encoded into it as the
+# DEF reader would do, rather than read back from the spliced DEF.
+read_db $::env(ECO_EDIT_DB)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
-# dont_touch as the edit left it, since a DEF does not carry it
-foreach name $eco_dont_touch_insts {
-  [$block findInst $name] setDoNotTouch 1
+proc encode {net mode paths} {
+  set wire [$net getWire]
+  set encoder [odb::new_dbWireEncoder]
+  if {$mode eq "append"} {
+    $encoder append $wire
+  } else {
+    if {$wire ne "NULL"} {
+      error "[$net getName] is routed anew but still has wiring"
+    }
+    $encoder begin [odb::dbWire_create $net]
+  }
+  foreach path $paths {
+    set layer [$::tech findLayer [lindex $path 0]]
+    if {$layer eq "NULL"} {
+      error "[$net getName]: no layer [lindex $path 0]"
+    }
+    $encoder newPath $layer ROUTED
+    foreach item [lrange $path 1 end] {
+      switch [lindex $item 0] {
+        point {
+          $encoder addPoint [lindex $item 1] [lindex $item 2]
+        }
+        rect {
+          $encoder addRect {*}[lrange $item 1 4]
+        }
+        via {
+          set via [$::tech findVia [lindex $item 1]]
+          if {$via ne "NULL"} {
+            $encoder addTechVia $via
+          } elseif {[set via [$::block findVia [lindex $item 1]]] ne "NULL"} {
+            $encoder addVia $via
+          } else {
+            error "[$net getName]: no via [lindex $item 1]"
+          }
+        }
+        default {
+          error "[$net getName]: unread wiring item $item"
+        }
+      }
+    }
+  }
+  $encoder end
 }
-foreach name $eco_dont_touch_nets {
-  [$block findNet $name] setDoNotTouch 1
+
+foreach entry $eco_wires {
+  lassign $entry name mode paths
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "changed net $name is missing"
+  }
+  encode $net $mode $paths
 }
-puts "eco final: dont_touch on [llength $eco_dont_touch_insts] cells and [llength $eco_dont_touch_nets] nets"
+puts "eco final: wiring of [llength $eco_wires] changed nets encoded"
 
 check_placement
 set wiring_faults [check_wiring]
@@ -42,8 +90,10 @@ write_spef [file join $build_dir 6_final.spef]
 read_spef [file join $build_dir 6_final.spef]
 set figures [stage_figures]
 puts "eco final: [join [lmap {name value} $figures { string cat $name=$value }] { }]"
-report_checks -path_delay min_max -to [get_pins $eco_endpoints] -scene slow -format end -group_path_count 8 -endpoint_path_count 1
-report_checks -path_delay min_max -to [get_pins $eco_endpoints] -scene fast -format end -group_path_count 8 -endpoint_path_count 1
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -to [get_pins $eco_endpoints] -scene $corner -format end -group_path_count 8 \
+    -endpoint_path_count 1
+}
 puts "eco final: written in [expr {[clock seconds] - $started}] s"
 if {$violations || $antenna_nets || $wiring_faults} {
   puts "eco final: FAIL, the changed block has router, antenna or wiring faults"

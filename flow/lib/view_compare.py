@@ -159,7 +159,7 @@ def arc_name(key):
     return name + (f", group {number}" if number > 1 else "") + ")"
 
 
-def compare_liberty(reference_path, views_path, margin_ns, margin_percent):
+def compare_liberty(reference_path, views_path, margin_ns, margin_percent, periods=None):
     reference_pins, reference = liberty_tables(reference_path)
     views_pins, views = liberty_tables(views_path)
     faults = []
@@ -178,12 +178,29 @@ def compare_liberty(reference_path, views_path, margin_ns, margin_percent):
         elif reference[key][0] != views[key][0]:
             faults.append(f"{arc_name(key)} is indexed by {views[key][0]}, the reference by {reference[key][0]}")
 
+    # A clock's minimum period follows the block's worst internal path of that
+    # clock, so it is held to the clock's own period rather than to the margin.
+    periods = periods or {}
+    period_lines = []
+    for key in sorted(views):
+        if key[2] == "minimum_period" and key[0] in periods:
+            longest = max(max(row) for row in views[key][2])
+            before = max(max(row) for row in reference[key][2]) if key in reference else None
+            line = f"{arc_name(key)}: {longest:g} ns" + (f" against {before:g} ns" if before is not None else "") + \
+                f", within the {periods[key[0]]:g} ns period"
+            if longest > periods[key[0]]:
+                faults.append(f"{arc_name(key)}: {longest:g} ns, over the {periods[key[0]]:g} ns period")
+            else:
+                period_lines.append(line)
+
     # each point of the reference's table against the view's table read there
     largest = (0.0, None, None)
     beyond = []
     regridded = 0
     for key, (variables, indices, grid) in reference.items():
         if key not in views or views[key][0] != variables:
+            continue
+        if key[2] == "minimum_period" and key[0] in periods:
             continue
         view_indices, view_grid = views[key][1], views[key][2]
         regridded += view_indices != indices
@@ -202,7 +219,7 @@ def compare_liberty(reference_path, views_path, margin_ns, margin_percent):
                     outside = (difference, (row, column, value))
         if outside:
             beyond.append((key,) + outside)
-    return faults, beyond, largest, len(reference), regridded
+    return faults, beyond, largest, len(reference), regridded, period_lines
 
 
 def point(place, difference):
@@ -263,6 +280,8 @@ def main():
     parser.add_argument("--margin-ns", type=float, required=True, help="difference allowed at any table point, in ns")
     parser.add_argument("--margin-percent", type=float, required=True,
                         help="difference allowed at any table point, in percent of the reference's value")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
+                        help="a clock whose minimum-period arcs are held to this period instead of the margin")
     parser.add_argument("--stamp", default="", metavar="REGEX",
                         help="a first line that matches is the writer's version line and is left out")
     arguments = parser.parse_args()
@@ -290,9 +309,13 @@ def main():
     margin = f"{arguments.margin_ns:g} ns or {arguments.margin_percent:g} %"
     for name in arguments.liberty:
         try:
-            faults, beyond, largest, count, regridded = compare_liberty(
+            periods = {}
+            for entry in arguments.period:
+                clock, _, value = entry.partition("=")
+                periods[clock] = float(value)
+            faults, beyond, largest, count, regridded, period_lines = compare_liberty(
                 os.path.join(arguments.reference, name), os.path.join(arguments.views, name),
-                arguments.margin_ns, arguments.margin_percent)
+                arguments.margin_ns, arguments.margin_percent, periods)
         except CompareError as error:
             print(f"FAIL {name}: not compared ({error})")
             failed += 1
@@ -317,6 +340,8 @@ def main():
         else:
             print(f"ok   {line}; every point within {margin}")
             passed += 1
+        for period_line in period_lines:
+            print(f"       {period_line}")
 
     print(f"view comparison: {passed} passed, {failed} failed")
     return 1 if failed else 0

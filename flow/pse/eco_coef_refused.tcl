@@ -335,12 +335,6 @@ puts $stream "set eco_taps {$taps}"
 puts $stream "set eco_endpoints {$endpoints}"
 close $stream
 
-# dont_touch for the database that is read back from the spliced DEF
-set stream [open [file join $build_dir eco_dont_touch.tcl] w]
-puts $stream "set eco_dont_touch_insts {[lmap inst [$block getInsts] { if {![$inst isDoNotTouch]} continue; $inst getName }]}"
-puts $stream "set eco_dont_touch_nets {[lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; $net getName }]}"
-close $stream
-
 write_db [file join $build_dir eco_edit.odb]
 write_def [file join $build_dir eco_edit.def]
 write_verilog -remove_cells $kit_fill_cells [file join $build_dir eco_edit.v]
