@@ -18,7 +18,11 @@ for {set stage 0} {$stage < $relax_stages} {incr stage} {
   lappend spare_areas stage$stage
 }
 set spare_group_size 25
-set reach_limit 250.0
+set reach_limit [setting_from_env SPARE_REACH_LIMIT 250.0]
+if {![string is double -strict $reach_limit] || $reach_limit <= 0} {
+  fault "reach limit $reach_limit is no length in um"
+  set reach_limit 250.0
+}
 set reach_pitch 5.0
 set tie_pin_limit 8
 set tie_count_limit 1200
@@ -71,6 +75,49 @@ foreach inst [$block getInsts] {
 }
 if {[llength $strays]} {
   fault "[llength $strays] cells are named spare_* off the group pattern: [join [lrange [lsort $strays] 0 4] {, }]"
+}
+
+# used spares
+# A listed cell is not held to the spare rules, so it may still be in its
+# spare state, and a plan is checked on the layout before the edit.
+set used_file [setting_from_env SPARE_USED ""]
+array set used_function {}
+if {$used_file ne ""} {
+  if {![file readable $used_file]} {
+    fault "used spare list $used_file is missing"
+  } else {
+    set stream [open $used_file]
+    set lines [split [string trimright [read $stream] "\n"] "\n"]
+    close $stream
+    if {[lindex $lines 0] ne "cell\tfunction"} {
+      fault "used spare list $used_file does not begin with the header cell<TAB>function"
+    }
+    set line_number 1
+    foreach line [lrange $lines 1 end] {
+      incr line_number
+      set fields [split $line \t]
+      lassign $fields name function
+      if {[llength $fields] != 2 || $name eq "" || [string trim $function] eq ""} {
+        fault "used spare list line $line_number is not a cell and its function: $line"
+      } elseif {[info exists used_function($name)]} {
+        fault "used spare $name is listed twice"
+      } else {
+        set used_function($name) $function
+      }
+    }
+  }
+}
+foreach name [lsort [array names used_function]] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fault "used spare $name is not in the layout"
+  } elseif {![regexp $spare_pattern $name -> area number kind index]} {
+    fault "used spare $name is no spare cell"
+  } elseif {![dict exists $spare_mix ${kind}_$index]} {
+    fault "used spare $name is of no kind of the spare mix"
+  } elseif {[[$inst getMaster] getName] ne [dict get $spare_mix ${kind}_$index]} {
+    fault "used spare $name is [[$inst getMaster] getName], not [dict get $spare_mix ${kind}_$index]"
+  }
 }
 
 # groups by area
@@ -126,11 +173,15 @@ if {![llength $capture_boxes]} {
 # every group
 set has_dont_touch [expr {$placed_db ne ""}]
 set complete_groups 0
+set used_groups 0
 set group_centres {}
 set spare_flops {}
 set flop_clocks {}
+array set free_cells {}
+array set used_state {}
 set mix_size [expr {[llength $spare_mix] / 2}]
 foreach group [lsort [array names group_cells]] {
+  regexp {^(.+)_[0-9]{2}$} $group -> area
   set problems {}
   array unset cell_of
   set extras {}
@@ -174,29 +225,32 @@ foreach group [lsort [array names group_cells]] {
   set tiehi [expr {[info exists cell_of(tiehi_0)] ? $cell_of(tiehi_0) : "NULL"}]
 
   # gates: inputs on own ties, outputs open
+  array unset wiring
   foreach kind [lsort [array names cell_of]] {
     set inst $cell_of($kind)
     if {[string match flop_* $kind]} {
       continue
     }
-    if {$has_dont_touch && ![$inst isDoNotTouch]} {
+    if {$has_dont_touch && ![info exists used_function([$inst getName])] && ![$inst isDoNotTouch]} {
       lappend problems "$kind not dont_touch"
     }
     if {[string match tie* $kind]} {
       continue
     }
+    set wiring($kind) {}
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {[$iterm isInputSignal] && [pin_driver $inst $pin] ni $ties} {
-        lappend problems "$kind/$pin not on a tie of the group"
+        lappend wiring($kind) "$kind/$pin not on a tie of the group"
       } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
-        lappend problems "$kind/$pin drives [$net getName]"
+        lappend wiring($kind) "$kind/$pin drives [$net getName]"
       }
     }
   }
 
   # flops
+  array unset flop_port
   foreach kind {flop_0 flop_1} {
     if {![info exists cell_of($kind)]} {
       continue
@@ -205,28 +259,66 @@ foreach group [lsort [array names group_cells]] {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
       continue
     }
+    if {$has_dont_touch && [$inst isDoNotTouch]} {
+      lappend problems "$kind dont_touch"
+    }
+    set wiring($kind) {}
     if {[pin_driver $inst D] ni $tielos} {
-      lappend problems "$kind/D not on a tielo of the group"
+      lappend wiring($kind) "$kind/D not on a tielo of the group"
     }
     if {$tiehi eq "NULL" || [pin_driver $inst RESET_B] ne $tiehi} {
-      lappend problems "$kind/RESET_B not on the group's tiehi"
+      lappend wiring($kind) "$kind/RESET_B not on the group's tiehi"
     }
     if {[lindex [traced_port [$inst findITerm SCE]] 0] ne $scan_enable_port} {
-      lappend problems "$kind/SCE not on $scan_enable_port"
+      lappend wiring($kind) "$kind/SCE not on $scan_enable_port"
     }
     lassign [traced_port [$inst findITerm CLK]] port gates
+    set flop_port($kind) $port
     if {[llength $gates]} {
-      lappend problems "$kind/CLK behind clock gate [lindex $gates 0]"
+      lappend wiring($kind) "$kind/CLK behind clock gate [lindex $gates 0]"
     } elseif {$port ni {core_clk reg_clk}} {
-      lappend problems "$kind/CLK reaches no clock port"
+      lappend wiring($kind) "$kind/CLK reaches no clock port"
     } elseif {$kind eq "flop_0" && $port ne "core_clk"} {
-      lappend problems "flop_0 on $port, not core_clk"
-    } else {
-      set box [$inst getBBox]
-      lappend spare_flops [list $port [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {$kind eq "flop_1"} {
-        dict incr flop_clocks $port
+      lappend wiring($kind) "flop_0 on $port, not core_clk"
+    }
+    if {[info exists used_function([$inst getName])] || [llength $wiring($kind)]} {
+      continue
+    }
+    if {$kind eq "flop_1" && $area in $spare_register_areas && $port ne "reg_clk"} {
+      lappend problems "flop_1 on $port, not reg_clk"
+    }
+    set box [$inst getBBox]
+    lappend spare_flops [list $port [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$kind eq "flop_1"} {
+      dict incr flop_clocks $port
+    }
+  }
+
+  # listed cells leave the spare rules, unlisted ones are held to them
+  set used_kinds {}
+  set unlisted {}
+  foreach kind [lsort [array names wiring]] {
+    set inst $cell_of($kind)
+    set name [$inst getName]
+    if {[info exists used_function($name)]} {
+      lappend used_kinds $kind
+      set used_state($name) [expr {[llength $wiring($kind)] ? "rewired" : "in the spare state"}]
+      if {[info exists flop_port($kind)]} {
+        append used_state($name) ", on [expr {$flop_port($kind) eq "" ? "no clock port" : $flop_port($kind)}]"
       }
+    } elseif {[llength $wiring($kind)]} {
+      lappend problems {*}$wiring($kind)
+      lappend unlisted "$name ([join $wiring($kind) {, }])"
+    } elseif {![string match flop_* $kind]} {
+      set box [$inst getBBox]
+      lappend free_cells([regsub {_[0-9]$} $kind ""]) \
+        [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  foreach kind [array names cell_of tie*] {
+    if {[info exists used_function([$cell_of($kind) getName])]} {
+      lappend used_kinds $kind
+      set used_state([$cell_of($kind) getName]) "tie cell"
     }
   }
 
@@ -260,7 +352,13 @@ foreach group [lsort [array names group_cells]] {
 
   set place [format "%.1f x %.1f um at (%.1f, %.1f)-(%.1f, %.1f)" \
     $width $height [um $x0] [um $y0] [um $x1] [um $y1]]
-  if {$complete} {
+  set used_text ""
+  if {[llength $used_kinds]} {
+    set used_text ", incomplete, used: [join [lsort $used_kinds] {, }]"
+    if {$complete} {
+      incr used_groups
+    }
+  } elseif {$complete} {
     incr complete_groups
     lappend group_centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
   }
@@ -269,22 +367,45 @@ foreach group [lsort [array names group_cells]] {
     if {[llength $problems] > 4} {
       lappend shown "[expr {[llength $problems] - 4}] more"
     }
-    fault "spare group $group: [join $shown {, }], $place"
+    fault "spare group $group: [join $shown {, }], $place$used_text"
   } else {
-    pass "spare group $group: $count cells in $place"
+    pass "spare group $group: $count cells in $place$used_text"
+  }
+  foreach cell $unlisted {
+    fault "used spare missing from the list: $cell"
   }
 }
 if {$group_count} {
   set reg_flops [expr {[dict exists $flop_clocks reg_clk] ? [dict get $flop_clocks reg_clk] : 0}]
-  set message "spare groups: $complete_groups of $group_count complete ([join $area_summary {, }]), flop_1 on reg_clk in $reg_flops"
-  if {$complete_groups == $group_count} {
+  set message "spare groups: $complete_groups of $group_count complete"
+  if {$used_groups} {
+    append message ", $used_groups with used cells"
+  }
+  append message " ([join $area_summary {, }]), flop_1 on reg_clk in $reg_flops"
+  if {$complete_groups + $used_groups == $group_count} {
     pass $message
   } else {
     fault $message
   }
 }
 if {!$has_dont_touch} {
-  puts "skip dont_touch of the spare gates and ties: a DEF does not carry it, and PLACE_DB gives the database that does"
+  puts "skip dont_touch of the spare cells: a DEF does not carry it, and PLACE_DB gives the database that does"
+}
+
+# used spares by name
+set rewired 0
+foreach name [lsort [array names used_state]] {
+  if {[string match rewired* $used_state($name)]} {
+    incr rewired
+  }
+  set inst [$block findInst $name]
+  pass "used spare $name ([[$inst getMaster] getName], $used_state($name)): $used_function($name)"
+}
+if {$used_file eq ""} {
+  pass "used spares: none, no list given"
+} else {
+  pass "used spares: [array size used_state] listed in $used_file, $rewired rewired and\
+    [expr {[array size used_state] - $rewired}] in the spare state"
 }
 
 # reach
@@ -398,13 +519,18 @@ proc reach {sources targets} {
   return [list $worst $worst_target $beyond]
 }
 
-proc report_reach {what targets target_noun sources source_noun} {
+# A held reach passes or fails on the limit, a remaining one is only reported.
+proc report_reach {what targets target_noun sources source_noun {held 1}} {
   if {![llength $targets]} {
     fault "reach of $what: no $target_noun to reach"
     return
   }
   if {![llength $sources]} {
-    fault "reach of $what: [llength $targets] $target_noun and no $source_noun"
+    if {$held} {
+      fault "reach of $what: [llength $targets] $target_noun and no $source_noun"
+    } else {
+      puts "info remaining reach of $what: [llength $targets] $target_noun and no $source_noun left"
+    }
     return
   }
   lassign [reach $sources $targets] worst target beyond
@@ -412,7 +538,9 @@ proc report_reach {what targets target_noun sources source_noun} {
   set worst_text [expr {$worst eq "Inf" ? "none reaches $place" : [format "worst %.1f um at %s" $worst $place]}]
   set message [format "reach of %s: %d %s, %s, %d beyond %g um of the nearest of %d %s (%g um grid)" \
     $what [llength $targets] $target_noun $worst_text $beyond $::reach_limit [llength $sources] $source_noun $::reach_pitch]
-  if {$beyond} {
+  if {!$held} {
+    puts "info remaining $message"
+  } elseif {$beyond} {
     fault $message
   } else {
     pass $message
@@ -441,7 +569,8 @@ set clock_targets [dict create core_clk {} reg_clk {}]
 set unclocked {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SCD] eq "NULL" || [info exists spare_cell([$inst getName])]} {
+  set name [$inst getName]
+  if {[$master findMTerm SCD] eq "NULL" || ([info exists spare_cell($name)] && ![info exists used_state($name)])} {
     continue
   }
   set clock [clock_port [$inst findITerm CLK]]
@@ -457,6 +586,24 @@ if {[llength $unclocked]} {
 }
 foreach clock {core_clk reg_clk} {
   report_reach "$clock registers" [dict get $clock_targets $clock] registers [dict get $clock_sources $clock] "$clock spare flops"
+}
+
+# remaining reach of each kind
+# Every unused cell counts, in complete groups or not, so these figures show
+# what an ECO still finds near a site once some cells are used.
+set gate_kinds {}
+foreach kind [dict keys $spare_mix] {
+  if {![string match tie* $kind] && ![string match flop_* $kind]} {
+    lappend gate_kinds [regsub {_[0-9]$} $kind ""]
+  }
+}
+foreach kind [lsort -unique $gate_kinds] {
+  set sources [expr {[info exists free_cells($kind)] ? $free_cells($kind) : {}}]
+  report_reach $kind $sites "row sites" $sources "unused $kind cells" 0
+}
+foreach clock {core_clk reg_clk} {
+  report_reach "$clock spare flops" [dict get $clock_targets $clock] registers [dict get $clock_sources $clock] \
+    "unused $clock spare flops" 0
 }
 
 # tie cells

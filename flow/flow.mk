@@ -84,19 +84,25 @@ CHECK_DIR = $(FLOW_BUILD)/checks
 define check_run
 @mkdir -p $(CHECK_DIR)
 @status=0; $(FLOW_ENV) $(2) $(or $(4),$(OPENROAD) -no_init -exit) $(1) > $(3) 2>&1 || status=$$?; \
-  grep -E '^(ok|FAIL|skip|placement targets|SRAM input reset)' $(3) || true; \
+  grep -E '^(ok|FAIL|skip|info|placement targets|SRAM input reset)' $(3) || true; \
   grep -q -E '^(placement targets|SRAM input reset):' $(3) || { tail -20 $(3); status=1; }; \
   exit $$status
 endef
 
+# Used spares are listed by SPARE_USED (cell and function, tab-separated), and
+# SPARE_REACH_LIMIT replaces the 250 um of the three reaches with a stated target.
+SPARE_USED ?=
+SPARE_REACH_LIMIT ?=
+SPARE_ENV = $(if $(SPARE_USED),SPARE_USED=$(SPARE_USED)) $(if $(SPARE_REACH_LIMIT),SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT))
+
 check-place: $(FLOW_BUILD)/3_place.def $(FLOW_NETLIST)
-	$(call check_run,checks/place_targets.tcl,PLACE_DEF=$<,$(CHECK_DIR)/place_targets.log)
+	$(call check_run,checks/place_targets.tcl,PLACE_DEF=$< $(SPARE_ENV),$(CHECK_DIR)/place_targets.log)
 
 # The final layout is checked in its database, because only the database holds
 # the dont_touch marks, and only the router reads the router's databases.
 check-place-final: $(FLOW_BUILD)/6_final.odb $(FLOW_NETLIST)
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set" >&2; exit 1; }
-	$(call check_run,checks/place_targets.tcl,PLACE_DB=$<,$(CHECK_DIR)/place_targets_final.log,$(PNR_RUN))
+	$(call check_run,checks/place_targets.tcl,PLACE_DB=$< $(SPARE_ENV),$(CHECK_DIR)/place_targets_final.log,$(PNR_RUN))
 
 check-sram-reset: $(FLOW_BUILD)/3_place.def
 	$(call check_run,checks/sram_reset.tcl,SRAM_DESIGN=$<,$(CHECK_DIR)/sram_reset.log)
@@ -140,6 +146,62 @@ check-selftest: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/3_place.odb $(FLOW_NETLI
 	  checks/sram_reset.tcl > $(CHECK_DIR)/sram_reset_bad.log 2>&1
 	grep -E '^FAIL u_sram/A_MEN comes from u_enable' $(CHECK_DIR)/sram_reset_bad.log
 	@echo "both checks failed on their bad inputs, and the chain cuts kept every capture group whole"
+
+# spare cells in use, on copies of the final database
+# tests/cases/spare_used_bad.tcl makes each copy: input A of solve_00's nand2_0
+# moved onto a register output (rewire), solve_00's flop_1 moved onto flop_0's
+# core_clk leaf (clock) and west_02's flop_0 marked dont_touch (dont_touch).
+# With solve_00 incomplete the row sites reach 352.5 um, because its neighbours
+# are over 250 um away, so the cases that must pass state a target of 360 um.
+.PHONY: check-spare-selftest
+SPARE_CASE_DIR = $(CHECK_DIR)/spare_used
+SPARE_CASE_LIMIT = 360
+
+define spare_case_db
+PLACE_DB_SOURCE=$(FLOW_BUILD)/6_final.odb PLACE_DB_BAD=$(SPARE_CASE_DIR)/$(1).odb SPARE_CASE=$(1) \
+  $(PNR_RUN) tests/cases/spare_used_bad.tcl > $(SPARE_CASE_DIR)/$(1)_odb.log 2>&1 \
+  || { tail -20 $(SPARE_CASE_DIR)/$(1)_odb.log; exit 1; }
+endef
+
+# the check on a database with extra settings, into a log of the case's name
+define spare_case_run
+$(FLOW_ENV) PLACE_DB=$(1) $(2) $(PNR_RUN) checks/place_targets.tcl > $(SPARE_CASE_DIR)/$(3).log 2>&1
+endef
+
+check-spare-selftest: $(FLOW_BUILD)/6_final.odb $(FLOW_NETLIST) tests/cases/spare_used_bad.tcl \
+  tests/cases/spare_used.tsv tests/cases/spare_used_bad.tsv
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set" >&2; exit 1; }
+	rm -rf $(SPARE_CASE_DIR) && mkdir -p $(SPARE_CASE_DIR)
+	printf 'cell\tfunction\n' > $(SPARE_CASE_DIR)/none.tsv
+	$(call spare_case_run,$<,SPARE_USED=$(SPARE_CASE_DIR)/none.tsv,none) || { tail -20 $(SPARE_CASE_DIR)/none.log; exit 1; }
+	grep -E '^ok   used spares: 0 listed in ' $(SPARE_CASE_DIR)/none.log
+	$(call spare_case_db,rewire)
+	! cmp -s $< $(SPARE_CASE_DIR)/rewire.odb
+	! $(call spare_case_run,$(SPARE_CASE_DIR)/rewire.odb,,rewire_unlisted)
+	grep -E '^FAIL used spare missing from the list: spare_solve_00_nand2_0 \(nand2_0/A not on a tie of the group\)$$' \
+	  $(SPARE_CASE_DIR)/rewire_unlisted.log
+	! $(call spare_case_run,$(SPARE_CASE_DIR)/rewire.odb,SPARE_USED=tests/cases/spare_used.tsv,rewire_listed_250)
+	grep -E '^FAIL reach of row sites: .*, [1-9][0-9]* beyond 250 um of the nearest of 48 complete spare groups ' \
+	  $(SPARE_CASE_DIR)/rewire_listed_250.log
+	$(call spare_case_run,$(SPARE_CASE_DIR)/rewire.odb,SPARE_USED=tests/cases/spare_used.tsv SPARE_REACH_LIMIT=$(SPARE_CASE_LIMIT),rewire_listed) \
+	  || { grep -E '^FAIL' $(SPARE_CASE_DIR)/rewire_listed.log; exit 1; }
+	grep -E '^ok   spare group solve_00: 23 cells in .*, incomplete, used: nand2_0$$' $(SPARE_CASE_DIR)/rewire_listed.log
+	grep -E '^ok   used spare spare_solve_00_nand2_0 \(sg13g2_nand2_1, rewired\): ' $(SPARE_CASE_DIR)/rewire_listed.log
+	grep -E '^ok   reach of row sites: .*, 0 beyond $(SPARE_CASE_LIMIT) um of the nearest of 48 complete spare groups ' \
+	  $(SPARE_CASE_DIR)/rewire_listed.log
+	grep -E '^info remaining reach of nand2: .* of the nearest of 97 unused nand2 cells ' $(SPARE_CASE_DIR)/rewire_listed.log
+	$(call spare_case_run,$<,SPARE_USED=tests/cases/spare_used.tsv SPARE_REACH_LIMIT=$(SPARE_CASE_LIMIT),plan) \
+	  || { grep -E '^FAIL' $(SPARE_CASE_DIR)/plan.log; exit 1; }
+	grep -E '^ok   used spare spare_solve_00_nand2_0 \(sg13g2_nand2_1, in the spare state\): ' $(SPARE_CASE_DIR)/plan.log
+	! $(call spare_case_run,$<,SPARE_USED=tests/cases/spare_used_bad.tsv,list_bad)
+	grep -E '^FAIL used spare u_integrate\.u_fetch\.u_capture_gate\.u_cell is no spare cell$$' $(SPARE_CASE_DIR)/list_bad.log
+	$(call spare_case_db,clock)
+	! $(call spare_case_run,$(SPARE_CASE_DIR)/clock.odb,,clock)
+	grep -E '^FAIL spare group solve_00: flop_1 on core_clk, not reg_clk, ' $(SPARE_CASE_DIR)/clock.log
+	$(call spare_case_db,dont_touch)
+	! $(call spare_case_run,$(SPARE_CASE_DIR)/dont_touch.odb,,dont_touch)
+	grep -E '^FAIL spare group west_02: flop_0 dont_touch, ' $(SPARE_CASE_DIR)/dont_touch.log
+	@echo "the spare check failed on an unlisted rewired gate, a list naming no spare, a solve flop_1 on core_clk and a dont_touch spare flop, and passed the listed gate and the plan"
 
 # A stage's run time goes into the stage's line of reports/run_times.txt.
 define stage_run
