@@ -80,7 +80,7 @@ if {[llength $strays]} {
 # used spares
 # A listed cell is not held to the spare rules, so it may still be in its
 # spare state, and a plan is checked on the layout before the edit.
-set used_file [setting_from_env SPARE_USED ""]
+set used_file [setting_from_env SPARES_USED ""]
 array set used_function {}
 if {$used_file ne ""} {
   if {![file readable $used_file]} {

@@ -103,6 +103,11 @@ $(ECO_BUILD)/6_final.odb: $(ECO_DIR)/layout.md5
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set" >&2; exit 1; }
 	rm -rf $(ECO_BUILD)
 	mkdir -p $(ECO_BUILD)/reports
+	$(ECO_ENV) ECO_TERMS=$(ECO_DIR)/terms.tcl ECO_START=$(ECO_START)/6_final.odb ECO_PLAN=$(ECO_BUILD)/reports/eco_plan.tsv \
+	  $(PNR_RUN) flow/$(FLOW_BLOCK)/eco_coef_refused.tcl > $(ECO_BUILD)/eco_plan.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/eco_plan.log; exit 1; }
+	$(MAKE) --no-print-directory check-place-final SPARES_USED=$(ECO_BUILD)/reports/eco_plan.tsv \
+	  CHECK_DIR=$(ECO_CHECK_DIR)/plan
 	$(ECO_ENV) ECO_TERMS=$(ECO_DIR)/terms.tcl ECO_START=$(ECO_START)/6_final.odb \
 	  $(PNR_RUN) flow/$(FLOW_BLOCK)/eco_coef_refused.tcl > $(ECO_BUILD)/eco_edit.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD)/eco_edit.log; exit 1; }
@@ -192,7 +197,7 @@ ECO_MEASURE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) SPARES_USED=$
   HOLD_RECORDS="$(filter-out %/hold_cells_removed.txt,$(wildcard $(ECO_START)/reports/hold_cells_*.txt))" \
   HOLD_REMOVED=$(ECO_START)/reports/hold_cells_removed.txt MAKEUP_REFERENCE=$(ECO_START)/2_floorplan.def
 
-.PHONY: eco-hold-cells eco-netlist-makeup eco-clock-power eco-check-views eco-compare-views
+.PHONY: eco-hold-cells eco-netlist-makeup eco-clock-power eco-check-views eco-compare-views eco-check-place
 eco-hold-cells: $(ECO_BUILD)/6_final.odb
 	$(ECO_MEASURE) hold-cells
 
@@ -209,3 +214,8 @@ eco-check-views: eco-views
 eco-compare-views: eco-views
 	$(ECO_FLOW) compare-views-release VIEWS_REFERENCE=$(ECO_START)/views COMPARE_OUT=$(ECO_CHECK_DIR)/compare_views.log \
 	  COMPARE_PERIODS="$(ECO_CLOCK_PERIODS)"
+
+# the spares on the ECO's layout: every unused one as in release 1.6 and the
+# used ones as the ECO lists them, with release 1.6's three reaches
+eco-check-place: $(ECO_BUILD)/6_final.odb
+	$(ECO_FLOW) check-place-final SPARES_USED=$(ECO_USED) CHECK_DIR=$(ECO_CHECK_DIR)

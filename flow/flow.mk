@@ -89,11 +89,11 @@ define check_run
   exit $$status
 endef
 
-# Used spares are listed by SPARE_USED (cell and function, tab-separated), and
+# Used spares are listed by SPARES_USED (cell and function, tab-separated), and
 # SPARE_REACH_LIMIT replaces the 250 um of the three reaches with a stated target.
-SPARE_USED ?=
+SPARES_USED ?=
 SPARE_REACH_LIMIT ?=
-SPARE_ENV = $(if $(SPARE_USED),SPARE_USED=$(SPARE_USED)) $(if $(SPARE_REACH_LIMIT),SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT))
+SPARE_ENV = $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) $(if $(SPARE_REACH_LIMIT),SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT))
 
 check-place: $(FLOW_BUILD)/3_place.def $(FLOW_NETLIST)
 	$(call check_run,checks/place_targets.tcl,PLACE_DEF=$< $(SPARE_ENV),$(CHECK_DIR)/place_targets.log)
@@ -173,27 +173,27 @@ check-spare-selftest: $(FLOW_BUILD)/6_final.odb $(FLOW_NETLIST) tests/cases/spar
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set" >&2; exit 1; }
 	rm -rf $(SPARE_CASE_DIR) && mkdir -p $(SPARE_CASE_DIR)
 	printf 'cell\tfunction\n' > $(SPARE_CASE_DIR)/none.tsv
-	$(call spare_case_run,$<,SPARE_USED=$(SPARE_CASE_DIR)/none.tsv,none) || { tail -20 $(SPARE_CASE_DIR)/none.log; exit 1; }
+	$(call spare_case_run,$<,SPARES_USED=$(SPARE_CASE_DIR)/none.tsv,none) || { tail -20 $(SPARE_CASE_DIR)/none.log; exit 1; }
 	grep -E '^ok   used spares: 0 listed in ' $(SPARE_CASE_DIR)/none.log
 	$(call spare_case_db,rewire)
 	! cmp -s $< $(SPARE_CASE_DIR)/rewire.odb
 	! $(call spare_case_run,$(SPARE_CASE_DIR)/rewire.odb,,rewire_unlisted)
 	grep -E '^FAIL used spare missing from the list: spare_solve_00_nand2_0 \(nand2_0/A not on a tie of the group\)$$' \
 	  $(SPARE_CASE_DIR)/rewire_unlisted.log
-	! $(call spare_case_run,$(SPARE_CASE_DIR)/rewire.odb,SPARE_USED=tests/cases/spare_used.tsv,rewire_listed_250)
+	! $(call spare_case_run,$(SPARE_CASE_DIR)/rewire.odb,SPARES_USED=tests/cases/spare_used.tsv,rewire_listed_250)
 	grep -E '^FAIL reach of row sites: .*, [1-9][0-9]* beyond 250 um of the nearest of 48 complete spare groups ' \
 	  $(SPARE_CASE_DIR)/rewire_listed_250.log
-	$(call spare_case_run,$(SPARE_CASE_DIR)/rewire.odb,SPARE_USED=tests/cases/spare_used.tsv SPARE_REACH_LIMIT=$(SPARE_CASE_LIMIT),rewire_listed) \
+	$(call spare_case_run,$(SPARE_CASE_DIR)/rewire.odb,SPARES_USED=tests/cases/spare_used.tsv SPARE_REACH_LIMIT=$(SPARE_CASE_LIMIT),rewire_listed) \
 	  || { grep -E '^FAIL' $(SPARE_CASE_DIR)/rewire_listed.log; exit 1; }
 	grep -E '^ok   spare group solve_00: 23 cells in .*, incomplete, used: nand2_0$$' $(SPARE_CASE_DIR)/rewire_listed.log
 	grep -E '^ok   used spare spare_solve_00_nand2_0 \(sg13g2_nand2_1, rewired\): ' $(SPARE_CASE_DIR)/rewire_listed.log
 	grep -E '^ok   reach of row sites: .*, 0 beyond $(SPARE_CASE_LIMIT) um of the nearest of 48 complete spare groups ' \
 	  $(SPARE_CASE_DIR)/rewire_listed.log
 	grep -E '^info remaining reach of nand2: .* of the nearest of 97 unused nand2 cells ' $(SPARE_CASE_DIR)/rewire_listed.log
-	$(call spare_case_run,$<,SPARE_USED=tests/cases/spare_used.tsv SPARE_REACH_LIMIT=$(SPARE_CASE_LIMIT),plan) \
+	$(call spare_case_run,$<,SPARES_USED=tests/cases/spare_used.tsv SPARE_REACH_LIMIT=$(SPARE_CASE_LIMIT),plan) \
 	  || { grep -E '^FAIL' $(SPARE_CASE_DIR)/plan.log; exit 1; }
 	grep -E '^ok   used spare spare_solve_00_nand2_0 \(sg13g2_nand2_1, in the spare state\): ' $(SPARE_CASE_DIR)/plan.log
-	! $(call spare_case_run,$<,SPARE_USED=tests/cases/spare_used_bad.tsv,list_bad)
+	! $(call spare_case_run,$<,SPARES_USED=tests/cases/spare_used_bad.tsv,list_bad)
 	grep -E '^FAIL used spare u_integrate\.u_fetch\.u_capture_gate\.u_cell is no spare cell$$' $(SPARE_CASE_DIR)/list_bad.log
 	$(call spare_case_db,clock)
 	! $(call spare_case_run,$(SPARE_CASE_DIR)/clock.odb,,clock)
@@ -325,7 +325,6 @@ $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def flow/lib/picture.tcl
 final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
 
 # spare cells that an ECO wired in, as its stage lists them (cell and function)
-SPARES_USED ?=
 
 # hand-off views
 # Logs and the timing-model constraints go beside the views, so the hand-off
