@@ -91,7 +91,7 @@ $(ECO_DIR)/terms.tcl: $(ECO_DIR)/terms.md5
 
 ECO_EDIT_INPUTS = $(ECO_START)/6_final.odb $(ECO_DIR)/terms.tcl $(FLOW_SDC) $(FLOW_SETUP) \
   flow/$(FLOW_BLOCK)/eco_coef_refused.tcl flow/lib/stage.tcl
-ECO_ROUTE_INPUTS = flow/lib/eco_route.tcl flow/lib/eco_splice.py flow/lib/eco_finish.tcl
+ECO_ROUTE_INPUTS = flow/lib/eco_route.tcl flow/lib/eco_splice.py flow/lib/eco_finish.tcl flow/eco.mk
 
 $(ECO_DIR)/layout.md5: $(ECO_EDIT_INPUTS) $(ECO_ROUTE_INPUTS) FORCE
 	$(call flow_stamp,$(ECO_EDIT_INPUTS) $(ECO_ROUTE_INPUTS))
