@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The review of the power and area recovery of release 1.2 added DR20 to DR23, which concern the clock tree and the hold repair, the review of release 1.3, which takes the clock networks from the kit's clock cells alone, added DR24 to DR28, the review of release 1.4, a 140 MHz speed grade on the same block, added DR29 to DR33, the review of release 1.5, which signs the 140 MHz grade off on release 1.4's layout with a testbench that reaches every meeting case by construction, added DR34 to DR40, and the review of release 1.6, a new layout with shared tie cells and spare cells, added DR41 to DR44. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second reading of the plan added DR11 to DR14, and the review of ECO 1 (every shadowed pixel flagged, release 1.1) added DR15 to DR19, which concern how the ECO is built and checked rather than the block's function. The review of the power and area recovery of release 1.2 added DR20 to DR23, which concern the clock tree and the hold repair, the review of release 1.3, which takes the clock networks from the kit's clock cells alone, added DR24 to DR28, the review of release 1.4, a 140 MHz speed grade on the same block, added DR29 to DR33, the review of release 1.5, which signs the 140 MHz grade off on release 1.4's layout with a testbench that reaches every meeting case by construction, added DR34 to DR40, the review of release 1.6, a new layout with shared tie cells and spare cells, added DR41 to DR44, and the review of release 1.7, the first metal-only ECO on those spares, added DR45 to DR48. The table gives each failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run list.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,23 @@ The plan was reviewed against the requirements before any design work, by workin
      - moderate
      - Every group has two mux2, one for the hold path of each flop, and a gated use brings the unit's enable in through the mux.
      - the placement targets check on the group mix; the testbench of the first metal-only ECO
+   * - DR45
+     - The route of the changed nets could not hold the other wiring. An incremental route on the routed block with Metal3 as the top layer stops at the untouched nets' old Metal4 and Metal5 guides, and with the top layer left at Metal5 it moves neighbours and clock trunks, whatever their wire type, so Metal4 and above would change and a moved core_clk trunk could break the skew or the reads. Destroying a tapped net's wiring would lose its upper-metal segments.
+     - serious
+     - The changed nets are routed in a scratch session from the edited DEF in which every other net is special, with its shapes as special wires, on Metal2 and Metal3 only, and spliced into the edited database. A net that gains a load keeps its wiring and gains a branch that joins one of its own Metal2 or Metal3 segments. Every unchanged net's wiring is compared with release 1.6's DEF before the GDS is written.
+     - the ECO stage's wiring comparison (57,849 unchanged nets equal); the GDS layer comparison; the [frozen] check (layers above Metal3, clock tree); the clock-tree check and sign-off setup at both grades
+   * - DR46
+     - COEF_REFUSED as first planned missed refused COEF_ADDR and COEF_DATA writes. After a CTRL write or a register reset SYNC_PENDING is 1 for several cycles, a coefficient word written then is refused, and the command after it can be accepted and store a stale word, with COEF_REFUSED still 0.
+     - serious
+     - COEF_REFUSED is set by a refused write to any coefficient register, 0x20 to 0x25 (interface specification, STATUS). 0x26 and 0x27 are never refused.
+     - the bench's coef_refused test: refused COEF_ADDR and COEF_DATA writes inside SYNC_PENDING after a CTRL write and after a register reset, placed by the stated bounds, at the four core periods (``make eco-bench-periods``)
+   * - DR47
+     - Taking the nearest spares breaks release 1.6's reach. A group with a used cell no longer counts, and taken out alone, west_20, the group nearest the register file, leaves 244 row-site points up to 277.9 um from a complete group and 19 reg_clk registers beyond 250 um of a reg_clk spare flop.
+     - moderate
+     - The choice is checked before the edit with any group that has a used cell counted incomplete. Of the 17 groups with a reg_clk flop only west_14 keeps all three reaches when taken out, and it holds every cell that ECO 2 needs, so it is the only group used.
+     - the placement targets check on the planned choice (in make eco-layout) and on the ECO's final layout (``make eco-check-place``): reaches 246.2, 241.1 and 232.7 um as in release 1.6
+   * - DR48
+     - The spare tie nets are dont_touch and some ties are at the fanout limit. Reconnecting a spare's pins stops at dont_touch, every group's tiehi_0 drives eight pins already, and a reset leaf can hold eight loads too.
+     - moderate
+     - dont_touch is cleared on the used spares and the edited nets and set again on the tie nets. A constant comes only from a tie whose load the ECO frees (tiehi_0 drives four pins after ECO 2), the register's reset goes to a leaf with at most seven loads, and the stage fails before routing on any touched net over eight loads.
+     - the ECO stage's fanout check; the placement targets check's largest tie net; sign-off electrical at both grades

@@ -1054,6 +1054,34 @@ Views
 
    ``make compare-views-release-selftest`` compares the block's views with copies of themselves. The views themselves must pass, and so must a copy whose slow Liberty has the first setup point of reg_wdata[3] moved by 0.015 ns (tests/cases/views_lib_shift.awk), while the same point moved by 0.03 ns must fail. A LEF with pix_r[0] on Metal4 must fail. A LEF whose version line names another build of the router must pass, and fail once no version line is left out.
 
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A change after the base layers are fixed uses the spare cells alone and changes metal only. pse's first, ECO 2 (coefficient write refused flag), is built as release 1.7 on release 1.6's routed block by flow/eco.mk, flow/pse/eco_coef_refused.tcl and the library's eco_terms.py, eco_route.tcl, eco_splice.py and eco_finish.tcl. make eco-layout runs these steps:
+
+Start
+   Release 1.6's routed block is built as before in build/pse, and its final DEF is held to the signed-off sum (runs/release_1_6_def.md5) before anything else runs. The patch (eco/coef_refused.patch) is applied to a copy of the sources in build/eco/src, which is synthesized by the same rules for the equivalence proofs.
+
+Terms
+   eco_terms.py simulates release 1.6's final netlist on values of the register file's registers that reach the rare accesses (addresses drawn mostly from those of the registers that matter, requests and writes often), and finds the nets whose values equal the terms of the RTL, each in the fan-in of the register that uses it. A term that no single net carries (refuse) is found as a function of two inputs of the gate that merges it. The read data registers' input chains are listed from D backwards for the insertion points. The terms go to build/eco/terms.tcl.
+
+Plan
+   The stage script names the spare cells that it will use and what each serves. It first writes this list alone, and the placement targets check runs on release 1.6's database with the listed cells counted as used, so a choice that breaks a reach fails before any edit.
+
+Edit
+   The script opens release 1.6's database, clears dont_touch on the used spares and on every net that it must edit (and sets it again on the tie nets), and reconnects pins: gate inputs leave the group's tie nets, outputs drive new nets, and the inserted cells take over the loads of the nets where they stand. A net that loses a pin must have been wired on Metal1 to Metal3 alone, since its wiring is taken out and routed again whole, and no touched net may drive more than eight pins. It writes the edited database and DEF, the changed nets by class (new, routed again, tapped) and the used spare list.
+
+Route
+   The router moves neighbouring wires and clock trunks on an incremental route of a routed block, whatever their wire type, and a lower top layer stops at the old guides. So the changed nets are routed in a scratch session opened from the edited DEF, in which every other net is made special, with its shapes as special wires. The global and detailed routes then see the held nets as fixed shapes and route the changed nets alone, on Metal2 and Metal3 with vias down to the pins, and without the router's antenna cure, which would add diodes. A tapped net is held too: its new loads form a branch net whose other end is a pin placed on the net's own Metal2 or Metal3 segment nearest the first load, with that segment left out of the held wiring. A net without such a segment (at least 2 um long) is joined at its driver. Pins of cells are too small to take a second via beside a held one.
+
+Splice
+   eco_splice.py takes the changed nets' routes from the scratch DEF. A net routed again whole takes its new route, and a tapped net gains its branch's, less any piece that lies inside the joined segment. The routes are also written as Tcl lists of encoder items.
+
+Final
+   eco_finish.tcl encodes the routes into the edited database, as the DEF reader would, so that the order of nets, pins and cells stays release 1.6's (a database read back from the spliced DEF put the supply pins first in the LEF view). It checks the wiring, the router's rules and antennas over the whole block, extracts and times both corners, and writes 6_final.odb, .def, .v and .spef. eco_splice.py then compares the final DEF with release 1.6's: every unchanged net must hold its pins and wiring byte for byte, a tapped net its old wiring ahead of the branch, the components, pins and special nets must be equal, and each changed net must hold its spliced wiring. Any difference fails the stage, before the GDS is written. The GDS, pictures and views follow by the flow's own rules on build/eco/pse.
+
+The constraint views of a metal-only ECO are the released constraint views read again, since the clock tree and the ports are frozen (see the specification, ECO 2, Views). The checks of the changed block are make eco-check-place, eco-check-clock, eco-check-scan-shift (every chain's order against release 1.6's), eco-check-reset-x, eco-check-equivalence, eco-check-gds-layers, eco-check-views, eco-compare-views, eco-hold-cells and eco-netlist-makeup, and the sign-off configurations pse_coef_refused and pse_140_coef_refused, whose [frozen] table starts from release 1.6's DEF. For ECO 2 the whole of make eco-layout takes about a minute.
+
 Names fixed to pse
 ------------------
 

@@ -3,6 +3,18 @@ Integration notes
 
 ``pse_top`` is a hard macro of 2,509.92 x 1,568.70 um for the web-inspection camera controller. Its signal pins lie on its four edges on Metal3 and Metal4, its supply pins are TopMetal1 stripes, and TopMetal2 is left to the chip. The figures below are those of run 10, the layout of commit 9d584dc with the hold guard bands, signed off by a whole run of the sign-off command (run record "Runs 9 and 10: hold guard bands"). Its floorplan, placement, pins and scan chains equal those of run 8 (commit 09e8804), from which the pin and chain tables were first read. Each table names the check that measured it, so that a later run can replace its figures.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's layout with ECO 2 made in metal alone on its spare cells (specification, ECO 2). It adds STATUS bit 14, COEF_REFUSED, which a refused write to a coefficient register sets, and ID reads 0x50534532, the first metal revision (interface specification, register table). No cell was added, removed, moved or resized, and the pins, outline, SRAM places, power grid, clock trees, constraints and scan chains are release 1.6's. For the chip it changes this:
+
+- Five masks change: Metal1, Via1, Metal2, Via2 and Metal3. Every base layer, and Via3 and all above it, is release 1.6's. A chip on release 1.6's base layers takes release 1.7 by a new set of these five masks.
+- The LEF view and the three constraint views (func, func_140, shift) are release 1.6's byte for byte, and so is the GDS of every cell. The timing views moved by at most 9.7 ps at slow, 5.9 ps at typical and 3.6 ps at fast on any port arc (reg_wdata[24] setup), and reg_clk's minimum period grew from 10.19 to 11.05 ns at slow, against its 20 ns period. A chip timed with release 1.6's views meets release 1.7's.
+- The netlist views hold the same cells under the same names, with twelve spare cells of group west_14 wired into the register file. The spare list view marks them in its use column with the function each now serves, and lists every other spare as free. 1,115 spare cells remain, and every row site still lies within 250 um of a complete group, and every register within 250 um of an unused spare flop of its clock.
+- The scan chains keep their order and length. spare_west_14_flop_1, now the COEF_REFUSED register, stays in chain 7 where it was, so release 1.6's test patterns hold, except that their expected values for that flop follow the register file.
+- Power on the workload at typical is SIGNOFF_POWER.
+- Software reads ID to tell the revision and may clear STATUS bit 14 by writing 1 to it. A write of 1 to bit 14 on release 1.6 has no effect.
+
 Release 1.6
 -----------
 
@@ -156,6 +168,8 @@ The spare cells lie in groups that the floorplan places over every area of rows,
      - DEF orientation (N, S, FN, FS and so on)
    * - clock
      - for a flop, the clock port that its clock pin reaches through the tree, core_clk or reg_clk, and ``-`` for every other cell
+   * - use
+     - from release 1.7, the function that a cell used by an ECO now serves, and ``free`` for every other cell; the column stands only in a list of a layout with an ECO
 
 Outline and pins
 ----------------

@@ -602,3 +602,131 @@ Release 1.1 widened the shadow flag (see Classifier) by a functional ECO on rele
 The flag is formed at classification as not dark, not a drain slot and any channel low, from the same low and dark tests that the case uses. It travels from C1 to C4 in four registers of its own (c1_flag_q to c4_flag_q), beside the packed C1 to C4 words, so that no register of release 1.0 changes its name. They are clocked by the loop's gated clock and load on the same advance as the case, so a stalled pixel keeps its own flag. The substituted pixel's shadow bit in L1 takes the flag from C4 in place of "case not 0". No port, register of the register file, memory, clock or budget changes.
 
 In the layout the flag is made from nets of release 1.0's netlist that already carry the low and dark tests, so the threshold products are not copied: four gates and the four flops are added and the one gate that formed the old flag is removed. Every other cell stays where it was. Each new flop hangs on a leaf of the loop gate's tree that keeps at most eight sinks, and joins one of the four shortest core chains, so the core chains stay within one flop of each other (1,102 or 1,103 flops). The layout flow's ECO stage and its checks are described in the flow reference (Functional ECOs). Release 1.1 was signed off under the same limits as release 1.0, with a frozen table on release 1.0's routed block and bounds on the cells added and removed and on the nets rerouted (signoff/pse_shadow_flag.toml in release 1.1's commit).
+
+ECO 2: coefficient write refused flag
+-------------------------------------
+
+Release 1.7 is release 1.6's routed block with ECO 2, made in metal alone on the spare cells. It adds STATUS bit 14 (COEF_REFUSED) and the metal revision in ID, as the interface specification states them. The sources of the repository stay release 1.6's. The RTL and testbench changes are one patch (eco/coef_refused.patch), which the flow applies to a copy of the sources, and release 1.7 is built from release 1.6's final database, whose DEF is checked against the signed-off sum first.
+
+Function
+~~~~~~~~
+
+In the RTL the change is one reg_clk register beside refused, bit 14 of the status value and the ID constant:
+
+.. code-block:: systemverilog
+
+   coef_refused <= (refuse && (is_coef_reg || is_coef_cmd)) || (coef_refused && !status_clear[14]);
+
+refuse is 1 only for addresses that can be refused, so the coefficient match is the same as addr_sample[7:3] = 00100. No port, clock, memory, budget or crossing changes.
+
+Terms
+~~~~~
+
+The layout takes its terms from release 1.6's netlist, found by simulation from the registers that use them, and builds only the difference. Each term is a net whose value equals the RTL expression on the same values of the register file's registers, searched in the fan-in of the register named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Traced from
+     - Net
+   * - refuse
+     - the gate at refused's D
+     - NOR of _00929_ and _00764_, two inputs of that gate
+   * - coefficient address match
+     - refused's D
+     - _00770_, inverted
+   * - STATUS write strobe (accept of a STATUS write)
+     - refused's D, through the bit 9 clear
+     - _04601_, inverted
+   * - wdata_sample[14]
+     - the register's output buffers
+     - net19046, behind two hold buffers
+   * - STATUS read select, no write
+     - reg_rdata[9]'s D
+     - _02465_
+   * - ID read select, no write
+     - reg_rdata[0]'s D
+     - _02454_
+
+The read data registers are reached on their input chains. Bits 0 and 1 are changed ahead of the last delay cell of their chain (nets net19049 and net19176), so the ID select reaches D through that cell, and bit 14 at D (net18710). Each of these nets loses its old load and is routed again, which is allowed only for a net wired on Metal1 to Metal3. A dropped term (the old ID's bit 0) is cut with a mux2 whose other input is on a tie cell of the group.
+
+Choice of spares
+~~~~~~~~~~~~~~~~
+
+The spares are taken from one group, west_14 in the west strip's register area, whose flop_1 is on reg_clk. A group with a used cell no longer counts as complete, and its flops leave the flop reaches. Each of the 17 groups with a reg_clk flop was tried alone on release 1.6's layout with the placement targets check, and only west_14 keeps all three reaches of release 1.6. Every other one leaves row sites, core_clk registers or reg_clk registers beyond 250 um (west_20, the group nearest the register file, leaves 244 row-site points up to 277.9 um away). One group holds all the gates that the change needs, so no second group is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+   * - or2_0
+     - refusal, inverted: OR of _00929_ and _00764_
+   * - o21ai_0
+     - COEF_REFUSED next state
+   * - inv_0
+     - STATUS write strobe
+   * - nand2_0
+     - STATUS bit 14 clear, inverted (strobe and wdata_sample[14])
+   * - nand2_1
+     - hold term, inverted (COEF_REFUSED and no clear)
+   * - flop_1
+     - the COEF_REFUSED register
+   * - dly_0, dly_1
+     - hold delay on the register's output
+   * - a21oi_0, inv_1
+     - read data bit 14 with STATUS bit 14
+   * - mux2_0
+     - read data bit 0 without the ID's old bit (input A1 on tielo_1)
+   * - mux2_1
+     - read data bit 1 with the ID's new bit (input A1 on tiehi_0)
+
+The next state is o21ai(or2(_00929_, _00764_), _00770_, nand2(delayed COEF_REFUSED, nand2(inv(_04601_), net19046))), which is refuse and the coefficient match, or COEF_REFUSED without a bit 14 clear. The register keeps its clock, SCE and SCD, so the reg_clk tree and chain 7 keep their order and length, and its RESET_B goes to net12623, the leaf of the register side's reset tree (rooted at _00761_) nearest the group with at most seven loads (209 um away, eight loads after the ECO). The cells' list, with each function, is the ECO's used spare list (reports/eco_spares.tsv), which the spare list view repeats in its use column.
+
+After the ECO, 48 groups are complete. The reach of row sites to a complete group stays 246.2 um, of core_clk registers to a core_clk spare flop 241.1 um, and of reg_clk registers to a reg_clk spare flop 232.7 um, as in release 1.6.
+
+Hold
+~~~~
+
+The new paths are on reg_clk, whose hold uncertainty is 0.6 ns. The register's own loop and its output into reg_rdata[14] run through its two delay cells. The terms into its D are the refused register's own, with one more gate, and the ID select reaches bits 0 and 1 through their existing delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Worst hold path from
+     - Slack at fast, ns
+     - Setup slack at slow, ns
+   * - flop_1/D (COEF_REFUSED)
+     - its own output, through dly_0 and dly_1
+     - +0.244
+     - +11.40
+   * - reg_rdata[14]/D
+     - write_sample, through the STATUS read select
+     - +0.189
+     - +8.40
+   * - reg_rdata[0]/D
+     - write_sample, through the ID read select, mux2_0 and hold19440
+     - +0.351
+     - +9.27
+   * - reg_rdata[1]/D
+     - write_sample, through the ID read select, mux2_1 and hold19567
+     - +0.367
+     - +9.72
+
+The figures are the sign-off command's, in the functional mode of the 117.5 MHz configuration. The register's loop is the same as that of refused, which release 1.6 pads with two hold cells on its output, so the loop and the read of the register run through the group's two delay cells. The STATUS read select arrives at 1.01 ns at fast in release 1.6's own timing and needs none. The ECO's two delay cells count in the hold cell limit (4,075 hold cells, 2 of them spare delay cells).
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+A changed net is a new net, a net that lost a pin (routed again whole), or an existing net that only gained a load (tapped). ECO 2 has 11 new nets, 8 routed again (net18710, net19049, net19176 and the group's five tie nets) and 9 tapped. The router moves neighbouring wires and clock trunks in an incremental route of a routed block, so the changed nets are routed in a scratch session opened from the edited DEF, in which every other net (57,849) is special, with its shapes as special wires. Only the changed nets are routed there, on Metal2 and Metal3 with vias down to the pins. A tapped net keeps its wiring: its new loads form a branch net whose other end is a pin on the net's own Metal2 or Metal3 segment nearest the first new load, and the branch joins the net there. The group's flop output, whose net has no such segment, is joined at its driver. The branches' routes lose any piece that lies inside that segment. The wiring is then encoded into the edited database, so that the order of nets, pins and cells stays release 1.6's, and every unchanged net's wiring is compared with release 1.6's DEF, which must hold it byte for byte.
+
+The changed nets take 5,321 um of wire (1,332 um on Metal2 and 3,989 um on Metal3) and 199 vias, routed in 6 s. No net is routed above Metal3. The GDS then differs from release 1.6's on Metal1 (the vias' bottom enclosures), Via1, Metal2, Via2 and Metal3 alone, five masks, and every base layer and Metal4 and above are release 1.6's. The sign-off command's [frozen] table holds the cells, the clock tree, the pins and the outline, and every layer above Metal3.
+
+Views
+~~~~~
+
+The LEF view and the three constraint views are release 1.6's byte for byte. The constraint views are release 1.6's resolved constraints, read again on the ECO's layout, because the clock tree and the ports are frozen. Resolving the constraints anew picks as the ports' reference the register nearest the mean clock arrival, and the ECO's new wires moved core_clk's mean by about 0.16 ps, enough to pick entry[48] of u_integrate.u_fetch for entry[38], which lies 0.13 ps from it.
+
+The timing views are held to release 1.6's within 0.02 ns or 0.5% at every point of every table (make eco-compare-views). The largest change is +9.7 ps at slow (reg_wdata[24] setup), +5.9 ps at typical and +3.6 ps at fast. A clock's minimum period in the timing views is the block's worst internal path of that clock, so it is held to the clock's period instead. reg_clk's grew from 10.19 to 11.05 ns at slow on the new register-file paths, against its 20 ns period, and core_clk's is unchanged.

@@ -14,6 +14,10 @@ A change to a released block's function is written as one patch for ``patch -p1`
      - 1.1
      - ECO 1, every shadowed pixel flagged: res_shadow is 1 for every result pixel that is not dark and has a low channel, at any x (specification, Classifier)
      - release 1.2
+   * - coef_refused.patch
+     - 1.7
+     - ECO 2, coefficient write refused flag: STATUS bit 14 (COEF_REFUSED, W1C) is set by a refused write to a coefficient register, and ID reads 0x50534532 (interface specification; specification, ECO 2)
+     - no, a metal-only change on release 1.6's spare cells
 
 shadow_flag.patch holds:
 
@@ -25,3 +29,11 @@ shadow_flag.patch holds:
 The expected results in the patch were written by the patched model, not by hand.
 
 ECO 1 was folded into the sources at release 1.2: the patch was applied once with ``patch -p1``, so release 1.1's RTL, model, bench and expected results are the sources, and release 1.2 implements them from the netlist up. The make rules, stage script and sign-off configuration that built ECO 1 on release 1.0's database were retired with it. They stay in release 1.1's commit, which ``make release-build RELEASE=1.1`` rebuilds. The patch is kept as the record of the change and no longer applies to the sources.
+
+coef_refused.patch holds:
+
+- rtl/pse_regs.sv: the COEF_REFUSED register beside refused, cleared by a STATUS write with bit 14 at 1, bit 14 of the status value, and the identifier 0x50534532
+- tb/: the identifier and STATUS bit 14 in the bench's package, the sticky bits that the bench clears and checks, the refused coefficient accesses of the access and reset runs expecting COEF_REFUSED, the test coef_refused (which ``+test`` now takes after access, separated by a comma), the reset check bench's identifier, and the testbench notes of release 1.7
+- design.json and design_140.json: the access run of both grades runs coef_refused too, within the sign-off command's twelve runs
+
+The reference model computes results, not registers, so it does not change. make eco-src applies the patch to a copy in build/eco/src, and the flow builds ECO 2 on release 1.6's routed database (Metal-only ECOs in the flow reference). The sources stay release 1.6's.
