@@ -278,3 +278,54 @@ bench-periods-selftest:
 	    > $$dir/stale.log 2>&1 || exit 1; \
 	  grep -E '^FAIL periods:test=meet,period_ns=7.14,seed=1: listed as open, but the run passed' $$dir/stale.log || exit 1
 	@echo "listed misses stay open outside a release, fail at one, and a listed run that passes fails"
+
+# layers of a changed GDS against its reference
+# Each layer and datatype is named by the kit's layer properties. Only the
+# layers of GDS_ALLOWED may differ, in every datatype, and never a base layer.
+GDS_REFERENCE ?= $(FLOW_BUILD)/6_final.gds
+GDS_CHANGED ?=
+GDS_ALLOWED ?= Metal1 Via1 Metal2 Via2 Metal3
+GDS_LAYER_PROPERTIES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+GDS_LAYERS_LOG ?= $(CHECK_DIR)/gds_layers.log
+
+.PHONY: check-gds-layers check-gds-layers-selftest
+check-gds-layers:
+	@test -n "$(GDS_CHANGED)" || { echo "GDS_CHANGED names no GDS file" >&2; exit 2; }
+	@mkdir -p $(dir $(GDS_LAYERS_LOG))
+	@status=0; $(PYTHON_EXE) checks/gds_layers.py $(GDS_REFERENCE) $(GDS_CHANGED) \
+	  --layer-properties $(GDS_LAYER_PROPERTIES) --allow $(GDS_ALLOWED) > $(GDS_LAYERS_LOG) 2>&1 || status=$$?; \
+	  cat $(GDS_LAYERS_LOG); \
+	  test $$status -eq 0 && tail -1 $(GDS_LAYERS_LOG) | grep -q '^gds layers: passed'
+
+# The reference against itself must pass with no layer differing. Copies with
+# a 1 um square added at (2, 2) um must fail on Activ and on Metal4 and pass on
+# Metal2, each naming its layer, and an allowed list with Cont must be refused.
+GDS_CASE_DIR = $(CHECK_DIR)/gds_layers_selftest
+GDS_CASE_CHECK = $(MAKE) --no-print-directory check-gds-layers
+
+define gds_case
+$(PYTHON_EXE) tests/cases/gds_extra_shape.py $(GDS_REFERENCE) $(GDS_CASE_DIR)/$(1).gds --layer $(2) --box 2,2,3,3 \
+  > $(GDS_CASE_DIR)/$(1)_copy.log 2>&1 || { cat $(GDS_CASE_DIR)/$(1)_copy.log; exit 1; }
+endef
+
+check-gds-layers-selftest:
+	rm -rf $(GDS_CASE_DIR) && mkdir -p $(GDS_CASE_DIR)
+	$(GDS_CASE_CHECK) GDS_CHANGED=$(GDS_REFERENCE) GDS_LAYERS_LOG=$(GDS_CASE_DIR)/same.log > /dev/null
+	grep -E '^gds layers: passed, no layer of [0-9]+ differs$$' $(GDS_CASE_DIR)/same.log
+	$(call gds_case,activ,1/0)
+	! $(GDS_CASE_CHECK) GDS_CHANGED=$(GDS_CASE_DIR)/activ.gds GDS_LAYERS_LOG=$(GDS_CASE_DIR)/activ.log > /dev/null
+	grep -E '^Activ\.drawing 1/0: 1 shape, 1\.000 um2 added, 0\.000 um2 removed, base layer, not allowed$$' $(GDS_CASE_DIR)/activ.log
+	grep -E '^gds layers: FAILED, 1 of [0-9]+ layers differ, 1 outside the allowed layers: Activ\.drawing 1/0$$' \
+	  $(GDS_CASE_DIR)/activ.log
+	$(call gds_case,metal4,50/0)
+	! $(GDS_CASE_CHECK) GDS_CHANGED=$(GDS_CASE_DIR)/metal4.gds GDS_LAYERS_LOG=$(GDS_CASE_DIR)/metal4.log > /dev/null
+	grep -E '^Metal4\.drawing 50/0: 1 shape, 1\.000 um2 added, 0\.000 um2 removed, not allowed$$' $(GDS_CASE_DIR)/metal4.log
+	grep -E '^gds layers: FAILED, 1 of [0-9]+ layers differ, 1 outside the allowed layers: Metal4\.drawing 50/0$$' \
+	  $(GDS_CASE_DIR)/metal4.log
+	$(call gds_case,metal2,10/0)
+	$(GDS_CASE_CHECK) GDS_CHANGED=$(GDS_CASE_DIR)/metal2.gds GDS_LAYERS_LOG=$(GDS_CASE_DIR)/metal2.log > /dev/null
+	grep -E '^Metal2\.drawing 10/0: 1 shape, 1\.000 um2 added, 0\.000 um2 removed, allowed$$' $(GDS_CASE_DIR)/metal2.log
+	grep -E '^gds layers: passed, 1 of [0-9]+ layers differ, all allowed ' $(GDS_CASE_DIR)/metal2.log
+	! $(GDS_CASE_CHECK) GDS_CHANGED=$(GDS_REFERENCE) GDS_ALLOWED="Metal1 Cont" GDS_LAYERS_LOG=$(GDS_CASE_DIR)/cont.log > /dev/null
+	grep -E '^gds layers: FAILED \(Cont is a base layer, which must stay as it is\)$$' $(GDS_CASE_DIR)/cont.log
+	@echo "the GDS layer check passed the reference against itself and Metal2, and failed Activ, Metal4 and an allowed Cont"
