@@ -916,6 +916,109 @@ The log ends on ``clock tree:`` with the cell verdict and the timing verdict. Th
 
 Every one of the 335 cells off the list is named clock_balance*. The balance cells by structure add 88 cells of the list to them, such as leaf buffers that drive a single register.
 
+Spare cells in use
+------------------
+
+A metal-only ECO wires spare cells into the function: their inputs leave the group's ties for functional nets, their outputs drive functional loads, and a spare flop's D and RESET_B leave the ties. The placement targets check (checks/spare_targets.tcl, which checks/place_targets.tcl sources) then holds the unused spares to the rules of the layout flow and leaves the used ones free. It learns which cells are used from a tab-separated list with the header line ``cell<TAB>function`` and one row for each used spare, the instance name followed by a short description of what the cell now serves. The same list states the planned choice before the edit. ``SPARE_USED`` names the file, for the script and for ``make check-place`` and ``make check-place-final``::
+
+   make check-place-final SPARE_USED=FILE
+
+Without a list every spare must be unused, as in release 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Rule
+   * - unused spares
+     - the group's mix and masters, every gate input on a tie of the group, every gate output open, gates and ties dont_touch, a flop's D on a tielo and RESET_B on the tiehi of the group, SCE on scan_en and CLK on an ungated tree, flop_0 on core_clk and flop_1 on reg_clk in the groups of ``spare_register_areas`` (solve and integrator)
+   * - every spare flop
+     - not dont_touch
+   * - listed cells
+     - in the layout, named as spares, with the master of their kind in the mix. Their connections and dont_touch marks are not checked, so a listed cell may still be in its spare state, and a plan is checked on the layout before the edit by the same rules.
+   * - unlisted cells off their spare connections
+     - fail as a used spare missing from the list
+
+The dont_touch marks are read only from a database (PLACE_DB), which check-place-final gives, and a DEF leaves them unchecked with a skip line. A list line that is not a cell and a function, a cell listed twice and a missing file fail the check.
+
+A group with a used cell is incomplete. Its line ends on ``incomplete, used:`` and the used cells, and it leaves the reach of row sites. A used flop is no spare flop any more, so it leaves the flop reaches and counts as a register of its clock. The three reaches are held at 250 um, or at ``SPARE_REACH_LIMIT`` in um where an ECO states another target. Each area holds the fewest groups that meet 250 um, so one used cell in almost any group breaks that limit. On release 1.6's layout only column_01, west_07 to west_10 and west_13 to west_16 can take a used cell without the row sites passing 250 um. With one used cell the row sites reach 320.3 to 371.9 um in a solve group and 277.3 to 316.4 um in an integrator group.
+
+The log also gives the remaining reach of every spare kind in lines that begin with ``info`` and fail nothing: the worst distance from a row site to the nearest unused cell of each gate kind, and from a register to the nearest unused spare flop of its clock. Both cells of a kind that a group holds twice count. The ties are left out. A kind with one cell in each group reaches a little over 250 um, because its cell lies off the group's centre, from which the row-site reach is measured.
+
+.. list-table:: Remaining reach of release 1.6's layout, no spare used
+   :header-rows: 1
+
+   * - Kind
+     - Unused cells
+     - Worst, um
+   * - nand2, nor2, inv, mux2, dly
+     - 98 each
+     - 248.2, 247.6, 247.8, 248.8, 248.1
+   * - xor2, a21oi, o21ai, and2, or2, buf4
+     - 49 each
+     - 249.4, 258.5, 256.1, 253.7, 251.3, 251.5
+   * - core_clk spare flops
+     - 81
+     - 241.1, from 7,719 registers
+   * - reg_clk spare flops
+     - 17
+     - 232.7, from 946 registers
+
+``make check-spare-selftest`` runs the check on release 1.6's final database and on copies that tests/cases/spare_used_bad.tcl writes. The database must pass with an empty list. A copy with input A of solve_00's nand2_0 moved from its tie onto the nearest register output must fail with that cell missing from the list, and fail the row-site reach at 250 um once tests/cases/spare_used.tsv lists it. With the list and a limit of 360 um it must pass with solve_00 incomplete and nand2_0 rewired, and the unchanged database must pass with nand2_0 in the spare state. A list that names a clock gate of the design, a copy with solve_00's flop_1 on a core_clk leaf and a copy with west_02's flop_0 dont_touch must fail. Each failure is matched on its message.
+
+GDS layer comparison
+--------------------
+
+checks/gds_layers.py compares two GDS files layer by layer, the top cell with its whole hierarchy, so that a metal-only change is shown to leave the other layers as they were. It runs in PYTHON_EXE, which has the klayout module. Each layer and datatype is named by the kit's KLayout layer properties (ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp under PDK_ROOT), which are read at run time and list the layers from the substrate up. The layers ahead of Metal1 (Substrate, Activ, GatPoly, PolyRes, NWell, nBuLay, PWell, pSD, nSD, SalBlock, ThickGateOx and Cont) are the base layers and must be identical. Of the others only the allowed layers may differ, in every datatype. An allowed list that names a base layer or a layer that the properties lack is refused.
+
+KLayout's layout comparison first goes through both hierarchies cell by cell and names every shape and instance that differs. Outside their boxes, taken up to the top cell, both files hold the same shapes. Each layer that the comparison names is therefore compared flat inside its boxes alone, area both ways and label by label, because regions leave labels out. A layer with more than 20,000 boxes is compared over the whole block in tiles of 250 um on four threads. On a made-up change with 800 Metal2 and Metal3 wires and 800 via instances the windowed comparison gave the same lines as the tiled one over the whole block.
+
+Each layer that differs gets one line with the number of polygons in its difference and the area added and removed, or the number of labels, and its verdict::
+
+   Activ.drawing 1/0: 1 shape, 1.000 um2 added, 0.000 um2 removed, base layer, not allowed
+
+A line with the run times follows, and the last line reads ``gds layers: passed`` or ``gds layers: FAILED``. The check passes only on exit code 0 and that line. A missing or unreadable file, layer properties without Metal1, different database units and different top cells fail it.
+
+.. list-table:: Make variables of check-gds-layers
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - GDS_REFERENCE
+     - FLOW_BUILD/6_final.gds
+     - the released GDS
+   * - GDS_CHANGED
+     - none, must be given
+     - the GDS after the change
+   * - GDS_ALLOWED
+     - Metal1 Via1 Metal2 Via2 Metal3
+     - layers that may differ, by name
+   * - GDS_LAYER_PROPERTIES
+     - PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+     - the layer names
+   * - GDS_LAYERS_LOG
+     - FLOW_BUILD/checks/gds_layers.log
+     - the output
+
+.. list-table:: Run times on release 1.6's GDS (71.6 MB)
+   :header-rows: 1
+
+   * - Changed file
+     - Layers compared flat
+     - Time
+   * - the reference itself
+     - none
+     - 8 s
+   * - one 1 um square added on Activ, Metal4 or Metal2
+     - the one layer
+     - 9 to 12 s
+   * - 800 Metal2 and Metal3 wires and 800 via instances added
+     - 15
+     - 29 s, against 5.4 min when the same layers are compared in tiles over the whole block
+
+``make check-gds-layers-selftest`` compares release 1.6's GDS with itself, which must pass with no layer differing, and with copies that tests/cases/gds_extra_shape.py writes with a 1 um square at (2, 2) um. The copy with the square on Activ must fail naming Activ.drawing 1/0 as a base layer, the one on Metal4 must fail naming Metal4.drawing 50/0, and the one on Metal2 must pass and list Metal2.drawing 10/0. An allowed list with Cont must be refused. The self-test takes 40 s.
+
 Make targets
 ------------
 
@@ -941,7 +1044,11 @@ Make targets
    * - check-place
      - the placement targets: starting utilization, outline, macros, port edges and layers, routing layers, chains, spare groups and tie cells. A spare group must hold its whole mix with every pin where the layout flow puts it, lie outside the macro halos and capture bands and measure at most 25 um each way. The reach of the groups and of their flops is measured on a 5 um grid round the macros.
    * - check-place-final
-     - the same on the final layout, read from the router's database so that the dont_touch marks of the spare gates and ties are checked too (a DEF does not carry them, and check-place says so)
+     - the same on the final layout, read from the router's database so that the dont_touch marks of the spare cells are checked too (a DEF does not carry them, and check-place says so). Both take the used spares (SPARE_USED) and another reach target (SPARE_REACH_LIMIT), see Spare cells in use.
+   * - check-spare-selftest
+     - the spare rules with used spares on copies of the final database, see Spare cells in use
+   * - check-gds-layers, check-gds-layers-selftest
+     - every layer of GDS_CHANGED against GDS_REFERENCE, only the allowed metal layers differing, and the check on copies with one shape added, see GDS layer comparison
    * - check-sram-reset
      - that every SRAM input comes from a register without a reset, or is tied
    * - check-clock
