@@ -132,6 +132,7 @@ case "$PROFILE" in
     step eco_bench_release make eco-bench-release
     step eco_layout make eco-layout eco-views
     step eco_gds_layers make eco-check-gds-layers
+    step gds_layers_selftest make check-gds-layers-selftest
     step eco_views make eco-check-views
     step eco_views_release make eco-compare-views
     step compare_views_selftest make compare-views-release-selftest

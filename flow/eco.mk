@@ -219,3 +219,11 @@ eco-compare-views: eco-views
 # used ones as the ECO lists them, with release 1.6's three reaches
 eco-check-place: $(ECO_BUILD)/6_final.odb
 	$(ECO_FLOW) check-place-final SPARES_USED=$(ECO_USED) CHECK_DIR=$(ECO_CHECK_DIR)
+
+# the layers that differ from release 1.6's GDS: Metal1 to Metal3 and Via1 and
+# Via2 at most, every base layer identical
+.PHONY: eco-check-gds-layers
+eco-check-gds-layers: CHECK_DIR = $(ECO_CHECK_DIR)
+eco-check-gds-layers: eco-layout
+	$(MAKE) --no-print-directory check-gds-layers GDS_REFERENCE=$(ECO_START)/6_final.gds GDS_CHANGED=$(ECO_BUILD)/6_final.gds \
+	  GDS_LAYERS_LOG=$(ECO_CHECK_DIR)/gds_layers.log
