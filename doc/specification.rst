@@ -684,7 +684,25 @@ The spares are taken from one group, west_14 in the west strip's register area, 
 
 The next state is o21ai(or2(_00929_, _00764_), _00770_, nand2(delayed COEF_REFUSED, nand2(inv(_04601_), net19046))), which is refuse and the coefficient match, or COEF_REFUSED without a bit 14 clear. The register keeps its clock, SCE and SCD, so the reg_clk tree and chain 7 keep their order and length, and its RESET_B goes to net12623, the leaf of the register side's reset tree (rooted at _00761_) nearest the group with at most seven loads (209 um away, eight loads after the ECO). The cells' list, with each function, is the ECO's used spare list (reports/eco_spares.tsv), which the spare list view repeats in its use column.
 
-After the ECO, 48 groups are complete. The reach of row sites to a complete group stays 246.2 um, of core_clk registers to a core_clk spare flop 241.1 um, and of reg_clk registers to a reg_clk spare flop 232.7 um, as in release 1.6.
+After the ECO, 48 groups are complete. The reach of row sites to a complete group stays 246.2 um, of core_clk registers to a core_clk spare flop 241.1 um, and of reg_clk registers to a reg_clk spare flop 232.7 um, as in release 1.6. The remaining reach of each kind, from a row site to the nearest unused cell of that kind (to a register of the flop's clock for the flops), is reported by the placement targets check and not held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Unused cells
+     - Worst reach, um
+   * - nand2, nor2, inverters, mux2, delay cells
+     - 96, 98, 96, 96, 96
+     - 248.2, 247.6, 247.8, 248.8, 248.1
+   * - xor2, a21oi, o21ai, and2, or2, buf_4
+     - 49, 48, 48, 49, 48, 49
+     - 249.4, 258.5, 256.1, 253.7, 251.3, 251.5
+   * - flops on core_clk, on reg_clk
+     - 81, 16
+     - 241.1, 232.7
+
+The kinds that a group holds once are measured to the cell, which lies off the group's centre, so a few row sites near the die's east edge are just over 250 um from one, as in release 1.6.
 
 Hold
 ~~~~
@@ -722,7 +740,11 @@ Routing and masks
 
 A changed net is a new net, a net that lost a pin (routed again whole), or an existing net that only gained a load (tapped). ECO 2 has 11 new nets, 8 routed again (net18710, net19049, net19176 and the group's five tie nets) and 9 tapped. The router moves neighbouring wires and clock trunks in an incremental route of a routed block, so the changed nets are routed in a scratch session opened from the edited DEF, in which every other net (57,849) is special, with its shapes as special wires. Only the changed nets are routed there, on Metal2 and Metal3 with vias down to the pins. A tapped net keeps its wiring: its new loads form a branch net whose other end is a pin on the net's own Metal2 or Metal3 segment nearest the first new load, and the branch joins the net there. The group's flop output, whose net has no such segment, is joined at its driver. The branches' routes lose any piece that lies inside that segment. The wiring is then encoded into the edited database, so that the order of nets, pins and cells stays release 1.6's, and every unchanged net's wiring is compared with release 1.6's DEF, which must hold it byte for byte.
 
-The changed nets take 5,321 um of wire (1,332 um on Metal2 and 3,989 um on Metal3) and 199 vias, routed in 6 s. No net is routed above Metal3. The GDS then differs from release 1.6's on Metal1 (the vias' bottom enclosures), Via1, Metal2, Via2 and Metal3 alone, five masks, and every base layer and Metal4 and above are release 1.6's. The sign-off command's [frozen] table holds the cells, the clock tree, the pins and the outline, and every layer above Metal3.
+.. image:: eco2_cells.png
+   :width: 600
+   :alt: group west_14 of the spare cells, with the twelve used cells in magenta and the changed nets in yellow
+
+The picture (drawn by flow/lib/eco_picture.tcl from the ECO's final DEF) shows group west_14 with its used cells in magenta and every changed net in yellow, the tapped nets with all their wiring. The changed nets take 5,321 um of wire (1,332 um on Metal2 and 3,989 um on Metal3) and 199 vias, routed in 6 s. No net is routed above Metal3. The GDS then differs from release 1.6's on Metal1 (the vias' bottom enclosures), Via1, Metal2, Via2 and Metal3 alone, five masks, and every base layer and Metal4 and above are release 1.6's. The sign-off command's [frozen] table holds the cells, the clock tree, the pins and the outline, and every layer above Metal3.
 
 Views
 ~~~~~

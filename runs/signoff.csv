@@ -77,6 +77,84 @@ pse_140,setup_slack_ns,0.075043
 pse_140,synth_cells,44715
 pse_140,timed_endpoints,41234
 pse_140,wire_length_um,3.30987e+06
+pse_140_coef_refused,bench_coef_busy_checked,128
+pse_140_coef_refused,bench_coef_busy_lasted_from,9
+pse_140_coef_refused,bench_coef_busy_lasted_to,15
+pse_140_coef_refused,bench_coef_busy_read_at_shortest,128
+pse_140_coef_refused,bench_coef_busy_read_past_longest,128
+pse_140_coef_refused,bench_core_reset_offsets,43
+pse_140_coef_refused,bench_core_reset_offsets_reached,43
+pse_140_coef_refused,bench_cycles,43084
+pse_140_coef_refused,bench_line_cycles,1035
+pse_140_coef_refused,bench_meet_abort_margin_cycles,163
+pse_140_coef_refused,bench_meet_config_launch_steps,1
+pse_140_coef_refused,bench_meet_config_steps,8
+pse_140_coef_refused,bench_meet_joined_read_steps,1
+pse_140_coef_refused,bench_meet_joined_steps,1
+pse_140_coef_refused,bench_meet_read_steps,8
+pse_140_coef_refused,bench_meet_write_steps,8
+pse_140_coef_refused,bench_refused_command_edge,6
+pse_140_coef_refused,bench_refused_write_edge,5
+pse_140_coef_refused,bench_register_reset_offsets,43
+pse_140_coef_refused,bench_register_reset_offsets_reached,43
+pse_140_coef_refused,bench_sync_pending_checked,10
+pse_140_coef_refused,bench_sync_pending_lasted_from,7
+pse_140_coef_refused,bench_sync_pending_lasted_to,14
+pse_140_coef_refused,bench_sync_pending_read_at_shortest,10
+pse_140_coef_refused,bench_sync_pending_read_past_longest,10
+pse_140_coef_refused,cell_area_um2,1.04976e+06
+pse_140_coef_refused,core_area_um2,3.84922e+06
+pse_140_coef_refused,die_area_um2,3.93731e+06
+pse_140_coef_refused,die_aspect,1.6
+pse_140_coef_refused,excepted_endpoints,7746
+pse_140_coef_refused,exceptions,20
+pse_140_coef_refused,hold_slack_ns,0.035785
+pse_140_coef_refused,max_delays_ns,67.14
+pse_140_coef_refused,period_ns,7.14
+pse_140_coef_refused,power_mw,97.236
+pse_140_coef_refused,setup_slack_ns,0.075043
+pse_140_coef_refused,synth_cells,44785
+pse_140_coef_refused,timed_endpoints,41238
+pse_140_coef_refused,wire_length_um,3.31502e+06
+pse_coef_refused,bench_coef_busy_checked,128
+pse_coef_refused,bench_coef_busy_lasted_from,10
+pse_coef_refused,bench_coef_busy_lasted_to,16
+pse_coef_refused,bench_coef_busy_read_at_shortest,128
+pse_coef_refused,bench_coef_busy_read_past_longest,128
+pse_coef_refused,bench_core_reset_offsets,39
+pse_coef_refused,bench_core_reset_offsets_reached,39
+pse_coef_refused,bench_cycles,41455
+pse_coef_refused,bench_line_cycles,1035
+pse_coef_refused,bench_meet_abort_margin_cycles,171
+pse_coef_refused,bench_meet_config_launch_steps,1
+pse_coef_refused,bench_meet_config_steps,9
+pse_coef_refused,bench_meet_joined_read_steps,2
+pse_coef_refused,bench_meet_joined_steps,2
+pse_coef_refused,bench_meet_read_steps,9
+pse_coef_refused,bench_meet_write_steps,9
+pse_coef_refused,bench_refused_command_edge,6
+pse_coef_refused,bench_refused_write_edge,5
+pse_coef_refused,bench_register_reset_offsets,39
+pse_coef_refused,bench_register_reset_offsets_reached,39
+pse_coef_refused,bench_sync_pending_checked,10
+pse_coef_refused,bench_sync_pending_lasted_from,8
+pse_coef_refused,bench_sync_pending_lasted_to,14
+pse_coef_refused,bench_sync_pending_read_at_shortest,10
+pse_coef_refused,bench_sync_pending_read_past_longest,10
+pse_coef_refused,cell_area_um2,1.04976e+06
+pse_coef_refused,core_area_um2,3.84922e+06
+pse_coef_refused,die_area_um2,3.93731e+06
+pse_coef_refused,die_aspect,1.6
+pse_coef_refused,excepted_endpoints,7746
+pse_coef_refused,exceptions,20
+pse_coef_refused,hold_slack_ns,0.035785
+pse_coef_refused,max_delays_ns,68.51
+pse_coef_refused,period_ns,8.51
+pse_coef_refused,power_mw,84.4587
+pse_coef_refused,setup_slack_ns,1.44504
+pse_coef_refused,synth_cells,44785
+pse_coef_refused,timed_endpoints,41238
+pse_coef_refused,wire_length_um,3.31502e+06
 pse_shadow_flag,bench_cycles,41455
 pse_shadow_flag,bench_line_cycles,1035
 pse_shadow_flag,cell_area_um2,1.13888e+06
