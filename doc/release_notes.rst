@@ -6,7 +6,7 @@ Each release of ``pse_top`` is one commit, built from a clean checkout by one ``
 Release 1.7
 -----------
 
-Run 37. Release 1.6's routed block with ECO 2, made in metal alone on its spare cells: STATUS bit 14 (COEF_REFUSED, W1C) is set by a refused write to any coefficient register, and ID reads 0x50534532. SIGNOFF PASS for pse_coef_refused and pse_140_coef_refused, each with a [frozen] table on release 1.6's DEF: no cell added, removed, moved or resized, the base layers, clock tree, pins and outline kept, and no layer above Metal3 changed. Twelve cells of one spare group (west_14) make the change, the only group with a reg_clk flop whose use keeps release 1.6's three reaches. The changed nets were routed on Metal2 and Metal3 with every other net held, and every unchanged net's wiring equals release 1.6's. Via1, Metal2, Via2 and Metal3 differ from release 1.6's GDS, four masks. The LEF and constraint views are release 1.6's, the timing views within 9.7 ps. The RTL and testbench change is eco/coef_refused.patch, and the sources stay release 1.6's. ``make release-build RELEASE=1.6`` still rebuilds release 1.6 with its final DEF.
+Commit 1040de2, run 38 (figures of run 37). Release 1.6's routed block with ECO 2, made in metal alone on its spare cells: STATUS bit 14 (COEF_REFUSED, W1C) is set by a refused write to any coefficient register, and ID reads 0x50534532. SIGNOFF PASS for pse_coef_refused and pse_140_coef_refused at the release bars, each with a [frozen] table on release 1.6's DEF: no cell added, removed, moved or resized, the base layers, clock tree, pins and outline kept, and no layer above Metal3 changed. Twelve cells of one spare group (west_14) make the change, the only group with a reg_clk flop whose use keeps release 1.6's three reaches. The changed nets were routed on Metal2 and Metal3 with every other net held, and every unchanged net's wiring equals release 1.6's. Via1, Metal2, Via2 and Metal3 differ from release 1.6's GDS, four masks. The LEF and constraint views are release 1.6's, the timing views within 9.7 ps. The RTL and testbench change is eco/coef_refused.patch, and the sources stay release 1.6's. ``make release-build RELEASE=1.6`` still rebuilds release 1.6 with its final DEF.
 
 Release 1.6
 -----------
