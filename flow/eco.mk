@@ -188,7 +188,7 @@ eco-check-reset-x: $(ECO_BUILD)/6_final.odb $(ECO_SRC)/design.json
 # the patched RTL against its synthesis, and that against the ECO's final netlist
 eco-check-equivalence: $(ECO_BUILD)/6_final.odb $(ECO_NETLIST)
 	$(ECO_SYNTH_MAKE) check-equivalence-synth
-	$(ECO_SYNTH_MAKE) check-equivalence-final EQFINAL_DIR=$(ECO_DIR)/eqcheck_final EQFINAL_ODB=$(ECO_BUILD)/6_final.odb
+	$(ECO_SYNTH_MAKE) check-equivalence-final EQFINAL_DIR=$(ECO_DIR)/equivalence_final EQFINAL_ODB=$(ECO_BUILD)/6_final.odb
 
 # hold cells, make-up, power groups and views with the used spares apart
 # The hold records are release 1.6's, since the ECO adds no cell.

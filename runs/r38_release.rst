@@ -34,3 +34,5 @@ Every record check passed 41 of 41 items (release 1.6's against run 34's record,
 The lock check is not applicable in a clone that has no locked copy beside it, and passed in run 37.
 
 ``make ci`` of commit 1040de2, in a clean clone with an empty HOME, passed 28 of 28 steps in 15.5 minutes while the release ran beside it, among them the ECO's lock, design and bench (pse_coef_refused), the patched bench at four periods and the patched bench against release 1.6's RTL.
+
+``make ci`` of commit aeba26d, which adds this record, passed 28 of 28 steps in 15.5 minutes in a clean clone with an empty HOME. The next commit renames the ECO's final equivalence folder to build/eco/equivalence_final; ``make eco-check-equivalence`` passed with it in the main folder, where the ECO was built again with the same final DEF (md5 cf7fcb0a...).
