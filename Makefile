@@ -76,7 +76,6 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/measure.mk
 include checks/checks.mk
-include flow/eco.mk
 
 # continuous integration
 .PHONY: ci

@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=access",
+      "+test=access,coef_refused",
       "+test=frames",
       "+test=edges",
       "+test=markers",

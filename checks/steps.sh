@@ -84,12 +84,6 @@ case "$PROFILE" in
     step hold_cells_selftest make hold-cells-selftest
     step clock_power_selftest make clock-power-selftest
     step netlist_makeup_selftest make netlist-makeup-selftest
-    # release 1.7: ECO 2's patched copy, its bench and its function checks
-    step eco_source make eco-src
-    step eco_function signoff run signoff/pse_coef_refused.toml --only lock,design,bench \
-      --out build/signoff/pse_coef_refused.function
-    step eco_bench_periods make eco-bench-periods
-    step eco_bench_release make eco-bench-release
     ;;
   signoff|release)
     step layout make final views
@@ -126,27 +120,6 @@ case "$PROFILE" in
     step_aside signoff_140 signoff run signoff/pse_140.toml -j "$cores" "${release[@]}"
     join_steps
     step power_groups make clock-power
-    # release 1.7: ECO 2 on release 1.6's routed block
-    step eco_source make eco-src eco-synth
-    step eco_bench_periods make eco-bench-periods "${periods[@]}"
-    step eco_bench_release make eco-bench-release
-    step eco_layout make eco-layout eco-views
-    step eco_gds_layers make eco-check-gds-layers
-    step gds_layers_selftest make check-gds-layers-selftest
-    step eco_views make eco-check-views
-    step eco_views_release make eco-compare-views
-    step compare_views_selftest make compare-views-release-selftest
-    step eco_hold_cells make eco-hold-cells
-    step eco_netlist_makeup make eco-netlist-makeup
-    step eco_placement_targets make eco-check-place
-    step eco_clock_tree make eco-check-clock
-    step eco_scan_shift make eco-check-scan-shift
-    step eco_reset_x make eco-check-reset-x
-    step eco_equivalence make eco-check-equivalence
-    step_aside eco_signoff signoff run signoff/pse_coef_refused.toml -j "$cores" "${release[@]}"
-    step_aside eco_signoff_140 signoff run signoff/pse_140_coef_refused.toml -j "$cores" "${release[@]}"
-    join_steps
-    step eco_power_groups make eco-clock-power
     ;;
   *)
     echo "unknown profile $1" >&2

@@ -14,7 +14,7 @@ module reset_x_tb;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h02;
-  localparam logic [31:0] ID_VALUE = 32'h5053_4531;
+  localparam logic [31:0] ID_VALUE = 32'h5053_4532;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0008;
   localparam logic [31:0] STATUS_STOPPED = 32'h0000_0001;
 
