@@ -43,8 +43,8 @@ module pse_config_sync_reg
     .q     (answer_seen)
   );
 
-  // the core reset copy shows its reset value for two cycles after a
-  // register reset, so nothing is sent before it holds a real sample
+  // the first launch after a register reset waits two cycles, which the
+  // crossing's SYNC_PENDING timing counts on
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       warm_up <= 2'b00;

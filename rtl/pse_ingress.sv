@@ -25,6 +25,7 @@ module pse_ingress
   localparam int DRAIN_SLOTS = 10;
 
   typedef struct packed {
+    logic        run;
     logic        sof;
     logic        eol;
     logic [11:0] r;
@@ -43,6 +44,9 @@ module pse_ingress
   logic       pop;
   pixel_t     head;
   logic       head_valid;
+  logic [1:0] entry_abort;
+  logic       newest_index;
+  logic       waiting_run;
 
   // position and modes
   logic [10:0] x;
@@ -55,6 +59,7 @@ module pse_ingress
   logic        pad_line;
   logic        pad_frame;
   logic        discard;
+  logic        abort_due;
 
   // slot decision
   logic         slot_free;
@@ -89,7 +94,7 @@ module pse_ingress
       if (!rst_n) begin
         stored <= '0;
       end else begin
-        stored <= '{sof: pix_sof, eol: pix_eol, r: pix_r, g: pix_g, b: pix_b};
+        stored <= '{run: run, sof: pix_sof, eol: pix_eol, r: pix_r, g: pix_g, b: pix_b};
       end
     end
 
@@ -100,6 +105,32 @@ module pse_ingress
   assign head       = entry[read_index];
   assign head_valid = (count != 2'd0);
   assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+  // pixels taken while running that still wait
+  assign waiting_run = ((count != 2'd0) && head.run) || ((count == 2'd2) && entry[!read_index].run);
+
+  // an abort acts once the pixels taken before it have left the buffer. each
+  // entry marks an abort that arrived after it, and the newest entry is the
+  // one pushed now or else the one written last
+  assign newest_index = push ? write_index : !write_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_abort <= 2'b00;
+      abort_due   <= 1'b0;
+    end else begin
+      abort_due <= (pop && entry_abort[read_index])
+                || (abort && !push && ((count == 2'd0) || ((count == 2'd1) && pop)));
+
+      if (push) begin
+        entry_abort[write_index] <= 1'b0;
+      end
+
+      if (abort && (push || ((count != 2'd0) && !((count == 2'd1) && pop)))) begin
+        entry_abort[newest_index] <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,10 +175,10 @@ module pse_ingress
     early_sof  = 1'b0;
     pop        = 1'b0;
     events     = '0;
-    take_pixel = frame_open || (run && head.sof);
+    take_pixel = frame_open || (head.run && head.sof);
 
     // an abort takes a cycle of its own
-    if (!abort) begin
+    if (!abort_due) begin
       if (drain_count != 4'd0) begin
         emit_drain = slot_free;
       end else if (pad_line || pad_frame) begin
@@ -165,7 +196,7 @@ module pse_ingress
           events.long_line  = slot_free && !head.eol && last_x && !last_y;
         end else begin
           pop           = 1'b1;
-          events.no_sof = run;
+          events.no_sof = head.run;
         end
       end
     end
@@ -187,7 +218,7 @@ module pse_ingress
     end else begin
       errors <= events;
 
-      if (abort && frame_open) begin
+      if (abort_due && frame_open) begin
         pad_frame <= 1'b1;
         pad_line  <= 1'b0;
         discard   <= 1'b0;
@@ -283,6 +314,6 @@ module pse_ingress
     end
   end
 
-  assign empty = !frame_open && (drain_count == 4'd0) && !out_valid;
+  assign empty = !frame_open && (drain_count == 4'd0) && !out_valid && !waiting_run;
 
 endmodule

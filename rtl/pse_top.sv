@@ -113,17 +113,20 @@ module pse_top
   assign core_reset_n = test_mode ? core_rst_n : core_reset_synced;
   assign reg_reset_n  = test_mode ? reg_rst_n : reg_reset_synced;
 
-  // each domain's view of the other reset, asserted and released on its own clock
+  // the register side's view of the core reset is asserted by the core reset
+  // pin at once and released on reg_clk. a register reset leaves it alone,
+  // so the register side never takes the core for running while it is held
   pse_sync #(
     .STAGES      (2),
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_core_reset_seen (
     .clk   (reg_clk),
-    .rst_n (reg_reset_n),
-    .d     (core_rst_n),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
     .q     (core_running)
   );
 
+  // the core side's view of the register reset
   pse_sync #(
     .STAGES      (2),
     .RESET_VALUE (1'b0)
