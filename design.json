@@ -74,11 +74,11 @@
       "+test=access,coef_refused",
       "+test=frames",
       "+test=edges",
-      "+test=markers",
+      "+test=markers,held_stop,held_abort,padding_no_sof",
       "+test=extremes",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=meet",
+      "+test=resets,first_slot_ctrl +seed=1",
+      "+test=resets,first_slot_ctrl +seed=2",
+      "+test=meet,drain_stop",
       "+test=testmode"
     ]
   },

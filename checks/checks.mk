@@ -184,11 +184,11 @@ check-clock-capture-selftest: $(FLOW_KIT) checks/clock_tree.tcl $(CLOCK_CELLS_CA
 	! grep -E ': u_sram leads ' $(CLOCK_CAPTURE_DIR)/bad.log
 	@echo "the clock tree check gave the SRAM's lead on its capture register and failed the copy without one"
 
-# meet, access and resets runs at four core periods
+# meet, access, resets and the ingress order tests at four core periods
 # 9.97 ns stands for 10 ns, which is half of reg_clk and never lets the phase
 # drift. Each seed starts reg_clk at its own fraction of a core period.
 BENCH_PERIODS ?= 6.5 7.14 8.51 9.97
-BENCH_PERIOD_TESTS ?= meet access resets
+BENCH_PERIOD_TESTS ?= meet access resets drain_stop,held_stop,padding_no_sof,held_abort,first_slot_ctrl
 BENCH_PERIOD_SEEDS ?= 1 2 3 4
 BENCH_PERIODS_DIR ?= $(SIM_CHECK_DIR)/bench_periods
 BENCH_PERIODS_JOBS ?= 8
