@@ -72,13 +72,13 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=access,coef_refused",
-      "+test=frames",
+      "+test=frames,drain_stop",
       "+test=edges",
       "+test=markers,held_stop,held_abort,padding_no_sof",
       "+test=extremes",
       "+test=resets,first_slot_ctrl +seed=1",
       "+test=resets,first_slot_ctrl +seed=2",
-      "+test=meet,drain_stop",
+      "+test=meet",
       "+test=testmode"
     ]
   },
