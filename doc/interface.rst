@@ -283,7 +283,7 @@ STATUS bits:
    * - 0
      - IDLE
      - RO
-     - the core last reported itself stopped: RUN clear in the core, no frame open and every unit empty
+     - the core last reported itself stopped: RUN clear in the core, no frame open and every unit empty, with no pixel taken while running left in the ingress
    * - 1
      - CORE_IN_RESET
      - RO
@@ -325,7 +325,7 @@ STATUS bits:
      - W1C
      - a write to a coefficient register was refused (see below); from release 1.7, and always 0 up to release 1.6
 
-The engine counts as stopped when RUN is 0, IDLE is 1, and CORE_IN_RESET and SYNC_PENDING are 0. A write to a configuration register or a coefficient register while the engine is not stopped, a COEF_CMD write while COEF_BUSY is 1, and a CTRL write while CORE_IN_RESET is 1 complete at once without effect and set REFUSED. Reads are never refused. Configuration written while stopped reaches the core before RUN does, so no frame mixes two settings. A frame open when RUN is cleared is finished, with its results, before the core reports IDLE. With no frame open the core stops as soon as its units are empty.
+The engine counts as stopped when RUN is 0, IDLE is 1, and CORE_IN_RESET and SYNC_PENDING are 0. A write to a configuration register or a coefficient register while the engine is not stopped, a COEF_CMD write while COEF_BUSY is 1, and a CTRL write while CORE_IN_RESET is 1 complete at once without effect and set REFUSED. Reads are never refused. Configuration written while stopped reaches the core before RUN does, so no frame mixes two settings. A frame open when RUN is cleared is finished, with its results, before the core reports IDLE. With no frame open the core stops as soon as its units are empty. A pixel taken while RUN was 1 in the core counts as unfinished work until it has left the ingress, so it keeps IDLE at 0 and holds back the loading of configuration, even where it is then discarded. Pixels taken while RUN is 0 with no frame open are discarded and leave IDLE at 1.
 
 COEF_REFUSED (STATUS bit 14, from release 1.7) is set on the edge on which a write to any coefficient register (COEF_ADDR, COEF_DATA0 to COEF_DATA3 or COEF_CMD, addresses 0x20 to 0x25) is refused, whatever the cause: the engine not stopped (RUN 1, IDLE 0, CORE_IN_RESET 1 or SYNC_PENDING 1), or COEF_BUSY 1 for a COEF_CMD write. REFUSED is set by the same write, as before. A refused configuration write or CTRL write sets REFUSED alone and leaves COEF_REFUSED as it was. Addresses 0x26 and 0x27 are not registers: a write to them is never refused and never sets either bit. Reads never set it. COEF_REFUSED stays set until a STATUS write with bit 14 at 1 clears it, on the edge on which that write takes effect; a STATUS write with bit 9 at 1 and bit 14 at 0 clears REFUSED alone, and bit 14 at 1 with bit 9 at 0 clears COEF_REFUSED alone. A register reset clears it, and a core reset alone leaves it as it was. STATUS reads 0x0000_0008 after a register reset, as in release 1.6. Up to release 1.6, bit 14 read 0 and a refused coefficient write set REFUSED alone, so software could not tell a lost coefficient word from a lost setting. A refused COEF_ADDR or COEF_DATA write loses its word as surely as a refused COEF_CMD write, because a later command can be accepted once SYNC_PENDING clears and then stores stale data.
 
@@ -455,11 +455,13 @@ Where requests meet
    * - RUN set while a coefficient command is pending
      - the command is carried out first
    * - ABORT and RUN = 0 in one write
-     - the open frame is padded and the core stops after it
-   * - ABORT while a frame is being padded for EARLY_SOF
-     - no further effect
-   * - pix_sof in the middle of a frame while RUN is 0
-     - the frame is padded, EARLY_SOF is set, and no new frame opens; the pixel is discarded
+     - the open frame takes the pixels taken before the write reached the core, is padded, and the core stops after it
+   * - RUN = 0 reaches the core while pixels taken while running wait in the ingress
+     - they are handled as taken while running, and IDLE stays 0 until they have left the ingress and any frame that they open is finished
+   * - pixel with pix_sof in the middle of a frame, taken while running, and an ABORT that reaches the core after it
+     - the old frame is padded and EARLY_SOF is set. The pixel opens the new frame, which the ABORT closes after the pixels taken before it and pads. Pixels without pix_sof taken after the ABORT find no frame open and are discarded, and set NO_SOF if taken while running.
+   * - pixel with pix_sof in the middle of a frame, taken while RUN is 0
+     - the frame is padded, EARLY_SOF is set, and no new frame opens. The pixel is discarded.
    * - configuration write while the snapshot is in flight
      - goes with the next snapshot (refused if the engine is not stopped)
    * - both resets at once

@@ -18,7 +18,7 @@ Pixels pass through the units below in order. Every unit boundary has a register
      - Function
    * - Ingress
      - pse_ingress
-     - pixel skid buffer, x and y counters, field zone, marker checks, padding and dropping, drain slots
+     - pixel skid buffer that keeps RUN and ABORT in order with the pixels, x and y counters, field zone, marker checks, padding and dropping, drain slots
    * - Classifier
      - pse_classify
      - chromaticity test, shadow case, substitution of the predicted value
@@ -57,16 +57,20 @@ All values are integers in two's complement. ``a >>> n`` is an arithmetic shift 
 Frames
 ~~~~~~
 
-Downstream of the ingress every frame has exactly WIDTH x HEIGHT pixels in raster order. The ingress makes this so:
+Downstream of the ingress every frame has exactly WIDTH x HEIGHT pixels in raster order. The ingress judges each pixel against RUN and ABORT in the order in which the pixel was taken at the pixel port. Each entry of its two-entry input buffer keeps the core's RUN of the cycle in which its pixel was taken, and a pixel taken while running is one taken while that RUN was 1. The rules are these:
 
-* While the engine is stopped and no frame is open, accepted pixels are discarded.
-* While running with no frame open, a pixel with pix_sof opens a frame at (0, 0). A pixel without it is discarded and sets NO_SOF.
+* With no frame open, a pixel taken while stopped is discarded.
+* With no frame open, a pixel taken while running opens a frame at (0, 0) if it has pix_sof. A pixel without it is discarded and sets NO_SOF.
 * A line ends at x = WIDTH-1. If pix_eol comes earlier (a short line), the rest of the line is padded and SHORT_LINE is set. If the pixel at x = WIDTH-1 has no pix_eol (a long line), the following pixels are discarded up to and including the next pixel with pix_eol, and LONG_LINE is set. A pixel with pix_sof ends the discarding and is handled as below.
-* A pixel with pix_sof while a frame is open closes that frame first: its remaining pixels are padded and EARLY_SOF is set. The pixel then opens the new frame if the engine is running, and is discarded otherwise.
-* An abort command pads the remaining pixels of the open frame. It sets no error bit.
+* A pixel with pix_sof while a frame is open closes that frame first: its remaining pixels are padded and EARLY_SOF is set. The pixel then opens the new frame if it was taken while running, and is discarded otherwise.
+* An abort command acts once the pixels taken before it have left the input buffer, so those pixels belong to the frame that it closes, and the padding of that frame's remaining pixels starts after them. It sets no error bit, and it does nothing if no frame is open by then.
 * The frame closes after the pixel at (WIDTH-1, HEIGHT-1). That pixel needs no pix_eol.
 
-A padded pixel has r = g = b = 0. NO_SOF is set only while running. The markers of a result are its position's: res_sof at (0, 0) and res_eol at x = WIDTH-1.
+A padded pixel has r = g = b = 0. NO_SOF is set only by a pixel taken while running. An open frame takes pixels whatever RUN they were taken with, so a frame open when RUN is cleared is finished. The markers of a result are its position's: res_sof at (0, 0) and res_eol at x = WIDTH-1.
+
+RUN and the abort of one snapshot reach the ingress in the same core cycle. A pixel taken in the cycle in which a new RUN or an abort arrives is judged with the new RUN and counts as taken before the abort. The abort marks the newest pixel in the buffer, one taken in that cycle included, and acts in a core cycle of its own after that pixel has left, or in the next cycle if no pixel stays in the buffer.
+
+The ingress counts as empty only with no frame open, no drain slot or output entry pending, and no pixel taken while running in its buffer. Such a pixel keeps the core from reporting IDLE and holds back the loading of configuration until it has left the ingress, even where it is then discarded. Pixels taken while stopped with no frame open are discarded and leave IDLE at 1.
 
 WIDTH must be even and in 16 to 1,024, HEIGHT in 2 to 4,095. Other values are not supported.
 
