@@ -287,7 +287,7 @@ STATUS bits:
    * - 1
      - CORE_IN_RESET
      - RO
-     - the core reset is asserted, as seen through the register side's synchronizer
+     - the core reset is asserted, set as soon as core_rst_n falls and cleared on the second reg_clk edge after it rises, whatever the register reset does
    * - 2
      - COEF_BUSY
      - RO
@@ -327,14 +327,14 @@ STATUS bits:
 
 The engine counts as stopped when RUN is 0, IDLE is 1, and CORE_IN_RESET and SYNC_PENDING are 0. A write to a configuration register or a coefficient register while the engine is not stopped, a COEF_CMD write while COEF_BUSY is 1, and a CTRL write while CORE_IN_RESET is 1 complete at once without effect and set REFUSED. Reads are never refused. Configuration written while stopped reaches the core before RUN does, so no frame mixes two settings. A frame open when RUN is cleared is finished, with its results, before the core reports IDLE. With no frame open the core stops as soon as its units are empty. A pixel taken while RUN was 1 in the core counts as unfinished work until it has left the ingress, so it keeps IDLE at 0 and holds back the loading of configuration, even where it is then discarded. Pixels taken while RUN is 0 with no frame open are discarded and leave IDLE at 1.
 
-COEF_REFUSED (STATUS bit 14, from release 1.7) is set on the edge on which a write to any coefficient register (COEF_ADDR, COEF_DATA0 to COEF_DATA3 or COEF_CMD, addresses 0x20 to 0x25) is refused, whatever the cause: the engine not stopped (RUN 1, IDLE 0, CORE_IN_RESET 1 or SYNC_PENDING 1), or COEF_BUSY 1 for a COEF_CMD write. REFUSED is set by the same write, as before. A refused configuration write or CTRL write sets REFUSED alone and leaves COEF_REFUSED as it was. Addresses 0x26 and 0x27 are not registers: a write to them is never refused and never sets either bit. Reads never set it. COEF_REFUSED stays set until a STATUS write with bit 14 at 1 clears it, on the edge on which that write takes effect; a STATUS write with bit 9 at 1 and bit 14 at 0 clears REFUSED alone, and bit 14 at 1 with bit 9 at 0 clears COEF_REFUSED alone. A register reset clears it, and a core reset alone leaves it as it was. STATUS reads 0x0000_0008 after a register reset, as in release 1.6. Up to release 1.6, bit 14 read 0 and a refused coefficient write set REFUSED alone, so software could not tell a lost coefficient word from a lost setting. A refused COEF_ADDR or COEF_DATA write loses its word as surely as a refused COEF_CMD write, because a later command can be accepted once SYNC_PENDING clears and then stores stale data.
+COEF_REFUSED (STATUS bit 14, from release 1.7) is set on the edge on which a write to any coefficient register (COEF_ADDR, COEF_DATA0 to COEF_DATA3 or COEF_CMD, addresses 0x20 to 0x25) is refused, whatever the cause: the engine not stopped (RUN 1, IDLE 0, CORE_IN_RESET 1 or SYNC_PENDING 1), or COEF_BUSY 1 for a COEF_CMD write. REFUSED is set by the same write, as before. A refused configuration write or CTRL write sets REFUSED alone and leaves COEF_REFUSED as it was. Addresses 0x26 and 0x27 are not registers: a write to them is never refused and never sets either bit. Reads never set it. COEF_REFUSED stays set until a STATUS write with bit 14 at 1 clears it, on the edge on which that write takes effect; a STATUS write with bit 9 at 1 and bit 14 at 0 clears REFUSED alone, and bit 14 at 1 with bit 9 at 0 clears COEF_REFUSED alone. A register reset clears it, and a core reset alone leaves it as it was. STATUS reads 0x0000_0008 after a register reset while the core is running, as in release 1.6. Up to release 1.6, bit 14 read 0 and a refused coefficient write set REFUSED alone, so software could not tell a lost coefficient word from a lost setting. A refused COEF_ADDR or COEF_DATA write loses its word as surely as a refused COEF_CMD write, because a later command can be accepted once SYNC_PENDING clears and then stores stale data.
 
 A coefficient command is acknowledged at once and sets COEF_BUSY. COEF_BUSY clears when the core has carried it out, and for READ the word is then in COEF_DATA.
 
 Clock-domain crossing
 ---------------------
 
-The register side carries a snapshot of RUN, an abort count bit, the whole configuration and the pending coefficient command to the core by a toggle handshake, and the core answers with its status, its line-error events since its last answer and the read coefficient word. The register side starts a new transfer as soon as the previous one is answered, so status is never more than one snapshot interval old (see Crossing timing). The snapshot is held stable until it is answered. The core loads configuration only while it is stopped. Within one transfer it applies the configuration and a coefficient command before RUN. The request toggle passes three synchronizer stages and the other domain's reset two, so a reset is always seen before the toggle that it clears.
+The register side carries a snapshot of RUN, an abort count bit, the whole configuration and the pending coefficient command to the core by a toggle handshake, and the core answers with its status, its line-error events since its last answer and the read coefficient word. The register side starts a new transfer as soon as the previous one is answered, so status is never more than one snapshot interval old (see Crossing timing). The snapshot is held stable until it is answered. The core loads configuration only while it is stopped. Within one transfer it applies the configuration and a coefficient command before RUN. Each toggle passes three synchronizer stages and the other domain's reset at most two, so a reset is always seen before the toggle that it clears.
 
 Crossing timing
 ~~~~~~~~~~~~~~~
@@ -411,7 +411,7 @@ Transfers run back to back, so a snapshot is always in flight, and a write goes 
      - 10
      - 9 to 11
 
-After a core reset, the register side sees the release on the second reg_clk edge after core_rst_n rises (CORE_IN_RESET clears) and launches on the next edge. After a register reset it launches on the third edge after it leaves reset, once the copy of the core reset has settled. Both first snapshots carry no command.
+After a core reset, the register side sees the release on the second reg_clk edge after core_rst_n rises (CORE_IN_RESET clears) and launches on the next edge. After a register reset with the core running, it launches on the third edge after it leaves reset. Both first snapshots carry no command.
 
 In core cycles, the longest transfer, a snapshot interval with a command at the table's upper end for the period, lasts 25 cycles at 6.5 ns, 23 at 7.14 ns, 22 at 8.51 ns, 21 at 9.97 ns and 20 at 10 ns, rounded up to whole cycles. A sequence that must place an event in every core cycle of a transfer spans that many cycles from the launch, and the launch itself lies up to the longest snapshot interval without a command after the write that the transfer carries.
 
@@ -430,17 +430,17 @@ Each reset must be held low for at least 80 ns (four reg_clk periods). That cove
      - Register side
    * - core_rst_n low
      - Every core register is reset at once. pix_ready and res_valid are 0 until the core reset is released through its synchronizer. Pixels and results in flight and the open frame are lost. The core holds the reset values of the configuration and RUN = 0.
-     - Within three reg_clk cycles CORE_IN_RESET and CORE_RESET are set, RUN is cleared, a pending coefficient command is cancelled (COEF_BUSY clears, COEF_DATA keeps its value) and SYNC_PENDING is set. The handshake restarts after the release and sends the whole register file. The register port keeps working.
+     - CORE_IN_RESET is set at once. On the next reg_clk edge CORE_RESET is set, RUN is cleared, a pending coefficient command is cancelled (COEF_BUSY clears, COEF_DATA keeps its value) and SYNC_PENDING is set. The handshake restarts after the release and sends the whole register file. The register port keeps working.
    * - reg_rst_n low
      - The core keeps running with its settings and ignores the handshake while it sees the register reset. It then receives RUN = 0 and the reset values, finishes an open frame and loads the reset values once stopped.
-     - Every register is reset at once and reg_ack is 0 until the release. SYNC_PENDING is 1 after the release until the core answers.
+     - Every register is reset at once and reg_ack is 0 until the release. SYNC_PENDING is 1 after the release until the core answers. CORE_IN_RESET keeps following core_rst_n.
    * - both low
      - as for the core reset
      - as for the register reset
 
 After a core reset the register side clears RUN and sends the configuration again, so the core's settings always equal the register file once SYNC_PENDING has cleared and the engine is stopped. After a register reset alone the core finishes its frame with the old settings, then takes the reset values.
 
-The first access after a release is served as any other. Right after a release SYNC_PENDING is 1, so a configuration write in the first cycle is refused and sets REFUSED, and a read returns the register's value. Pixels offered right after a core reset are accepted and discarded, because RUN is 0.
+The first access after a release is served as any other. Right after a release SYNC_PENDING is 1, so a configuration write in the first cycle is refused and sets REFUSED, and a read returns the register's value. While the core reset is held, STATUS reads 0x0000_010A (CORE_IN_RESET, SYNC_PENDING and CORE_RESET) from the first slot after a register reset, so a CTRL write in that slot is refused, which sets REFUSED and leaves RUN at 0. Pixels offered right after a core reset are accepted and discarded, because RUN is 0.
 
 Where requests meet
 -------------------
