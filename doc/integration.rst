@@ -403,10 +403,10 @@ core_rst_n and reg_rst_n are asynchronous and active low. Each must be held low 
      - Asserted alone
    * - core_rst_n
      - core_clk
-     - Every core register is reset at once. Pixels and results in flight and the open frame are lost, and pix_ready and res_valid stay 0 until the release. The register side keeps working, sets CORE_IN_RESET and CORE_RESET, clears RUN, and sends the whole register file again after the release.
+     - Every core register is reset at once. Pixels and results in flight and the open frame are lost, and pix_ready and res_valid stay 0 until the core leaves reset on the second core_clk edge after the release. pix_ready rises on the third. The register side keeps working, sets CORE_IN_RESET and CORE_RESET, clears RUN, and sends the whole register file again after the release.
    * - reg_rst_n
      - reg_clk
-     - The register file is reset at once, and reg_ack stays 0 until two reg_clk edges after the release. The core finishes an open frame with its old settings and loads the reset values once it has stopped.
+     - The register file is reset at once and leaves reset on the second reg_clk edge after the release, and a request raised before then is acknowledged on the fifth. The core finishes an open frame with its old settings and loads the reset values once it has stopped.
 
 Test
 ----

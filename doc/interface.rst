@@ -140,7 +140,7 @@ Throughput: with res_ready held at 1, a frame of full 1,024-pixel lines is taken
 Register port
 -------------
 
-An access is a four-phase handshake on reg_clk. The master raises reg_req with reg_write, reg_addr and reg_wdata stable, and holds them until reg_ack is 1. The engine raises reg_ack, with reg_rdata valid for a read, two or three cycles after it first samples reg_req high, and holds it until it samples reg_req low. It then drops reg_ack within two cycles. The next request may start once reg_ack is 0. The register side leaves reset two reg_clk edges after reg_rst_n rises, through its synchronizer, so a request raised before then is first sampled at that point. No access waits for the core clock, so the port never hangs. A write to an undefined address is ignored and a read returns 0. reg_rdata is 0 while a write is acknowledged, and otherwise keeps the data of the last read until the next access.
+An access is a four-phase handshake on reg_clk. The master raises reg_req with reg_write, reg_addr and reg_wdata stable, and holds them until reg_ack is 1. The engine raises reg_ack, with reg_rdata valid for a read, two or three cycles after it first samples reg_req high, and holds it until it samples reg_req low. It then drops reg_ack within two cycles. The next request may start once reg_ack is 0. The register side leaves reset on the second reg_clk edge after reg_rst_n rises, through its synchronizer, and a request raised before then is first sampled on the next edge. No access waits for the core clock, so the port never hangs. A write to an undefined address is ignored and a read returns 0. reg_rdata is 0 while a write is acknowledged, and otherwise keeps the data of the last read until the next access.
 
 Registers
 ---------
@@ -429,7 +429,7 @@ Each reset must be held low for at least 80 ns (four reg_clk periods). That cove
      - Core side
      - Register side
    * - core_rst_n low
-     - Every core register is reset at once. pix_ready and res_valid are 0 until the core reset is released through its synchronizer. Pixels and results in flight and the open frame are lost. The core holds the reset values of the configuration and RUN = 0.
+     - Every core register is reset at once, so pix_ready and res_valid are 0. The core leaves reset on the second core_clk edge after core_rst_n rises, through its synchronizer, as the register side does on reg_clk, and first acts on the third edge, on which pix_ready rises. Pixels and results in flight and the open frame are lost. The core holds the reset values of the configuration and RUN = 0.
      - CORE_IN_RESET is set at once. On the next reg_clk edge CORE_RESET is set, RUN is cleared, a pending coefficient command is cancelled (COEF_BUSY clears, COEF_DATA keeps its value) and SYNC_PENDING is set. The handshake restarts after the release and sends the whole register file. The register port keeps working.
    * - reg_rst_n low
      - The core keeps running with its settings and ignores the handshake while it sees the register reset. It then receives RUN = 0 and the reset values, finishes an open frame and loads the reset values once stopped.
