@@ -140,7 +140,7 @@ Throughput: with res_ready held at 1, a frame of full 1,024-pixel lines is taken
 Register port
 -------------
 
-An access is a four-phase handshake on reg_clk. The master raises reg_req with reg_write, reg_addr and reg_wdata stable, and holds them until reg_ack is 1. The engine raises reg_ack, with reg_rdata valid for a read, two or three cycles after it first samples reg_req high, and holds it until it samples reg_req low. It then drops reg_ack within two cycles. The next request may start once reg_ack is 0. The register side leaves reset on the second reg_clk edge after reg_rst_n rises, through its synchronizer, and a request raised before then is first sampled on the next edge. No access waits for the core clock, so the port never hangs. A write to an undefined address is ignored and a read returns 0. reg_rdata is 0 while a write is acknowledged, and otherwise keeps the data of the last read until the next access.
+An access is a four-phase handshake on reg_clk. The master raises reg_req with reg_write, reg_addr and reg_wdata stable, and holds them until reg_ack is 1. The engine raises reg_ack, with reg_rdata valid for a read, two or three cycles after it first samples reg_req high, and holds it until it samples reg_req low. It then drops reg_ack within two cycles. The next request may start once reg_ack is 0. The register side leaves reset on the second reg_clk edge after reg_rst_n rises, through its synchronizer, and a request raised before then is first sampled on the next edge. No access waits for the core clock, so the port never hangs. A write to an undefined address is ignored and a read returns 0. reg_rdata is 0 after a register reset and from a write's acknowledge until the next read, and otherwise keeps the data of the last read.
 
 Registers
 ---------
@@ -269,7 +269,7 @@ Addresses are word addresses. Fields not listed read 0 and ignore writes.
      - 0 WRITE, 1 READ
      - W1, coefficient
      - 0
-     - WRITE stores COEF_DATA at COEF_ADDR; READ loads the word at COEF_ADDR into COEF_DATA (WRITE wins if both)
+     - WRITE stores COEF_DATA at COEF_ADDR, READ loads the word at COEF_ADDR into COEF_DATA, and WRITE wins if both are 1 (reads 0)
 
 STATUS bits:
 
@@ -325,11 +325,11 @@ STATUS bits:
      - W1C
      - a write to a coefficient register was refused (see below); from release 1.7, and always 0 up to release 1.6
 
-The engine counts as stopped when RUN is 0, IDLE is 1, and CORE_IN_RESET and SYNC_PENDING are 0. A write to a configuration register or a coefficient register while the engine is not stopped, a COEF_CMD write while COEF_BUSY is 1, and a CTRL write while CORE_IN_RESET is 1 complete at once without effect and set REFUSED. Reads are never refused. Configuration written while stopped reaches the core before RUN does, so no frame mixes two settings. A frame open when RUN is cleared is finished, with its results, before the core reports IDLE. With no frame open the core stops as soon as its units are empty. A pixel taken while RUN was 1 in the core counts as unfinished work until it has left the ingress, so it keeps IDLE at 0 and holds back the loading of configuration, even where it is then discarded. Pixels taken while RUN is 0 with no frame open are discarded and leave IDLE at 1.
+The engine counts as stopped when RUN is 0, IDLE is 1, and CORE_IN_RESET and SYNC_PENDING are 0. A write to a configuration register or a coefficient register while the engine is not stopped, a COEF_CMD write while COEF_BUSY is 1, and a CTRL write while CORE_IN_RESET is 1 complete at once without effect and set REFUSED. Reads are never refused. A write is decided by the state just before the edge on which it acts, which a read in the same slot returns. Configuration written while stopped reaches the core before RUN does, so no frame mixes two settings. A frame open when RUN is cleared is finished, with its results, before the core reports IDLE. With no frame open the core stops as soon as its units are empty. A pixel taken while RUN was 1 in the core counts as unfinished work until it has left the ingress, so it keeps IDLE at 0 and holds back the loading of configuration, even where it is then discarded. Pixels taken while RUN is 0 with no frame open are discarded and leave IDLE at 1.
 
 COEF_REFUSED (STATUS bit 14, from release 1.7) is set on the edge on which a write to any coefficient register (COEF_ADDR, COEF_DATA0 to COEF_DATA3 or COEF_CMD, addresses 0x20 to 0x25) is refused, whatever the cause: the engine not stopped (RUN 1, IDLE 0, CORE_IN_RESET 1 or SYNC_PENDING 1), or COEF_BUSY 1 for a COEF_CMD write. REFUSED is set by the same write, as before. A refused configuration write or CTRL write sets REFUSED alone and leaves COEF_REFUSED as it was. Addresses 0x26 and 0x27 are not registers: a write to them is never refused and never sets either bit. Reads never set it. COEF_REFUSED stays set until a STATUS write with bit 14 at 1 clears it, on the edge on which that write takes effect; a STATUS write with bit 9 at 1 and bit 14 at 0 clears REFUSED alone, and bit 14 at 1 with bit 9 at 0 clears COEF_REFUSED alone. A register reset clears it, and a core reset alone leaves it as it was. STATUS reads 0x0000_0008 after a register reset while the core is running, as in release 1.6. Up to release 1.6, bit 14 read 0 and a refused coefficient write set REFUSED alone, so software could not tell a lost coefficient word from a lost setting. A refused COEF_ADDR or COEF_DATA write loses its word as surely as a refused COEF_CMD write, because a later command can be accepted once SYNC_PENDING clears and then stores stale data.
 
-A coefficient command is acknowledged at once and sets COEF_BUSY. COEF_BUSY clears when the core has carried it out, and for READ the word is then in COEF_DATA.
+A coefficient command is acknowledged at once and sets COEF_BUSY. It uses COEF_ADDR and COEF_DATA as they stand when it is written, and later writes change only the registers. COEF_BUSY clears when the core has carried it out. The word of a READ replaces all of COEF_DATA on the edge on which COEF_BUSY clears, and a COEF_DATA write that acts on that edge is lost.
 
 Clock-domain crossing
 ---------------------
@@ -452,6 +452,8 @@ Where requests meet
      - Outcome
    * - write to a W1C bit in the cycle in which its event arrives
      - the bit stays set
+   * - configuration or coefficient write acting on the edge on which SYNC_PENDING clears or IDLE rises, COEF_CMD write acting on the edge on which COEF_BUSY clears, or CTRL write acting on the edge on which CORE_IN_RESET clears
+     - refused
    * - RUN set while a coefficient command is pending
      - the command is carried out first
    * - ABORT and RUN = 0 in one write
