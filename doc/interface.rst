@@ -429,16 +429,16 @@ Each reset must be held low for at least 80 ns (four reg_clk periods). That cove
      - Core side
      - Register side
    * - core_rst_n low
-     - Every core register is reset at once, so pix_ready and res_valid are 0. The core leaves reset on the second core_clk edge after core_rst_n rises, through its synchronizer, as the register side does on reg_clk, and first acts on the third edge, on which pix_ready rises. Pixels and results in flight and the open frame are lost. The core holds the reset values of the configuration and RUN = 0.
+     - Every core register is reset at once, so pix_ready and res_valid are 0. The core leaves reset on the second core_clk edge after core_rst_n rises, through its synchronizer, as the register side does on reg_clk, and first acts on the third edge, on which pix_ready rises. Pixels and results in flight and the open frame are lost. The core holds the reset values of the configuration and RUN = 0. It counts itself stopped from the ninth core_clk edge after core_rst_n rises. A snapshot whose request it takes earlier is answered with IDLE = 0 and loads no configuration, and the configuration loads with the next snapshot. The coefficient memory keeps its words. A WRITE that the reset cuts is stored if its word had reached the memory's input registers, one core_clk edge after the core issued it, when core_rst_n fell, and is lost otherwise.
      - CORE_IN_RESET is set at once. On the next reg_clk edge CORE_RESET is set, RUN is cleared, a pending coefficient command is cancelled (COEF_BUSY clears, COEF_DATA keeps its value) and SYNC_PENDING is set. The handshake restarts after the release and sends the whole register file. The register port keeps working.
    * - reg_rst_n low
-     - The core keeps running with its settings and ignores the handshake while it sees the register reset. It then receives RUN = 0 and the reset values, finishes an open frame and loads the reset values once stopped.
+     - The core keeps running with its settings and ignores the handshake while it sees the register reset. It then receives RUN = 0 and the reset values, finishes an open frame and loads the reset values once stopped. The coefficient memory keeps its words. A WRITE that the core had issued to the memory before it saw the register reset is stored, and one that it had not is dropped.
      - Every register is reset at once and reg_ack is 0 until the release. SYNC_PENDING is 1 after the release until the core answers. CORE_IN_RESET keeps following core_rst_n.
    * - both low
      - as for the core reset
      - as for the register reset
 
-After a core reset the register side clears RUN and sends the configuration again, so the core's settings always equal the register file once SYNC_PENDING has cleared and the engine is stopped. After a register reset alone the core finishes its frame with the old settings, then takes the reset values.
+After a core reset the register side clears RUN and sends the configuration again, so the core's settings always equal the register file once SYNC_PENDING has cleared and the engine is stopped. The register side launches the first snapshot on the third reg_clk edge after core_rst_n rises, at least 40 ns after the rise, and the core takes it on its fourth edge after the launch. Where five core_clk periods exceed 40 ns, as at 117.5 MHz, that can be the eighth edge after the rise, so STATUS can show SYNC_PENDING 0 with IDLE 0 for one snapshot interval, in which configuration and coefficient writes are refused. At 140 MHz the first snapshot always reaches the core in time to load. After a register reset alone the core finishes its frame with the old settings, then takes the reset values. Either reset clears COEF_BUSY whether or not a WRITE that it cut was stored, so software repeats a WRITE that was pending.
 
 The first access after a release is served as any other. Right after a release SYNC_PENDING is 1, so a configuration write in the first cycle is refused and sets REFUSED, and a read returns the register's value. While the core reset is held, STATUS reads 0x0000_010A (CORE_IN_RESET, SYNC_PENDING and CORE_RESET) from the first slot after a register reset, so a CTRL write in that slot is refused, which sets REFUSED and leaves RUN at 0. Pixels offered right after a core reset are accepted and discarded, because RUN is 0.
 
