@@ -283,7 +283,7 @@ STATUS bits:
    * - 0
      - IDLE
      - RO
-     - the core last reported itself stopped: RUN clear in the core, no frame open and every unit empty, with no pixel taken while running left in the ingress
+     - the core last reported itself stopped: RUN clear in the core, no frame open and every unit empty, with no pixel taken while running left in the ingress. Pixels taken and discarded while RUN is 0 in the core leave it at 1, so the engine can be configured while a sensor streams.
    * - 1
      - CORE_IN_RESET
      - RO
@@ -299,7 +299,7 @@ STATUS bits:
    * - 8
      - CORE_RESET
      - W1C
-     - a core reset has been seen
+     - a core reset has been seen, set on every reg_clk edge while CORE_IN_RESET is 1
    * - 9
      - REFUSED
      - W1C
@@ -311,7 +311,7 @@ STATUS bits:
    * - 11
      - LONG_LINE
      - W1C
-     - a line was too long and its excess was discarded
+     - a line other than the last had no pix_eol at x = WIDTH-1, whether or not excess pixels followed
    * - 12
      - EARLY_SOF
      - W1C
@@ -325,7 +325,7 @@ STATUS bits:
      - W1C
      - a write to a coefficient register was refused (see below); from release 1.7, and always 0 up to release 1.6
 
-The engine counts as stopped when RUN is 0, IDLE is 1, and CORE_IN_RESET and SYNC_PENDING are 0. A write to a configuration register or a coefficient register while the engine is not stopped, a COEF_CMD write while COEF_BUSY is 1, and a CTRL write while CORE_IN_RESET is 1 complete at once without effect and set REFUSED. Reads are never refused. A write is decided by the state just before the edge on which it acts, which a read in the same slot returns. Configuration written while stopped reaches the core before RUN does, so no frame mixes two settings. A frame open when RUN is cleared is finished, with its results, before the core reports IDLE. With no frame open the core stops as soon as its units are empty. A pixel taken while RUN was 1 in the core counts as unfinished work until it has left the ingress, so it keeps IDLE at 0 and holds back the loading of configuration, even where it is then discarded. Pixels taken while RUN is 0 with no frame open are discarded and leave IDLE at 1.
+The engine counts as stopped when RUN is 0, IDLE is 1, and CORE_IN_RESET and SYNC_PENDING are 0. A write to a configuration register or a coefficient register while the engine is not stopped, a COEF_CMD write while COEF_BUSY is 1, and a CTRL write while CORE_IN_RESET is 1 complete at once without effect and set REFUSED. Reads are never refused. A write is decided by the state just before the edge on which it acts, which a read in the same slot returns. Configuration written while stopped reaches the core before RUN does, so no frame mixes two settings. A frame open when RUN is cleared is finished, with its results, before the core reports IDLE. With no frame open the core stops as soon as its units are empty. A pixel taken while RUN was 1 in the core counts as unfinished work until it has left the ingress, so it keeps IDLE at 0 and holds back the loading of configuration, even where it is then discarded.
 
 COEF_REFUSED (STATUS bit 14, from release 1.7) is set on the edge on which a write to any coefficient register (COEF_ADDR, COEF_DATA0 to COEF_DATA3 or COEF_CMD, addresses 0x20 to 0x25) is refused, whatever the cause: the engine not stopped (RUN 1, IDLE 0, CORE_IN_RESET 1 or SYNC_PENDING 1), or COEF_BUSY 1 for a COEF_CMD write. REFUSED is set by the same write, as before. A refused configuration write or CTRL write sets REFUSED alone and leaves COEF_REFUSED as it was. Addresses 0x26 and 0x27 are not registers: a write to them is never refused and never sets either bit. Reads never set it. COEF_REFUSED stays set until a STATUS write with bit 14 at 1 clears it, on the edge on which that write takes effect; a STATUS write with bit 9 at 1 and bit 14 at 0 clears REFUSED alone, and bit 14 at 1 with bit 9 at 0 clears COEF_REFUSED alone. A register reset clears it, and a core reset alone leaves it as it was. STATUS reads 0x0000_0008 after a register reset while the core is running, as in release 1.6. Up to release 1.6, bit 14 read 0 and a refused coefficient write set REFUSED alone, so software could not tell a lost coefficient word from a lost setting. A refused COEF_ADDR or COEF_DATA write loses its word as surely as a refused COEF_CMD write, because a later command can be accepted once SYNC_PENDING clears and then stores stale data.
 

@@ -63,7 +63,7 @@ Downstream of the ingress every frame has exactly WIDTH x HEIGHT pixels in raste
 * With no frame open, a pixel taken while running opens a frame at (0, 0) if it has pix_sof. A pixel without it is discarded and sets NO_SOF.
 * A line ends at x = WIDTH-1. If pix_eol comes earlier (a short line), the rest of the line is padded and SHORT_LINE is set. If the pixel at x = WIDTH-1 has no pix_eol (a long line), the following pixels are discarded up to and including the next pixel with pix_eol, and LONG_LINE is set. A pixel with pix_sof ends the discarding and is handled as below.
 * A pixel with pix_sof while a frame is open closes that frame first: its remaining pixels are padded and EARLY_SOF is set. The pixel then opens the new frame if it was taken while running, and is discarded otherwise.
-* An abort command acts once the pixels taken before it have left the input buffer, so those pixels belong to the frame that it closes, and the padding of that frame's remaining pixels starts after them. It sets no error bit, and it does nothing if no frame is open by then.
+* An abort command acts once the pixels taken before it have left the input buffer, so those pixels belong to the frame that it closes. It then pads the remaining pixels of the open frame and ends the discarding of a long line's excess, so later pixels without pix_sof find no frame open, are discarded and set NO_SOF if taken while running. It sets no error bit, and it does nothing if no frame is open by then.
 * The frame closes after the pixel at (WIDTH-1, HEIGHT-1). That pixel needs no pix_eol.
 
 A padded pixel has r = g = b = 0. NO_SOF is set only by a pixel taken while running. An open frame takes pixels whatever RUN they were taken with, so a frame open when RUN is cleared is finished. The markers of a result are its position's: res_sof at (0, 0) and res_eol at x = WIDTH-1.
