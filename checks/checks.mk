@@ -279,6 +279,30 @@ bench-periods-selftest:
 	  grep -E '^FAIL periods:test=meet,period_ns=7.14,seed=1: listed as open, but the run passed' $$dir/stale.log || exit 1
 	@echo "listed misses stay open outside a release, fail at one, and a listed run that passes fails"
 
+# The tests of the ingress order and of the first slot after a register reset
+# must fail on release 1.7's RTL, which the copy rebuilds by taking the repair
+# off. Each run must end on a failed bench check, not on a time-out or a crash.
+BENCH_RELEASE_PATCH := tests/cases/release_1_7_repair.patch
+BENCH_RELEASE_TESTS ?= drain_stop held_stop padding_no_sof held_abort first_slot_ctrl meet
+BENCH_RELEASE_DIR ?= $(SIM_CHECK_DIR)/bench_release
+
+.PHONY: bench-release
+bench-release:
+	rm -rf $(BENCH_RELEASE_DIR) && mkdir -p $(BENCH_RELEASE_DIR)/copy
+	cp -r rtl $(BENCH_RELEASE_DIR)/copy/
+	patch -R -p1 -s -d $(BENCH_RELEASE_DIR)/copy < $(BENCH_RELEASE_PATCH)
+	! find $(BENCH_RELEASE_DIR)/copy -name '*.rej' -o -name '*.orig' | grep .
+	! diff -rq rtl $(BENCH_RELEASE_DIR)/copy/rtl > /dev/null
+	sed 's|^rtl/|$(BENCH_RELEASE_DIR)/copy/rtl/|' $(BENCH_RTL_FILES) > $(BENCH_RELEASE_DIR)/files.f
+	$(call bench_periods_build,$(BENCH_RELEASE_DIR),$(BENCH_RELEASE_DIR)/files.f)
+	! python3 checks/bench_periods.py --bench $(BENCH_RELEASE_DIR)/obj/bench --out $(BENCH_RELEASE_DIR)/runs \
+	  --periods 7.14 --tests $(BENCH_RELEASE_TESTS) --seeds 1 --jobs $(BENCH_PERIODS_JOBS) --release \
+	  > $(BENCH_RELEASE_DIR)/runs.log 2>&1
+	cat $(BENCH_RELEASE_DIR)/runs.log
+	grep -q -E '^bench periods: FAIL, $(words $(BENCH_RELEASE_TESTS)) of $(words $(BENCH_RELEASE_TESTS)) runs$$' $(BENCH_RELEASE_DIR)/runs.log
+	test $$(grep -c -E '^FAIL periods:test=[a-z_]+,period_ns=7.14,seed=1: BENCH FAIL \[' $(BENCH_RELEASE_DIR)/runs.log) -eq $(words $(BENCH_RELEASE_TESTS))
+	@echo "every test of the repair failed on release 1.7's RTL"
+
 # layers of a changed GDS against its reference
 # Each layer and datatype is named by the kit's layer properties. Only the
 # layers of GDS_ALLOWED may differ, in every datatype, and never a base layer.

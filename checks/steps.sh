@@ -81,6 +81,7 @@ case "$PROFILE" in
     step crossing_timing_selftest make check-crossing-timing-selftest
     step bench_periods make bench-periods
     step bench_periods_selftest make bench-periods-selftest
+    step bench_release make bench-release
     step hold_cells_selftest make hold-cells-selftest
     step clock_power_selftest make clock-power-selftest
     step netlist_makeup_selftest make netlist-makeup-selftest
@@ -109,6 +110,7 @@ case "$PROFILE" in
     periods=()
     [ "$PROFILE" = release ] && periods=(BENCH_PERIODS_RELEASE=1)
     step bench_periods make bench-periods "${periods[@]}"
+    step bench_release make bench-release
     # both grades on the same final DEF
     # Each run writes only its own build/signoff/NAME, so the two go side by
     # side. Each hands out cores and memory as if it were alone, so each gets
