@@ -17,6 +17,7 @@ scan_stitch
 
 # timing-driven placement of the stitched netlist
 global_placement -incremental -timing_driven -density $place_density
+pull_into_spare_reach
 
 # one tie cell for each cluster of placed loads
 share_tie_cells

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 # removal_delay. The ladder is the smallest buffer and then the kit's delay
 # cells in the kit set-up's order, which for this kit runs from the shortest. A removed cell's arc is timed at zero from then on, so the
 # cells in series with it see the loss.
-set removal_delay 0.15
+set removal_delay 0.08
 set recovery_guard 0.02
 set ladder [concat [lindex $buffers 0] $kit_hold_cells]
 set floor [expr {[apply_hold_bands eco] + $recovery_guard}]

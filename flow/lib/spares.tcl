@@ -329,6 +329,54 @@ proc assign_spare_clocks {} {
   puts "spare flops: $moved groups with a flop on $register_clock, [expr {[llength $registers] - $ports}] registers on it and $ports ports that they sample"
 }
 
+# Timing-driven placement can draw a register away from where the spare
+# clocks were assigned, and a register that a port resets moves towards that
+# port. Each register beyond reach of every spare flop of its clock is pulled
+# straight towards the nearest one, to pull_margin inside the reach, before
+# the cells are legalized.
+proc pull_into_spare_reach {} {
+  set block [ord::get_db_block]
+  set flops {}
+  dict for {group cells} [spare_groups] {
+    foreach kind {flop_0 flop_1} {
+      set flop [dict get $cells $kind]
+      lappend flops [list [clock_port [clock_iterm $flop]] {*}[box_centre [list $flop]]]
+    }
+  }
+  set limit [expr {$::spare_reach - $::pull_margin}]
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop [$inst getMaster]] || [spare_group_of [$inst getName]] ne ""} {
+      continue
+    }
+    set clock [clock_port [clock_iterm $inst]]
+    lassign [box_centre [list $inst]] x y
+    set nearest ""
+    foreach flop $flops {
+      lassign $flop flop_clock flop_x flop_y
+      if {$flop_clock ne $clock} {
+        continue
+      }
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $flop_x $flop_y]
+      }
+    }
+    if {$nearest eq "" || [lindex $nearest 0] <= $limit} {
+      continue
+    }
+    lassign $nearest distance flop_x flop_y
+    set share [expr {($distance - $limit) / $distance}]
+    lassign [$inst getLocation] left bottom
+    $inst setLocation [expr {$left + [dbu [expr {($flop_x - $x) * $share}]]}] \
+      [expr {$bottom + [dbu [expr {($flop_y - $y) * $share}]]}]
+    puts [format "spare reach: %s pulled %.1f um towards the spare flop at (%.1f, %.1f)" \
+      [$inst getName] [expr {$distance - $limit}] $flop_x $flop_y]
+    incr pulled
+  }
+  puts "spare reach: $pulled registers pulled within [format %.0f $limit] um of a spare flop of their clock"
+}
+
 # shared tie cells
 # Each tie net is cut into clusters of nearby pins, at most tie_fanout each
 # and within tie_span of half perimeter, with one tie cell at the centre.

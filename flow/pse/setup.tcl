@@ -80,6 +80,7 @@ set spare_ties {
   tielo_3 {buf4_0 dly_0 dly_1}
 }
 set spare_reach 250.0
+set pull_margin 30.0
 # areas whose groups all carry a flop on reg_clk
 set spare_register_areas {solve integrator}
 set threads 4
