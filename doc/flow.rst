@@ -295,7 +295,7 @@ Floorplan
    The netlist is linked on the slow corner and the block's floorplan is sourced. Every flop is then replaced by the scan flop under its own name, with RESET_B tied high where the flop had no reset and an inverter where it drove Q_N. Tie fanout is repaired, one tie cell for each load, and the power grid is built and checked: Metal1 rails, Metal5 straps, TopMetal1 stripes as the block's supply pins, and Metal5 straps over each macro's supply pins. The spare groups are then placed FIRM on a grid over each area of rows that the block's floorplan lists (``spare_areas``), the fewest that keep every point of the area within ``spare_reach`` of a group's centre once they are moved clear of the capture bands, and their supply pins are connected. Each group takes the cells of ``spare_layout`` in its rows and the tie connections of ``spare_ties``, and its gates, ties and tie nets are dont_touch (flow/lib/spares.tcl). They come after the grid because the grid's channel repair found no room beside a group in the column channel, and after the tie repair, which would give every spare input a tie cell of its own.
 
 Placement
-   The functional constraints are read with the block's planned clock latencies on the clock pins (``planned_latency``: the 512x64 SRAMs and the registers that capture their read data, see Capture registers), as ideal latencies. A first global placement gives the chain order. Each spare group's flop_1 then goes on the register clock where the group's area is in ``spare_register_areas`` or a register of that clock, or an input port that such a register samples through buffers, lies within ``spare_reach`` of the group, because the timing-driven placement moves a register that samples a port to its port. The flops of each clock are ordered along a Hilbert curve over the die and cut into chains of equal length, and a chain's last flop is never a synchronizer's first stage nor a flop that drives a port. The flops behind each capture gate form one block in that order at their members' median position, and a cut that falls inside a block moves the block wholly to the side that moves fewer flops across. The flops' scan enables were joined to scan_en at the swap, and the stitching joins every clock gate's test enable to it too. Placement then runs again, timing-driven. The tie loads are then shared (``share_tie_cells``): the pins of each polarity are taken in Hilbert order over the die, or along the pin edge for each SRAM, and cut into clusters of at most ``tie_fanout`` pins within ``tie_span`` of half perimeter, neighbouring clusters are merged where they still fit, and each cluster gets one tie cell at its centre, in front of the halo for an SRAM. The new tie nets are dont_touch, since design repair otherwise splits every tie net that it finds long. Every switching port gets a buffer of its own, and setup is repaired to ``place_setup_margin`` without pin swaps, because swapped pins on the arithmetic cones kept the equivalence proof of the placed netlist running for over half an hour.
+   The functional constraints are read with the block's planned clock latencies on the clock pins (``planned_latency``: the 512x64 SRAMs and the registers that capture their read data, see Capture registers), as ideal latencies. A first global placement gives the chain order. Each spare group's flop_1 then goes on the register clock where the group's area is in ``spare_register_areas`` or a register of that clock, or an input port that such a register samples through buffers, lies within ``spare_reach`` of the group, because the timing-driven placement moves a register that samples a port to its port. The flops of each clock are ordered along a Hilbert curve over the die and cut into chains of equal length, and a chain's last flop is never a synchronizer's first stage nor a flop that drives a port. The flops behind each capture gate form one block in that order at their members' median position, and a cut that falls inside a block moves the block wholly to the side that moves fewer flops across. The flops' scan enables were joined to scan_en at the swap, and the stitching joins every clock gate's test enable to it too. Placement then runs again, timing-driven. That placement can still draw a register beyond reach of every spare flop of its clock, as it drew the register side's copy of the core reset, which core_rst_n resets, halfway from the register file to the pin. Each such register is pulled straight towards the nearest spare flop of its clock until it lies ``pull_margin`` inside ``spare_reach`` (``pull_into_spare_reach``), before anything is legalized. The tie loads are then shared (``share_tie_cells``): the pins of each polarity are taken in Hilbert order over the die, or along the pin edge for each SRAM, and cut into clusters of at most ``tie_fanout`` pins within ``tie_span`` of half perimeter, neighbouring clusters are merged where they still fit, and each cluster gets one tie cell at its centre, in front of the halo for an SRAM. The new tie nets are dont_touch, since design repair otherwise splits every tie net that it finds long. Every switching port gets a buffer of its own, and setup is repaired to ``place_setup_margin`` without pin swaps, because swapped pins on the arithmetic cones kept the equivalence proof of the placed netlist running for over half an hour.
 
 Stage record
    The synthesized netlist is timed with ideal clocks and no wires once its large fanouts are buffered, and the placed block with wires estimated from the placement, both with the planned latencies. They give the first two rows of reports/stages.csv, which the clock tree needs for its setup target.
@@ -310,7 +310,7 @@ Detailed route
    The router works on the guides with ``router_threads``. Its DRC and antenna counts are logged, and the database is saved before extraction. The extracted timing is recorded.
 
 Hold recovery
-   The routed block is timed on its extraction with the ECO's bands, and every hold cell is visited, the one on the path with the most slack first. A cell takes the smallest delay of the ladder that keeps every path through it at its band plus 0.02 ns at slow and fast, or keeps its own cell. A cell never takes a wider master, which would overlap its neighbours, and dont_touch cells such as the spares are left alone. The ladder is the kit's smallest buffer (buf_1) and then its delay cells (dlygate4sd1_1, dlygate4sd2_1 and dlygate4sd3_1), both taken from the kit set-up's lists and library, as the hold repair takes its buffers. A cell that hold repair added is removed where the smallest buffer in its place leaves 2.5 times that buffer's own delay at the fast corner to spare, and at least 0.15 ns. The bound covers the slow corner and the slew that the loads see without the cell, and one removal missed by 0.14 ns when the spare was a fixed 0.15 ns behind a cell that drove 0.16 pF (run 17). A removed cell's arc is timed at zero from then on, so that the cells in series with it see the loss. Delay cells that other repairs made only shrink. The removed cells' loads move onto their input nets by odb, every net at a changed cell loses its wires, and only those nets are routed again, globally on the stage's guides and in detail. The stage writes its own guides for the ECO, lists the removed cells, and records its row, held to the ``recovery`` band. It runs on the setup's thread counts (``threads`` and ``router_threads``) and repeats exactly. The judgement keeps the routed wires of the nets that it changes, so a net that is rerouted shorter after a removal makes its driver faster than judged. In run 19 this left the SRAM input A_DIN[62] of g_relax[2]'s line memory B 0.09 ns short at slow (buf_2 rebuffer9933 fell from 0.524 to 0.224 ns once hold17538 was removed), and the ECO mended it and the other ends below their band with 33 cells.
+   The routed block is timed on its extraction with the ECO's bands, and every hold cell is visited, the one on the path with the most slack first. A cell takes the smallest delay of the ladder that keeps every path through it at its band plus 0.02 ns at slow and fast, or keeps its own cell. A cell never takes a wider master, which would overlap its neighbours, and dont_touch cells such as the spares are left alone. The ladder is the kit's smallest buffer (buf_1) and then its delay cells (dlygate4sd1_1, dlygate4sd2_1 and dlygate4sd3_1), both taken from the kit set-up's lists and library, as the hold repair takes its buffers. A cell that hold repair added is removed where the smallest buffer in its place leaves 2.5 times that buffer's own delay at the fast corner to spare, and at least 0.08 ns (``removal_delay``). The bound covers the slow corner and the slew that the loads see without the cell. One removal missed by 0.14 ns when the spare was a fixed 0.15 ns behind a cell that drove 0.16 pF (run 17), which the load-dependent term now covers, and a floor of 0.15 ns kept 893 buf_1 hold cells of about 0.04 ns on release 1.8's RTL (run 39). A removed cell's arc is timed at zero from then on, so that the cells in series with it see the loss. Delay cells that other repairs made only shrink. The removed cells' loads move onto their input nets by odb, every net at a changed cell loses its wires, and only those nets are routed again, globally on the stage's guides and in detail. The stage writes its own guides for the ECO, lists the removed cells, and records its row, held to the ``recovery`` band. It runs on the setup's thread counts (``threads`` and ``router_threads``) and repeats exactly. The judgement keeps the routed wires of the nets that it changes, so a net that is rerouted shorter after a removal makes its driver faster than judged. In run 19 this left the SRAM input A_DIN[62] of g_relax[2]'s line memory B 0.09 ns short at slow (buf_2 rebuffer9933 fell from 0.524 to 0.224 ns once hold17538 was removed), and the ECO mended it and the other ends below their band with 33 cells.
 
 ECO
    pse's ECO extracts the routed block and counts what is left: setup below 0, hold below its class's ECO band at slow or fast, and slew, capacitance and fanout violations. If anything is left, one round repairs it on the extracted wires, routes the touched nets again globally and in detail, and fills the rows again. The stage is saved, extracted and recorded in every case.
@@ -1164,7 +1164,7 @@ Views
 Metal-only ECOs
 ~~~~~~~~~~~~~~~
 
-A change after the base layers are fixed uses the spare cells alone and changes metal only. pse's first, ECO 2 (coefficient write refused flag), is built as release 1.7 on release 1.6's routed block by flow/eco.mk, flow/pse/eco_coef_refused.tcl and the library's eco_terms.py, eco_route.tcl, eco_splice.py and eco_finish.tcl. make eco-layout runs these steps:
+A change after the base layers are fixed uses the spare cells alone and changes metal only. pse's first, ECO 2 (coefficient write refused flag), was built as release 1.7 on release 1.6's routed block by flow/eco.mk, flow/pse/eco_coef_refused.tcl and the library's eco_terms.py, eco_route.tcl, eco_splice.py and eco_finish.tcl. Release 1.8 folded its patch into the sources and is implemented again from synthesis, so the Makefile no longer includes flow/eco.mk and make ci, make signoff and make release leave these steps out. The files stay in the library as written and run at release 1.7's commit (1040de2), which make release-build RELEASE=1.7 rebuilds. There make eco-layout runs these steps:
 
 Start
    Release 1.6's routed block is built as before in build/pse, and its final DEF is held to the signed-off sum (runs/release_1_6_def.md5) before anything else runs. The patch (eco/coef_refused.patch) is applied to a copy of the sources in build/eco/src, which is synthesized by the same rules for the equivalence proofs.

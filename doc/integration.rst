@@ -12,7 +12,7 @@ Release 1.7 is release 1.6's layout with ECO 2 made in metal alone on its spare 
 - The LEF view and the three constraint views (func, func_140, shift) are release 1.6's byte for byte, and so is the GDS of every cell. The timing views moved by at most 9.7 ps at slow, 5.9 ps at typical and 3.6 ps at fast on any port arc (reg_wdata[24] setup), and reg_clk's minimum period grew from 10.19 to 11.05 ns at slow, against its 20 ns period. A chip timed with release 1.6's views meets release 1.7's.
 - The netlist views hold the same cells under the same names, with twelve spare cells of group west_14 wired into the register file. The spare list view marks them in its use column with the function each now serves, and lists every other spare as free. 1,115 spare cells remain, and every row site still lies within 250 um of a complete group, and every register within 250 um of an unused spare flop of its clock.
 - The scan chains keep their order and length. spare_west_14_flop_1, now the COEF_REFUSED register, stays in chain 7 where it was, so release 1.6's test patterns hold, except that their expected values for that flop follow the register file.
-- Power on the workload at typical is SIGNOFF_POWER.
+- Power on the workload at typical is 84.46 mW at 117.5 MHz and 97.24 mW at 140 MHz (run 37).
 - Software reads ID to tell the revision and may clear STATUS bit 14 by writing 1 to it. A write of 1 to bit 14 on release 1.6 has no effect.
 
 Release 1.6

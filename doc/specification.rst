@@ -467,7 +467,7 @@ Groups stand on a grid over each area of rows: the west strip, the solve, integr
      - 4
      - 226
 
-The 49 groups hold 1,127 cells and 16,536 um2, 1.6% of the cell area. flop_1 is on reg_clk in every group of the solve and integrator channels, which hold most of the register domain outside the west strip, and in every other group within 250 um of a reg_clk register or of a port that such a register samples after the first placement. The timing-driven placement moves a register that samples a port next to that port, by up to 930 um. Every core_clk register then lies within 250 um of a core_clk spare flop and every reg_clk register within 250 um of a reg_clk spare flop, measured round the macros. The placement targets check holds the mix, the ties, the open outputs, dont_touch and the three reaches on the final layout.
+The 49 groups hold 1,127 cells and 16,536 um2, 1.6% of the cell area. flop_1 is on reg_clk in every group of the solve and integrator channels, which hold most of the register domain outside the west strip, and in every other group within 250 um of a reg_clk register or of a port that such a register samples after the first placement. The timing-driven placement moves a register that samples a port next to that port, by up to 930 um, and a register that still ends beyond reach of every spare flop of its clock is pulled to 30 um inside the reach before legalizing. Every core_clk register then lies within 250 um of a core_clk spare flop and every reg_clk register within 250 um of a reg_clk spare flop, measured round the macros. The placement targets check holds the mix, the ties, the open outputs, dont_touch and the three reaches on the final layout.
 
 Clocking
 --------

@@ -17,7 +17,7 @@ A change to a released block's function is written as one patch for ``patch -p1`
    * - coef_refused.patch
      - 1.7
      - ECO 2, coefficient write refused flag: STATUS bit 14 (COEF_REFUSED, W1C) is set by a refused write to a coefficient register, and ID reads 0x50534532 (interface specification; specification, ECO 2)
-     - no, a metal-only change on release 1.6's spare cells
+     - release 1.8
 
 shadow_flag.patch holds:
 
@@ -36,4 +36,6 @@ coef_refused.patch holds:
 - tb/: the identifier and STATUS bit 14 in the bench's package, the sticky bits that the bench clears and checks, the refused coefficient accesses of the access and reset runs expecting COEF_REFUSED, the test coef_refused (which ``+test`` now takes after access, separated by a comma), the reset check bench's identifier, and the testbench notes of release 1.7
 - design.json and design_140.json: the access run of both grades runs coef_refused too, within the sign-off command's twelve runs
 
-The reference model computes results, not registers, so it does not change. make eco-src applies the patch to a copy in build/eco/src, and the flow builds ECO 2 on release 1.6's routed database (Metal-only ECOs in the flow reference). The sources stay release 1.6's.
+The reference model computes results, not registers, so it does not change. Release 1.7 built ECO 2 in metal alone on release 1.6's routed database (Metal-only ECOs in the flow reference), with the sources left as release 1.6's.
+
+ECO 2 was folded into the sources at release 1.8, which repairs release 1.7's ingress and register side and is implemented again from synthesis: the patch was applied once with ``patch -p1`` and no longer applies. The ECO's make rules (flow/eco.mk), its stage and routing scripts (flow/pse/eco_coef_refused.tcl and flow/lib/eco_*), its picture script and its sign-off configurations (signoff/pse_coef_refused.toml, signoff/pse_140_coef_refused.toml and signoff/pse_coef_refused_block.toml) stay in the tree as the flow library's metal-only ECO, outside make ci, make signoff and make release. They run at release 1.7's commit, 1040de2, which ``make release-build RELEASE=1.7`` rebuilds.

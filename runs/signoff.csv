@@ -7,8 +7,9 @@ pse,bench_coef_busy_read_past_longest,128
 pse,bench_core_reset_offsets,39
 pse,bench_core_reset_offsets_reached,39
 pse,bench_cycles,41455
+pse,bench_drain_stop_steps,18
 pse,bench_line_cycles,1035
-pse,bench_meet_abort_margin_cycles,171
+pse,bench_meet_abort_margin_cycles,170
 pse,bench_meet_config_launch_steps,1
 pse,bench_meet_config_steps,9
 pse,bench_meet_joined_read_steps,2
@@ -24,20 +25,20 @@ pse,bench_sync_pending_lasted_from,8
 pse,bench_sync_pending_lasted_to,14
 pse,bench_sync_pending_read_at_shortest,10
 pse,bench_sync_pending_read_past_longest,10
-pse,cell_area_um2,1.04976e+06
+pse,cell_area_um2,1.04822e+06
 pse,core_area_um2,3.84922e+06
 pse,die_area_um2,3.93731e+06
 pse,die_aspect,1.6
-pse,excepted_endpoints,7744
+pse,excepted_endpoints,7760
 pse,exceptions,20
-pse,hold_slack_ns,0.035785
+pse,hold_slack_ns,0.038901
 pse,max_delays_ns,68.51
 pse,period_ns,8.51
-pse,power_mw,84.457
-pse,setup_slack_ns,1.44504
-pse,synth_cells,44715
-pse,timed_endpoints,41234
-pse,wire_length_um,3.30987e+06
+pse,power_mw,84.4144
+pse,setup_slack_ns,1.43871
+pse,synth_cells,44831
+pse,timed_endpoints,41268
+pse,wire_length_um,3.36099e+06
 pse_140,bench_coef_busy_checked,128
 pse_140,bench_coef_busy_lasted_from,9
 pse_140,bench_coef_busy_lasted_to,15
@@ -46,8 +47,9 @@ pse_140,bench_coef_busy_read_past_longest,128
 pse_140,bench_core_reset_offsets,43
 pse_140,bench_core_reset_offsets_reached,43
 pse_140,bench_cycles,43084
+pse_140,bench_drain_stop_steps,21
 pse_140,bench_line_cycles,1035
-pse_140,bench_meet_abort_margin_cycles,163
+pse_140,bench_meet_abort_margin_cycles,162
 pse_140,bench_meet_config_launch_steps,1
 pse_140,bench_meet_config_steps,8
 pse_140,bench_meet_joined_read_steps,1
@@ -63,20 +65,20 @@ pse_140,bench_sync_pending_lasted_from,7
 pse_140,bench_sync_pending_lasted_to,14
 pse_140,bench_sync_pending_read_at_shortest,10
 pse_140,bench_sync_pending_read_past_longest,10
-pse_140,cell_area_um2,1.04976e+06
+pse_140,cell_area_um2,1.04822e+06
 pse_140,core_area_um2,3.84922e+06
 pse_140,die_area_um2,3.93731e+06
 pse_140,die_aspect,1.6
-pse_140,excepted_endpoints,7744
+pse_140,excepted_endpoints,7760
 pse_140,exceptions,20
-pse_140,hold_slack_ns,0.035785
+pse_140,hold_slack_ns,0.038901
 pse_140,max_delays_ns,67.14
 pse_140,period_ns,7.14
-pse_140,power_mw,97.234
-pse_140,setup_slack_ns,0.075043
-pse_140,synth_cells,44715
-pse_140,timed_endpoints,41234
-pse_140,wire_length_um,3.30987e+06
+pse_140,power_mw,97.1827
+pse_140,setup_slack_ns,0.068714
+pse_140,synth_cells,44831
+pse_140,timed_endpoints,41268
+pse_140,wire_length_um,3.36099e+06
 pse_140_coef_refused,bench_coef_busy_checked,128
 pse_140_coef_refused,bench_coef_busy_lasted_from,9
 pse_140_coef_refused,bench_coef_busy_lasted_to,15
