@@ -3,6 +3,19 @@ Integration notes
 
 ``pse_top`` is a hard macro of 2,509.92 x 1,568.70 um for the web-inspection camera controller. Its signal pins lie on its four edges on Metal3 and Metal4, its supply pins are TopMetal1 stripes, and TopMetal2 is left to the chip. The figures below are those of run 10, the layout of commit 9d584dc with the hold guard bands, signed off by a whole run of the sign-off command (run record "Runs 9 and 10: hold guard bands"). Its floorplan, placement, pins and scan chains equal those of run 8 (commit 09e8804), from which the pin and chain tables were first read. Each table names the check that measured it, so that a later run can replace its figures.
 
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7's function with two repairs (interface specification, Registers, Resets and Where requests meet; specification, Frames), laid out again from synthesis. The outline, the pins (release 1.1's, ``make check-pins``), the SRAM places, the power grid, the constraints and both speed grades are release 1.7's. For the chip it changes this:
+
+- Every pixel is judged against RUN and ABORT in the order in which it was taken at the pixel port. A frame whose start-of-frame pixel was taken while running is finished with its results even where RUN is cleared before the core reaches it, and pixels taken before an ABORT belong to the frame that it closes. Software that clears RUN or writes ABORT while the sensor streams sees the outcome that the order of the pixels and the write gives, whatever res_ready does.
+- IDLE stays 0 while a pixel taken while running waits in the ingress, and the configuration loads only after it has left.
+- Inside a held core reset, STATUS reads 0x0000_010A from the first slot after a register reset, and a CTRL write there is refused (REFUSED set, RUN 0). Release 1.7 took it and then cleared RUN.
+- The cells are placed and routed anew, so the chip takes release 1.8's netlist, SPEF and timing views in full. The timing views were not compared with release 1.7's. Every port path meets the constraints of both grades at every corner (sign-off slack checks, run 39).
+- The scan chains hold 8,769 flops (chains 0 to 6 of 1,115 or 1,114, chain 7 of 965 on reg_clk), so test patterns must be generated for the new chains.
+- Power on the workload at typical is 84.41 mW at 117.5 MHz and 97.18 mW at 140 MHz (run 39).
+- pse_top_spares.tsv lists the 1,127 spare cells of the new layout, all free.
+
 Release 1.7
 -----------
 

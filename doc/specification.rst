@@ -610,7 +610,7 @@ In the layout the flag is made from nets of release 1.0's netlist that already c
 ECO 2: coefficient write refused flag
 -------------------------------------
 
-Release 1.7 is release 1.6's routed block with ECO 2, made in metal alone on the spare cells. It adds STATUS bit 14 (COEF_REFUSED) and the metal revision in ID, as the interface specification states them. The sources of the repository stay release 1.6's. The RTL and testbench changes are one patch (eco/coef_refused.patch), which the flow applies to a copy of the sources, and release 1.7 is built from release 1.6's final database, whose DEF is checked against the signed-off sum first.
+Release 1.7 is release 1.6's routed block with ECO 2, made in metal alone on the spare cells. It adds STATUS bit 14 (COEF_REFUSED) and the metal revision in ID, as the interface specification states them. The RTL and testbench changes are one patch (eco/coef_refused.patch), which release 1.7's flow applied to a copy of release 1.6's sources, and release 1.7 was built from release 1.6's final database, whose DEF was checked against the signed-off sum first. Release 1.8 folded the patch into the sources and implemented the block again from synthesis, and the ECO's make rules and scripts run at release 1.7's commit. The rest of this section describes release 1.7's layout.
 
 Function
 ~~~~~~~~
