@@ -6,7 +6,7 @@ Each release of ``pse_top`` is one commit, built from a clean checkout by one ``
 Release 1.8
 -----------
 
-Figures of run 39. Release 1.7's function with two repairs, implemented again from synthesis and signed off for pse and pse_140. The ingress stores the RUN state of the cycle in which each pixel was taken with the pixel, and an ABORT acts once the pixels taken before it have left the input buffer, so pixels are judged against RUN and ABORT in the order of taking whatever res_ready and the drain slots do. A pixel taken while running keeps IDLE at 0 and holds the configuration load back until it has left. The register side's copy of the core reset is reset by core_rst_n alone, so a register reset no longer shows the core as running inside a held core reset, and a CTRL write there is refused. ECO 2's patch is folded into the sources. Five new tests and the changed meet check fail on release 1.7's RTL (``make bench-release``). The placement pulls registers that end beyond reach of every spare flop of their clock back within it, and the hold recovery removes cells down to a floor of 0.08 ns. Setup +0.069 ns at 7.14 ns and +1.439 ns at 8.51 ns, hold +0.039 ns, 84.41 and 97.18 mW, 4,033 hold cells. The RC correlation check misses on Metal2 (1.153) and is open. The outline, pins, SRAM places, power grid and constraints are release 1.7's.
+Commit 56166bb, run 40 (figures of run 39). Release 1.7's function with two repairs, implemented again from synthesis and signed off for pse and pse_140. The ingress stores the RUN state of the cycle in which each pixel was taken with the pixel, and an ABORT acts once the pixels taken before it have left the input buffer, so pixels are judged against RUN and ABORT in the order of taking whatever res_ready and the drain slots do. A pixel taken while running keeps IDLE at 0 and holds the configuration load back until it has left. The register side's copy of the core reset is reset by core_rst_n alone, so a register reset no longer shows the core as running inside a held core reset, and a CTRL write there is refused. ECO 2's patch is folded into the sources. Five new tests and the changed meet check fail on release 1.7's RTL (``make bench-release``). The placement pulls registers that end beyond reach of every spare flop of their clock back within it, and the hold recovery removes cells down to a floor of 0.08 ns. Setup +0.069 ns at 7.14 ns and +1.439 ns at 8.51 ns, hold +0.039 ns, 84.41 and 97.18 mW, 4,033 hold cells. The RC correlation check misses on Metal2 (1.153) and is open, so make release passed 24 of its 25 steps. The outline, pins, SRAM places, power grid and constraints are release 1.7's.
 
 Release 1.7
 -----------
