@@ -113,16 +113,17 @@ module pse_top
   assign core_reset_n = test_mode ? core_rst_n : core_reset_synced;
   assign reg_reset_n  = test_mode ? reg_rst_n : reg_reset_synced;
 
-  // the register side's view of the core reset is asserted by the core reset
-  // pin at once and released on reg_clk. a register reset leaves it alone,
-  // so the register side never takes the core for running while it is held
+  // the register side's view of the core reset: core_rst_n sampled by two
+  // reg_clk stages, so that it falls and rises only on reg_clk edges. the
+  // stages have no reset, so a register reset leaves them following the pin
+  // and the register side never takes the core for running while it is held
   pse_sync #(
     .STAGES      (2),
     .RESET_VALUE (1'b0)
   ) u_core_reset_seen (
     .clk   (reg_clk),
-    .rst_n (core_rst_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
     .q     (core_running)
   );
 
