@@ -76,8 +76,8 @@
       "+test=edges",
       "+test=markers,held_stop,held_abort,padding_no_sof",
       "+test=extremes",
-      "+test=resets,first_slot_ctrl +seed=1",
-      "+test=resets,first_slot_ctrl +seed=2",
+      "+test=resets,first_slot_ctrl,core_reset_fall +seed=1",
+      "+test=resets,first_slot_ctrl,core_reset_fall +seed=2",
       "+test=meet",
       "+test=testmode"
     ]
