@@ -188,7 +188,7 @@ check-clock-capture-selftest: $(FLOW_KIT) checks/clock_tree.tcl $(CLOCK_CELLS_CA
 # 9.97 ns stands for 10 ns, which is half of reg_clk and never lets the phase
 # drift. Each seed starts reg_clk at its own fraction of a core period.
 BENCH_PERIODS ?= 6.5 7.14 8.51 9.97
-BENCH_PERIOD_TESTS ?= meet access resets drain_stop,held_stop,padding_no_sof,held_abort,first_slot_ctrl
+BENCH_PERIOD_TESTS ?= meet access resets drain_stop,held_stop,padding_no_sof,held_abort,first_slot_ctrl,core_reset_fall
 BENCH_PERIOD_SEEDS ?= 1 2 3 4
 BENCH_PERIODS_DIR ?= $(SIM_CHECK_DIR)/bench_periods
 BENCH_PERIODS_JOBS ?= 8
@@ -279,29 +279,44 @@ bench-periods-selftest:
 	  grep -E '^FAIL periods:test=meet,period_ns=7.14,seed=1: listed as open, but the run passed' $$dir/stale.log || exit 1
 	@echo "listed misses stay open outside a release, fail at one, and a listed run that passes fails"
 
-# The tests of the ingress order and of the first slot after a register reset
-# must fail on release 1.7's RTL, which the copy rebuilds by taking the repair
-# off. Each run must end on a failed bench check, not on a time-out or a crash.
-BENCH_RELEASE_PATCH := tests/cases/release_1_7_repair.patch
-BENCH_RELEASE_TESTS ?= drain_stop held_stop padding_no_sof held_abort first_slot_ctrl meet
+# Each repair's tests must fail on the RTL of the release before it, which a
+# copy rebuilds by taking the repairs off in turn: release 1.8's core reset
+# view, then release 1.7's ingress order and first slot. Each run must end on
+# a failed bench check, not on a time-out or a crash.
 BENCH_RELEASE_DIR ?= $(SIM_CHECK_DIR)/bench_release
+BENCH_RELEASE_1_8_PATCH ?= tests/cases/release_1_8_repair.patch
+BENCH_RELEASE_1_8_TESTS ?= core_reset_fall
+BENCH_RELEASE_1_7_TESTS ?= drain_stop held_stop padding_no_sof held_abort first_slot_ctrl meet
+
+# copy folder, source folder, patch
+define bench_release_copy
+rm -rf $(1) && mkdir -p $(1)
+cp -r $(2)/rtl $(1)/
+patch -R -p1 -s -d $(1) < $(3)
+! find $(1) -name '*.rej' -o -name '*.orig' | grep .
+! diff -rq $(2)/rtl $(1)/rtl > /dev/null
+sed 's|^rtl/|$(1)/rtl/|' $(BENCH_RTL_FILES) > $(1)/files.f
+endef
+
+# copy folder, tests, release
+define bench_release_fail
+$(call bench_periods_build,$(1),$(1)/files.f)
+! python3 checks/bench_periods.py --bench $(1)/obj/bench --out $(1)/runs \
+  --periods 7.14 --tests $(2) --seeds 1 --jobs $(BENCH_PERIODS_JOBS) --release \
+  > $(1)/runs.log 2>&1
+cat $(1)/runs.log
+grep -q -E '^bench periods: FAIL, $(words $(2)) of $(words $(2)) runs$$' $(1)/runs.log
+test $$(grep -c -E '^FAIL periods:test=[a-z_]+,period_ns=7.14,seed=1: BENCH FAIL \[' $(1)/runs.log) -eq $(words $(2))
+@echo "every test of the repair failed on release $(3)'s RTL"
+endef
 
 .PHONY: bench-release
 bench-release:
-	rm -rf $(BENCH_RELEASE_DIR) && mkdir -p $(BENCH_RELEASE_DIR)/copy
-	cp -r rtl $(BENCH_RELEASE_DIR)/copy/
-	patch -R -p1 -s -d $(BENCH_RELEASE_DIR)/copy < $(BENCH_RELEASE_PATCH)
-	! find $(BENCH_RELEASE_DIR)/copy -name '*.rej' -o -name '*.orig' | grep .
-	! diff -rq rtl $(BENCH_RELEASE_DIR)/copy/rtl > /dev/null
-	sed 's|^rtl/|$(BENCH_RELEASE_DIR)/copy/rtl/|' $(BENCH_RTL_FILES) > $(BENCH_RELEASE_DIR)/files.f
-	$(call bench_periods_build,$(BENCH_RELEASE_DIR),$(BENCH_RELEASE_DIR)/files.f)
-	! python3 checks/bench_periods.py --bench $(BENCH_RELEASE_DIR)/obj/bench --out $(BENCH_RELEASE_DIR)/runs \
-	  --periods 7.14 --tests $(BENCH_RELEASE_TESTS) --seeds 1 --jobs $(BENCH_PERIODS_JOBS) --release \
-	  > $(BENCH_RELEASE_DIR)/runs.log 2>&1
-	cat $(BENCH_RELEASE_DIR)/runs.log
-	grep -q -E '^bench periods: FAIL, $(words $(BENCH_RELEASE_TESTS)) of $(words $(BENCH_RELEASE_TESTS)) runs$$' $(BENCH_RELEASE_DIR)/runs.log
-	test $$(grep -c -E '^FAIL periods:test=[a-z_]+,period_ns=7.14,seed=1: BENCH FAIL \[' $(BENCH_RELEASE_DIR)/runs.log) -eq $(words $(BENCH_RELEASE_TESTS))
-	@echo "every test of the repair failed on release 1.7's RTL"
+	rm -rf $(BENCH_RELEASE_DIR) && mkdir -p $(BENCH_RELEASE_DIR)
+	$(call bench_release_copy,$(BENCH_RELEASE_DIR)/release_1_8,.,$(BENCH_RELEASE_1_8_PATCH))
+	$(call bench_release_fail,$(BENCH_RELEASE_DIR)/release_1_8,$(BENCH_RELEASE_1_8_TESTS),1.8)
+	$(call bench_release_copy,$(BENCH_RELEASE_DIR)/release_1_7,$(BENCH_RELEASE_DIR)/release_1_8,tests/cases/release_1_7_repair.patch)
+	$(call bench_release_fail,$(BENCH_RELEASE_DIR)/release_1_7,$(BENCH_RELEASE_1_7_TESTS),1.7)
 
 # layers of a changed GDS against its reference
 # Each layer and datatype is named by the kit's layer properties. Only the
