@@ -372,7 +372,7 @@ The margins are whole sites and rows and whole routing pitches (0.48 um across, 
 
 The core is divided into a west logic strip and two macro columns of 784.48 um with a 60 um channel between them. The west strip (about 860 um) holds the ingress, the classifier, the forward array, the normalizer and the registers. The middle column holds the coefficient pair at its south edge, facing each other across the solve array's channel of about 240 um, the gradient-line macro facing the integrator, and stage 0 at its north edge. The east column holds stage 1 at its north edge and stage 2 at its south edge, with the egress between them at the east edge. Each stage's two macros face each other across a channel of 250 um. Every macro is in R0 (pins south) or MX (pins north), so its pins face the logic that it serves, and no signal has to cross a macro from south to north. Macros keep a halo of 10 um at their pin edges and 5 um at their sides.
 
-A relaxation stage holds about 0.09 mm2 of cells with scan flops, and the clock tree and the repairs add about a fifth. At the placement density of 0.62 it needs about 0.17 mm2 of rows, which a channel of 250 um gives (230 um of rows between the halos, 784 um wide). A narrower channel does not hold the stage, and the placer then puts part of it behind one of the stage's macros, where its paths must run round the macro's end. The registers that take an SRAM's read data, directly or through buffers, are kept by a placement region in a band 30 um deep in front of that SRAM's pins, because the read path leaves only about 1.1 ns for that wire (see Timing budgets).
+A relaxation stage holds about 0.09 mm2 of cells with scan flops, and the clock tree and the repairs add about a fifth. At the placement density of 0.62 it needs about 0.17 mm2 of rows, which a channel of 250 um gives (230 um of rows between the halos, 784 um wide). A narrower channel does not hold the stage, and the placer then puts part of it behind one of the stage's macros, where its paths must run round the macro's end. The registers that take an SRAM's read data, directly or through buffers, are kept by a placement region in a band 30 um deep in front of that SRAM's pins, because the read path leaves only about 1.1 ns for that wire (see Timing budgets). A register that drives an SRAM's inputs, directly or through buffers, and that the first placement puts behind that SRAM joins the same band before the timing-driven placement, unless it drives a second SRAM. Left free, the placer drew write data registers of the south macros of stages 1 and 2 and of coef_hi towards their loads' loads behind the macro (114 in run 42), and the global route's estimate of their nets, round or over the macro, read up to 1.39 ns more hold slack at an SRAM input than the extraction of the router's wires. All such registers in the band (layout P of run 42) cost the reads 30 ps at 7.14 ns, and only those behind (106 registers, layout D) none.
 
 Pins are placed by interface: the pixel port, core_clk and core_rst_n on the west edge, the result port on the east edge, the register port with reg_clk and reg_rst_n on the north edge, and the scan and test ports on the south edge.
 

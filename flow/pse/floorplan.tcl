@@ -203,7 +203,9 @@ $blockage setSoft
 # The registers that take an SRAM's read data, directly or through buffers,
 # stay in a band in front of its pins. The read leaves about 1.1 ns for that
 # wire at the slow corner, and a capture register that the placer drew behind
-# the macro lost half of it on the route round the macro's end.
+# the macro lost half of it on the route round the macro's end. The placement
+# stage adds the registers that drive the SRAM's inputs and that its first
+# placement put behind the macro.
 set capture_depth 30.0
 proc read_registers {macro} {
   set registers [dict create]
