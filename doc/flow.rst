@@ -215,12 +215,12 @@ Wire values
 The layer values are derived from the kit's OpenRCX rules, the rules that the detailed route, the ECO and sign-off extract with, so that estimated and extracted timing agree.
 
 * Resistance is that of the narrowest wire in the nominal rules, the same at every corner, as sign-off extracts it.
-* Capacitance is that of a minimum-width wire at its routing pitch in the nominal rules. Each side counts a neighbour on the next track with a chance of a quarter (``neighbour_share``), on the track after with a quarter of the rest, and so on. A signal wire on Metal2 to Metal5 runs under the next layer up for half its length (``cover_share``). Metal4 is taken at its minimum pitch, because the router packs it there rather than on its tracks.
+* Capacitance is that of a minimum-width wire at its routing pitch in the nominal rules. Each side counts a neighbour on the next track with a chance of a quarter (``neighbour_share``), on the track after with a quarter of the rest, and so on. Metal2 takes a chance of 0.16 (``layer_neighbour_share``). A signal wire on Metal2 to Metal5 runs under the next layer up for half its length (``cover_share``). Metal4 is taken at its minimum pitch, because the router packs it there rather than on its tracks.
 * The slow and fast values scale the nominal capacitance layer by layer by the ratio of the max and min rules to the nominal ones. A max ratio below 1 stops the set-up.
 * A via takes the larger of its LEF resistance and the kit set-up's value.
 * The whole-net values (``set_wire_rc``) are the platform's fitted values, scaled by the mean ratio of the signal layers.
 
-Both shares were set on the routed pse_top with the RC correlation check (``make check-rc``), which compares the flow's values with OpenRCX on a routed layout. It allows 10% on the capacitance of each layer and 5% on the data arrival of the 200 worst paths. In run 8 the flow read 1.069, 1.048, 1.064 and 1.031 times OpenRCX on Metal2 to Metal5, and no path was 5% apart. A new block should run the check on its first routed layout.
+Both shares were set on the routed pse_top with the RC correlation check (``make check-rc``), which compares the flow's values with OpenRCX on a routed layout. It allows 10% on the capacitance of each layer and 5% on the data arrival of the 200 worst paths. In run 8 the flow read 1.069, 1.048, 1.064 and 1.031 times OpenRCX on Metal2 to Metal5, and no path was 5% apart. Later layouts read Metal2 between 1.006 and 1.202 times OpenRCX with the quarter share, because the long Metal2 nets of one layout number only 20 to 30. Over the 1,231 nets of 30 um and more with 80% of their length on Metal2, in layout D of run 42, the flow read 1.123 times OpenRCX, and 0.986, 1.057 and 1.018 on Metal3 to Metal5, so Metal2 alone takes the share of 0.16 that brings its value 11% down. A new block should run the check on its first routed layout, with ``RC_MIN_LENGTH`` lowered to see a layer's bias over more nets than the limit judges.
 
 Stages
 ------

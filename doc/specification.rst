@@ -596,7 +596,7 @@ Until extraction, the flow estimates parasitics from per-layer wire and via valu
 
 Every signal layer must have at least one net to judge, and a layer without one fails the comparison. For each layer the RC correlation check reports the number of nets behind its figure and the 5th percentile, median and 95th percentile of the per-net capacitance ratio.
 
-The kit set-up's wire capacitance assumes that each further track beside a wire holds a neighbour with a chance of a quarter (the neighbour share), and that the next signal layer up covers half of the wire's length (the cover share). Both shares were fitted on the routed pse_top with this comparison, so the per-layer figure is measured on the block that it was fitted on. It shows that the fit holds for this layout, not how well the values predict another one, and every new layout must be compared again. Single nets spread far more widely than the layer sums, so the 10% limit applies to the sums only.
+The kit set-up's wire capacitance assumes that each further track beside a wire holds a neighbour with a chance of a quarter (the neighbour share), or 0.16 on Metal2, and that the next signal layer up covers half of the wire's length (the cover share). The shares were fitted on routed layouts of pse_top with this comparison, Metal2's on the 1,231 nets of 30 um and more that run mostly on Metal2 in layout D of run 42, where the quarter read 1.123. The layout that the block signs off is judged on its own nets over 100 um, so the per-layer figure is measured on a block of the same design as the fit but not on the same wires. Every new layout must be compared again. Single nets spread far more widely than the layer sums, so the 10% limit applies to the sums only.
 
 ECO 1: every shadowed pixel flagged
 -----------------------------------

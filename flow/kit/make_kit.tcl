@@ -249,6 +249,11 @@ dict for {layer factor} [dict get $spread max] {
 set neighbour_share 0.25
 set cover_share 0.5
 
+# Metal2 takes a share of its own, 0.16. Over the 1,231 signal nets of 30 um and more with 80% of
+# their length on Metal2, on the routed block of run 42 (layout D), the quarter read the flow's
+# Metal2 capacitance 1.123 times the extraction's, and the layers above within 6%
+set layer_neighbour_share {Metal2 0.16}
+
 # the router packs Metal4 at its minimum pitch (width plus the first row's spacing), not on its 0.48 um tracks
 set packed_layers {Metal4}
 
@@ -276,10 +281,14 @@ foreach layer $routing level $levels {
     if {[lindex $routing $level] in $signal_layers} {
         set mix [list "over 0" [expr {1 - $cover_share}] "under [expr {$level + 1}]" $cover_share]
     }
+    set layer_share $neighbour_share
+    if {[dict exists $layer_neighbour_share $layer]} {
+        set layer_share [dict get $layer_neighbour_share $layer]
+    }
     set capacitance 0.0
     foreach {pattern share} $mix {
         lassign [kit::rules_rows $rules $level $pattern] width rows
-        set capacitance [expr {$capacitance + 2 * $share * [side_capacitance $rows $width $pitch $neighbour_share]}]
+        set capacitance [expr {$capacitance + 2 * $share * [side_capacitance $rows $width $pitch $layer_share]}]
     }
     set resistance [lindex [kit::rules_rows $rules $level "resover 0"] 1 0 3]
     dict set wire_nominal $layer [list $resistance $capacitance]
