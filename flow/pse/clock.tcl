@@ -968,7 +968,10 @@ balance $core_clock_port $core_net $units $macro_units
 # register moves, and each SRAM's lead on the latest register is then about
 # its lead on its own capture registers. The lag covers the deeper capture
 # trees of the relaxation stages, which lost up to 0.08 ns more than the
-# integrator's from this estimate to extraction (run 26).
+# integrator's from this estimate to extraction (run 26). A group past the
+# aim gives its chain cells back first. The repair behind the tree took the
+# other registers 0.14 ns earlier while the groups kept the cells of the first
+# aim, and the skew after the stage read 0.606 ns (run 42).
 set capture_units [lmap unit $units { expr {[dict exists $capture_gates [lindex $unit 0]] ? $unit : [continue]} }]
 set capture_pins {}
 foreach unit $capture_units {
@@ -1003,6 +1006,16 @@ proc delay_captures {} {
     }
   }
   set capture_aim [expr {$capture_aim + $capture_lag}]
+
+  # a group past the aim gives back the chain cells ahead of its gate
+  foreach unit $capture_units {
+    lassign $unit name pin net
+    set iterm [sta::sta_to_db_pin $pin]
+    while {[earliest_arrival $net] > $capture_aim + $capture_tolerance
+        && [lsearch -exact $chain_names [[[net_driver [$iterm getNet]] getInst] getName]] >= 0} {
+      remove_chain_cell $iterm
+    }
+  }
   foreach unit $capture_units {
     set capture_aim [expr {max($capture_aim, [earliest_arrival [lindex $unit 2]])}]
   }
