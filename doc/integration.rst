@@ -416,7 +416,7 @@ core_rst_n and reg_rst_n are asynchronous and active low. Each must be held low 
      - Asserted alone
    * - core_rst_n
      - core_clk
-     - Every core register is reset at once. Pixels and results in flight and the open frame are lost, and pix_ready and res_valid stay 0 until the core leaves reset on the second core_clk edge after the release. pix_ready rises on the third. The register side keeps working, sets CORE_IN_RESET and CORE_RESET, clears RUN, and sends the whole register file again after the release.
+     - Every core register is reset at once. Pixels and results in flight and the open frame are lost, and pix_ready and res_valid stay 0 until the core leaves reset on the second core_clk edge after the release. pix_ready rises on the third. The register side keeps working. It sees the fall through two reg_clk synchronizer stages, so CORE_IN_RESET is set on the second reg_clk edge after core_rst_n falls and CORE_RESET on the third, where RUN is cleared, and a write acting on the first two edges is decided as if the core were running. It sends the whole register file again after the release.
    * - reg_rst_n
      - reg_clk
      - The register file is reset at once and leaves reset on the second reg_clk edge after the release, and a request raised before then is acknowledged on the fifth. The core finishes an open frame with its old settings and loads the reset values once it has stopped.

@@ -430,7 +430,7 @@ Each reset must be held low for at least 80 ns (four reg_clk periods). That cove
      - Register side
    * - core_rst_n low
      - Every core register is reset at once, so pix_ready and res_valid are 0. The core leaves reset on the second core_clk edge after core_rst_n rises, through its synchronizer, as the register side does on reg_clk, and first acts on the third edge, on which pix_ready rises. Pixels and results in flight and the open frame are lost. The core holds the reset values of the configuration and RUN = 0. It counts itself stopped from the ninth core_clk edge after core_rst_n rises. A snapshot whose request it takes earlier is answered with IDLE = 0 and loads no configuration, and the configuration loads with the next snapshot. The coefficient memory keeps its words. A WRITE that the reset cuts is stored if its word had reached the memory's input registers, one core_clk edge after the core issued it, when core_rst_n fell, and is lost otherwise.
-     - CORE_IN_RESET is set on the second reg_clk edge after core_rst_n falls. On the next edge CORE_RESET is set, RUN is cleared, a pending coefficient command is cancelled (COEF_BUSY clears, COEF_DATA keeps its value) and SYNC_PENDING is set. A write that acts on either of the first two edges is decided as if the core were running, so a write taken there is kept, and a RUN that it sets is cleared with the others. The handshake restarts after the release and sends the whole register file. The register port keeps working.
+     - CORE_IN_RESET is set on the second reg_clk edge after core_rst_n falls. On the next edge CORE_RESET is set, RUN is cleared, a pending coefficient command is cancelled (COEF_BUSY clears, COEF_DATA keeps its value) and SYNC_PENDING is set. A write that acts on either of the first two edges is decided as if the core were running, so a write taken there is kept, and a RUN that it sets is cleared with the others. In silicon the first stage can take a fall that comes just before its sampling edge one edge later, and everything here then happens one edge later. The handshake restarts after the release and sends the whole register file. The register port keeps working.
    * - reg_rst_n low
      - The core keeps running with its settings and ignores the handshake while it sees the register reset. It then receives RUN = 0 and the reset values, finishes an open frame and loads the reset values once stopped. The coefficient memory keeps its words. A WRITE that the core had issued to the memory before it saw the register reset is stored, and one that it had not is dropped.
      - Every register is reset at once and reg_ack is 0 until the release. SYNC_PENDING is 1 after the release until the core answers. CORE_IN_RESET keeps following core_rst_n.

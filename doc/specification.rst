@@ -272,7 +272,7 @@ Clocks and resets
 
 The block has two speed grades on one layout, which differ only in the core clock's period: 117.5 MHz and 140 MHz. The chip picks the grade by the clock it supplies. The functional constraints take the period from the Tcl variable core_clk_period_ns, 8.51 ns when it is not set, and the layout is built at 7.14 ns and signed off at both periods.
 
-The clocks are asynchronous. Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. In test mode the synchronizers are bypassed, so the reset pins control the registers directly. A reset of one domain alone leaves the other running. Behaviour at resets and their minimum length are given in the interface specification.
+The clocks are asynchronous. Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each domain sees the other domain's reset pin only as data, through two stages of its own clock, so no register of one domain takes data from a register that the other domain's reset clears, other than the first stage of a synchronizer. In test mode the synchronizers are bypassed, so the reset pins control the registers directly. A reset of one domain alone leaves the other running. Behaviour at resets and their minimum length are given in the interface specification.
 
 The modes are func and shift. In shift both clocks run at 25 MHz, scan_en and test_mode are 1, every clock gate is open through its test enable, and every SRAM is deselected.
 
