@@ -135,9 +135,10 @@ dict set guard_bands eco 0.1
 # ports, SRAM inputs, and every other endpoint
 set hold_bands [dict create]
 # global routes: ports 0.13 ns at worst and registers 0.01 ns at the 5th
-# percentile (run 18), SRAM inputs 0.134 ns at worst (run 29); registers keep
-# the ECO's band so that the ECO has little left
-dict set hold_bands global_route {register 0.06 port 0.30 sram 0.14}
+# percentile (run 18), SRAM inputs 0.157 ns at worst over the three layouts of
+# run 42 with the input registers in front of their SRAMs; registers keep the
+# ECO's band so that the ECO has little left
+dict set hold_bands global_route {register 0.06 port 0.30 sram 0.16}
 # extracted wires, also for the hold recovery: ports 0.02 ns and registers
 # 0.03 ns at worst (run 18), SRAM inputs 0.03 ns at worst (runs 29 and 33)
 dict set hold_bands eco {register 0.05 port 0.12 sram 0.05}
