@@ -295,13 +295,13 @@ Floorplan
    The netlist is linked on the slow corner and the block's floorplan is sourced. Every flop is then replaced by the scan flop under its own name, with RESET_B tied high where the flop had no reset and an inverter where it drove Q_N. Tie fanout is repaired, one tie cell for each load, and the power grid is built and checked: Metal1 rails, Metal5 straps, TopMetal1 stripes as the block's supply pins, and Metal5 straps over each macro's supply pins. The spare groups are then placed FIRM on a grid over each area of rows that the block's floorplan lists (``spare_areas``), the fewest that keep every point of the area within ``spare_reach`` of a group's centre once they are moved clear of the capture bands, and their supply pins are connected. Each group takes the cells of ``spare_layout`` in its rows and the tie connections of ``spare_ties``, and its gates, ties and tie nets are dont_touch (flow/lib/spares.tcl). They come after the grid because the grid's channel repair found no room beside a group in the column channel, and after the tie repair, which would give every spare input a tie cell of its own.
 
 Placement
-   The functional constraints are read with the block's planned clock latencies on the clock pins (``planned_latency``: the 512x64 SRAMs and the registers that capture their read data, see Capture registers), as ideal latencies. A first global placement gives the chain order. Each spare group's flop_1 then goes on the register clock where the group's area is in ``spare_register_areas`` or a register of that clock, or an input port that such a register samples through buffers, lies within ``spare_reach`` of the group, because the timing-driven placement moves a register that samples a port to its port. The flops of each clock are ordered along a Hilbert curve over the die and cut into chains of equal length, and a chain's last flop is never a synchronizer's first stage nor a flop that drives a port. The flops behind each capture gate form one block in that order at their members' median position, and a cut that falls inside a block moves the block wholly to the side that moves fewer flops across. The flops' scan enables were joined to scan_en at the swap, and the stitching joins every clock gate's test enable to it too. Placement then runs again, timing-driven. That placement can still draw a register beyond reach of every spare flop of its clock, as it drew the register side's copy of the core reset, which core_rst_n resets, halfway from the register file to the pin. Each such register is pulled straight towards the nearest spare flop of its clock until it lies ``pull_margin`` inside ``spare_reach`` (``pull_into_spare_reach``), before anything is legalized. The tie loads are then shared (``share_tie_cells``): the pins of each polarity are taken in Hilbert order over the die, or along the pin edge for each SRAM, and cut into clusters of at most ``tie_fanout`` pins within ``tie_span`` of half perimeter, neighbouring clusters are merged where they still fit, and each cluster gets one tie cell at its centre, in front of the halo for an SRAM. The new tie nets are dont_touch, since design repair otherwise splits every tie net that it finds long. Every switching port gets a buffer of its own, and setup is repaired to ``place_setup_margin`` without pin swaps, because swapped pins on the arithmetic cones kept the equivalence proof of the placed netlist running for over half an hour.
+   The functional constraints are read with the block's planned clock latencies on the clock pins (``planned_latency``: the 512x64 SRAMs and the registers that capture their read data, see Capture registers), as ideal latencies. A first global placement gives the chain order. Each spare group's flop_1 then goes on the register clock where the group's area is in ``spare_register_areas`` or a register of that clock, or an input port that such a register samples through buffers, lies within ``spare_reach`` of the group, because the timing-driven placement moves a register that samples a port to its port. The flops of each clock are ordered along a Hilbert curve over the die and cut into chains of equal length, and a chain's last flop is never a synchronizer's first stage nor a flop that drives a port. The flops behind each capture gate form one block in that order at their members' median position, and a cut that falls inside a block moves the block wholly to the side that moves fewer flops across. The flops' scan enables were joined to scan_en at the swap, and the stitching joins every clock gate's test enable to it too. Each register that drives an SRAM's inputs, directly or through buffers and inverters, and that the first placement put behind that SRAM (on the side away from the region in front of its pins) joins that region's group, unless it drives a second SRAM, since the global route's estimate of a net round or over a macro can be far off the router's. Placement then runs again, timing-driven. That placement can still draw a register beyond reach of every spare flop of its clock, as it drew the register side's copy of the core reset, which core_rst_n resets, halfway from the register file to the pin. Each such register is pulled straight towards the nearest spare flop of its clock until it lies ``pull_margin`` inside ``spare_reach`` (``pull_into_spare_reach``), before anything is legalized. The tie loads are then shared (``share_tie_cells``): the pins of each polarity are taken in Hilbert order over the die, or along the pin edge for each SRAM, and cut into clusters of at most ``tie_fanout`` pins within ``tie_span`` of half perimeter, neighbouring clusters are merged where they still fit, and each cluster gets one tie cell at its centre, in front of the halo for an SRAM. The new tie nets are dont_touch, since design repair otherwise splits every tie net that it finds long. Every switching port gets a buffer of its own, and setup is repaired to ``place_setup_margin`` without pin swaps, because swapped pins on the arithmetic cones kept the equivalence proof of the placed netlist running for over half an hour.
 
 Stage record
    The synthesized netlist is timed with ideal clocks and no wires once its large fanouts are buffered, and the placed block with wires estimated from the placement, both with the planned latencies. They give the first two rows of reports/stages.csv, which the clock tree needs for its setup target.
 
 Clock tree
-   The block's clock script builds the network from the kit's clock cells and the RTL's clock gates. It balances the network with chains of the smallest clock buffer, shared by the units that hang on one feeder and planned from the port down on global routes. It then delays each capture gate (the clock gate that drives the capture registers' clock pins), with chain cells of its own, until its registers are the latest sinks within 0.03 ns of their aim, and sets each SRAM branch on the node of its chain, the cells of its own and the buffer size that bring its lead on the latest register nearest 0.550 ns, and at most 0.560 ns, on the estimate that the clock-tree check reads (specification, Clocking). No planned latency is read in this stage. The constraints are read again with propagated clocks, setup is repaired, and the block is placed legally. The block's ``trim_clock``, where it has one, then sets the capture gates and SRAM branches again on the placed repair, and the block is placed legally and saved. Hold is not repaired here, because placement estimates read hold up to 0.5 ns away from sign-off. A global route then writes wire estimates for the clock-tree check, one file for each corner.
+   The block's clock script builds the network from the kit's clock cells and the RTL's clock gates. It balances the network with chains of the smallest clock buffer, shared by the units that hang on one feeder and planned from the port down on global routes. It then delays each capture gate (the clock gate that drives the capture registers' clock pins), with chain cells of its own, until its registers are the latest sinks within 0.03 ns of their aim, and a gate whose registers are past the aim by more than that first gives its chain cells back, and sets each SRAM branch on the node of its chain, the cells of its own and the buffer size that bring its lead on the latest register nearest 0.550 ns, and at most 0.560 ns, on the estimate that the clock-tree check reads (specification, Clocking). No planned latency is read in this stage. The constraints are read again with propagated clocks, setup is repaired, and the block is placed legally. The block's ``trim_clock``, where it has one, then sets the capture gates and SRAM branches again on the placed repair, and the block is placed legally and saved. Hold is not repaired here, because placement estimates read hold up to 0.5 ns away from sign-off. A global route then writes wire estimates for the clock-tree check, one file for each corner.
 
 Global route
    The route must fit the layers' whole capacity, or the stage stops. The guides for detailed routing come from a second route with capacity held back on Metal2 (65%), Metal3 (50%) and Metal4 to Metal5 (15%). Antenna diodes go in on the global routes, then the block is repaired (design rules, setup to its target, hold), setup is repaired once more on the new routes, and the rows are filled. This is the first hold repair of the flow.

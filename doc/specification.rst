@@ -522,7 +522,7 @@ The flow builds at 7.14 ns, where the logic keeps about 0.5 ns after placement. 
 
 Hold is repaired at global route and in the ECO, each time at the slow and fast corners together and on that stage's own wire estimate. The clock stage repairs only setup, because its placement estimates read hold up to 0.5 ns away from sign-off, and every change to the clock tree is made before the first hold repair. Each repair keeps a hold guard band beyond the clock's hold uncertainty, which covers how much better the stage's estimate reads than sign-off on the routed block, and mends only the ends that miss it, with the largest delay cell (dlygate4sd3_1) first. After detailed routing, the hold recovery removes or shrinks every hold cell whose paths keep the ECO band at slow and fast without it, and the ECO mends what is left. The bands were measured by ``make hold-correlation``, which times every hold endpoint with each stage's wire estimate and compares it with the sign-off run's slack on the same layout. Endpoints fall into three classes: registers that capture from a data or scan input port, SRAM inputs, and every other endpoint (register to register and output ports).
 
-.. list-table:: Hold guard bands, ns, and the differences measured on release 1.2's layout (run 18) and release 1.6's (run 35)
+.. list-table:: Hold guard bands, ns, and the differences measured on release 1.2's layout (run 18), release 1.6's (run 35) and release 1.9's (run 43)
    :header-rows: 1
 
    * - Stage
@@ -531,20 +531,23 @@ Hold is repaired at global route and in the ECO, each time at the slow and fast 
      - Other endpoints
      - Run 18 (port, SRAM, other)
      - Run 35 (port, SRAM, other)
+     - Run 43 (port, SRAM, other)
    * - global route
      - 0.30
-     - 0.14
+     - 0.16
      - 0.06
      - 0.13 at worst, 0.04 at the 5th percentile (1.20 at worst), 0.01 at the 5th percentile (0.10 at worst)
      - 0.12 at worst, 0.24 at worst (0.12 at the 5th percentile), 0.08 at the 5th percentile
+     - 0.08 at worst, 0.13 at worst, 0.01 at the 5th percentile (0.14 at worst)
    * - ECO and hold recovery
      - 0.12
      - 0.05
      - 0.05
      - 0.02, 0.03, 0.03 at worst
      - 0.03, 0.03, 0.05 at worst
+     - 0.01, 0.04, 0.04 at worst
 
-The register band at global route covers 95% of the difference, since a band that covered the last few paths would pad thousands, and the ECO, whose band covers the worst difference on extracted wires, repairs what is left. The SRAM band at global route is the worst difference that release 1.4's layout gave at slow (0.134 ns, run 29), and the ECO's SRAM band the worst on the extraction of runs 29 and 33 (0.031 ns). On release 1.6's layout (run 35) the global-route SRAM band covers the 5th percentile but not the worst difference, 0.24 ns at slow, the register band at global route falls 0.016 ns short at slow, where only 19 endpoints come within 0.3 ns of sign-off, and the ECO's register band falls 0.001 ns short at fast. Sign-off's hold slack stays positive at every corner, at least +0.036 ns, because the ECO and the recovery judge the extraction. The port band covers the worst difference at both stages. The port captures read best in the flow because their port delays count from a reference register that the constraints choose nearest the mean clock arrival at every corner loaded. The flow loads the slow and fast corners together, and the register that suits both can differ from the one that sign-off, which loads one corner at a time, chooses. On release 1.1's layout, with hold repaired at the clock stage, the port captures read 0.55 to 0.72 ns better on placement estimates.
+The register band at global route covers 95% of the difference, since a band that covered the last few paths would pad thousands, and the ECO, whose band covers the worst difference on extracted wires, repairs what is left. The SRAM band at global route is the worst difference over the three layouts of run 42 whose input registers stand in front of their SRAMs' pins (0.157 ns at slow), and the ECO's SRAM band the worst on the extraction of runs 29 and 33 (0.031 ns). Earlier layouts held write data registers behind their SRAMs, where the global route's estimate of the nets round the macro read up to 1.39 ns better than sign-off at a single input (run 42, and 1.297 ns on release 1.8's layout in run 39), and on release 1.6's layout the band of 0.14 ns then used fell short of the worst difference, 0.24 ns at slow (run 35). On release 1.6's layout the register band at global route also fell 0.016 ns short at slow, where only 19 endpoints come within 0.3 ns of sign-off, and the ECO's register band 0.001 ns short at fast. Sign-off's hold slack stays positive at every corner, at least +0.036 ns, because the ECO and the recovery judge the extraction. The port band covers the worst difference at both stages. The port captures read best in the flow because their port delays count from a reference register that the constraints choose nearest the mean clock arrival at every corner loaded. The flow loads the slow and fast corners together, and the register that suits both can differ from the one that sign-off, which loads one corner at a time, chooses. On release 1.1's layout, with hold repaired at the clock stage, the port captures read 0.55 to 0.72 ns better on placement estimates.
 
 A port band's excess over that of the other endpoints is applied to the ports' minimum input delay while hold is repaired or judged, so that it pads only the paths from the ports. The SRAM band's excess is applied as extra hold uncertainty on the SRAMs' clock pins. Releases 1.0 and 1.1 carried the port band as extra uncertainty on the capturing registers' clock pins, which also padded every register-to-register path into them, chain 7's scan hops among them.
 
@@ -564,7 +567,7 @@ A hold cell is every delay cell and every buffer that a hold repair added, whate
    * - SRAM inputs
      - 1,100
      - 1,076
-     - 678 pins, A_DIN needing up to 1.05 ns at slow, of which the early SRAM clock covers about 0.45 ns, and the global-route band of 0.14 ns
+     - 678 pins, A_DIN needing up to 1.05 ns at slow, of which the early SRAM clock covers about 0.45 ns, and the global-route band of 0.16 ns
    * - core_clk registers
      - 260
      - 238

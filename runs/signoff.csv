@@ -25,20 +25,20 @@ pse,bench_sync_pending_lasted_from,8
 pse,bench_sync_pending_lasted_to,14
 pse,bench_sync_pending_read_at_shortest,10
 pse,bench_sync_pending_read_past_longest,10
-pse,cell_area_um2,1.04822e+06
+pse,cell_area_um2,1.04258e+06
 pse,core_area_um2,3.84922e+06
 pse,die_area_um2,3.93731e+06
 pse,die_aspect,1.6
-pse,excepted_endpoints,7760
+pse,excepted_endpoints,7752
 pse,exceptions,20
-pse,hold_slack_ns,0.038901
+pse,hold_slack_ns,0.043616
 pse,max_delays_ns,68.51
 pse,period_ns,8.51
-pse,power_mw,84.4144
-pse,setup_slack_ns,1.43871
-pse,synth_cells,44831
-pse,timed_endpoints,41268
-pse,wire_length_um,3.36099e+06
+pse,power_mw,84.2806
+pse,setup_slack_ns,1.46626
+pse,synth_cells,44842
+pse,timed_endpoints,41266
+pse,wire_length_um,3.41155e+06
 pse_140,bench_coef_busy_checked,128
 pse_140,bench_coef_busy_lasted_from,9
 pse_140,bench_coef_busy_lasted_to,15
@@ -65,20 +65,20 @@ pse_140,bench_sync_pending_lasted_from,7
 pse_140,bench_sync_pending_lasted_to,14
 pse_140,bench_sync_pending_read_at_shortest,10
 pse_140,bench_sync_pending_read_past_longest,10
-pse_140,cell_area_um2,1.04822e+06
+pse_140,cell_area_um2,1.04258e+06
 pse_140,core_area_um2,3.84922e+06
 pse_140,die_area_um2,3.93731e+06
 pse_140,die_aspect,1.6
-pse_140,excepted_endpoints,7760
+pse_140,excepted_endpoints,7752
 pse_140,exceptions,20
-pse_140,hold_slack_ns,0.038901
+pse_140,hold_slack_ns,0.043616
 pse_140,max_delays_ns,67.14
 pse_140,period_ns,7.14
-pse_140,power_mw,97.1827
-pse_140,setup_slack_ns,0.068714
-pse_140,synth_cells,44831
-pse_140,timed_endpoints,41268
-pse_140,wire_length_um,3.36099e+06
+pse_140,power_mw,97.0362
+pse_140,setup_slack_ns,0.096264
+pse_140,synth_cells,44842
+pse_140,timed_endpoints,41266
+pse_140,wire_length_um,3.41155e+06
 pse_140_coef_refused,bench_coef_busy_checked,128
 pse_140_coef_refused,bench_coef_busy_lasted_from,9
 pse_140_coef_refused,bench_coef_busy_lasted_to,15
