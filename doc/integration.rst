@@ -3,6 +3,17 @@ Integration notes
 
 ``pse_top`` is a hard macro of 2,509.92 x 1,568.70 um for the web-inspection camera controller. Its signal pins lie on its four edges on Metal3 and Metal4, its supply pins are TopMetal1 stripes, and TopMetal2 is left to the chip. The figures below are those of run 10, the layout of commit 9d584dc with the hold guard bands, signed off by a whole run of the sign-off command (run record "Runs 9 and 10: hold guard bands"). Its floorplan, placement, pins and scan chains equal those of run 8 (commit 09e8804), from which the pin and chain tables were first read. Each table names the check that measured it, so that a later run can replace its figures.
 
+Release 1.9
+-----------
+
+Release 1.9 is release 1.8's function with one repair (interface specification, Registers and Resets), laid out again from synthesis. The outline, the pins (release 1.1's, ``make check-pins``), the SRAM places, the power grid, the constraints and both speed grades are release 1.8's. For the chip it changes this:
+
+- The register side sees core_rst_n's fall through two reg_clk synchronizer stages. CORE_IN_RESET is set on the second reg_clk edge after the fall, and CORE_RESET, RUN and SYNC_PENDING change on the third. A register write acting on the first two edges after the fall is decided as if the core were running, where release 1.8 refused it or could store part of it. Inside a held core reset STATUS still reads 0x0000_010A from the first slot after a register reset, and a CTRL write there is refused.
+- The cells are placed and routed anew, so the chip takes release 1.9's netlist, SPEF and timing views in full. The timing views were not compared with release 1.8's. Every port path meets the constraints of both grades at every corner (sign-off slack checks, run 43).
+- The scan chains hold 8,769 flops (chains 0 to 5 of 1,115, chain 6 of 1,116 and chain 7 of 963 on reg_clk), so test patterns must be generated for the new chains.
+- Power on the workload at typical is 84.28 mW at 117.5 MHz and 97.04 mW at 140 MHz (run 43).
+- pse_top_spares.tsv lists the 1,127 spare cells of the new layout, all free. 82 spare flops are on core_clk and 16 on reg_clk.
+
 Release 1.8
 -----------
 

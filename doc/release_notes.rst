@@ -3,10 +3,15 @@ Release notes
 
 Each release of ``pse_top`` is one commit, built from a clean checkout by one ``make release`` and judged by the sign-off command at its release bars. ``make release-build RELEASE=N`` rebuilds an earlier release from its commit and holds its final DEF to the signed-off one (runs/release_*_def.md5). The integration notes say what each release changes for the chip, and the run records hold the figures.
 
+Release 1.9
+-----------
+
+Figures of run 43. Release 1.8's function with one repair, implemented again from synthesis, with SIGNOFF PASS for pse and pse_140 and every project check passed in make signoff. The register side samples core_rst_n by two reg_clk stages without a reset, so CORE_IN_RESET is set on the second reg_clk edge after the fall and no register of the register reset's domain takes data from a register that core_rst_n clears. Inside a held core reset a register reset still shows the core in reset from the first slot. The new test core_reset_fall fails on release 1.8's RTL (``make bench-release``). A register that drives an SRAM's inputs and that the first placement puts behind that SRAM joins the band in front of its pins, the kit set-up gives Metal2 a neighbour share of 0.16, the clock stage takes chain cells off a capture group that is past its aim, and the global-route SRAM hold band is 0.16 ns. Setup +0.096 ns at 7.14 ns and +1.466 ns at 8.51 ns, hold +0.044 ns, 84.28 and 97.04 mW, 3,853 hold cells, and the RC correlation check passes on every layer (Metal2 0.939). The outline, pins, SRAM places, power grid and constraints are release 1.8's.
+
 Release 1.8
 -----------
 
-Commit 56166bb, run 40 (figures of run 39). Release 1.7's function with two repairs, implemented again from synthesis and signed off for pse and pse_140. The ingress stores the RUN state of the cycle in which each pixel was taken with the pixel, and an ABORT acts once the pixels taken before it have left the input buffer, so pixels are judged against RUN and ABORT in the order of taking whatever res_ready and the drain slots do. A pixel taken while running keeps IDLE at 0 and holds the configuration load back until it has left. The register side's copy of the core reset is reset by core_rst_n alone, so a register reset no longer shows the core as running inside a held core reset, and a CTRL write there is refused. ECO 2's patch is folded into the sources. Five new tests and the changed meet check fail on release 1.7's RTL (``make bench-release``). The placement pulls registers that end beyond reach of every spare flop of their clock back within it, and the hold recovery removes cells down to a floor of 0.08 ns. Setup +0.069 ns at 7.14 ns and +1.439 ns at 8.51 ns, hold +0.039 ns, 84.41 and 97.18 mW, 4,033 hold cells. The RC correlation check misses on Metal2 (1.153) and is open, so make release passed 24 of its 25 steps. The outline, pins, SRAM places, power grid and constraints are release 1.7's.
+Commit 56166bb, run 40 (figures of run 39). Release 1.7's function with two repairs, implemented again from synthesis. The sign-off command passed for pse and pse_140 at its release bars, but the project's RC correlation check failed on Metal2, so release 1.8 is not signed off. The ingress stores the RUN state of the cycle in which each pixel was taken with the pixel, and an ABORT acts once the pixels taken before it have left the input buffer, so pixels are judged against RUN and ABORT in the order of taking whatever res_ready and the drain slots do. A pixel taken while running keeps IDLE at 0 and holds the configuration load back until it has left. The register side's copy of the core reset is reset by core_rst_n alone, so a register reset no longer shows the core as running inside a held core reset, and a CTRL write there is refused. ECO 2's patch is folded into the sources. Five new tests and the changed meet check fail on release 1.7's RTL (``make bench-release``). The placement pulls registers that end beyond reach of every spare flop of their clock back within it, and the hold recovery removes cells down to a floor of 0.08 ns. Setup +0.069 ns at 7.14 ns and +1.439 ns at 8.51 ns, hold +0.039 ns, 84.41 and 97.18 mW, 4,033 hold cells. The RC correlation check misses on Metal2 (1.153) and is open, so make release passed 24 of its 25 steps. The outline, pins, SRAM places, power grid and constraints are release 1.7's.
 
 Release 1.7
 -----------

@@ -547,7 +547,7 @@ Hold is repaired at global route and in the ECO, each time at the slow and fast 
      - 0.03, 0.03, 0.05 at worst
      - 0.01, 0.04, 0.04 at worst
 
-The register band at global route covers 95% of the difference, since a band that covered the last few paths would pad thousands, and the ECO, whose band covers the worst difference on extracted wires, repairs what is left. The SRAM band at global route is the worst difference over the three layouts of run 42 whose input registers stand in front of their SRAMs' pins (0.157 ns at slow), and the ECO's SRAM band the worst on the extraction of runs 29 and 33 (0.031 ns). Earlier layouts held write data registers behind their SRAMs, where the global route's estimate of the nets round the macro read up to 1.39 ns better than sign-off at a single input (run 42, and 1.297 ns on release 1.8's layout in run 39), and on release 1.6's layout the band of 0.14 ns then used fell short of the worst difference, 0.24 ns at slow (run 35). On release 1.6's layout the register band at global route also fell 0.016 ns short at slow, where only 19 endpoints come within 0.3 ns of sign-off, and the ECO's register band 0.001 ns short at fast. Sign-off's hold slack stays positive at every corner, at least +0.036 ns, because the ECO and the recovery judge the extraction. The port band covers the worst difference at both stages. The port captures read best in the flow because their port delays count from a reference register that the constraints choose nearest the mean clock arrival at every corner loaded. The flow loads the slow and fast corners together, and the register that suits both can differ from the one that sign-off, which loads one corner at a time, chooses. On release 1.1's layout, with hold repaired at the clock stage, the port captures read 0.55 to 0.72 ns better on placement estimates.
+The register band at global route covers 95% of the difference, since a band that covered the last few paths would pad thousands, and the ECO, whose band covers the worst difference on extracted wires, repairs what is left. The SRAM band at global route is the worst difference over the three layouts of run 42 whose input registers stand in front of their SRAMs' pins (0.157 ns at slow), and the ECO's SRAM band the worst on the extraction of runs 29 and 33 (0.031 ns). Earlier layouts held write data registers behind their SRAMs, where the global route's estimate of the nets round the macro read up to 1.39 ns better than sign-off at a single input (run 42, and 1.297 ns on release 1.8's layout in run 39), and on release 1.6's layout the band of 0.14 ns then used fell short of the worst difference, 0.24 ns at slow (run 35). On release 1.6's layout the register band at global route also fell 0.016 ns short at slow, where only 19 endpoints come within 0.3 ns of sign-off, and the ECO's register band 0.001 ns short at fast. Sign-off's hold slack stays positive at every corner, at least +0.044 ns on release 1.9's layout (run 43), because the ECO and the recovery judge the extraction. The port band covers the worst difference at both stages. The port captures read best in the flow because their port delays count from a reference register that the constraints choose nearest the mean clock arrival at every corner loaded. The flow loads the slow and fast corners together, and the register that suits both can differ from the one that sign-off, which loads one corner at a time, chooses. On release 1.1's layout, with hold repaired at the clock stage, the port captures read 0.55 to 0.72 ns better on placement estimates.
 
 A port band's excess over that of the other endpoints is applied to the ports' minimum input delay while hold is repaired or judged, so that it pads only the paths from the ports. The SRAM band's excess is applied as extra hold uncertainty on the SRAMs' clock pins. Releases 1.0 and 1.1 carried the port band as extra uncertainty on the capturing registers' clock pins, which also padded every register-to-register path into them, chain 7's scan hops among them.
 
