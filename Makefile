@@ -127,12 +127,13 @@ RELEASE_COMMIT_1.5 := 1be9833
 RELEASE_COMMIT_1.6 := 53a3b55
 RELEASE_COMMIT_1.7 := 1040de2
 RELEASE_COMMIT_1.8 := 56166bb
+RELEASE_COMMIT_1.9 := 19db248
 RELEASE_LEF_1.1 := build/eco/pse/views/pse_top.lef
 RELEASE_DIR = $(BUILD)/releases/$(RELEASE)
 
 .PHONY: release-build
 release-build:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "RELEASE must be one of 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8" >&2; exit 2; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "RELEASE must be one of 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8 1.9" >&2; exit 2; }
 	rm -rf $(RELEASE_DIR)
 	git worktree prune
 	git worktree add --detach $(RELEASE_DIR)/source $(RELEASE_COMMIT_$(RELEASE))

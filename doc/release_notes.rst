@@ -6,7 +6,7 @@ Each release of ``pse_top`` is one commit, built from a clean checkout by one ``
 Release 1.9
 -----------
 
-Figures of run 43. Release 1.8's function with one repair, implemented again from synthesis, with SIGNOFF PASS for pse and pse_140 and every project check passed in make signoff. The register side samples core_rst_n by two reg_clk stages without a reset, so CORE_IN_RESET is set on the second reg_clk edge after the fall and no register of the register reset's domain takes data from a register that core_rst_n clears. Inside a held core reset a register reset still shows the core in reset from the first slot. The new test core_reset_fall fails on release 1.8's RTL (``make bench-release``). A register that drives an SRAM's inputs and that the first placement puts behind that SRAM joins the band in front of its pins, the kit set-up gives Metal2 a neighbour share of 0.16, the clock stage takes chain cells off a capture group that is past its aim, and the global-route SRAM hold band is 0.16 ns. Setup +0.096 ns at 7.14 ns and +1.466 ns at 8.51 ns, hold +0.044 ns, 84.28 and 97.04 mW, 3,853 hold cells, and the RC correlation check passes on every layer (Metal2 0.939). The outline, pins, SRAM places, power grid and constraints are release 1.8's.
+Commit 19db248, run 44 (figures of run 43). Release 1.8's function with one repair, implemented again from synthesis and signed off for pse and pse_140: SIGNOFF PASS at the release bars and all 25 steps of make release passed. The register side samples core_rst_n by two reg_clk stages without a reset, so CORE_IN_RESET is set on the second reg_clk edge after the fall and no register of the register reset's domain takes data from a register that core_rst_n clears. Inside a held core reset a register reset still shows the core in reset from the first slot. The new test core_reset_fall fails on release 1.8's RTL (``make bench-release``). A register that drives an SRAM's inputs and that the first placement puts behind that SRAM joins the band in front of its pins, the kit set-up gives Metal2 a neighbour share of 0.16, the clock stage takes chain cells off a capture group that is past its aim, and the global-route SRAM hold band is 0.16 ns. Setup +0.096 ns at 7.14 ns and +1.466 ns at 8.51 ns, hold +0.044 ns, 84.28 and 97.04 mW, 3,853 hold cells, and the RC correlation check passes on every layer (Metal2 0.939). The outline, pins, SRAM places, power grid and constraints are release 1.8's.
 
 Release 1.8
 -----------

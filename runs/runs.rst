@@ -446,5 +446,15 @@ One line for each run of the layout. Setup and hold are at the slow and fast cor
      - 0
      - 1,042,576
      - r43_signoff.rst
+   * - 44
+     - 19db248, release 1.9
+     - make release from a clean checkout: 25 of 25 steps, SIGNOFF PASS for pse and pse_140 at the release bars, record 42 of 42, final DEF run 43's
+     - +0.096 (7.14 ns), +1.466 (8.51 ns)
+     - 0
+     - +0.161 / +0.044
+     - 0
+     - 0
+     - 1,042,576
+     - r44_release.rst
 
-runs/signoff.csv holds the main figures of run 43 for release 1.9's layout under both configurations, pse and pse_140, and of run 37 for ECO 2's layout under pse_coef_refused and pse_140_coef_refused, as the sign-off command recorded them (``signoff run signoff/pse.toml --record`` and the same for pse_140); run 39's record of release 1.8 is in release 1.8's commit, run 34's record of release 1.6 is in release 1.6's commit, the record of run 27 with run 31's testbench figures, for releases 1.4 and 1.5, is in release 1.5's commit, run 22's record of release 1.3 is in release 1.3's commit, and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. Release 1.2's record of run 18 is in its own commit. runs/release_1_0_def.md5 to runs/release_1_8_def.md5 hold the md5 sums of the final DEFs of runs 10, 14, 18, 22, 27, 32, 36, 38 and 40 (those of runs 27 and 32 equal, and run 38's that of ECO 2's layout in build/eco/pse), written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.
+runs/signoff.csv holds the main figures of run 43 for release 1.9's layout under both configurations, pse and pse_140, and of run 37 for ECO 2's layout under pse_coef_refused and pse_140_coef_refused, as the sign-off command recorded them (``signoff run signoff/pse.toml --record`` and the same for pse_140); run 39's record of release 1.8 is in release 1.8's commit, run 34's record of release 1.6 is in release 1.6's commit, the record of run 27 with run 31's testbench figures, for releases 1.4 and 1.5, is in release 1.5's commit, run 22's record of release 1.3 is in release 1.3's commit, and those of run 14 for release 1.1 under pse_shadow_flag, whose configuration is in release 1.1's commit. Release 1.2's record of run 18 is in its own commit. runs/release_1_0_def.md5 to runs/release_1_9_def.md5 hold the md5 sums of the final DEFs of runs 10, 14, 18, 22, 27, 32, 36, 38, 40 and 44 (those of runs 27 and 32 equal, and run 38's that of ECO 2's layout in build/eco/pse), written by md5sum, against which ``make release-build`` checks a rebuilt release. runs/release_1_1_pins.txt holds the pins of release 1.1's LEF view (checks/lef_pins.awk), against which make signoff checks the new views.
